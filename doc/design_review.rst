@@ -1,0 +1,94 @@
+SALTATION-FRA design review
+===========================
+
+The plan was reviewed from the requirements and the plan alone, by working concrete cases through it and recomputing its budgets. Findings R1 to R12 come from the first review. S1 to S4 come from the review of the changed plan, which moved the configuration snapshot and fixed the crossings and resets. Every fix below is part of the *SALTATION-FRA plan* and the *SALTATION-FRA interface*. The tests are runs of the top-level testbench, and the cases come from the model's generator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Core c+1's round 1 rejected outliers against the map bank that still held core c's final map, so segments took another fiber core's delay and later rounds never recovered. With ``map_ready`` low, the fitter's read also met the map output on the same single-port bank.
+     - serious
+     - Round 1 uses a zero base, rejects nothing and reads no map bank. Rounds 2 and 3 read the bank of the round before. The final map bank belongs to the map output until it drains.
+     - ``test=backpressure`` with the two_maps case, ``map_ready`` held low across the next core's round 1
+   * - R2
+     - At phase 8 the taps (127, -128, -128, 127) give -160, which wrapped to +96 in 8 bits and flipped a full-scale sample in the output and in the next round.
+     - serious
+     - The resampler rounds to nearest and saturates I and Q to -128 to 127, in the model and the RTL.
+     - ``test=fullscale`` with the fullscale case
+   * - R3
+     - The AHB slave's reset passed through a synchronizer, so a transfer in the first cycle after ``hresetn`` lost its address phase and ended OKAY with reset values.
+     - serious
+     - The slave's flops take ``hresetn`` directly. Only the copy entering the core domain is synchronized.
+     - ``test=fabric_reset``, AHB write and read in the first cycle after release
+   * - R4
+     - Each domain kept its own copy of the configuration, so after one reset alone the core used one value and AHB read back another.
+     - serious
+     - The configuration lives only in the ``hclk`` register file, and each core takes a snapshot of it.
+     - ``test=snapshot``, ``test=core_reset`` and ``test=fabric_reset``, readback against the configuration the next core uses (config case)
+   * - R5
+     - The ingest counted beats and only checked ``sig_last``, so a reset or a wrong ``sig_last`` at beat 200 shifted every later signature by 200 beats.
+     - serious
+     - The ingest frames on ``sig_last``, drops a bad signature with a sticky error and discards up to the next ``sig_last`` when the last one is missing.
+     - ``test=framing`` and ``test=core_reset``
+   * - R6
+     - The macros did not fit the core width. Two 784.48 um macros and a 480 um corridor left no halo, and the top row put ``u_map1`` 47.8 um outside the core.
+     - serious
+     - Macros flush with the west and east edges, map banks side by side flush east, 10 um halos, corridor widths derived.
+     - floorplan run, and the floorplan check in CI
+   * - R7
+     - At segment 0 and lag -16 the measurement reader wrapped to the far end of the bank, and segment 31 at lag +15 wrapped to the start.
+     - minor
+     - Taps outside the signature read as zero in the measurement reader too, and word addresses are clamped to 0 to 511.
+     - ``test=fullscale`` with the edges case
+   * - R8
+     - The fitter can only work on segment s-3 while segment s is correlated, so three segments remain after the pass and the drain budget was too small.
+     - minor
+     - Overlap restated as s-3, drain budget 400 cycles, frame budget recomputed.
+     - ``test=workload``, ``FIGURE frame_cycles``
+   * - R9
+     - With a total delay of -10, revision A's address for output sample 0 wrapped to word 509, so the edge sample was never in the mux and the clamp would have reached outside it.
+     - minor
+     - Revision A clamps raw word addresses to 0 to 511.
+     - revision B ECO run, disturbance count and frozen check (not yet built)
+   * - R10
+     - A reset falling just before a reference write's clock edge could clear some address bits while the write stayed enabled.
+     - minor
+     - SRAM address, data and mask registers have no reset, and the enables are reset synchronously.
+     - ``test=ref_write_reset``
+   * - R11
+     - The estimate had no room for implementation cells. SRAM input hold needs about one delay cell a pin on up to 591 pins, plus tie cells for 1,148 BIST pins and about 600 clock buffers.
+     - minor
+     - Allowance of about 2,500 cells, SRAM clock offset, shared tie cells.
+     - placed cell count, and hold at both corners in sign-off (not yet run)
+   * - R12
+     - Revision B's new ``hclk`` flop had no free clock-leaf slot at the register file, and the nearest chain could have been a ``clk`` chain.
+     - minor
+     - Two free slots on the leaves at the register file and near the raw read mux. The ``hclk`` flop joins the ``hclk`` chain.
+     - revision B ECO run, leaf fanout and chain flush in both domains (not yet built)
+   * - S1
+     - With the snapshot taken at signature start, the next core's snapshot, taken while its signature came in, replaced the configuration of the core still running.
+     - serious
+     - The snapshot is taken when a core's round 1 starts, and the budget now counts it (80 cycles a core).
+     - ``test=snapshot``
+   * - S2
+     - ``hresetn`` during a reference write cleared the ``hclk`` request registers, so the core domain could write zeros, or copy an address that changed while it was read.
+     - serious
+     - The ``hclk`` request registers have no reset and are loaded only while request and acknowledge are both low, so the core domain copies a stable word. A racing write completes to the requested word or not at all.
+     - ``test=ref_write_reset`` and ``test=crossing_sweep``
+   * - S3
+     - ``rst_n`` asserted just before the edge that loads a reference bank's address and enables could reset the enables in one cycle and the address in another.
+     - serious
+     - The access unit and the reference bank port use a reset synchronized on both edges and applied synchronously, so address and enables change together.
+     - ``test=ref_write_reset``
+   * - S4
+     - A core reset during output left the strain neighbor with a partial stream, which it would join to the next core's stream.
+     - serious
+     - Integration rule in the specification: ``rst_n`` also resets both strain-side receivers. The block starts each stream at beat 0 after the reset.
+     - ``test=core_reset``, the next stream starts at beat 0

@@ -1,0 +1,795 @@
+SALTATION-FRA plan
+==================
+
+SALTATION-FRA is the registration aligner of the interrogator ASIC. It takes one fiber core's Rayleigh signature at a time from the range-transform neighbor, cross-correlates it segment by segment against that core's stored reference, fits a continuous delay map, resamples the signature onto the reference, and repeats this for three rounds. The aligned signature and the final delay map then go to the strain neighbor. The block is flat, in IHP SG13G2, with nine single-port SRAMs, and runs at 115 MHz with an AHB-Lite slave on the 50 MHz fabric clock. About 31,000 cells are expected as placed.
+
+What is seen at the ports and registers is specified in the *SALTATION-FRA interface*. This note gives the algorithm, the units, the budgets, the clocking and the floorplan.
+
+Data flow and units
+-------------------
+
+A signature enters on ``sig_`` and the ingest writes it into the free one of two raw banks. For each of three rounds, the correlator compares the round's measurement with the reference of the signature's core, the peak finder turns each segment's correlation into a delay estimate, the map fitter writes a delay map, and the resampler reads the raw signature through that map into the working bank. Round 1 measures the raw signature, and rounds 2 and 3 measure the working bank written by the round before. After round 3 the working bank leaves on ``aln_`` and the final map bank on ``map_``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - unit
+     - job
+     - estimate (cells)
+   * - ingest
+     - frames each signature on ``sig_last`` into the free raw bank, checks length and ``sig_core``
+     - 600
+   * - raw banks
+     - two 512x64 ping-pong banks
+     - macros
+   * - reference banks
+     - four 512x64 banks, one per fiber core, written over AHB at calibration
+     - macros
+   * - reference reader
+     - bank read registers, 4:1 bank select by core, word-to-sample select, broadcast
+     - 1,400
+   * - measurement reader
+     - raw or working bank read, zero for taps outside the signature, lane tap preload
+     - 1,200
+   * - correlator
+     - ``LANES`` lag lanes, complex 8x8 products, 24-bit complex accumulators
+     - 16,500 at 8 lanes
+   * - peak finder
+     - magnitude, streaming maximum over 32 lags, three-point estimate with a serial divider
+     - 1,500
+   * - map fitter
+     - line over five segments, outlier rejection, 256 map entries
+     - 3,500
+   * - map banks
+     - two 256x32 banks
+     - macros
+   * - resampler
+     - four-tap interpolator, two samples a cycle, rounded and saturated, into the working bank
+     - 3,500
+   * - raw read mux
+     - four raw taps of each output sample, zero fill outside the signature
+     - 300
+   * - working bank
+     - one 512x64 bank
+     - macro
+   * - sequencer
+     - cores, rounds, passes, bank ownership
+     - 600
+   * - aligned and map outputs
+     - stream the working bank and the final map bank
+     - 500
+   * - AHB slave and registers
+     - control, status, thresholds, reference window, on ``hclk``
+     - 900
+   * - clock-domain crossing
+     - handshakes for the snapshot and for STATUS and REF accesses
+     - 200
+
+The estimates add up to about 30,700 cells from synthesis. Implementation adds about 2,500: hold delay cells at SRAM inputs where the clock offset falls short, shared tie cells for the BIST pins and about 600 clock buffers at a fanout of 8. The 31,000 cells of the requirements are counted as placed, so synthesis is compared with them only after that allowance. The synthesized count of each unit is entered in the section Measured figures and replaces the estimate, and ``LANES`` is then set from it.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - written by
+     - read by
+   * - ``u_raw0``, ``u_raw1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - ingest
+     - measurement reader (round 1), raw read mux (every round)
+   * - ``u_ref0`` to ``u_ref3``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - AHB, through the crossing
+     - reference reader
+   * - ``u_work``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - resampler
+     - measurement reader (rounds 2 and 3), aligned output
+   * - ``u_map0``, ``u_map1``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - map fitter
+     - map fitter, resampler, map output
+
+Each macro sits in a wrapper of its size that ties the BIST inputs low and ``A_DLY`` high. The wrapper registers enable, write, address, data and mask at a ``clk`` edge and has a read register at the macro output, so read data appear two edges after the request. The address, data and mask registers have no reset. The enable registers are reset synchronously, so a reset edge near a clock edge can never turn a write into a write to another word.
+
+Algorithm
+---------
+
+The model in ``model/saltation_model.py`` is the bit-exact reference for this section, and the RTL must agree with it on every output bit. All arithmetic is on integers.
+
+Notation
+~~~~~~~~
+
+m[n] is the round's measurement and r[n] the reference in bank ``sig_core``, for n = 0 to 2047. m[n] is zero for n outside 0 to 2047. In round 1, m is the raw signature s. In rounds 2 and 3, m is the working bank a(R-1) written by the round before.
+
+Correlation
+~~~~~~~~~~~
+
+For segment k = 0 to 31 and lag L = -16 to 15::
+
+    C(k, L) = sum over j = 0..63 of m[64k + j + L] * conj(r[64k + j])
+    Re      = sum of (mI * rI + mQ * rQ)
+    Im      = sum of (mQ * rI - mI * rQ)
+
+Re and Im are held in 24-bit two's complement accumulators. A product term is at most 2 x 128 x 128 = 32,768 in magnitude, so a sum of 64 terms stays within 2,097,152 and cannot overflow.
+
+Peak
+~~~~
+
+The magnitude of each lag is ``mag = max(|Re|, |Im|) + (min(|Re|, |Im|) >> 1)``, unsigned and at most 3,145,728, so 23 bits.
+
+The peak p is the lag with the largest magnitude, the smallest lag on a tie, and y0 = mag(p). At p = -16 or p = 15 the fraction is zero. Otherwise, with ym = mag(p-1) and yp = mag(p+1)::
+
+    num  = yp - ym
+    den  = 2 * (2*y0 - ym - yp)
+    frac = 0                                      if den = 0
+    frac = sign(num) * floor(|num| * 256 / den)   otherwise
+    est  = p * 256 + frac                         (signed Q8.8)
+
+Since y0 is the largest of the three, ``|num|`` is at most den/2 and ``|frac|`` is at most 128. The quotient fits in 8 bits, which the serial divider produces in 8 steps.
+
+Segment use
+~~~~~~~~~~~
+
+A segment is good when y0 is at least MIN_PEAK and FIRST <= k <= LAST. In round 1 the base is zero, y(k) = est(k) and a segment is used when it is good. No map bank is read in round 1. In rounds 2 and 3 the base is the DELAY of entry 8k+4 of the map written by the round before, y(k) = sat16(base(k) + est(k)), and a segment is used when it is good and ``|est(k)| <= OUTLIER``.
+
+Fit
+~~~
+
+For each center c = 0 to 31 the fitter sums over the used segments c+j, for j = -2 to 2 and 0 <= c+j <= 31::
+
+    S0 = count   S1 = sum j   S2 = sum j*j   Sy = sum y(c+j)   Sjy = sum j*y(c+j)
+    det = S0*S2 - S1*S1
+
+.. list-table::
+   :header-rows: 1
+
+   * - used segments
+     - a
+     - b
+     - VALID
+   * - S0 = 0
+     - base(c)
+     - 0
+     - 0
+   * - S0 = 1
+     - Sy
+     - 0
+     - 1
+   * - S0 >= 2
+     - (S2*Sy - S1*Sjy) / det
+     - (S0*Sjy - S1*Sy) / det
+     - 1
+
+Both divisions truncate toward zero. With two or more distinct j, det is positive and at most 50. The eight entries e = 0 to 7 of segment c get::
+
+    x = 2e - 7
+    DELAY(8c + e) = sat16(a + ((b * x) >>> 4))
+
+where ``>>>`` is an arithmetic shift, which rounds toward minus infinity. x/16 is the entry's distance from the segment center in segments.
+
+The widths follow from ``|y| <= 32,768``. Over every subset of the five j values, the weights of a add up to at most 3 and those of b to at most 2, so ``|a| <= 98,304`` and ``|b| <= 65,536``, and both fit in 18 bits. The numerators reach 1,638,400 (22 bits), and the quotients need 17 magnitude bits.
+
+Resample
+~~~~~~~~
+
+Every round resamples the raw signature s, never the working bank, through the map the round has just written. For output sample n = 0 to 2047::
+
+    d     = DELAY(n >> 3)
+    di    = d >>> 8        (whole samples, floor)
+    ph    = (d & 255) >> 4 (phase 0..15)
+    x(t)  = s[n + di + t]  for t = -1, 0, 1, 2
+    out   = sat8((sum of h(ph, t) * x(t) + 128) >>> 8)
+
+I and Q are computed separately and saturated to -128 to 127. A tap index outside 0 to 2047 reads as zero. In revision B with EDGE_CLAMP set, the index is clamped to 0 to 2047 instead. The result a(R) is written to the working bank.
+
+The coefficients are Catmull-Rom weights at u = ph/16, in units of 1/256, each rounded half away from zero::
+
+    h(-1) = round(128 * (-u^3 + 2u^2 - u))
+    h(0)  = round(128 * (3u^3 - 5u^2 + 2))
+    h(1)  = round(128 * (-3u^3 + 4u^2 + u))
+    h(2)  = round(128 * (u^3 - u^2))
+
+The model generates the table below (``python3 model/saltation_model.py`` prints it) and the RTL types it in.
+
+.. list-table:: Resampler coefficients (units of 1/256)
+   :header-rows: 1
+
+   * - ph
+     - h(-1)
+     - h(0)
+     - h(1)
+     - h(2)
+     - sum
+   * - 0
+     - 0
+     - 256
+     - 0
+     - 0
+     - 256
+   * - 1
+     - -7
+     - 254
+     - 10
+     - 0
+     - 257
+   * - 2
+     - -12
+     - 247
+     - 23
+     - -2
+     - 256
+   * - 3
+     - -16
+     - 236
+     - 39
+     - -4
+     - 255
+   * - 4
+     - -18
+     - 222
+     - 58
+     - -6
+     - 256
+   * - 5
+     - -19
+     - 205
+     - 78
+     - -9
+     - 255
+   * - 6
+     - -19
+     - 186
+     - 100
+     - -11
+     - 256
+   * - 7
+     - -18
+     - 166
+     - 122
+     - -14
+     - 256
+   * - 8
+     - -16
+     - 144
+     - 144
+     - -16
+     - 256
+   * - 9
+     - -14
+     - 122
+     - 166
+     - -18
+     - 256
+   * - 10
+     - -11
+     - 100
+     - 186
+     - -19
+     - 256
+   * - 11
+     - -9
+     - 78
+     - 205
+     - -19
+     - 255
+   * - 12
+     - -6
+     - 58
+     - 222
+     - -18
+     - 256
+   * - 13
+     - -4
+     - 39
+     - 236
+     - -16
+     - 255
+   * - 14
+     - -2
+     - 23
+     - 247
+     - -12
+     - 256
+   * - 15
+     - 0
+     - 10
+     - 254
+     - -7
+     - 257
+
+Phase (16 - ph) has the taps of phase ph in reverse order. Because each tap is rounded on its own, phases 1 and 15 have a gain of 257/256 and phases 3, 5, 11 and 13 a gain of 255/256. We keep the table as the rule gives it, because the error is below 0.4% and the saturation covers the larger gain. A constant full-scale input still gives 127 or -128 at gain 257/256, and -128 becomes -127 at gain 255/256.
+
+A four-tap kernel overshoots on full-scale input. At phase 8 the taps (127, -128, -128, 127) sum to -160 and saturate to -128. Without the saturation the result would wrap to +96.
+
+Rounds and outputs
+~~~~~~~~~~~~~~~~~~
+
+A core runs three rounds with one configuration snapshot, taken when its round 1 starts. After round 3 the working bank holds a(3), which leaves on ``aln_`` in word order, and the round-3 map leaves on ``map_`` in entry order.
+
+Two properties of the rule are worth knowing when reading test results:
+
+* The fit refits total delay in every round, so rounds 2 and 3 improve the estimates but not the line's ability to follow curvature. A map with strong curvature over five segments keeps its fit error.
+* The base of rounds 2 and 3 is read at entry 8k+4, four samples past the segment center, so y(k) is offset by a sixteenth of the previous line's slope per segment. For the steepest test map this is about 0.03 samples.
+
+Map bank use
+~~~~~~~~~~~~
+
+Core number t, counted from ``rst_n`` in the order taken, starts on map bank X = t mod 2. Round 1 writes X. Round 2 reads X and writes Y = 1 - X. Round 3 reads Y and writes X, which is the final bank and belongs to the map output until it has drained. Round 1 reads no map bank, so nothing of the previous core's map is ever used. The fitter may read one bank and write the other in the same cycle, and the resampler reads the bank written in its own round.
+
+The sequencer holds every write to a bank whose output has not drained. The next core's round-1 pass may start as soon as the current core's round-3 resample is done. Its round-1 resample then waits for the aligned output to drain the working bank, and its round-2 fit waits for the map output to drain bank X.
+
+Correlator
+----------
+
+A pass correlates 32 segments over 32 lags in ceil(32/LANES) sub-passes of 64 cycles each. In sub-pass q, lane i computes lag -16 + q*LANES + i, and lags above 15 are computed and ignored. In each cycle one reference sample is broadcast to every lane and the measurement taps shift by one lane. At a sub-pass boundary the tap chain is loaded in parallel from a shadow chain filled in the background, and every accumulator is copied into its result register and restarts with the next product. Sub-passes and segments therefore follow each other with no idle cycle. The peak finder reads the result registers during the next sub-pass.
+
+Only lane counts that shorten the pass serve the function:
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - sub-passes
+     - pass (cycles)
+     - frame (cycles)
+     - use
+   * - 6
+     - 6
+     - 12,288
+     - 168,088
+     - misses the frame
+   * - 7
+     - 5
+     - 10,240
+     - 143,512
+     - misses the frame
+   * - 8
+     - 4
+     - 8,192
+     - 118,936
+     - planned
+   * - 9, 10
+     - 4
+     - 8,192
+     - 118,936
+     - lanes left idle, no gain over 8
+   * - 11, 12
+     - 3
+     - 6,144
+     - 94,360
+     - allowed if synthesis leaves room
+
+The frame column uses the budget of the section Cycle budget with the pass replaced. ``LANES`` is a parameter of the top and the correlator, and only 8, 11 and 12 are legal.
+
+Reference and measurement paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 512x64 macro gives read data 6.4 to 6.7 ns after its clock at the slow corner, which leaves too little of the cycle for the bank select. Every bank therefore has its own read register at its output pins, and the 4:1 select is in the next cycle. The path from the reference read address to the accumulator has six stages, inside the required seven:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - reference path
+     - measurement path
+   * - 0
+     - read address register, at the bank group
+     - read address register
+   * - 1
+     - SRAM access, bank read register at the macro pins
+     - SRAM access, bank read register at the macro pins
+   * - 2
+     - 4:1 bank select and word-to-sample select
+     - bank select, word-to-sample select, zero fill
+   * - 3
+     - broadcast register, one copy per lane
+     - tap chain (shadow load or shift)
+   * - 4
+     - complex product register
+     - complex product register
+   * - 5
+     - accumulator
+     - accumulator
+
+The seventh cycle is kept in reserve for a second broadcast stage. Both samples meet at the product stage, and each accumulator closes in one cycle. The measurement reader clamps word addresses to 0 to 511 and zero-fills taps outside the signature, so no read wraps round to the other end of the bank.
+
+Cycle budget
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - correlation pass, 32 x 4 x 64 at 8 lanes
+     - 8,192
+   * - peak and fit drain after the last segment
+     - at most 400
+   * - resample, 2,048 samples at two a cycle, with read stalls
+     - at most 1,200
+   * - one round, 8,192 + 400 + 1,200
+     - at most 9,792
+   * - configuration snapshot at round-1 start
+     - at most 80
+   * - one core, 3 x 9,792 + 80
+     - at most 29,456
+   * - frame, 512 (first ingest) + 4 x 29,456 + 600 (last output drain)
+     - at most 118,936
+
+The specification's limit is 130,000 cycles, so the frame has 11,064 cycles (8.5%) of margin. The ingest of cores 1 to 3 is hidden behind the core before, and so are the output drains of cores 0 to 2.
+
+A segment's estimate is ready about 40 cycles after its last sub-pass, and the line centered on segment s-2 needs segment s, so the fitter works on segment s-3 while segment s is correlated. Segments 29 to 31 and the last three centers remain after the pass, which the 400-cycle drain covers.
+
+The snapshot is now taken at round-1 start, so it is no longer hidden behind the previous core. It takes one four-phase handshake from ``clk`` to ``hclk`` and back. The data are usable after the first half:
+
+* The request register, 1 ``clk`` cycle (8.7 ns).
+* The request through two ``hclk`` stages, at most 3 ``hclk`` cycles (60 ns).
+* The ``hclk`` side loads its holding register and raises the acknowledge, 1 ``hclk`` cycle (20 ns).
+* The acknowledge through two ``clk`` stages, at most 3 ``clk`` cycles (26.1 ns).
+
+That is 114.8 ns, or 14 ``clk`` cycles. The second half returns both lines to low in the same time, so the whole handshake takes at most 28 cycles. The snapshot has a handshake of its own, separate from the one for STATUS and REF accesses, so it never waits for a fabric access. The 80-cycle budget leaves room for the sequencer's start steps.
+
+The testbench measures the frame as defined in the *SALTATION-FRA interface*, section Frame cycles, and the limit stands in the sign-off goals as ``bench_frame_cycles``.
+
+Clocks, crossings and resets
+----------------------------
+
+All nine SRAMs and all datapath logic run on ``clk`` (8.695 ns). Only the AHB slave and its register file run on ``hclk`` (20 ns), which is asynchronous to ``clk``. In the ``shift`` mode both clocks run at 40 ns, each clocking its own chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - crossing
+     - direction
+     - method
+   * - configuration snapshot
+     - ``hclk`` to ``clk``
+     - four-phase handshake requested by the core domain at round-1 start. The ``hclk`` side copies CTRL.EDGE_CLAMP, MIN_PEAK, OUTLIER and REF_WINDOW into a holding register before it raises the acknowledge, so every register arrives whole.
+   * - fabric-reset flag
+     - ``hresetn`` to ``clk``
+     - two-stage synchronizer. While it is set, the snapshot is the reset values, taken without a handshake, so the core never waits on a domain in reset.
+   * - CTRL.ENABLE
+     - ``hclk`` to ``clk``
+     - two-stage synchronizer, quasi-static, gates the ingest
+   * - STATUS and REF accesses
+     - ``hclk`` to ``clk`` and back
+     - four-phase request and acknowledge with two-stage synchronizers both ways
+   * - core-in-reset flag
+     - ``rst_n`` to ``hclk``
+     - two-stage synchronizer. A STATUS or REF access that finds it set, or sees it set while waiting, ends with ERROR and drops its request.
+
+The configuration lives only in the ``hclk`` register file. There is no second copy that one reset clears and the other keeps.
+
+The ``hclk`` side of the access handshake holds its address, write data and command in registers without reset, which change only when a new request is launched. A request is launched only while both the request and the synchronized acknowledge are low, so the core domain always copies a stable word. A write whose request was raised before ``hresetn`` may still complete, and it writes the requested word and data.
+
+A STATUS or REF access takes at most 16 wait states:
+
+* A request left from the previous access must first return to low, at most 1 + 3 ``hclk`` and 1 + 3 ``clk`` cycles (114.8 ns).
+* The request register, 1 ``hclk`` cycle (20 ns).
+* The request through two ``clk`` stages, at most 3 ``clk`` cycles (26.1 ns).
+* The SRAM access in the wrapper and its result register, 4 ``clk`` cycles (34.8 ns).
+* The acknowledge through two ``hclk`` stages, at most 3 ``hclk`` cycles (60 ns).
+* The read data and ``ahb_hreadyout`` register, 1 ``hclk`` cycle (20 ns).
+
+That is 275.6 ns, or 14 ``hclk`` cycles, which the 16 cover.
+
+Resets
+~~~~~~
+
+* ``hresetn`` goes straight to the AHB slave's flops. It is asserted asynchronously and already released in step with ``hclk``, so the slave answers from the first cycle after release. Only the copy that enters the core domain goes through a synchronizer, as the fabric-reset flag.
+* ``rst_n`` reaches the core domain through a reset synchronizer, asserted asynchronously and released synchronously.
+* The core-side access unit (handshake receiver, STATUS, the reference bank port registers and the select between AHB access and reference reader) uses a copy of ``rst_n`` synchronized on both edges and applied synchronously, so its address and enables change together at a timed edge.
+* Under ``test_mode`` the reset synchronizers are bypassed and the reset port drives the reset.
+* The reset outcomes and the minimum lengths (``rst_n`` 200 ns, ``hresetn`` 160 ns) are derived in the *SALTATION-FRA interface*, section Resets.
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+The two clocks are asynchronous and every path between them goes through a synchronizer or a handshake, so the constraints declare the clocks asynchronous to each other. The bundled data of each handshake (snapshot holding register, access address, write data, command and read data) are held stable from before the request is raised until the acknowledge has returned. Their paths are limited to one period of the receiving clock with a datapath-only maximum delay, so they settle before the receiver copies them. The first stage of every synchronizer is a timing endpoint like any other.
+
+SRAM timing and clock offset
+----------------------------
+
+The read path from the macro to its read register and the hold at the macro inputs set the clock offset of the SRAM clock pins. The figures at the slow corner are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - clock period
+     - 8.695 ns
+   * - read data after A_CLK
+     - 6.4 to 6.7 ns, derated by 5% to 7.035 ns
+   * - setup uncertainty
+     - 0.30 ns
+   * - input hold required after A_CLK
+     - 0.76 to 0.96 ns
+   * - clock to output of a register
+     - about 0.4 ns, derated by 5% to 0.38 ns
+   * - hold uncertainty
+     - 0.05 ns
+
+With the SRAM clock at the same time as the register leaves, the read path has 8.695 - 7.035 - 0.30 = 1.36 ns for the read register's setup and the wire, and the input hold misses by up to 0.96 + 0.05 - 0.38 = 0.63 ns. An SRAM clock that arrives Δ early adds Δ to the read margin and to the hold margin, and takes Δ from the setup of the address, data and mask inputs.
+
+We set Δ = 0.75 ns, with a tolerance of 0.1 ns in the clock tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - margin
+     - at Δ = 0.75 ns
+     - at Δ = 0.65 ns (tolerance)
+   * - read path, before register setup and wire
+     - 1.36 + 0.75 = 2.11 ns
+     - 2.01 ns
+   * - input hold at the 0.96 ns pins
+     - 0.75 - 0.63 = 0.12 ns
+     - 0.02 ns
+   * - input hold at the 0.76 ns pins
+     - 0.32 ns
+     - 0.22 ns
+
+The smallest offset that meets the worst hold is 0.63 ns, and 0.75 ns keeps it met over the tree's tolerance. The inputs give up at most 0.85 ns. The input setup in the macro's tables is at most about 1 ns, so the address and data paths from the wrapper's registers still have 8.695 - 0.85 - 0.30 - 1.0 = 6.5 ns. Delay cells fix any input whose placed offset falls short, and hold is signed off at the slow and fast corners with the placed tree.
+
+Port budgets
+------------
+
+Every port is registered inside the block, so the budgets below leave each port path one flop, the pin wire and buffering. They are counted from the mean clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - external delay
+     - inside the block
+   * - ``sig_`` inputs, ``aln_ready``, ``map_ready``
+     - ``clk``
+     - 3.5 ns input delay
+     - 8.695 - 3.5 - 0.30 = 4.895 ns
+   * - ``aln_``, ``map_`` outputs, ``sig_ready``
+     - ``clk``
+     - 4.0 ns output delay
+     - 8.695 - 4.0 - 0.30 = 4.395 ns
+   * - ``ahb_`` inputs
+     - ``hclk``
+     - 9 ns input delay
+     - 20 - 9 - 0.60 = 10.4 ns
+   * - ``ahb_`` outputs
+     - ``hclk``
+     - 9 ns output delay
+     - 20 - 9 - 0.60 = 10.4 ns
+
+The reverse handshakes are budgeted like the other signals of their direction, because the neighbors sample them at the same edge. The minimum input and output delays are zero. Every input is driven by an ``sg13g2_buf_4`` and every output drives 10 fF, and the constraints use these figures. ``scan_en`` and ``test_mode`` are static in the functional mode.
+
+Floorplan
+---------
+
+The core is sized from the first estimate at 52% utilization, where utilization counts standard cells and macros over the core area:
+
+* Macros: 7 x 784.48 x 191.34 um + 2 x 416.64 x 118.78 um = 1.0507 + 0.0990 = 1.150 mm2.
+* Standard cells: about 0.53 mm2.
+* Core: (1.150 + 0.53) / 0.52 = 3.23 mm2, so 2,050 x 1,580 um (3.239 mm2, 1.30:1, 51.9%).
+
+The outline is fixed at RTL freeze from the placed netlist.
+
+::
+
+    north edge: sig_, aln_, map_ pins in the neighbors' order
+    +-------------------------------------------------------------------+
+    | interface band: link registers, skid buffers                      |
+    | [ u_work  R0, pins down ]  corridor   [ u_map0 ] [ u_map1 ] R0    |
+    |  measurement channel: raw read mux, read registers, resampler     |
+    | [ u_raw0  MX, pins up   ]  corridor   [ u_raw1  MX, pins up ]     |
+    |                                                                   |
+   W| center band: AHB slave (west end), sequencer, lanes in a row,     |
+    | peak finder, map fitter                                           |
+    |                                                                   |
+    | [ u_ref2  R0, pins down ]  corridor   [ u_ref3  R0, pins down ]   |
+    |  reference channel: bank read registers, 4:1 select               |
+    | [ u_ref0  MX, pins up   ]  corridor   [ u_ref1  MX, pins up ]     |
+    +-------------------------------------------------------------------+
+
+Macros
+~~~~~~
+
+The macros stand flush with the west and east core edges, and the bottom row flush with the south edge. Each pair of rows faces one shared channel, so the wide 64-bit buses stay inside their channel and only samples, addresses and handshakes pass through the corridor. Every macro has a halo of 10 um, and ``u_map0`` and ``u_map1`` stand one halo (10 um) apart. Starting positions, with the channels at 120 um and the interface band at 60 um, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - orientation
+     - lower left (um)
+     - pins face
+   * - ``u_ref0``
+     - MX
+     - 0, 0
+     - reference channel
+   * - ``u_ref1``
+     - MX
+     - 1,265.52, 0
+     - reference channel
+   * - ``u_ref2``
+     - R0
+     - 0, 311.34
+     - reference channel
+   * - ``u_ref3``
+     - R0
+     - 1,265.52, 311.34
+     - reference channel
+   * - ``u_raw0``
+     - MX
+     - 0, 1,017.32
+     - measurement channel
+   * - ``u_raw1``
+     - MX
+     - 1,265.52, 1,017.32
+     - measurement channel
+   * - ``u_work``
+     - R0
+     - 0, 1,328.66
+     - measurement channel
+   * - ``u_map0``
+     - R0
+     - 1,206.72, 1,328.66
+     - measurement channel
+   * - ``u_map1``
+     - R0
+     - 1,633.36, 1,328.66
+     - measurement channel
+
+The heights add up as 4 x 191.34 (macro rows) + 2 x 120 (channels) + 60 (interface band) = 1,065.36 um, which leaves 514.64 um for the center band. The map banks are lower than the 512x64 row, so their pin edge is aligned with that of ``u_work`` and the 72.56 um above them joins the interface band. The floorplan script finds the macros by their master names and places them from these rules, not from fixed numbers.
+
+Corridors
+~~~~~~~~~
+
+* Lower three rows: 2,050 - 2 x 784.48 = 480.04 um between macros, 460.04 um for cells inside the halos.
+* Top row: 2,050 - 784.48 - (2 x 416.64 + 10) = 422.24 um between macros, 402.24 um inside the halos.
+
+The macros block Metal1 to Metal4, and only Metal5, which runs horizontally, crosses them. No vertical signal can cross a macro row and there is no side gap, so every vertical route between the bands uses the corridor.
+
+Channels and tracks
+~~~~~~~~~~~~~~~~~~~
+
+Horizontal routing uses Metal3 and Metal5 at 0.42 um pitch, vertical routing Metal2 and Metal4 at 0.48 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - tracks
+     - demand
+   * - measurement channel, 120 um, busiest vertical cut (west half)
+     - 2 x 120 / 0.42 = 571
+     - about 290 (raw0 read and write 128, working bank read and write 128, addresses and controls 30), 51%
+   * - reference channel, 120 um, busiest cut
+     - 571
+     - about 150 (one bank's read bus 64, the 4:1 select output 64, address and enables 20), 26%
+   * - top-row corridor, 402 um
+     - 2 x 402 / 0.48 = 1,675
+     - about 200 (ingest write 64, aligned output 64, map output 32, controls), 12%
+   * - lower corridors, 460 um
+     - 1,916
+     - about 150 (broadcast and tap samples, addresses, estimates, map write and read), 8%
+
+Channel heights start at 120 um and are then set from the global-route congestion map. The pin access at the macro edges, not the track count, is expected to decide them.
+
+Cells
+~~~~~
+
+* The lanes form a row in the center band, fed by the broadcast from the corridor, and the measurement tap chain runs lane to lane along the row.
+* The raw read mux stands in the measurement channel beside the raw banks' output pins, with local whitespace, because the revision B change goes there.
+* Each SRAM's read register stands at its output pins.
+
+Pins
+~~~~
+
+* North edge: 175 pins (``sig_`` 69, ``aln_`` 69, ``map_`` 37) in the neighbors' order, kept in the flow's north pin order. At 2,050 um that is an average pitch of 11.7 um on the vertical layers.
+* West edge: 112 pins (AHB 90, clocks and resets 4, scan and test 18) on the center band's stretch of 514.64 um, an average pitch of 4.6 um on the horizontal layers.
+
+Power grid
+----------
+
+* Metal1 follow-pin rails on every standard cell row.
+* TopMetal1 vertical stripes, VDD and VSS in pairs across the whole core. These are the block's supply pins.
+* Metal5 horizontal stripes across each SRAM row at its pin edge, over the macro's Metal4 supply pins (VDD!, VDDARRAY!, VSS!), and sparse ones over the logic bands. Metal5 is also the only signal layer over the macros, so it carries no more grid than the SRAMs need.
+* TopMetal2 belongs to the chip and is not used.
+
+The chip feeds the TopMetal1 stripes at the crossings of its TopMetal2 straps, at the pitch stated in the integration notes. The static drop limit is 3% on each rail, counted inside the block from those feed points, and the stripe pitch and width are set from the sign-off IR analysis. The chip's own drop to the feed points is budgeted at chip level, since the drops of the two levels add.
+
+Clock tree and gating
+---------------------
+
+* The tree is built at a fanout limit of 8, which gives about 600 buffers.
+* The SRAM clock pins are planned 0.75 ns ahead of the register leaves (see SRAM timing and clock offset).
+* Clock gates (``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, test enable on ``scan_en``) stop the lanes, peak finder, map fitter and resampler outside their windows.
+* The ``clk`` leaves near the raw read mux, and the ``hclk`` leaves at the AHB register file, keep at least two free slots under the fanout limit for revision B.
+
+Scan
+----
+
+Full scan with ``sg13g2_sdfrbp`` flops, inserted after the floorplan and stitched by location after global placement:
+
+* Eight chains, seven on ``clk`` (``scan_in[6:0]``) and one on ``hclk`` (``scan_in[7]``), so no chain crosses a clock.
+* The ``clk`` chains balanced in length, and one of them passes through the raw read mux area.
+* No chain ends on a synchronizer's first stage.
+* In ``shift``, ``test_mode`` and ``scan_en`` are held at 1 by case analysis, the reset synchronizers are bypassed and the clock gates are forced open.
+
+A scan shift simulation flushes a pattern through every chain.
+
+Revision B
+----------
+
+Revision A reserves CTRL.EDGE_CLAMP, which reads as zero and ignores writes. Revision B makes the bit RW in the ``hclk`` register file, takes it into the core domain with the existing snapshot, and changes the raw read mux to use the nearest edge sample (sample 0 or 2047) instead of zero. Revision A already clamps raw word addresses to 0 to 511, so the word that holds the edge sample is in the mux whenever a tap falls outside, and the change stays inside the mux. The measurement reader keeps its zero fill in both revisions.
+
+The change is about 80 gates and two flops, one on ``hclk`` in the register file and one on ``clk`` in the snapshot. It is done as an ECO script on revision A's routed database, with the RTL change as a patch. Macros, pins, clock tree and grid stay frozen, and at most 400 cells are added or moved. Each new flop joins an existing clock leaf of its own clock, the ``hclk`` flop the ``hclk`` chain and the ``clk`` flop the nearest ``clk`` chain.
+
+Hierarchy
+---------
+
+The block is flat, so no timing or IR-drop budget is shared out between levels inside it, and the check of flat timing across a hierarchy does not apply. Revision B is the same flat block after its ECO.
+
+Verification
+------------
+
+The model and its case generator (``model/gen_cases.py``) write the signatures with known delay maps and their expected outputs into tests/cases. The generator also prints the rms difference between each round-3 map and the true delay map, which checks the algorithm rather than the RTL. With the committed seeds it is 0.03 to 0.08 samples for the smooth maps. The delay-step signature of the configuration case gives 0.30 samples with the reset configuration and 0.36 with the changed one, as a five-segment line cannot follow a step.
+
+Measured figures
+----------------
+
+The synthesized count of each unit replaces its estimate here, and the outline is fixed from the placed netlist at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - plan
+     - measured
+   * - core outline (um)
+     - 2,050 x 1,580
+     - to be measured
+   * - ingest (cells)
+     - 600
+     - to be measured
+   * - reference reader (cells)
+     - 1,400
+     - to be measured
+   * - measurement reader (cells)
+     - 1,200
+     - to be measured
+   * - correlator, 8 lanes (cells)
+     - 16,500
+     - to be measured
+   * - peak finder (cells)
+     - 1,500
+     - to be measured
+   * - map fitter (cells)
+     - 3,500
+     - to be measured
+   * - resampler (cells)
+     - 3,500
+     - to be measured
+   * - raw read mux (cells)
+     - 300
+     - to be measured
+   * - sequencer (cells)
+     - 600
+     - to be measured
+   * - aligned and map outputs (cells)
+     - 500
+     - to be measured
+   * - AHB slave and registers (cells)
+     - 900
+     - to be measured
+   * - clock-domain crossing (cells)
+     - 200
+     - to be measured
