@@ -1,0 +1,11 @@
+# SYNTHESIS
+# $(call synthesize,VIEW,OUT_DIR,LOG): flat is the netlist for layout, units the kept hierarchy for the cell count
+SYNTHESIS_SCRIPTS := tools/synth.tcl tools/unit_counts.tcl
+synthesize = gatesyn tools/synth.tcl $(1) $(2) constraints/func.sdc $(RTL) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+
+# LAYOUT
+# $(call layout,SCRIPT,LOG): one stage in a session of its own. A constraint that matches nothing only warns there, so its
+# warning fails the stage here
+LAYOUT_THREADS ?= 4
+layout = laypnr -threads $(LAYOUT_THREADS) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }; \
+	if grep -E '^\[WARNING STA-[0-9]+\] .*( not found\.| does nothing)' $(2); then echo "constraint matches nothing: $(2)"; exit 1; fi
