@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/checks.mk
 
 FLOW := build/flow
 RTL := $(sort $(wildcard rtl/*.v))
