@@ -39,6 +39,20 @@ foreach inst [$block getInsts] {
     dict lappend registers $port $inst
 }
 
+# A register without a reset has its reset pin on a tie-high cell
+proc has_reset {inst} {
+    set net [[$inst findITerm RESET_B] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tiehi* [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return [expr {[llength [$net getBTerms]] == 0 || [lsearch -exact {rst_n hresetn} [[lindex [$net getBTerms] 0] getName]] >= 0}]
+}
+
 # CHAIN ORDER
 # Registers are taken in a snake over horizontal bands, and each domain's snake is cut into equal chains
 set core [$block getCoreArea]
@@ -62,15 +76,63 @@ foreach {port count} [list clk $clk_chains hclk $hclk_chains] {
     }
 }
 
+# CHAIN ENDS
+# The last register drives scan_out in functional mode too, so it must be reset, to keep the port known after reset,
+# and must not be a synchronizer's first stage. The reset register nearest the end, in any chain of the same clock,
+# takes the last place.
+proc can_end {inst pattern} {
+    return [expr {![string match $pattern [$inst getName]] && [has_reset $inst]}]
+}
+set ends {}
+for {set index 0} {$index < [llength $chains] / 2} {incr index} {
+    set port [lindex $chains [expr {2 * $index}]]
+    set chain [lindex $chains [expr {2 * $index + 1}]]
+    if {[can_end [lindex $chain end] $synchronizer_first_stage]} {
+        lappend ends [lindex $chain end]
+        continue
+    }
+    lassign [[lindex $chain end] getLocation] end_x end_y
+    set best {}
+    set best_distance {}
+    foreach {other_port other_chain} $chains {
+        if {$other_port ne $port} {
+            continue
+        }
+        foreach inst $other_chain {
+            if {$inst in $ends || ![can_end $inst $synchronizer_first_stage]} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+            if {$best eq {} || $distance < $best_distance} {
+                set best $inst
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq {}} {
+        error "no reset register on $port can end chain $index"
+    }
+    set rebuilt {}
+    foreach {other_port other_chain} $chains {
+        set position [lsearch -exact $other_chain $best]
+        if {$position >= 0} {
+            set other_chain [lreplace $other_chain $position $position]
+        }
+        lappend rebuilt $other_port $other_chain
+    }
+    set chains $rebuilt
+    set chain [lindex $chains [expr {2 * $index + 1}]]
+    lappend chain $best
+    lset chains [expr {2 * $index + 1}] $chain
+    lappend ends $best
+}
+
 # STITCH
 set tie_masters {sg13g2_tiehi sg13g2_tielo sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set report [open $flow_dir/scan_chains.txt w]
 set index 0
 foreach {port chain} $chains {
-    # No chain may end on a synchronizer's first stage, whose output the last shift would carry straight to a port
-    while {[string match $synchronizer_first_stage [[lindex $chain end] getName]]} {
-        set chain [linsert [lrange $chain 0 end-1] 0 [lindex $chain end]]
-    }
 
     set scan_in [$block findBTerm "scan_in\[$index\]"]
     set net [$scan_in getNet]
