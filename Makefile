@@ -1,5 +1,6 @@
 include tools/tools.mk
 include tools/checks.mk
+include tools/equivalence.mk
 
 FLOW := build/flow
 RTL := $(sort $(wildcard rtl/*.v))
@@ -75,3 +76,37 @@ test-check-targets: $(FLOW)/place_detail.odb
 		--settings tests/cases/layout_targets/raw_banks_r0.tcl > $(FLOW)/logs/bad_settings.log 2>&1
 	grep -q 'u_raw0 is R0' $(FLOW)/logs/bad_settings.log
 	@echo "bad inputs rejected"
+
+# EARLY SIGN-OFF
+# Constraints and taps on the placed layout. The best verdict of such a run is SIGNOFF PARTIAL
+CI_DIR := build/ci
+signoff_run = signoff run signoff/saltation.toml $(1) > $(2) 2>&1; status=$$?; cat $(2); \
+	[ $$status = 0 ] && ! grep -q '^SIGNOFF FAIL' $(2)
+
+.PHONY: early ci
+
+early: $(FLOW)/place_detail.odb
+	@mkdir -p $(CI_DIR)
+	@$(call signoff_run,--early $(FLOW)/place_detail.def --out build/signoff/ci_early,$(CI_DIR)/early.log)
+
+# CONTINUOUS INTEGRATION
+# Every step runs, also after one has failed, and the last line counts them
+CI_FUNCTION := --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
+CI_STEPS := function ci-flow equivalence early four-state scan-shift
+
+ci:
+	@mkdir -p $(CI_DIR); passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "STEP $$step"; \
+		start=$$(date +%s); \
+		case $$step in \
+			function) $(call signoff_run,$(CI_FUNCTION),$(CI_DIR)/function.log) ;; \
+			*) $(MAKE) --no-print-directory $$step ;; \
+		esac; \
+		status=$$?; \
+		seconds=$$(( $$(date +%s) - start )); \
+		if [ $$status = 0 ]; then passed=$$((passed + 1)); result=passed; else failed=$$((failed + 1)); result=FAILED; fi; \
+		echo "STEP $$step $$result in $$seconds s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed = 0 ]
