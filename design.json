@@ -75,7 +75,8 @@
       "+test=fullscale",
       "+test=snapshot",
       "+test=ref_write_reset",
-      "+test=crossing_sweep"
+      "+test=crossing_sweep",
+      "+test=lag_sweep"
     ]
   },
   "spec": "doc/interface.rst",

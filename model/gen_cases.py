@@ -18,6 +18,8 @@ TONES = 300
 BANDWIDTH = 0.2  # cycles per sample, either side of zero
 AMPLITUDE = 28.0  # rms of I and of Q
 NOISE = 1.0  # rms of I and of Q
+SWEEP_GAIN = 3.0  # lag sweep amplitude against the reference, so about a sixth of its samples clip
+LARGE_CORRELATION = 1 << 17
 
 CTRL_ENABLE = 0x1
 CTRL_EDGE_CLAMP = 0x2
@@ -61,6 +63,20 @@ def delayed_signature(fiber, delay, seed, noise=NOISE):
     return fiber.at(n) + rng.normal(0, noise, (model.SAMPLES, 2))
 
 
+def turned_signature(fiber, delays, phases, seed):
+    """Segment k read at the constant delay delays[k] and turned by phases[k].
+
+    Sample x belongs to the last segment whose delayed start lies at or before x.
+    """
+    x = np.arange(model.SAMPLES)
+    starts = model.SEGMENT_LENGTH * np.arange(model.SEGMENTS) + np.floor(delays).astype(int)
+    segment = np.clip(np.searchsorted(starts, x, side="right") - 1, 0, model.SEGMENTS - 1)
+    values = fiber.at(x - delays[segment]) @ np.array([1, 1j])
+    turned = SWEEP_GAIN * values * np.exp(1j * phases[segment])
+    rng = np.random.default_rng(seed)
+    return np.stack([turned.real, turned.imag], axis=1) + rng.normal(0, NOISE, (model.SAMPLES, 2))
+
+
 def true_map(delay):
     return delay(8 * np.arange(model.ENTRIES) + 3.5)
 
@@ -84,6 +100,13 @@ def step(low, high, centre, width):
 def constant(value):
     def delay(n):
         return np.full(np.shape(n), value, dtype=float)
+    return delay
+
+
+def segment_steps(delays):
+    def delay(n):
+        segment = np.asarray(n, dtype=float) // model.SEGMENT_LENGTH
+        return delays[np.clip(segment, 0, model.SEGMENTS - 1).astype(int)]
     return delay
 
 
@@ -261,6 +284,34 @@ def config(cases):
     print(f"config: round 2 with the changed configuration leaves out segments {rejected}")
 
 
+def lag_sweep(cases):
+    """Round-1 peaks on every lag from -15 to 14, with large imaginary parts of both signs."""
+    core = 1
+    rising = [-15] + list(range(-15, 15)) + [14]
+    for label, lags, seed in (("up", rising, 260), ("down", rising[::-1], 261)):
+        name = f"lag_sweep_{label}"
+        rng = np.random.default_rng(seed)
+        delays = np.array(lags) + rng.uniform(-0.3, 0.3, model.SEGMENTS)
+        phases = rng.uniform(0, 2 * math.pi, model.SEGMENTS)
+        samples = quantize(turned_signature(cases.fibers[core], delays, phases, seed + 100))
+        write_hex(cases.out / f"sig_{name}.hex", model.samples_to_words(samples), 16)
+        result, _ = cases.expect("lag_sweep", name, name, samples, core, segment_steps(delays))
+        assert result["rounds"][0]["lag"] == lags, name
+
+        # imaginary parts at the peak and both neighbours
+        counts = []
+        for r in result["rounds"]:
+            assert min(r["peak"]) >= LARGE_CORRELATION, name
+            assert all(-15 <= lag <= 14 for lag in r["lag"]), name
+            around = [[r["imag"][k][lag + 16] for lag in (p - 1, p, p + 1)] for k, p in enumerate(r["lag"])]
+            negative = sum(all(v < -LARGE_CORRELATION for v in values) for values in around)
+            positive = sum(all(v > LARGE_CORRELATION for v in values) for values in around)
+            assert negative >= 4 and positive >= 4, (name, r["round"], negative, positive)
+            counts.append(f"{negative}/{positive}")
+        print(f"{name}: segments with large negative/positive imaginary parts around the peak, by round: "
+              + ", ".join(counts))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", type=Path, default=Path(__file__).resolve().parent.parent / "tests" / "cases")
@@ -273,6 +324,7 @@ def main():
     fullscale(cases)
     edges(cases)
     config(cases)
+    lag_sweep(cases)
     cases.write_list()
 
     print(f"{'expected':16s} core  map rms  map max  valid  saturated")
