@@ -320,7 +320,7 @@ The slave serves single transfers of one 32-bit word. It samples an address phas
 
 Register accesses (ID, CTRL, MIN_PEAK, OUTLIER, REF_WINDOW) complete with no wait state. A read that follows a write to the same register returns the written value. STATUS and REF accesses are carried out in the core domain through a request/acknowledge handshake, so ``ahb_hreadyout`` stays low until the core domain answers. Such an access takes at most 16 wait states while ``clk`` runs and ``rst_n`` is released.
 
-An ERROR response takes two cycles. In the first, ``ahb_hresp`` is high and ``ahb_hreadyout`` low. In the second, both are high. For an access that is refused at its address phase, the first data-phase cycle is the first ERROR cycle. For a STATUS or REF access that the core domain refuses, the wait states end with the two ERROR cycles. A refused write changes nothing, and a refused read returns zero.
+An ERROR response takes two cycles. In the first, ``ahb_hresp`` is high and ``ahb_hreadyout`` low. In the second, both are high. For an access that is refused at its address phase, the first data-phase cycle is the first ERROR cycle. For a STATUS or REF access that the core domain refuses, the wait states end with the two ERROR cycles. A refused write changes nothing, except a REF write cut short by ``rst_n`` (see Meeting requests), and a refused read returns zero.
 
 Register map
 ------------
@@ -467,8 +467,10 @@ Where two requests can meet on one address or resource, the outcome is as follow
      - ERROR, nothing written
    * - REF access that meets the first beat of a signature in the core domain
      - order free, the access is either carried out in full with OKAY or refused with ERROR
-   * - STATUS or REF access while ``rst_n`` is asserted, or ``rst_n`` asserted while it waits
-     - ERROR, the request is dropped
+   * - STATUS or REF access while ``rst_n`` is asserted
+     - ERROR, the request is dropped and nothing is written
+   * - ``rst_n`` asserted while a STATUS or REF access waits
+     - ERROR, the request is dropped. A REF write may already have reached its word, so the word holds either its old value or the written one, and no other word changes
    * - STATUS or REF access within 4 ``hclk`` cycles after ``rst_n`` is released
      - order free, either ERROR or served correctly, and served from the fifth cycle on
    * - access to an address outside the register map
