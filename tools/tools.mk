@@ -7,5 +7,7 @@ synthesize = gatesyn tools/synth.tcl $(1) $(2) constraints/func.sdc $(RTL) > $(3
 # $(call layout,SCRIPT,LOG): one stage in a session of its own. A constraint that matches nothing only warns there, so its
 # warning fails the stage here
 LAYOUT_THREADS ?= 4
+# Options of laypnr's own that the stages add to OpenROAD's commands
+export LAYOUT_OPTIONS := tools/layout_options.tcl
 layout = laypnr -threads $(LAYOUT_THREADS) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }; \
 	if grep -E '^\[WARNING STA-[0-9]+\] .*( not found\.| does nothing)' $(2); then echo "constraint matches nothing: $(2)"; exit 1; fi
