@@ -110,3 +110,83 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed = 0 ]
+
+# CLOCK TREE, ROUTING AND FINISH
+# One big run at a time, on 8 threads
+ROUTE_STAGES := $(FLOW)/cts.odb $(FLOW)/cts_repair.odb $(FLOW)/route_global.odb $(FLOW)/route_detail.odb \
+	$(FLOW)/antenna.odb $(FLOW)/final/saltation.odb $(FLOW)/reports/final.summary.txt
+$(ROUTE_STAGES): LAYOUT_THREADS := 8
+STAGE_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/stage_reports.tcl flow/timing.tcl $(CONSTRAINTS) $(LAYOUT_OPTIONS)
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MASTERS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+CELL_LEFS := $(PLATFORM)/lef/sg13g2_stdcell.lef $(foreach master,$(SRAM_MASTERS),$(SRAM_KIT)/lef/$(master).lef)
+CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(foreach master,$(SRAM_MASTERS),$(SRAM_KIT)/gds/$(master).gds)
+VIEWS := $(FLOW)/views/saltation_slow.lib $(FLOW)/views/saltation_fast.lib $(FLOW)/views/saltation.lef
+
+.PHONY: cts route final gds views flow-signoff
+
+cts: $(FLOW)/cts_repair.odb
+
+route: $(FLOW)/antenna.odb $(FLOW)/reports/congestion.png
+
+final: $(FLOW)/reports/final.summary.txt $(FLOW)/reports/route.png $(FLOW)/reports/congestion.png
+
+gds: $(FLOW)/final/saltation.gds
+
+views: $(VIEWS)
+
+# Everything that sign-off reads from the layout
+flow-signoff: final gds views
+	cat $(FLOW)/reports/*.summary.txt
+
+$(FLOW)/cts.odb: $(FLOW)/place_detail.odb flow/clock_tree.tcl flow/clock_offset.tcl $(STAGE_SCRIPTS)
+	$(call layout,flow/clock_tree.tcl,$(FLOW)/logs/cts.log)
+	grep '^CLOCK' $(FLOW)/logs/cts.log
+
+$(FLOW)/cts_repair.odb: $(FLOW)/cts.odb flow/clock_tree_repair.tcl flow/clock_offset.tcl $(STAGE_SCRIPTS)
+	$(call layout,flow/clock_tree_repair.tcl,$(FLOW)/logs/cts_repair.log)
+	grep '^CLOCK' $(FLOW)/logs/cts_repair.log
+
+# The global route writes its DEF and congestion report in any case, and its database only where detailed routing may
+# start from it
+$(FLOW)/route_global.odb: $(FLOW)/cts_repair.odb flow/global_route.tcl $(STAGE_SCRIPTS)
+	$(call layout,flow/global_route.tcl,$(FLOW)/logs/route_global.log)
+
+$(FLOW)/route_detail.odb: $(FLOW)/route_global.odb flow/detailed_route.tcl $(STAGE_SCRIPTS)
+	$(call layout,flow/detailed_route.tcl,$(FLOW)/logs/route_detail.log)
+
+$(FLOW)/antenna.odb: $(FLOW)/route_detail.odb flow/antennas.tcl $(STAGE_SCRIPTS)
+	$(call layout,flow/antennas.tcl,$(FLOW)/logs/antenna.log)
+
+$(FLOW)/final/saltation.odb: $(FLOW)/antenna.odb flow/fill.tcl $(STAGE_SCRIPTS)
+	$(call layout,flow/fill.tcl,$(FLOW)/logs/fill.log)
+
+$(FLOW)/reports/final.summary.txt: $(FLOW)/final/saltation.odb flow/final_reports.tcl flow/clock_offset.tcl $(STAGE_SCRIPTS)
+	$(call layout,flow/final_reports.tcl,$(FLOW)/logs/final_reports.log)
+	cat $(FLOW)/reports/final.clocks.txt $@
+
+# PICTURES
+$(FLOW)/reports/route.png: $(FLOW)/final/saltation.odb flow/route_pictures.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/route_pictures.tcl > $(FLOW)/logs/route_picture.log 2>&1
+
+$(FLOW)/reports/congestion.png: $(FLOW)/route_global.odb flow/congestion_picture.py
+	klayout -b -r flow/congestion_picture.py -rd def_file=$(FLOW)/route_global.def \
+		-rd report=$(FLOW)/reports/route_global.congestion.rpt -rd png=$@ -rd "lef_files=$(CELL_LEFS)" \
+		> $(FLOW)/logs/congestion_picture.log 2>&1
+
+# GDS
+$(FLOW)/final/saltation.gds: $(FLOW)/final/saltation.odb flow/gds_merge.py
+	klayout -b -r flow/gds_merge.py -rd def_file=$(FLOW)/final/saltation.def -rd gds_file=$@ -rd map_file=$(PLATFORM)/sg13g2.map \
+		-rd "lef_files=$(PLATFORM)/lef/sg13g2_tech.lef $(CELL_LEFS)" -rd "cell_files=$(CELL_GDS)" > $(FLOW)/logs/gds.log 2>&1 \
+		|| { tail -20 $(FLOW)/logs/gds.log; exit 1; }
+	tail -1 $(FLOW)/logs/gds.log
+
+# VIEWS
+# Each corner's timing model and parasitics in a session of its own
+$(FLOW)/views/saltation_%.lib: $(FLOW)/final/saltation.odb flow/views.tcl $(STAGE_SCRIPTS)
+	VIEW=$* $(call layout,flow/views.tcl,$(FLOW)/logs/views_$*.log)
+
+$(FLOW)/views/saltation.lef: $(FLOW)/final/saltation.odb flow/views.tcl $(STAGE_SCRIPTS)
+	VIEW=design $(call layout,flow/views.tcl,$(FLOW)/logs/views_design.log)

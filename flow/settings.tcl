@@ -14,7 +14,7 @@ set aspect_ratio 1.3                 ;# core width over height
 set core_margin_x 10.08              ;# die edge to core edge, a whole number of sites
 set core_margin_y 11.34              ;# the same in whole rows
 set interface_band 80.0              ;# north edge to the top macro row
-set measurement_channel 120.0
+set measurement_channel 160.0        ;# from the global-route congestion map: 120 um overflowed at the corridor
 set reference_channel 120.0
 set min_corridor 400.0               ;# narrowest corridor between the macro columns
 
@@ -38,6 +38,8 @@ set west_pin_groups {
 set rail_width 0.44
 set topmetal1_width 5.0
 set topmetal1_pitch 100.0
+set core_metal5_width 2.0
+set core_metal5_rows 26              ;# stripe pitch over the logic, even so both nets keep their rails
 set macro_metal5_width 2.0
 set macro_metal5_pitch 40.0          ;# crosses the pin-side VDD! and the VDDARRAY! stretch in both orientations
 
@@ -51,6 +53,50 @@ set scan_swap {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 set synchronizer_first_stage {*/first_stage*}
 
 # PLACEMENT
-set placement_density 0.62
+set placement_density 0.55           ;# 0.62 overflowed the corridor at global route
 set raw_read_mux_cells {u_resampler/u_raw_read_mux/*}
 set raw_read_mux_padding 2           ;# free sites beside each mux cell, room for the revision B edge clamp
+
+# CLOCK TREE
+set clock_leaf_fanout 8              ;# the Liberty fanout limit, clock nets included
+set clock_max_skew 0.10
+set sram_clock_offset 0.75           ;# SRAM clock pins ahead of the register leaves, slow corner
+set sram_clock_tolerance 0.10
+set sram_clock_aim 0.03              ;# delay is added to the SRAM tree while it is this much too early
+set sram_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
+set revision_b_fanout 6              ;# two free slots on the leaves where revision B adds a flop
+set revision_b_reach 50.0            ;# around the raw read mux cells, in um
+set revision_b_margin 100.0          ;# later repairs move registers that far
+set revision_b_hclk_cells {u_ahb_slave/*}
+set scan_tree_fanout 8
+set scan_tree_cells {sg13g2_buf_4 sg13g2_buf_8}   ;# leaves, then the levels above
+
+# TIMING REPAIR
+set tree_setup_margin 0.30           ;# global routing reads setup worse than the placement estimate
+set hold_margin 0.10                 ;# hold into the SRAM inputs needs it at sign-off
+
+# GLOBAL ROUTE
+set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set side_strip_layers {Metal1 Metal2 Metal3 Metal4}
+set route_setup_margin 0.05
+set route_gate_overflow 600          ;# tracks over the adjusted capacity, all within the reserve that the adjustments keep
+set route_gate_setup -0.20           ;# worst setup slack at global route that detailed routing may start from
+set route_gate_hold -0.02
+
+# ANTENNAS
+set antenna_diode sg13g2_antennanp
+set antenna_ratio_margin 10
+
+# DETAILED ROUTE AND FILL
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set bottom_routing_layer Metal1
+set top_routing_layer Metal5
+set antenna_rounds 3
+set route_repair_rounds 3
+
+# EXTRACTION
+set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+set corner_capacitance {slow 1.12 fast 0.88}   ;# the rules are nominal; the corners take their capacitance up and down
+
+# VIEWS
+set corner_libraries {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}}   ;# cells, SRAMs

@@ -2,10 +2,13 @@ include = "signoff/saltation.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/synth/saltation.v"
-def = "build/flow/final/saltation.def"
-gds = "build/flow/final/saltation.gds"
+synth = "$layout/synth/saltation.v"
+def = "$layout/final/saltation.def"
+gds = "$layout/final/saltation.gds"
 
 [[mode]]
 name = "func"

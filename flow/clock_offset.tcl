@@ -1,0 +1,72 @@
+# CLOCK ARRIVALS
+# Mean arrival at the register leaves against each SRAM clock pin, midway between early and late, at one corner.
+# The register mean is the one that the port budgets count from, so macros and clock gates are left out
+proc sram_clock_offsets {scene} {
+    set registers [mean_clock_arrival clk $scene]
+    set offsets {}
+    foreach pin [get_pins -hierarchical */u_macro/A_CLK] {
+        with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
+        if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+            error "no rising clk arrival at [get_full_name $pin]"
+        }
+        dict set offsets [get_full_name $pin] [expr {$registers - ($early + $late) / 2}]
+    }
+    return [list $registers $offsets]
+}
+
+# Spread of the register leaves of one clock, midway between early and late
+proc register_clock_spread {clock scene} {
+    set arrivals {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] in $::macro_masters} {
+            continue
+        }
+        with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
+        if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+            lappend arrivals [expr {($early + $late) / 2}]
+        }
+    }
+    return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
+}
+
+# REVISION B LEAVES
+# The clock leaves of the clk registers within reach of the raw read mux, and of the hclk registers of the AHB
+# register file, by net name. With buffers, a clk leaf counts where its buffer stands within reach instead
+proc revision_b_leaves {reach {by registers}} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set mux_x {}
+    set mux_y {}
+    foreach inst [get_cells $::raw_read_mux_cells] {
+        set box [[sta::sta_to_db_inst $inst] getBBox]
+        lappend mux_x [$box xMin] [$box xMax]
+        lappend mux_y [$box yMin] [$box yMax]
+    }
+    set reach [expr {int($reach * $dbu)}]
+    set box [odb::Rect [expr {[tcl::mathfunc::min {*}$mux_x] - $reach}] [expr {[tcl::mathfunc::min {*}$mux_y] - $reach}] \
+        [expr {[tcl::mathfunc::max {*}$mux_x] + $reach}] [expr {[tcl::mathfunc::max {*}$mux_y] + $reach}]]
+    set leaves {}
+    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set leaf [[$inst findITerm CLK] getNet]
+        set place $inst
+        if {$by eq "buffers"} {
+            set place [[$leaf getFirstOutput] getInst]
+        }
+        lassign [$place getLocation] x y
+        if {[$box intersects [odb::Point $x $y]]} {
+            dict set leaves [$leaf getName] $leaf
+        }
+    }
+    foreach pin [all_registers -clock hclk -edge_triggered -clock_pins] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[string match $::revision_b_hclk_cells [string map {\\ {}} [$inst getName]]]} {
+            set leaf [[$inst findITerm CLK] getNet]
+            dict set leaves [$leaf getName] $leaf
+        }
+    }
+    return $leaves
+}

@@ -1,0 +1,52 @@
+source flow/settings.tcl
+source $::env(LAYOUT_OPTIONS)
+source flow/stage_reports.tcl
+set flow_dir $::env(FLOW_DIR)
+set reports $flow_dir/reports
+file mkdir $reports
+
+source flow/corners.tcl
+read_db $flow_dir/route_global.odb
+set ::clock_tree_built 1
+source flow/timing.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers
+
+# DETAILED ROUTE
+set drc_report $reports/route_detail.drc.rpt
+detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer -verbose 1
+read_extracted_parasitics route_detail
+
+# REPAIR ON EXTRACTED WIRES
+# The detailed routes round the macros came out longer than their global estimate. Slew, setup and hold are repaired
+# on the extracted wires, and the changed nets routed again, in rounds
+proc limit_violations {} {
+    with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators -scenes slow}
+    return [regexp -all {\(VIOLATED\)} $text]
+}
+set round 0
+while {$round < $route_repair_rounds && ([report_worst_slack_at max slow] < 0 || [report_worst_slack_at min fast] < 0
+        || [limit_violations] > 0)} {
+    incr round
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin 0
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_route -end_incremental
+    set drc_report $reports/route_detail.round$round.drc.rpt
+    detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_routing_layer \
+        -top_routing_layer $top_routing_layer -verbose 1
+    read_extracted_parasitics route_detail
+    puts [format "ROUTE repair round %d: setup %.3f ns, hold %.3f ns, %d slew and load violations" $round \
+        [report_worst_slack_at max slow] [report_worst_slack_at min fast] [limit_violations]]
+}
+set drc [count_drc $drc_report]
+set antennas [check_antennas -report_file $reports/route_detail.antenna.rpt]
+
+# The database and DEF are written before the last extraction, which drops the router's patches
+write_db $flow_dir/route_detail.odb
+write_def $flow_dir/route_detail.def
+
+read_extracted_parasitics route_detail
+write_stage_reports route_detail "extracted" "$drc router violations, $antennas antenna violations, $round repair rounds"

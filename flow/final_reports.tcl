@@ -1,0 +1,56 @@
+source flow/settings.tcl
+source $::env(LAYOUT_OPTIONS)
+source flow/stage_reports.tcl
+set flow_dir $::env(FLOW_DIR)
+set reports $flow_dir/reports
+
+source flow/corners.tcl
+read_db $flow_dir/final/saltation.odb
+set ::clock_tree_built 1
+source flow/timing.tcl
+set_propagated_clock [all_clocks]
+source flow/clock_offset.tcl
+read_extracted_parasitics final
+set block [ord::get_db_block]
+
+# ROUTING AND ANTENNAS
+set drc [count_drc $reports/[expr {[file exists $reports/antenna.drc.rpt] ? "antenna" : "route_detail"}].drc.rpt]
+set antennas [check_antennas -report_file $reports/final.antenna.rpt]
+check_placement
+
+# CLOCKS
+set channel [open $reports/final.clocks.txt w]
+foreach scene {slow fast} {
+    lassign [sram_clock_offsets $scene] registers offsets
+    set values [dict values $offsets]
+    puts $channel [format "%s: SRAM clock pins %.3f to %.3f ns ahead of the clk register mean %.3f ns" $scene \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $registers]
+    foreach clock {clk hclk} {
+        lassign [register_clock_spread $clock $scene] early late count
+        puts $channel [format "%s: %s arrives at its %d registers from %.3f to %.3f ns, a spread of %.3f ns" $scene $clock \
+            $count $early $late [expr {$late - $early}]]
+    }
+}
+foreach {pin value} [lindex [sram_clock_offsets slow] 1] {
+    puts $channel [format "slow: %-22s %.3f ns ahead" $pin $value]
+}
+close $channel
+report_clock_skew -scenes slow > $reports/final.skew.rpt
+report_clock_skew -hold -scenes fast >> $reports/final.skew.rpt
+
+# REVISION B LEAF SLOTS
+# The revision B flop joins a leaf whose buffer stands near the raw read mux. Registers that repairs moved near it
+# after the tree was built can sit on other leaves, which are not counted
+set leaves [revision_b_leaves $revision_b_reach buffers]
+set short_leaves 0
+dict for {name net} $leaves {
+    if {[llength [$net getITerms]] - 1 > $revision_b_fanout} {
+        incr short_leaves
+    }
+}
+set slots_line "[dict size $leaves] revision B leaves, $short_leaves of them over $revision_b_fanout loads"
+
+set clock_line [format "SRAM offset %.3f ns slow, %.3f ns fast" \
+    [tcl::mathop::/ [tcl::mathop::+ {*}[dict values [lindex [sram_clock_offsets slow] 1]]] 9.0] \
+    [tcl::mathop::/ [tcl::mathop::+ {*}[dict values [lindex [sram_clock_offsets fast] 1]]] 9.0]]
+write_stage_reports final "extracted" "$drc router violations, $antennas antenna violations, $clock_line, $slots_line"

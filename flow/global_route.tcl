@@ -1,0 +1,96 @@
+source flow/settings.tcl
+source $::env(LAYOUT_OPTIONS)
+source flow/stage_reports.tcl
+set flow_dir $::env(FLOW_DIR)
+set reports $flow_dir/reports
+file mkdir $reports
+
+source flow/corners.tcl
+read_db $flow_dir/cts_repair.odb
+set ::clock_tree_built 1
+source flow/timing.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers
+set_placement_padding -instances [get_cells $raw_read_mux_cells] -left $raw_read_mux_padding -right $raw_read_mux_padding
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SIDE STRIPS
+# The die margin beside the macro columns is closed to the layers that the macros block. Left open, the router led
+# the buses between the bands through these 10 um strips and overflowed them, where the floorplan plans the corridor
+set die [$block getDieArea]
+set tech [ord::get_db_tech]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set low [expr {[$box yMin] - int($macro_halo * $dbu)}]
+    set high [expr {[$box yMax] + int($macro_halo * $dbu)}]
+    if {[$box xMin] - [$die xMin] <= 2 * int($core_margin_x * $dbu)} {
+        set strip [list [$die xMin] $low [$box xMin] $high]
+    } elseif {[$die xMax] - [$box xMax] <= 2 * int($core_margin_x * $dbu)} {
+        set strip [list [$box xMax] $low [$die xMax] $high]
+    } else {
+        continue
+    }
+    foreach layer $side_strip_layers {
+        odb::dbObstruction_create $block [$tech findLayer $layer] {*}$strip
+    }
+}
+
+# GLOBAL ROUTE
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -verbose -congestion_report_file $reports/route_global.congestion.rpt
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $reports/route_global.setup_before_repair.rpt
+
+# REPAIR AT GLOBAL ROUTE
+# The routes are made anew after the repair, since an incremental update of so many nets left more overflow. The
+# new routes move some slacks again, and small repairs mend those incrementally, with the antennas, in rounds
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -allow_congestion -verbose -congestion_report_file $reports/route_global.congestion.rpt
+estimate_parasitics -global_routing
+
+set antenna_before [check_antennas]
+set round 0
+while {$round == 0 || ($round < $route_repair_rounds && [report_worst_slack_at max slow] < 0)} {
+    incr round
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $route_setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+check_placement
+
+set antenna_after [check_antennas -report_file $reports/route_global.antenna.rpt]
+
+# OVERFLOW
+# The congestion report lists each gcell edge over its capacity with the tracks that it lacks
+set overflow 0
+set channel [open $reports/route_global.congestion.rpt]
+foreach count [regexp -all -inline {congestion:[0-9]+} [read $channel]] {
+    incr overflow [string range $count 11 end]
+}
+close $channel
+
+write_stage_reports route_global "global routes" "overflow $overflow tracks, antenna violations $antenna_before before repair, $antenna_after after"
+write_def $flow_dir/route_global.def
+
+# Detailed routing starts only from a route with setup and hold nearly met and next to no overflow. What is left
+# lies within the share of the lower layers that the adjustments keep back for the detailed router
+set setup [report_worst_slack_at max slow]
+set hold [report_worst_slack_at min fast]
+if {$overflow > $route_gate_overflow || $setup < $route_gate_setup || $hold < $route_gate_hold} {
+    error "global route not ready for detailed routing: overflow $overflow, setup $setup ns, hold $hold ns"
+}
+
+write_db $flow_dir/route_global.odb
