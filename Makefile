@@ -154,7 +154,7 @@ $(FLOW)/cts_repair.odb: $(FLOW)/cts.odb flow/clock_tree_repair.tcl flow/clock_of
 $(FLOW)/route_global.odb: $(FLOW)/cts_repair.odb flow/global_route.tcl $(STAGE_SCRIPTS)
 	$(call layout,flow/global_route.tcl,$(FLOW)/logs/route_global.log)
 
-$(FLOW)/route_detail.odb: $(FLOW)/route_global.odb flow/detailed_route.tcl $(STAGE_SCRIPTS)
+$(FLOW)/route_detail.odb: $(FLOW)/route_global.odb flow/detailed_route.tcl flow/limit_eco.tcl $(STAGE_SCRIPTS)
 	$(call layout,flow/detailed_route.tcl,$(FLOW)/logs/route_detail.log)
 
 $(FLOW)/antenna.odb: $(FLOW)/route_detail.odb flow/antennas.tcl $(STAGE_SCRIPTS)
@@ -190,3 +190,22 @@ $(FLOW)/views/saltation_%.lib: $(FLOW)/final/saltation.odb flow/views.tcl $(STAG
 
 $(FLOW)/views/saltation.lef: $(FLOW)/final/saltation.odb flow/views.tcl $(STAGE_SCRIPTS)
 	VIEW=design $(call layout,flow/views.tcl,$(FLOW)/logs/views_design.log)
+
+# SIGN-OFF
+# The whole level from a clean checkout: the layout, the sign-off command, and the project's own checks of what the
+# command does not judge. The command's verdict must be SIGNOFF PASS or SIGNOFF OPEN (every miss listed as pending)
+SIGNOFF_JOBS ?= 10
+SIGNOFF_OUT := build/signoff/saltation
+
+.PHONY: signoff own-checks
+
+signoff: flow-signoff
+	@mkdir -p $(CI_DIR)
+	signoff run signoff/saltation.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > $(CI_DIR)/signoff.log 2>&1; status=$$?; \
+		tail -40 $(CI_DIR)/signoff.log; [ $$status = 0 ] && grep -qE '^SIGNOFF (PASS|OPEN)' $(CI_DIR)/signoff.log
+	$(MAKE) --no-print-directory own-checks
+
+own-checks: flow-signoff
+	$(MAKE) --no-print-directory four-state-layout scan-shift SCAN_LAYOUT=$(FLOW)/final/saltation.odb
+	python3 scripts/check_layout_targets.py --def $(FLOW)/final/saltation.def --settings flow/settings.tcl
+	cat $(FLOW)/reports/final.clocks.txt

@@ -63,7 +63,7 @@ while {[llength $level_items] > $scan_tree_fanout} {
     foreach group [spatial_groups $level_items $scan_tree_fanout] {
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $scan_tree_cells [expr {$level ? 1 : 0}]]] \
             scan_en_tree_${level}_$index]
-        set net [odb::dbNet_create $block scan_en_tree_${level}_$index]
+        set net [odb::dbNet_create $block scan_en_net_${level}_$index]
         [$buffer findITerm X] connect $net
         set x 0
         set y 0
@@ -134,7 +134,7 @@ proc split_clock_net {net limit} {
 
     incr ::split_count
     set clone [odb::dbInst_create $block [$inst getMaster] "clock_split_$::split_count"]
-    set clone_net [odb::dbNet_create $block "clock_split_$::split_count"]
+    set clone_net [odb::dbNet_create $block "clock_split_net_$::split_count"]
     $clone_net setSigType CLOCK
     [$clone findITerm [[$input getMTerm] getName]] connect $parent
     [$clone findITerm [[$driver getMTerm] getName]] connect $clone_net

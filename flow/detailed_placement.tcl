@@ -7,6 +7,51 @@ source flow/timing.tcl
 set_routing_layers -signal $signal_layers
 set_placement_padding -instances [get_cells $raw_read_mux_cells] -left $raw_read_mux_padding -right $raw_read_mux_padding
 
+# BANK INPUT DRIVERS
+# A bank input whose driver stands beyond the macro, on the side away from its pins, has its wire taken round the
+# macro, far over the slew limit (a mask register of u_work with a constant input was placed so), and its clock leaf
+# later did the same. Such a driver is moved beside the pin, outside the halo, and legalized with the rest
+set block [ord::get_db_block]
+set halo_dbu [expr {int(round(($macro_halo + 8.0) * [$block getDbUnitsPerMicron]))}]
+set moved_drivers 0
+foreach bank [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$bank getMaster] getName]]} {
+        continue
+    }
+    set box [$bank getBBox]
+    set pins_up [expr {[$bank getOrient] eq "MX"}]
+    foreach iterm [$bank getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [string match A_BIST* $name] || $name eq "A_CLK"} {
+            continue
+        }
+        # Only the pin's own driver moves. Moving the buffers and registers behind it as well filled the channels
+        # (11,487 to 21,062 tracks of overflow at global route)
+        set pin_box [$iterm getBBox]
+        set net [$iterm getNet]
+        while {$net ne "NULL"} {
+            set driver {}
+            foreach driver_iterm [$net getITerms] {
+                if {[$driver_iterm isOutputSignal]} {
+                    set driver [$driver_iterm getInst]
+                }
+            }
+            if {$driver eq {} || [$driver isFixed] || [string match sg13g2_tie* [[$driver getMaster] getName]]} {
+                break
+            }
+            lassign [$driver getLocation] x y
+            set first [expr {$net eq [$iterm getNet]}]
+            if {$first && !($pins_up ? ($y >= [$box yMin]) : ($y <= [$box yMax]))} {
+                set y [expr {$pins_up ? [$box yMax] + $halo_dbu : [$box yMin] - $halo_dbu}]
+                $driver setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $y
+                incr moved_drivers
+            }
+            set net NULL
+        }
+    }
+}
+puts "PLACEMENT $moved_drivers bank input drivers moved to their pins' side"
+
 # DETAILED PLACEMENT
 detailed_placement
 check_placement

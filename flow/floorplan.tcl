@@ -31,9 +31,13 @@ set core_area [expr {($cell_area * (1.0 + $implementation_allowance) + $macro_ar
 set site [[lindex [[ord::get_db] getLibs] 0] findSite CoreSite]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set rows [expr {int(round(sqrt($core_area / $aspect_ratio) / $row_height))}]
+set sized_rows [expr {int(round(sqrt($core_area / $aspect_ratio) / $row_height))}]
+set sized_sites [expr {int(round($core_area / ($sized_rows * $row_height) / $site_width))}]
+puts [format "FLOORPLAN the netlist sizes the core at %d rows of %d sites" $sized_rows $sized_sites]
+
+# The outline was fixed at RTL freeze. Sizing from a later netlist is printed above for comparison only
+lassign $frozen_core_rows_sites rows sites
 set core_height [expr {$rows * $row_height}]
-set sites [expr {int(round($core_area / $core_height / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 
 # The two macro columns and the narrowest corridor must fit, in the lower rows and in the top row

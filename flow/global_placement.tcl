@@ -15,6 +15,10 @@ if {$pass eq "initial"} {
     set stage place_initial
 } else {
     global_placement -timing_driven -density $placement_density
+
+    # Every port gets a buffer of its own, as the port check asks. The AHB decode reads the bus
+    # in its address phase, so those inputs would otherwise drive gates directly
+    buffer_ports -inputs -outputs
     estimate_parasitics -placement
     repair_design
     set stage place_global

@@ -49,8 +49,10 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap
 
 # REPAIR AT GLOBAL ROUTE
 # The routes are made anew after the repair, since an incremental update of so many nets left more overflow. The
-# new routes move some slacks again, and small repairs mend those incrementally, with the antennas, in rounds
-repair_design
+# new routes move some slacks again, and small repairs mend those incrementally, with the antennas, in rounds.
+# Slew and load keep a margin here, since the detailed routes of the long read-data nets came out longer and their
+# drivers then missed the limits with no room left to buffer them
+repair_design -slew_margin $route_limit_margin -cap_margin $route_limit_margin
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -36,6 +36,8 @@ set placement [dict create \
     u_raw0 [list west $raw_y] u_raw1 [list east $raw_y] \
     u_work [list west $top_y] u_map0 [list east_second $top_y] u_map1 [list east $top_y]]
 
+# u_map0 stands one halo west of u_map1: abutted, the two macros' edge shapes broke the Metal1 spacing and n-well
+# rules of the kit's deck
 dict for {unit where} $placement {
     lassign $where side y
     set inst [dict get $banks $unit]
@@ -43,7 +45,7 @@ dict for {unit where} $placement {
     switch $side {
         west { set x $core_lx }
         east { set x [expr {$core_ux - $width}] }
-        east_second { set x [expr {$core_ux - 2 * $width}] }
+        east_second { set x [expr {$core_ux - 2 * $width - $macro_halo}] }
     }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [dict get $macro_orientation $unit] -exact
     $inst setPlacementStatus FIRM

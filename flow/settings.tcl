@@ -9,6 +9,7 @@ set dont_use_cells {sg13g2_sighold sg13g2_lgcp_1 sg13g2_dlhq_* sg13g2_dlhr_* sg1
 
 # FLOORPLAN
 set target_utilization 0.52          ;# cells and macros over the core
+set frozen_core_rows_sites {427 4380}   ;# 2102.40 x 1614.06 um, from the netlist at RTL freeze
 set implementation_allowance 0.08    ;# scan, clock tree and repair on top of the synthesized cells
 set aspect_ratio 1.3                 ;# core width over height
 set core_margin_x 10.08              ;# die edge to core edge, a whole number of sites
@@ -60,6 +61,7 @@ set raw_read_mux_padding 2           ;# free sites beside each mux cell, room fo
 # CLOCK TREE
 set clock_leaf_fanout 8              ;# the Liberty fanout limit, clock nets included
 set clock_max_skew 0.10
+set clock_sink_slew 0.20              ;# slow corner; the clock check allows 150 ps at the typical one
 set sram_clock_offset 0.75           ;# SRAM clock pins ahead of the register leaves, slow corner
 set sram_clock_tolerance 0.10
 set sram_clock_aim 0.03              ;# delay is added to the SRAM tree while it is this much too early
@@ -79,6 +81,11 @@ set hold_margin 0.10                 ;# hold into the SRAM inputs needs it at si
 set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 set side_strip_layers {Metal1 Metal2 Metal3 Metal4}
 set route_setup_margin 0.05
+set eco_buffer_cell sg13g2_buf_8      ;# last slew and load violations after detailed routing
+set eco_sram_slew_aim 0.48           ;# ns at SRAM inputs, against the kit's 0.60
+set eco_clock_slew_aim 0.20          ;# ns at register clock pins, slow corner
+set eco_clock_buffer_cell sg13g2_buf_8
+set route_limit_margin 30            ;# percent of slew and load limits kept at global route
 set route_gate_overflow 600          ;# tracks over the adjusted capacity, all within the reserve that the adjustments keep
 set route_gate_setup -0.20           ;# worst setup slack at global route that detailed routing may start from
 set route_gate_hold -0.02
