@@ -66,7 +66,7 @@ The plan was reviewed from the requirements and the plan alone, by working concr
      - The estimate had no room for implementation cells. SRAM input hold needs about one delay cell a pin on up to 591 pins, plus tie cells for 1,148 BIST pins and about 600 clock buffers.
      - minor
      - Allowance of about 2,500 cells, SRAM clock offset, shared tie cells.
-     - placed cell count, and hold at both corners in sign-off (not yet run)
+     - placed cell count and hold at both corners in the full sign-off run (run R5 of the run table): hold slack at the fast corner stays positive with the SRAM clocks about 0.7 ns early
    * - R12
      - Revision B's new ``hclk`` flop had no free clock-leaf slot at the register file, and the nearest chain could have been a ``clk`` chain.
      - minor

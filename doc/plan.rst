@@ -681,7 +681,7 @@ Horizontal routing uses Metal3 and Metal5 at 0.42 um pitch, vertical routing Met
      - 1,916
      - about 150 (broadcast and tap samples, addresses, estimates, map write and read), 8%
 
-Channel heights start at 120 um and are then set from the global-route congestion map. The pin access at the macro edges, not the track count, is expected to decide them.
+Channel heights start at 120 um and are then set from the global-route congestion map. The pin access at the macro edges, not the track count, is expected to decide them. The first global routes overflowed at the mouth of the corridor in the measurement channel, which carries the raw, working and map banks' buses and the raw read mux, so that channel was raised to 160 um. The reference channel stayed at about 119 um. Global route also pushed buses through the 10 um strips between the macro columns and the die edge, so Metal1 to Metal4 are blocked there and the corridor carries them as planned.
 
 Cells
 ~~~~~
@@ -746,7 +746,7 @@ The model and its case generator (``model/gen_cases.py``) write the signatures w
 Measured figures
 ----------------
 
-The synthesized count of each unit replaces its estimate here, and the outline is fixed from the placed netlist at RTL freeze.
+We froze the RTL once the first full sign-off runs had passed the bench, coverage, mutants, gate-level simulation, equivalence and the RTL check. The unit counts below come from the synthesis of the frozen RTL with each module kept (``make synth`` writes them to ``build/flow/synth/synth_units.txt``), and the outline from the flat netlist of the same RTL.
 
 .. list-table::
    :header-rows: 1
@@ -754,42 +754,49 @@ The synthesized count of each unit replaces its estimate here, and the outline i
    * - figure
      - plan
      - measured
-   * - core outline (um)
+   * - core (um)
      - 2,050 x 1,580
-     - to be measured
+     - 2,102.40 x 1,614.06 (427 rows of 4,380 sites), aspect 1.303
+   * - die (um)
+     - not planned
+     - 2,122.56 x 1,636.74, area 3,474,079 um2
+   * - utilization at the floorplan, cells and macros over the core
+     - 52%
+     - 53.2% after the scan swap
    * - ingest (cells)
      - 600
-     - to be measured
-   * - reference reader (cells)
-     - 1,400
-     - to be measured
-   * - measurement reader (cells)
-     - 1,200
-     - to be measured
-   * - correlator, 8 lanes (cells)
-     - 16,500
-     - to be measured
-   * - peak finder (cells)
-     - 1,500
-     - to be measured
+     - 199
+   * - correlation engine: reference reader, measurement reader, 8 lanes and peak finder (cells)
+     - 20,600
+     - 17,210
    * - map fitter (cells)
      - 3,500
-     - to be measured
-   * - resampler (cells)
-     - 3,500
-     - to be measured
-   * - raw read mux (cells)
-     - 300
-     - to be measured
+     - 4,271
+   * - resampler with the raw read mux (cells)
+     - 3,800
+     - 6,448
    * - sequencer (cells)
      - 600
-     - to be measured
+     - 86
    * - aligned and map outputs (cells)
      - 500
-     - to be measured
+     - 1,017
    * - AHB slave and registers (cells)
      - 900
-     - to be measured
-   * - clock-domain crossing (cells)
+     - 431
+   * - clock-domain crossing: both access units and synchronizers (cells)
      - 200
-     - to be measured
+     - 1,258
+   * - SRAM wrappers, port and read registers of nine banks (cells)
+     - not planned
+     - 4,126
+   * - synthesized total, flat (cells)
+     - 30,700
+     - 35,421 (33,276 without buffers and ties)
+   * - placed total after scan, tree, repair and ECO (cells)
+     - 33,200
+     - 45,232 with fill excluded
+
+The resampler is larger than planned because two samples a cycle need four four-tap channels, each about 1,100 cells, and the SRAM wrappers' port and read registers were not in the estimate. ``LANES`` stays at 8, the smallest count that meets the frame budget. The design is therefore above the planned 31,000 placed cells at the lowest legal lane count, and no logic was added or removed to move the count.
+
+The outline is fixed in the flow settings as 427 rows of 4,380 sites. The floorplan script still prints what the current netlist would give, for comparison.
