@@ -207,5 +207,5 @@ signoff: flow-signoff
 
 own-checks: flow-signoff
 	$(MAKE) --no-print-directory four-state-layout scan-shift SCAN_LAYOUT=$(FLOW)/final/saltation.odb
-	python3 scripts/check_layout_targets.py --def $(FLOW)/final/saltation.def --settings flow/settings.tcl
+	python3 scripts/check_layout_targets.py --routed --def $(FLOW)/final/saltation.def --settings flow/settings.tcl
 	cat $(FLOW)/reports/final.clocks.txt

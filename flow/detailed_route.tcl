@@ -44,8 +44,6 @@ while {$round < $route_repair_rounds && ([report_worst_slack_at max slow] < 0 ||
 source flow/limit_eco.tcl
 if {$eco_round > 0} {
     set drc_report $reports/route_detail.eco$eco_round.drc.rpt
-} elseif {$clock_buffers > 0} {
-    set drc_report $reports/route_detail.eco_clock.drc.rpt
 }
 set drc [count_drc $drc_report]
 set antennas [check_antennas -report_file $reports/route_detail.antenna.rpt]
@@ -55,4 +53,4 @@ write_db $flow_dir/route_detail.odb
 write_def $flow_dir/route_detail.def
 
 read_extracted_parasitics route_detail
-write_stage_reports route_detail "extracted" "$drc router violations, $antennas antenna violations, $round repair rounds, $eco_buffers ECO buffers, $clock_buffers ECO clock buffers"
+write_stage_reports route_detail "extracted" "$drc router violations, $antennas antenna violations, $round repair rounds, $eco_buffers ECO buffers"

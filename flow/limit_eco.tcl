@@ -47,47 +47,6 @@ proc load_location {pin_name} {
     return [list $x [expr {[$macro yMin] / double($dbu) - $macro_halo - 4.0}]]
 }
 
-# CLOCK SINK ECO
-# A register left beyond a macro from its clock leaf gets its clock round the macro, and its clock pin's slew breaks
-# the clock check (150 ps at the typical corner). The far sinks of such a leaf get a clock buffer of their own beside
-# them, which keeps the rest of the tree as it is
-set clock_buffers 0
-set far_sinks {}
-foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_register_clock == 1"] {
-    if {[get_property $pin slew_max] > $eco_clock_slew_aim} {
-        dict lappend far_sinks [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
-    }
-}
-if {[dict size $far_sinks] > 0} {
-    global_route -start_incremental
-    dict for {net pins} $far_sinks {
-        set xs {}
-        set ys {}
-        foreach name $pins {
-            lassign [load_location $name] x y
-            lappend xs $x
-            lappend ys $y
-        }
-        set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
-        set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
-        # The tree is held with dont_touch against later repairs, and let go for this one edit
-        unset_dont_touch [get_nets $net]
-        set buffer [insert_buffer -buffer_cell $eco_clock_buffer_cell -load_pins [get_pins $pins] -location [list $x $y] \
-            -buffer_name eco_clock -net_name eco_clock_net]
-        set_dont_touch [get_nets $net]
-        set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells [get_full_name $buffer]] -filter "direction == output"]]
-        incr clock_buffers
-        puts "ECO clock buffer for [llength $pins] sinks of $net"
-    }
-    detailed_placement
-    global_route -end_incremental
-    detailed_route -output_drc $reports/route_detail.eco_clock.drc.rpt -bottom_routing_layer $bottom_routing_layer \
-        -top_routing_layer $top_routing_layer -verbose 1
-    read_extracted_parasitics route_detail
-}
-puts [format "ECO %d clock buffers, setup %.3f ns, hold %.3f ns, %d pins over their limits" $clock_buffers \
-    [report_worst_slack_at max slow] [report_worst_slack_at min fast] [llength [limit_violators]]]
-
 # A driver over its load limit is first given the next drive strength of its own cell, since a buffer beside a read
 # register found no room in the packed rows at the bank and was legalized far away
 proc eco_upsize {pin_name} {

@@ -83,8 +83,6 @@ set side_strip_layers {Metal1 Metal2 Metal3 Metal4}
 set route_setup_margin 0.05
 set eco_buffer_cell sg13g2_buf_8      ;# last slew and load violations after detailed routing
 set eco_sram_slew_aim 0.48           ;# ns at SRAM inputs, against the kit's 0.60
-set eco_clock_slew_aim 0.20          ;# ns at register clock pins, slow corner
-set eco_clock_buffer_cell sg13g2_buf_8
 set route_limit_margin 30            ;# percent of slew and load limits kept at global route
 set route_gate_overflow 600          ;# tracks over the adjusted capacity, all within the reserve that the adjustments keep
 set route_gate_setup -0.20           ;# worst setup slack at global route that detailed routing may start from

@@ -172,7 +172,7 @@ def inside(component, box, dbu):
 
 
 # FLOORPLAN
-def check_floorplan(design, sizes, settings):
+def check_floorplan(design, sizes, settings, routed):
     dbu = design["dbu"]
     die_lx, die_ly, die_ux, die_uy = (v / dbu for v in design["die"])
     if not design["rows"]:
@@ -199,7 +199,8 @@ def check_floorplan(design, sizes, settings):
             continue
         area += sizes[master][0] * sizes[master][1]
     utilization = area / core_area
-    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
+    # The target is the starting utilization; the routed layout adds the tree, repair and ECO cells
+    if not routed and abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
         fail(f"floorplan: utilization {100 * utilization:.1f}%, the target is {100 * UTILIZATION:.0f}% +/- {100 * UTILIZATION_TOLERANCE:.0f}")
     print(f"core {core_ux - core_lx:.2f} x {core_uy - core_ly:.2f} um, aspect {aspect:.3f}, utilization {100 * utilization:.1f}%")
 
@@ -239,8 +240,9 @@ def check_floorplan(design, sizes, settings):
                     fail(f"macros: {unit} and {other} overlap")
     if not all(unit in macros for unit in ORIENTATION):
         return None
-    if abs(macros["u_map0"]["box"][2] - macros["u_map1"]["box"][0]) > 0.01:
-        fail("macros: u_map0 does not stand beside u_map1")
+    halo = float(settings.get("macro_halo", "0"))
+    if abs(macros["u_map1"]["box"][0] - macros["u_map0"]["box"][2] - halo) > 0.01:
+        fail(f"macros: u_map0 does not stand one halo ({halo} um) west of u_map1")
     if abs(macros["u_ref0"]["box"][1] - core_ly) > 0.01:
         fail("macros: u_ref0 is not flush with the south core edge")
     bottoms = []
@@ -447,6 +449,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", action="append", required=True, help="flow settings; later files override earlier ones")
     parser.add_argument("--north", help="north pin list; default: the settings' north_pin_file")
+    parser.add_argument("--routed", action="store_true", help="a routed layout: utilization is printed, not judged")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -460,7 +463,7 @@ def main():
     lefs += [os.path.join(settings.get("sram_dir", ""), "lef", f"{master}.lef") for master in masters]
     sizes = read_sizes(lefs)
 
-    floorplan = check_floorplan(design, sizes, settings)
+    floorplan = check_floorplan(design, sizes, settings, arguments.routed)
     check_pins(design, north_order, floorplan)
     check_scan(design, settings, floorplan)
     check_wires(design)
