@@ -8,25 +8,29 @@ and resets, and the rules that the chip must keep.
 Views
 -----
 
-``make views`` writes the hand-off views of a revision into ``build/flow/views/``:
+``make views`` writes the hand-off views of a revision into ``build/flow/views/``, and ``make gds`` the layout into
+``build/flow/final/``:
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - content
-   * - ``saltation.gds``
-     - layout, standard cells and SRAMs merged, pins on their drawing and pin datatypes
-   * - ``saltation.lef``
-     - abstract with pins, obstructions on Metal1 to TopMetal1 and the TopMetal1 supply stripes
-   * - ``saltation_<corner>.lib``
-     - timing model of one corner, written in a session with only that corner loaded
-   * - ``saltation.v``
-     - final netlist with scan
-   * - ``saltation_<corner>.spef``
-     - extracted parasitics of one corner
-   * - ``saltation_func.sdc``, ``saltation_shift.sdc``
-     - the block's constraints of each mode
+   * - ``final/saltation.gds``
+     - layout, standard cells and SRAMs merged by KLayout
+   * - ``views/saltation.lef``
+     - abstract with pins and obstructions
+   * - ``views/saltation_slow.lib``, ``views/saltation_fast.lib``
+     - timing model of one corner each, written in a session with only that corner loaded and without the driving
+       cell on the clock ports
+   * - ``views/saltation.v``, ``views/saltation_powered.v``
+     - final netlist with scan, without and with supply pins
+   * - ``views/saltation_slow.spef``, ``views/saltation_fast.spef``
+     - extracted parasitics of each corner
+   * - ``views/saltation.sdc``
+     - the block's functional constraints as the layout was timed
+
+No typical-corner timing model is written yet.
 
 Figures taken from an SRAM's Liberty are as good as the kit's views. The kit ships each SRAM with slow, typical and
 fast views, so no figure here rests on a typical-only model.
@@ -53,9 +57,12 @@ Supplies
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal, with the SRAMs' ``VDD!`` and ``VDDARRAY!`` on
 ``VDD``. The supply pins are the TopMetal1 stripes. The chip feeds them from TopMetal2 straps at their crossings with
-the stripes; the block's static drop limit of 3% per rail is counted from those feed points, and the chip's own drop
+the stripes. The block's static drop limit of 3% per rail is counted from those feed points, and the chip's own drop
 to them must be budgeted at chip level, since the two add. TopMetal2 belongs to the chip and the block draws nothing
 on it.
+
+The strap pitch is not fixed yet. Until it is, the block's drop (0.09% in run R5, 34.5 mW at 115 MHz) is measured with
+every stripe fed along its length, which reads lower than the real feed points will.
 
 Clocks, resets and test
 -----------------------

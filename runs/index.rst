@@ -44,3 +44,57 @@ ideal clocks.
      - not run
      - unchanged
      - :doc:`p3_scan_chain_ends`
+   * - R1
+     - 57a24c7
+     - GDS, full sign-off
+     - +0.030 / 0.00 (flow)
+     - +0.135 (flow)
+     - 352
+     - 0 router, 103 deck
+     - 758,706 (45,889)
+     - :doc:`r1_first_route`
+   * - R2
+     - not committed
+     - global route only (five tries)
+     - not kept
+     - not kept
+     - 7,561 to 24,251
+     - not run
+     - not kept
+     - :doc:`r1_first_route`
+   * - R3
+     - not committed, the tree before f138002
+     - GDS, full sign-off
+     - +0.834 / 0.00 (sign-off)
+     - +0.136 (sign-off)
+     - 553
+     - 0 router, 0 deck
+     - 753,673 (45,574)
+     - :doc:`r1_first_route`
+   * - R4
+     - f138002
+     - GDS, full sign-off
+     - +0.243 / 0.00 (flow)
+     - -0.019 (sign-off)
+     - 414
+     - 0 router
+     - 746,646 (45,232)
+     - :doc:`r1_first_route`
+   * - R5
+     - 36e1135
+     - GDS, full sign-off
+     - +0.403 / 0.00 (sign-off)
+     - +0.053 (sign-off)
+     - 414
+     - 0 router, 0 deck
+     - 746,408 (45,222)
+     - :doc:`r5_signoff`
+   * - R6
+     - not committed
+     - routed, part of sign-off
+     - +0.193 / 0.00 (flow)
+     - +0.101 (flow)
+     - 617
+     - 0 router
+     - 757,744 (46,523)
+     - :doc:`r5_signoff`
