@@ -98,3 +98,12 @@ ideal clocks.
      - 0 router
      - 757,744 (46,523)
      - :doc:`r5_signoff`
+   * - R7
+     - not committed
+     - routed
+     - -1.487 / -11.88 (flow)
+     - +0.036 (flow)
+     - 414
+     - 0 router
+     - not kept
+     - :doc:`r5_signoff`

@@ -41,5 +41,12 @@ affected registers hold constants or feed the SRAMs, whose clock is early anyway
 R6 tried narrower leaf clusters (60 um, under the smallest macro's height), so that no leaf could serve both sides of a
 bank. Global route overflowed by 617 tracks against a gate of 600, and with the gate raised to 700 the routed layout
 read 674 ps at 37 pins, five SRAM input pins over their slew limit (0.898 ns at ``u_map1/u_macro/A_BM[31]``) and
-``hresetn`` without a port buffer. We returned to R5. The next attempt should place the SRAM port registers of each
+``hresetn`` without a port buffer. We returned to R5.
+
+R7 moved each register whose clock pin read over 0.20 ns at the slow corner beside its leaf driver on the routed
+database and routed its nets again. The flow found 37 such registers and rerouted 155 nets. Setup then failed by
+1.487 ns at the slow corner, because the moved read and port registers left their SRAM pins, so R7 was dropped without
+a sign-off run.
+
+The next attempt should place the SRAM port registers of each
 bank on its pin side before global placement without fixing them, and give the tree a leaf per bank side.
