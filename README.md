@@ -21,7 +21,8 @@ Open:
 
 - `clocks`: 644 ps of clock slew at the typical corner on a register clock pin, against 150 ps (14 of
   5,975 register clock pins over). The worst are SRAM mask registers placed on the far side of their bank from their
-  clock leaf, so the leaf wire runs round the macro. Three attempts are recorded in `runs/`.
+  clock leaf, so the leaf wire runs round the macro. Four attempts to mend it (runs R2, R4, R6 and R7) are recorded
+  in `runs/`.
 - Static IR drop is measured with every TopMetal1 stripe fed along its length, which reads low (0.09%). The chip's
   TopMetal2 strap pitch, which sets the real feed points, is not yet stated in the integration notes.
 - Revision B (the edge-clamp ECO and its sign-off level `saltation_revb`) is not started. Its configuration crossing
