@@ -95,7 +95,7 @@ Memories
      - map fitter
      - map fitter, resampler, map output
 
-Each macro sits in a wrapper of its size that ties the BIST inputs low and ``A_DLY`` high. The wrapper registers enable, write, address, data and mask at a ``clk`` edge and has a read register at the macro output, so read data appear two edges after the request. The address, data and mask registers have no reset. The enable registers are reset synchronously, so a reset edge near a clock edge can never turn a write into a write to another word.
+Each macro sits in a wrapper of its size that ties the BIST inputs low and ``A_DLY`` high. The wrapper registers enable, write, address and data at a ``clk`` edge and has a read register at the macro output, so read data appear two edges after the request. The raw, working and map banks are always written whole, so their wrappers tie ``A_BM`` high. The reference wrappers (parameter ``HALF_WRITE`` set) register the half select of a REF write with the address, in one flop per bank, and drive it to the upper 32 mask pins and its inverse to the lower 32. The address, data and half-select registers have no reset. The enable registers are reset synchronously, so a reset edge near a clock edge can never turn a write into a write to another word.
 
 Algorithm
 ---------
@@ -743,17 +743,18 @@ Verification
 
 The model and its case generator (``model/gen_cases.py``) write the signatures with known delay maps and their expected outputs into tests/cases. The generator also prints the rms difference between each round-3 map and the true delay map, which checks the algorithm rather than the RTL. With the committed seeds it is 0.03 to 0.08 samples for the smooth maps. The delay-step signature of the configuration case gives 0.30 samples with the reset configuration and 0.36 with the changed one, as a five-segment line cannot follow a step.
 
-The sign-off mutation check catches 27 of 30 drawn mutants and 19 of 20 in control logic. The lag sweep run was added for two earlier survivors (the peak finder's negation of the imaginary part, and the ingest's bank select while a bank is freed mid-fill). Four survivors remain, and we found no test at the ports that can tell them apart under this specification:
+The sign-off mutation check catches 27 of 30 drawn mutants and 20 of 20 in control logic. The lag sweep run was added for two earlier survivors (the peak finder's negation of the imaginary part, and the ingest's bank select while a bank is freed mid-fill). Three survivors remain, and we found no test at the ports that can tell them apart under this specification:
 
 * a lane's result register losing a bit on its hold input, which holds only zeros or stale data that the next capture overwrites before any readout;
 * the access unit's reset synchronizer with its test-mode select inverted, which moves the unit's reset edges two ``clk`` cycles earlier, inside the window that the interface leaves order free;
-* the map output's clock-gate enable stuck open, which changes only power;
-* the ingest's beat-valid register without reset, whose stale value is masked until it is reloaded.
+* the map output's clock-gate enable stuck open, which changes only power.
+
+The draw before the wrapper change (see Changes after freeze) also left the ingest's beat-valid register without reset, whose stale value is masked until it is reloaded. That mutant is no longer drawn.
 
 Measured figures
 ----------------
 
-We froze the RTL once the first full sign-off runs had passed the bench, coverage, mutants, gate-level simulation, equivalence and the RTL check. The unit counts below come from the synthesis of the frozen RTL with each module kept (``make synth`` writes them to ``build/flow/synth/synth_units.txt``), and the outline from the flat netlist of the same RTL.
+We froze the RTL once the first full sign-off runs had passed the bench, coverage, mutants, gate-level simulation, equivalence and the RTL check. The unit counts below come from the synthesis of the frozen RTL with each module kept (``make synth`` writes them to ``build/flow/synth/synth_units.txt``), and the outline from the flat netlist of the same RTL. The RTL has changed once since then (see Changes after freeze), and the rows that the change moved give both figures.
 
 .. list-table::
    :header-rows: 1
@@ -796,10 +797,13 @@ We froze the RTL once the first full sign-off runs had passed the bench, coverag
      - 1,258
    * - SRAM wrappers, port and read registers of nine banks (cells)
      - not planned
-     - 4,126
+     - 4,126 at freeze, 2,779 after the mask change
    * - synthesized total, flat (cells)
      - 30,700
-     - 35,421 (33,276 without buffers and ties)
+     - 35,421 (33,276 without buffers and ties) at freeze, 34,320 (32,302) after the mask change
+   * - synthesized registers, flat
+     - not planned
+     - 5,975 at freeze, 5,467 after the mask change
    * - placed total after scan, tree, repair and ECO (cells)
      - 33,200
      - 45,232 with fill excluded
@@ -807,3 +811,15 @@ We froze the RTL once the first full sign-off runs had passed the bench, coverag
 The resampler is larger than planned because two samples a cycle need four four-tap channels, each about 1,100 cells, and the SRAM wrappers' port and read registers were not in the estimate. ``LANES`` stays at 8, the smallest count that meets the frame budget. The design is therefore above the planned 31,000 placed cells at the lowest legal lane count, and no logic was added or removed to move the count.
 
 The outline is fixed in the flow settings as 427 rows of 4,380 sites. The floorplan script still prints what the current netlist would give, for comparison.
+
+Changes after freeze
+~~~~~~~~~~~~~~~~~~~~
+
+**SRAM mask registers.** The sign-off run on the first routed layout (run R5) failed only its clock check. The clock slew at the typical corner was 644 ps against 150 ps on 14 of 5,975 register clock pins, the worst at ``u_map1/mask_q[29]``. The pins over the limit are clock pins of the wrappers' mask and port registers, and the mask registers served no function:
+
+* ``u_raw0``, ``u_raw1``, ``u_work``, ``u_map0`` and ``u_map1`` registered a mask input tied to all ones, 256 registers kept only because synthesis keeps every register;
+* the four reference banks registered 64 mask bits each that carried one bit, the half select of a REF write.
+
+Nothing pulled a register with a constant input towards its pin, so placement left many of them on the far side of their bank, while the clock tree built their leaf on the near side and the leaf wire ran round the macro.
+
+The raw, working and map wrappers now tie ``A_BM`` high, and each reference wrapper registers the half select in one flop that drives the 64 mask pins (see Memories). The write mask at the macro pins is the same as before on every write, cycle for cycle. Only the values that the mask pins show before a bank's first access differ, and the macro ignores them. The change removes 508 registers (5,975 to 5,467) and about 1,100 synthesized cells (35,421 to 34,320). The bench, coverage and mutant checks pass on the changed RTL, and the placed netlist is proved equal to it.

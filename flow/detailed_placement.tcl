@@ -9,8 +9,8 @@ set_placement_padding -instances [get_cells $raw_read_mux_cells] -left $raw_read
 
 # BANK INPUT DRIVERS
 # A bank input whose driver stands beyond the macro, on the side away from its pins, has its wire taken round the
-# macro, far over the slew limit (a mask register of u_work with a constant input was placed so), and its clock leaf
-# later did the same. Such a driver is moved beside the pin, outside the halo, and legalized with the rest
+# macro, far over the slew limit (run R1 placed a mask register of u_work so, before those were removed), and its
+# clock leaf later did the same. Such a driver is moved beside the pin, outside the halo, and legalized with the rest
 set block [ord::get_db_block]
 set halo_dbu [expr {int(round(($macro_halo + 8.0) * [$block getDbUnitsPerMicron]))}]
 set moved_drivers 0

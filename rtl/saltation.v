@@ -497,7 +497,7 @@ module saltation #(
         .we     (raw_owner0 == RAW_INGEST),
         .addr   ((raw_owner0 == RAW_INGEST) ? ingest_raw_addr : (raw_owner0 == RAW_CORRELATOR) ? meas_addr : resample_raw_addr),
         .wdata  (ingest_raw_wdata),
-        .mask   ({64{1'b1}}),
+        .half   (1'b0),
         .rdata  (raw_rdata0)
     );
 
@@ -508,7 +508,7 @@ module saltation #(
         .we     (raw_owner1 == RAW_INGEST),
         .addr   ((raw_owner1 == RAW_INGEST) ? ingest_raw_addr : (raw_owner1 == RAW_CORRELATOR) ? meas_addr : resample_raw_addr),
         .wdata  (ingest_raw_wdata),
-        .mask   ({64{1'b1}}),
+        .half   (1'b0),
         .rdata  (raw_rdata1)
     );
 
@@ -516,52 +516,59 @@ module saltation #(
 
     // REFERENCE BANKS
 
-    wire [63:0] ref_mask = access_ref_half ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
     wire [3:0]  ref_en = access_select ? access_ref_en : correlator_ref_en;
     wire [8:0]  ref_addr = access_select ? access_ref_addr : correlator_ref_addr;
     wire        ref_we = access_select & access_ref_we;
 
-    sram_512x64 u_ref0 (
+    sram_512x64 #(
+        .HALF_WRITE (1)
+    ) u_ref0 (
         .clk    (clk),
         .srst_n (access_rst_n),
         .en     (ref_en[0]),
         .we     (ref_we),
         .addr   (ref_addr),
         .wdata  ({access_ref_wdata, access_ref_wdata}),
-        .mask   (ref_mask),
+        .half   (access_ref_half),
         .rdata  (ref_rdata[63:0])
     );
 
-    sram_512x64 u_ref1 (
+    sram_512x64 #(
+        .HALF_WRITE (1)
+    ) u_ref1 (
         .clk    (clk),
         .srst_n (access_rst_n),
         .en     (ref_en[1]),
         .we     (ref_we),
         .addr   (ref_addr),
         .wdata  ({access_ref_wdata, access_ref_wdata}),
-        .mask   (ref_mask),
+        .half   (access_ref_half),
         .rdata  (ref_rdata[127:64])
     );
 
-    sram_512x64 u_ref2 (
+    sram_512x64 #(
+        .HALF_WRITE (1)
+    ) u_ref2 (
         .clk    (clk),
         .srst_n (access_rst_n),
         .en     (ref_en[2]),
         .we     (ref_we),
         .addr   (ref_addr),
         .wdata  ({access_ref_wdata, access_ref_wdata}),
-        .mask   (ref_mask),
+        .half   (access_ref_half),
         .rdata  (ref_rdata[191:128])
     );
 
-    sram_512x64 u_ref3 (
+    sram_512x64 #(
+        .HALF_WRITE (1)
+    ) u_ref3 (
         .clk    (clk),
         .srst_n (access_rst_n),
         .en     (ref_en[3]),
         .we     (ref_we),
         .addr   (ref_addr),
         .wdata  ({access_ref_wdata, access_ref_wdata}),
-        .mask   (ref_mask),
+        .half   (access_ref_half),
         .rdata  (ref_rdata[255:192])
     );
 
@@ -574,7 +581,7 @@ module saltation #(
         .we     ((work_owner == WORK_RESAMPLER) & resample_work_we),
         .addr   ((work_owner == WORK_RESAMPLER) ? resample_work_addr : (work_owner == WORK_CORRELATOR) ? meas_addr : aln_work_addr),
         .wdata  (resample_work_wdata),
-        .mask   ({64{1'b1}}),
+        .half   (1'b0),
         .rdata  (work_rdata)
     );
 
@@ -589,7 +596,6 @@ module saltation #(
         .we     ((map_owner0 == MAP_FITTER) & fit_map_we[0]),
         .addr   ((map_owner0 == MAP_FITTER) ? fit_map_addr0 : (map_owner0 == MAP_RESAMPLER) ? resample_map_addr : map_output_addr),
         .wdata  (fit_map_wdata),
-        .mask   ({32{1'b1}}),
         .rdata  (map_rdata0)
     );
 
@@ -600,7 +606,6 @@ module saltation #(
         .we     ((map_owner1 == MAP_FITTER) & fit_map_we[1]),
         .addr   ((map_owner1 == MAP_FITTER) ? fit_map_addr1 : (map_owner1 == MAP_RESAMPLER) ? resample_map_addr : map_output_addr),
         .wdata  (fit_map_wdata),
-        .mask   ({32{1'b1}}),
         .rdata  (map_rdata1)
     );
 

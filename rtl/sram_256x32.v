@@ -6,7 +6,6 @@ module sram_256x32 (
     input  wire         we,
     input  wire [7:0]   addr,
     input  wire [31:0]  wdata,
-    input  wire [31:0]  mask,
     output reg  [31:0]  rdata
 );
 
@@ -14,7 +13,6 @@ module sram_256x32 (
     reg          write_q;
     reg  [7:0]   address_q;
     reg  [31:0]  wdata_q;
-    reg  [31:0]  mask_q;
     wire [31:0]  dout;
 
     // PORT REGISTERS
@@ -34,7 +32,6 @@ module sram_256x32 (
         if (en) begin
             address_q <= addr;
             wdata_q <= wdata;
-            mask_q <= mask;
         end
     end
 
@@ -49,7 +46,7 @@ module sram_256x32 (
         .A_DIN       (wdata_q),
         .A_DLY       (1'b1),
         .A_DOUT      (dout),
-        .A_BM        (mask_q),
+        .A_BM        ({32{1'b1}}),
         .A_BIST_CLK  (1'b0),
         .A_BIST_EN   (1'b0),
         .A_BIST_MEN  (1'b0),

@@ -1,12 +1,14 @@
 // Single-port 512x64 bank with registered ports and a read register.
-module sram_512x64 (
+module sram_512x64 #(
+    parameter HALF_WRITE = 0    // 1: a write takes only the 32-bit half that half selects
+) (
     input  wire         clk,
     input  wire         srst_n,
     input  wire         en,
     input  wire         we,
     input  wire [8:0]   addr,
     input  wire [63:0]  wdata,
-    input  wire [63:0]  mask,
+    input  wire         half,   // upper half, used only when HALF_WRITE is 1
     output reg  [63:0]  rdata
 );
 
@@ -14,7 +16,7 @@ module sram_512x64 (
     reg          write_q;
     reg  [8:0]   address_q;
     reg  [63:0]  wdata_q;
-    reg  [63:0]  mask_q;
+    wire [63:0]  bit_mask;
     wire [63:0]  dout;
 
     // PORT REGISTERS
@@ -34,9 +36,28 @@ module sram_512x64 (
         if (en) begin
             address_q <= addr;
             wdata_q <= wdata;
-            mask_q <= mask;
         end
     end
+
+    // WRITE MASK
+
+    // A bank written whole ties its mask high instead of registering a constant, because placement left such
+    // registers on the far side of the macro, where their clock leaf wire ran round it
+    generate
+        if (HALF_WRITE) begin : half_write
+            reg half_q;
+
+            always @(posedge clk) begin
+                if (en) begin
+                    half_q <= half;
+                end
+            end
+
+            assign bit_mask = {{32{half_q}}, {32{~half_q}}};
+        end else begin : full_write
+            assign bit_mask = {64{1'b1}};
+        end
+    endgenerate
 
     // MACRO
 
@@ -49,7 +70,7 @@ module sram_512x64 (
         .A_DIN       (wdata_q),
         .A_DLY       (1'b1),
         .A_DOUT      (dout),
-        .A_BM        (mask_q),
+        .A_BM        (bit_mask),
         .A_BIST_CLK  (1'b0),
         .A_BIST_EN   (1'b0),
         .A_BIST_MEN  (1'b0),
