@@ -77,6 +77,46 @@ test-check-targets: $(FLOW)/place_detail.odb
 	grep -q 'u_raw0 is R0' $(FLOW)/logs/bad_settings.log
 	@echo "bad inputs rejected"
 
+# CLOCK FIGURES
+# Register arrival spread, insertion delay and levels of each clock, and the SRAM clock offset, from a routed layout
+# and its extraction at every mode and corner, one session each. CLOCK_LAYOUT may name another flow folder
+CLOCK_LAYOUT ?= $(FLOW)
+CLOCK_DB ?= $(CLOCK_LAYOUT)/final/saltation.odb
+CLOCK_PARASITICS ?= $(CLOCK_LAYOUT)/parasitics/final
+CLOCK_NAME ?= $(CLOCK_DB)
+CLOCK_DIR := build/clock_figures
+CLOCK_SESSIONS := func_slow func_typ func_fast shift_slow shift_typ shift_fast
+clock_session = CLOCK_MODE=$(firstword $(subst _, ,$(1))) CLOCK_CORNER=$(lastword $(subst _, ,$(1))) CLOCK_DB=$(CLOCK_DB) \
+	CLOCK_PARASITICS=$(2) CLOCK_FIGURES=$(3).txt $(call layout,scripts/clock_figures.tcl,$(3).log)
+
+.PHONY: clock-figures test-clock-figures
+
+clock-figures:
+	rm -rf $(CLOCK_DIR)
+	mkdir -p $(CLOCK_DIR)
+	$(foreach session,$(CLOCK_SESSIONS),$(call clock_session,$(session),$(CLOCK_PARASITICS),$(CLOCK_DIR)/$(session)); )
+	python3 scripts/clock_figures.py --layout "$(CLOCK_NAME)" --table $(CLOCK_DIR)/clock_figures.txt \
+		$(CLOCK_SESSIONS:%=$(CLOCK_DIR)/%.txt)
+
+# Figures over the targets, a session cut short and a missing extraction must each fail, and figures within the
+# targets must pass
+CLOCK_CASES := tests/cases/clock_figures
+test-clock-figures:
+	mkdir -p $(CLOCK_DIR)/cases
+	! python3 scripts/clock_figures.py --layout $(CLOCK_CASES)/wide_spread.txt --table $(CLOCK_DIR)/cases/wide.txt \
+		$(CLOCK_CASES)/wide_spread.txt > $(CLOCK_DIR)/cases/wide.log
+	grep -q 'func slow: clk register spread 0.400 ns, over 0.30 ns' $(CLOCK_DIR)/cases/wide.log
+	grep -q 'u_ref0/u_macro/A_CLK 0.550 ns ahead of the clk register mean, under 0.63 ns' $(CLOCK_DIR)/cases/wide.log
+	grep -q 'shift slow: no figures' $(CLOCK_DIR)/cases/wide.log
+	! python3 scripts/clock_figures.py --layout $(CLOCK_CASES)/cut_short.txt --table $(CLOCK_DIR)/cases/cut.txt \
+		$(CLOCK_CASES)/narrow_func.txt $(CLOCK_CASES)/cut_short.txt > $(CLOCK_DIR)/cases/cut.log
+	grep -q 'cut_short.txt ends before its last line' $(CLOCK_DIR)/cases/cut.log
+	! ( $(call clock_session,func_slow,$(CLOCK_DIR)/cases/missing,$(CLOCK_DIR)/cases/missing) )
+	grep -q 'cannot read $(CLOCK_DIR)/cases/missing.slow.spef' $(CLOCK_DIR)/cases/missing.log
+	python3 scripts/clock_figures.py --layout $(CLOCK_CASES)/narrow_func.txt --table $(CLOCK_DIR)/cases/narrow.txt \
+		$(CLOCK_CASES)/narrow_func.txt $(CLOCK_CASES)/narrow_shift.txt > $(CLOCK_DIR)/cases/narrow.log
+	@echo "clock figures fail on the bad inputs and pass within the targets, as they must"
+
 # EARLY SIGN-OFF
 # Constraints and taps on the placed layout. The best verdict of such a run is SIGNOFF PARTIAL
 CI_DIR := build/ci
@@ -209,3 +249,4 @@ own-checks: flow-signoff
 	$(MAKE) --no-print-directory four-state-layout scan-shift SCAN_LAYOUT=$(FLOW)/final/saltation.odb
 	python3 scripts/check_layout_targets.py --routed --def $(FLOW)/final/saltation.def --settings flow/settings.tcl
 	cat $(FLOW)/reports/final.clocks.txt
+	$(MAKE) --no-print-directory test-clock-figures clock-figures
