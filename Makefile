@@ -117,6 +117,33 @@ test-clock-figures:
 		$(CLOCK_CASES)/narrow_func.txt $(CLOCK_CASES)/narrow_shift.txt > $(CLOCK_DIR)/cases/narrow.log
 	@echo "clock figures fail on the bad inputs and pass within the targets, as they must"
 
+# CELL CLASSES
+# The placed cells of a layout by the step that made them, against the synthesized netlist
+CELL_DB ?= $(FLOW)/final/saltation.odb
+CELL_NETLIST ?= $(NETLIST)
+CELL_NAME ?= $(CELL_DB)
+CELL_DIR := build/cell_classes
+cell_classes = CELL_DB=$(1) CELL_NETLIST=$(2) CELL_NAME="$(CELL_NAME)" CELL_TABLE=$(3).txt \
+	$(call layout,scripts/cell_classes.tcl,$(3).log)
+
+.PHONY: cell-classes test-cell-classes
+
+cell-classes:
+	mkdir -p $(CELL_DIR)
+	$(call cell_classes,$(CELL_DB),$(CELL_NETLIST),$(CELL_DIR)/cell_classes)
+	cat $(CELL_DIR)/cell_classes.txt
+
+# A layout with a cell that no step names, and a missing netlist, must each fail
+test-cell-classes:
+	mkdir -p $(CELL_DIR)/cases
+	CELL_DB=$(CELL_DB) STRAY_DB=$(CELL_DIR)/cases/stray_cell.odb \
+		$(call layout,tests/cases/cell_classes/stray_cell.tcl,$(CELL_DIR)/cases/stray_cell_db.log)
+	! ( $(call cell_classes,$(CELL_DIR)/cases/stray_cell.odb,$(CELL_NETLIST),$(CELL_DIR)/cases/stray_cell) )
+	grep -q 'unclassified: stray_cell (sg13g2_buf_1)' $(CELL_DIR)/cases/stray_cell.txt
+	! ( $(call cell_classes,$(CELL_DB),$(CELL_DIR)/cases/missing.v,$(CELL_DIR)/cases/missing) )
+	grep -q 'cannot read $(CELL_DIR)/cases/missing.v' $(CELL_DIR)/cases/missing.log
+	@echo "cell classes fail on a stray cell and a missing netlist, as they must"
+
 # EARLY SIGN-OFF
 # Constraints and taps on the placed layout. The best verdict of such a run is SIGNOFF PARTIAL
 CI_DIR := build/ci
@@ -249,4 +276,4 @@ own-checks: flow-signoff
 	$(MAKE) --no-print-directory four-state-layout scan-shift SCAN_LAYOUT=$(FLOW)/final/saltation.odb
 	python3 scripts/check_layout_targets.py --routed --def $(FLOW)/final/saltation.def --settings flow/settings.tcl
 	cat $(FLOW)/reports/final.clocks.txt
-	$(MAKE) --no-print-directory test-clock-figures clock-figures
+	$(MAKE) --no-print-directory test-cell-classes cell-classes test-clock-figures clock-figures
