@@ -12,8 +12,8 @@ set block [ord::get_db_block]
 
 # NAMES THAT THE FLOW GIVES
 # The last part of an instance name, against the step that made it. Cells that repairs add inside the kept raw read
-# mux carry its path in front. Timing-driven global placement names its buffers as setup repair does, so both count
-# as setup repair
+# mux carry its path in front. Timing-driven global placement names its buffers as the later repairs name theirs when
+# they rebuffer a net, so one class holds them all
 set families {
     {^clkbuf_}                              {clock tree}
     {^clock_split_\d+$}                     {clock tree}
@@ -23,7 +23,7 @@ set families {
     {^hold\d+$}                             {hold repair}
     {^(fanout|load_slew|max_cap|wire)\d+$}  {slew and load repair}
     {^eco_(load|drive)}                     {slew and load repair}
-    {^(rebuffer|split|remap)\d+$}           {setup repair}
+    {^(rebuffer|split|remap)\d+$}           {rebuffering and setup repair}
 }
 
 proc plain {name} {
@@ -155,7 +155,7 @@ foreach name [lindex [tree_cells $reset_roots buf] 0] {
 # known by their master, tree cells by where they stand, and the rest by the name of the step that made them
 set order {
     "clock tree, clk" "clock tree, hclk" "clock gates, clk" "clock gates, hclk" "scan_en tree" "reset trees"
-    "hold repair" "slew and load repair" "setup repair" "port buffers" "tie cells" "antenna diodes"
+    "hold repair" "slew and load repair" "rebuffering and setup repair" "port buffers" "tie cells" "antenna diodes"
     "tap and decap cells" "registers" "logic from synthesis, resized" "logic from synthesis" "unclassified"
 }
 set counts {}
