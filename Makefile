@@ -47,7 +47,7 @@ $(FLOW)/scan.odb: $(FLOW)/place_initial.odb flow/scan_stitch.tcl
 	$(call layout,flow/scan_stitch.tcl,$(FLOW)/logs/scan.log)
 	grep '^SCAN' $(FLOW)/logs/scan.log
 
-$(FLOW)/place_global.odb: $(FLOW)/scan.odb flow/global_placement.tcl
+$(FLOW)/place_global.odb: $(FLOW)/scan.odb flow/global_placement.tcl flow/trees.tcl
 	PLACE_PASS=timing $(call layout,flow/global_placement.tcl,$(FLOW)/logs/place_global.log)
 
 $(FLOW)/place_detail.odb: $(FLOW)/place_global.odb flow/detailed_placement.tcl
@@ -208,7 +208,7 @@ views: $(VIEWS)
 flow-signoff: final gds views
 	cat $(FLOW)/reports/*.summary.txt
 
-$(FLOW)/cts.odb: $(FLOW)/place_detail.odb flow/clock_tree.tcl flow/clock_offset.tcl $(STAGE_SCRIPTS)
+$(FLOW)/cts.odb: $(FLOW)/place_detail.odb flow/clock_tree.tcl flow/trees.tcl flow/clock_offset.tcl $(STAGE_SCRIPTS)
 	$(call layout,flow/clock_tree.tcl,$(FLOW)/logs/cts.log)
 	grep '^CLOCK' $(FLOW)/logs/cts.log
 
@@ -218,7 +218,7 @@ $(FLOW)/cts_repair.odb: $(FLOW)/cts.odb flow/clock_tree_repair.tcl flow/clock_of
 
 # The global route writes its DEF and congestion report in any case, and its database only where detailed routing may
 # start from it
-$(FLOW)/route_global.odb: $(FLOW)/cts_repair.odb flow/global_route.tcl $(STAGE_SCRIPTS)
+$(FLOW)/route_global.odb: $(FLOW)/cts_repair.odb flow/global_route.tcl flow/trees.tcl flow/clock_offset.tcl $(STAGE_SCRIPTS)
 	$(call layout,flow/global_route.tcl,$(FLOW)/logs/route_global.log)
 
 $(FLOW)/route_detail.odb: $(FLOW)/route_global.odb flow/detailed_route.tcl flow/limit_eco.tcl $(STAGE_SCRIPTS)

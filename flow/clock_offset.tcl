@@ -32,9 +32,8 @@ proc register_clock_spread {clock scene} {
 # REVISION B LEAVES
 # The clock leaves of the clk registers within reach of the raw read mux, and of the hclk registers of the AHB
 # register file, by net name. With buffers, a clk leaf counts where its buffer stands within reach instead
-proc revision_b_leaves {reach {by registers}} {
+proc revision_b_box {reach} {
     set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
     set mux_x {}
     set mux_y {}
     foreach inst [get_cells $::raw_read_mux_cells] {
@@ -42,9 +41,13 @@ proc revision_b_leaves {reach {by registers}} {
         lappend mux_x [$box xMin] [$box xMax]
         lappend mux_y [$box yMin] [$box yMax]
     }
-    set reach [expr {int($reach * $dbu)}]
-    set box [odb::Rect [expr {[tcl::mathfunc::min {*}$mux_x] - $reach}] [expr {[tcl::mathfunc::min {*}$mux_y] - $reach}] \
+    set reach [expr {int($reach * [$block getDbUnitsPerMicron])}]
+    return [odb::Rect [expr {[tcl::mathfunc::min {*}$mux_x] - $reach}] [expr {[tcl::mathfunc::min {*}$mux_y] - $reach}] \
         [expr {[tcl::mathfunc::max {*}$mux_x] + $reach}] [expr {[tcl::mathfunc::max {*}$mux_y] + $reach}]]
+}
+
+proc revision_b_leaves {reach {by registers}} {
+    set box [revision_b_box $reach]
     set leaves {}
     foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
         set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]

@@ -11,98 +11,208 @@ set_routing_layers -signal $signal_layers
 set_placement_padding -instances [get_cells $raw_read_mux_cells] -left $raw_read_mux_padding -right $raw_read_mux_padding
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+source flow/trees.tcl
+set tree_keepouts [tree_keepouts $block [expr {int(round($macro_halo * $dbu))}]]
 
 # SCAN ENABLE TREE
-# Placement left scan_en behind chains of buffers and inverters. They go, and a tree of fanout 8 is built anew by
-# halving its loads along the wider side, then the buffers of each level the same way
-proc spatial_groups {items size} {
-    if {[llength $items] <= $size} {
-        return [list $items]
-    }
-    set xs [lmap item $items { lindex $item 0 }]
-    set ys [lmap item $items { lindex $item 1 }]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set sorted [lsort -integer -index $axis $items]
-    set half [expr {$size * int(ceil(ceil(double([llength $items]) / $size) / 2))}]
-    return [concat [spatial_groups [lrange $sorted 0 [expr {$half - 1}]] $size] [spatial_groups [lrange $sorted $half end] $size]]
-}
-
+# Placement left scan_en behind chains of buffers. They go, and a tree of fanout 8 is built anew
 set scan_net [[$block findBTerm scan_en] getNet]
-set scan_loads {}
-set pending [list $scan_net 0]
-set removed 0
-while {[llength $pending]} {
-    set pending [lassign $pending net inverted]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
-            lappend pending [[$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]] getNet] \
-                [expr {$inverted ^ [string match sg13g2_inv_* $master]}]
-            odb::dbInst_destroy $inst
-            incr removed
-        } elseif {$inverted || [[$iterm getMTerm] getName] ne "SCE"} {
-            error "scan_en reaches [$inst getName]/[[$iterm getMTerm] getName] inverted or on another pin"
-        } else {
-            lappend scan_loads $iterm
-        }
-    }
-    if {$net ne $scan_net} {
-        odb::dbNet_destroy $net
+lassign [strip_buffers $scan_net] scan_loads removed
+foreach iterm $scan_loads {
+    if {[[$iterm getMTerm] getName] ne "SCE"} {
+        error "scan_en reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
 }
+set levels [fanout_tree $block $scan_net $scan_loads scan_en_tree $tree_fanout {*}$fanout_tree_cells]
+puts "CLOCK scan_en: $removed placement buffers removed, a tree of $levels levels built for [llength $scan_loads] loads"
 
-set level_items [lmap iterm $scan_loads { list {*}[[$iterm getInst] getLocation] $iterm }]
-set level 0
-while {[llength $level_items] > $scan_tree_fanout} {
-    set next_items {}
-    set index 0
-    foreach group [spatial_groups $level_items $scan_tree_fanout] {
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $scan_tree_cells [expr {$level ? 1 : 0}]]] \
-            scan_en_tree_${level}_$index]
-        set net [odb::dbNet_create $block scan_en_net_${level}_$index]
-        [$buffer findITerm X] connect $net
-        set x 0
-        set y 0
-        foreach item $group {
-            lassign $item item_x item_y iterm
-            $iterm disconnect
-            $iterm connect $net
-            incr x $item_x
-            incr y $item_y
-        }
-        set x [expr {$x / [llength $group]}]
-        set y [expr {$y / [llength $group]}]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        lappend next_items [list $x $y [$buffer findITerm A]]
-        incr index
+# RESET TREES
+# Each net that reaches asynchronous reset pins through buffers gets the same kind of tree. Tie nets were split at
+# placement and are left alone
+set reset_roots {}
+foreach inst [$block getInsts] {
+    set pin [$inst findITerm RESET_B]
+    if {$pin eq "NULL" || [set net [$pin getNet]] eq "NULL"} {
+        continue
     }
-    set level_items $next_items
-    incr level
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_[0-9]+$} [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        dict set reset_roots [$net getName] $net
+    }
 }
-foreach item $level_items {
-    [lindex $item 2] connect $scan_net
+set reset_index 0
+dict for {name net} $reset_roots {
+    lassign [strip_buffers $net] loads removed
+    set levels [fanout_tree $block $net $loads reset_tree_[incr reset_index] $tree_fanout {*}$fanout_tree_cells]
+    puts "CLOCK reset $name: $removed buffers removed, a tree of $levels levels built for [llength $loads] loads"
 }
 detailed_placement
-puts "CLOCK scan_en: $removed placement buffers removed, a tree of $level levels built for [llength $scan_loads] loads"
 
-# SRAM CLOCK PINS OFF THE TREE
-# The banks get a tree of their own after the register tree, so that they can be clocked ahead of it
+# CLOCK LOADS
+# The banks get a tree of their own after the register tree, so that they can be clocked ahead of it. Each clock
+# gate heads a domain of its own registers
 set clock_net [[$block findBTerm clk] getNet]
+lassign [strip_buffers $clock_net] clock_loads removed
 set sram_clock_pins {}
-foreach iterm [$clock_net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
+set free_sinks {}
+set gate_sinks {}
+foreach iterm $clock_loads {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
         $iterm disconnect
         lappend sram_clock_pins $iterm
+    } elseif {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+        lassign [strip_buffers [[$inst findITerm GCLK] getNet]] sinks gate_removed
+        incr removed $gate_removed
+        dict set gate_sinks $iterm $sinks
+    } else {
+        lappend free_sinks $iterm
     }
 }
+puts "CLOCK clk: $removed placement buffers removed, [llength $free_sinks] free sinks, [dict size $gate_sinks] clock gates"
 
-# REGISTER TREES
-clock_tree_synthesis -sink_clustering_size $clock_leaf_fanout {*}$layout_options(clock_tree)
+# ZONES
+# Horizontal bands between and beside the macro rows. Leaves and the level above them keep to one band, so that no
+# leaf serves both sides of a macro
+set tree_rows {}
+foreach box $tree_keepouts {
+    lappend tree_rows [list [lindex $box 1] [lindex $box 3]]
+}
+set tree_rows [lsort -unique -integer -index 0 $tree_rows]
+proc zone {y} {
+    set zone 0
+    foreach row $::tree_rows {
+        lassign $row low high
+        if {$y >= $high} {
+            incr zone 2
+        } elseif {$y > $low} {
+            return [expr {$zone + 1}]
+        } else {
+            break
+        }
+    }
+    return $zone
+}
+
+# Registers near the raw read mux go on leaves of the revision B fanout, leaving two free slots there
+set mux_box [revision_b_box [expr {$revision_b_reach + $revision_b_margin}]]
+proc sink_item {iterm} {
+    lassign [[$iterm getInst] getLocation] x y
+    set key [zone $y]
+    if {[$::mux_box intersects [odb::Point $x $y]]} {
+        append key b
+    }
+    return [list $x $y $iterm $key [list $iterm]]
+}
+
+# GROUPING
+# An item is {x y input key sinks}. Keyed levels group within a key only
+proc clock_groups {items level} {
+    if {$level > $::clock_keyed_levels} {
+        return [balanced_groups $items $::clock_leaf_fanout]
+    }
+    set by_key {}
+    foreach item $items {
+        dict lappend by_key [lindex $item 3] $item
+    }
+    set groups {}
+    dict for {key members} $by_key {
+        set size [expr {$level == 1 && [string match *b $key] ? $::revision_b_fanout : $::clock_leaf_fanout}]
+        lappend groups {*}[balanced_groups $members $size]
+    }
+    return $groups
+}
+
+proc clock_level {items level {build 1}} {
+    set next {}
+    foreach group [clock_groups $items $level] {
+        lassign [free_spot {*}[centroid $group]] x y
+        set sinks [concat {*}[lmap item $group { lindex $item 4 }]]
+        if {$build} {
+            set master [expr {$level == 1 ? $::clock_leaf_cell : $::clock_branch_cell}]
+            set input [lindex [group_buffer $::block $master clk_tree_${level}_[incr ::clock_buffers] $group] 2]
+        } else {
+            set input ""
+        }
+        lappend next [list $x $y $input [zone $y] $sinks]
+    }
+    return $next
+}
+
+# DEPTH
+# Every gated domain is built to the depth of the largest, with single buffers on top where a small one closes
+# early. The free registers get the same depth and one level more in place of the clock gate
+proc levels_to_one {items} {
+    set level 0
+    while {[llength $items] > 1} {
+        set items [clock_level $items [incr level] 0]
+    }
+    return $level
+}
+set depth 1
+dict for {gate sinks} $gate_sinks {
+    set depth [expr {max($depth, [levels_to_one [lmap sink $sinks { sink_item $sink }]])}]
+}
+
+# CLOCK TREE
+set clock_buffers 0
+set domain_roots {}
+dict for {gate sinks} $gate_sinks {
+    set items [lmap sink $sinks { sink_item $sink }]
+    for {set level 1} {$level <= $depth} {incr level} {
+        set items [clock_level $items $level]
+    }
+    if {[llength $items] != 1} {
+        error "the domain of [[$gate getInst] getName] has [llength $items] nodes at level $depth"
+    }
+    lassign [lindex $items 0] x y input
+    $input connect [[[$gate getInst] findITerm GCLK] getNet]
+    lappend domain_roots [list {*}[lrange [pin_item $gate] 0 1] $gate 0 [lindex $items 0 4]]
+}
+set items [lmap sink $free_sinks { sink_item $sink }]
+for {set level 1} {$level <= $depth + 1} {incr level} {
+    set items [clock_level $items $level]
+}
+lappend domain_roots {*}$items
+
+set level [expr {$depth + 1}]
+set items $domain_roots
+while {[llength $items] > 1} {
+    set items [clock_level $items [incr level]]
+}
+set root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_branch_cell] clk_tree_root]
+set root_net [odb::dbNet_create $block clk_tree_root_net]
+[$root findITerm A] connect $clock_net
+[$root findITerm X] connect $root_net
+[lindex $items 0 2] connect $root_net
+set port_box [[$block findBTerm clk] getBBox]
+$root setLocation [expr {[[$block getCoreArea] xMin] + 10 * $dbu}] [$port_box yMin]
+$root setPlacementStatus PLACED
+foreach net [$block getNets] {
+    if {[string match clk_tree_* [$net getName]]} {
+        $net setSigType CLOCK
+    }
+}
+detailed_placement
+puts "CLOCK clk: $clock_buffers buffers in [expr {$level + 1}] levels, gated domains at depth $depth, [llength $domain_roots] domain roots"
+
+# HCLK TREE
+clock_tree_synthesis -clk_nets hclk -sink_clustering_size $clock_leaf_fanout {*}$layout_options(clock_tree)
+
+# BALANCE
+set ::clock_tree_built 1
+source flow/timing.tcl
+set added [balance_clock_tree $clock_net $clock_balance_cells $clock_balance_tolerance $clock_balance_rounds placement]
+detailed_placement
+estimate_parasitics -placement
+lassign [register_clock_spread clk slow] early late count
+puts [format "CLOCK clk: %d balance cells, registers from %.3f to %.3f ns at the slow corner" $added $early $late]
 
 # REVISION B LEAF SLOTS
 # A leaf with more sinks than the revision B fanout is split in two, the clone on the same parent net; a parent pushed
@@ -198,17 +308,28 @@ proc add_sram_delay {cell index} {
 set offset [mean_offset]
 set delay_index 0
 set sram_delays {}
+# The largest delay that stays above the aim's lower edge is taken first; only when every one falls below is the
+# nearest taken, and only if it brings the offset closer
 while {$offset - $sram_clock_offset > $sram_clock_aim} {
     set best ""
     set best_offset $offset
+    set best_short ""
+    set best_short_offset $offset
     foreach cell $sram_delay_cells {
         set buffer [add_sram_delay $cell $delay_index]
         set trial_offset [mean_offset]
         remove_buffers [get_full_name $buffer]
+        if {$trial_offset >= $sram_clock_offset - $sram_clock_aim && $trial_offset < $best_short_offset} {
+            set best_short $cell
+            set best_short_offset $trial_offset
+        }
         if {abs($trial_offset - $sram_clock_offset) < abs($best_offset - $sram_clock_offset)} {
             set best $cell
             set best_offset $trial_offset
         }
+    }
+    if {$best_short ne ""} {
+        set best $best_short
     }
     if {$best eq ""} {
         break

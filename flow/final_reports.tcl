@@ -54,3 +54,18 @@ set clock_line [format "SRAM offset %.3f ns slow, %.3f ns fast" \
     [tcl::mathop::/ [tcl::mathop::+ {*}[dict values [lindex [sram_clock_offsets slow] 1]]] 9.0] \
     [tcl::mathop::/ [tcl::mathop::+ {*}[dict values [lindex [sram_clock_offsets fast] 1]]] 9.0]]
 write_stage_reports final "extracted" "$drc router violations, $antennas antenna violations, $clock_line, $slots_line"
+
+# RESET TIMING
+# Recovery at the slow corner and removal at the fast one, in functional mode
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+report_checks -path_delay max -path_group asynchronous -scenes slow -digits 3 -fields {fanout} > $reports/final.resets.rpt
+report_checks -path_delay min -path_group asynchronous -scenes fast -digits 3 -fields {fanout} >> $reports/final.resets.rpt
+set channel [open $reports/final.resets.rpt]
+set slacks [regexp -all -inline -- {-?[0-9]+\.[0-9]+(?=\s+slack)} [read $channel]]
+close $channel
+if {[llength $slacks] != 2} {
+    error "final.resets.rpt holds [llength $slacks] slacks, not a recovery and a removal"
+}
+set channel [open $reports/final.resets.txt w]
+puts $channel [format "recovery %.3f ns (slow), removal %.3f ns (fast)" {*}$slacks]
+close $channel

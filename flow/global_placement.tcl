@@ -14,6 +14,10 @@ if {$pass eq "initial"} {
     global_placement -density $placement_density
     set stage place_initial
 } else {
+    source flow/trees.tcl
+    lassign [split_tie_nets [ord::get_db_block] $tie_fanout] split added
+    global_connect
+    puts "PLACEMENT $split tie nets split, $added tie cells added"
     global_placement -timing_driven -density $placement_density
 
     # Every port gets a buffer of its own, as the port check asks. The AHB decode reads the bus

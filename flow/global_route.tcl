@@ -10,6 +10,7 @@ read_db $flow_dir/cts_repair.odb
 set ::clock_tree_built 1
 source flow/timing.tcl
 set_propagated_clock [all_clocks]
+source flow/clock_offset.tcl
 set_routing_layers -signal $signal_layers
 set_placement_padding -instances [get_cells $raw_read_mux_cells] -left $raw_read_mux_padding -right $raw_read_mux_padding
 set block [ord::get_db_block]
@@ -46,6 +47,33 @@ foreach {layer adjustment} $route_adjustments {
 global_route -allow_congestion -verbose -congestion_report_file $reports/route_global.congestion.rpt
 estimate_parasitics -global_routing
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $reports/route_global.setup_before_repair.rpt
+
+# CLOCK BALANCE ON THE ROUTES
+# The tree was balanced on placement estimates, which the routes of its long upper nets overturn. It is balanced again
+# on the global routes, its hold released for the new delay cells and set again on the whole tree after
+source flow/trees.tcl
+set clock_net [[$block findBTerm clk] getNet]
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        $net setDoNotTouch 0
+    }
+}
+set added [balance_clock_tree $clock_net $clock_balance_cells $clock_balance_tolerance $clock_balance_rounds global_routing]
+foreach inst [$block getInsts] {
+    if {[string match clk_balance_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" || [string match clk_balance_net_* [$net getName]]} {
+        $net setSigType CLOCK
+        $net setDoNotTouch 1
+    }
+}
+detailed_placement
+estimate_parasitics -global_routing
+lassign [register_clock_spread clk slow] early late count
+puts [format "CLOCK clk: %d balance cells added on the routes, registers from %.3f to %.3f ns at the slow corner" $added $early $late]
 
 # REPAIR AT GLOBAL ROUTE
 # The routes are made anew after the repair, since an incremental update of so many nets left more overflow. The

@@ -55,23 +55,30 @@ set synchronizer_first_stage {*/first_stage*}
 
 # PLACEMENT
 set placement_density 0.55           ;# 0.62 overflowed the corridor at global route
+set tie_fanout 8                     ;# loads of one tie cell, the Liberty fanout limit
 set raw_read_mux_cells {u_resampler/u_raw_read_mux/*}
 set raw_read_mux_padding 2           ;# free sites beside each mux cell, room for the revision B edge clamp
 
 # CLOCK TREE
 set clock_leaf_fanout 8              ;# the Liberty fanout limit, clock nets included
+set clock_leaf_cell sg13g2_buf_8
+set clock_branch_cell sg13g2_buf_16
+set clock_keyed_levels 2             ;# levels that keep to one band between macro rows
+set clock_balance_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+set clock_balance_rounds 3            ;# at each level
+set clock_balance_tolerance 0.03     ;# ns at the slow corner, siblings against the latest
 set clock_max_skew 0.10
 set clock_sink_slew 0.20              ;# slow corner; the clock check allows 150 ps at the typical one
-set sram_clock_offset 0.75           ;# SRAM clock pins ahead of the register leaves, slow corner
+set sram_clock_offset 0.85           ;# SRAM clock pins ahead of the register leaves at the tree, slow corner; routing takes about 0.1 ns of it
 set sram_clock_tolerance 0.10
 set sram_clock_aim 0.03              ;# delay is added to the SRAM tree while it is this much too early
-set sram_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
+set sram_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2}
 set revision_b_fanout 6              ;# two free slots on the leaves where revision B adds a flop
 set revision_b_reach 50.0            ;# around the raw read mux cells, in um
 set revision_b_margin 100.0          ;# later repairs move registers that far
 set revision_b_hclk_cells {u_ahb_slave/*}
-set scan_tree_fanout 8
-set scan_tree_cells {sg13g2_buf_4 sg13g2_buf_8}   ;# leaves, then the levels above
+set tree_fanout 8                    ;# scan_en and reset trees
+set fanout_tree_cells {sg13g2_buf_4 sg13g2_buf_8}   ;# leaves, then the levels above
 
 # TIMING REPAIR
 set tree_setup_margin 0.30           ;# global routing reads setup worse than the placement estimate

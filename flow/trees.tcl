@@ -1,0 +1,321 @@
+# SPATIAL GROUPS
+# Items are {x y ...}. They are split along the wider side into ceil(n / size) groups of nearly equal count, so that no
+# branch of a tree carries a lone straggler
+proc balanced_groups {items size} {
+    set count [llength $items]
+    set groups [expr {($count + $size - 1) / $size}]
+    if {$groups <= 1} {
+        return [list $items]
+    }
+    set xs [lmap item $items { lindex $item 0 }]
+    set ys [lmap item $items { lindex $item 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $items]
+    set first [expr {int(round(double($count) * ($groups / 2) / $groups))}]
+    return [concat [balanced_groups [lrange $sorted 0 [expr {$first - 1}]] $size] \
+        [balanced_groups [lrange $sorted $first end] $size]]
+}
+
+proc centroid {items} {
+    set x 0
+    set y 0
+    foreach item $items {
+        incr x [lindex $item 0]
+        incr y [lindex $item 1]
+    }
+    return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
+}
+
+# A buffer whose centroid falls on a macro or its halo goes to the nearest edge outside it
+proc free_spot {x y} {
+    foreach box $::tree_keepouts {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+            lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+        }
+    }
+    return [list $x $y]
+}
+
+proc tree_keepouts {block margin} {
+    set boxes {}
+    set core [$block getCoreArea]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [list [expr {max([$core xMin], [$box xMin] - $margin)}] [expr {max([$core yMin], [$box yMin] - $margin)}] \
+                [expr {min([$core xMax], [$box xMax] + $margin)}] [expr {min([$core yMax], [$box yMax] + $margin)}]]
+        }
+    }
+    return $boxes
+}
+
+# BUFFERS ON A NET
+# The buffers and inverter pairs behind a net go, and the pins they drove are returned. An odd inverter count is an error
+proc strip_buffers {net} {
+    set loads {}
+    set removed 0
+    set pending [list $net 0]
+    while {[llength $pending]} {
+        set pending [lassign $pending current inverted]
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv)_[0-9]+$} $master] && ![$inst isFixed]} {
+                set inverter [string match sg13g2_inv_* $master]
+                lappend pending [[$inst findITerm [expr {$inverter ? "Y" : "X"}]] getNet] [expr {$inverted ^ $inverter}]
+                odb::dbInst_destroy $inst
+                incr removed
+            } elseif {$inverted} {
+                error "[$net getName] reaches [$inst getName]/[[$iterm getMTerm] getName] inverted"
+            } else {
+                lappend loads $iterm
+            }
+        }
+        if {$current ne $net} {
+            odb::dbNet_destroy $current
+        }
+    }
+    return [list $loads $removed]
+}
+
+# One buffer for a group of items {x y pin}: it drives the pins and stands at their centroid
+proc group_buffer {block master name items} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm X] connect $net
+    foreach item $items {
+        set pin [lindex $item 2]
+        $pin disconnect
+        $pin connect $net
+    }
+    lassign [free_spot {*}[centroid $items]] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return [list $x $y [$buffer findITerm A]]
+}
+
+proc pin_item {iterm} {
+    lassign [[$iterm getInst] getLocation] x y
+    return [list $x $y $iterm]
+}
+
+# FANOUT TREE
+# Loads are grouped level by level with the same fanout, so every load sees the same number of buffers. The top
+# level's inputs join the root net
+proc fanout_tree {block root loads name fanout leaf_master branch_master} {
+    set items [lmap iterm $loads { pin_item $iterm }]
+    set level 0
+    while {[llength $items] > $fanout} {
+        set next {}
+        set index 0
+        foreach group [balanced_groups $items $fanout] {
+            lappend next [group_buffer $block [expr {$level ? $branch_master : $leaf_master}] ${name}_${level}_$index $group]
+            incr index
+        }
+        set items $next
+        incr level
+    }
+    foreach item $items {
+        [lindex $item 2] connect $root
+    }
+    return $level
+}
+
+# TIE CELLS
+# One tie cell for each group of up to the fanout limit, beside its loads, in place of one tie net buffered across
+# the die
+proc split_tie_nets {block fanout} {
+    set split 0
+    set added 0
+    set ties {}
+    foreach inst [$block getInsts] {
+        if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+            lappend ties $inst
+        }
+    }
+    foreach inst $ties {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {[llength [$net getITerms]] - 1 <= $fanout || [llength [$net getBTerms]]} {
+                continue
+            }
+            set loads [lindex [strip_buffers $net] 0]
+            set port [[$iterm getMTerm] getName]
+            set index 0
+            foreach group [balanced_groups [lmap pin $loads { pin_item $pin }] $fanout] {
+                if {$index == 0} {
+                    set tie_net $net
+                    lassign [centroid $group] x y
+                    $inst setLocation $x $y
+                } else {
+                    set tie [odb::dbInst_create $block [$inst getMaster] [$inst getName]_$index]
+                    set tie_net [odb::dbNet_create $block [$net getName]_$index]
+                    [$tie findITerm $port] connect $tie_net
+                    lassign [centroid $group] x y
+                    $tie setLocation $x $y
+                    $tie setPlacementStatus PLACED
+                    incr added
+                }
+                foreach item $group {
+                    set pin [lindex $item 2]
+                    $pin disconnect
+                    $pin connect $tie_net
+                }
+                incr index
+            }
+            incr split
+        }
+    }
+    return [list $split $added]
+}
+
+# CLOCK TREE BALANCE
+# The tree is read back from the database: each net that drives more than one tree element is a family, and each
+# child is judged by the mean arrival of the registers below it
+proc clock_element {inst} {
+    return [regexp {^sg13g2_(buf_|inv_|dlygate|slgcp)} [[$inst getMaster] getName]]
+}
+
+proc clock_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc clock_sinks {iterm} {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        return {}
+    }
+    if {![clock_element $inst]} {
+        return [list $iterm]
+    }
+    set net [clock_output $inst]
+    if {$net eq "NULL"} {
+        return {}
+    }
+    set sinks {}
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+            lappend sinks {*}[clock_sinks $load]
+        }
+    }
+    return $sinks
+}
+
+# Returns {height family ...}, a family being a list of {input sinks} with registers below
+proc clock_families {net} {
+    set height 0
+    set children {}
+    set families {}
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal] || ![clock_element [$load getInst]]} {
+            continue
+        }
+        set below [clock_families [clock_output [$load getInst]]]
+        set height [expr {max($height, [lindex $below 0])}]
+        lappend families {*}[lrange $below 1 end]
+        set sinks [clock_sinks $load]
+        if {[llength $sinks]} {
+            lappend children [list $load $sinks]
+        }
+    }
+    incr height
+    if {[llength $children] > 1} {
+        lappend families [list $height $children]
+    }
+    return [list $height {*}$families]
+}
+
+proc register_arrivals {clock scene} {
+    set arrivals {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
+        if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+            dict set arrivals [sta::sta_to_db_pin $pin] [expr {($early + $late) / 2}]
+        }
+    }
+    return $arrivals
+}
+
+proc mean_arrival {arrivals sinks} {
+    set total 0.0
+    foreach sink $sinks {
+        set total [expr {$total + [dict get $arrivals $sink]}]
+    }
+    return [expr {$total / [llength $sinks]}]
+}
+
+proc delay_ahead {iterm cell} {
+    return [insert_buffer -buffer_cell $cell -load_pins [sta::db_to_sta_pin $iterm] \
+        -buffer_name clk_balance_[incr ::balance_cells] -net_name clk_balance_net_$::balance_cells]
+}
+
+# Height by height from the leaves up, the early children of each family get a delay cell ahead of their input, so
+# that siblings arrive together. The delays of the cells are measured ahead of one child first
+proc balance_clock_tree {net cells tolerance rounds wires} {
+    if {![info exists ::balance_cells]} {
+        set ::balance_cells 0
+    }
+    set families {}
+    foreach {height family} [lrange [clock_families $net] 1 end] {
+        dict lappend families $height $family
+    }
+    set probe [lindex [dict get $families [lindex [lsort -integer [dict keys $families]] 0]] 0 0]
+    estimate_parasitics -$wires
+    set before [mean_arrival [register_arrivals clk slow] [lindex $probe 1]]
+    set delays {}
+    foreach cell $cells {
+        set buffer [delay_ahead [lindex $probe 0] $cell]
+        estimate_parasitics -$wires
+        lappend delays [list [expr {[mean_arrival [register_arrivals clk slow] [lindex $probe 1]] - $before}] $cell]
+        remove_buffers [get_full_name $buffer]
+    }
+    set delays [lsort -real -decreasing -index 0 $delays]
+    puts "CLOCK balance cells [join [lmap item $delays { format {%s %.3f} [lindex $item 1] [lindex $item 0] }] {, }]"
+
+    set added 0
+    foreach height [lsort -integer [dict keys $families]] {
+        for {set round 0} {$round < $rounds} {incr round} {
+            estimate_parasitics -$wires
+            set arrivals [register_arrivals clk slow]
+            set inserted 0
+            set worst 0.0
+            foreach family [dict get $families $height] {
+                set means [lmap child $family { mean_arrival $arrivals [lindex $child 1] }]
+                set latest [tcl::mathfunc::max {*}$means]
+                set worst [expr {max($worst, $latest - [tcl::mathfunc::min {*}$means])}]
+                foreach child $family mean $means {
+                    set missing [expr {$latest - $mean}]
+                    foreach delay $delays {
+                        lassign $delay value cell
+                        if {$missing > $tolerance && $value <= $missing + $tolerance / 2} {
+                            delay_ahead [lindex $child 0] $cell
+                            incr inserted
+                            break
+                        }
+                    }
+                }
+            }
+            puts [format "CLOCK balance height %d round %d: siblings up to %.3f ns apart, %d delay cells added" \
+                $height $round $worst $inserted]
+            incr added $inserted
+            if {!$inserted} {
+                break
+            }
+        }
+    }
+    return $added
+}
