@@ -35,7 +35,7 @@ $(NETLIST): $(RTL) $(CONSTRAINTS) $(SYNTHESIS_SCRIPTS)
 
 # LAYOUT STAGES
 $(FLOW)/floorplan.odb: $(NETLIST) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/north_pins.txt \
-		flow/scan_swap.tcl flow/bank_side.tcl flow/power_grid.tcl $(FLOW_SETTINGS)
+		flow/scan_swap.tcl flow/bank_side.tcl flow/power_grid.tcl flow/supply_pins.tcl $(FLOW_SETTINGS)
 	mkdir -p $(FLOW)/logs
 	$(call layout,flow/floorplan.tcl,$(FLOW)/logs/floorplan.log)
 	grep '^FLOORPLAN' $(FLOW)/logs/floorplan.log

@@ -13,7 +13,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # length would close Metal2 and Metal4 under them. Metal5 stays mostly free for signals, since it is the only signal
 # layer that crosses the macros
 set core_metal5_pitch [expr {$core_metal5_rows * $row_height}]
-define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins TopMetal1
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer Metal5 -width $core_metal5_width -pitch $core_metal5_pitch \
     -offset [expr {($core_metal5_pitch + $row_height) / 2}] -spacing [expr {$row_height - $core_metal5_width}]
@@ -30,6 +30,7 @@ add_pdn_connect -grid banks -layers {Metal4 Metal5}
 add_pdn_connect -grid banks -layers {Metal5 TopMetal1}
 
 pdngen
+source flow/supply_pins.tcl
 
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning

@@ -43,6 +43,9 @@ set core_metal5_width 2.0
 set core_metal5_rows 26              ;# stripe pitch over the logic, even so both nets keep their rails
 set macro_metal5_width 2.0
 set macro_metal5_pitch 40.0          ;# crosses the pin-side VDD! and the VDDARRAY! stretch in both orientations
+set strap_pitch 400.0                ;# the chip's TopMetal2 straps of one net
+set strap_width 10.0
+set strap_spacing 10.0               ;# from a VDD strap to the VSS strap above it
 
 # ROUTING
 set signal_layers Metal1-Metal5
