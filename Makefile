@@ -123,9 +123,8 @@ SRAM_MASTERS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 CELL_LEFS := $(PLATFORM)/lef/sg13g2_stdcell.lef $(foreach master,$(SRAM_MASTERS),$(SRAM_KIT)/lef/$(master).lef)
 CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	$(foreach master,$(SRAM_MASTERS),$(SRAM_KIT)/gds/$(master).gds)
-VIEWS := $(FLOW)/views/saltation_slow.lib $(FLOW)/views/saltation_fast.lib $(FLOW)/views/saltation.lef
 
-.PHONY: cts route final gds views flow-signoff
+.PHONY: cts route final gds flow-signoff
 
 cts: $(FLOW)/cts_repair.odb
 
@@ -135,10 +134,8 @@ final: $(FLOW)/reports/final.summary.txt $(FLOW)/reports/route.png $(FLOW)/repor
 
 gds: $(FLOW)/final/saltation.gds
 
-views: $(VIEWS)
-
 # Everything that sign-off reads from the layout
-flow-signoff: final gds views
+flow-signoff: final gds views-a
 	cat $(FLOW)/reports/*.summary.txt
 
 $(FLOW)/cts.odb: $(FLOW)/place_detail.odb flow/clock_tree.tcl flow/clock_offset.tcl $(STAGE_SCRIPTS)
@@ -177,19 +174,79 @@ $(FLOW)/reports/congestion.png: $(FLOW)/route_global.odb flow/congestion_picture
 		> $(FLOW)/logs/congestion_picture.log 2>&1
 
 # GDS
-$(FLOW)/final/saltation.gds: $(FLOW)/final/saltation.odb flow/gds_merge.py
-	klayout -b -r flow/gds_merge.py -rd def_file=$(FLOW)/final/saltation.def -rd gds_file=$@ -rd map_file=$(PLATFORM)/sg13g2.map \
-		-rd "lef_files=$(PLATFORM)/lef/sg13g2_tech.lef $(CELL_LEFS)" -rd "cell_files=$(CELL_GDS)" > $(FLOW)/logs/gds.log 2>&1 \
-		|| { tail -20 $(FLOW)/logs/gds.log; exit 1; }
-	tail -1 $(FLOW)/logs/gds.log
+# Either revision's layout folder, by its final database
+%/final/saltation.gds: %/final/saltation.odb flow/gds_merge.py
+	mkdir -p $*/logs
+	klayout -b -r flow/gds_merge.py -rd def_file=$*/final/saltation.def -rd gds_file=$@ -rd map_file=$(PLATFORM)/sg13g2.map \
+		-rd "lef_files=$(PLATFORM)/lef/sg13g2_tech.lef $(CELL_LEFS)" -rd "cell_files=$(CELL_GDS)" > $*/logs/gds.log 2>&1 \
+		|| { tail -20 $*/logs/gds.log; exit 1; }
+	tail -1 $*/logs/gds.log
 
-# VIEWS
+# HAND-OFF VIEWS
+# Each revision's views go into the views folder beside its final one. Revision B's layout comes from its ECO stage
+REVB_FLOW ?= build/revb
+VIEW_CORNERS := slow typical fast
+VIEW_FILES := saltation.gds saltation.lef saltation.v saltation_powered.v saltation_func.sdc saltation_shift.sdc \
+	$(foreach corner,$(VIEW_CORNERS),saltation_$(corner).lib saltation_$(corner).spef)
+VIEW_SCRIPTS := flow/views.tcl $(STAGE_SCRIPTS)
+# $(call write_view,VIEW,LAYOUT_FOLDER)
+write_view = mkdir -p $(2)/logs; VIEW=$(1) FLOW_DIR=$(2) $(call layout,flow/views.tcl,$(2)/logs/views_$(1).log)
+check_views = python3 scripts/check_views.py --views $(1)/views --def $(1)/final/saltation.def --settings flow/settings.tcl \
+	> $(1)/logs/check_views.log 2>&1; status=$$?; cat $(1)/logs/check_views.log; exit $$status
+
+.PHONY: views views-a views-b test-check-views
+# Revision B's GDS is reached only through these patterns, and make would delete it as an intermediate file
+.PRECIOUS: %/final/saltation.gds
+
+views: views-a views-b
+
+views-a: $(VIEW_FILES:%=$(FLOW)/views/%)
+	@$(call check_views,$(FLOW))
+
+views-b: $(VIEW_FILES:%=$(REVB_FLOW)/views/%)
+	@$(call check_views,$(REVB_FLOW))
+
+# Each bad copy of revision A's views must fail the check: supply pins along the whole stripes, a fast model
+# written from the slow corner, and an abstract without its Metal5 obstruction
+BAD_VIEWS := $(FLOW)/bad_views
+# $(call bad_view,FILE,COMMAND THAT WRITES ITS BAD COPY,CASE,MESSAGE)
+bad_view = rm -rf $(BAD_VIEWS)/$(3); mkdir -p $(BAD_VIEWS)/$(3); \
+	for name in $(VIEW_FILES); do ln -s $(abspath $(FLOW)/views)/$$name $(BAD_VIEWS)/$(3)/$$name; done; \
+	rm $(BAD_VIEWS)/$(3)/$(1); $(2) > $(BAD_VIEWS)/$(3)/$(1); \
+	! python3 scripts/check_views.py --views $(BAD_VIEWS)/$(3) --def $(FLOW)/final/saltation.def \
+		--settings flow/settings.tcl > $(BAD_VIEWS)/$(3).log 2>&1; \
+	grep -q '$(4)' $(BAD_VIEWS)/$(3).log
+
+test-check-views: views-a
+	$(call bad_view,saltation.lef,awk '/^  PIN VDD/ { supply = 1 } /^  END VDD/ { supply = 0 } \
+		supply && $$1 == "RECT" { $$3 = 0; $$5 = 1636 } { print }' $(FLOW)/views/saltation.lef,stripes,VDD has [0-9]* of [0-9]* shapes off)
+	$(call bad_view,saltation_fast.lib,sed 's/saltation_slow/saltation_fast/' $(FLOW)/views/saltation_slow.lib,slow_as_fast,not in that order)
+	$(call bad_view,saltation.lef,awk '/^  OBS/ { obstruction = 1 } obstruction && /^    LAYER Metal5 ;/ { skip = 2 } \
+		skip { skip--; next } { print }' $(FLOW)/views/saltation.lef,no_metal5,Metal5 is not obstructed)
+	@echo "bad views rejected"
+
+%/views/saltation.gds: %/final/saltation.gds
+	mkdir -p $(@D)
+	cp $< $@
+
 # Each corner's timing model and parasitics in a session of its own
-$(FLOW)/views/saltation_%.lib: $(FLOW)/final/saltation.odb flow/views.tcl $(STAGE_SCRIPTS)
-	VIEW=$* $(call layout,flow/views.tcl,$(FLOW)/logs/views_$*.log)
+%/views/saltation_slow.lib %/views/saltation_slow.spef: %/final/saltation.odb $(VIEW_SCRIPTS)
+	$(call write_view,slow,$*)
 
-$(FLOW)/views/saltation.lef: $(FLOW)/final/saltation.odb flow/views.tcl $(STAGE_SCRIPTS)
-	VIEW=design $(call layout,flow/views.tcl,$(FLOW)/logs/views_design.log)
+%/views/saltation_typical.lib %/views/saltation_typical.spef: %/final/saltation.odb $(VIEW_SCRIPTS)
+	$(call write_view,typical,$*)
+
+%/views/saltation_fast.lib %/views/saltation_fast.spef: %/final/saltation.odb $(VIEW_SCRIPTS)
+	$(call write_view,fast,$*)
+
+%/views/saltation.lef %/views/saltation.v %/views/saltation_powered.v: %/final/saltation.odb $(VIEW_SCRIPTS)
+	$(call write_view,abstract,$*)
+
+%/views/saltation_func.sdc: %/views/saltation_slow.spef $(VIEW_SCRIPTS)
+	$(call write_view,func,$*)
+
+%/views/saltation_shift.sdc: %/views/saltation_slow.spef $(VIEW_SCRIPTS)
+	$(call write_view,shift,$*)
 
 # SIGN-OFF
 # The whole level from a clean checkout: the layout, the sign-off command, and the project's own checks of what the
@@ -208,4 +265,5 @@ signoff: flow-signoff
 own-checks: flow-signoff
 	$(MAKE) --no-print-directory four-state-layout scan-shift SCAN_LAYOUT=$(FLOW)/final/saltation.odb
 	python3 scripts/check_layout_targets.py --routed --def $(FLOW)/final/saltation.def --settings flow/settings.tcl
+	$(MAKE) --no-print-directory test-check-views
 	cat $(FLOW)/reports/final.clocks.txt

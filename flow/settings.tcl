@@ -104,7 +104,8 @@ set route_repair_rounds 3
 
 # EXTRACTION
 set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-set corner_capacitance {slow 1.12 fast 0.88}   ;# the rules are nominal; the corners take their capacitance up and down
+set corner_capacitance {slow 1.12 typical 1.00 fast 0.88}   ;# the rules are nominal; the corners take their capacitance up and down
 
 # VIEWS
-set corner_libraries {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}}   ;# cells, SRAMs
+set corner_libraries {slow {slow_1p08V_125C slow_1p08V_125C} typical {typ_1p20V_25C typ_1p20V_25C}
+    fast {fast_1p32V_m40C fast_1p32V_m55C}}   ;# cells, SRAMs

@@ -6,45 +6,63 @@ set views $flow_dir/views
 set view $::env(VIEW)
 file mkdir $views
 
-# VIEW CONSTRAINTS
-# The functional constraints without the input drivers, which a timing model would count into every arc from a port
-foreach name {func common} {
-    set channel [open constraints/$name.sdc]
-    set text [read $channel]
-    close $channel
-    regsub -all -line {^set_driving_cell .*$} $text "" text
-    regsub -all {source constraints/common.sdc} $text "source $views/common.sdc" text
-    set channel [open $views/$name.sdc w]
-    puts -nonewline $channel $text
-    close $channel
-}
-
-# One corner a session, so that no view takes another corner's delays
-if {$view eq "design"} {
-    source flow/libraries.tcl
-} else {
+# One corner a session, so that no view takes another corner's delays. The abstract and the constraints of each mode
+# are written at the slow corner
+if {[dict exists $corner_libraries $view]} {
     lassign [dict get $corner_libraries $view] cell_corner sram_corner
     read_liberty $stdcell_dir/lib/sg13g2_stdcell_$cell_corner.lib
     foreach master $macro_masters {
         read_liberty $sram_dir/lib/${master}_$sram_corner.lib
     }
+} else {
+    source flow/libraries.tcl
 }
 read_db $flow_dir/final/saltation.odb
 set ::clock_tree_built 1
 
-if {$view eq "design"} {
-    # ABSTRACT, NETLIST AND CONSTRAINTS
-    read_sdc constraints/func.sdc
-    set_propagated_clock [all_clocks]
-    write_abstract_lef $views/saltation.lef
-    write_verilog -remove_cells $fill_cells $views/saltation.v
-    write_verilog -include_pwr_gnd $views/saltation_powered.v
-    write_sdc $views/saltation.sdc
-} else {
-    # TIMING MODEL AND PARASITICS
-    read_sdc $views/func.sdc
-    set_propagated_clock [all_clocks]
-    read_extracted_parasitics views_$view $view
-    file copy -force $flow_dir/parasitics/views_$view.$view.spef $views/saltation_$view.spef
-    write_timing_model -library_name saltation_$view -cell_name saltation $views/saltation_$view.lib
+switch $view {
+    abstract {
+        # ABSTRACT AND NETLIST
+        write_abstract_lef -bloat_occupied_layers $views/saltation.lef
+        write_verilog -remove_cells $fill_cells $views/saltation.v
+        write_verilog -include_pwr_gnd $views/saltation_powered.v
+    }
+    func -
+    shift {
+        # CONSTRAINTS OF THE MODE
+        # The port budgets count from the mean clock arrival, so they are resolved on the slow corner's parasitics
+        read_spef $views/saltation_slow.spef
+        read_sdc constraints/$view.sdc
+        set_propagated_clock [all_clocks]
+        write_sdc $views/saltation_$view.sdc
+    }
+    slow -
+    typical -
+    fast {
+        # TIMING MODEL AND PARASITICS
+        # The functional constraints without the input drivers, which a timing model would count into every arc from
+        # a port
+        file mkdir $flow_dir/models
+        set model_sdc $flow_dir/models/func_$view.sdc
+        set channel [open constraints/common.sdc]
+        set common [read $channel]
+        close $channel
+        set channel [open constraints/func.sdc]
+        set text [string map [list "source constraints/common.sdc" $common] [read $channel]]
+        close $channel
+        regsub -all -line {^set_driving_cell .*$} $text "" text
+        set channel [open $model_sdc w]
+        puts -nonewline $channel $text
+        close $channel
+
+        read_extracted_parasitics views_$view $view
+        read_sdc $model_sdc
+        set_propagated_clock [all_clocks]
+        file rename -force $flow_dir/parasitics/views_$view.$view.spef $views/saltation_$view.spef
+        file delete $flow_dir/parasitics/views_$view.nominal.spef
+        write_timing_model -library_name saltation_$view -cell_name saltation $views/saltation_$view.lib
+    }
+    default {
+        error "no view $view"
+    }
 }
