@@ -3,50 +3,95 @@ SALTATION-FRA integration notes
 
 SALTATION-FRA is handed to chip integration as a flat hard block with nine SRAMs inside. These notes give what the
 top-level owner needs beyond the *SALTATION-FRA interface*: the views, the pins and channels, the supplies, the clocks
-and resets, and the rules that the chip must keep.
+and resets, and the rules that the chip must keep. Figures name the run that they come from. Until the closing run
+they come from run R5 and from R5S, which is R5's layout with its supply pins redrawn as described below.
 
 Views
 -----
 
-``make views`` writes the hand-off views of a revision into ``build/flow/views/``, and ``make gds`` the layout into
-``build/flow/final/``:
+``make views`` writes the hand-off views of both revisions. Each revision's views stand in the ``views/`` folder
+beside the ``final/`` folder of its layout: ``build/flow/views/`` for revision A, and ``$(REVB_FLOW)/views/`` for
+revision B, whose layout folder the ECO stage gives in the make variable ``REVB_FLOW`` (``build/revb`` by default).
+``make views-a`` and ``make views-b`` build one revision each.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - content
-   * - ``final/saltation.gds``
+   * - ``saltation.gds``
      - layout, standard cells and SRAMs merged by KLayout
-   * - ``views/saltation.lef``
-     - abstract with pins and obstructions
-   * - ``views/saltation_slow.lib``, ``views/saltation_fast.lib``
-     - timing model of one corner each, written in a session with only that corner loaded and without the driving
-       cell on the clock ports
-   * - ``views/saltation.v``, ``views/saltation_powered.v``
+   * - ``saltation.lef``
+     - abstract: signal pins on their layers, Metal1 to Metal5 and TopMetal1 obstructed over the whole block, supply
+       pins on TopMetal1 where the chip's straps cross
+   * - ``saltation_slow.lib``, ``saltation_typical.lib``, ``saltation_fast.lib``
+     - timing model of one corner each (1.08 V 125 C, 1.20 V 25 C, 1.32 V -40 C with the SRAMs' -55 C view),
+       functional mode
+   * - ``saltation.v``, ``saltation_powered.v``
      - final netlist with scan, without and with supply pins
-   * - ``views/saltation_slow.spef``, ``views/saltation_fast.spef``
+   * - ``saltation_slow.spef``, ``saltation_typical.spef``, ``saltation_fast.spef``
      - extracted parasitics of each corner
-   * - ``views/saltation.sdc``
-     - the block's functional constraints as the layout was timed
+   * - ``saltation_func.sdc``, ``saltation_shift.sdc``
+     - the block's constraints of each mode as the layout was timed, with the port budgets resolved against its own
+       clock arrival
 
-No typical-corner timing model is written yet.
+Each timing model is written in a session that has only its own corner loaded, so that no model takes another
+corner's delays. The models are written from the functional constraints without their ``set_driving_cell`` lines, since
+a driving cell would be counted into every arc from a port, and the chip's own slew indexes the tables. The writer
+leaves out the clock-crossing exceptions that have ``-to``, which only makes the model tighter. The parasitics are one
+nominal extraction with its capacitance scaled by 1.12 at the slow corner, 1.00 at the typical one and 0.88 at the fast
+one.
 
-Figures taken from an SRAM's Liberty are as good as the kit's views. The kit ships each SRAM with slow, typical and
-fast views, so no figure here rests on a typical-only model.
+The kit ships each SRAM with slow, typical and fast views, so no figure here rests on a typical-only model.
+
+``scripts/check_views.py`` reads each revision's views after they are written, and ``make views`` fails if it finds a
+fault. It checks:
+
+* that the LEF macro has the die's size, a pin for every netlist port with the netlist's direction, each signal pin
+  on the north pin layer at the north edge or on the west pin layer at the west edge, and a full-block obstruction on
+  each of Metal1 to Metal5;
+* that ``VDD`` and ``VSS`` have pins on TopMetal1 only, each exactly one stripe wide and one strap tall, under every
+  strap of the pattern below, and that no shape lies on TopVia2 or TopMetal2;
+* that OpenSTA reads each Liberty file, whose library is named after its corner, whose pins and directions are the
+  netlist's ports, and in which ``clk`` and ``hclk`` are register clocks;
+* that the three models have the same numbers of setup, hold and clock-to-output arcs, and that every output's clock-to-output
+  delay falls from the slow to the typical to the fast model;
+* the capacitance scale of each SPEF, and the clocks, the case analysis and the port budgets of each mode's SDC.
+
+``make test-check-views`` shows the check failing on three bad copies of revision A's views: supply pins along the
+whole stripes, a fast model written from the slow one, and an abstract without its Metal5 obstruction.
+
+On R5S the check found 287 signal pins (175 north shapes on Metal4, 112 west on Metal3), 84 pins of each supply under
+four strap pairs, and 137 setup, 133 hold and 294 clock-to-output arcs at each corner. The slowest mean clock-to-output
+delay was 4.857, 2.964 and 1.908 ns at the slow, typical and fast corners. We also placed the abstract in a test top
+with TopMetal2 straps at the pattern below: the grid generator dropped a TopVia2 stack on all 84 pins of each supply.
+With the straps 50 um off the pattern it found nothing to connect.
 
 Pins and channels
 -----------------
 
-All pins are on Metal2 to Metal5. The three streams sit on the north edge in the order of the neighbors' pin lists,
-which the flow reads from ``flow/north_pins.txt``: ``sig_`` first from west to east, then ``aln_``, then ``map_``. The
-AHB-Lite slave, clocks, resets, scan and ``test_mode`` sit on the west edge, on the stretch beside the center band.
+The three streams sit on the north edge on Metal4, in the order of the neighbors' pin lists, which the flow reads from
+``flow/north_pins.txt``: ``sig_`` first from west to east, then ``aln_``, then ``map_``. The 175 north pins stand at a
+pitch of 11.52 um, centered on the core. The AHB-Lite slave, clocks, resets, scan and ``test_mode`` sit on the west
+edge on Metal3, at a pitch of 4.20 um on the stretch beside the center band (112 pins). Both pitches are whole
+multiples of the layer's track pitch.
 
-The SRAMs block Metal1 to Metal4, and only Metal5 runs over them. We placed the macros in four rows flush with the
-west and east core edges, with pins facing a shared channel in each pair of rows, so the 64-bit read and write buses
-stay inside their channel and only samples, addresses and handshakes use the vertical corridor between the columns.
-The chip must route nothing across the block. Metal5 over the macros carries the block's own signals and supply
-stripes, and TopMetal1 carries the block's supply stripes.
+The macros stand in two columns, flush with the west and east core edges, in four rows. Each pair of rows turns its
+pins towards one shared channel, so the 64-bit read and write buses stay inside their channel and only samples,
+addresses and handshakes use the vertical corridor between the columns (464.64 um at its narrowest, less halos). The
+SRAMs block Metal1 to Metal4, so no vertical wire can cross a macro row, and the corridor is the only vertical path
+between the bands.
+
+The channel heights were set from the global-route congestion map. The first routes overflowed at the mouth of the
+corridor in the measurement channel, which carries the raw, working and map banks' buses and the raw read mux, so that
+channel was raised from 120 to 160 um (160.20 um in R5). The reference channel stays at 118.62 um. In R5, global route
+ended with 414 tracks of overflow, all within the reserve that the layer adjustments keep, where the corridor meets
+the measurement channel beside ``u_raw1`` and ``u_map0``. Metal1 to Metal4 are also blocked in the 10 um strips between the macro
+columns and the die edge, where global route had pushed buses.
+
+Metal5 crosses the macros and carries the block's own signals and supply stripes, and TopMetal1 carries the block's
+supply stripes. The abstract therefore obstructs Metal1 to Metal5 and TopMetal1 over the whole block, and the chip must
+route nothing across it below TopMetal2.
 
 Pin access along the packed north edge and at the SRAM pins uses the lower layers heavily. Each link port is
 registered next to its pin, so a north pin drives or loads one flop (through a buffer where the port check needs one)
@@ -56,24 +101,113 @@ Supplies
 --------
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal, with the SRAMs' ``VDD!`` and ``VDDARRAY!`` on
-``VDD``. The supply pins are the TopMetal1 stripes. The chip feeds them from TopMetal2 straps at their crossings with
-the stripes. The block's static drop limit of 3% per rail is counted from those feed points, and the chip's own drop
-to them must be budgeted at chip level, since the two add. TopMetal2 belongs to the chip and the block draws nothing
-on it.
+``VDD``. Inside the block, Metal1 rails, Metal5 stripes and 5 um TopMetal1 stripes at a 100 um pitch per net form the
+grid. TopMetal2 belongs to the chip, which feeds the block from horizontal TopMetal2 straps where they cross the
+TopMetal1 stripes. The block's supply pins are exactly those crossings, so that the drop analysis of the block feeds
+its grid only there.
 
-The strap pitch is not fixed yet. Until it is, the block's drop (0.09% in run R5, 34.5 mW at 115 MHz) is measured with
-every stripe fed along its length, which reads lower than the real feed points will.
+The chip must run straps of each net at these heights, counted from the block's lower edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - strap (um)
+     - width
+     - pins
+   * - ``VDD``
+     - 203 to 213, 603 to 613, 1,003 to 1,013, 1,403 to 1,413
+     - at least 10 um, covering the pin
+     - 21 a strap, 84 in all
+   * - ``VSS``
+     - 223 to 233, 623 to 633, 1,023 to 1,033, 1,423 to 1,433
+     - at least 10 um, covering the pin
+     - 21 a strap, 84 in all
+
+The straps form a pattern of 400 um pitch and 10 um width a net, centered on the die. The chip may run more TopMetal2
+over the block, but only these straps connect to it.
+
+The static drop limit of 3% per rail (36 mV at 1.2 V) covers the path from the chip's supply to the block's cells,
+so the levels share it:
+
+* The block's own grid, fed at its pins, is given 0.5% (6 mV). It dropped 0.875 mV on ``VDD`` and 1.09 mV on
+  ``VSS`` (0.09%) in run R5S, at 34.5 mW on the workload run at 115 MHz. With the stripes fed along their length (R5)
+  it dropped 0.814 and 1.08 mV. The worst points are a clock buffer on ``VDD`` and the SRAM clock root on ``VSS``,
+  both on the Metal1 rails, so the drop rests on the lower grid and not on TopMetal1.
+* The straps across the block are given at most 1% (12 mV).
+* The chip keeps the rest, 1.5% (18 mV), for its drop up to the ends of the straps at the block's edges.
+
+Sign-off judges the block's drop against the whole 3%, because a locked limit cannot be tightened in the sign-off
+configuration. The block's 0.5% share is therefore read from the sign-off figure of each run, not enforced by it.
+
+The strap pitch and width follow from the block's current and the TopMetal2 sheet resistance of 0.0145 ohm a square.
+The block draws I = 34.5 mW / 1.2 V = 28.8 mA over a die of W x H = 2,122.56 x 1,636.74 um, so a strap of pitch P
+carries the current of its band, I P / H = 7.03 mA at P = 400 um. We take the case where a strap is fed from one edge
+of the block only. The current then leaves the strap evenly along its length, and the far end drops
+I P / H x 0.0145 x W / (2 w), where w is the strap width. For 12 mV this gives P / w at most 44. We chose P = 400 um
+(four stripe pitches) and w = 10 um, which drop 10.8 mV (0.90%) fed from one edge and 2.7 mV (0.23%) fed from both.
+A strap then carries 0.70 mA per um of width against the layer's limit of 16 mA per um, and a pin takes about 0.34 mA.
+Between two straps, a TopMetal1 stripe segment carries about 0.33 mA and drops under 0.1 mV, which matches the small
+change from R5 to R5S.
 
 Clocks, resets and test
 -----------------------
 
-* ``clk`` (115 MHz) and ``hclk`` (50 MHz) are asynchronous. The block synchronizes every crossing itself, so the chip
-  needs no timing relation between them.
-* Both clock ports are driven like a ``sg13g2_buf_4`` and both must arrive with the slew the timing model assumes.
-  The SRAM clock pins are clocked ahead of the register leaves inside the block, so the block's timing model already
-  includes that offset.
-* ``rst_n`` must be held low for at least 200 ns and ``hresetn`` for at least 160 ns. ``hresetn`` must be released in
-  step with ``hclk``, as AHB-Lite requires.
+* ``clk`` (115 MHz, 8.695 ns) and ``hclk`` (50 MHz, 20 ns) are asynchronous. The block synchronizes every crossing
+  itself, so the chip needs no timing relation between them.
+* The block was signed off with every input driven by an ``sg13g2_buf_4`` and every output loading 10 fF. The timing
+  models take the chip's own slew and load instead.
+* The block's clock latency is in its timing models. In R5, ``clk`` reached the block's registers 1.840 ns after the
+  port on average at the slow corner (0.772 ns at the fast corner), and ``hclk`` 0.51 ns. The SRAM clock pins are
+  clocked 0.66 to 0.73 ns ahead of the register mean inside the block, and the models include that offset.
+* ``rst_n`` is asserted asynchronously and released through a synchronizer inside the block. It must be held low for
+  at least 200 ns.
+* ``hresetn`` must be held low for at least 160 ns and released in step with ``hclk``, as AHB-Lite requires. Its
+  release must reach the pin within the same 9 ns as the AHB inputs.
 * ``rst_n`` must also reset both strain-side receivers of ``aln_`` and ``map_``, so that they drop any partial stream.
+  After ``rst_n`` the block starts each output stream at beat 0.
 * Scan has eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``: seven on ``clk`` and one on ``hclk``. In shift
-  mode ``test_mode`` and ``scan_en`` are high and both clocks run at 25 MHz.
+  mode ``test_mode`` and ``scan_en`` are high and both clocks run at 25 MHz. In functional mode both are held low.
+
+Port timing
+-----------
+
+Port budgets count from the mean clock arrival at the block's registers, not from the clock port, so the chip must
+balance its side of each link against the clock latency in the timing model. The minimum input and output delays are
+zero, so the chip must hold each input until after the clock edge at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - the chip may use
+     - the block keeps
+   * - ``sig_`` inputs, ``aln_ready``, ``map_ready``
+     - ``clk``
+     - 3.5 ns before the pin
+     - 8.695 - 3.5 - 0.30 = 4.895 ns
+   * - ``aln_`` and ``map_`` outputs, ``sig_ready``
+     - ``clk``
+     - 4.0 ns after the pin
+     - 8.695 - 4.0 - 0.30 = 4.395 ns
+   * - ``ahb_`` inputs
+     - ``hclk``
+     - 9 ns before the pin
+     - 20 - 9 - 0.60 = 10.4 ns
+   * - ``ahb_`` outputs
+     - ``hclk``
+     - 9 ns after the pin
+     - 20 - 9 - 0.60 = 10.4 ns
+   * - ``scan_in``, ``scan_out``, shift mode
+     - ``clk`` or ``hclk`` at 25 MHz
+     - 10 ns at each end
+     - 40 - 10 - 0.30 = 29.7 ns (29.4 ns on ``hclk``)
+
+Open items
+----------
+
+* The clock slew at 14 register clock pins is over the sign-off limit in R5 (see the README). The fix may move clock
+  latency by some tens of picoseconds, so the chip should take the latency from the closing run's models.
+* Revision B's views are built by ``make views-b`` once its ECO stage has written its layout folder. They have not
+  been written yet.

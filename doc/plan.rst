@@ -700,11 +700,11 @@ Power grid
 ----------
 
 * Metal1 follow-pin rails on every standard cell row.
-* TopMetal1 vertical stripes, VDD and VSS in pairs across the whole core. These are the block's supply pins.
+* TopMetal1 vertical stripes, VDD and VSS in pairs across the whole core. The block's supply pins are the stretches of these stripes under the chip's TopMetal2 straps.
 * Metal5 horizontal stripes across each SRAM row at its pin edge, over the macro's Metal4 supply pins (VDD!, VDDARRAY!, VSS!), and sparse ones over the logic bands. Metal5 is also the only signal layer over the macros, so it carries no more grid than the SRAMs need.
 * TopMetal2 belongs to the chip and is not used.
 
-The chip feeds the TopMetal1 stripes at the crossings of its TopMetal2 straps, at the pitch stated in the integration notes. The static drop limit is 3% on each rail, counted inside the block from those feed points, and the stripe pitch and width are set from the sign-off IR analysis. The chip's own drop to the feed points is budgeted at chip level, since the drops of the two levels add.
+The chip feeds the TopMetal1 stripes at the crossings of its TopMetal2 straps, 10 um wide at a 400 um pitch a net, as the integration notes derive them. Sign-off measures the block's drop from those feed points, and the stripe pitch and width are set from that analysis. The static drop limit of 3% on each rail is shared between the levels, since their drops add: the block's own grid takes 0.5% (it reads 0.09% in R5S), the straps across the block at most 1%, and the chip keeps 1.5% for its drop up to the block's edges.
 
 Clock tree and gating
 ---------------------

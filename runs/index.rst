@@ -107,3 +107,12 @@ ideal clocks.
      - 0 router
      - not kept
      - :doc:`r5_signoff`
+   * - R5S
+     - 791d8e7
+     - R5's final layout with supply pins under the straps, part of sign-off
+     - as R5
+     - as R5
+     - as R5
+     - as R5
+     - as R5
+     - :doc:`r5s_supply_pins`

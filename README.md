@@ -14,8 +14,10 @@ Revision A is **not signed off**. The figures below come from run R5 (the layout
 kept in `runs/`). The sign-off command ends with SIGNOFF FAIL without the pending list and SIGNOFF OPEN with it: every check but one passes, including DRC, LVS,
 setup and hold in both modes at the slow, typical and fast corners, gate-level simulation, equivalence and the RTL
 check. The open item is in `signoff/pending` and below. The RTL is frozen; its last change is commit e9b3892, and
-after freeze an RTL change needs a reason from a report, a review or a failing test. `make views` builds the hand-off
-views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC), and the integration notes (doc/) hold what the chip needs.
+after freeze an RTL change needs a reason from a report, a review or a failing test. `make views` builds and checks the
+hand-off views of both revisions (GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlist, SDC of
+each mode), and the integration notes (doc/) hold what the chip needs, including the TopMetal2 straps that feed the
+block.
 
 Open:
 
@@ -23,8 +25,6 @@ Open:
   5,975 register clock pins over). The worst are SRAM mask registers placed on the far side of their bank from their
   clock leaf, so the leaf wire runs round the macro. Four attempts to mend it (runs R2, R4, R6 and R7) are recorded
   in `runs/`.
-- Static IR drop is measured with every TopMetal1 stripe fed along its length, which reads low (0.09%). The chip's
-  TopMetal2 strap pitch, which sets the real feed points, is not yet stated in the integration notes.
 - Revision B (the edge-clamp ECO and its sign-off level `saltation_revb`) is not started. Its configuration crossing
   needs three flops, not the two of the plan, because the snapshot's holding register carries the bit as well.
 - The placed design has 45,222 cells at the lowest legal lane count (8), above the planned 31,000; synthesis gives
@@ -40,7 +40,7 @@ Open:
 | port budgets `sig_` in, `aln_`/`map_` out, AHB | 3.5, 4.0, 9 / 9 ns | applied from the mean clock arrival; port register skew 0.165 ns | R5, sign-off |
 | outline | about 1.3:1 at 52% starting utilization | core 2,102.40 x 1,614.06 um (1.303:1), 53.2% after the scan swap; die 2,122.56 x 1,636.74 um | R5, flow |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 unused | routing check passes with top layer Metal5 | R5, sign-off |
-| static IR drop per rail | at most 3% | 0.09% (estimate: stripes fed along their length) | R5, sign-off |
+| static IR drop per rail | at most 3% | 0.09% (1.09 mV), fed only where the chip's TopMetal2 straps cross | R5S, sign-off |
 | frame, four cores, three rounds | at most 130,000 cycles | 114,050 cycles | bench workload |
 | cells | about 31,000 | 35,421 synthesized, 45,222 placed | R5 |
 | DRC and LVS | clean | 0 markers (extra rules not run), LVS pass | R5, sign-off |
@@ -58,6 +58,7 @@ synthesis, layout, simulation and equivalence tools listed with their versions i
 | `make ci` | the test command: function checks (lock, design, bench, coverage, mutants), synthesis through placement with the floorplan and scan target check, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, the four-state check and the scan shift simulation; ends with `N passed, N failed` |
 | `make signoff` | the whole level from a clean checkout to GDS and hand-off views, the sign-off command, and the project's own checks |
 | `make flow-signoff` | layout only: synthesis, floorplan, placement, clock tree, routing, fill, GDS and views in `build/flow/` |
+| `make views` | the hand-off views of revision A (`build/flow/views/`) and revision B (`$(REVB_FLOW)/views/`), with their check; `make views-a` and `make views-b` build one each |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
 `build/` may be a link to a cache folder; everything in it is rebuilt from committed files.
@@ -73,7 +74,7 @@ synthesis, layout, simulation and equivalence tools listed with their versions i
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/` | floorplan, power grid, placement, scan, clock tree, routing, ECO and view scripts |
 | `tools/` | the make include, synthesis script and notes of the team's own tools |
-| `scripts/` | the project's own checks: layout targets, four-state simulation, scan shift simulation |
+| `scripts/` | the project's own checks: layout targets, hand-off views, four-state simulation, scan shift simulation |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification (`plan.rst`, `interface.rst`), design review, integration notes |
 | `runs/` | the run table and the records of runs that decided something |
