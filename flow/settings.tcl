@@ -43,6 +43,9 @@ set core_metal5_width 2.0
 set core_metal5_rows 26              ;# stripe pitch over the logic, even so both nets keep their rails
 set macro_metal5_width 2.0
 set macro_metal5_pitch 40.0          ;# crosses the pin-side VDD! and the VDDARRAY! stretch in both orientations
+set strap_pitch 400.0                ;# the chip's TopMetal2 straps of one net
+set strap_width 10.0
+set strap_spacing 10.0               ;# from a VDD strap to the VSS strap above it
 
 # ROUTING
 set signal_layers Metal1-Metal5
@@ -108,7 +111,8 @@ set route_repair_rounds 3
 
 # EXTRACTION
 set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-set corner_capacitance {slow 1.12 fast 0.88}   ;# the rules are nominal; the corners take their capacitance up and down
+set corner_capacitance {slow 1.12 typical 1.00 fast 0.88}   ;# the rules are nominal; the corners take their capacitance up and down
 
 # VIEWS
-set corner_libraries {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}}   ;# cells, SRAMs
+set corner_libraries {slow {slow_1p08V_125C slow_1p08V_125C} typical {typ_1p20V_25C typ_1p20V_25C}
+    fast {fast_1p32V_m40C fast_1p32V_m55C}}   ;# cells, SRAMs
