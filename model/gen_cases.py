@@ -157,8 +157,8 @@ class Cases:
 
     def expect(self, case, name, signature_name, samples, core, delay, registers=None, ctrl=CTRL_ENABLE):
         registers = registers or RESET_REGISTERS
-        config = model.config_from_registers(registers["min_peak"], registers["outlier"], registers["ref_window"])
-        result = model.align_core(samples, self.references[core], config, clamp=bool(ctrl & CTRL_EDGE_CLAMP))
+        config = model.config_from_registers(registers["min_peak"], registers["outlier"], registers["ref_window"], ctrl)
+        result = model.align_core(samples, self.references[core], config)
         write_hex(self.out / f"aln_{name}.hex", result["aligned"], 16)
         write_hex(self.out / f"map_{name}.hex", result["map"], 8)
         parameters = [core, ctrl, registers["min_peak"], registers["outlier"], registers["ref_window"]]
@@ -260,6 +260,24 @@ def edges(cases):
     assert zero_fill["aligned"][-1] != clamped["aligned"][-1]
 
 
+def edge_ten(cases):
+    """Total delay of -10 samples at the start, rising to about +6 at the end."""
+    core = 0
+    delay = step(-9.75, 6.0, 1024.0, 300.0)
+    samples = cases.signature("edge_ten", core, delay, 245)
+    zero_fill, rms = cases.expect("edge_ten", "edge_ten", "edge_ten", samples, core, delay)
+    assert rms < 0.2
+    clamped, _ = cases.expect("edge_ten", "edge_ten_revb", "edge_ten", samples, core, delay,
+                              ctrl=CTRL_ENABLE | CTRL_EDGE_CLAMP)
+    assert model.map_delay(zero_fill["map"][0]) >> 8 == -10
+    assert model.map_delay(zero_fill["map"][-1]) >> 8 >= 1
+    assert zero_fill["aligned"][0] != clamped["aligned"][0]
+    assert zero_fill["aligned"][-1] != clamped["aligned"][-1]
+    first = model.map_delay(zero_fill["map"][0]) / 256
+    last = model.map_delay(zero_fill["map"][-1]) / 256
+    print(f"edge_ten: map entry 0 is {first:.4f} samples, entry 255 is {last:.4f}")
+
+
 def config(cases):
     core = 2
     delay = step(-3.0, 0.0, 1000.0, 12.0)
@@ -280,6 +298,17 @@ def config(cases):
     changed_registers = {"min_peak": min_peak, "outlier": 0x0080, "ref_window": 0x1B04}
     changed, _ = cases.expect("config", "config_changed", "config", samples, core, delay, changed_registers)
     assert reset["map"] != changed["map"] and reset["aligned"] != changed["aligned"]
+
+    # Revision B: the clamp with other thresholds and a window that still reaches both ends of the map
+    clamp_registers = {"min_peak": min_peak, "outlier": 0x0080, "ref_window": 0x1E01}
+    clamped, _ = cases.expect("config", "config_revb", "config", samples, core, delay, clamp_registers,
+                              ctrl=CTRL_ENABLE | CTRL_EDGE_CLAMP)
+    unclamped = model.align_core(samples, cases.references[core],
+                                 model.config_from_registers(**clamp_registers, ctrl=CTRL_ENABLE))
+    assert clamped["aligned"][0] != unclamped["aligned"][0] and clamped["map"] != reset["map"]
+    reset_clamped = model.align_core(samples, cases.references[core],
+                                     model.config_from_registers(**RESET_REGISTERS, ctrl=CTRL_ENABLE | CTRL_EDGE_CLAMP))
+    assert reset_clamped["aligned"][0] != reset["aligned"][0]
     rejected = [k for k in range(32) if not changed["rounds"][1]["use"][k]]
     print(f"config: round 2 with the changed configuration leaves out segments {rejected}")
 
@@ -323,6 +352,7 @@ def main():
     two_maps(cases)
     fullscale(cases)
     edges(cases)
+    edge_ten(cases)
     config(cases)
     lag_sweep(cases)
     cases.write_list()

@@ -18,13 +18,15 @@ class Config:
     outlier: int = 0x300  # OUTLIER[15:0], unsigned Q8.8
     first: int = 0  # REF_WINDOW[4:0]
     last: int = 31  # REF_WINDOW[12:8]
+    edge_clamp: bool = False  # CTRL.EDGE_CLAMP, revision B only
 
 
 RESET_CONFIG = Config()
 
 
-def config_from_registers(min_peak, outlier, ref_window):
-    return Config(min_peak & 0x7FFFFF, outlier & 0xFFFF, ref_window & 0x1F, (ref_window >> 8) & 0x1F)
+def config_from_registers(min_peak, outlier, ref_window, ctrl=0):
+    return Config(min_peak & 0x7FFFFF, outlier & 0xFFFF, ref_window & 0x1F, (ref_window >> 8) & 0x1F,
+                  bool(ctrl & 0x2))
 
 
 # FIXED-POINT HELPERS
@@ -251,6 +253,7 @@ assert [sum(row) - 256 for row in COEFFICIENTS] == [0, 1, 0, -1, 0, -1, 0, 0, 0,
 def resample(raw, map_words, clamp=False):
     """Aligned samples (2048, 2) from the raw signature and one round's map.
 
+    A tap outside the signature reads as zero, or with clamp as sample 0 or 2047.
     Also returns the number of I or Q results that saturated.
     """
     out = np.zeros((SAMPLES, 2), dtype=np.int64)
@@ -279,7 +282,7 @@ def resample(raw, map_words, clamp=False):
 
 # ONE CORE, THREE ROUNDS
 
-def align_core(raw, ref, cfg=RESET_CONFIG, clamp=False):
+def align_core(raw, ref, cfg=RESET_CONFIG):
     """Align one signature against its core's reference.
 
     raw and ref are 512 64-bit words or (2048, 2) sample arrays. Returns a dict with
@@ -304,7 +307,7 @@ def align_core(raw, ref, cfg=RESET_CONFIG, clamp=False):
             peaks.append(y0)
             estimates.append(estimate)
         words, details = fit(estimates, peaks, base, round_number, cfg)
-        aligned, saturated = resample(raw, words, clamp)
+        aligned, saturated = resample(raw, words, cfg.edge_clamp)
         rounds.append({
             "round": round_number,
             "real": real,
