@@ -209,3 +209,50 @@ own-checks: flow-signoff
 	$(MAKE) --no-print-directory four-state-layout scan-shift SCAN_LAYOUT=$(FLOW)/final/saltation.odb
 	python3 scripts/check_layout_targets.py --routed --def $(FLOW)/final/saltation.def --settings flow/settings.tcl
 	cat $(FLOW)/reports/final.clocks.txt
+
+# REVISION B
+# The edge-clamp patches are applied to a copy of the RTL and the testbench, and a design file names the copy.
+# rtl/ and tb/ stay revision A
+REVB := build/revb
+REVB_PATCHES := eco/rtl.patch eco/tb.patch
+REVB_FUNCTION := --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/revb_function
+
+.PHONY: revb-rtl revb-function
+
+revb-rtl: $(REVB)/design.json
+
+$(REVB)/design.json: design.json $(RTL) $(wildcard tb/*) $(REVB_PATCHES)
+	rm -rf $(REVB)/rtl $(REVB)/tb
+	mkdir -p $(REVB)
+	cp -r rtl tb $(REVB)/
+	patch -s -p1 --no-backup-if-mismatch -d $(REVB) < eco/rtl.patch
+	patch -s -p1 --no-backup-if-mismatch -d $(REVB) < eco/tb.patch
+	sed -e 's|"rtl/|"$(REVB)/rtl/|' -e 's|"tb/|"$(REVB)/tb/|' design.json > $@
+
+revb-function: $(REVB)/design.json
+	@mkdir -p $(CI_DIR)
+	@signoff run signoff/saltation_revb.toml $(REVB_FUNCTION) > $(CI_DIR)/revb_function.log 2>&1; status=$$?; \
+		cat $(CI_DIR)/revb_function.log; [ $$status = 0 ] && ! grep -q '^SIGNOFF FAIL' $(CI_DIR)/revb_function.log
+
+# Each bad input must fail the runs that judge it: revision A's RTL under the revision B bench, and the patched RTL
+# with one fault each
+REVB_FAULTS := reva:ahb,core_reset,fabric_reset,fullscale,snapshot edges_swapped:fullscale \
+	clamp_without_snapshot:snapshot
+
+.PHONY: test-revb-bench
+
+test-revb-bench: $(REVB)/design.json
+	for entry in $(REVB_FAULTS); do \
+		fault=$${entry%%:*}; copy=build/revb_faults/$$fault; \
+		rm -rf $$copy; mkdir -p $$copy; cp -r $(REVB)/tb $$copy/; \
+		if [ $$fault = reva ]; then cp -r rtl $$copy/; \
+		else cp -r $(REVB)/rtl $$copy/ && patch -s -p1 -d $$copy < tests/cases/revb/$$fault.patch || exit 1; fi; \
+		sed 's|"$(REVB)/|"'$$copy'/|' $(REVB)/design.json > $$copy/design.json; \
+		signoff run signoff/saltation_revb.toml --only bench -j 4 -D revb=$$copy --out build/signoff/revb_$$fault \
+			> $$copy/bench.log 2>&1 && { echo "$$fault: the bench passed"; exit 1; }; \
+		for run in $$(echo $${entry#*:} | tr , ' '); do \
+			grep -q "fail run/test=$$run" $$copy/bench.log || { echo "$$fault: run $$run did not fail"; exit 1; }; \
+		done; \
+		echo "$$fault: $$(grep -c 'fail run/' $$copy/bench.log) runs fail"; \
+	done
+	@echo "the revision B bench fails on every bad input, as it must"
