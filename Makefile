@@ -237,7 +237,7 @@ revb-function: $(REVB)/design.json
 # Each bad input must fail the runs that judge it: revision A's RTL under the revision B bench, and the patched RTL
 # with one fault each
 REVB_FAULTS := reva:ahb,core_reset,fabric_reset,fullscale,snapshot edges_swapped:fullscale \
-	clamp_without_snapshot:snapshot
+	last_edge_short:fullscale clamp_without_snapshot:snapshot
 
 .PHONY: test-revb-bench
 

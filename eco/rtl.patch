@@ -104,32 +104,24 @@
      input  wire        [255:0] window_words,   // four raw words, slot s at [64s+63:64s]
      input  wire        [1:0]   word_select,    // first of the two slots that hold the taps
      input  wire signed [12:0]  tap_index,      // sample index of tap 0
-@@ -19,8 +20,13 @@
+@@ -19,8 +20,14 @@
  
      // TAPS
      // Word addresses are clamped to the bank, so a tap outside the signature
 -    // sits in a copy of word 0 or word 511. It is zeroed here.
 -    wire [1:0] alignment = tap_index[1:0];
 +    // sits in a copy of word 0 or word 511. It is zeroed, or with the clamp
-+    // replaced by the edge sample. Any tap below 0 leaves word 0 in the low
-+    // slot, and any tap above 2047 leaves word 511 in the high slot, so the
-+    // edge samples are taken from the two ends of the pair.
++    // replaced by the edge sample. The five taps never reach past both ends,
++    // so the sign of tap 0 picks the edge for the whole pair. Any tap below 0
++    // leaves word 0 in the low slot and any tap above 2047 leaves word 511 in
++    // the high slot, so the edge samples sit at the two ends of the pair.
 +    wire [1:0]  alignment = tap_index[1:0];
-+    wire [15:0] first_sample = pair_words[15:0];
-+    wire [15:0] last_sample = pair_words[127:112];
++    wire [15:0] edge_sample = tap_index[12] ? pair_words[15:0] : pair_words[127:112];
++    wire [15:0] fill = edge_clamp ? edge_sample : 16'd0;
  
      genvar t;
      generate
-@@ -32,6 +38,8 @@
-             wire               above = index > 14'sd2047;
-             wire               outside = below || above;
-             reg         [15:0] sample;
-+            wire        [15:0] edge_sample = below ? first_sample : last_sample;
-+            wire        [15:0] fill = edge_clamp ? edge_sample : 16'd0;
- 
-             always @(*) begin
-                 case (alignment)
-@@ -42,7 +50,7 @@
+@@ -42,7 +49,7 @@
                  endcase
              end
  
