@@ -550,4 +550,30 @@ The specification's limit is N at most 130,000 cycles.
 Revision B
 ----------
 
-Revision B makes CTRL.EDGE_CLAMP (bit 1) a RW bit with reset value 0. A core whose snapshot has EDGE_CLAMP 1 reads a resampler tap that falls outside the signature as the nearest edge sample (sample 0 or 2047) instead of zero. The correlation still reads zero outside the signature in both revisions. Everything else at the ports and registers is the same as in revision A, including the ID value.
+Revision B changes one register field and the value of a resampler tap outside the signature. Everything else at the ports and registers is the same as in revision A, including the ID value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 16 10 10 44
+
+   * - register
+     - bits
+     - field
+     - access
+     - reset
+     - meaning
+   * - CTRL
+     - 1
+     - EDGE_CLAMP
+     - RW
+     - 0
+     - 1: a resampler tap outside the signature reads as the nearest edge sample. 0: it reads as zero, as in revision A
+
+The bit behaves like the other configuration fields:
+
+* It is held only in the ``hclk`` register file. A read that follows a write returns the written value, and a write to CTRL sets ENABLE and EDGE_CLAMP together.
+* ``hresetn`` clears it. ``rst_n`` alone keeps it, and the next core after the release uses it.
+* A core takes it with its snapshot at round-1 start (see Configuration use) and uses that value in all three rounds. A write during a frame therefore never changes the core in progress and is first used by the next core whose round 1 starts after the write.
+* A core that starts while ``hresetn`` is asserted, or before its release has reached the core domain, uses 0.
+
+With EDGE_CLAMP 1 in the snapshot, the tap index n + di + t of the resampler is clamped to 0 to 2047, so a tap below the signature reads sample 0 and a tap above it reads sample 2047 (*SALTATION-FRA plan*, section Resample). The correlation still reads zero outside the signature. The delay map is refitted from the aligned signature in rounds 2 and 3, so a core with the clamp set can also give other map entries than the same core with zero fill.

@@ -731,7 +731,17 @@ Revision B
 
 Revision A reserves CTRL.EDGE_CLAMP, which reads as zero and ignores writes. Revision B makes the bit RW in the ``hclk`` register file, takes it into the core domain with the existing snapshot, and changes the raw read mux to use the nearest edge sample (sample 0 or 2047) instead of zero. Revision A already clamps raw word addresses to 0 to 511, so the word that holds the edge sample is in the mux whenever a tap falls outside, and the change stays inside the mux. The measurement reader keeps its zero fill in both revisions.
 
-The change is about 80 gates and two flops, one on ``hclk`` in the register file and one on ``clk`` in the snapshot. It is done as an ECO script on revision A's routed database, with the RTL change as a patch. Macros, pins, clock tree and grid stay frozen, and at most 400 cells are added or moved. Each new flop joins an existing clock leaf of its own clock, the ``hclk`` flop the ``hclk`` chain and the ``clk`` flop the nearest ``clk`` chain.
+The five taps of one output pair never reach past both ends of the signature, so the sign of the pair's first tap picks the edge sample for all of them. Any tap below 0 leaves word 0 in the low slot of the pair, and any tap above 2047 leaves word 511 in the high slot, so the mux takes sample 0 or sample 2047 from the two ends of the pair. It gains one 16-bit edge select shared by the taps and an AND-OR gate on each of the 80 tap bits, about 90 gates in all.
+
+The change needs three flops, not the two of the first estimate:
+
+* the register bit, on ``hclk`` in the register file;
+* its copy in the snapshot's holding register, on ``hclk``;
+* the snapshot bit, on ``clk``, which the resampler reads.
+
+The holding register is what lets the core take every field whole once its synchronized acknowledge rises, because its contents stay still from before the acknowledge until the request falls. The register bit itself can change at any ``hclk`` edge, so the core cannot sample it directly without a synchronizer of its own, and the bit goes through the holding register like the other fields. The two ``hclk`` flops take the two free slots that the ``hclk`` leaves at the AHB slave keep.
+
+It is done as an ECO script on revision A's routed database, with the RTL change as a patch. Macros, pins, clock tree and grid stay frozen, and at most 400 cells are added or moved. Each new flop joins an existing clock leaf of its own clock, the ``hclk`` flops the ``hclk`` chain and the ``clk`` flop the nearest ``clk`` chain.
 
 Hierarchy
 ---------

@@ -1,0 +1,130 @@
+Revision B: edge clamp
+======================
+
+Revision B stores CTRL.EDGE_CLAMP in the ``hclk`` register file, carries it to the core with the configuration snapshot, and lets the raw read mux give the nearest edge sample (sample 0 or 2047) for a resampler tap outside the signature instead of zero. The rule is specified in the *SALTATION-FRA interface*, section Revision B, and the structure in the *SALTATION-FRA plan*, section Revision B. Revision A's ``rtl/`` and ``tb/`` stay as they are, so that make rebuilds its routed database. The change is kept here as two patches that make applies to a copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``rtl.patch``
+     - the RTL change, against ``rtl/``
+   * - ``tb.patch``
+     - the testbench change, against ``tb/``
+
+``make revb-rtl`` copies ``rtl/`` and ``tb/`` to ``build/revb/``, applies both patches and writes ``build/revb/design.json``, which names the copy. The sign-off level ``saltation_revb`` (``signoff/saltation_revb.toml``) reads that file. ``make revb-function`` runs its function checks, and ``make test-revb-bench`` runs the revision B bench on each bad input in ``tests/cases/revb/``.
+
+RTL change
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - change
+   * - ``ahb_slave``
+     - register bit ``ctrl_edge_clamp``, reset by ``hresetn``, written and read as CTRL bit 1
+   * - ``ahb_access``
+     - the bit joins the snapshot's holding register as ``snapshot_data[49]``
+   * - ``core_access``
+     - snapshot bit ``cfg_edge_clamp``, taken with the other fields, 0 while the fabric is in reset
+   * - ``resampler``
+     - passes the snapshot bit to the mux
+   * - ``raw_read_mux``
+     - one 16-bit edge select for the pair, chosen by the sign of tap 0, and the fill of each outside tap from it
+   * - ``saltation``
+     - wiring only, away from the SRAM instances
+
+We need three flops where the requirements estimated two. The core takes the snapshot fields after its synchronized acknowledge rises, and only the holding register is still from before the acknowledge until the request falls. The register bit can change at any ``hclk`` edge, so the core cannot take it directly without a synchronizer of its own. The bit therefore takes one flop in the register file, one in the holding register and one in the core, which is the same path as every other snapshot field. No new crossing is added, and the sign-off entry for ``u_ahb_access.snapshot_data`` covers the new bit.
+
+Synthesis of both RTL versions with the flat script gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision A
+     - revision B
+   * - cells, flat netlist
+     - 35,430
+     - 35,560
+   * - registers
+     - 5,975
+     - 5,978
+   * - raw read mux cells
+     - 732
+     - 841
+   * - raw read mux cells without buffers
+     - 632
+     - 723
+   * - worst setup slack before repair, ideal clocks
+     - -1.580 ns (map fitter)
+     - -1.518 ns (map fitter)
+
+The mux grows by 91 logic cells and 18 buffers, and the new flops are ``u_ahb_slave/ctrl_edge_clamp``, ``u_ahb_access/snapshot_data[49]`` and ``u_core_access/cfg_edge_clamp``. The other 21 cells, the three flops among them, are spread over the flattened logic, where synthesis also moved small amounts either way. No path through the mux is among the 20 worst. A first version chose the edge sample for each tap on its own and cost 163 logic cells in the mux, so we took the shared select.
+
+Testbench change
+----------------
+
+The bench keeps its twelve runs, which is the most that sign-off allows, and the patch gives five of them revision B's expectations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - revision B content
+   * - ``ahb``
+     - reset value 0, read-back of the bit alone and with ENABLE, pipelined write and read of the bit in both directions
+   * - ``fullscale``
+     - five cores: ``fullscale`` and ``edges`` with zero fill, then ``edges_revb`` and ``edge_ten_revb`` with the clamp, then ``edge_ten`` with zero fill again. The edges cases reach -13 and +13 samples, and ``edge_ten`` has a total delay of -10 at map entry 0 and +5 at entry 255
+   * - ``snapshot``
+     - the bit is set while the first core runs and the second arrives, so only the second core uses it, and cleared once the second core has started, so only the third drops it
+   * - ``core_reset``
+     - the bit set before ``rst_n`` in mid-signature, mid-output and mid-map, read back after each release and used by every following core (case ``config_revb``)
+   * - ``fabric_reset``
+     - the bit set and read back, the first core clamped, then ``hresetn`` clears it and the second core runs with zero fill
+
+The new expected outputs (``edge_ten``, ``edge_ten_revb``, ``config_revb``) come from the model and ``model/gen_cases.py`` with the others.
+
+Results
+-------
+
+``make revb-function`` (``signoff run signoff/saltation_revb.toml --only lock,design,bench,coverage,mutants -j 4``) gives SIGNOFF PARTIAL with every selected check passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design
+     - pass, 12 runs
+   * - bench
+     - 12 of 12 runs pass, 5.2 s of simulation, ``bench_frame_cycles`` 114,050
+   * - coverage
+     - lines 98.56% (890 of 903), branches 97.83% (495 of 506)
+   * - mutants
+     - 27 of 30 caught, 19 of 20 in control logic
+
+The survivors are the four listed in the *SALTATION-FRA plan*, section Verification, and none lies in the new logic.
+
+``make test-revb-bench`` passes. Each bad input fails the runs that judge it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - runs that fail
+   * - revision A's RTL
+     - ahb, core_reset, fabric_reset, fullscale, snapshot
+   * - ``edges_swapped.patch``: sample 2047 below the signature and sample 0 above it
+     - core_reset, fabric_reset, fullscale, snapshot
+   * - ``last_edge_short.patch``: sample 2046 above the signature
+     - fullscale
+   * - ``clamp_without_snapshot.patch``: the resampler reads the register bit, not the snapshot
+     - fabric_reset, snapshot
+
+Not yet done
+------------
+
+The layout ECO on revision A's routed database, its ``[frozen]`` check and the layout checks of ``saltation_revb`` are not done. Gate-level simulation, equivalence and the crossing check of revision B need that netlist and have not been run.

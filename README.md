@@ -25,8 +25,10 @@ Open:
   in `runs/`.
 - Static IR drop is measured with every TopMetal1 stripe fed along its length, which reads low (0.09%). The chip's
   TopMetal2 strap pitch, which sets the real feed points, is not yet stated in the integration notes.
-- Revision B (the edge-clamp ECO and its sign-off level `saltation_revb`) is not started. Its configuration crossing
-  needs three flops, not the two of the plan, because the snapshot's holding register carries the bit as well.
+- Revision B (the edge-clamp ECO, sign-off level `saltation_revb`): the RTL and testbench patches are in `eco/` and
+  pass that level's lock, design, bench, coverage and mutant checks. Its configuration crossing needs three flops, not
+  the two of the plan, because the snapshot's holding register carries the bit as well (`eco/README.rst`). The layout
+  ECO and the layout checks of the level are not done.
 - The placed design has 45,222 cells at the lowest legal lane count (8), above the planned 31,000; synthesis gives
   35,421. The locked size limit (62,000 planned cells) is twice the requirements' figure, which the limit misstates;
   the size check passes either way.
@@ -58,6 +60,8 @@ synthesis, layout, simulation and equivalence tools listed with their versions i
 | `make ci` | the test command: function checks (lock, design, bench, coverage, mutants), synthesis through placement with the floorplan and scan target check, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, the four-state check and the scan shift simulation; ends with `N passed, N failed` |
 | `make signoff` | the whole level from a clean checkout to GDS and hand-off views, the sign-off command, and the project's own checks |
 | `make flow-signoff` | layout only: synthesis, floorplan, placement, clock tree, routing, fill, GDS and views in `build/flow/` |
+| `make revb-function` | applies the revision B patches to a copy in `build/revb/` (`make revb-rtl`) and runs the function checks of `saltation_revb` |
+| `make test-revb-bench` | runs the revision B bench on revision A's RTL and on faulty clamps, each of which must fail |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
 `build/` may be a link to a cache folder; everything in it is rebuilt from committed files.
@@ -77,3 +81,4 @@ synthesis, layout, simulation and equivalence tools listed with their versions i
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification (`plan.rst`, `interface.rst`), design review, integration notes |
 | `runs/` | the run table and the records of runs that decided something |
+| `eco/` | the revision B patches of the RTL and the testbench, and their record |
