@@ -100,7 +100,7 @@ Results
    * - lock, design
      - pass, 12 runs
    * - bench
-     - 12 of 12 runs pass, 5.2 s of simulation, ``bench_frame_cycles`` 114,050
+     - 12 of 12 runs pass, about 5 s of simulation, ``bench_frame_cycles`` 114,050
    * - coverage
      - lines 98.56% (890 of 903), branches 97.83% (495 of 506)
    * - mutants
