@@ -10,7 +10,7 @@ read_db $flow_dir/route_detail.odb
 set ::clock_tree_built 1
 source flow/timing.tcl
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -instances [get_cells $raw_read_mux_cells] -left $raw_read_mux_padding -right $raw_read_mux_padding
 
 # ANTENNA REPAIR

@@ -7,7 +7,7 @@ source flow/corners.tcl
 read_db $flow_dir/place_detail.odb
 source flow/timing.tcl
 source flow/clock_offset.tcl
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -instances [get_cells $raw_read_mux_cells] -left $raw_read_mux_padding -right $raw_read_mux_padding
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -9,7 +9,7 @@ set ::clock_tree_built 1
 source flow/timing.tcl
 set_propagated_clock [all_clocks]
 source flow/clock_offset.tcl
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -instances [get_cells $raw_read_mux_cells] -left $raw_read_mux_padding -right $raw_read_mux_padding
 
 # REPAIR AFTER THE TREE

@@ -4,7 +4,7 @@ set flow_dir $::env(FLOW_DIR)
 source flow/libraries.tcl
 read_db $flow_dir/place_global.odb
 source flow/timing.tcl
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -instances [get_cells $raw_read_mux_cells] -left $raw_read_mux_padding -right $raw_read_mux_padding
 
 # BANK INPUT DRIVERS

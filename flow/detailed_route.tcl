@@ -10,7 +10,7 @@ read_db $flow_dir/route_global.odb
 set ::clock_tree_built 1
 source flow/timing.tcl
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # DETAILED ROUTE
 set drc_report $reports/route_detail.drc.rpt

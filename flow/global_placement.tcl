@@ -5,7 +5,7 @@ set pass $::env(PLACE_PASS)
 source flow/libraries.tcl
 read_db $flow_dir/[dict get {initial floorplan timing scan} $pass].odb
 source flow/timing.tcl
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -instances [get_cells $raw_read_mux_cells] -left $raw_read_mux_padding -right $raw_read_mux_padding
 
 # GLOBAL PLACEMENT

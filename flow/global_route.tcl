@@ -11,7 +11,7 @@ set ::clock_tree_built 1
 source flow/timing.tcl
 set_propagated_clock [all_clocks]
 source flow/clock_offset.tcl
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -instances [get_cells $raw_read_mux_cells] -left $raw_read_mux_padding -right $raw_read_mux_padding
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -53,21 +53,22 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap
 # on the global routes, its hold released for the new delay cells and set again on the whole tree after
 source flow/trees.tcl
 set clock_net [[$block findBTerm clk] getNet]
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK"} {
-        $net setDoNotTouch 0
+set held {}
+foreach object [concat [$block getInsts] [$block getNets]] {
+    if {[$object isDoNotTouch]} {
+        lappend held $object
+        $object setDoNotTouch 0
     }
 }
 set added [balance_clock_tree $clock_net $clock_balance_cells $clock_balance_tolerance $clock_balance_rounds global_routing]
+foreach object $held {
+    $object setDoNotTouch 1
+}
 foreach inst [$block getInsts] {
     if {[string match clk_balance_* [$inst getName]]} {
         $inst setDoNotTouch 1
-    }
-}
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" || [string match clk_balance_net_* [$net getName]]} {
-        $net setSigType CLOCK
-        $net setDoNotTouch 1
+        [clock_output $inst] setSigType CLOCK
+        [clock_output $inst] setDoNotTouch 1
     }
 }
 detailed_placement

@@ -7,7 +7,7 @@ file mkdir $reports
 source flow/libraries.tcl
 read_db $flow_dir/$stage.odb
 source flow/timing.tcl
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
 # TIMING AT THE SLOW CORNER

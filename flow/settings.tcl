@@ -49,6 +49,7 @@ set strap_spacing 10.0               ;# from a VDD strap to the VSS strap above 
 
 # ROUTING
 set signal_layers Metal1-Metal5
+set clock_layers Metal4-Metal5           ;# 0.6 ohm/um against 2.5 on Metal2, so the tree's wire delays follow its lengths
 
 # SCAN
 set clk_chains 7
@@ -67,8 +68,8 @@ set clock_leaf_fanout 8              ;# the Liberty fanout limit, clock nets inc
 set clock_leaf_cell sg13g2_buf_8
 set clock_branch_cell sg13g2_buf_16
 set clock_keyed_levels 2             ;# levels that keep to one band between macro rows
-set clock_balance_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
-set clock_balance_rounds 3            ;# at each level
+set clock_balance_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_balance_rounds 4            ;# at each level
 set clock_balance_tolerance 0.03     ;# ns at the slow corner, siblings against the latest
 set clock_max_skew 0.10
 set clock_sink_slew 0.20              ;# slow corner; the clock check allows 150 ps at the typical one
@@ -94,7 +95,7 @@ set route_setup_margin 0.05
 set eco_buffer_cell sg13g2_buf_8      ;# last slew and load violations after detailed routing
 set eco_sram_slew_aim 0.48           ;# ns at SRAM inputs, against the kit's 0.60
 set route_limit_margin 30            ;# percent of slew and load limits kept at global route
-set route_gate_overflow 600          ;# tracks over the adjusted capacity, all within the reserve that the adjustments keep
+set route_gate_overflow 700          ;# tracks over the adjusted capacity; at 608 (R10) the tightest area held 95% of what detailed routing can fill
 set route_gate_setup -0.20           ;# worst setup slack at global route that detailed routing may start from
 set route_gate_hold -0.02
 
