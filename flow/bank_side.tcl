@@ -56,8 +56,13 @@ if {![llength $mux_cells]} {
 }
 set channel_low [expr {$raw_y + $height_512 + $macro_halo + $read_register_rows * $row_height}]
 set channel_high [expr {$top_y - $macro_halo - $read_register_rows * $row_height}]
+# The region is a fence to every other cell, so it keeps to the corridor's width. Across the whole channel it left the
+# banks' port registers and clock leaves no room on their pin side
+set halo_dbu [expr {int(round($macro_halo * $dbu))}]
+set mux_low_x [expr {[[[dict get $banks u_raw0] getBBox] xMax] + $halo_dbu}]
+set mux_high_x [expr {[[[dict get $banks u_raw1] getBBox] xMin] - $halo_dbu}]
 set region [odb::dbRegion_create $block raw_read_mux]
-odb::dbBox_create $region [$core xMin] [expr {int(round($channel_low * $dbu))}] [$core xMax] [expr {int(round($channel_high * $dbu))}]
+odb::dbBox_create $region $mux_low_x [expr {int(round($channel_low * $dbu))}] $mux_high_x [expr {int(round($channel_high * $dbu))}]
 $region setRegionType SUGGESTED
 set group [odb::dbGroup_create $region raw_read_mux]
 foreach cell $mux_cells {

@@ -298,18 +298,15 @@ proc balance_clock_tree {net cells tolerance rounds wires} {
                 set means [lmap child $family { mean_arrival $arrivals [lindex $child 1] }]
                 set latest [tcl::mathfunc::max {*}$means]
                 set worst [expr {max($worst, $latest - [tcl::mathfunc::min {*}$means])}]
-                # The nearest delay is taken, even past the latest sibling, as long as it halves the gap at least
                 foreach child $family mean $means {
                     set missing [expr {$latest - $mean}]
-                    if {$missing <= $tolerance} {
-                        continue
-                    }
-                    set best [lindex [lsort -real -index 0 [lmap delay $delays {
-                        list [expr {abs($missing - [lindex $delay 0])}] [lindex $delay 1]
-                    }]] 0]
-                    if {[lindex $best 0] <= $missing / 2} {
-                        delay_ahead [lindex $child 0] [lindex $best 1]
-                        incr inserted
+                    foreach delay $delays {
+                        lassign $delay value cell
+                        if {$missing > $tolerance && $value <= $missing + $tolerance / 2} {
+                            delay_ahead [lindex $child 0] $cell
+                            incr inserted
+                            break
+                        }
                     }
                 }
             }
