@@ -18,6 +18,9 @@ set families {
     {^clkbuf_}                              {clock tree}
     {^clock_split_\d+$}                     {clock tree}
     {^sram_clock_(root|delay_\d+)$}         {clock tree}
+    {^clk_tree_(\d+_\d+|root)$}             {clock tree}
+    {^clk_balance_\d+$}                     {clock tree}
+    {^reset_tree_\d+_\d+_\d+$}              {reset trees}
     {^scan_en_tree_\d+_\d+$}                {scan_en tree}
     {^(input|output)\d+$}                   {port buffers}
     {^hold\d+$}                             {hold repair}
@@ -80,7 +83,7 @@ foreach {name type} [expand $top ""] {
 # TREES
 # Buffers, inverters and delay cells reached from a root through cells of the same kinds, and the clock gates on
 # the way. Inverters on a reset that is used synchronously already belong to its logic, so reset trees follow
-# buffers only
+# buffers and the delay cells of hold repair only
 proc tree_cells {roots kinds} {
     set cells {}
     set gates {}
@@ -93,7 +96,7 @@ proc tree_cells {roots kinds} {
             }
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[regexp "^sg13g2_($kinds)_" $master]} {
+            if {[regexp "^sg13g2_($kinds)\[_0-9\]" $master]} {
                 set output [$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]]
             } elseif {$kinds ne "buf" && [string match sg13g2_slgcp* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
                 set output [$inst findITerm GCLK]
@@ -132,19 +135,27 @@ foreach synchronizer {u_core_reset u_access_reset} {
     if {$stage eq ""} {
         error "no second stage of $synchronizer"
     }
+    # Repair may have buffered the stage's output ahead of the mux
     set muxes 0
-    foreach iterm [[[[$block findInst [string map {/ \\/} $stage]] findITerm Q] getNet] getITerms] {
-        set inst [$iterm getInst]
-        if {[string match sg13g2_mux2_* [[$inst getMaster] getName]]} {
-            lappend reset_roots [[$inst findITerm X] getNet]
-            incr muxes
+    set pending [list [[[$block findInst [string map {/ \\/} $stage]] findITerm Q] getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_mux2_* $master] && [[$iterm getMTerm] getName] ne "X"} {
+                lappend reset_roots [[$inst findITerm X] getNet]
+                incr muxes
+            } elseif {[string match sg13g2_buf_* $master] && [[$iterm getMTerm] getName] eq "A"} {
+                lappend pending [[$inst findITerm X] getNet]
+            }
         }
     }
     if {$muxes == 0} {
         error "no scan bypass mux behind $synchronizer"
     }
 }
-foreach name [lindex [tree_cells $reset_roots buf] 0] {
+foreach name [lindex [tree_cells $reset_roots buf|dlygate] 0] {
     if {![dict exists $position $name]} {
         dict set position $name "reset trees"
     }
