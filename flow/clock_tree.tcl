@@ -208,7 +208,8 @@ clock_tree_synthesis -clk_nets hclk -sink_clustering_size $clock_leaf_fanout {*}
 # BALANCE
 set ::clock_tree_built 1
 source flow/timing.tcl
-set added [balance_clock_tree $clock_net $clock_balance_cells $clock_balance_tolerance $clock_balance_rounds placement]
+set added [balance_clock_tree $clock_net $clock_balance_cells $clock_balance_tolerance $clock_balance_rounds placement \
+    $clock_padding_tolerance]
 detailed_placement
 estimate_parasitics -placement
 lassign [register_clock_spread clk slow] early late count

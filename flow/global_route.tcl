@@ -60,7 +60,8 @@ foreach object [concat [$block getInsts] [$block getNets]] {
         $object setDoNotTouch 0
     }
 }
-set added [balance_clock_tree $clock_net $clock_balance_cells $clock_balance_tolerance $clock_balance_rounds global_routing]
+set added [balance_clock_tree $clock_net $clock_balance_cells $clock_balance_tolerance $clock_balance_rounds global_routing \
+    $clock_padding_tolerance]
 foreach object $held {
     $object setDoNotTouch 1
 }

@@ -59,7 +59,7 @@ set synchronizer_first_stage {*/first_stage*}
 
 # PLACEMENT
 set placement_density 0.55           ;# 0.62 overflowed the corridor at global route
-set tie_fanout 8                     ;# loads of one tie cell, the Liberty fanout limit
+set tie_fanout 4                     ;# loads of one tie cell; repair splits the groups again by wire at 4 (R13) as at 8 (R11)
 set raw_read_mux_cells {u_resampler/u_raw_read_mux/*}
 set raw_read_mux_padding 2           ;# free sites beside each mux cell, room for the revision B edge clamp
 
@@ -71,9 +71,10 @@ set clock_keyed_levels 2             ;# levels that keep to one band between mac
 set clock_balance_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_balance_rounds 4            ;# at each level
 set clock_balance_tolerance 0.03     ;# ns at the slow corner, siblings against the latest
+set clock_padding_tolerance 0.03     ;# a branch this much earlier than the latest register gets padded; 0.06 (R15) left 0.269 ns
 set clock_max_skew 0.10
 set clock_sink_slew 0.20              ;# slow corner; the clock check allows 150 ps at the typical one
-set sram_clock_offset 0.85           ;# SRAM clock pins ahead of the register leaves at the tree, slow corner; routing takes about 0.1 ns of it
+set sram_clock_offset 0.75           ;# SRAM clock pins ahead of the register leaves at the tree, slow corner; balancing on the routes adds about 0.15 ns
 set sram_clock_tolerance 0.10
 set sram_clock_aim 0.03              ;# delay is added to the SRAM tree while it is this much too early
 set sram_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2}

@@ -265,7 +265,7 @@ proc delay_ahead {iterm cell} {
 
 # Height by height from the leaves up, the early children of each family get a delay cell ahead of their input, so
 # that siblings arrive together. The delays of the cells are measured ahead of one child first
-proc balance_clock_tree {net cells tolerance rounds wires} {
+proc balance_clock_tree {net cells tolerance rounds wires padding} {
     if {![info exists ::balance_cells]} {
         set ::balance_cells 0
     }
@@ -317,6 +317,31 @@ proc balance_clock_tree {net cells tolerance rounds wires} {
                 break
             }
         }
+    }
+
+    # Then from the top down, a child whose latest register is still early against the latest of all is delayed by
+    # the largest cell that keeps it no later. No register gets later, and the early ones close up
+    foreach height [lsort -integer -decreasing [dict keys $families]] {
+        estimate_parasitics -$wires
+        set arrivals [register_arrivals clk slow]
+        set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+        set inserted 0
+        foreach family [dict get $families $height] {
+            foreach child $family {
+                set child_latest [tcl::mathfunc::max {*}[lmap sink [lindex $child 1] { dict get $arrivals $sink }]]
+                set early [expr {$latest - $child_latest}]
+                foreach delay $delays {
+                    lassign $delay value cell
+                    if {$early > $padding && $value <= $early} {
+                        delay_ahead [lindex $child 0] $cell
+                        incr inserted
+                        break
+                    }
+                }
+            }
+        }
+        puts [format "CLOCK padding height %d: latest register %.3f ns, %d delay cells added" $height $latest $inserted]
+        incr added $inserted
     }
     return $added
 }
