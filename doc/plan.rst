@@ -539,6 +539,8 @@ We set Δ = 0.75 ns, with a tolerance of 0.1 ns in the clock tree:
 
 The smallest offset that meets the worst hold is 0.63 ns, and 0.75 ns keeps it met over the tree's tolerance. The inputs give up at most 0.85 ns. The input setup in the macro's tables is at most about 1 ns, so the address and data paths from the wrapper's registers still have 8.695 - 0.85 - 0.30 - 1.0 = 6.5 ns. Delay cells fix any input whose placed offset falls short, and hold is signed off at the slow and fast corners with the placed tree.
 
+The tree sets Δ = 0.75 ns on placement estimates. Balancing the register tree again on the global routes delays the registers by about 0.25 ns more, so the routed layout ends near Δ = 1.0 ns (1.027 to 1.046 ns in R13). The inputs then keep 8.695 - 1.05 - 0.30 - 1.0 = 6.3 ns, and the read path and input hold gain the difference.
+
 Port budgets
 ------------
 
@@ -709,10 +711,20 @@ The chip feeds the TopMetal1 stripes at the crossings of its TopMetal2 straps, 1
 Clock tree and gating
 ---------------------
 
-* The tree is built at a fanout limit of 8, which gives about 600 buffers.
-* The SRAM clock pins are planned 0.75 ns ahead of the register leaves (see SRAM timing and clock offset).
+The ``clk`` tree is built by the flow's own script for this floorplan, not by the tree builder:
+
+* Leaves hold up to eight registers, six near the raw read mux so that revision B finds free slots there. The leaves and the level above them keep to one band between macro rows, so no leaf serves both sides of a macro.
+* Each of the 14 clock gates heads a domain built to the depth of the largest domain (four levels), and the gate stands where a buffer stands for the free registers. Every register therefore sees the same number of buffer stages, about nine.
+* The tree is routed on Metal4 and Metal5, whose resistance per micron is a quarter of Metal2's, so its wire delays follow the lengths that the balance assumes.
+* Siblings are balanced with delay cells, then early branches are padded towards the latest register, first on placement estimates and again on the global routes.
+* The SRAM clock pins have a tree of their own from a root beside the clock port. Delay cells set them about 0.75 ns ahead of the register mean at the tree, and the balance on the routes adds about 0.25 ns to the registers, so they end about 1.0 ns ahead (see SRAM timing and clock offset).
+* ``hclk`` (243 registers) keeps the tree builder's tree.
 * Clock gates (``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, test enable on ``scan_en``) stop the lanes, peak finder, map fitter and resampler outside their windows.
 * The ``clk`` leaves near the raw read mux, and the ``hclk`` leaves at the AHB register file, keep at least two free slots under the fanout limit for revision B.
+
+The target at the slow corner, in both modes, is a spread of ``clk`` arrival over its registers of at most 0.30 ns, with the SRAM clock pins at least 0.63 ns ahead of the register mean. ``make clock-figures`` reports spread, insertion delay and levels per clock, mode and corner from the final layout and fails over the target.
+
+``scan_en`` and the synchronized resets (the core reset behind its scan bypass mux, ``hresetn`` and ``rst_n``) are built as trees of fanout 8 in the same way, with the buffers that placement put on them removed, and are held against later repair.
 
 Scan
 ----

@@ -52,6 +52,18 @@ dict for {name net} $reset_roots {
     set levels [fanout_tree $block $net $loads reset_tree_[incr reset_index] $tree_fanout {*}$fanout_tree_cells]
     puts "CLOCK reset $name: $removed buffers removed, a tree of $levels levels built for [llength $loads] loads"
 }
+
+# The trees are held as built. Left open, later slew repair strung its buffers into them, and the recovery path ran
+# through 19 of them at R5
+set held_trees {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(scan_en_tree|reset_tree)_} [$inst getName]]} {
+        lappend held_trees $inst
+        $inst setDoNotTouch 1
+        [[$inst findITerm X] getNet] setDoNotTouch 1
+    }
+}
+puts "CLOCK [llength $held_trees] scan_en and reset tree buffers held"
 detailed_placement
 
 # CLOCK LOADS

@@ -83,7 +83,7 @@ set revision_b_reach 50.0            ;# around the raw read mux cells, in um
 set revision_b_margin 100.0          ;# later repairs move registers that far
 set revision_b_hclk_cells {u_ahb_slave/*}
 set tree_fanout 8                    ;# scan_en and reset trees
-set fanout_tree_cells {sg13g2_buf_4 sg13g2_buf_8}   ;# leaves, then the levels above
+set fanout_tree_cells {sg13g2_buf_4 sg13g2_buf_16}  ;# leaves, then the levels above, whose nets span the die
 
 # TIMING REPAIR
 set tree_setup_margin 0.30           ;# global routing reads setup worse than the placement estimate

@@ -121,10 +121,27 @@ proc fanout_tree {block root loads name fanout leaf_master branch_master} {
         set items $next
         incr level
     }
-    foreach item $items {
-        [lindex $item 2] connect $root
+
+    # The top buffer stands at the root's driver, so that the root net is short and nothing is strung into it
+    set driver [$root getFirstOutput]
+    if {$driver ne "NULL"} {
+        lassign [[$driver getInst] getLocation] x y
+    } else {
+        set box [[lindex [$root getBTerms] 0] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
-    return $level
+    set top [odb::dbInst_create $block [[ord::get_db] findMaster $branch_master] ${name}_top]
+    set top_net [odb::dbNet_create $block ${name}_top_net]
+    [$top findITerm X] connect $top_net
+    foreach item $items {
+        [lindex $item 2] connect $top_net
+    }
+    [$top findITerm A] connect $root
+    lassign [free_spot $x $y] x y
+    $top setLocation $x $y
+    $top setPlacementStatus PLACED
+    return [expr {$level + 1}]
 }
 
 # TIE CELLS
