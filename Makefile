@@ -256,3 +256,91 @@ test-revb-bench: $(REVB)/design.json
 		echo "$$fault: $$(grep -c 'fail run/' $$copy/bench.log) runs fail"; \
 	done
 	@echo "the revision B bench fails on every bad input, as it must"
+
+# REVISION B LAYOUT
+# The ECO stage takes revision A's routed database to the patched RTL and leaves the final layout in build/eco.
+# REVA_LAYOUT names revision A's flow folder, build/flow unless a copy is given
+REVA_LAYOUT ?= $(FLOW)
+ECO := build/eco
+ECO_START := $(REVA_LAYOUT)/final/saltation.odb
+ECO_NETLIST := $(ECO)/synth/saltation.v
+ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach master,$(SRAM_MASTERS),$(SRAM_KIT)/lib/$(master)_slow_1p08V_125C.lib)
+ECO_LEFS := $(CELL_LEFS)
+ECO_VIEWS := $(ECO)/views/saltation_slow.lib $(ECO)/views/saltation_fast.lib $(ECO)/views/saltation.lef
+
+.PHONY: eco eco-count test-eco-count revb-layout
+
+eco: $(ECO)/reports/final.summary.txt eco-count
+
+revb-layout: eco $(ECO)/final/saltation.gds $(ECO_VIEWS)
+	cat $(ECO)/reports/patch.txt $(ECO)/reports/*.summary.txt
+
+# Synthesis of the patched RTL, with revision A's script and settings
+$(ECO_NETLIST): $(REVB)/design.json $(SYNTHESIS_SCRIPTS) $(CONSTRAINTS)
+	mkdir -p $(ECO)/synth $(ECO)/logs
+	$(call synthesize,flat,$(ECO)/synth,$(ECO)/logs/synth.log,$(sort $(wildcard $(REVB)/rtl/*.v)))
+
+# Revision A's routed database as a netlist, for the comparison
+$(ECO)/revision_a.v: $(ECO_START) tools/layout_netlist.tcl
+	mkdir -p $(ECO)/logs
+	LAYOUT=$(ECO_START) LAYOUT_NETLIST=$@ $(call layout,tools/layout_netlist.tcl,$(ECO)/logs/revision_a.log)
+
+# The patch: new cells and their places, changed pins, dead gates
+$(ECO)/patch.tcl: $(ECO)/revision_a.v $(ECO_NETLIST) flow/eco_patch.py
+	mkdir -p $(ECO)/reports
+	python3 flow/eco_patch.py --layout-netlist $(ECO)/revision_a.v --layout-def $(REVA_LAYOUT)/final/saltation.def \
+		--netlist $(ECO_NETLIST) $(ECO_LIBERTY:%=--liberty %) --skip-port 'scan_out*' --patch $@ \
+		--report $(ECO)/reports/patch.txt
+
+# The stage writes eco_netlist.odb, eco_place.odb and route_detail.odb; antennas, fill and reports follow as in
+# revision A's flow
+$(ECO)/route_detail.odb: $(ECO)/patch.tcl $(ECO_START) flow/eco.tcl flow/clock_offset.tcl $(STAGE_SCRIPTS)
+	ECO_START=$(ECO_START) FLOW_DIR=$(ECO) $(call layout,flow/eco.tcl,$(ECO)/logs/eco.log)
+	grep '^ECO' $(ECO)/logs/eco.log
+
+$(ECO)/antenna.odb: $(ECO)/route_detail.odb flow/antennas.tcl $(STAGE_SCRIPTS)
+	FLOW_DIR=$(ECO) $(call layout,flow/antennas.tcl,$(ECO)/logs/antenna.log)
+
+$(ECO)/final/saltation.odb: $(ECO)/antenna.odb flow/fill.tcl $(STAGE_SCRIPTS)
+	FLOW_DIR=$(ECO) $(call layout,flow/fill.tcl,$(ECO)/logs/fill.log)
+
+$(ECO)/reports/final.summary.txt: $(ECO)/final/saltation.odb flow/final_reports.tcl flow/clock_offset.tcl $(STAGE_SCRIPTS)
+	FLOW_DIR=$(ECO) $(call layout,flow/final_reports.tcl,$(ECO)/logs/final_reports.log)
+	cat $(ECO)/reports/final.clocks.txt $@
+
+$(ECO)/final/saltation.gds: $(ECO)/final/saltation.odb flow/gds_merge.py
+	klayout -b -r flow/gds_merge.py -rd def_file=$(ECO)/final/saltation.def -rd gds_file=$@ -rd map_file=$(PLATFORM)/sg13g2.map \
+		-rd "lef_files=$(PLATFORM)/lef/sg13g2_tech.lef $(CELL_LEFS)" -rd "cell_files=$(CELL_GDS)" > $(ECO)/logs/gds.log 2>&1 \
+		|| { tail -20 $(ECO)/logs/gds.log; exit 1; }
+	tail -1 $(ECO)/logs/gds.log
+
+$(ECO)/views/saltation_%.lib: $(ECO)/final/saltation.odb flow/views.tcl $(STAGE_SCRIPTS)
+	VIEW=$* FLOW_DIR=$(ECO) $(call layout,flow/views.tcl,$(ECO)/logs/views_$*.log)
+
+$(ECO)/views/saltation.lef: $(ECO)/final/saltation.odb flow/views.tcl $(STAGE_SCRIPTS)
+	VIEW=design FLOW_DIR=$(ECO) $(call layout,flow/views.tcl,$(ECO)/logs/views_design.log)
+
+# CHANGE COUNT
+# Cells added, moved and resized against revision A, and the frozen macros, pins, clock tree and grid
+eco-count: $(ECO)/final/saltation.odb scripts/eco_count.py
+	python3 scripts/eco_count.py --start $(REVA_LAYOUT)/final/saltation.def --final $(ECO)/final/saltation.def \
+		$(ECO_LEFS:%=--lef %) --report $(ECO)/reports/change_count.txt
+
+# Each bad layout must fail the count, for the reason that it was made with
+ECO_COUNT_CASES := tests/cases/eco_count
+ECO_COUNT_FAULTS := too_many:'401 cells added, moved or resized, over 400' macro_moved:'macro u_raw0/u_macro moved' \
+	pin_moved:'pin clk changed' clock_cell_moved:'clock tree cell clkbuf_leaf_0_clk moved or changed' \
+	grid_changed:'special net VDD changed'
+
+test-eco-count: scripts/eco_count.py
+	mkdir -p build/ci
+	python3 scripts/eco_count.py --start $(ECO_COUNT_CASES)/start.def --final $(ECO_COUNT_CASES)/start.def \
+		$(ECO_LEFS:%=--lef %) > build/ci/eco_count_same.log
+	for entry in $(ECO_COUNT_FAULTS); do \
+		fault=$${entry%%:*}; \
+		! python3 scripts/eco_count.py --start $(ECO_COUNT_CASES)/start.def --final $(ECO_COUNT_CASES)/$$fault.def \
+			$(ECO_LEFS:%=--lef %) > build/ci/eco_count_$$fault.log 2>&1 || { echo "$$fault: the count passed"; exit 1; }; \
+		grep -q "FAIL $${entry#*:}" build/ci/eco_count_$$fault.log || { echo "$$fault: other reason"; exit 1; }; \
+	done
+	@echo "the change count fails on every bad layout, as it must"
