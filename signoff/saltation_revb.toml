@@ -5,6 +5,24 @@ patience = 3
 # The patched RTL and testbench stand in the build copy that make revb-rtl writes
 [vars]
 revb = "build/revb"
+# Revision B's layout comes from the ECO stage (make revb-layout) on revision A's final layout in reva
+eco = "build/eco"
+reva = "build/flow"
+
+[files]
+synth = "$eco/synth/saltation.v"
+def = "$eco/final/saltation.def"
+gds = "$eco/final/saltation.gds"
+
+# Macros, pins, outline, clock tree and the grid's top layer stay as revision A left them. The new registers join
+# existing clock leaves, so those leaves gain sinks. Placement and the Metal5 stripes are held by the change count
+# (make eco-count), which allows the patch's new and swept cells
+[frozen]
+start = "$reva/final/saltation.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["TopMetal1", "TopVia1"]
+except = ["u_ahb_slave.ctrl_edge_clamp$_DFFE_PN0P_", "u_ahb_access.snapshot_data[49]$_DFFE_PP_", "u_core_access.cfg_edge_clamp$_DFFE_PP_"]
+reason = "revision B's three new registers are sinks of existing clock leaves, which keep their cells and places"
 
 [[mode]]
 name = "func"
