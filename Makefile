@@ -344,3 +344,38 @@ test-eco-count: scripts/eco_count.py
 		grep -q "FAIL $${entry#*:}" build/ci/eco_count_$$fault.log || { echo "$$fault: other reason"; exit 1; }; \
 	done
 	@echo "the change count fails on every bad layout, as it must"
+
+# REVISION B CHECKS
+# The project's own checks on revision B, in folders of their own: equivalence of the final netlist with the patched
+# RTL, the scan shift through every chain with the new registers in them, and the four-state check
+REVB_CHECKS := build/checks_revb
+REVB_RTL = $(sort $(wildcard $(REVB)/rtl/*.v))
+
+.PHONY: revb-equivalence revb-scan-shift revb-four-state revb-own-checks revb-signoff
+
+revb-equivalence: $(ECO)/final/saltation.odb $(REVB)/design.json
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_DIR=$(REVB_CHECKS)/equivalence \
+		EQUIVALENCE_LAYOUT=$(ECO)/final/saltation.odb EQUIVALENCE_STAGES=$(ECO)/synth/stages EQUIVALENCE_RTL="$(REVB_RTL)"
+
+revb-scan-shift: $(ECO)/final/saltation.odb
+	$(MAKE) --no-print-directory scan-shift CHECKS_DIR=$(REVB_CHECKS) SCAN_LAYOUT=$(ECO)/final/saltation.odb \
+		SCAN_CHAINS=$(ECO)/scan_chains.txt
+
+revb-four-state: $(ECO)/final/saltation.odb $(ECO_NETLIST) $(REVB)/design.json
+	$(MAKE) --no-print-directory four-state-rtl four-state-netlist four-state-layout CHECKS_DIR=$(REVB_CHECKS) \
+		CHECKS_RTL="$(REVB_RTL)" FOUR_STATE_NETLIST=$(ECO_NETLIST) SCAN_LAYOUT=$(ECO)/final/saltation.odb \
+		SCAN_CHAINS=$(ECO)/scan_chains.txt
+
+revb-own-checks: eco-count revb-equivalence revb-scan-shift revb-four-state
+
+# The sign-off command on revision B's level, then the project's own checks. As for revision A, the verdict must be
+# SIGNOFF PASS or SIGNOFF OPEN
+REVB_SIGNOFF_JOBS ?= 4
+REVB_SIGNOFF_OUT := build/signoff/saltation_revb
+
+revb-signoff: revb-layout
+	@mkdir -p $(CI_DIR)
+	signoff run signoff/saltation_revb.toml -j $(REVB_SIGNOFF_JOBS) -D reva=$(REVA_LAYOUT) --out $(REVB_SIGNOFF_OUT) \
+		> $(CI_DIR)/revb_signoff.log 2>&1; status=$$?; tail -40 $(CI_DIR)/revb_signoff.log; \
+		[ $$status = 0 ] && grep -qE '^SIGNOFF (PASS|OPEN)' $(CI_DIR)/revb_signoff.log
+	$(MAKE) --no-print-directory revb-own-checks

@@ -26,10 +26,23 @@ set start_status {}
 foreach inst [$block getInsts] {
     dict set start_status [$inst getName] [$inst getPlacementStatus]
 }
+set start_touch {}
+foreach inst [$block getInsts] {
+    dict set start_touch [$inst getName] [$inst isDoNotTouch]
+}
+# During repairs the start cells are held as well, so that a new load is served by a new buffer and no start cell
+# is resized or moved for it
+proc hold_start_cells {hold} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $::start_touch [$inst getName]]} {
+            $inst setDoNotTouch [expr {$hold ? 1 : [dict get $::start_touch [$inst getName]]}]
+        }
+    }
+}
 proc lock_start_cells {lock} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {[dict exists $::start_status [$inst getName]] && [dict get $::start_status [$inst getName]] eq "PLACED"} {
-            $inst setPlacementStatus [expr {$lock ? "LOCKED" : "PLACED"}]
+            $inst setPlacementStatus [expr {$lock ? "FIRM" : "PLACED"}]
         }
     }
 }
@@ -333,9 +346,11 @@ while {$round < $route_repair_rounds && ([report_worst_slack_at max slow] < 0 ||
         || [limit_violations] > 0)} {
     incr round
     global_route -start_incremental
+    hold_start_cells 1
     repair_design
     repair_timing -setup -setup_margin 0
     repair_timing -hold -hold_margin $hold_margin
+    hold_start_cells 0
     lock_start_cells 1
     detailed_placement
     lock_start_cells 0

@@ -353,9 +353,33 @@ WIDTH = 4096
 MASK = (1 << WIDTH) - 1
 
 
-def leaf_value(key, width=WIDTH):
-    seed = int.from_bytes(hashlib.sha256(key.encode()).digest()[:8], 'little')
-    return random.Random(seed).getrandbits(width)
+CORNERS = 1024
+corner_words = {}
+
+
+def seeded(text):
+    return random.Random(int.from_bytes(hashlib.sha256(text.encode()).digest()[:8], 'little'))
+
+
+def leaf_value(key, seed=0):
+    """Random values, but for the last CORNERS patterns, where each bus takes words near a power of two, so that
+    comparisons with bounds such as 2047 or -1 see both sides."""
+    name = re.sub(r'^(pin|port):', '', key)
+    name = re.sub(r'\$[^/]*(/[A-Z_]+)?$', '', name)
+    name = re.sub(r'/[A-Z_]+$', '', name)
+    value = seeded(f'{seed}:{key}').getrandbits(WIDTH - CORNERS)
+    bus = re.match(r'(.*)\[(\d+)\]$', name)
+    if not bus:
+        return value | seeded(f'{seed}:{key}:corner').getrandbits(CORNERS) << (WIDTH - CORNERS)
+    word, bit = bus.group(1), int(bus.group(2))
+    if (seed, word) not in corner_words:
+        generator = seeded(f'{seed}:{word}:corner')
+        corner_words[(seed, word)] = [generator.choice((0, 1 << generator.randrange(17))) + generator.randrange(-4, 5)
+                                      for index in range(CORNERS)]
+    corner = 0
+    for index, number in enumerate(corner_words[(seed, word)]):
+        corner |= ((number >> bit) & 1) << index
+    return value | corner << (WIDTH - CORNERS)
 
 
 class Simulator:
@@ -407,7 +431,7 @@ class Simulator:
                     vector = leaf(base)
                 else:
                     if base not in self.leaf_values:
-                        self.leaf_values[base] = leaf_value(f'{self.seed}:{base}' if self.seed else base)
+                        self.leaf_values[base] = leaf_value(base, self.seed)
                     vector = self.leaf_values[base]
                 cache[current] = ~vector & mask if key.startswith('~') else vector
                 stack.pop()
@@ -755,7 +779,8 @@ def main():
         return nets
 
     def rectify(old_net, net):
-        """The cheapest cover (cost, mode, literals) of the difference, or None."""
+        """Covers (cost, mode, cubes) of the difference, cheapest first: one cube of one or two nets, or two such
+        cubes."""
         old_vector = old_sim.value(old_net)
         vector = new_sim.value(net)
         if old_vector & ~vector & MASK == 0:
@@ -763,7 +788,7 @@ def main():
         elif vector & ~old_vector & MASK == 0:
             mode, need, forbid = 'and', old_vector & ~vector & MASK, vector
         else:
-            return None
+            return []
         literals = []
         for item in cone_nets(old, old_net):
             for invert in (False, True):
@@ -776,22 +801,26 @@ def main():
                 value = new_sim.value(item) ^ (MASK if invert else 0)
                 if value & need:
                     literals.append((value, cost + int(invert), ('new', item, invert)))
-        best = None
+        cubes = []
         for value, cost, literal in literals:
-            if not value & forbid and not need & ~value and (best is None or cost < best[0]):
-                best = (cost, mode, [literal])
+            if not value & forbid:
+                cubes.append((value & need, cost, [literal]))
         for first in range(len(literals)):
             value_a, cost_a, literal_a = literals[first]
-            if best is not None and cost_a >= best[0]:
-                continue
             for value_b, cost_b, literal_b in literals[first + 1:]:
                 cube = value_a & value_b
-                if cube & forbid or need & ~cube:
-                    continue
-                cost = cost_a + cost_b + 1
-                if best is None or cost < best[0]:
-                    best = (cost, mode, [literal_a, literal_b])
-        return best
+                if cube & need and not cube & forbid:
+                    cubes.append((cube & need, cost_a + cost_b + 1, [literal_a, literal_b]))
+        covers = [(cost, mode, [cube]) for covered, cost, cube in cubes if covered == need]
+        if not covers:
+            ranked = sorted(cubes, key=lambda item: (-bin(item[0]).count('1'), item[1]))[:200]
+            for first in range(len(ranked)):
+                covered_a, cost_a, cube_a = ranked[first]
+                for covered_b, cost_b, cube_b in ranked[first + 1:]:
+                    if covered_a | covered_b == need:
+                        shared = [literal for literal in cube_a if literal in cube_b]
+                        covers.append((cost_a + cost_b + (1 if shared else 2), mode, [cube_a, cube_b]))
+        return sorted(covers, key=lambda item: item[0])[:40]
 
     def literal_value(simulators, literal):
         side, item, invert = literal
@@ -803,35 +832,71 @@ def main():
         target = ('old', item) if side == 'old' else realize(item)
         return ('new', inverter(target)) if invert else target
 
+    def cube_net(cube):
+        targets = [realize_literal(literal) for literal in cube]
+        if len(targets) == 1:
+            return targets[0]
+        key = ('and',) + tuple(sorted(targets))
+        if key not in shared_gates:
+            shared_gates[key] = ('new', add_gate('sg13g2_and2_1', {'A': targets[0], 'B': targets[1]}, 'X'))
+        return shared_gates[key]
+
+    def patch_gate(mode, old_net, cubes):
+        """The gate that joins the cover to the old net."""
+        old_target = ('old', old_net)
+        if len(cubes) == 2 and len(cubes[0]) == 2 and len(cubes[1]) == 2:
+            shared = [literal for literal in cubes[0] if literal in cubes[1]]
+            if shared:
+                # L & (a | b): the inner OR serves every bit that shares it
+                rest = sorted(realize_literal(literal) for cube in cubes for literal in cube if literal != shared[0])
+                key = ('or',) + tuple(rest)
+                if key not in shared_gates:
+                    shared_gates[key] = ('new', add_gate('sg13g2_or2_1', {'A': rest[0], 'B': rest[1]}, 'X'))
+                cubes = [[shared[0], None]]
+                pair = [realize_literal(shared[0]), shared_gates[key]]
+            else:
+                pair = None
+        else:
+            pair = None
+        if pair is None and len(cubes) == 1 and len(cubes[0]) == 2:
+            pair = [realize_literal(literal) for literal in cubes[0]]
+        if pair is not None:
+            if mode == 'or':
+                return add_gate('sg13g2_a21o_1', {'A1': pair[0], 'A2': pair[1], 'B1': old_target}, 'X')
+            term = ('new', add_gate('sg13g2_nand2_1', {'A': pair[0], 'B': pair[1]}, 'Y'))
+            return add_gate('sg13g2_and2_1', {'A': old_target, 'B': term}, 'X')
+        terms = [cube_net(cube) for cube in cubes]
+        if mode == 'or':
+            if len(terms) == 1:
+                return add_gate('sg13g2_or2_1', {'A': old_target, 'B': terms[0]}, 'X')
+            return add_gate('sg13g2_or3_1', {'A': old_target, 'B': terms[0], 'C': terms[1]}, 'X')
+        if len(terms) == 1:
+            return add_gate('sg13g2_and2_1', {'A': old_target, 'B': ('new', inverter(terms[0]))}, 'X')
+        term = ('new', add_gate('sg13g2_nor2_1', {'A': terms[0], 'B': terms[1]}, 'Y'))
+        return add_gate('sg13g2_and2_1', {'A': old_target, 'B': term}, 'X')
+
+    # Each cover is tried on a fresh set of random values, which a cover that only fits the first set fails
+    shared_gates = {}
     rectified = {}
     for name, pin, net in changed:
         if name == 'port' or name in added_registers:
             continue
         old_net = old.instances[name][1][pin]
-        cover = rectify(old_net, net)
-        if cover is None or cover[0] > copy_cost(net):
-            continue
-        cost, mode, literals = cover
-        checked = check_sim[0].value(old_net)
-        term = MASK
-        for literal in literals:
-            term &= literal_value(check_sim, literal)
-        result = checked | term if mode == 'or' else checked & ~term & MASK
-        if result != check_sim[1].value(net):
-            report.append(f'  {name}/{pin}: the cover fails on fresh random values, copied instead')
-            continue
-        targets = [realize_literal(literal) for literal in literals]
-        if mode == 'or' and len(targets) == 2:
-            output = add_gate('sg13g2_a21o_1', {'A1': targets[0], 'A2': targets[1], 'B1': ('old', old_net)}, 'X')
-        elif mode == 'or':
-            output = add_gate('sg13g2_or2_1', {'A': ('old', old_net), 'B': targets[0]}, 'X')
-        else:
-            if len(targets) == 2:
-                term_net = ('new', add_gate('sg13g2_nand2_1', {'A': targets[0], 'B': targets[1]}, 'Y'))
-            else:
-                term_net = ('new', inverter(targets[0]))
-            output = add_gate('sg13g2_and2_1', {'A': ('old', old_net), 'B': term_net}, 'X')
-        rectified[(name, pin)] = ('new', output)
+        limit = copy_cost(net)
+        for cost, mode, cubes in rectify(old_net, net):
+            if cost > limit:
+                break
+            checked = check_sim[0].value(old_net)
+            term = 0
+            for cube in cubes:
+                value = MASK
+                for literal in cube:
+                    value &= literal_value(check_sim, literal)
+                term |= value
+            result = checked | term if mode == 'or' else checked & ~term & MASK
+            if result == check_sim[1].value(net):
+                rectified[(name, pin)] = ('new', patch_gate(mode, old_net, cubes))
+                break
     report.append(f'{len(rectified)} endpoints rectified at their old net')
 
     flops = {}
