@@ -2,6 +2,7 @@
 # The placed, stitched netlist against the RTL, in functional mode. The checker refuses a path through a symbolic
 # link and inputs in its working folder, so it runs in the real path of its folder, with every input one folder below
 EQUIVALENCE_DIR := build/ci/equivalence
+EQUIVALENCE_THREADS ?= 8
 EQUIVALENCE_LAYOUT ?= build/flow/place_detail.odb
 EQUIVALENCE_STAGES ?= build/flow/synth/stages
 EQUIVALENCE_RTL := $(sort $(wildcard rtl/*.v))
@@ -22,7 +23,7 @@ equivalence: $(EQUIVALENCE_LAYOUT) $(EQUIVALENCE_RTL) tools/equivalence.yaml too
 		> $(EQUIVALENCE_DIR)/reference.log 2>&1 || { tail -20 $(EQUIVALENCE_DIR)/reference.log; exit 1; }
 	cp $(EQUIVALENCE_LIBS) $(EQUIVALENCE_DIR)/in/
 	cp -r $(EQUIVALENCE_STAGES) $(EQUIVALENCE_DIR)/in/stages
-	cp tools/equivalence.yaml $(EQUIVALENCE_DIR)/job.yaml
+	sed 's/^threads: .*/threads: $(EQUIVALENCE_THREADS)/' tools/equivalence.yaml > $(EQUIVALENCE_DIR)/job.yaml
 
 # Exit 0 alone is a proof. A real fault can also end as 2, with no answer
 	cd -P $(EQUIVALENCE_DIR) && eqcheck --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
