@@ -354,7 +354,7 @@ REVB_RTL = $(sort $(wildcard $(REVB)/rtl/*.v))
 .PHONY: revb-equivalence revb-scan-shift revb-four-state revb-own-checks revb-signoff
 
 revb-equivalence: $(ECO)/final/saltation.odb $(REVB)/design.json
-	$(MAKE) --no-print-directory equivalence EQUIVALENCE_DIR=$(REVB_CHECKS)/equivalence \
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_DIR=$(REVB_CHECKS)/equivalence EQUIVALENCE_THREADS=4 \
 		EQUIVALENCE_LAYOUT=$(ECO)/final/saltation.odb EQUIVALENCE_STAGES=$(ECO)/synth/stages EQUIVALENCE_RTL="$(REVB_RTL)"
 
 revb-scan-shift: $(ECO)/final/saltation.odb
