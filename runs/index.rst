@@ -107,3 +107,12 @@ ideal clocks.
      - 0 router
      - not kept
      - :doc:`r5_signoff`
+   * - E1
+     - ade99ce
+     - revision B ECO to GDS, sign-off without the function checks
+     - +0.388 / 0.00 (sign-off)
+     - +0.053 (sign-off)
+     - incremental
+     - 0 router, 0 deck
+     - 749,149 (45,497)
+     - :doc:`e1_revision_b_eco`
