@@ -204,6 +204,7 @@ signoff: flow-signoff
 	signoff run signoff/saltation.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > $(CI_DIR)/signoff.log 2>&1; status=$$?; \
 		tail -40 $(CI_DIR)/signoff.log; [ $$status = 0 ] && grep -qE '^SIGNOFF (PASS|OPEN)' $(CI_DIR)/signoff.log
 	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory revb-signoff
 
 own-checks: flow-signoff
 	$(MAKE) --no-print-directory four-state-layout scan-shift SCAN_LAYOUT=$(FLOW)/final/saltation.odb

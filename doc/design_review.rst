@@ -56,7 +56,7 @@ The plan was reviewed from the requirements and the plan alone, by working concr
      - With a total delay of -10, revision A's address for output sample 0 wrapped to word 509, so the edge sample was never in the mux and the clamp would have reached outside it.
      - minor
      - Revision A clamps raw word addresses to 0 to 511.
-     - revision B ECO run, disturbance count and frozen check (not yet built)
+     - revision B ECO run E1: change count and ``frozen`` pass, and equivalence with the patched RTL is proved
    * - R10
      - A reset falling just before a reference write's clock edge could clear some address bits while the write stayed enabled.
      - minor
@@ -71,7 +71,7 @@ The plan was reviewed from the requirements and the plan alone, by working concr
      - Revision B's new ``hclk`` flop had no free clock-leaf slot at the register file, and the nearest chain could have been a ``clk`` chain.
      - minor
      - Two free slots on the leaves at the register file and near the raw read mux. The ``hclk`` flop joins the ``hclk`` chain.
-     - revision B ECO run, leaf fanout and chain flush in both domains (not yet built)
+     - revision B ECO run E1: the new registers join leaves of six sinks at most, and the scan shift passes in both domains
    * - S1
      - With the snapshot taken at signature start, the next core's snapshot, taken while its signature came in, replaced the configuration of the core still running.
      - serious

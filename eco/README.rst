@@ -124,7 +124,62 @@ The survivors are the four listed in the *SALTATION-FRA plan*, section Verificat
    * - ``clamp_without_snapshot.patch``: the resampler reads the register bit, not the snapshot
      - fabric_reset, snapshot
 
-Not yet done
-------------
+Layout ECO
+----------
 
-The layout ECO on revision A's routed database, its ``[frozen]`` check and the layout checks of ``saltation_revb`` are not done. Gate-level simulation, equivalence and the crossing check of revision B need that netlist and have not been run.
+``make revb-layout`` takes revision A's final database (``build/flow``, or the flow folder named by ``REVA_LAYOUT``) to
+revision B in ``build/eco``, and ``make revb-signoff`` adds the sign-off command on ``saltation_revb`` and the project's
+own checks. Revision A's scripts and database are not changed. The stage runs in these steps:
+
+1. The patched RTL is synthesized with revision A's script and settings.
+2. ``flow/eco_patch.py`` compares that netlist with the netlist of revision A's final database. Both are simulated
+   over the same random values of the registers, macro outputs and ports, whose names match in both, while gate and
+   net names do not. Every register input, macro input and output port whose function changed is an endpoint of the
+   patch.
+3. Where the new function of an endpoint only adds ones to the old one, the old net stays and the difference is
+   joined to it by one gate, as a cube of one or two nets from the old cone, the new cone or the new registers, or as
+   two such cubes. The clamp is of this kind, because with EDGE_CLAMP at 0 both revisions agree. Other endpoints take
+   a copy of the new cone, in which every net that the database already has with the same function is reused, and the
+   gates left without loads are swept.
+4. ``flow/eco.tcl`` applies the patch to the database with the fill taken out, each new gate at the mean place of the
+   pins that it joins. A new register is swapped for its scan version, joins the nearest ungated leaf of its own clock
+   among the leaves that revision A kept with free slots, and stands among that leaf's sinks. It goes into the scan
+   chain of its clock that passes nearest, just ahead of the register there, and takes its scan enable from the
+   nearest leaf of the scan enable tree with room under the fanout limit.
+5. The start cells are locked while the new cells are legalized into free sites, and held during repair, so a new
+   load gets a new buffer. The wires of every changed net go, and those nets are routed again incrementally. Slew,
+   load, fanout, setup and hold are repaired on extracted wires where needed.
+6. Antenna repair, fill, the final reports, GDS and views follow with revision A's scripts. The stage saves
+   ``eco_netlist.odb``, ``eco_place.odb`` and ``route_detail.odb`` on the way.
+7. ``make eco-count`` counts the cells added, removed, moved and resized against revision A's DEF, without fill. It
+   fails over 400 cells added, moved or resized, and on any moved macro, pin, clock-tree cell or grid shape.
+   ``make test-eco-count`` shows it failing on five small generated layouts in ``tests/cases/eco_count/``.
+
+Covers are found on random values, which can miss a bound. A cover is therefore tried again on a second set whose last
+1,024 values put every bus near a power of two, and the equivalence checks prove the final netlist. The first covers
+of taps 1 to 4 failed there, since ``tap_index + t`` meets -1 and 2048 at a few values only.
+
+Run E1 in ``runs/`` gives the figures. On R5's database the patch has 80 taps joined at their old net, 259 new gates
+and the three registers, and repair adds 15 fanout buffers and two hold buffers. 279 cells are added, 4 removed and
+none moved or resized. The ``clk`` register joins a free-running leaf beside the mux and chain 5, and both ``hclk``
+registers join leaves at the register file and chain 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check on revision B
+     - result
+   * - sign-off command, layout, logic and timing checks
+     - 24 pass, ``clocks`` fails on revision A's frozen tree (644 ps, listed as pending)
+   * - setup and hold slack
+     - +0.388 ns (func, slow), +0.053 ns (fast)
+   * - ``frozen``: ports, pins, pin order, outline, clock tree, TopMetal1
+     - pass, the three new registers excepted as new clock sinks
+   * - change count
+     - 279 of 400, no macro, pin, clock-tree cell or grid shape changed
+   * - equivalence of the final netlist with the patched RTL
+     - proved
+   * - scan shift
+     - all eight chains, with 820 registers in chain 5 and 245 in chain 7
+   * - four-state check on the patched RTL, its netlist and the layout
+     - no control output unknown after reset

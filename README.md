@@ -27,8 +27,10 @@ Open:
   TopMetal2 strap pitch, which sets the real feed points, is not yet stated in the integration notes.
 - Revision B (the edge-clamp ECO, sign-off level `saltation_revb`): the RTL and testbench patches are in `eco/` and
   pass that level's lock, design, bench, coverage and mutant checks. Its configuration crossing needs three flops, not
-  the two of the plan, because the snapshot's holding register carries the bit as well (`eco/README.rst`). The layout
-  ECO and the layout checks of the level are not done.
+  the two of the plan, because the snapshot's holding register carries the bit as well (`eco/README.rst`). `make
+  revb-layout` builds its layout as an ECO on revision A's routed database, with 279 cells added, 4 removed and none
+  moved against the limit of 400 (run E1). On R5's database the level passes every layout, logic and timing check but
+  `clocks`, which fails on revision A's frozen clock tree with the same 644 ps.
 - The placed design has 45,222 cells at the lowest legal lane count (8), above the planned 31,000; synthesis gives
   35,421. The locked size limit (62,000 planned cells) is twice the requirements' figure, which the limit misstates;
   the size check passes either way.
@@ -58,8 +60,10 @@ synthesis, layout, simulation and equivalence tools listed with their versions i
 | command | what it does |
 |---|---|
 | `make ci` | the test command: function checks (lock, design, bench, coverage, mutants), synthesis through placement with the floorplan and scan target check, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, the four-state check and the scan shift simulation; ends with `N passed, N failed` |
-| `make signoff` | the whole level from a clean checkout to GDS and hand-off views, the sign-off command, and the project's own checks |
+| `make signoff` | the whole level from a clean checkout to GDS and hand-off views, the sign-off command, and the project's own checks, then the same for revision B |
 | `make flow-signoff` | layout only: synthesis, floorplan, placement, clock tree, routing, fill, GDS and views in `build/flow/` |
+| `make revb-layout` | revision B's layout as an ECO on revision A's final database, with its change count, GDS and views in `build/eco/` |
+| `make revb-signoff` | revision B's layout, the sign-off command on level `saltation_revb`, and the project's own checks of it |
 | `make revb-function` | applies the revision B patches to a copy in `build/revb/` (`make revb-rtl`) and runs the function checks of `saltation_revb` |
 | `make test-revb-bench` | runs the revision B bench on revision A's RTL and on faulty clamps, each of which must fail |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
