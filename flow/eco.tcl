@@ -74,6 +74,9 @@ proc patch_net {target} {
         }
         return [dict get $::start_nets $name]
     }
+    if {[dict exists $::start_nets [plain $name]]} {
+        error "new net $name is already in the database"
+    }
     set net [$block findNet $name]
     if {$net eq "NULL"} {
         set net [odb::dbNet_create $block $name]

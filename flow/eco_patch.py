@@ -2,10 +2,8 @@
 import argparse
 import fnmatch
 import hashlib
-import math
 import random
 import re
-import sys
 
 # LIBERTY
 
@@ -642,7 +640,6 @@ def main():
     # through a new inverter next, and otherwise a copy of its gate
     realized = {}
     new_cells = {}           # database name -> [master, {pin: net}]
-    new_nets = set()
     alternatives = {}        # database net -> the database nets equal to it
     hierarchy = sorted(new.hierarchy, key=len, reverse=True)
 
@@ -672,7 +669,6 @@ def main():
         name = database_name(f'{arguments.prefix}patch_{index}')
         output = database_name(f'{arguments.prefix}patch_net_{index}')
         new_cells[name] = [master, dict(pins, **{output_pin: ('new', output)})]
-        new_nets.add(output)
         return output
 
     inverters = {}
@@ -700,7 +696,6 @@ def main():
         if new.is_boundary(instance):
             if instance in added_registers:
                 result = ('new', database_name(net) if not net.startswith('_') else database_name(net, arguments.prefix))
-                new_nets.add(result[1])
             else:
                 result = ('old', old.instances[instance][1][pin])
             realized[net] = result
@@ -717,7 +712,6 @@ def main():
         master, pins = new.instances[instance]
         name = database_name(instance, arguments.prefix)
         output = database_name(net, arguments.prefix)
-        new_nets.add(output)
         realized[net] = ('new', output)
         connections = {}
         for item, item_net in pins.items():
@@ -734,9 +728,9 @@ def main():
 
     # RECTIFICATION
     # Where the new function only adds ones to the old one (or only takes some away), the old net stays and the
-    # difference is joined to it: F = G | H or F = G & ~H, with H a cube of one or two nets taken from the old cone,
-    # the new cone or the new registers. That keeps the old cone and costs a gate or two where a copy of the new
-    # cone would cost dozens
+    # difference is joined to it: F = G | H or F = G & ~H, with H one or two cubes of one or two nets taken from the
+    # old cone, the new cone or the new registers. That keeps the old cone and costs a gate or two where a copy of
+    # the new cone would cost dozens
     check_sim = (Simulator(old, {}, seed=1), Simulator(new, {}, seed=1))
 
     def copy_cost(net):
