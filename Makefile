@@ -92,7 +92,7 @@ early: $(FLOW)/place_detail.odb
 # CONTINUOUS INTEGRATION
 # Every step runs, also after one has failed, and the last line counts them
 CI_FUNCTION := --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
-CI_STEPS := function ci-flow equivalence early four-state scan-shift
+CI_STEPS := function ci-flow equivalence early four-state scan-shift test-eco-count
 
 ci:
 	@mkdir -p $(CI_DIR); passed=0; failed=0; \

@@ -50,6 +50,7 @@ Open:
 | DRC and LVS | clean | 0 markers (extra rules not run), LVS pass | R5, sign-off |
 | clock slew at register pins (sign-off bar) | 150 ps at typical | **644 ps, 14 pins over: open** | R5, sign-off |
 | scan | full scan, eight chains | 7 x 817-820 on clk, 243 on hclk, all flushed | own scan shift simulation |
+| revision B disturbance (ECO on revision A's routed database) | at most 400 cells added or moved; macros, pins, clock tree and grid frozen | 279 added, 4 removed, none moved or resized; frozen parts unchanged | E1, change count and sign-off |
 
 ## Using it
 
@@ -59,7 +60,7 @@ synthesis, layout, simulation and equivalence tools listed with their versions i
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks (lock, design, bench, coverage, mutants), synthesis through placement with the floorplan and scan target check, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, the four-state check and the scan shift simulation; ends with `N passed, N failed` |
+| `make ci` | the test command: function checks (lock, design, bench, coverage, mutants), synthesis through placement with the floorplan and scan target check, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, the four-state check, the scan shift simulation and the change count on its bad layouts; ends with `N passed, N failed` |
 | `make signoff` | the whole level from a clean checkout to GDS and hand-off views, the sign-off command, and the project's own checks, then the same for revision B |
 | `make flow-signoff` | layout only: synthesis, floorplan, placement, clock tree, routing, fill, GDS and views in `build/flow/` |
 | `make revb-layout` | revision B's layout as an ECO on revision A's final database, with its change count, GDS and views in `build/eco/` |
