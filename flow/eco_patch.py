@@ -18,25 +18,8 @@ class Cell:
         self.buses = {}          # bus -> (direction, width)
 
 
-def liberty_groups(text):
-    """Yields (kind, name, body) of every cell group, with the body as text."""
-    for match in re.finditer(r'\bcell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)\s*\{', text):
-        depth = 1
-        position = match.end()
-        while depth:
-            brace = text.find('}', position)
-            opening = text.find('{', position)
-            if opening != -1 and opening < brace:
-                depth += 1
-                position = opening + 1
-            else:
-                depth -= 1
-                position = brace + 1
-        yield match.group(1), text[match.end():position - 1]
-
-
 def group_bodies(text, kind):
-    """Top-level groups of one kind inside a body: (name, body)."""
+    """Groups of one kind inside a body, as (name, body)."""
     for match in re.finditer(r'\b' + kind + r'\s*\(\s*"?([^")]+?)"?\s*\)\s*\{', text):
         depth = 1
         position = match.end()
@@ -63,7 +46,7 @@ def read_liberty(paths):
             high = re.search(r'bit_to\s*:\s*(\d+)', body)
             if low and high:
                 types[name] = abs(int(low.group(1)) - int(high.group(1))) + 1
-        for name, body in liberty_groups(text):
+        for name, body in group_bodies(text, 'cell'):
             cell = Cell(name)
             cell.sequential = bool(re.search(r'\b(ff|latch|statetable|clock_gating_integrated_cell)\b', body))
             for bus, bus_body in group_bodies(body, 'bus'):
@@ -96,7 +79,7 @@ def read_liberty(paths):
 
 def compile_function(text, inputs):
     """A Python expression over the pins' bit vectors; None if it names internal state."""
-    tokens = re.findall(r'[A-Za-z_][A-Za-z0-9_]*|[()!*+^01]', text.replace(' ', '*').replace('**', '*'))
+    tokens = re.findall(r'[A-Za-z_][A-Za-z0-9_]*|[()!*+^01]', text.replace(' ', ''))
     parts = []
     for token in tokens:
         if token == '!':
@@ -248,7 +231,7 @@ class Netlist:
         self.cells = cells
         self.instances = {}      # name -> (master, {pin: net})
         self.ports = {}          # port bit -> direction
-        self.driver = {}         # net -> (instance, pin), ('port', name) or ('constant', 0|1)
+        self.driver = {}         # net -> (instance, pin) or ('port', name)
         self.loads = {}          # net -> [(instance, pin)]
         self.hierarchy = []      # module instances that the netlist keeps
         modules = parse_modules(path)
@@ -264,9 +247,6 @@ class Netlist:
             for bit in self.expand(module, port):
                 self.ports[bit] = module.directions[port]
         self.flatten(modules, module, '', {}, alias)
-        for left, right in module.assigns:
-            for target, source in zip(left, right):
-                alias[target] = source
         for name, (master, pins) in self.instances.items():
             for pin, net in list(pins.items()):
                 pins[pin] = find(net)
@@ -290,7 +270,7 @@ class Netlist:
                     self.loads.setdefault(net, []).append((name, pin))
         for port, direction in self.ports.items():
             if direction == 'output':
-                self.loads.setdefault(self.port_net(port), []).append(('port', port))
+                self.loads.setdefault(port, []).append(('port', port))
 
     @staticmethod
     def expand(module, name):
@@ -299,9 +279,6 @@ class Netlist:
             step = -1 if high >= low else 1
             return [f'{name}[{bit}]' for bit in range(high, low + step, step)]
         return [name]
-
-    def port_net(self, port):
-        return port
 
     def flatten(self, modules, module, prefix, bindings, alias):
         def net_name(bit):
@@ -360,7 +337,7 @@ def seeded(text):
 
 
 def leaf_value(key, seed=0):
-    """Random values, but for the last CORNERS patterns, where each bus takes words near a power of two, so that
+    """A leaf's random values. In the last CORNERS patterns each bus holds words near a power of two, so that
     comparisons with bounds such as 2047 or -1 see both sides."""
     name = re.sub(r'^(pin|port):', '', key)
     name = re.sub(r'\$[^/]*(/[A-Z_]+)?$', '', name)
@@ -1022,7 +999,7 @@ def main():
     load_count = {net: len(loads) for net, loads in old.loads.items()}
     pending = []
     for name, pin, target in reconnections:
-        old_net = old.instances[name][1].get(pin) if name != 'port' else old.port_net(pin)
+        old_net = old.instances[name][1].get(pin) if name != 'port' else pin
         if old_net is not None:
             load_count[old_net] -= 1
             pending.append(old_net)
