@@ -13,7 +13,6 @@ set_propagated_clock [all_clocks]
 source flow/clock_offset.tcl
 set_routing_layers -signal $signal_layers
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # FREE CLOCK SLOTS
 # Found before the patch, while every cell of the raw read mux is still there
@@ -23,11 +22,9 @@ set slot_leaves [revision_b_leaves $revision_b_reach buffers]
 # The cells of revision A keep their places: they are locked whenever the new cells are legalized
 remove_fillers
 set start_status {}
-foreach inst [$block getInsts] {
-    dict set start_status [$inst getName] [$inst getPlacementStatus]
-}
 set start_touch {}
 foreach inst [$block getInsts] {
+    dict set start_status [$inst getName] [$inst getPlacementStatus]
     dict set start_touch [$inst getName] [$inst isDoNotTouch]
 }
 # During repairs the start cells are held as well, so that a new load is served by a new buffer and no start cell
