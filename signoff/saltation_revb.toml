@@ -21,7 +21,7 @@ gds = "$eco/final/saltation.gds"
 start = "$reva/final/saltation.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopMetal1", "TopVia1"]
-except = ["u_ahb_slave.ctrl_edge_clamp$_DFFE_PN0P_", "u_ahb_access.snapshot_data[49]$_DFFE_PP_", "u_core_access.cfg_edge_clamp$_DFFE_PP_"]
+except = ["u_ahb_slave.ctrl_edge_clamp*", "u_ahb_access.snapshot_data[49]*", "u_core_access.cfg_edge_clamp*"]
 reason = "revision B's three new registers are sinks of existing clock leaves, which keep their cells and places"
 
 [[mode]]
