@@ -116,3 +116,12 @@ ideal clocks.
      - as R5
      - as R5
      - :doc:`r5s_supply_pins`
+   * - E1
+     - ade99ce
+     - revision B ECO to GDS, sign-off without the function checks
+     - +0.388 / 0.00 (sign-off)
+     - +0.053 (sign-off)
+     - incremental
+     - 0 router, 0 deck
+     - 749,149 (45,497)
+     - :doc:`e1_revision_b_eco`
