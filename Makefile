@@ -251,7 +251,7 @@ $(FLOW)/reports/congestion.png: $(FLOW)/route_global.odb flow/congestion_picture
 
 # HAND-OFF VIEWS
 # Each revision's views go into the views folder beside its final one. Revision B's layout comes from its ECO stage
-REVB_FLOW ?= build/revb
+REVB_FLOW ?= build/eco
 VIEW_CORNERS := slow typical fast
 VIEW_FILES := saltation.gds saltation.lef saltation.v saltation_powered.v saltation_func.sdc saltation_shift.sdc \
 	$(foreach corner,$(VIEW_CORNERS),saltation_$(corner).lib saltation_$(corner).spef)
@@ -394,13 +394,12 @@ ECO_NETLIST := $(ECO)/synth/saltation.v
 ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach master,$(SRAM_MASTERS),$(SRAM_KIT)/lib/$(master)_slow_1p08V_125C.lib)
 ECO_LEFS := $(CELL_LEFS)
-ECO_VIEWS := $(ECO)/views/saltation_slow.lib $(ECO)/views/saltation_fast.lib $(ECO)/views/saltation.lef
 
 .PHONY: eco eco-count test-eco-count revb-layout
 
 eco: $(ECO)/reports/final.summary.txt eco-count
 
-revb-layout: eco $(ECO)/final/saltation.gds $(ECO_VIEWS)
+revb-layout: eco $(ECO)/final/saltation.gds views-b
 	cat $(ECO)/reports/patch.txt $(ECO)/reports/*.summary.txt
 
 # Synthesis of the patched RTL, with revision A's script and settings
@@ -441,12 +440,6 @@ $(ECO)/final/saltation.gds: $(ECO)/final/saltation.odb flow/gds_merge.py
 		-rd "lef_files=$(PLATFORM)/lef/sg13g2_tech.lef $(CELL_LEFS)" -rd "cell_files=$(CELL_GDS)" > $(ECO)/logs/gds.log 2>&1 \
 		|| { tail -20 $(ECO)/logs/gds.log; exit 1; }
 	tail -1 $(ECO)/logs/gds.log
-
-$(ECO)/views/saltation_%.lib: $(ECO)/final/saltation.odb flow/views.tcl $(STAGE_SCRIPTS)
-	VIEW=$* FLOW_DIR=$(ECO) $(call layout,flow/views.tcl,$(ECO)/logs/views_$*.log)
-
-$(ECO)/views/saltation.lef: $(ECO)/final/saltation.odb flow/views.tcl $(STAGE_SCRIPTS)
-	VIEW=design FLOW_DIR=$(ECO) $(call layout,flow/views.tcl,$(ECO)/logs/views_design.log)
 
 # CHANGE COUNT
 # Cells added, moved and resized against revision A, and the frozen macros, pins, clock tree and grid

@@ -80,13 +80,59 @@ proc patch_net {target} {
     }
     return $net
 }
+
+# A held net is a leaf of the scan_en or a reset tree. A full leaf gives the load to the sibling leaf with room that
+# stands nearest, since every leaf of a tree carries the same signal
+proc load_count {net} {
+    return [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]
+}
+proc held_leaf {net inst} {
+    if {[load_count $net] < $::tree_fanout} {
+        return $net
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        error "held net [$net getName] is full and has no driver"
+    }
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance ""
+    foreach sibling [[[[$driver getInst] findITerm A] getNet] getITerms] {
+        set buffer [$sibling getInst]
+        if {![$sibling isInputSignal] || ![regexp {^sg13g2_buf_} [[$buffer getMaster] getName]]} {
+            continue
+        }
+        set leaf [[$buffer findITerm X] getNet]
+        if {[load_count $leaf] >= $::tree_fanout} {
+            continue
+        }
+        lassign [$buffer getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "no leaf beside [$net getName] has room for [$inst getName]"
+    }
+    return $best
+}
+
 proc connect_pin {inst pin target} {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} {
         error "[$inst getName] has no pin $pin"
     }
     set net [patch_net $target]
-    $iterm connect $net
+    if {[$net isDoNotTouch]} {
+        set net [held_leaf $net $inst]
+        $net setDoNotTouch 0
+        $iterm connect $net
+        $net setDoNotTouch 1
+    } else {
+        $iterm connect $net
+    }
     lappend ::touched $net
 }
 
@@ -286,11 +332,16 @@ foreach inst $new_registers {
     lappend touched $scan_input [[$inst findITerm Q] getNet]
     puts "ECO register [$inst getName] in scan chain $chain ahead of [$nearest getName]"
 
-    # Scan enable from the nearest leaf of its tree with room under the fanout limit
+    # Scan enable from the nearest leaf of its tree with room under the fanout limit, in any chain, since the tree
+    # fills most leaves to the limit
     set enable ""
-    foreach register [chain_registers $chain] {
+    set candidates {}
+    for {set index 0} {$index < $chain_count} {incr index} {
+        lappend candidates {*}[chain_registers $index]
+    }
+    foreach register $candidates {
         set net [[$register findITerm SCE] getNet]
-        if {$net eq "NULL" || $register eq $inst || [llength [sinks $net]] >= $scan_tree_fanout} {
+        if {$net eq "NULL" || $register eq $inst || [llength [sinks $net]] >= $tree_fanout} {
             continue
         }
         set place [[[$net getFirstOutput] getInst] getLocation]
@@ -299,7 +350,9 @@ foreach inst $new_registers {
             set best [distance $place $here]
         }
     }
+    $enable setDoNotTouch 0
     [$inst findITerm SCE] connect $enable
+    $enable setDoNotTouch 1
     lappend touched $enable
 }
 
@@ -349,7 +402,9 @@ while {$round < $route_repair_rounds && ([report_worst_slack_at max slow] < 0 ||
     hold_start_cells 1
     repair_design
     repair_timing -setup -setup_margin 0
-    repair_timing -hold -hold_margin $hold_margin
+    # Only real misses: revision A holds less than the flow's margin on many paths, and a margin here buffered
+    # them all (1,575 hold buffers on the R17 database)
+    repair_timing -hold -hold_margin 0
     hold_start_cells 0
     lock_start_cells 1
     detailed_placement
