@@ -826,11 +826,16 @@ We froze the RTL once the first full sign-off runs had passed the bench, coverag
    * - synthesized registers, flat
      - not planned
      - 5,975 at freeze, 5,467 after the mask change
+   * - implementation cells: clock trees, scan_en and reset trees, repair, ties and port buffers
+     - 2,500
+     - 9,638 (R17, by class in the closing run record)
    * - placed total after scan, tree, repair and ECO (cells)
      - 33,200
-     - 45,232 with fill excluded
+     - 45,222 at R5, 41,589 at R17 (31,951 of them from synthesis), fill excluded
 
-The resampler is larger than planned because two samples a cycle need four four-tap channels, each about 1,100 cells, and the SRAM wrappers' port and read registers were not in the estimate. ``LANES`` stays at 8, the smallest count that meets the frame budget. The design is therefore above the planned 31,000 placed cells at the lowest legal lane count, and no logic was added or removed to move the count.
+Implementation adds far more than the 2,500 cells planned. The largest shares in R17 are rebuffering and setup repair (3,262), tie cells (2,363, one for every few of the 5,467 registers without a reset, since every flop of the kit has a reset pin), the ``clk`` tree with its balance cells (1,455), hold repair (1,011) and the ``scan_en`` tree (786). The planned size is therefore corrected to about 42,000 placed cells for 34,300 synthesized, and the next estimate should allow about 28% over synthesis for implementation.
+
+The resampler is larger than planned because two samples a cycle need four four-tap channels, each about 1,100 cells, and the SRAM wrappers' port and read registers were not in the estimate. ``LANES`` stays at 8, the smallest count that meets the frame budget. The design is therefore above the 31,000 placed cells of the requirements at the lowest legal lane count, and no logic was added or removed to move the count.
 
 The outline is fixed in the flow settings as 427 rows of 4,380 sites. The floorplan script still prints what the current netlist would give, for comparison.
 

@@ -13,3 +13,7 @@ foreach master $macro_masters {
 read_def $flow_dir/final/saltation.def
 save_image -width 1600 -display_option {Layers/TopMetal1 false} -display_option {Layers/TopVia1 false} \
     $reports/route.png
+
+# A small copy for the README
+save_image -width 640 -display_option {Layers/TopMetal1 false} -display_option {Layers/TopVia1 false} \
+    $reports/route_small.png

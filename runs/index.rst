@@ -125,3 +125,84 @@ ideal clocks.
      - 0 router, 0 deck
      - 749,149 (45,497)
      - :doc:`e1_revision_b_eco`
+   * - R8
+     - not committed (three variants)
+     - global route, detailed placement
+     - -1.912 (variant a, flow)
+     - -0.334 (variant b, flow)
+     - 10,408 / 2,113 / not reached
+     - not run
+     - not kept
+     - :doc:`r8_clock_pin_slew`
+   * - R9
+     - not committed
+     - GDS, final reports
+     - +0.042 / 0.00 (flow)
+     - +0.101 (flow)
+     - 44
+     - 0 router
+     - 704,454 (43,394)
+     - :doc:`r9_clock_tree`
+   * - R10
+     - 874b322 (its layout; the commit also holds the next run's balance change)
+     - GDS, part of sign-off
+     - +0.932 / 0.00 (sign-off)
+     - +0.135 (sign-off)
+     - 608
+     - 0 router
+     - 706,208 (43,454)
+     - :doc:`r8_clock_pin_slew`
+   * - R11
+     - 56556d6
+     - GDS, full sign-off
+     - +1.673 / 0.00 (sign-off)
+     - +0.085 (sign-off)
+     - 17
+     - 0 router, 0 deck
+     - 684,771 (41,048)
+     - :doc:`r8_clock_pin_slew`
+   * - R12
+     - not committed
+     - GDS, final reports
+     - +0.862 / 0.00 (flow)
+     - +0.015 (flow)
+     - 27
+     - 0 router
+     - 691,012 (41,911)
+     - :doc:`r9_clock_tree`
+   * - R13
+     - 9b9079f
+     - GDS, full sign-off (SIGNOFF PASS)
+     - +1.687 / 0.00 (flow)
+     - +0.045 (flow)
+     - not kept
+     - 0 router, 0 deck
+     - 693,727 (41,839)
+     - :doc:`r9_clock_tree`
+   * - R15
+     - not committed
+     - GDS, final reports
+     - +0.944 / 0.00 (flow)
+     - +0.016 (flow)
+     - not kept
+     - 0 router
+     - 693,999 (41,931)
+     - :doc:`r9_clock_tree`
+   * - R17
+     - 8bac102
+     - GDS, full sign-off (SIGNOFF PASS)
+     - +1.723 / 0.00 (sign-off)
+     - +0.045 (sign-off)
+     - 27
+     - 0 router, 0 deck
+     - 700,516 (41,589)
+     - :doc:`r17_closing`
+   * - E2
+     - b6d7d4d
+     - revision B ECO on R17 to GDS
+     - REVB_SETUP
+     - REVB_HOLD
+     - incremental
+     - 0 router
+     - REVB_AREA
+     - :doc:`r17_closing`
