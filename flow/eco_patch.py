@@ -324,11 +324,12 @@ class Netlist:
 # SIMULATION
 
 
-WIDTH = 4096
+WIDTH = 16384
 MASK = (1 << WIDTH) - 1
 
 
-CORNERS = 1024
+CORNERS = 4096
+CHECK_SETS = 3
 corner_words = {}
 
 
@@ -349,7 +350,7 @@ def leaf_value(key, seed=0):
     word, bit = bus.group(1), int(bus.group(2))
     if (seed, word) not in corner_words:
         generator = seeded(f'{seed}:{word}:corner')
-        corner_words[(seed, word)] = [generator.choice((0, 1 << generator.randrange(17))) + generator.randrange(-4, 5)
+        corner_words[(seed, word)] = [generator.choice((0, 1 << generator.randrange(17))) + generator.randrange(-16, 17)
                                       for index in range(CORNERS)]
     corner = 0
     for index, number in enumerate(corner_words[(seed, word)]):
@@ -468,9 +469,10 @@ def balanced(vector):
 
 
 class Comparison:
-    def __init__(self, old, new):
+    def __init__(self, old, new, extra=()):
         self.old = old
         self.new = new
+        self.extra = list(extra)
         self.old_support = {}
         self.new_support = {}
         self.proved = 0
@@ -502,6 +504,13 @@ class Comparison:
         old_leaves = self.old.support(old_net, self.old_support)
         new_leaves = self.new.support(new_net, self.new_support)
         if old_leaves == new_leaves and balanced(old_vector):
+            # Equal on one set of random values is not enough for wide cones: nets of the tap index differed on a
+            # handful of values only (R17). Fresh sets must agree as well
+            for old_sim, new_sim in self.extra:
+                old_value = old_sim.value(old_net)
+                new_value = new_sim.value(new_net)
+                if old_value != (~new_value & MASK if invert else new_value):
+                    return False
             self.simulated += 1
             return True
         leaves = old_leaves | new_leaves
@@ -571,7 +580,8 @@ def main():
     places = read_def_places(arguments.layout_def)
     old_sim = Simulator(old)
     new_sim = Simulator(new, old_sim.leaf_values)
-    comparison = Comparison(old_sim, new_sim)
+    comparison = Comparison(old_sim, new_sim, [(Simulator(old, {}, seed=seed), Simulator(new, {}, seed=seed))
+                                               for seed in range(CHECK_SETS + 1, 2 * CHECK_SETS + 1)])
     report = []
 
     # Every net of the database by its vector, for reuse
@@ -708,7 +718,9 @@ def main():
     # difference is joined to it: F = G | H or F = G & ~H, with H one or two cubes of one or two nets taken from the
     # old cone, the new cone or the new registers. That keeps the old cone and costs a gate or two where a copy of
     # the new cone would cost dozens
-    check_sim = (Simulator(old, {}, seed=1), Simulator(new, {}, seed=1))
+    # Fresh sets for the covers. One set of 16,384 values passed covers that failed on a handful of values of
+    # another (taps 3 at the lower edge on the R17 database)
+    check_sims = [(Simulator(old, {}, seed=seed), Simulator(new, {}, seed=seed)) for seed in range(1, CHECK_SETS + 1)]
 
     def copy_cost(net):
         total = 0
@@ -857,15 +869,20 @@ def main():
         for cost, mode, cubes in rectify(old_net, net):
             if cost > limit:
                 break
-            checked = check_sim[0].value(old_net)
-            term = 0
-            for cube in cubes:
-                value = MASK
-                for literal in cube:
-                    value &= literal_value(check_sim, literal)
-                term |= value
-            result = checked | term if mode == 'or' else checked & ~term & MASK
-            if result == check_sim[1].value(net):
+            fits = True
+            for check_sim in check_sims:
+                checked = check_sim[0].value(old_net)
+                term = 0
+                for cube in cubes:
+                    value = MASK
+                    for literal in cube:
+                        value &= literal_value(check_sim, literal)
+                    term |= value
+                result = checked | term if mode == 'or' else checked & ~term & MASK
+                if result != check_sim[1].value(net):
+                    fits = False
+                    break
+            if fits:
                 rectified[(name, pin)] = ('new', patch_gate(mode, old_net, cubes))
                 break
     report.append(f'{len(rectified)} endpoints rectified at their old net')
