@@ -3,8 +3,9 @@ SALTATION-FRA integration notes
 
 SALTATION-FRA is handed to chip integration as a flat hard block with nine SRAMs inside. These notes give what the
 top-level owner needs beyond the *SALTATION-FRA interface*: the views, the pins and channels, the supplies, the clocks
-and resets, and the rules that the chip must keep. Figures name the run that they come from. Until the closing run
-they come from run R5 and from R5S, which is R5's layout with its supply pins redrawn as described below.
+and resets, and the rules that the chip must keep. Figures name the run that they come from: R17 is the closing
+run of revision A and E2 revision B's ECO on it. R5S is the earlier R5 layout with its supply pins redrawn as
+described below.
 
 Views
 -----
@@ -130,10 +131,10 @@ over the block, but only these straps connect to it.
 The static drop limit of 3% per rail (36 mV at 1.2 V) covers the path from the chip's supply to the block's cells,
 so the levels share it:
 
-* The block's own grid, fed at its pins, is given 0.5% (6 mV). It dropped 0.875 mV on ``VDD`` and 1.09 mV on
-  ``VSS`` (0.09%) in run R5S, at 34.5 mW on the workload run at 115 MHz. With the stripes fed along their length (R5)
-  it dropped 0.814 and 1.08 mV. The worst points are a clock buffer on ``VDD`` and the SRAM clock root on ``VSS``,
-  both on the Metal1 rails, so the drop rests on the lower grid and not on TopMetal1.
+* The block's own grid, fed at its pins, is given 0.5% (6 mV). It dropped 1.04 mV on ``VDD`` and 1.23 mV on
+  ``VSS`` (0.10%) in run R17, at 33.1 mW on the workload run at 115 MHz (R5S: 0.875 and 1.09 mV at 34.5 mW). With the
+  stripes fed along their length (R5) it dropped 0.814 and 1.08 mV. The worst points are large tree buffers beside
+  the west edge, on the Metal1 rails, so the drop rests on the lower grid and not on TopMetal1.
 * The straps across the block are given at most 1% (12 mV).
 * The chip keeps the rest, 1.5% (18 mV), for its drop up to the ends of the straps at the block's edges.
 
@@ -157,9 +158,10 @@ Clocks, resets and test
   itself, so the chip needs no timing relation between them.
 * The block was signed off with every input driven by an ``sg13g2_buf_4`` and every output loading 10 fF. The timing
   models take the chip's own slew and load instead.
-* The block's clock latency is in its timing models. In R5, ``clk`` reached the block's registers 1.840 ns after the
-  port on average at the slow corner (0.772 ns at the fast corner), and ``hclk`` 0.51 ns. The SRAM clock pins are
-  clocked 0.66 to 0.73 ns ahead of the register mean inside the block, and the models include that offset.
+* The block's clock latency is in its timing models. In R17, ``clk`` reached the block's registers 2.350 ns after
+  the port on average at the slow corner (0.979 ns at the fast corner), spread over 0.223 ns, and ``hclk`` 0.487 ns.
+  The SRAM clock pins are clocked 1.03 to 1.05 ns ahead of the register mean inside the block, and the models include
+  that offset.
 * ``rst_n`` is asserted asynchronously and released through a synchronizer inside the block. It must be held low for
   at least 200 ns.
 * ``hresetn`` must be held low for at least 160 ns and released in step with ``hclk``, as AHB-Lite requires. Its
@@ -207,7 +209,4 @@ zero, so the chip must hold each input until after the clock edge at the block's
 Open items
 ----------
 
-* The clock slew at 14 register clock pins is over the sign-off limit in R5 (see the README). The fix may move clock
-  latency by some tens of picoseconds, so the chip should take the latency from the closing run's models.
-* Revision B's views are built by ``make views-b`` once its ECO stage has written its layout folder. They have not
-  been written yet.
+* None for the chip. The decks ran without the kit's extra rules, and density was not checked (see the README).

@@ -155,31 +155,34 @@ own checks. Revision A's scripts and database are not changed. The stage runs in
    fails over 400 cells added, moved or resized, and on any moved macro, pin, clock-tree cell or grid shape.
    ``make test-eco-count`` shows it failing on five small generated layouts in ``tests/cases/eco_count/``.
 
-Covers are found on random values, which can miss a bound. A cover is therefore tried again on a second set whose last
-1,024 values put every bus near a power of two, and the equivalence checks prove the final netlist. The first covers
-of taps 1 to 4 failed there, since ``tap_index + t`` meets -1 and 2048 at a few values only.
+Covers are found on random values, which can miss a bound. Each set holds 16,384 values, and in the last 4,096 every
+bus holds a word within 16 of zero or of a power of two, so that ``tap_index + t`` meets -10, -1 and 2048. A net of
+the database is taken as equal to a net of the new netlist only if three fresh sets agree as well, and each cover is
+checked on three more. On R17's database a single set passed a reuse that was wrong on 2 or 3 of 16,384 values
+(run E2, caught by the gate-level bench and the equivalence check). The equivalence checks then prove the final
+netlist.
 
-Run E1 in ``runs/`` gives the figures. On R5's database the patch has 80 taps joined at their old net, 259 new gates
-and the three registers, and repair adds 15 fanout buffers and two hold buffers. 279 cells are added, 4 removed and
-none moved or resized. The ``clk`` register joins a free-running leaf beside the mux and chain 5, and both ``hclk``
-registers join leaves at the register file and chain 7.
+Run E3 in ``runs/`` (the closing record) gives the figures on R17's database, the closing layout of revision A. The
+patch has 80 taps joined at their old net, 272 new gates and the three registers. 340 cells are added, 4 removed, 1
+moved by one site and none resized. The ``clk`` register joins a leaf beside the mux and chain 5, and both ``hclk``
+registers join leaves at the register file and chain 7. Run E1 was the same stage on R5's database.
 
 .. list-table::
    :header-rows: 1
 
-   * - check on revision B
+   * - check on revision B (E3)
      - result
-   * - sign-off command, layout, logic and timing checks
-     - 24 pass, ``clocks`` fails on revision A's frozen tree (644 ps, listed as pending)
+   * - sign-off command, every check
+     - SIGNOFF PASS, 30 checks passed
    * - setup and hold slack
-     - +0.388 ns (func, slow), +0.053 ns (fast)
+     - +1.407 ns (func, slow), +0.104 ns (fast)
    * - ``frozen``: ports, pins, pin order, outline, clock tree, TopMetal1
      - pass, the three new registers excepted as new clock sinks
    * - change count
-     - 279 of 400, no macro, pin, clock-tree cell or grid shape changed
+     - 341 of 400 (340 added, 1 moved), no macro, pin, clock-tree cell or grid shape changed
    * - equivalence of the final netlist with the patched RTL
-     - proved
+     - proved by the equivalence checker, and by sign-off's ``equiv`` and ``rtl``
    * - scan shift
-     - all eight chains, with 820 registers in chain 5 and 245 in chain 7
+     - all eight chains, with 747 registers in chain 5 and 245 in chain 7
    * - four-state check on the patched RTL, its netlist and the layout
      - no control output unknown after reset

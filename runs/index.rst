@@ -199,10 +199,19 @@ ideal clocks.
      - :doc:`r17_closing`
    * - E2
      - b6d7d4d
-     - revision B ECO on R17 to GDS
-     - REVB_SETUP
-     - REVB_HOLD
+     - revision B ECO on R17 to GDS, part of sign-off
+     - +1.124 / 0.00 (flow)
+     - +0.085 (flow)
      - incremental
      - 0 router
-     - REVB_AREA
+     - not kept
+     - :doc:`r17_closing`
+   * - E3
+     - e437a16
+     - revision B ECO on R17 to GDS, full sign-off (SIGNOFF PASS)
+     - +1.407 / 0.00 (sign-off)
+     - +0.104 (sign-off)
+     - incremental
+     - 0 router, 0 deck
+     - 703,730 (41,925)
      - :doc:`r17_closing`

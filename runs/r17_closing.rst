@@ -149,3 +149,28 @@ Sign-off of R17
 
 The decks ran without the kit's extra rules, which the sign-off configuration turns off above 10,000 cells, and
 density was not checked.
+
+Revision B on R17: E2 and E3
+----------------------------
+
+``make revb-layout`` synthesizes the patched RTL, works out the netlist difference against R17's database, places
+the new cells beside the raw read mux, joins the three new registers to free leaves of their clocks and to the nearest
+scan chain, routes the changed nets incrementally, fills again and writes the GDS and views (``eco/README.rst``). It
+takes about a minute and a half.
+
+Three faults showed on the first attempts on R17, each fixed in the stage:
+
+* The new registers' reset and scan enable pins must join leaves of the trees that R17 holds. The stage now lifts the
+  hold for that one connection, and a full leaf passes the load to the nearest sibling with room.
+* The repair after the patch used the flow's hold margin and buffered 1,575 of revision A's paths that hold less than
+  that margin. It now repairs real misses only (42 hold buffers).
+* E2's netlist failed the gate-level bench (``aln_data of edges_revb beat 3 is e72b0029162c152d, expected
+  e72b0029132c152d``) and the equivalence check ended undecided, pointing at the raw read mux. The patch had reused
+  nets that one set of random values took as equal; ``tap_samples[60]`` and ``[62]`` came out wrong on 2 or 3 of
+  16,384 values. A net is now taken as equal only if three fresh sets agree as well, and each cover is checked on
+  three more (E3).
+
+E3 adds 340 cells (272 patch gates, 3 registers, and the fanout and hold buffers of the repair after the patch),
+removes 4, moves 1 (``_50511_``, one site, legalized beside a new cell) and resizes none; macros, pins, the clock tree
+and the grid shapes are unchanged. The ``clk`` register joins a leaf beside the mux and chain 5 (747 registers), the
+two ``hclk`` registers join leaves at the register file and chain 7 (245).
