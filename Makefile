@@ -490,7 +490,7 @@ revb-own-checks: eco-count revb-equivalence revb-scan-shift revb-four-state
 
 # The sign-off command on revision B's level, then the project's own checks. As for revision A, the verdict must be
 # SIGNOFF PASS or SIGNOFF OPEN
-REVB_SIGNOFF_JOBS ?= 4
+REVB_SIGNOFF_JOBS ?= $(SIGNOFF_JOBS)
 REVB_SIGNOFF_OUT := build/signoff/saltation_revb
 
 revb-signoff: revb-layout
