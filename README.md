@@ -44,8 +44,17 @@ extraction) or names a check of the project's. Records are in `runs/`: `runs/r17
 The size limit: `signoff/saltation.limits.toml` sets `cells = 62000`. That is the specification's ceiling on
 synthesized cells, set at twice the estimate because synthesis settings alone move the count, and sign-off compares it
 with 32,293 synthesized cells (buffers and ties aside). It does not restate the requirements' estimate of about 31,000
-placed cells, which the design exceeds: the placed count is 41,589, of which the flow adds 9,638 (by class in
-`runs/r17_closing.rst`), at the smallest legal lane count. No function was cut and nothing was padded to move it.
+placed cells, which the design exceeds: the placed count is 41,589 at the smallest legal lane count, and no function
+was cut and nothing was padded to move it. By class (R17, `make cell-classes`):
+
+| class | cells | class | cells |
+|---|---|---|---|
+| logic from synthesis | 26,468 | registers (all scan flops) | 5,467 |
+| rebuffering and setup repair | 3,262 | tie cells | 2,363 |
+| `clk` tree with balance and padding cells | 1,455 | hold repair | 1,011 |
+| `scan_en` tree | 786 | slew and load repair | 378 |
+| port buffers | 276 | `hclk` tree | 65 |
+| reset trees | 44 | clock gates | 14 |
 
 Open, and weaknesses found:
 
