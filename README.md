@@ -75,7 +75,7 @@ Open, and weaknesses found:
 Release 1.0 is tagged `release-1.0`. Its figures come from run R17 (revision A, the layout of commit 8bac102, which
 later commits do not change) and run E3 (revision B, the ECO stage of commit e437a16 on R17). `make signoff` from a
 clean checkout of the tag rebuilds both layouts and runs the sign-off command on both levels, with the project's own
-checks. Run on a clean clone of commit 352cc95 (the tag differs only in this paragraph), it took 30 minutes, rebuilt
+checks. Run on a clean clone of commit d43438c (the tag differs from it in README.md alone), it took 30 minutes, rebuilt
 R17 and E3 byte for byte, and ended with `SIGNOFF PASS saltation: 29 passed` and `SIGNOFF PASS saltation_revb: 30
 passed`, the recorded figures matching, and every own check passing.
 
