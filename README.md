@@ -70,14 +70,24 @@ Open, and weaknesses found:
 - Recovery and removal slack are the flow's own figures (`runs/r17_closing.rst`); sign-off times them within its
   setup and hold checks.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is tagged `release-1.0`. Its figures come from run R17 (revision A, the layout of commit 8bac102, which
-later commits do not change) and run E3 (revision B, the ECO stage of commit e437a16 on R17). `make signoff` from a
-clean checkout of the tag rebuilds both layouts and runs the sign-off command on both levels, with the project's own
-checks. Run on a clean clone of commit d43438c (the tag differs from it in README.md alone), it took 30 minutes, rebuilt
-R17 and E3 byte for byte, and ended with `SIGNOFF PASS saltation: 29 passed` and `SIGNOFF PASS saltation_revb: 30
-passed`, the recorded figures matching, and every own check passing.
+A release pairs one signed-off run of each revision, checked together by `make signoff` on a clean clone of one
+commit. The layouts of both runs are rebuilt from that commit, so a release is built with
+
+```
+git checkout COMMIT
+make signoff
+```
+
+where COMMIT is the release's "checked on" commit below.
+
+| release | revision A run, layout commit | revision B run, ECO commit | checked on | verdicts |
+|---|---|---|---|---|
+| 1.0 | R17, 8bac102 | E3, e437a16 | 4dcf7b4 | `SIGNOFF PASS saltation: 29 passed`, `SIGNOFF PASS saltation_revb: 30 passed`, every own check passing |
+
+For release 1.0 the clean-clone run took 30 minutes and rebuilt R17 and E3 byte for byte. Later commits do not change
+the layout of commit 8bac102.
 
 ## Using it
 
