@@ -3,9 +3,10 @@ SALTATION-FRA integration notes
 
 SALTATION-FRA is handed to chip integration as a flat hard block with nine SRAMs inside. These notes give what the
 top-level owner needs beyond the *SALTATION-FRA interface*: the views, the pins and channels, the supplies, the clocks
-and resets, and the rules that the chip must keep. Figures name the run that they come from: R17 is the closing
-run of revision A and E2 revision B's ECO on it. R5S is the earlier R5 layout with its supply pins redrawn as
-described below.
+and resets, and the rules that the chip must keep. Figures name the run that they come from. R17 is the closing run of
+revision A and E3 revision B's ECO on it, which together make release 1.0. R5 and R5S are earlier layouts of revision
+A, kept here only where they show why the supply pins are drawn as described below (R5S is R5 with its supply pins
+redrawn).
 
 Views
 -----
@@ -62,11 +63,16 @@ fault. It checks:
 ``make test-check-views`` shows the check failing on three bad copies of revision A's views: supply pins along the
 whole stripes, a fast model written from the slow one, and an abstract without its Metal5 obstruction.
 
-On R5S the check found 287 signal pins (175 north shapes on Metal4, 112 west on Metal3), 84 pins of each supply under
-four strap pairs, and 137 setup, 133 hold and 294 clock-to-output arcs at each corner. The slowest mean clock-to-output
-delay was 4.857, 2.964 and 1.908 ns at the slow, typical and fast corners. We also placed the abstract in a test top
-with TopMetal2 straps at the pattern below: the grid generator dropped a TopVia2 stack on all 84 pins of each supply.
-With the straps 50 um off the pattern it found nothing to connect.
+On R17's views the check found 287 signal pins (175 north shapes on Metal4, 112 west on Metal3), 84 pins of each
+supply under four strap pairs, and 137 setup, 133 hold and 294 clock-to-output arcs at each corner. The slowest mean
+clock-to-output delay of R17's models is 5.533, 3.328 and 2.118 ns at the slow, typical and fast corners, counted from
+the ``clk`` pin, so it includes the block's clock latency. E3's views give the same pin and arc counts, and 5.534,
+3.328 and 2.118 ns.
+
+We placed R5S's abstract in a test top with TopMetal2 straps at the pattern below, and the grid generator dropped a
+TopVia2 stack on all 84 pins of each supply. With the straps 50 um off the pattern it found nothing to connect. R17 and
+E3 draw their supply pins in the same way, and the view check finds the same 84 pins a net under the same four strap
+pairs. The test top was not repeated with their abstracts.
 
 Pins and channels
 -----------------
@@ -79,16 +85,17 @@ multiples of the layer's track pitch.
 
 The macros stand in two columns, flush with the west and east core edges, in four rows. Each pair of rows turns its
 pins towards one shared channel, so the 64-bit read and write buses stay inside their channel and only samples,
-addresses and handshakes use the vertical corridor between the columns (464.64 um at its narrowest, less halos). The
-SRAMs block Metal1 to Metal4, so no vertical wire can cross a macro row, and the corridor is the only vertical path
-between the bands.
+addresses and handshakes use the vertical corridor between the columns. In R17 the corridor is narrowest between
+``u_work`` and ``u_map0``, at 474.64 um, or 454.64 um between their halos. The SRAMs block Metal1 to Metal4, so no
+vertical wire can cross a macro row, and the corridor is the only vertical path between the bands.
 
 The channel heights were set from the global-route congestion map. The first routes overflowed at the mouth of the
 corridor in the measurement channel, which carries the raw, working and map banks' buses and the raw read mux, so that
-channel was raised from 120 to 160 um (160.20 um in R5). The reference channel stays at 118.62 um. In R5, global route
-ended with 414 tracks of overflow, all within the reserve that the layer adjustments keep, where the corridor meets
-the measurement channel beside ``u_raw1`` and ``u_map0``. Metal1 to Metal4 are also blocked in the 10 um strips between the macro
-columns and the die edge, where global route had pushed buses.
+channel was raised from 120 to 160 um (160.20 um in R17). The reference channel stays at 118.62 um. In R17, global
+route ended with 27 tracks of overflow, all within the reserve that the layer adjustments keep, so every edge still had
+free tracks. Of these, 17 lie along the west side of the corridor beside ``u_raw0`` and where the corridor meets the
+measurement channel below ``u_work``, and 10 lie in the reference channel and beside ``u_ref2``. Metal1 to Metal4 are
+also blocked in the 10 um strips between the macro columns and the die edge, where global route had pushed buses.
 
 Metal5 crosses the macros and carries the block's own signals and supply stripes, and TopMetal1 carries the block's
 supply stripes. The abstract therefore obstructs Metal1 to Metal5 and TopMetal1 over the whole block, and the chip must
@@ -132,9 +139,10 @@ The static drop limit of 3% per rail (36 mV at 1.2 V) covers the path from the c
 so the levels share it:
 
 * The block's own grid, fed at its pins, is given 0.5% (6 mV). It dropped 1.04 mV on ``VDD`` and 1.23 mV on
-  ``VSS`` (0.10%) in run R17, at 33.1 mW on the workload run at 115 MHz (R5S: 0.875 and 1.09 mV at 34.5 mW). With the
-  stripes fed along their length (R5) it dropped 0.814 and 1.08 mV. The worst points are large tree buffers beside
-  the west edge, on the Metal1 rails, so the drop rests on the lower grid and not on TopMetal1.
+  ``VSS`` (0.10%) in run R17, at 33.1 mW on the workload run at 115 MHz, and the same in E3 at 33.2 mW (R5S: 0.875
+  and 1.09 mV at 34.5 mW). With the stripes fed along their length (R5) it dropped 0.814 and 1.08 mV. The worst
+  points are large tree buffers beside the west edge, on the Metal1 rails, so the drop rests on the lower grid and not
+  on TopMetal1.
 * The straps across the block are given at most 1% (12 mV).
 * The chip keeps the rest, 1.5% (18 mV), for its drop up to the ends of the straps at the block's edges.
 
@@ -142,13 +150,13 @@ Sign-off judges the block's drop against the whole 3%, because a locked limit ca
 configuration. The block's 0.5% share is therefore read from the sign-off figure of each run, not enforced by it.
 
 The strap pitch and width follow from the block's current and the TopMetal2 sheet resistance of 0.0145 ohm a square.
-The block draws I = 34.5 mW / 1.2 V = 28.8 mA over a die of W x H = 2,122.56 x 1,636.74 um, so a strap of pitch P
-carries the current of its band, I P / H = 7.03 mA at P = 400 um. We take the case where a strap is fed from one edge
-of the block only. The current then leaves the strap evenly along its length, and the far end drops
-I P / H x 0.0145 x W / (2 w), where w is the strap width. For 12 mV this gives P / w at most 44. We chose P = 400 um
-(four stripe pitches) and w = 10 um, which drop 10.8 mV (0.90%) fed from one edge and 2.7 mV (0.23%) fed from both.
-A strap then carries 0.70 mA per um of width against the layer's limit of 16 mA per um, and a pin takes about 0.34 mA.
-Between two straps, a TopMetal1 stripe segment carries about 0.33 mA and drops under 0.1 mV, which matches the small
+In R17 the block draws I = 33.1 mW / 1.2 V = 27.6 mA over a die of W x H = 2,122.56 x 1,636.74 um, so a strap of
+pitch P carries the current of its band, I P / H = 6.75 mA at P = 400 um. We take the case where a strap is fed from
+one edge of the block only. The current then leaves the strap evenly along its length, and the far end drops
+I P / H x 0.0145 x W / (2 w), where w is the strap width. For 12 mV this gives P / w at most 46. We chose P = 400 um
+(four stripe pitches) and w = 10 um, which drop 10.4 mV (0.87%) fed from one edge and 2.6 mV (0.22%) fed from both.
+A strap then carries 0.67 mA per um of width against the layer's limit of 16 mA per um, and a pin takes about 0.33 mA.
+Between two straps, a TopMetal1 stripe segment carries about 0.32 mA and drops under 0.1 mV, which matches the small
 change from R5 to R5S.
 
 Clocks, resets and test
