@@ -765,13 +765,14 @@ Verification
 
 The model and its case generator (``model/gen_cases.py``) write the signatures with known delay maps and their expected outputs into tests/cases. The generator also prints the rms difference between each round-3 map and the true delay map, which checks the algorithm rather than the RTL. With the committed seeds it is 0.03 to 0.08 samples for the smooth maps. The delay-step signature of the configuration case gives 0.30 samples with the reset configuration and 0.36 with the changed one, as a five-segment line cannot follow a step.
 
-The sign-off mutation check catches 27 of 30 drawn mutants and 20 of 20 in control logic. The lag sweep run was added for two earlier survivors (the peak finder's negation of the imaginary part, and the ingest's bank select while a bank is freed mid-fill). Three survivors remain, and we found no test at the ports that can tell them apart under this specification:
+The sign-off mutation check catches 27 of 30 drawn mutants in both released runs, and 20 of 20 in control logic in R17 and 19 of 20 in E3. The lag sweep run was added for two earlier survivors (the peak finder's negation of the imaginary part, and the ingest's bank select while a bank is freed mid-fill). Four survivors remain, and we found no test at the ports that can tell them apart under this specification:
 
-* a lane's result register losing a bit on its hold input, which holds only zeros or stale data that the next capture overwrites before any readout;
-* the access unit's reset synchronizer with its test-mode select inverted, which moves the unit's reset edges two ``clk`` cycles earlier, inside the window that the interface leaves order free;
-* the map output's clock-gate enable stuck open, which changes only power.
+* a lane's result register losing a bit on its hold input (survivor 17), which holds only zeros or stale data that the next capture overwrites before any readout;
+* the access unit's reset synchronizer with its test-mode select inverted (survivor 23), which moves the unit's reset edges two ``clk`` cycles earlier, inside the window that the interface leaves order free;
+* the map output's clock-gate enable stuck open (survivor 24), which changes only power;
+* the ingest's beat-valid register without its reset (survivor 98, control logic, E3 only).
 
-The draw before the wrapper change (see Changes after freeze) also left the ingest's beat-valid register without reset, whose stale value is masked until it is reloaded. That mutant is no longer drawn.
+The ingest counts a beat only when ``beat_valid`` and ``ready_last`` are both set, and ``ready_last`` is reset. The input registers are clocked through the gate that ``sig_ready`` opens, so ``beat_valid`` is loaded from ``sig_valid`` at the same edge at which ``ready_last`` first rises after a reset, and its value from before the reset is never used. R17's draw contains the same mutant, and there the check proved it equivalent. In E3 the proof did not conclude, so the mutant counts as a survivor. Because no port-level test can see it, its better test has to check the register itself, for example that ``u_ingest.beat_valid`` is low after each reset. The testbench is locked for the current round of work, so that test waits for the next round that may change the testbench. No design change was made to remove any survivor.
 
 Measured figures
 ----------------

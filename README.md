@@ -65,8 +65,14 @@ Open, and weaknesses found:
   margin to 0.30 ns is about that.
 - The decks run without the kit's extra rules (sign-off turns them off above 10,000 cells), and density is not
   checked.
-- Three mutants of the drawn set survive in R17 (survivors 17, 23 and 24), which no port-level test tells apart; they
-  are listed with reasons in the plan's verification section. No design change was made to remove them.
+- Three mutants of the drawn set survive in R17 and E3 (survivors 17, 23 and 24), which no port-level test tells apart.
+  E3 has a fourth, in control logic: `survivor 98 (control): rtl/ingest.v:55: u_ingest.beat_valid is never reset`.
+  A beat counts only when `beat_valid` and the reset `ready_last` are both set, and the gated input clock reloads
+  `beat_valid` at the same edge at which `ready_last` first rises, so its value from before a reset is never used.
+  R17's draw holds the same mutant and the check proved it equivalent there, but in E3 the proof did not conclude.
+  Its better test has to look at the register itself. The testbench is locked for the current round of work, so that
+  test waits for the next round that may change the testbench. All four are listed with reasons in the plan's
+  verification section, and no design change was made to remove them.
 - Recovery and removal slack are the flow's own figures (`runs/r17_closing.rst`); sign-off times them within its
   setup and hold checks.
 
