@@ -90,9 +90,9 @@ where COMMIT is the release's "checked on" commit below.
 
 | release | revision A run, layout commit | revision B run, ECO commit | checked on | verdicts |
 |---|---|---|---|---|
-| 1.0 | R17, 8bac102 | E3, e437a16 | 4dcf7b4 | `SIGNOFF PASS saltation: 29 passed`, `SIGNOFF PASS saltation_revb: 30 passed`, every own check passing |
+| 1.0 | R17, 8bac102 | E3, e437a16 | 4dcf7b4 | `SIGNOFF PASS saltation: 30 passed`, `SIGNOFF PASS saltation_revb: 31 passed`, every own check passing |
 
-For release 1.0 the clean-clone run took 30 minutes and rebuilt R17 and E3 byte for byte. Later commits do not change
+For release 1.0 the clean-clone run of 4dcf7b4 took 26 minutes. An earlier one of d43438c (the same files but README.md) took 30 minutes, rebuilt R17 and E3 byte for byte and gave 29 and 30 passed with the sign-off version of that day. Later commits do not change
 the layout of commit 8bac102.
 
 ## Using it
