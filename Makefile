@@ -144,6 +144,45 @@ test-cell-classes:
 	grep -q 'cannot read $(CELL_DIR)/cases/missing.v' $(CELL_DIR)/cases/missing.log
 	@echo "cell classes fail on a stray cell and a missing netlist, as they must"
 
+# POWER BY CLASS
+# Power of a routed layout by class at the typical corner, from its nominal extraction and the activity of the workload
+# simulation that a sign-off run writes. POWER_LAYOUT may name another flow folder, POWER_ACTIVITY another run's file
+POWER_LAYOUT ?= $(FLOW)
+POWER_DB ?= $(POWER_LAYOUT)/final/saltation.odb
+POWER_PARASITICS ?= $(POWER_LAYOUT)/parasitics/final.nominal.spef
+POWER_NETLIST ?= $(POWER_LAYOUT)/synth/saltation.v
+POWER_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
+POWER_NAME ?= $(POWER_DB)
+POWER_DIR := build/power_classes
+POWER_CASES := tests/cases/power_classes
+power_classes = POWER_DB=$(1) POWER_ACTIVITY=$(2) POWER_PARASITICS=$(POWER_PARASITICS) POWER_NETLIST=$(POWER_NETLIST) \
+	POWER_NAME="$(POWER_NAME)" POWER_TABLE=$(3).txt POWER_INSTANCES=$(3).tsv \
+	$(call layout,scripts/power_classes.tcl,$(3).log)
+
+.PHONY: power-classes test-power-classes
+
+power-classes:
+	mkdir -p $(POWER_DIR)
+	$(call power_classes,$(POWER_DB),$(POWER_ACTIVITY),$(POWER_DIR)/power_classes)
+	cat $(POWER_DIR)/power_classes.txt
+
+# A missing activity file, another design's activity, the last tenth of the activity cut off and a cell that no step
+# names must each fail
+test-power-classes:
+	mkdir -p $(POWER_DIR)/cases
+	! ( $(call power_classes,$(POWER_DB),$(POWER_DIR)/cases/missing.tcl,$(POWER_DIR)/cases/missing) )
+	grep -q 'cannot read $(POWER_DIR)/cases/missing.tcl' $(POWER_DIR)/cases/missing.log
+	! ( $(call power_classes,$(POWER_DB),$(POWER_CASES)/other_design.tcl,$(POWER_DIR)/cases/other_design) )
+	grep -q 'activity annotates [0-9.]*% of pins and input ports, under 95%' $(POWER_DIR)/cases/other_design.log
+	head -n $$(( $$(wc -l < $(POWER_ACTIVITY)) * 9 / 10 )) $(POWER_ACTIVITY) > $(POWER_DIR)/cases/cut_short.tcl
+	! ( $(call power_classes,$(POWER_DB),$(POWER_DIR)/cases/cut_short.tcl,$(POWER_DIR)/cases/cut_short) )
+	grep -q 'activity annotates 89.[0-9]*% of pins and input ports, under 95%' $(POWER_DIR)/cases/cut_short.log
+	CELL_DB=$(POWER_DB) STRAY_DB=$(POWER_DIR)/cases/stray_cell.odb \
+		$(call layout,tests/cases/cell_classes/stray_cell.tcl,$(POWER_DIR)/cases/stray_cell_db.log)
+	! ( $(call power_classes,$(POWER_DIR)/cases/stray_cell.odb,$(POWER_ACTIVITY),$(POWER_DIR)/cases/stray_cell) )
+	grep -q 'unclassified: stray_cell (sg13g2_buf_1)' $(POWER_DIR)/cases/stray_cell.txt
+	@echo "power classes fail on a missing, a foreign and a cut activity file and on a stray cell, as they must"
+
 # EARLY SIGN-OFF
 # Constraints and taps on the placed layout. The best verdict of such a run is SIGNOFF PARTIAL
 CI_DIR := build/ci
@@ -336,6 +375,7 @@ own-checks: flow-signoff
 	$(MAKE) --no-print-directory test-check-views
 	cat $(FLOW)/reports/final.clocks.txt
 	$(MAKE) --no-print-directory test-cell-classes cell-classes test-clock-figures clock-figures
+	$(MAKE) --no-print-directory test-power-classes power-classes
 
 # REVISION B
 # The edge-clamp patches are applied to a copy of the RTL and the testbench, and a design file names the copy.
