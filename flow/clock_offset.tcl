@@ -73,3 +73,14 @@ proc revision_b_leaves {reach {by registers}} {
     }
     return $leaves
 }
+
+# HOLD REPAIR
+# Bank inputs can keep a hold margin of their own, given as uncertainty at the bank clock pins for the repair alone.
+# Their hold is what detailed routing and extraction take back most: the worst final hold at R19 was wdata into a
+# bank, at +0.004 ns
+proc repair_hold {} {
+    set bank_clocks [get_pins -hierarchical */u_macro/A_CLK]
+    set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::sram_hold_margin - $::hold_margin}] $bank_clocks
+    repair_timing -hold -hold_margin $::hold_margin
+    unset_clock_uncertainty -hold $bank_clocks
+}

@@ -167,6 +167,50 @@ proc levels_to_one {items} {
     }
     return $level
 }
+# GATE COPIES
+# A gate whose registers need more levels than the tree gives a domain is copied, each copy on the same clock,
+# enable and test enable and clocking a part of the registers by place. The resampler and map fitter domains at four
+# levels made the whole tree a level deeper
+set copies 0
+dict for {gate sinks} $gate_sinks {
+    set parts 1
+    while {1} {
+        set groups [balanced_groups [lmap sink $sinks { pin_item $sink }] [expr {([llength $sinks] + $parts - 1) / $parts}]]
+        set deepest [tcl::mathfunc::max {*}[lmap group $groups { levels_to_one [lmap item $group { sink_item [lindex $item 2] }] }]]
+        if {$deepest <= $clock_domain_levels} {
+            break
+        }
+        incr parts
+    }
+    if {$parts == 1} {
+        continue
+    }
+    set inst [$gate getInst]
+    dict set gate_sinks $gate [lmap item [lindex $groups 0] { lindex $item 2 }]
+    foreach group [lrange $groups 1 end] {
+        set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy_[incr copies]]
+        foreach pin {CLK GATE SCE} {
+            set net [[$inst findITerm $pin] getNet]
+            set held [$net isDoNotTouch]
+            $net setDoNotTouch 0
+            [$copy findITerm $pin] connect $net
+            $net setDoNotTouch $held
+        }
+        set copy_net [odb::dbNet_create $block [[[$inst findITerm GCLK] getNet] getName]_copy_$copies]
+        [$copy findITerm GCLK] connect $copy_net
+        foreach item $group {
+            set pin [lindex $item 2]
+            $pin disconnect
+            $pin connect $copy_net
+        }
+        lassign [centroid $group] x y
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        dict set gate_sinks [$copy findITerm CLK] [lmap item $group { lindex $item 2 }]
+    }
+}
+puts "CLOCK clk: $copies clock gate copies, [dict size $gate_sinks] gated domains"
+
 set depth 1
 dict for {gate sinks} $gate_sinks {
     set depth [expr {max($depth, [levels_to_one [lmap sink $sinks { sink_item $sink }]])}]
@@ -185,6 +229,11 @@ dict for {gate sinks} $gate_sinks {
     }
     lassign [lindex $items 0] x y input
     $input connect [[[$gate getInst] findITerm GCLK] getNet]
+
+    # The gate stands beside its domain's top buffer. Where placement left it, its weak output drove the wire to
+    # that buffer, and gated branches came 0.3 ns later than free ones at R17
+    lassign [[$input getInst] getLocation] x y
+    [$gate getInst] setLocation $x $y
     lappend domain_roots [list {*}[lrange [pin_item $gate] 0 1] $gate 0 [lindex $items 0 4]]
 }
 set items [lmap sink $free_sinks { sink_item $sink }]
@@ -198,34 +247,143 @@ set items $domain_roots
 while {[llength $items] > 1} {
     set items [clock_level $items [incr level]]
 }
-set root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_branch_cell] clk_tree_root]
-set root_net [odb::dbNet_create $block clk_tree_root_net]
-[$root findITerm A] connect $clock_net
-[$root findITerm X] connect $root_net
-[lindex $items 0 2] connect $root_net
+
+# The top buffer stands at the clock port and takes its net, so that the port's wire is short and no single buffer
+# stands above it
+set top [[lindex $items 0 2] getInst]
+[$top findITerm A] connect $clock_net
 set port_box [[$block findBTerm clk] getBBox]
-$root setLocation [expr {[[$block getCoreArea] xMin] + 10 * $dbu}] [$port_box yMin]
-$root setPlacementStatus PLACED
+$top setLocation [expr {[[$block getCoreArea] xMin] + 10 * $dbu}] [$port_box yMin]
 foreach net [$block getNets] {
     if {[string match clk_tree_* [$net getName]]} {
         $net setSigType CLOCK
     }
 }
 detailed_placement
-puts "CLOCK clk: $clock_buffers buffers in [expr {$level + 1}] levels, gated domains at depth $depth, [llength $domain_roots] domain roots"
+puts "CLOCK clk: $clock_buffers buffers in $level levels, gated domains at depth $depth, [llength $domain_roots] domain roots"
 
 # HCLK TREE
 clock_tree_synthesis -clk_nets hclk -sink_clustering_size $clock_leaf_fanout {*}$layout_options(clock_tree)
 
+# SCAN ORDER
+# In each chain the registers of one clock leaf follow each other, in the order of the stitch, and the chain's ends
+# stay. A shift path between two leaves needs hold cells where the tree clocks the next leaf later, and R17 held 528
+# of them on scan inputs
+# Repair may have put buffers or inverter pairs between a register and the next one's scan input
+proc scan_successor {net} {
+    set pending [list $net 0]
+    while {[llength $pending]} {
+        set pending [lassign $pending current inverted]
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            if {[[$iterm getMTerm] getName] eq "SCD" && !$inverted} {
+                return $iterm
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_buf_} $master]} {
+                lappend pending [[$inst findITerm X] getNet] $inverted
+            } elseif {[regexp {^sg13g2_inv_} $master]} {
+                lappend pending [[$inst findITerm Y] getNet] [expr {!$inverted}]
+            }
+        }
+    }
+    return ""
+}
+
+proc clock_leaf {inst} {
+    return [[[$inst findITerm CLK] getNet] getName]
+}
+
+proc leaf_changes {chain} {
+    set changes 0
+    foreach previous [lrange $chain 0 end-1] inst [lrange $chain 1 end] {
+        incr changes [expr {[clock_leaf $previous] ne [clock_leaf $inst]}]
+    }
+    return $changes
+}
+
+set channel [open $flow_dir/scan_chains.txt]
+set chain_lines [split [string trim [read $channel]] \n]
+close $channel
+set changes_before 0
+set changes_after 0
+set emptied {}
+foreach line $chain_lines {
+    lassign $line index port length first last
+    set chain {}
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    while {[set scan_input [scan_successor $net]] ne ""} {
+        lappend chain [$scan_input getInst]
+        set net [[[$scan_input getInst] findITerm Q] getNet]
+    }
+    if {[llength $chain] != $length || [string map {\\ {}} [[lindex $chain end] getName]] ne $last} {
+        error "scan chain $index reads [llength $chain] registers to [[lindex $chain end] getName], not $length to $last"
+    }
+    set groups {}
+    foreach inst $chain {
+        dict lappend groups [clock_leaf $inst] $inst
+    }
+    set head_leaf [clock_leaf [lindex $chain 0]]
+    set tail_leaf [clock_leaf [lindex $chain end]]
+    set order [lsearch -all -inline -not -exact [dict get $groups $head_leaf] [lindex $chain end]]
+    dict for {leaf members} $groups {
+        if {$leaf ni [list $head_leaf $tail_leaf]} {
+            lappend order {*}$members
+        }
+    }
+    if {$tail_leaf ne $head_leaf} {
+        lappend order {*}[dict get $groups $tail_leaf]
+    } else {
+        lappend order [lindex $chain end]
+    }
+    incr changes_before [leaf_changes $chain]
+    incr changes_after [leaf_changes $order]
+    foreach previous [lrange $order 0 end-1] inst [lrange $order 1 end] {
+        set scan_input [$inst findITerm SCD]
+        set old [$scan_input getNet]
+        set new [[$previous findITerm Q] getNet]
+        if {$old ne $new} {
+            $scan_input disconnect
+            $scan_input connect $new
+            lappend emptied [$old getName]
+        }
+    }
+}
+
+# Repair buffers and inverters that led only to a scan input go with their nets
+while {[llength $emptied]} {
+    set emptied [lassign $emptied name]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [set iterms [$net getITerms]]] != 1 || [llength [$net getBTerms]]} {
+        continue
+    }
+    set driver [lindex $iterms 0]
+    if {![$driver isOutputSignal] || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set upstream [[[$driver getInst] findITerm A] getNet]
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+    lappend emptied [$upstream getName]
+}
+puts "SCAN clock leaf changes along the chains: $changes_before before, $changes_after after"
+
 # BALANCE
 set ::clock_tree_built 1
 source flow/timing.tcl
+set resized [size_clock_tree $clock_net $clock_leaf_sizes $clock_branch_sizes $clock_sizing_tolerance \
+    $clock_sizing_rounds placement]
+detailed_placement
 set added [balance_clock_tree $clock_net $clock_balance_cells $clock_balance_tolerance $clock_balance_rounds placement \
-    $clock_padding_tolerance]
+    $clock_padding_tolerance $clock_padding_height]
 detailed_placement
 estimate_parasitics -placement
 lassign [register_clock_spread clk slow] early late count
-puts [format "CLOCK clk: %d balance cells, registers from %.3f to %.3f ns at the slow corner" $added $early $late]
+puts [format "CLOCK clk: %d cells resized, %d balance cells, registers from %.3f to %.3f ns at the slow corner" $resized \
+    $added $early $late]
 
 # REVISION B LEAF SLOTS
 # A leaf with more sinks than the revision B fanout is split in two, the clone on the same parent net; a parent pushed

@@ -16,7 +16,6 @@ set_placement_padding -instances [get_cells $raw_read_mux_cells] -left $raw_read
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $tree_setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 

@@ -9,6 +9,7 @@ source flow/corners.tcl
 read_db $flow_dir/route_global.odb
 set ::clock_tree_built 1
 source flow/timing.tcl
+source flow/clock_offset.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -31,7 +32,7 @@ while {$round < $route_repair_rounds && ([report_worst_slack_at max slow] < 0 ||
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin 0
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold
     detailed_placement
     global_route -end_incremental
     set drc_report $reports/route_detail.round$round.drc.rpt

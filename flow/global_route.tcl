@@ -49,10 +49,24 @@ estimate_parasitics -global_routing
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $reports/route_global.setup_before_repair.rpt
 
 # CLOCK BALANCE ON THE ROUTES
-# The tree was balanced on placement estimates, which the routes of its long upper nets overturn. It is balanced again
-# on the global routes, its hold released for the new delay cells and set again on the whole tree after
+# The tree was balanced on placement estimates, which the routes of its long upper nets overturn. Its delay cells
+# go, and it is sized and balanced anew on the global routes, its hold released meanwhile and set again on the whole
+# tree after
 source flow/trees.tcl
 set clock_net [[$block findBTerm clk] getNet]
+set stale_cells {}
+foreach inst [$block getInsts] {
+    if {[string match clk_balance_* [$inst getName]]} {
+        lappend stale_cells [$inst getName]
+        $inst setDoNotTouch 0
+        [clock_output $inst] setDoNotTouch 0
+    }
+}
+if {[llength $stale_cells]} {
+    global_route -start_incremental
+    remove_buffers {*}$stale_cells
+    global_route -end_incremental
+}
 set held {}
 foreach object [concat [$block getInsts] [$block getNets]] {
     if {[$object isDoNotTouch]} {
@@ -60,8 +74,10 @@ foreach object [concat [$block getInsts] [$block getNets]] {
         $object setDoNotTouch 0
     }
 }
+set resized [size_clock_tree $clock_net $clock_leaf_sizes $clock_branch_sizes $clock_sizing_tolerance \
+    $clock_sizing_rounds global_routing]
 set added [balance_clock_tree $clock_net $clock_balance_cells $clock_balance_tolerance $clock_balance_rounds global_routing \
-    $clock_padding_tolerance]
+    $clock_padding_tolerance $clock_padding_height]
 foreach object $held {
     $object setDoNotTouch 1
 }
@@ -75,7 +91,8 @@ foreach inst [$block getInsts] {
 detailed_placement
 estimate_parasitics -global_routing
 lassign [register_clock_spread clk slow] early late count
-puts [format "CLOCK clk: %d balance cells added on the routes, registers from %.3f to %.3f ns at the slow corner" $added $early $late]
+puts [format "CLOCK clk: %d cells resized and %d balance cells added on the routes, registers from %.3f to %.3f ns at the slow corner" \
+    $resized $added $early $late]
 
 # REPAIR AT GLOBAL ROUTE
 # The routes are made anew after the repair, since an incremental update of so many nets left more overflow. The
@@ -84,7 +101,7 @@ puts [format "CLOCK clk: %d balance cells added on the routes, registers from %.
 # drivers then missed the limits with no room left to buffer them
 repair_design -slew_margin $route_limit_margin -cap_margin $route_limit_margin
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 global_route -allow_congestion -verbose -congestion_report_file $reports/route_global.congestion.rpt
 estimate_parasitics -global_routing
@@ -95,7 +112,7 @@ while {$round == 0 || ($round < $route_repair_rounds && [report_worst_slack_at m
     incr round
     global_route -start_incremental
     repair_timing -setup -setup_margin $route_setup_margin
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold
     repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
     detailed_placement
     global_route -end_incremental

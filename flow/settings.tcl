@@ -59,22 +59,28 @@ set synchronizer_first_stage {*/first_stage*}
 
 # PLACEMENT
 set placement_density 0.55           ;# 0.62 overflowed the corridor at global route
-set tie_fanout 4                     ;# loads of one tie cell; repair splits the groups again by wire at 4 (R13) as at 8 (R11)
+set tie_fanout 8                     ;# loads of one tie cell, the Liberty fanout limit
 set raw_read_mux_cells {u_resampler/u_raw_read_mux/*}
 set raw_read_mux_padding 2           ;# free sites beside each mux cell, room for the revision B edge clamp
 
 # CLOCK TREE
 set clock_leaf_fanout 8              ;# the Liberty fanout limit, clock nets included
 set clock_leaf_cell sg13g2_buf_8
+set clock_domain_levels 3            ;# levels below a clock gate; larger domains get a copy of their gate
 set clock_branch_cell sg13g2_buf_16
 set clock_keyed_levels 2             ;# levels that keep to one band between macro rows
+set clock_leaf_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_branch_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_sizing_rounds 4
+set clock_sizing_tolerance 0.03      ;# ns at the slow corner, a child against its siblings' mean
 set clock_balance_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_balance_rounds 4            ;# at each level
 set clock_balance_tolerance 0.03     ;# ns at the slow corner, siblings against the latest
-set clock_padding_tolerance 0.03     ;# a branch this much earlier than the latest register gets padded; 0.06 (R15) left 0.269 ns
+set clock_padding_tolerance 0.06     ;# a branch this much earlier than the latest register gets padded
+set clock_padding_height 4           ;# lowest height padded: the nets above a domain's leaves' parents
 set clock_max_skew 0.10
 set clock_sink_slew 0.20              ;# slow corner; the clock check allows 150 ps at the typical one
-set sram_clock_offset 0.75           ;# SRAM clock pins ahead of the register leaves at the tree, slow corner; balancing on the routes adds about 0.15 ns
+set sram_clock_offset 0.75           ;# SRAM clock pins ahead of the register leaves at the tree, slow corner; balancing on the routes adds about 0.1 ns
 set sram_clock_tolerance 0.10
 set sram_clock_aim 0.03              ;# delay is added to the SRAM tree while it is this much too early
 set sram_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2}
@@ -87,7 +93,9 @@ set fanout_tree_cells {sg13g2_buf_4 sg13g2_buf_16}  ;# leaves, then the levels a
 
 # TIMING REPAIR
 set tree_setup_margin 0.30           ;# global routing reads setup worse than the placement estimate
-set hold_margin 0.10                 ;# hold into the SRAM inputs needs it at sign-off
+set hold_margin 0.05                 ;# register inputs
+set sram_hold_margin 0.05            ;# SRAM inputs; at 0.10 (R23) 583 data inputs took hold cells
+set hold_uncertainty 0.05            ;# the constraints' hold uncertainty of clk
 
 # GLOBAL ROUTE
 set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}

@@ -101,7 +101,11 @@ proc group_buffer {block master name items} {
 }
 
 proc pin_item {iterm} {
-    lassign [[$iterm getInst] getLocation] x y
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lassign [$iterm getAvgXY] found x y
+    } else {
+        lassign [[$iterm getInst] getLocation] x y
+    }
     return [list $x $y $iterm]
 }
 
@@ -146,11 +150,13 @@ proc fanout_tree {block root loads name fanout leaf_master branch_master} {
 
 # TIE CELLS
 # One tie cell for each group of up to the fanout limit, beside its loads, in place of one tie net buffered across
-# the die
+# the die. Each is held with its net: repair otherwise merges neighbours and splits them again by wire, which gave
+# 2,363 ties for 6,602 loads at R17
 proc split_tie_nets {block fanout} {
     set split 0
     set added 0
     set ties {}
+    set held {}
     foreach inst [$block getInsts] {
         if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
             lappend ties $inst
@@ -187,10 +193,14 @@ proc split_tie_nets {block fanout} {
                     $pin disconnect
                     $pin connect $tie_net
                 }
+                lappend held $tie_net [expr {$index ? $tie : $inst}]
                 incr index
             }
             incr split
         }
+    }
+    foreach object $held {
+        $object setDoNotTouch 1
     }
     return [list $split $added]
 }
@@ -282,7 +292,7 @@ proc delay_ahead {iterm cell} {
 
 # Height by height from the leaves up, the early children of each family get a delay cell ahead of their input, so
 # that siblings arrive together. The delays of the cells are measured ahead of one child first
-proc balance_clock_tree {net cells tolerance rounds wires padding} {
+proc balance_clock_tree {net cells tolerance rounds wires padding lowest} {
     if {![info exists ::balance_cells]} {
         set ::balance_cells 0
     }
@@ -336,9 +346,13 @@ proc balance_clock_tree {net cells tolerance rounds wires padding} {
         }
     }
 
-    # Then from the top down, a child whose latest register is still early against the latest of all is delayed by
-    # the largest cell that keeps it no later. No register gets later, and the early ones close up
+    # Then from the top down to the lowest height given, a child whose latest register is still early against the
+    # latest of all is delayed by the largest cell that keeps it no later. No register gets later, and the early
+    # ones close up. Below the domains' tops this took hundreds of cells for leaves a little early (R20)
     foreach height [lsort -integer -decreasing [dict keys $families]] {
+        if {$height < $lowest} {
+            continue
+        }
         estimate_parasitics -$wires
         set arrivals [register_arrivals clk slow]
         set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
@@ -361,4 +375,63 @@ proc balance_clock_tree {net cells tolerance rounds wires padding} {
         incr added $inserted
     }
     return $added
+}
+
+# CLOCK TREE SIZING
+# Siblings are brought together by the size of their own buffers before any delay cell is added: an early child
+# steps down a size and a late one up, height by height from the leaves, so the tree keeps its levels. Leaves stay
+# within the sizes that hold the sink slew
+proc clock_size_step {inst step sizes} {
+    set master [[$inst getMaster] getName]
+    set index [lsearch -exact $sizes $master]
+    if {$index < 0} {
+        return 0
+    }
+    set next [expr {$index + $step}]
+    if {$next < 0 || $next >= [llength $sizes]} {
+        return 0
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $next]]
+    return 1
+}
+
+proc size_clock_tree {net leaf_sizes branch_sizes tolerance rounds wires} {
+    set families {}
+    foreach item [lrange [clock_families $net] 1 end] {
+        lassign $item height family
+        dict lappend families $height $family
+    }
+    set resized 0
+    foreach height [lsort -integer [dict keys $families]] {
+        set sizes [expr {$height == 2 ? $leaf_sizes : $branch_sizes}]
+        for {set round 0} {$round < $rounds} {incr round} {
+            estimate_parasitics -$wires
+            set arrivals [register_arrivals clk slow]
+            set moves 0
+            set worst 0.0
+            foreach family [dict get $families $height] {
+                set means [lmap child $family { mean_arrival $arrivals [lindex $child 1] }]
+                set target [expr {[tcl::mathop::+ {*}$means] / [llength $means]}]
+                set worst [expr {max($worst, [tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means])}]
+                foreach child $family mean $means {
+                    set inst [[lindex $child 0] getInst]
+                    if {$mean < $target - $tolerance} {
+                        set step -1
+                    } elseif {$mean > $target + $tolerance} {
+                        set step 1
+                    } else {
+                        continue
+                    }
+                    incr moves [clock_size_step $inst $step $sizes]
+                }
+            }
+            puts [format "CLOCK sizing height %d round %d: siblings up to %.3f ns apart, %d cells resized" \
+                $height $round $worst $moves]
+            incr resized $moves
+            if {!$moves} {
+                break
+            }
+        }
+    }
+    return $resized
 }
