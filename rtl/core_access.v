@@ -3,6 +3,7 @@ module core_access (
     input  wire         clk,
     input  wire         rst_n,                // synchronizers
     input  wire         srst_n,               // everything else, synchronous
+    input  wire         scan_en,
     input  wire         fabric_running,       // hresetn released, synchronized to clk
 
     // access handshake
@@ -155,7 +156,16 @@ module core_access (
 
     // REFERENCE PORT AND RESPONSE
 
-    always @(posedge clk) begin
+    wire port_clk;
+
+    clock_gate u_port_gate (
+        .clk         (clk),
+        .enable      (execute | (state == CAPTURE)),
+        .test_enable (scan_en),
+        .gated_clk   (port_clk)
+    );
+
+    always @(posedge port_clk) begin
         if (execute) begin
             ref_addr <= command_address[9:1];
             ref_bank <= command_bank;
@@ -199,14 +209,27 @@ module core_access (
         end
     end
 
+    // SNAPSHOT REGISTERS
+
+    wire snapshot_default = snapshot_active & ~fabric_running;
+    wire snapshot_take = snapshot_active & snapshot_request & snapshot_acknowledge_sync;
+    wire snapshot_clk;
+
+    clock_gate u_snapshot_gate (
+        .clk         (clk),
+        .enable      (snapshot_default | snapshot_take),
+        .test_enable (scan_en),
+        .gated_clk   (snapshot_clk)
+    );
+
     // Register reset values stand in while the fabric is in reset, so the core never waits on it
-    always @(posedge clk) begin
-        if (snapshot_active & ~fabric_running) begin
+    always @(posedge snapshot_clk) begin
+        if (snapshot_default) begin
             cfg_min_peak <= 23'h000400;
             cfg_outlier <= 16'h0300;
             cfg_first <= 5'd0;
             cfg_last <= 5'd31;
-        end else if (snapshot_active & snapshot_request & snapshot_acknowledge_sync) begin
+        end else if (snapshot_take) begin
             cfg_min_peak <= snapshot_data[22:0];
             cfg_outlier <= snapshot_data[38:23];
             cfg_first <= snapshot_data[43:39];

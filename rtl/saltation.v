@@ -200,6 +200,7 @@ module saltation #(
         .clk                  (clk),
         .rst_n                (core_rst_n),
         .srst_n               (access_rst_n),
+        .scan_en              (scan_en),
         .fabric_running       (fabric_running),
         .request              (request),
         .command_write        (command_write),
@@ -491,25 +492,27 @@ module saltation #(
     wire [63:0] raw_rdata1;
 
     sram_512x64 u_raw0 (
-        .clk    (clk),
-        .srst_n (access_rst_n),
-        .en     ((raw_owner0 == RAW_INGEST) ? ingest_raw_en[0] : (raw_owner0 == RAW_CORRELATOR) ? meas_en : resample_raw_en),
-        .we     (raw_owner0 == RAW_INGEST),
-        .addr   ((raw_owner0 == RAW_INGEST) ? ingest_raw_addr : (raw_owner0 == RAW_CORRELATOR) ? meas_addr : resample_raw_addr),
-        .wdata  (ingest_raw_wdata),
-        .half   (1'b0),
-        .rdata  (raw_rdata0)
+        .clk     (clk),
+        .srst_n  (access_rst_n),
+        .scan_en (scan_en),
+        .en      ((raw_owner0 == RAW_INGEST) ? ingest_raw_en[0] : (raw_owner0 == RAW_CORRELATOR) ? meas_en : resample_raw_en),
+        .we      (raw_owner0 == RAW_INGEST),
+        .addr    ((raw_owner0 == RAW_INGEST) ? ingest_raw_addr : (raw_owner0 == RAW_CORRELATOR) ? meas_addr : resample_raw_addr),
+        .wdata   (ingest_raw_wdata),
+        .half    (1'b0),
+        .rdata   (raw_rdata0)
     );
 
     sram_512x64 u_raw1 (
-        .clk    (clk),
-        .srst_n (access_rst_n),
-        .en     ((raw_owner1 == RAW_INGEST) ? ingest_raw_en[1] : (raw_owner1 == RAW_CORRELATOR) ? meas_en : resample_raw_en),
-        .we     (raw_owner1 == RAW_INGEST),
-        .addr   ((raw_owner1 == RAW_INGEST) ? ingest_raw_addr : (raw_owner1 == RAW_CORRELATOR) ? meas_addr : resample_raw_addr),
-        .wdata  (ingest_raw_wdata),
-        .half   (1'b0),
-        .rdata  (raw_rdata1)
+        .clk     (clk),
+        .srst_n  (access_rst_n),
+        .scan_en (scan_en),
+        .en      ((raw_owner1 == RAW_INGEST) ? ingest_raw_en[1] : (raw_owner1 == RAW_CORRELATOR) ? meas_en : resample_raw_en),
+        .we      (raw_owner1 == RAW_INGEST),
+        .addr    ((raw_owner1 == RAW_INGEST) ? ingest_raw_addr : (raw_owner1 == RAW_CORRELATOR) ? meas_addr : resample_raw_addr),
+        .wdata   (ingest_raw_wdata),
+        .half    (1'b0),
+        .rdata   (raw_rdata1)
     );
 
     assign resample_raw_rdata = pass_raw ? raw_rdata1 : raw_rdata0;
@@ -523,66 +526,71 @@ module saltation #(
     sram_512x64 #(
         .HALF_WRITE (1)
     ) u_ref0 (
-        .clk    (clk),
-        .srst_n (access_rst_n),
-        .en     (ref_en[0]),
-        .we     (ref_we),
-        .addr   (ref_addr),
-        .wdata  ({access_ref_wdata, access_ref_wdata}),
-        .half   (access_ref_half),
-        .rdata  (ref_rdata[63:0])
+        .clk     (clk),
+        .srst_n  (access_rst_n),
+        .scan_en (scan_en),
+        .en      (ref_en[0]),
+        .we      (ref_we),
+        .addr    (ref_addr),
+        .wdata   ({access_ref_wdata, access_ref_wdata}),
+        .half    (access_ref_half),
+        .rdata   (ref_rdata[63:0])
     );
 
     sram_512x64 #(
         .HALF_WRITE (1)
     ) u_ref1 (
-        .clk    (clk),
-        .srst_n (access_rst_n),
-        .en     (ref_en[1]),
-        .we     (ref_we),
-        .addr   (ref_addr),
-        .wdata  ({access_ref_wdata, access_ref_wdata}),
-        .half   (access_ref_half),
-        .rdata  (ref_rdata[127:64])
+        .clk     (clk),
+        .srst_n  (access_rst_n),
+        .scan_en (scan_en),
+        .en      (ref_en[1]),
+        .we      (ref_we),
+        .addr    (ref_addr),
+        .wdata   ({access_ref_wdata, access_ref_wdata}),
+        .half    (access_ref_half),
+        .rdata   (ref_rdata[127:64])
     );
 
     sram_512x64 #(
         .HALF_WRITE (1)
     ) u_ref2 (
-        .clk    (clk),
-        .srst_n (access_rst_n),
-        .en     (ref_en[2]),
-        .we     (ref_we),
-        .addr   (ref_addr),
-        .wdata  ({access_ref_wdata, access_ref_wdata}),
-        .half   (access_ref_half),
-        .rdata  (ref_rdata[191:128])
+        .clk     (clk),
+        .srst_n  (access_rst_n),
+        .scan_en (scan_en),
+        .en      (ref_en[2]),
+        .we      (ref_we),
+        .addr    (ref_addr),
+        .wdata   ({access_ref_wdata, access_ref_wdata}),
+        .half    (access_ref_half),
+        .rdata   (ref_rdata[191:128])
     );
 
     sram_512x64 #(
         .HALF_WRITE (1)
     ) u_ref3 (
-        .clk    (clk),
-        .srst_n (access_rst_n),
-        .en     (ref_en[3]),
-        .we     (ref_we),
-        .addr   (ref_addr),
-        .wdata  ({access_ref_wdata, access_ref_wdata}),
-        .half   (access_ref_half),
-        .rdata  (ref_rdata[255:192])
+        .clk     (clk),
+        .srst_n  (access_rst_n),
+        .scan_en (scan_en),
+        .en      (ref_en[3]),
+        .we      (ref_we),
+        .addr    (ref_addr),
+        .wdata   ({access_ref_wdata, access_ref_wdata}),
+        .half    (access_ref_half),
+        .rdata   (ref_rdata[255:192])
     );
 
     // WORKING BANK
 
     sram_512x64 u_work (
-        .clk    (clk),
-        .srst_n (access_rst_n),
-        .en     ((work_owner == WORK_RESAMPLER) ? resample_work_en : (work_owner == WORK_CORRELATOR) ? meas_en : aln_work_en),
-        .we     ((work_owner == WORK_RESAMPLER) & resample_work_we),
-        .addr   ((work_owner == WORK_RESAMPLER) ? resample_work_addr : (work_owner == WORK_CORRELATOR) ? meas_addr : aln_work_addr),
-        .wdata  (resample_work_wdata),
-        .half   (1'b0),
-        .rdata  (work_rdata)
+        .clk     (clk),
+        .srst_n  (access_rst_n),
+        .scan_en (scan_en),
+        .en      ((work_owner == WORK_RESAMPLER) ? resample_work_en : (work_owner == WORK_CORRELATOR) ? meas_en : aln_work_en),
+        .we      ((work_owner == WORK_RESAMPLER) & resample_work_we),
+        .addr    ((work_owner == WORK_RESAMPLER) ? resample_work_addr : (work_owner == WORK_CORRELATOR) ? meas_addr : aln_work_addr),
+        .wdata   (resample_work_wdata),
+        .half    (1'b0),
+        .rdata   (work_rdata)
     );
 
     assign meas_rdata = pass_src ? work_rdata : resample_raw_rdata;
@@ -590,23 +598,25 @@ module saltation #(
     // MAP BANKS
 
     sram_256x32 u_map0 (
-        .clk    (clk),
-        .srst_n (access_rst_n),
-        .en     ((map_owner0 == MAP_FITTER) ? fit_map_en[0] : (map_owner0 == MAP_RESAMPLER) ? resample_map_en : map_output_en),
-        .we     ((map_owner0 == MAP_FITTER) & fit_map_we[0]),
-        .addr   ((map_owner0 == MAP_FITTER) ? fit_map_addr0 : (map_owner0 == MAP_RESAMPLER) ? resample_map_addr : map_output_addr),
-        .wdata  (fit_map_wdata),
-        .rdata  (map_rdata0)
+        .clk     (clk),
+        .srst_n  (access_rst_n),
+        .scan_en (scan_en),
+        .en      ((map_owner0 == MAP_FITTER) ? fit_map_en[0] : (map_owner0 == MAP_RESAMPLER) ? resample_map_en : map_output_en),
+        .we      ((map_owner0 == MAP_FITTER) & fit_map_we[0]),
+        .addr    ((map_owner0 == MAP_FITTER) ? fit_map_addr0 : (map_owner0 == MAP_RESAMPLER) ? resample_map_addr : map_output_addr),
+        .wdata   (fit_map_wdata),
+        .rdata   (map_rdata0)
     );
 
     sram_256x32 u_map1 (
-        .clk    (clk),
-        .srst_n (access_rst_n),
-        .en     ((map_owner1 == MAP_FITTER) ? fit_map_en[1] : (map_owner1 == MAP_RESAMPLER) ? resample_map_en : map_output_en),
-        .we     ((map_owner1 == MAP_FITTER) & fit_map_we[1]),
-        .addr   ((map_owner1 == MAP_FITTER) ? fit_map_addr1 : (map_owner1 == MAP_RESAMPLER) ? resample_map_addr : map_output_addr),
-        .wdata  (fit_map_wdata),
-        .rdata  (map_rdata1)
+        .clk     (clk),
+        .srst_n  (access_rst_n),
+        .scan_en (scan_en),
+        .en      ((map_owner1 == MAP_FITTER) ? fit_map_en[1] : (map_owner1 == MAP_RESAMPLER) ? resample_map_en : map_output_en),
+        .we      ((map_owner1 == MAP_FITTER) & fit_map_we[1]),
+        .addr    ((map_owner1 == MAP_FITTER) ? fit_map_addr1 : (map_owner1 == MAP_RESAMPLER) ? resample_map_addr : map_output_addr),
+        .wdata   (fit_map_wdata),
+        .rdata   (map_rdata1)
     );
 
     assign resample_map_rdata = map_wr_bank ? map_rdata1 : map_rdata0;

@@ -2,6 +2,7 @@
 module sram_256x32 (
     input  wire         clk,
     input  wire         srst_n,
+    input  wire         scan_en,
     input  wire         en,
     input  wire         we,
     input  wire [7:0]   addr,
@@ -11,6 +12,7 @@ module sram_256x32 (
 
     reg          enable_q;
     reg          write_q;
+    reg          read_q;     // a read was issued at the last edge
     reg  [7:0]   address_q;
     reg  [31:0]  wdata_q;
     wire [31:0]  dout;
@@ -22,17 +24,38 @@ module sram_256x32 (
         if (!srst_n) begin
             enable_q <= 1'b0;
             write_q <= 1'b0;
+            read_q <= 1'b0;
         end else begin
             enable_q <= en;
             write_q <= we;
+            read_q <= enable_q & ~write_q;
         end
     end
 
-    always @(posedge clk) begin
-        if (en) begin
-            address_q <= addr;
-            wdata_q <= wdata;
-        end
+    // CLOCK GATES
+
+    wire port_clk;
+    wire read_clk;
+
+    // Write data shares the port gate, because a map bank is enabled in about 2% of cycles
+    clock_gate u_port_gate (
+        .clk         (clk),
+        .enable      (en),
+        .test_enable (scan_en),
+        .gated_clk   (port_clk)
+    );
+
+    // The macro holds A_DOUT from one read to the next, so the read register needs only the cycle after a read
+    clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_q),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    always @(posedge port_clk) begin
+        address_q <= addr;
+        wdata_q <= wdata;
     end
 
     // MACRO
@@ -59,7 +82,7 @@ module sram_256x32 (
 
     // READ REGISTER
 
-    always @(posedge clk) begin
+    always @(posedge read_clk) begin
         rdata <= dout;
     end
 

@@ -4,6 +4,7 @@ module sram_512x64 #(
 ) (
     input  wire         clk,
     input  wire         srst_n,
+    input  wire         scan_en,
     input  wire         en,
     input  wire         we,
     input  wire [8:0]   addr,
@@ -14,6 +15,7 @@ module sram_512x64 #(
 
     reg          enable_q;
     reg          write_q;
+    reg          read_q;     // a read was issued at the last edge
     reg  [8:0]   address_q;
     reg  [63:0]  wdata_q;
     wire [63:0]  bit_mask;
@@ -26,17 +28,49 @@ module sram_512x64 #(
         if (!srst_n) begin
             enable_q <= 1'b0;
             write_q <= 1'b0;
+            read_q <= 1'b0;
         end else begin
             enable_q <= en;
             write_q <= we;
+            read_q <= enable_q & ~write_q;
         end
     end
 
-    always @(posedge clk) begin
-        if (en) begin
-            address_q <= addr;
-            wdata_q <= wdata;
-        end
+    // CLOCK GATES
+
+    wire port_clk;
+    wire write_clk;
+    wire read_clk;
+
+    clock_gate u_port_gate (
+        .clk         (clk),
+        .enable      (en),
+        .test_enable (scan_en),
+        .gated_clk   (port_clk)
+    );
+
+    // Write data only matters on a write, and the reference banks are read far more often than written
+    clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (en & we),
+        .test_enable (scan_en),
+        .gated_clk   (write_clk)
+    );
+
+    // The macro holds A_DOUT from one read to the next, so the read register needs only the cycle after a read
+    clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_q),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    always @(posedge port_clk) begin
+        address_q <= addr;
+    end
+
+    always @(posedge write_clk) begin
+        wdata_q <= wdata;
     end
 
     // WRITE MASK
@@ -47,10 +81,8 @@ module sram_512x64 #(
         if (HALF_WRITE) begin : half_write
             reg half_q;
 
-            always @(posedge clk) begin
-                if (en) begin
-                    half_q <= half;
-                end
+            always @(posedge port_clk) begin
+                half_q <= half;
             end
 
             assign bit_mask = {{32{half_q}}, {32{~half_q}}};
@@ -83,7 +115,7 @@ module sram_512x64 #(
 
     // READ REGISTER
 
-    always @(posedge clk) begin
+    always @(posedge read_clk) begin
         rdata <= dout;
     end
 
