@@ -28,13 +28,15 @@ RTL change
    * - ``ahb_access``
      - the bit joins the snapshot's holding register as ``snapshot_data[49]``
    * - ``core_access``
-     - snapshot bit ``cfg_edge_clamp``, taken with the other fields, 0 while the fabric is in reset
+     - snapshot bit ``cfg_edge_clamp``, taken with the other fields, 0 while the fabric is in reset, on the free ``clk`` with a data enable
    * - ``resampler``
      - passes the snapshot bit to the mux
    * - ``raw_read_mux``
      - one 16-bit edge select for the pair, chosen by the sign of tap 0, and the fill of each outside tap from it
    * - ``saltation``
      - wiring only, away from the SRAM instances
+
+The three new flops stay on the free-running clocks, ``hclk`` for ``ctrl_edge_clamp`` and ``snapshot_data[49]`` and ``clk`` for ``cfg_edge_clamp``, and load through a data enable. Revision A gates the other configuration registers of ``core_access`` (``u_snapshot_gate``), but the clamp bit must not join that domain, because the layout ECO hangs a new flop only on a free slot of an ungated leaf of its clock. The bit therefore has an always block of its own on ``clk``, with the same two load conditions as the gated fields.
 
 We need three flops where the requirements estimated two. The core takes the snapshot fields after its synchronized acknowledge rises, and only the holding register is still from before the acknowledge until the request falls. The register bit can change at any ``hclk`` edge, so the core cannot take it directly without a synchronizer of its own. The bit therefore takes one flop in the register file, one in the holding register and one in the core, which is the same path as every other snapshot field. No new crossing is added, and the sign-off entry for ``u_ahb_access.snapshot_data`` covers the new bit.
 
@@ -63,6 +65,8 @@ Synthesis of both RTL versions with the flat script gives:
      - -1.518 ns (map fitter)
 
 The mux grows by 91 logic cells and 18 buffers, and the new flops are ``u_ahb_slave/ctrl_edge_clamp``, ``u_ahb_access/snapshot_data[49]`` and ``u_core_access/cfg_edge_clamp``. The other 21 cells, the three flops among them, are spread over the flattened logic, where synthesis also moved small amounts either way. No path through the mux is among the 20 worst. A first version chose the edge sample for each tap on its own and cost 163 logic cells in the mux, so we took the shared select.
+
+These figures are from the RTL at freeze. After the register gating of release 1.1 the flat netlist has 33,103 cells and 5,476 registers in revision A and 33,221 cells and 5,479 registers in revision B. In revision B's netlist ``cfg_edge_clamp`` is clocked by ``clk`` and the two ``hclk`` flops by ``hclk``, with no gate between.
 
 Testbench change
 ----------------
@@ -100,13 +104,13 @@ Results
    * - lock, design
      - pass, 12 runs
    * - bench
-     - 12 of 12 runs pass, about 5 s of simulation, ``bench_frame_cycles`` 114,050
+     - 12 of 12 runs pass, ``bench_frame_cycles`` 114,050
    * - coverage
-     - lines 98.56% (890 of 903), branches 97.83% (495 of 506)
+     - lines 98.46% (894 of 908), branches 97.22% (489 of 503)
    * - mutants
      - 27 of 30 caught, 19 of 20 in control logic
 
-The survivors are the four listed in the *SALTATION-FRA plan*, section Verification, and none lies in the new logic.
+These are the figures on the gated RTL of release 1.1. The survivors are the four listed in the *SALTATION-FRA plan*, section Verification, and none lies in the new logic or in the gating.
 
 ``make test-revb-bench`` passes. Each bad input fails the runs that judge it:
 
@@ -165,7 +169,7 @@ netlist.
 Run E3 in ``runs/`` (the closing record) gives the figures on R17's database, the closing layout of revision A. The
 patch has 80 taps joined at their old net, 272 new gates and the three registers. 340 cells are added, 4 removed, 1
 moved by one site and none resized. The ``clk`` register joins a leaf beside the mux and chain 5, and both ``hclk``
-registers join leaves at the register file and chain 7. Run E1 was the same stage on R5's database.
+registers join leaves at the register file and chain 7. Run E1 was the same stage on R5's database. R17 and E3 predate the register gating of release 1.1, and the ECO has not yet run on a layout of the gated RTL.
 
 .. list-table::
    :header-rows: 1

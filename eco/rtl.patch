@@ -68,7 +68,7 @@
                  register_value[22:0] = min_peak_next;
 --- a/rtl/core_access.v
 +++ b/rtl/core_access.v
-@@ -34,7 +34,8 @@
+@@ -35,7 +35,8 @@
      output reg          snapshot_done,
      output reg          snapshot_request,
      input  wire         snapshot_acknowledge,
@@ -78,22 +78,23 @@
      output reg  [22:0]  cfg_min_peak,
      output reg  [15:0]  cfg_outlier,
      output reg  [4:0]   cfg_first,
-@@ -202,6 +203,7 @@
-     // Register reset values stand in while the fabric is in reset, so the core never waits on it
-     always @(posedge clk) begin
-         if (snapshot_active & ~fabric_running) begin
-+            cfg_edge_clamp <= 1'b0;
-             cfg_min_peak <= 23'h000400;
-             cfg_outlier <= 16'h0300;
-             cfg_first <= 5'd0;
-@@ -211,6 +213,7 @@
-             cfg_outlier <= snapshot_data[38:23];
-             cfg_first <= snapshot_data[43:39];
-             cfg_last <= snapshot_data[48:44];
-+            cfg_edge_clamp <= snapshot_data[49];
-         end
-     end
+@@ -222,6 +223,16 @@
+         .gated_clk   (snapshot_clk)
+     );
  
++    // The clamp bit stays on the free clock with a data enable, because the layout ECO that adds it can only join a leaf
++    // of the ungated tree
++    always @(posedge clk) begin
++        if (snapshot_default) begin
++            cfg_edge_clamp <= 1'b0;
++        end else if (snapshot_take) begin
++            cfg_edge_clamp <= snapshot_data[49];
++        end
++    end
++
+     // Register reset values stand in while the fabric is in reset, so the core never waits on it
+     always @(posedge snapshot_clk) begin
+         if (snapshot_default) begin
 --- a/rtl/raw_read_mux.v
 +++ b/rtl/raw_read_mux.v
 @@ -1,5 +1,6 @@
@@ -191,7 +192,7 @@
      wire [22:0]  cfg_min_peak;
      wire [15:0]  cfg_outlier;
      wire [4:0]   cfg_first;
-@@ -224,6 +228,7 @@
+@@ -225,6 +229,7 @@
          .snapshot_request     (snapshot_request),
          .snapshot_acknowledge (snapshot_acknowledge),
          .snapshot_data        (snapshot_data),
@@ -199,7 +200,7 @@
          .cfg_min_peak         (cfg_min_peak),
          .cfg_outlier          (cfg_outlier),
          .cfg_first            (cfg_first),
-@@ -428,6 +433,7 @@
+@@ -429,6 +434,7 @@
          .rst_n      (core_rst_n),
          .scan_en    (scan_en),
          .start      (resample_start),
