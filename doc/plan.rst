@@ -95,7 +95,7 @@ Memories
      - map fitter
      - map fitter, resampler, map output
 
-Each macro sits in a wrapper of its size that ties the BIST inputs low and ``A_DLY`` high. The wrapper registers enable, write, address and data at a ``clk`` edge and has a read register at the macro output, so read data appear two edges after the request. The raw, working and map banks are always written whole, so their wrappers tie ``A_BM`` high. The reference wrappers (parameter ``HALF_WRITE`` set) register the half select of a REF write with the address, in one flop per bank, and drive it to the upper 32 mask pins and its inverse to the lower 32. The address, data and half-select registers have no reset. The enable registers are reset synchronously, so a reset edge near a clock edge can never turn a write into a write to another word.
+Each macro sits in a wrapper of its size that ties the BIST inputs low and ``A_DLY`` high. The wrapper registers enable, write, address and data at a ``clk`` edge and has a read register at the macro output, so read data appear two edges after the request. The raw, working and map banks are always written whole, so their wrappers tie ``A_BM`` high. The reference wrappers (parameter ``HALF_WRITE`` set) register the half select of a REF write with the address, in one flop per bank, and drive it to the upper 32 mask pins and its inverse to the lower 32. The address, data and half-select registers have no reset. The enable registers are reset synchronously, so a reset edge near a clock edge can never turn a write into a write to another word. Since release 1.1 the address, data and read registers sit behind clock gates of the wrapper (see Register clock gating under Changes after freeze).
 
 Algorithm
 ---------
@@ -714,12 +714,12 @@ Clock tree and gating
 The ``clk`` tree is built by the flow's own script for this floorplan, not by the tree builder:
 
 * Leaves hold up to eight registers, six near the raw read mux so that revision B finds free slots there. The leaves and the level above them keep to one band between macro rows, so no leaf serves both sides of a macro.
-* Each of the 14 clock gates heads a domain built to the depth of the largest domain (four levels), and the gate stands where a buffer stands for the free registers. Every register therefore sees the same number of buffer stages, about nine.
+* Each clock gate (14 in R17, 41 since the register gating of release 1.1) heads a domain built to the depth of the largest domain (four levels), and the gate stands where a buffer stands for the free registers. Every register therefore sees the same number of buffer stages, about nine.
 * The tree is routed on Metal4 and Metal5, whose resistance per micron is a quarter of Metal2's, so its wire delays follow the lengths that the balance assumes.
 * Siblings are balanced with delay cells, then early branches are padded towards the latest register, first on placement estimates and again on the global routes.
 * The SRAM clock pins have a tree of their own from a root beside the clock port. Delay cells set them about 0.75 ns ahead of the register mean at the tree, and the balance on the routes adds about 0.25 ns to the registers, so they end about 1.0 ns ahead (see SRAM timing and clock offset).
 * ``hclk`` (243 registers) keeps the tree builder's tree.
-* Clock gates (``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, test enable on ``scan_en``) stop the lanes, peak finder, map fitter and resampler outside their windows.
+* Clock gates (``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, test enable on ``scan_en``) stop the lanes, peak finder, map fitter and resampler outside their windows, the SRAM wrappers' port, write data and read registers outside their accesses, and the core access unit's access and configuration registers between loads.
 * The ``clk`` leaves near the raw read mux, and the ``hclk`` leaves at the AHB register file, keep at least two free slots under the fanout limit for revision B.
 
 The target at the slow corner, in both modes, is a spread of ``clk`` arrival over its registers of at most 0.30 ns, with the SRAM clock pins at least 0.63 ns ahead of the register mean. ``make clock-figures`` reports spread, insertion delay and levels per clock, mode and corner from the final layout and fails over the target.
@@ -765,18 +765,20 @@ Verification
 
 The model and its case generator (``model/gen_cases.py``) write the signatures with known delay maps and their expected outputs into tests/cases. The generator also prints the rms difference between each round-3 map and the true delay map, which checks the algorithm rather than the RTL. With the committed seeds it is 0.03 to 0.08 samples for the smooth maps. The delay-step signature of the configuration case gives 0.30 samples with the reset configuration and 0.36 with the changed one, as a five-segment line cannot follow a step.
 
-The sign-off mutation check catches 27 of 30 drawn mutants and 20 of 20 in control logic. The lag sweep run was added for two earlier survivors (the peak finder's negation of the imaginary part, and the ingest's bank select while a bank is freed mid-fill). Three survivors remain, and we found no test at the ports that can tell them apart under this specification:
+The sign-off mutation check catches 28 of 30 drawn mutants and 19 of 20 in control logic on the gated RTL of release 1.1 (27 of 30 and 20 of 20 before the gating). The lag sweep run was added for two earlier survivors (the peak finder's negation of the imaginary part, and the ingest's bank select while a bank is freed mid-fill). Three survivors remain, and we found no test at the ports that can tell them apart under this specification:
 
-* a lane's result register losing a bit on its hold input, which holds only zeros or stale data that the next capture overwrites before any readout;
 * the access unit's reset synchronizer with its test-mode select inverted, which moves the unit's reset edges two ``clk`` cycles earlier, inside the window that the interface leaves order free;
-* the map output's clock-gate enable stuck open, which changes only power.
+* the map output's clock-gate enable stuck open, which changes only power;
+* the ingest's beat-valid register without reset, whose stale value is masked until it is reloaded.
 
-The draw before the wrapper change (see Changes after freeze) also left the ingest's beat-valid register without reset, whose stale value is masked until it is reloaded. That mutant is no longer drawn.
+The gating moved the draw. The beat-valid mutant, last drawn before the wrapper change (see Changes after freeze), is drawn again. A lane's result register losing a bit on its hold input survived before the gating and is now set aside by sign-off as a change of unused reads. It holds only zeros or stale data that the next capture overwrites before any readout, and revision B's draw still counts it as a survivor. Six drawn mutants lie in the new gating logic. Four are caught (a read flag stuck at 0, the write term of a read flag inverted, the write gate's enable term inverted, a write enable register inverted) and two are set aside by rule (a write gate's test enable inverted, which shows only in scan mode, and a reference bank's read enable with its enable term stuck at 1, which changes only the macro's idle pins). None survives.
+
+Coverage on the gated RTL is 98.99% of lines (888 of 897) and 97.57% of branches (482 of 494), against 98.99% (886 of 895) and 98.00% (490 of 500) before. The two branches that the gating leaves uncovered are the empty else arms of the two gated blocks in the core access unit. They can't be reached, because their gate opens only when one of the other arms loads.
 
 Measured figures
 ----------------
 
-We froze the RTL once the first full sign-off runs had passed the bench, coverage, mutants, gate-level simulation, equivalence and the RTL check. The unit counts below come from the synthesis of the frozen RTL with each module kept (``make synth`` writes them to ``build/flow/synth/synth_units.txt``), and the outline from the flat netlist of the same RTL. The RTL has changed once since then (see Changes after freeze), and the rows that the change moved give both figures.
+We froze the RTL once the first full sign-off runs had passed the bench, coverage, mutants, gate-level simulation, equivalence and the RTL check. The unit counts below come from the synthesis of the frozen RTL with each module kept (``make synth`` writes them to ``build/flow/synth/synth_units.txt``), and the outline from the flat netlist of the same RTL. The RTL has changed twice since then (see Changes after freeze), and the rows that the changes moved most give each figure.
 
 .. list-table::
    :header-rows: 1
@@ -819,13 +821,13 @@ We froze the RTL once the first full sign-off runs had passed the bench, coverag
      - 1,258
    * - SRAM wrappers, port and read registers of nine banks (cells)
      - not planned
-     - 4,126 at freeze, 2,779 after the mask change
+     - 4,126 at freeze, 2,779 after the mask change, 1,432 after the register gating
    * - synthesized total, flat (cells)
      - 30,700
-     - 35,421 (33,276 without buffers and ties) at freeze, 34,320 (32,302) after the mask change
+     - 35,421 (33,276 without buffers and ties) at freeze, 34,320 (32,302) after the mask change, 33,103 (31,378) after the register gating
    * - synthesized registers, flat
      - not planned
-     - 5,975 at freeze, 5,467 after the mask change
+     - 5,975 at freeze, 5,467 after the mask change, 5,476 after the register gating
    * - implementation cells: clock trees, scan_en and reset trees, repair, ties and port buffers
      - 2,500
      - 9,638 (R17, by class in the closing run record)
@@ -850,3 +852,122 @@ Changes after freeze
 Nothing pulled a register with a constant input towards its pin, so placement left many of them on the far side of their bank, while the clock tree built their leaf on the near side and the leaf wire ran round the macro.
 
 The raw, working and map wrappers now tie ``A_BM`` high, and each reference wrapper registers the half select in one flop that drives the 64 mask pins (see Memories). The write mask at the macro pins is the same as before on every write, cycle for cycle. Only the values that the mask pins show before a bank's first access differ, and the macro ignores them. The change removes 508 registers (5,975 to 5,467) and about 1,100 synthesized cells (35,421 to 34,320). The bench, coverage and mutant checks pass on the changed RTL, and the placed netlist is proved equal to it.
+
+**Register clock gating.** Release 1.1 must bring the workload power that sign-off reports from 33.14 mW to at most 29.5 mW. In R17's sign-off power report (typical corner, workload run) the registers draw 15.1 mW of the 33.1 mW. A register that no clock gate stops draws about 4.4 uW, a gated one 0.03 to 0.7 uW. The port and read registers of the nine SRAM wrappers were clocked in every cycle and drew 5.0 mW, although at most one reference bank is read at a time and the reference banks are written only at calibration. The core access unit (153 registers, 0.72 mW) holds an access and a configuration that change a few times a round. We therefore put these registers behind clock gates of their own, with enables that repeat the registers' load conditions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gate
+     - registers
+     - enable
+   * - 512x64 wrappers (``u_raw0``, ``u_raw1``, ``u_ref0`` to ``u_ref3``, ``u_work``)
+     - ``u_port_gate``
+     - ``address_q``, and ``half_q`` in the reference banks (9 or 10)
+     - ``en``
+   * -
+     - ``u_write_gate``
+     - ``wdata_q`` (64)
+     - ``en & we``
+   * -
+     - ``u_read_gate``
+     - ``rdata`` (64)
+     - ``read_q``, a read was issued at the last edge
+   * - 256x32 wrappers (``u_map0``, ``u_map1``)
+     - ``u_port_gate``
+     - ``address_q``, ``wdata_q`` (40)
+     - ``en``
+   * -
+     - ``u_read_gate``
+     - ``rdata`` (32)
+     - ``read_q``
+   * - ``u_core_access``
+     - ``u_port_gate``
+     - ``ref_addr``, ``ref_bank``, ``ref_half``, ``ref_wdata``, ``response_error``, ``response_rdata`` (77)
+     - ``execute`` or state CAPTURE
+   * -
+     - ``u_snapshot_gate``
+     - ``cfg_min_peak``, ``cfg_outlier``, ``cfg_first``, ``cfg_last`` (49)
+     - reset values taken while the fabric is in reset, or the snapshot taken
+
+Every gate is the ``clock_gate`` wrapper with its test enable on ``scan_en``, like the gates before, and each gated domain holds registers of one bank or one unit. ``enable_q``, ``write_q`` and the new ``read_q`` stay on the free clock with their synchronous reset, because they must follow every request.
+
+The enables are exact, so every output is the same in every cycle:
+
+* Where an always block already had a load condition, the gate opens on exactly that condition and the block keeps its own branches. A closed gate therefore only stops edges at which the register would have held. This covers the wrappers' address and half-select registers, the map banks' data registers and both groups in the core access unit.
+* The 512x64 data registers load only on ``en & we``. The macro reads ``A_DIN`` only at an edge where ``A_MEN`` and ``A_WEN`` are high, and those come from ``enable_q`` and ``write_q``, which were loaded from ``en`` and ``we`` in the same cycle as the data. The data at every write edge are therefore the same as before. Between writes the pins now keep the last write's data instead of the last request's, and the macro ignores them. The second gate saves about 0.3 mW over the seven banks on the figures below, against a few microwatts for the gate, because the reference, raw and working banks are read far more often than written. The map banks are enabled in about 2% of the workload's cycles, so their data stay behind the port gate.
+* The read register loads only in the cycle after a read. ``read_q`` is ``enable_q & ~write_q`` of the cycle before, which is the macro's ``A_MEN & A_REN`` at the last edge. This holds because the macro keeps ``A_DOUT`` between reads. In the kit's behavioural model of both macros the output register changes only at an edge with ``A_MEN`` and ``A_REN`` high, and a write changes it only with ``A_REN`` high as well (write-through), which the wrapper never asks for. The kit's Liberty gives ``A_DOUT`` a clock-to-output arc at every rising edge of ``A_CLK``, with no condition and no function, so timing still treats the output as changing at every edge. Only before the first read after power-up does the read register differ, as it keeps its own unknown start value instead of copying the macro's unknown output.
+
+Left on the free clock:
+
+* The measurement reader (38 registers, 0.22 mW) and the reference reader (22 registers, 0.16 mW). Their pipelines load in every cycle, and an exact enable would need flops that track the inputs of the last three cycles, or a proof that the lanes drop every sample that crosses the start of a pass. The estimate below meets the target without them.
+* The sequencer (12 registers), whose gate would save too little.
+* The core access unit's handshake, status and sequence registers (23) and its two synchronizers.
+
+Synthesis of the RTL before and after the change (``make synth``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - cells, flat netlist
+     - 34,320 (32,302 without buffers and ties)
+     - 33,103 (31,378)
+   * - registers
+     - 5,467
+     - 5,476
+   * - clock gates
+     - 14
+     - 41
+   * - registers behind a gate
+     - 3,772
+     - 5,005
+   * - SRAM wrappers' cells, kept hierarchy
+     - 2,780
+     - 1,432
+   * - core access unit's cells, kept hierarchy
+     - 801
+     - 811
+
+The wrappers lose their load multiplexers, which is where the 1,217 cells go. The nine new registers are the read flags.
+
+Registers behind a gate, per unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - behind a gate, before
+     - behind a gate, after
+   * - ``u_ref0`` to ``u_ref3``, each
+     - 141
+     - 0
+     - 138
+   * - ``u_raw0``, ``u_raw1``, ``u_work``, each
+     - 140
+     - 0
+     - 137
+   * - ``u_map0``, ``u_map1``, each
+     - 75
+     - 0
+     - 72
+   * - ``u_core_access``
+     - 153
+     - 0
+     - 126
+
+R17's sign-off report gives 5.50 mW for the 1,233 registers that are now gated. We scaled each by the share of the workload's cycles in which its gate can open, bounded from above by the workload activity of the banks' ``enable_q`` and ``write_q`` (reference banks 13.9%, raw banks 12.7%, working bank 39.9%, map banks 2.1%, core access unit 5%). That saves about 4.9 mW, and the nine read flags and 27 new gates add about 0.23 mW, so we estimate the workload power at about 28.4 mW against the 29.5 mW target. This is an estimate from R17's figures, because sign-off's power check needs a routed layout of the gated RTL, which this change does not build. That layout will also show whether the enables meet their setup at the gates, which the clock reaches earlier than the registers, and how the 27 new domains change the tree.
+
+Checks on the gated RTL:
+
+* Sign-off's function checks (lock, design, bench, coverage, mutants) pass, with the figures given under Verification, and the frame is still 114,050 cycles.
+* The twelve bench runs were simulated on the RTL before and after the change with every output port traced, and each output changed at the same times to the same values in every run.
+* The four-state check finds no control output unknown after reset, on the RTL and on the synthesized netlist.
+* The CI steps pass, among them the placement through detailed placement (utilization 51.8% after the scan swap), the equivalence of the placed and stitched netlist with the RTL, and the scan shift through all eight chains (745 to 749 registers on ``clk``, 243 on ``hclk``) with the new gates opened by ``scan_en``.
+* Revision B's function checks and the revision B bench on its bad inputs pass on the regenerated patch (see *Revision B: edge clamp*, section Results).
+
+Sign-off's ``rtl`` check was not run, because it reads the routed layout. Gate-level simulation, timing, power and the revision B ECO wait for the next layout of revision A.
