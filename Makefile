@@ -257,7 +257,8 @@ $(FLOW)/cts_repair.odb: $(FLOW)/cts.odb flow/clock_tree_repair.tcl flow/clock_of
 $(FLOW)/route_global.odb: $(FLOW)/cts_repair.odb flow/global_route.tcl flow/trees.tcl flow/clock_offset.tcl $(STAGE_SCRIPTS)
 	$(call layout,flow/global_route.tcl,$(FLOW)/logs/route_global.log)
 
-$(FLOW)/route_detail.odb: $(FLOW)/route_global.odb flow/detailed_route.tcl flow/limit_eco.tcl flow/clock_offset.tcl $(STAGE_SCRIPTS)
+$(FLOW)/route_detail.odb: $(FLOW)/route_global.odb flow/detailed_route.tcl flow/limit_eco.tcl flow/clock_offset.tcl flow/trees.tcl \
+		$(STAGE_SCRIPTS)
 	$(call layout,flow/detailed_route.tcl,$(FLOW)/logs/route_detail.log)
 
 $(FLOW)/antenna.odb: $(FLOW)/route_detail.odb flow/antennas.tcl $(STAGE_SCRIPTS)

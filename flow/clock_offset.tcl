@@ -77,10 +77,14 @@ proc revision_b_leaves {reach {by registers}} {
 # HOLD REPAIR
 # Bank inputs can keep a hold margin of their own, given as uncertainty at the bank clock pins for the repair alone.
 # Their hold is what detailed routing and extraction take back most: the worst final hold at R19 was wdata into a
-# bank, at +0.004 ns
+# bank, at +0.004 ns. Hold cells are delay cells: with the small buffers as well the repair added 1,122 cells, with
+# delay cells alone 619 (R30, R31). A bank's data hold time rises as the edge into it gets sharper
 proc repair_hold {} {
     set bank_clocks [get_pins -hierarchical */u_macro/A_CLK]
     set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::sram_hold_margin - $::hold_margin}] $bank_clocks
+    set_dont_use $::hold_dont_use
     repair_timing -hold -hold_margin $::hold_margin
+    unset_dont_use $::hold_dont_use
+    set_dont_use $::dont_use_cells
     unset_clock_uncertainty -hold $bank_clocks
 }

@@ -244,23 +244,29 @@ lappend domain_roots {*}$items
 
 set level [expr {$depth + 1}]
 set items $domain_roots
-while {[llength $items] > 1} {
+while {[llength $items] > $clock_leaf_fanout} {
     set items [clock_level $items [incr level]]
 }
 
-# The top buffer stands at the clock port and takes its net, so that the port's wire is short and no single buffer
-# stands above it
-set top [[lindex $items 0 2] getInst]
-[$top findITerm A] connect $clock_net
+# The top buffers stand at the clock port and take its net, so that the port's wire is short and no single buffer
+# stands above them. Each drives a few branches only: one top across the die drove 0.59 pF, and the cells below it
+# took 0.5 ns for its slow edge (R25)
 set port_box [[$block findBTerm clk] getBBox]
-$top setLocation [expr {[[$block getCoreArea] xMin] + 10 * $dbu}] [$port_box yMin]
+set tops 0
+incr level
+foreach group [balanced_groups $items $clock_top_fanout] {
+    set input [lindex [group_buffer $block $clock_branch_cell clk_tree_${level}_[incr clock_buffers] $group] 2]
+    $input connect $clock_net
+    [$input getInst] setLocation [expr {[[$block getCoreArea] xMin] + 10 * $dbu}] [$port_box yMin]
+    incr tops
+}
 foreach net [$block getNets] {
     if {[string match clk_tree_* [$net getName]]} {
         $net setSigType CLOCK
     }
 }
 detailed_placement
-puts "CLOCK clk: $clock_buffers buffers in $level levels, gated domains at depth $depth, [llength $domain_roots] domain roots"
+puts "CLOCK clk: $clock_buffers buffers in $level levels, gated domains at depth $depth, [llength $domain_roots] domain roots, $tops top buffers"
 
 # HCLK TREE
 clock_tree_synthesis -clk_nets hclk -sink_clustering_size $clock_leaf_fanout {*}$layout_options(clock_tree)
@@ -374,8 +380,8 @@ puts "SCAN clock leaf changes along the chains: $changes_before before, $changes
 # BALANCE
 set ::clock_tree_built 1
 source flow/timing.tcl
-set resized [size_clock_tree $clock_net $clock_leaf_sizes $clock_branch_sizes $clock_sizing_tolerance \
-    $clock_sizing_rounds placement]
+set resized [size_clock_tree $clock_net $clock_leaf_sizes $clock_branch_sizes $clock_upper_sizes \
+    $clock_sizing_tolerance $clock_sizing_rounds placement]
 detailed_placement
 set added [balance_clock_tree $clock_net $clock_balance_cells $clock_balance_tolerance $clock_balance_rounds placement \
     $clock_padding_tolerance $clock_padding_height]

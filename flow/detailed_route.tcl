@@ -18,9 +18,32 @@ set drc_report $reports/route_detail.drc.rpt
 detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer -verbose 1
 read_extracted_parasitics route_detail
 
+# CLOCK TRIM
+# The upper branches of the tree are balanced once more on the extracted wires: a long upper net came out 0.13 ns
+# faster than its global-route estimate and took a third of the domains early with it (R28). Delay cells go only
+# where a branch is early by more than the smallest of them, and the changed nets are routed again
+source flow/trees.tcl
+set block [ord::get_db_block]
+set held [release_held $block]
+global_route -start_incremental
+set trimmed [balance_clock_tree [[$block findBTerm clk] getNet] $clock_balance_cells $clock_balance_tolerance 1 extracted \
+    $clock_padding_tolerance $clock_trim_height $clock_trim_height]
+hold_again $block $held
+detailed_placement
+global_route -end_incremental
+if {$trimmed > 0} {
+    detailed_route -output_drc $reports/route_detail.trim.drc.rpt -bottom_routing_layer $bottom_routing_layer \
+        -top_routing_layer $top_routing_layer -verbose 1
+    read_extracted_parasitics route_detail
+}
+lassign [register_clock_spread clk slow] early late count
+puts [format "CLOCK clk: %d delay cells added on the extracted wires, registers from %.3f to %.3f ns at the slow corner" \
+    $trimmed $early $late]
+
 # REPAIR ON EXTRACTED WIRES
 # The detailed routes round the macros came out longer than their global estimate. Slew, setup and hold are repaired
-# on the extracted wires, and the changed nets routed again, in rounds
+# on the extracted wires, and the changed nets routed again, in rounds. Hold is repaired here alone, after the trim,
+# since each move of the tree after a hold repair left more cells to add (R29)
 proc limit_violations {} {
     with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators -scenes slow}
     return [regexp -all {\(VIOLATED\)} $text]

@@ -67,27 +67,12 @@ if {[llength $stale_cells]} {
     remove_buffers {*}$stale_cells
     global_route -end_incremental
 }
-set held {}
-foreach object [concat [$block getInsts] [$block getNets]] {
-    if {[$object isDoNotTouch]} {
-        lappend held $object
-        $object setDoNotTouch 0
-    }
-}
-set resized [size_clock_tree $clock_net $clock_leaf_sizes $clock_branch_sizes $clock_sizing_tolerance \
-    $clock_sizing_rounds global_routing]
+set held [release_held $block]
+set resized [size_clock_tree $clock_net $clock_leaf_sizes $clock_branch_sizes $clock_upper_sizes \
+    $clock_sizing_tolerance $clock_sizing_rounds global_routing]
 set added [balance_clock_tree $clock_net $clock_balance_cells $clock_balance_tolerance $clock_balance_rounds global_routing \
     $clock_padding_tolerance $clock_padding_height]
-foreach object $held {
-    $object setDoNotTouch 1
-}
-foreach inst [$block getInsts] {
-    if {[string match clk_balance_* [$inst getName]]} {
-        $inst setDoNotTouch 1
-        [clock_output $inst] setSigType CLOCK
-        [clock_output $inst] setDoNotTouch 1
-    }
-}
+hold_again $block $held
 detailed_placement
 estimate_parasitics -global_routing
 lassign [register_clock_spread clk slow] early late count
@@ -98,10 +83,10 @@ puts [format "CLOCK clk: %d cells resized and %d balance cells added on the rout
 # The routes are made anew after the repair, since an incremental update of so many nets left more overflow. The
 # new routes move some slacks again, and small repairs mend those incrementally, with the antennas, in rounds.
 # Slew and load keep a margin here, since the detailed routes of the long read-data nets came out longer and their
-# drivers then missed the limits with no room left to buffer them
+# drivers then missed the limits with no room left to buffer them. Hold waits for the extracted wires, once the tree
+# is trimmed on them
 repair_design -slew_margin $route_limit_margin -cap_margin $route_limit_margin
 repair_timing -setup -setup_margin $route_setup_margin
-repair_hold
 detailed_placement
 global_route -allow_congestion -verbose -congestion_report_file $reports/route_global.congestion.rpt
 estimate_parasitics -global_routing
@@ -112,7 +97,6 @@ while {$round == 0 || ($round < $route_repair_rounds && [report_worst_slack_at m
     incr round
     global_route -start_incremental
     repair_timing -setup -setup_margin $route_setup_margin
-    repair_hold
     repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
     detailed_placement
     global_route -end_incremental
@@ -134,12 +118,11 @@ close $channel
 write_stage_reports route_global "global routes" "overflow $overflow tracks, antenna violations $antenna_before before repair, $antenna_after after"
 write_def $flow_dir/route_global.def
 
-# Detailed routing starts only from a route with setup and hold nearly met and next to no overflow. What is left
-# lies within the share of the lower layers that the adjustments keep back for the detailed router
+# Detailed routing starts only from a route with setup nearly met and next to no overflow. What is left lies within
+# the share of the lower layers that the adjustments keep back for the detailed router
 set setup [report_worst_slack_at max slow]
-set hold [report_worst_slack_at min fast]
-if {$overflow > $route_gate_overflow || $setup < $route_gate_setup || $hold < $route_gate_hold} {
-    error "global route not ready for detailed routing: overflow $overflow, setup $setup ns, hold $hold ns"
+if {$overflow > $route_gate_overflow || $setup < $route_gate_setup} {
+    error "global route not ready for detailed routing: overflow $overflow, setup $setup ns"
 }
 
 write_db $flow_dir/route_global.odb

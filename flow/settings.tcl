@@ -68,16 +68,19 @@ set clock_leaf_fanout 8              ;# the Liberty fanout limit, clock nets inc
 set clock_leaf_cell sg13g2_buf_8
 set clock_domain_levels 3            ;# levels below a clock gate; larger domains get a copy of their gate
 set clock_branch_cell sg13g2_buf_16
+set clock_top_fanout 3               ;# branches on one top buffer at the clock port
 set clock_keyed_levels 2             ;# levels that keep to one band between macro rows
 set clock_leaf_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set clock_branch_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_branch_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}   ;# the leaves' parents
+set clock_upper_sizes {sg13g2_buf_8 sg13g2_buf_16}
 set clock_sizing_rounds 4
 set clock_sizing_tolerance 0.03      ;# ns at the slow corner, a child against its siblings' mean
 set clock_balance_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_balance_rounds 4            ;# at each level
 set clock_balance_tolerance 0.03     ;# ns at the slow corner, siblings against the latest
-set clock_padding_tolerance 0.06     ;# a branch this much earlier than the latest register gets padded
+set clock_padding_tolerance 0.03     ;# a branch this much earlier than the latest register gets padded
 set clock_padding_height 4           ;# lowest height padded: the nets above a domain's leaves' parents
+set clock_trim_height 5              ;# lowest height balanced again on the extracted wires: the domains and above
 set clock_max_skew 0.10
 set clock_sink_slew 0.20              ;# slow corner; the clock check allows 150 ps at the typical one
 set sram_clock_offset 0.75           ;# SRAM clock pins ahead of the register leaves at the tree, slow corner; balancing on the routes adds about 0.1 ns
@@ -96,6 +99,7 @@ set tree_setup_margin 0.30           ;# global routing reads setup worse than th
 set hold_margin 0.05                 ;# register inputs
 set sram_hold_margin 0.05            ;# SRAM inputs; at 0.10 (R23) 583 data inputs took hold cells
 set hold_uncertainty 0.05            ;# the constraints' hold uncertainty of clk
+set hold_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # GLOBAL ROUTE
 set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
@@ -106,7 +110,6 @@ set eco_sram_slew_aim 0.48           ;# ns at SRAM inputs, against the kit's 0.6
 set route_limit_margin 30            ;# percent of slew and load limits kept at global route
 set route_gate_overflow 700          ;# tracks over the adjusted capacity; at 608 (R10) the tightest area held 95% of what detailed routing can fill
 set route_gate_setup -0.20           ;# worst setup slack at global route that detailed routing may start from
-set route_gate_hold -0.02
 
 # ANTENNAS
 set antenna_diode sg13g2_antennanp

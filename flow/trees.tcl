@@ -285,6 +285,14 @@ proc mean_arrival {arrivals sinks} {
     return [expr {$total / [llength $sinks]}]
 }
 
+# Placement or global-route estimates are made anew for each look; extracted wires are read as they stand, and the
+# nets of new delay cells go unannotated until the next extraction
+proc clock_parasitics {wires} {
+    if {$wires ne "extracted"} {
+        estimate_parasitics -$wires
+    }
+}
+
 proc delay_ahead {iterm cell} {
     return [insert_buffer -buffer_cell $cell -load_pins [sta::db_to_sta_pin $iterm] \
         -buffer_name clk_balance_[incr ::balance_cells] -net_name clk_balance_net_$::balance_cells]
@@ -292,7 +300,7 @@ proc delay_ahead {iterm cell} {
 
 # Height by height from the leaves up, the early children of each family get a delay cell ahead of their input, so
 # that siblings arrive together. The delays of the cells are measured ahead of one child first
-proc balance_clock_tree {net cells tolerance rounds wires padding lowest} {
+proc balance_clock_tree {net cells tolerance rounds wires padding lowest {siblings_lowest 0}} {
     if {![info exists ::balance_cells]} {
         set ::balance_cells 0
     }
@@ -302,12 +310,12 @@ proc balance_clock_tree {net cells tolerance rounds wires padding lowest} {
         dict lappend families $height $family
     }
     set probe [lindex [dict get $families [lindex [lsort -integer [dict keys $families]] 0]] 0 0]
-    estimate_parasitics -$wires
+    clock_parasitics $wires
     set before [mean_arrival [register_arrivals clk slow] [lindex $probe 1]]
     set delays {}
     foreach cell $cells {
         set buffer [delay_ahead [lindex $probe 0] $cell]
-        estimate_parasitics -$wires
+        clock_parasitics $wires
         lappend delays [list [expr {[mean_arrival [register_arrivals clk slow] [lindex $probe 1]] - $before}] $cell]
         remove_buffers [get_full_name $buffer]
     }
@@ -316,8 +324,11 @@ proc balance_clock_tree {net cells tolerance rounds wires padding lowest} {
 
     set added 0
     foreach height [lsort -integer [dict keys $families]] {
+        if {$height < $siblings_lowest} {
+            continue
+        }
         for {set round 0} {$round < $rounds} {incr round} {
-            estimate_parasitics -$wires
+            clock_parasitics $wires
             set arrivals [register_arrivals clk slow]
             set inserted 0
             set worst 0.0
@@ -353,7 +364,7 @@ proc balance_clock_tree {net cells tolerance rounds wires padding lowest} {
         if {$height < $lowest} {
             continue
         }
-        estimate_parasitics -$wires
+        clock_parasitics $wires
         set arrivals [register_arrivals clk slow]
         set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
         set inserted 0
@@ -380,7 +391,8 @@ proc balance_clock_tree {net cells tolerance rounds wires padding lowest} {
 # CLOCK TREE SIZING
 # Siblings are brought together by the size of their own buffers before any delay cell is added: an early child
 # steps down a size and a late one up, height by height from the leaves, so the tree keeps its levels. Leaves stay
-# within the sizes that hold the sink slew
+# within the sizes that hold the sink slew, and buffers above the leaves' parents, whose nets span the die, within
+# the two largest: a top buffer stepped down to buf_4 took 0.45 ns, and the buffer below it 0.75 ns (R26)
 proc clock_size_step {inst step sizes} {
     set master [[$inst getMaster] getName]
     set index [lsearch -exact $sizes $master]
@@ -395,7 +407,7 @@ proc clock_size_step {inst step sizes} {
     return 1
 }
 
-proc size_clock_tree {net leaf_sizes branch_sizes tolerance rounds wires} {
+proc size_clock_tree {net leaf_sizes branch_sizes upper_sizes tolerance rounds wires} {
     set families {}
     foreach item [lrange [clock_families $net] 1 end] {
         lassign $item height family
@@ -403,9 +415,9 @@ proc size_clock_tree {net leaf_sizes branch_sizes tolerance rounds wires} {
     }
     set resized 0
     foreach height [lsort -integer [dict keys $families]] {
-        set sizes [expr {$height == 2 ? $leaf_sizes : $branch_sizes}]
+        set sizes [expr {$height == 2 ? $leaf_sizes : $height == 3 ? $branch_sizes : $upper_sizes}]
         for {set round 0} {$round < $rounds} {incr round} {
-            estimate_parasitics -$wires
+            clock_parasitics $wires
             set arrivals [register_arrivals clk slow]
             set moves 0
             set worst 0.0
@@ -434,4 +446,30 @@ proc size_clock_tree {net leaf_sizes branch_sizes tolerance rounds wires} {
         }
     }
     return $resized
+}
+
+# HELD TREES
+# The trees are held against repair; balancing releases them and holds them again, with its new delay cells
+proc release_held {block} {
+    set held {}
+    foreach object [concat [$block getInsts] [$block getNets]] {
+        if {[$object isDoNotTouch]} {
+            lappend held $object
+            $object setDoNotTouch 0
+        }
+    }
+    return $held
+}
+
+proc hold_again {block held} {
+    foreach object $held {
+        $object setDoNotTouch 1
+    }
+    foreach inst [$block getInsts] {
+        if {[string match clk_balance_* [$inst getName]]} {
+            $inst setDoNotTouch 1
+            [clock_output $inst] setSigType CLOCK
+            [clock_output $inst] setDoNotTouch 1
+        }
+    }
 }

@@ -132,3 +132,9 @@ reason = "response registers are loaded before the acknowledge rises and held wh
 scheme = "other"
 from = ["hresetn"]
 reason = "AHB-Lite releases HRESETn in step with HCLK, so the AHB slave and the hclk side of the crossing take it directly as their asynchronous reset and answer from the first cycle after release"
+
+# GOALS
+# Release 1.1: total power on the workload, from 33.1 mW at release 1.0
+[[goal]]
+figure = "power_mw"
+max = 29.5
