@@ -144,6 +144,21 @@ test-cell-classes:
 	grep -q 'cannot read $(CELL_DIR)/cases/missing.v' $(CELL_DIR)/cases/missing.log
 	@echo "cell classes fail on a stray cell and a missing netlist, as they must"
 
+# BUFFER CAUSES
+# The repair buffers and inverters of a routed layout by the cause that needs them, at the slow corner, with the
+# surplus buffers listed for removal. BUFFER_LAYOUT may name another flow folder
+BUFFER_LAYOUT ?= $(FLOW)
+BUFFER_DIR := build/buffer_causes
+buffer_causes = BUFFER_LAYOUT=$(1) BUFFER_TABLE=$(2).txt BUFFER_SURPLUS=$(2).surplus.txt \
+	$(call layout,scripts/buffer_causes.tcl,$(2).log)
+
+.PHONY: buffer-causes
+
+buffer-causes:
+	mkdir -p $(BUFFER_DIR)
+	$(call buffer_causes,$(BUFFER_LAYOUT),$(BUFFER_DIR)/buffer_causes)
+	cat $(BUFFER_DIR)/buffer_causes.txt
+
 # EARLY SIGN-OFF
 # Constraints and taps on the placed layout. The best verdict of such a run is SIGNOFF PARTIAL
 CI_DIR := build/ci
