@@ -152,12 +152,39 @@ BUFFER_DIR := build/buffer_causes
 buffer_causes = BUFFER_LAYOUT=$(1) BUFFER_TABLE=$(2).txt BUFFER_SURPLUS=$(2).surplus.txt \
 	$(call layout,scripts/buffer_causes.tcl,$(2).log)
 
-.PHONY: buffer-causes
+.PHONY: buffer-causes test-buffer-causes
 
 buffer-causes:
 	mkdir -p $(BUFFER_DIR)
 	$(call buffer_causes,$(BUFFER_LAYOUT),$(BUFFER_DIR)/buffer_causes)
 	cat $(BUFFER_DIR)/buffer_causes.txt
+
+# A missing extraction, a buffer that no step names and a repair buffer cut off from its driver must each fail. The
+# renamed buffer gets its new name in a copy of the extraction too
+BUFFER_CASES := $(BUFFER_DIR)/cases
+test-buffer-causes:
+	rm -rf $(BUFFER_CASES)
+	mkdir -p $(BUFFER_CASES)/missing/final $(BUFFER_CASES)/stray/final $(BUFFER_CASES)/stray/parasitics \
+		$(BUFFER_CASES)/cut/final $(BUFFER_CASES)/cut/parasitics
+	ln -s $(abspath $(BUFFER_LAYOUT))/final/saltation.odb $(BUFFER_CASES)/missing/final/saltation.odb
+	! ( $(call buffer_causes,$(BUFFER_CASES)/missing,$(BUFFER_CASES)/missing) )
+	grep -q 'cannot read $(BUFFER_CASES)/missing/parasitics/final.slow.spef' $(BUFFER_CASES)/missing.log
+
+	BUFFER_DB=$(BUFFER_LAYOUT)/final/saltation.odb STRAY_DB=$(BUFFER_CASES)/stray/final/saltation.odb \
+		STRAY_OLD_NAME=$(BUFFER_CASES)/stray/old_name.txt \
+		$(call layout,tests/cases/buffer_causes/stray_buffer.tcl,$(BUFFER_CASES)/stray_db.log)
+	sed -E "s/^(\*[0-9]+) $$(cat $(BUFFER_CASES)/stray/old_name.txt)$$/\1 stray_buffer/" \
+		$(BUFFER_LAYOUT)/parasitics/final.slow.spef > $(BUFFER_CASES)/stray/parasitics/final.slow.spef
+	! ( $(call buffer_causes,$(BUFFER_CASES)/stray,$(BUFFER_CASES)/stray) )
+	grep -q 'unclassified: stray_buffer (sg13g2_buf_' $(BUFFER_CASES)/stray.txt
+
+	BUFFER_DB=$(BUFFER_LAYOUT)/final/saltation.odb CUT_DB=$(BUFFER_CASES)/cut/final/saltation.odb \
+		$(call layout,tests/cases/buffer_causes/cut_buffer.tcl,$(BUFFER_CASES)/cut_db.log)
+	ln -s $(abspath $(BUFFER_LAYOUT))/parasitics/final.slow.spef $(BUFFER_CASES)/cut/parasitics/final.slow.spef
+	! ( $(call buffer_causes,$(BUFFER_CASES)/cut,$(BUFFER_CASES)/cut) )
+	grep -q "$$(sed -n 's/^CUT //p' $(BUFFER_CASES)/cut_db.log) has no input net" $(BUFFER_CASES)/cut.log
+	test ! -e $(BUFFER_CASES)/cut.surplus.txt
+	@echo "buffer causes fail on a missing extraction, a stray buffer and a cut-off repair buffer, as they must"
 
 # EARLY SIGN-OFF
 # Constraints and taps on the placed layout. The best verdict of such a run is SIGNOFF PARTIAL
