@@ -359,6 +359,8 @@ set worst_tree_slack 1e9
 set over_allowance 0
 set beyond_allowance 0
 set tree_roots 0
+set tie_trees 0
+set tie_cells 0
 foreach tree $trees {
     set driver [dict get $tree driver]
     set cells [concat [dict get $tree buffers] [dict get $tree inverters]]
@@ -392,6 +394,10 @@ foreach tree $trees {
     if {[string match *dbITerm* $driver] && [regexp {^(clkbuf_|clock_split_|sram_clock_|clk_tree_|clk_balance_|reset_tree_|scan_en_tree_)} \
             [plain [[$driver getInst] getName]]]} {
         incr tree_roots
+    }
+    if {[string match *dbITerm* $driver] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        incr tie_trees
+        incr tie_cells [llength $rest]
     }
     set later ""
     if {$long} {
@@ -475,6 +481,7 @@ lappend lines [format "one buf_8 reaches %.0f um into cell inputs and %.0f um in
 lappend lines [format "corridor from x %.1f to %.1f um" [expr {$corridor_low / double($dbu)}] [expr {$corridor_high / double($dbu)}]]
 lappend lines [format "worst setup slack through a repair cell outside the port buffers %.3f ns" $worst_tree_slack]
 lappend lines [format "trees driven by a clock, reset or scan_en tree cell %d" $tree_roots]
+lappend lines [format "trees driven by a tie cell %d, with %d repair buffers and inverters" $tie_trees $tie_cells]
 lappend lines [format "fanout trees over their allowance %d, with %d buffers beyond it" $over_allowance $beyond_allowance]
 lappend lines [format "surplus buffers listed %d, surplus inverters not listed %d" [llength $surplus] $dropped_inverters]
 foreach line $unknown {
