@@ -196,7 +196,7 @@ ideal clocks.
      - 27
      - 0 router, 0 deck
      - 700,516 (41,589)
-     - :doc:`r17_closing`
+     - :doc:`r17_closing`, :doc:`r17_buffers`
    * - E2
      - b6d7d4d
      - revision B ECO on R17 to GDS, part of sign-off
