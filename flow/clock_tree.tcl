@@ -249,8 +249,8 @@ while {[llength $items] > $clock_leaf_fanout} {
 }
 
 # The top buffers stand at the clock port and take its net, so that the port's wire is short and no single buffer
-# stands above them. Each drives a few branches only: one top across the die drove 0.59 pF, and the cells below it
-# took 0.5 ns for its slow edge (R25)
+# stands above them. Each drives few branches: one top across the die drove 0.59 pF, and the cells below it took
+# 0.5 ns for its slow edge (R25)
 set port_box [[$block findBTerm clk] getBBox]
 set tops 0
 incr level

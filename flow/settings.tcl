@@ -68,7 +68,7 @@ set clock_leaf_fanout 8              ;# the Liberty fanout limit, clock nets inc
 set clock_leaf_cell sg13g2_buf_8
 set clock_domain_levels 3            ;# levels below a clock gate; larger domains get a copy of their gate
 set clock_branch_cell sg13g2_buf_16
-set clock_top_fanout 3               ;# branches on one top buffer at the clock port
+set clock_top_fanout 1               ;# branches on one top buffer at the clock port; 3 left the mean insertion at 1.807 ns (R33), 1 at 1.659 (R34)
 set clock_keyed_levels 2             ;# levels that keep to one band between macro rows
 set clock_leaf_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_branch_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}   ;# the leaves' parents

@@ -298,6 +298,44 @@ proc delay_ahead {iterm cell} {
         -buffer_name clk_balance_[incr ::balance_cells] -net_name clk_balance_net_$::balance_cells]
 }
 
+# A child gets at most one delay cell: one that stands ahead of it already takes a larger cell instead of a second
+# in a row. Stacked cells had taken a branch to 11 levels (R32). Returns 1 for a new cell
+proc delay_child {iterm limit delays} {
+    set existing ""
+    set inst [$iterm getInst]
+    set net [$iterm getNet]
+    if {[string match clk_balance_* [$inst getName]]} {
+        set existing $inst
+    } elseif {[set driver [$net getFirstOutput]] ne "NULL" && [string match clk_balance_* [[$driver getInst] getName]]
+            && [llength [$net getITerms]] == 2} {
+        set existing [$driver getInst]
+    }
+    if {$existing eq ""} {
+        foreach delay $delays {
+            lassign $delay value cell
+            if {$value <= $limit} {
+                delay_ahead $iterm $cell
+                return 1
+            }
+        }
+        return 0
+    }
+    set current 0.0
+    foreach delay $delays {
+        if {[lindex $delay 1] eq [[$existing getMaster] getName]} {
+            set current [lindex $delay 0]
+        }
+    }
+    foreach delay $delays {
+        lassign $delay value cell
+        if {$value > $current && $value - $current <= $limit} {
+            $existing swapMaster [[ord::get_db] findMaster $cell]
+            return 0
+        }
+    }
+    return 0
+}
+
 # Height by height from the leaves up, the early children of each family get a delay cell ahead of their input, so
 # that siblings arrive together. The delays of the cells are measured ahead of one child first
 proc balance_clock_tree {net cells tolerance rounds wires padding lowest {siblings_lowest 0}} {
@@ -331,6 +369,7 @@ proc balance_clock_tree {net cells tolerance rounds wires padding lowest {siblin
             clock_parasitics $wires
             set arrivals [register_arrivals clk slow]
             set inserted 0
+            set changed 0
             set worst 0.0
             foreach family [dict get $families $height] {
                 set means [lmap child $family { mean_arrival $arrivals [lindex $child 1] }]
@@ -338,20 +377,16 @@ proc balance_clock_tree {net cells tolerance rounds wires padding lowest {siblin
                 set worst [expr {max($worst, $latest - [tcl::mathfunc::min {*}$means])}]
                 foreach child $family mean $means {
                     set missing [expr {$latest - $mean}]
-                    foreach delay $delays {
-                        lassign $delay value cell
-                        if {$missing > $tolerance && $value <= $missing + $tolerance / 2} {
-                            delay_ahead [lindex $child 0] $cell
-                            incr inserted
-                            break
-                        }
+                    if {$missing > $tolerance} {
+                        incr inserted [delay_child [lindex $child 0] [expr {$missing + $tolerance / 2}] $delays]
+                        incr changed
                     }
                 }
             }
             puts [format "CLOCK balance height %d round %d: siblings up to %.3f ns apart, %d delay cells added" \
                 $height $round $worst $inserted]
             incr added $inserted
-            if {!$inserted} {
+            if {!$changed} {
                 break
             }
         }
@@ -372,13 +407,8 @@ proc balance_clock_tree {net cells tolerance rounds wires padding lowest {siblin
             foreach child $family {
                 set child_latest [tcl::mathfunc::max {*}[lmap sink [lindex $child 1] { dict get $arrivals $sink }]]
                 set early [expr {$latest - $child_latest}]
-                foreach delay $delays {
-                    lassign $delay value cell
-                    if {$early > $padding && $value <= $early} {
-                        delay_ahead [lindex $child 0] $cell
-                        incr inserted
-                        break
-                    }
+                if {$early > $padding} {
+                    incr inserted [delay_child [lindex $child 0] $early $delays]
                 }
             }
         }
