@@ -135,6 +135,7 @@ cell-classes:
 
 # A layout with a cell that no step names, and a missing netlist, must each fail
 test-cell-classes:
+	rm -rf $(CELL_DIR)/cases
 	mkdir -p $(CELL_DIR)/cases
 	CELL_DB=$(CELL_DB) STRAY_DB=$(CELL_DIR)/cases/stray_cell.odb \
 		$(call layout,tests/cases/cell_classes/stray_cell.tcl,$(CELL_DIR)/cases/stray_cell_db.log)
@@ -169,6 +170,7 @@ power-classes:
 # A missing activity file, another design's activity, the last tenth of the activity cut off and a cell that no step
 # names must each fail
 test-power-classes:
+	rm -rf $(POWER_DIR)/cases
 	mkdir -p $(POWER_DIR)/cases
 	! ( $(call power_classes,$(POWER_DB),$(POWER_DIR)/cases/missing.tcl,$(POWER_DIR)/cases/missing) )
 	grep -q 'cannot read $(POWER_DIR)/cases/missing.tcl' $(POWER_DIR)/cases/missing.log

@@ -116,7 +116,36 @@ foreach name [lindex [tree_cells [list [[$block findBTerm scan_en] getNet]] buf|
     dict set position $name "scan_en tree"
 }
 
-# Reset roots: both reset ports and the scan bypass mux behind each reset synchronizer
+# Reset roots: both reset ports and the scan bypass behind each reset synchronizer. Synthesis maps the bypass to a
+# mux, or to an and-or-invert gate on test_mode where the reset is used inverted
+proc bypass_gate {inst iterm} {
+    if {[[$iterm getMTerm] getName] in {X Y}} {
+        return 0
+    }
+    if {[string match sg13g2_mux2_* [[$inst getMaster] getName]]} {
+        return 1
+    }
+    foreach input [$inst getITerms] {
+        if {![$input isInputSignal] || [set net [$input getNet]] eq "NULL"} {
+            continue
+        }
+        # The port may come through its input buffer and repair buffers or inverters
+        while {![llength [$net getBTerms]]} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+                break
+            }
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+        foreach port [$net getBTerms] {
+            if {[$port getName] eq "test_mode"} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 set reset_roots [list [[$block findBTerm rst_n] getNet] [[$block findBTerm hresetn] getNet]]
 set names [lmap inst [$block getInsts] { plain [$inst getName] }]
 foreach synchronizer {u_core_reset u_access_reset} {
@@ -132,8 +161,12 @@ foreach synchronizer {u_core_reset u_access_reset} {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[string match sg13g2_mux2_* $master] && [[$iterm getMTerm] getName] ne "X"} {
-                lappend reset_roots [[$inst findITerm X] getNet]
+            if {[bypass_gate $inst $iterm]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend reset_roots [$output getNet]
+                    }
+                }
                 incr muxes
             } elseif {[string match sg13g2_buf_* $master] && [[$iterm getMTerm] getName] eq "A"} {
                 lappend pending [[$inst findITerm X] getNet]
@@ -141,7 +174,7 @@ foreach synchronizer {u_core_reset u_access_reset} {
         }
     }
     if {$muxes == 0} {
-        error "no scan bypass mux behind $synchronizer"
+        error "no scan bypass behind $synchronizer"
     }
 }
 foreach name [lindex [tree_cells $reset_roots buf|dlygate] 0] {
