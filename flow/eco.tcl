@@ -86,6 +86,14 @@ proc patch_net {target} {
 proc load_count {net} {
     return [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]
 }
+proc tie_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+}
+
 proc held_leaf {net inst} {
     if {[load_count $net] < $::tree_fanout} {
         return $net
@@ -95,6 +103,38 @@ proc held_leaf {net inst} {
         error "held net [$net getName] is full and has no driver"
     }
     lassign [$inst getLocation] x y
+
+    # A full tie net: the nearest tie of the same kind with room, or a new one beside the register
+    set tie [[$driver getInst] getMaster]
+    if {[string match sg13g2_tie* [$tie getName]]} {
+        set best ""
+        set best_distance ""
+        foreach other [[ord::get_db_block] getInsts] {
+            if {[$other getMaster] ne $tie} {
+                continue
+            }
+            set output [[tie_output $other] getNet]
+            if {$output eq "NULL" || [load_count $output] >= $::tie_fanout} {
+                continue
+            }
+            lassign [$other getLocation] tie_x tie_y
+            set distance [expr {abs($tie_x - $x) + abs($tie_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $output
+                set best_distance $distance
+            }
+        }
+        if {$best ne "" && $best_distance < 100 * [[ord::get_db_block] getDbUnitsPerMicron]} {
+            return $best
+        }
+        set new_tie [odb::dbInst_create [ord::get_db_block] $tie eco_tie_[incr ::eco_ties]]
+        set tie_net [odb::dbNet_create [ord::get_db_block] eco_tie_net_$::eco_ties]
+        [tie_output $new_tie] connect $tie_net
+        $new_tie setLocation $x $y
+        $new_tie setPlacementStatus PLACED
+        $tie_net setDoNotTouch 1
+        return $tie_net
+    }
     set best ""
     set best_distance ""
     foreach sibling [[[[$driver getInst] findITerm A] getNet] getITerms] {

@@ -592,7 +592,10 @@ def main():
     # REGISTERS
     old_registers = {name for name in old.instances if old.is_boundary(name)}
     new_registers = {name for name in new.instances if new.is_boundary(name)}
-    missing = sorted(old_registers - new_registers)
+    # The layout copies a clock gate whose domain needs more levels than the tree gives; a copy shares its gate's
+    # pins and stands for no register of the netlist
+    missing = sorted(name for name in old_registers - new_registers
+                     if re.sub(r'_copy_\d+$', '', name) not in new_registers)
     if missing:
         raise SystemExit('registers of the database missing from the new netlist: ' + ', '.join(missing[:10]))
     added_registers = sorted(new_registers - old_registers)
