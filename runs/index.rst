@@ -215,3 +215,156 @@ ideal clocks.
      - 0 router, 0 deck
      - 703,730 (41,925)
      - :doc:`r17_closing`
+   * - R18
+     - not committed
+     - GDS, final reports
+     - +1.523 / 0.00 (flow)
+     - +0.026 (flow)
+     - 25
+     - 0 router
+     - 695,066 (40,355)
+     - :doc:`r18_r33_tree_and_repairs`
+   * - R19
+     - not committed
+     - GDS, final reports
+     - +1.375 / 0.00 (flow)
+     - +0.004 (flow)
+     - 32
+     - 0 router
+     - 679,426 (39,335)
+     - :doc:`r18_r33_tree_and_repairs`
+   * - R20
+     - not committed
+     - GDS, final reports
+     - +1.427 / 0.00 (flow)
+     - +0.027 (flow)
+     - 24
+     - 0 router
+     - 688,949 (40,118)
+     - :doc:`r18_r33_tree_and_repairs`
+   * - R21
+     - not committed
+     - GDS, final reports
+     - +1.532 / 0.00 (flow)
+     - +0.026 (flow)
+     - 23
+     - 0 router
+     - 683,125 (39,980)
+     - :doc:`r18_r33_tree_and_repairs`
+   * - R22
+     - not committed
+     - GDS, final reports
+     - +1.589 / 0.00 (flow)
+     - +0.105 (flow)
+     - 31
+     - 0 router
+     - 688,657 (40,282)
+     - :doc:`r18_r33_tree_and_repairs`
+   * - R23
+     - not committed
+     - GDS, final reports
+     - +1.526 / 0.00 (flow)
+     - +0.027 (flow)
+     - 21
+     - 0 router
+     - 682,341 (39,608)
+     - :doc:`r18_r33_tree_and_repairs`
+   * - R24
+     - 53739f6
+     - GDS, final reports
+     - +1.386 / 0.00 (flow)
+     - +0.002 (flow)
+     - 31
+     - 0 router
+     - 677,020 (39,210)
+     - :doc:`r18_r33_tree_and_repairs`
+   * - R25
+     - not committed (gated RTL)
+     - GDS, final reports
+     - +1.777 / 0.00 (flow)
+     - +0.058 (flow)
+     - 14
+     - 0 router
+     - 676,778 (38,914)
+     - :doc:`r18_r33_tree_and_repairs`
+   * - R26
+     - not committed
+     - GDS, final reports
+     - +1.805 / 0.00 (flow)
+     - +0.061 (flow)
+     - 16
+     - 0 router
+     - 678,399 (38,609)
+     - :doc:`r18_r33_tree_and_repairs`
+   * - R27
+     - not committed
+     - GDS, final reports
+     - +1.644 / 0.00 (flow)
+     - +0.013 (flow)
+     - 12
+     - 0 router
+     - 678,147 (38,921)
+     - :doc:`r18_r33_tree_and_repairs`
+   * - R28
+     - not committed
+     - GDS, final reports (as R27, padding tolerance 0.03 ns)
+     - +1.644 / 0.00 (flow)
+     - +0.013 (flow)
+     - 12
+     - 0 router
+     - 678,147 (38,921)
+     - :doc:`r18_r33_tree_and_repairs`
+   * - R29
+     - not committed
+     - detailed route of R28 with the trim
+     - +1.654 / 0.00 (flow)
+     - +0.103 (flow)
+     - 12
+     - 0 router
+     - 681,373 (39,304)
+     - :doc:`r18_r33_tree_and_repairs`
+   * - R30, R31
+     - not committed
+     - detailed route with the trim, hold after it; buffers, then delay cells
+     - +1.664 / 0.00 (flow)
+     - +0.103, +0.069 (flow)
+     - 19
+     - 0 router
+     - (38,910), 679,246 (38,407)
+     - :doc:`r18_r33_tree_and_repairs`
+   * - R32
+     - f4f6591
+     - GDS, full sign-off (FAIL on the record alone)
+     - +1.947 / 0.00 (sign-off)
+     - +0.064 (sign-off)
+     - 19
+     - 0 router, 0 deck
+     - 679,250 (38,407)
+     - :doc:`r18_r33_tree_and_repairs`
+   * - R33
+     - not committed
+     - GDS, final reports
+     - +1.661 / 0.00 (flow)
+     - +0.093 (flow)
+     - 17
+     - 0 router
+     - 676,925 (38,328)
+     - :doc:`r18_r33_tree_and_repairs`
+   * - R34
+     - a92b3aa
+     - GDS, full sign-off (SIGNOFF PASS)
+     - +1.719 / 0.00 (sign-off)
+     - +0.107 (sign-off)
+     - 18
+     - 0 router, 0 deck
+     - 676,771 (38,160)
+     - :doc:`r34_release_1_1`
+   * - E4
+     - 73e5ff5
+     - revision B ECO on R34 to GDS, full sign-off
+     - +0.968 / 0.00 (flow)
+     - +0.094 (flow)
+     - incremental
+     - 0 router
+     - 679,603 (38,449)
+     - :doc:`r34_release_1_1`
