@@ -3,10 +3,10 @@ SALTATION-FRA integration notes
 
 SALTATION-FRA is handed to chip integration as a flat hard block with nine SRAMs inside. These notes give what the
 top-level owner needs beyond the *SALTATION-FRA interface*: the views, the pins and channels, the supplies, the clocks
-and resets, and the rules that the chip must keep. Figures name the run that they come from. R17 is the closing run of
-revision A and E3 revision B's ECO on it, which together make release 1.0. R5 and R5S are earlier layouts of revision
-A, kept here only where they show why the supply pins are drawn as described below (R5S is R5 with its supply pins
-redrawn).
+and resets, and the rules that the chip must keep. Figures name the run that they come from. R34 is the closing run of
+revision A and E4 revision B's ECO on it, which together make release 1.1. R17, the closing run of release 1.0,
+appears only as a named comparison. R5 and R5S are earlier layouts of revision A, kept here only where they show why
+the supply pins are drawn as described below (R5S is R5 with its supply pins redrawn).
 
 Views
 -----
@@ -63,15 +63,15 @@ fault. It checks:
 ``make test-check-views`` shows the check failing on three bad copies of revision A's views: supply pins along the
 whole stripes, a fast model written from the slow one, and an abstract without its Metal5 obstruction.
 
-On R17's views the check found 287 signal pins (175 north shapes on Metal4, 112 west on Metal3), 84 pins of each
+On R34's views the check found 287 signal pins (175 north shapes on Metal4, 112 west on Metal3), 84 pins of each
 supply under four strap pairs, and 137 setup, 133 hold and 294 clock-to-output arcs at each corner. The slowest mean
-clock-to-output delay of R17's models is 5.533, 3.328 and 2.118 ns at the slow, typical and fast corners, counted from
-the ``clk`` pin, so it includes the block's clock latency. E3's views give the same pin and arc counts, and 5.534,
-3.328 and 2.118 ns.
+clock-to-output delay of R34's models is 4.638, 2.823 and 1.801 ns at the slow, typical and fast corners, counted from
+the ``clk`` pin, so it includes the block's clock latency. E4's views give the same pin and arc counts, and 4.639,
+2.823 and 1.801 ns. Release 1.0's models were slower (R17: 5.533, 3.328 and 2.118 ns).
 
 We placed R5S's abstract in a test top with TopMetal2 straps at the pattern below, and the grid generator dropped a
-TopVia2 stack on all 84 pins of each supply. With the straps 50 um off the pattern it found nothing to connect. R17 and
-E3 draw their supply pins in the same way, and the view check finds the same 84 pins a net under the same four strap
+TopVia2 stack on all 84 pins of each supply. With the straps 50 um off the pattern it found nothing to connect. R34 and
+E4 draw their supply pins in the same way, and the view check finds the same 84 pins a net under the same four strap
 pairs. The test top was not repeated with their abstracts.
 
 Pins and channels
@@ -85,17 +85,19 @@ multiples of the layer's track pitch.
 
 The macros stand in two columns, flush with the west and east core edges, in four rows. Each pair of rows turns its
 pins towards one shared channel, so the 64-bit read and write buses stay inside their channel and only samples,
-addresses and handshakes use the vertical corridor between the columns. In R17 the corridor is narrowest between
-``u_work`` and ``u_map0``, at 474.64 um, or 454.64 um between their halos. The SRAMs block Metal1 to Metal4, so no
-vertical wire can cross a macro row, and the corridor is the only vertical path between the bands.
+addresses and handshakes use the vertical corridor between the columns. In R34 the corridor is narrowest between
+``u_work`` and ``u_map0``, at 474.64 um, or 454.64 um between their halos, with the macros where they stood in R17.
+The SRAMs block Metal1 to Metal4, so no vertical wire can cross a macro row, and the corridor is the only vertical path
+between the bands.
 
 The channel heights were set from the global-route congestion map. The first routes overflowed at the mouth of the
 corridor in the measurement channel, which carries the raw, working and map banks' buses and the raw read mux, so that
-channel was raised from 120 to 160 um (160.20 um in R17). The reference channel stays at 118.62 um. In R17, global
-route ended with 27 tracks of overflow, all within the reserve that the layer adjustments keep, so every edge still had
-free tracks. Of these, 17 lie along the west side of the corridor beside ``u_raw0`` and where the corridor meets the
-measurement channel below ``u_work``, and 10 lie in the reference channel and beside ``u_ref2``. Metal1 to Metal4 are
-also blocked in the 10 um strips between the macro columns and the die edge, where global route had pushed buses.
+channel was raised from 120 to 160 um (160.20 um in R34). The reference channel stays at 118.62 um. In R34, global
+route ended with 18 tracks of overflow on 15 edges, all within the reserve that the layer adjustments keep, so every
+edge still had free tracks. Of these, 11 lie along the west side of the corridor where it meets the measurement
+channel below ``u_work`` and beside ``u_work``, 6 lie in the reference channel and beside ``u_ref2``, and 1 lies beside
+``u_raw1`` (R17 ended with 27 tracks). Metal1 to Metal4 are also blocked in the 10 um strips between the macro columns
+and the die edge, where global route had pushed buses.
 
 Metal5 crosses the macros and carries the block's own signals and supply stripes, and TopMetal1 carries the block's
 supply stripes. The abstract therefore obstructs Metal1 to Metal5 and TopMetal1 over the whole block, and the chip must
@@ -138,11 +140,14 @@ over the block, but only these straps connect to it.
 The static drop limit of 3% per rail (36 mV at 1.2 V) covers the path from the chip's supply to the block's cells,
 so the levels share it:
 
-* The block's own grid, fed at its pins, is given 0.5% (6 mV). It dropped 1.04 mV on ``VDD`` and 1.23 mV on
-  ``VSS`` (0.10%) in run R17, at 33.1 mW on the workload run at 115 MHz, and the same in E3 at 33.2 mW (R5S: 0.875
-  and 1.09 mV at 34.5 mW). With the stripes fed along their length (R5) it dropped 0.814 and 1.08 mV. The worst
-  points are large tree buffers beside the west edge, on the Metal1 rails, so the drop rests on the lower grid and not
-  on TopMetal1.
+* The block's own grid, fed at its pins, is given 0.5% (6 mV). It dropped 1.78 mV on ``VDD`` and 3.21 mV on
+  ``VSS`` (0.27%) in run R34, at 23.8 mW on the workload run at 115 MHz, and 1.79 and 3.21 mV in E4 at 23.8 mW.
+  The worst points are tree and reset buffers and a balance cell beside the west edge, about 608 um from the lower
+  edge, on the Metal1 rails, so the drop rests on the lower grid and not on TopMetal1. R17 dropped 1.04 and 1.23 mV
+  at 33.1 mW with its worst point at the same spot, so the worst drop follows the cells gathered beside the clock and
+  reset ports rather than the block's total power. The spot was not analyzed further.
+* With the stripes fed along their length (R5) the grid dropped 0.814 and 1.08 mV, and with the pins of R5S 0.875
+  and 1.09 mV at 34.5 mW, so feeding the grid only at the pins costs little.
 * The straps across the block are given at most 1% (12 mV).
 * The chip keeps the rest, 1.5% (18 mV), for its drop up to the ends of the straps at the block's edges.
 
@@ -150,14 +155,15 @@ Sign-off judges the block's drop against the whole 3%, because a locked limit ca
 configuration. The block's 0.5% share is therefore read from the sign-off figure of each run, not enforced by it.
 
 The strap pitch and width follow from the block's current and the TopMetal2 sheet resistance of 0.0145 ohm a square.
-In R17 the block draws I = 33.1 mW / 1.2 V = 27.6 mA over a die of W x H = 2,122.56 x 1,636.74 um, so a strap of
-pitch P carries the current of its band, I P / H = 6.75 mA at P = 400 um. We take the case where a strap is fed from
+In R34 the block draws I = 23.8 mW / 1.2 V = 19.8 mA over a die of W x H = 2,122.56 x 1,636.74 um, so a strap of
+pitch P carries the current of its band, I P / H = 4.85 mA at P = 400 um. We take the case where a strap is fed from
 one edge of the block only. The current then leaves the strap evenly along its length, and the far end drops
-I P / H x 0.0145 x W / (2 w), where w is the strap width. For 12 mV this gives P / w at most 46. We chose P = 400 um
-(four stripe pitches) and w = 10 um, which drop 10.4 mV (0.87%) fed from one edge and 2.6 mV (0.22%) fed from both.
-A strap then carries 0.67 mA per um of width against the layer's limit of 16 mA per um, and a pin takes about 0.33 mA.
-Between two straps, a TopMetal1 stripe segment carries about 0.32 mA and drops under 0.1 mV, which matches the small
-change from R5 to R5S.
+I P / H x 0.0145 x W / (2 w), where w is the strap width. For 12 mV this gives P / w at most 64. The pattern has
+P = 400 um (four stripe pitches) and w = 10 um, which drop 7.5 mV (0.62%) fed from one edge and 1.9 mV (0.16%) fed
+from both. A strap then carries 0.48 mA per um of width against the layer's limit of 16 mA per um, and a pin takes
+about 0.24 mA. Between two straps, a TopMetal1 stripe segment carries about 0.24 mA and drops under 0.1 mV, which
+matches the small change from R5 to R5S. The pattern was set in release 1.0 and stays unchanged. At R17's 33.1 mW
+it allowed P / w up to 46, and the straps dropped 10.4 mV from one edge.
 
 Clocks, resets and test
 -----------------------
@@ -166,10 +172,11 @@ Clocks, resets and test
   itself, so the chip needs no timing relation between them.
 * The block was signed off with every input driven by an ``sg13g2_buf_4`` and every output loading 10 fF. The timing
   models take the chip's own slew and load instead.
-* The block's clock latency is in its timing models. In R17, ``clk`` reached the block's registers 2.350 ns after
-  the port on average at the slow corner (0.979 ns at the fast corner), spread over 0.223 ns, and ``hclk`` 0.487 ns.
-  The SRAM clock pins are clocked 1.03 to 1.05 ns ahead of the register mean inside the block, and the models include
-  that offset.
+* The block's clock latency is in its timing models. In R34, ``clk`` reached the block's registers 1.658 ns after
+  the port on average at the slow corner (0.710 ns at the fast corner), spread over 0.200 ns, and ``hclk`` reached
+  them 0.485 to 0.547 ns after its port. The SRAM clock pins are clocked 0.748 to 0.766 ns ahead of the register mean
+  inside the block at the slow corner (0.321 to 0.327 ns at the fast corner), and the models include that offset.
+  E4's figures are within 1 ps of these.
 * ``rst_n`` is asserted asynchronously and released through a synchronizer inside the block. It must be held low for
   at least 200 ns.
 * ``hresetn`` must be held low for at least 160 ns and released in step with ``hclk``, as AHB-Lite requires. Its
