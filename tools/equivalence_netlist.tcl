@@ -14,6 +14,9 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 # The layout copies a clock gate whose domain is too large for the tree. A copy has its gate's clock, enable and test
 # enable, so its loads go back to the gate in this copy of the netlist, and the copy goes
 set block [ord::get_db_block]
+foreach object [concat [$block getInsts] [$block getNets]] {
+    $object setDoNotTouch 0
+}
 foreach inst [$block getInsts] {
     if {![regexp {^(.*)_copy_\d+$} [$inst getName] -> original] || ![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
         continue
