@@ -6,75 +6,79 @@ core's stored reference, fits a continuous delay map, resamples the signature on
 and sends the aligned signature and the delay map to the strain neighbor. It is a flat IHP SG13G2 block with nine
 SRAMs, a 115 MHz core clock and an AHB-Lite slave on a 50 MHz fabric clock.
 
-![Routed layout of revision A, run R17](doc/images/route.png)
+![Routed layout of revision A, run R34](doc/images/route.png)
 
 ## Status
 
-Revision A (`saltation`) is **signed off**: the sign-off command gives SIGNOFF PASS on run R17, the layout of commit
-8bac102, with `signoff/pending` empty, and the project's own checks pass on it (four-state, scan shift through all
-eight chains, layout targets, hand-off views, clock tree figures, cell classes). Revision B (`saltation_revb`, the
-edge-clamp change) is built as an ECO on R17's routed database by `make revb-layout` and is **signed off** as well:
-SIGNOFF PASS on run E3 (the ECO stage of commit e437a16), with its own checks passing (equivalence with the
-patched RTL, scan shift with the new registers in their chains, four-state, change count).
+Release 1.1 is the current state. Revision A (`saltation`) is **signed off** on run R34, the layout of commit
+a92b3aa built from the gated RTL: SIGNOFF PASS (`--release` too), with the power goal of 29.5 mW met at 23.8 mW.
+Revision B (`saltation_revb`, the edge-clamp change) is built as an ECO on R34's routed database by
+`make revb-layout` and is **signed off** on run E4 (the ECO stage of commit 73e5ff5). The project's own checks pass on
+both (four-state, scan shift through all eight chains, layout targets, hand-off views, clock figures, cell classes,
+power classes, equivalence of the final layouts, change count). Two targets of release 1.1 are missed and stand in
+`signoff/pending` as the project's own rows: tie cells (827 against 800) and hold cells (844 against 600); their
+causes are below and in `runs/r34_release_1_1.rst`.
 
-| target (specification) | limit | revision A (R17) | revision B (E3) |
+| target (specification, release 1.1) | limit | revision A (R34) | revision B (E4) |
 |---|---|---|---|
-| core clock `clk`, slow corner (1.08 V, 125 C), 5% OCV, 0.30 ns setup uncertainty | 115 MHz (8.695 ns) | setup slack +1.723 ns (func), +4.025 ns (shift, 25 MHz) | setup slack +1.407 ns (func), +4.025 ns (shift) |
-| fabric clock `hclk`, 0.60 ns setup uncertainty | 50 MHz (20 ns) | met in every mode and corner (flow: +6.1 ns) | met (flow: +5.7 ns) |
-| hold at the fast corner (1.32 V, -40 C), 50 ps uncertainty | slack >= 0 | +0.045 ns | +0.104 ns |
+| core clock `clk`, slow corner (1.08 V, 125 C), 5% OCV, 0.30 ns setup uncertainty | 115 MHz (8.695 ns) | setup slack +1.719 ns (func) | setup slack +1.197 ns (func) |
+| fabric clock `hclk`, 0.60 ns setup uncertainty | 50 MHz (20 ns) | met in every mode and corner (flow: +6.1 ns) | met (flow: +5.5 ns) |
+| hold at the fast corner (1.32 V, -40 C), 50 ps uncertainty | slack >= 0 | +0.107 ns | +0.107 ns |
 | modes | func, shift | both timed at slow, typical and fast | both timed at slow, typical and fast |
-| clock slew at register pins | 150 ps at typical | 84 ps worst, 0 of 5,467 pins over | 84 ps worst, 0 of 5,470 pins over |
-| `clk` arrival spread over its registers, slow corner, both modes | at most 0.30 ns | 0.223 ns (2.235 to 2.458 ns, 12 to 15 levels) | 0.228 ns (flow) |
-| SRAM clock pins ahead of the register mean, slow corner | at least 0.63 ns | 1.029 to 1.051 ns | 1.030 to 1.052 ns (flow) |
-| port budgets `sig_` in, `aln_`/`map_` out, AHB | 3.5, 4.0, 9 / 9 ns | met, from the mean clock arrival; port register skew 0.107 ns | met |
-| outline (frozen at RTL freeze) | die area at most 3,474,080 um2 | core 2,102.40 x 1,614.06 um, die 2,122.56 x 1,636.74 um (3,474,079 um2) | the same |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 unused | routing check passes with top layer Metal5; clock tree on Metal4 and Metal5 | the same |
-| static IR drop per rail, fed where the chip's TopMetal2 straps cross | at most 3% | 0.103% (1.23 mV, VSS), 0.087% (VDD) | 0.103% (1.23 mV, VSS), 0.087% (VDD) |
-| power, workload run, typical corner | not stated | 33.1 mW | 33.2 mW |
+| power, workload run, typical corner | at most 29.5 mW (release 1.1 goal) | 23.805 mW (R17: 33.141) | 23.845 mW |
+| clock slew at register pins | 150 ps at typical | 86 ps worst, 0 of 5,476 pins over | 86 ps worst, 0 of 5,479 pins over |
+| `clk` arrival spread over its registers, slow corner, both modes | at most 0.30 ns | 0.200 ns | 0.200 ns (flow) |
+| `clk` mean insertion, slow corner | at most 1.8 ns | 1.659 ns (R17: 2.350) | 1.659 ns (flow) |
+| levels from the clock port to a register | at most 10 | 7 to 8 (R17: 12 to 15) | 7 to 8 |
+| SRAM clock pins ahead of the register mean, slow corner | at least 0.63 ns | 0.749 to 0.767 ns | 0.750 to 0.767 ns (flow) |
+| placed cells | at most 39,000 | 38,160 (R17: 41,589) | 38,449 |
+| tie cells | at most 800, eight loads each | **827**, eight loads at most (R17: 2,363) | 828 |
+| `clk` balance and padding cells | at most 150 | 52 (R17: 579) | 52 |
+| hold repair cells | at most 600 | **844** (R17: 1,011) | 844 |
+| port budgets `sig_` in, `aln_`/`map_` out, AHB | 3.5, 4.0, 9 / 9 ns | met, from the mean clock arrival | met |
+| outline (frozen at RTL freeze) | die area at most 3,474,080 um2 | die 2,122.56 x 1,636.74 um (3,474,079 um2) | the same |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing check passes; clock tree on Metal4 and Metal5 | the same |
+| static IR drop per rail, fed where the chip's TopMetal2 straps cross | at most 3% | 0.268% (3.21 mV, VSS), 0.149% (VDD) | 0.268% (VSS), 0.149% (VDD) |
 | frame, four cores, three rounds | at most 130,000 cycles | 114,050 cycles | 114,050 cycles |
-| cells | about 31,000 placed | 34,311 synthesized; 41,589 placed (31,951 from synthesis, 9,638 from the flow) | 34,351 synthesized; 41,925 placed |
-| revision B disturbance | at most 400 cells added or moved; macros, pins, clock tree and grid frozen | | 340 added, 4 removed, 1 moved by one site, none resized; frozen parts unchanged |
+| revision B disturbance | at most 400 cells added or moved; macros, pins, clock tree and grid frozen | | 293 added, 4 removed, 2 moved, none resized; frozen parts unchanged |
 | DRC and LVS | clean | 0 markers (the kit's extra rules not run), LVS pass | 0 markers (the kit's extra rules not run), LVS pass |
-| scan | full scan, eight chains | 7 chains of 742 to 748 on `clk`, 243 on `hclk`, all flushed | the new registers in chains 5 (747) and 7 (245), all flushed |
+| scan | full scan, eight chains | 7 chains of 742 to 748 on `clk`, 243 on `hclk`, all flushed | the new registers in chains 5 and 7, all flushed |
 
 Every figure comes from the sign-off command's report of the named run unless it says flow (the flow's own
-extraction) or names a check of the project's. Records are in `runs/`: `runs/r17_closing.rst` for R17, E2 and E3,
-`runs/r8_clock_pin_slew.rst` and `runs/r9_clock_tree.rst` for the clock work, `runs/index.rst` for every run.
+extraction) or names a check of the project's (`make clock-figures`, `make cell-classes`). Records are in `runs/`:
+`runs/r34_release_1_1.rst` for R34 and E4 with power and cells by class before and after, `runs/r18_r33_tree_and_repairs.rst`
+for the runs that led there, `runs/r17_closing.rst` for release 1.0, `runs/index.rst` for every run.
 
 The size limit: `signoff/saltation.limits.toml` sets `cells = 62000`. That is the specification's ceiling on
-synthesized cells, set at twice the estimate because synthesis settings alone move the count, and sign-off compares it
-with 32,293 synthesized cells (buffers and ties aside). It does not restate the requirements' estimate of about 31,000
-placed cells, which the design exceeds: the placed count is 41,589 at the smallest legal lane count, and no function
-was cut and nothing was padded to move it. By class (R17, `make cell-classes`):
+synthesized cells, and sign-off compares it with the synthesized netlist (33,094 cells at R34). By class (R34,
+`make cell-classes`):
 
 | class | cells | class | cells |
 |---|---|---|---|
-| logic from synthesis | 26,468 | registers (all scan flops) | 5,467 |
-| rebuffering and setup repair | 3,262 | tie cells | 2,363 |
-| `clk` tree with balance and padding cells | 1,455 | hold repair | 1,011 |
-| `scan_en` tree | 786 | slew and load repair | 378 |
-| port buffers | 276 | `hclk` tree | 65 |
-| reset trees | 44 | clock gates | 14 |
+| logic from synthesis | 25,465 | registers (all scan flops) | 5,476 |
+| rebuffering and setup repair | 2,899 | hold repair | 844 |
+| tie cells | 827 | `clk` tree with balance cells and SRAM tree | 992 |
+| `scan_en` tree | 791 | slew and load repair | 434 |
+| port buffers | 278 | `hclk` tree | 66 |
+| clock gates (3 of them copies) | 44 | reset trees | 44 |
 
 Open, and weaknesses found:
 
-- Tie cells: 2,363 in R17, about three times what the fanout limit needs, because the placement repair splits tie
-  nets again by wire length whatever the flow hands it (`runs/r17_closing.rst`).
-- The `clk` tree meets its spread with 579 balance and padding cells, at a mean insertion of 2.35 ns and up to 15
-  levels (R5: 1.84 ns, 11 levels). Between placements that differ slightly the spread moved by up to 0.07 ns, so the
-  margin to 0.30 ns is about that.
+- Hold cells, 844 against 600. 577 sit on SRAM data inputs: the banks' data hold time at the fast corner (0.36 to
+  0.41 ns for a sharp edge) exceeds the 0.32 to 0.33 ns that the low-insertion `clk` tree leaves the SRAM clock
+  ahead there. Four attempts are recorded (bank margin, an own SRAM tree, delay cells only, hold after the trim).
+- Tie cells, 827 against 800. The 6,602 constant pins need 826 ties at the Liberty fanout limit of eight; tying the
+  SRAM BIST pins to the functional nets instead made them unconstrained endpoints.
+- 615 repair buffers and inverters that no cause needs (`make buffer-causes`, 887 at R17) were not removed.
+- Power in shift mode and at corners other than typical is not analysed. The flow's own power analysis reads 20.2 mW
+  where sign-off reads 23.8 mW; the difference is the scan flops' internal power (`runs/r17_power.rst`).
 - The decks run without the kit's extra rules (sign-off turns them off above 10,000 cells), and density is not
   checked.
-- Three mutants of the drawn set survive in R17 and E3 (survivors 17, 23 and 24), which no port-level test tells apart.
-  E3 has a fourth, in control logic: `survivor 98 (control): rtl/ingest.v:55: u_ingest.beat_valid is never reset`.
-  A beat counts only when `beat_valid` and the reset `ready_last` are both set, and the gated input clock reloads
-  `beat_valid` at the same edge at which `ready_last` first rises, so its value from before a reset is never used.
-  R17's draw holds the same mutant and the check proved it equivalent there, but in E3 the proof did not conclude.
-  Its better test has to look at the register itself. The testbench is locked for the current round of work, so that
-  test waits for the next round that may change the testbench. All four are listed with reasons in the plan's
-  verification section, and no design change was made to remove them.
-- Recovery and removal slack are the flow's own figures (`runs/r17_closing.rst`); sign-off times them within its
-  setup and hold checks.
+- Mutants: on the gated RTL 28 of 30 and 19 of 20 in control logic are caught; survivors 23, 24 and 99 (the
+  ingest's beat-valid register without reset) are listed with reasons in the plan's verification section, and no
+  design change was made to remove them. The beat-valid register's better test has to look at the register itself
+  and waits for the next job that may change the testbench, which is locked for this one.
+- Recovery and removal slack are the flow's own figures; sign-off times them within its setup and hold checks.
 
 ## Releases
 
@@ -91,9 +95,15 @@ where COMMIT is the release's "checked on" commit below.
 | release | revision A run, layout commit | revision B run, ECO commit | checked on | verdicts |
 |---|---|---|---|---|
 | 1.0 | R17, 8bac102 | E3, e437a16 | 4dcf7b4 | `SIGNOFF PASS saltation: 30 passed`, `SIGNOFF PASS saltation_revb: 31 passed`, every own check passing |
+| 1.1 | R34, a92b3aa | E4, 73e5ff5 | see below | `SIGNOFF PASS saltation: 29 passed` (30 with `--release`), `SIGNOFF PASS saltation_revb: 30 passed`, every own check passing; tie and hold cell targets missed |
 
-For release 1.0 the clean-clone run of 4dcf7b4 took 26 minutes. An earlier one of d43438c (the same files but README.md) took 30 minutes, rebuilt R17 and E3 byte for byte and gave 29 and 30 passed with the sign-off version of that day. Later commits do not change
-the layout of commit 8bac102.
+For release 1.0 the clean-clone run of 4dcf7b4 took 26 minutes. An earlier one of d43438c (the same files but README.md) took 30 minutes, rebuilt R17 and E3 byte for byte and gave 29 and 30 passed. Release 1.1
+changes the layout, so release 1.0 is rebuilt only from its own commit.
+
+Release 1.1's figures come from R34 and E4, built in a working build folder from the files of commits a92b3aa and
+73e5ff5, which later commits of the release leave unchanged for the layout (records, README, checks and the
+equivalence netlist changed after them). Its "checked on" commit is filled in once a clean clone of the release commit
+has run `make signoff`; that run has not been made yet.
 
 ## Using it
 
