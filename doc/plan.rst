@@ -714,15 +714,17 @@ Clock tree and gating
 The ``clk`` tree is built by the flow's own script for this floorplan, not by the tree builder:
 
 * Leaves hold up to eight registers, six near the raw read mux so that revision B finds free slots there. The leaves and the level above them keep to one band between macro rows, so no leaf serves both sides of a macro.
-* Each clock gate (14 in R17, 41 since the register gating of release 1.1) heads a domain built to the depth of the largest domain (four levels), and the gate stands where a buffer stands for the free registers. Every register therefore sees the same number of buffer stages, about nine.
+* Each clock gate (14 in R17, 41 since the register gating of release 1.1) heads a domain of three levels below it and stands beside the domain's top buffer. A gate whose registers need more levels (the resampler's 813 and the map fitter's 578) is copied, each copy on the same clock, enable and test enable and clocking a part of the registers by place. The free registers get one level more in place of the gate, and each upper branch has a top buffer of its own at the clock port. Every register sees six buffers or gates, seven to eight with the balance cells (R34).
 * The tree is routed on Metal4 and Metal5, whose resistance per micron is a quarter of Metal2's, so its wire delays follow the lengths that the balance assumes.
-* Siblings are balanced with delay cells, then early branches are padded towards the latest register, first on placement estimates and again on the global routes.
-* The SRAM clock pins have a tree of their own from a root beside the clock port. Delay cells set them about 0.75 ns ahead of the register mean at the tree, and the balance on the routes adds about 0.25 ns to the registers, so they end about 1.0 ns ahead (see SRAM timing and clock offset).
+* Balance is by construction first: siblings are sized (leaves ``buf_4`` to ``buf_16``, their parents ``buf_2`` to ``buf_16``, the upper buffers ``buf_8`` or ``buf_16``), and a child gets at most one delay cell where sizing leaves a gap. The tree is balanced on placement estimates, again on the global routes with the earlier delay cells removed, and trimmed once more on the extracted wires. Padding towards the latest register stops above the leaves' parents. R34 holds 52 balance cells.
+* The SRAM clock pins have a tree of their own from a root beside the clock port. Its offset is what the tree gives once the register tree has its low insertion delay: 0.75 to 0.77 ns ahead of the register mean at the slow corner at R34, where the read path needs 0.63 ns. At the fast corner that is 0.32 to 0.33 ns, under the banks' data hold time, so the data inputs of the banks take hold cells (see the R34 record).
 * ``hclk`` (243 registers) keeps the tree builder's tree.
 * Clock gates (``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, test enable on ``scan_en``) stop the lanes, peak finder, map fitter and resampler outside their windows, the SRAM wrappers' port, write data and read registers outside their accesses, and the core access unit's access and configuration registers between loads.
 * The ``clk`` leaves near the raw read mux, and the ``hclk`` leaves at the AHB register file, keep at least two free slots under the fanout limit for revision B.
 
 The target at the slow corner, in both modes, is a spread of ``clk`` arrival over its registers of at most 0.30 ns, with the SRAM clock pins at least 0.63 ns ahead of the register mean. ``make clock-figures`` reports spread, insertion delay and levels per clock, mode and corner from the final layout and fails over the target.
+
+Within each scan chain, the registers of one clock leaf are stitched in a row once the tree is built, so that few shift paths cross between leaves (973 leaf changes at R34 against 3,694 in stitch order). Hold is repaired once, after the trim, on extracted wires and with delay cells.
 
 ``scan_en`` and the synchronized resets (the core reset behind its scan bypass mux, ``hresetn`` and ``rst_n``) are built as trees of fanout 8 in the same way, with the buffers that placement put on them removed, and are held against later repair.
 
