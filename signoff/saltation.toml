@@ -73,9 +73,6 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-[decks]
-extra_rules = false
-
 [[allow]]
 what = "unread_input"
 names = ["ahb_htrans[0]"]

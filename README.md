@@ -95,15 +95,16 @@ where COMMIT is the release's "checked on" commit below.
 | release | revision A run, layout commit | revision B run, ECO commit | checked on | verdicts |
 |---|---|---|---|---|
 | 1.0 | R17, 8bac102 | E3, e437a16 | 4dcf7b4 | `SIGNOFF PASS saltation: 30 passed`, `SIGNOFF PASS saltation_revb: 31 passed`, every own check passing |
-| 1.1 | R34, a92b3aa | E4, 73e5ff5 | see below | `SIGNOFF PASS saltation: 29 passed` (30 with `--release`), `SIGNOFF PASS saltation_revb: 30 passed`, every own check passing; tie and hold cell targets missed |
+| 1.1 | R34, a92b3aa | E4, 73e5ff5 | 7fb2ae7 | `SIGNOFF PASS saltation: 30 passed`, `SIGNOFF PASS saltation_revb: 31 passed` (each with its record comparison), every own check passing; tie and hold cell targets missed |
 
 For release 1.0 the clean-clone run of 4dcf7b4 took 26 minutes. An earlier one of d43438c (the same files but README.md) took 30 minutes, rebuilt R17 and E3 byte for byte and gave 29 and 30 passed. Release 1.1
 changes the layout, so release 1.0 is rebuilt only from its own commit.
 
 Release 1.1's figures come from R34 and E4, built in a working build folder from the files of commits a92b3aa and
-73e5ff5, which later commits of the release leave unchanged for the layout (records, README, checks and the
-equivalence netlist changed after them). Its "checked on" commit is filled in once a clean clone of the release commit
-has run `make signoff`; that run has not been made yet.
+73e5ff5, which later commits of the release leave unchanged for the layout. The clean-clone run of 7fb2ae7 took
+24 minutes, rebuilt both layouts with the same figures (power 23.805 / 23.845 mW, setup +1.719 / +1.197 ns, hold
++0.107 ns, placed cells 38,160 / 38,449, synthesized 33,094 / 33,212, static drop 0.268%), found both layouts
+equivalent to their RTL, shifted all eight chains and found no unknown control output in the four-state run.
 
 ## Using it
 
