@@ -55,10 +55,13 @@ SCAN_LAYOUT ?= build/flow/place_detail.odb
 SCAN_CHAINS ?= build/flow/scan_chains.txt
 SCAN_DIR := $(CHECKS_DIR)/scan_shift
 SCAN_TB := scripts/scan_shift/scan_shift_tb.sv scripts/scan_shift/sg13g2_slgcp_1.sv
-scan_build = verilator --binary --timing -j $(CHECKS_THREADS) -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+# $(call scan_build,NETLIST,DIR[,OPTIONS]) and $(call scan_run,DIR,CHAINS,LOG[,PLUSARGS])
+scan_build = verilator --binary --timing -j $(CHECKS_THREADS) -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL $(3) \
 	--x-initial unique --x-assign unique --top-module scan_shift_tb --Mdir $(2) -o scan_shift \
 	$(SCAN_TB) $(SCAN_DIR)/cells.v $(SRAM_MODELS) $(1) > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
-scan_run = $(1)/scan_shift +chains=$(2) +verilator+rand+reset+2 +verilator+seed+$(CHECKS_SEED) > $(3) 2>&1
+scan_run = $(1)/scan_shift +chains=$(2) $(4) +verilator+rand+reset+2 +verilator+seed+$(CHECKS_SEED) > $(3) 2>&1
+# The power build records the toggles of the pass with both clocks as SAIF, nets named with an underscore included
+SCAN_ACTIVITY_BUILD := -DACTIVITY --trace-saif --trace-underscore
 
 $(SCAN_DIR)/cells.v: $(STDCELL_TYPICAL_LIB)
 	mkdir -p $(SCAN_DIR)
