@@ -185,6 +185,88 @@ test-power-classes:
 	grep -q 'unclassified: stray_cell (sg13g2_buf_1)' $(POWER_DIR)/cases/stray_cell.txt
 	@echo "power classes fail on a missing, a foreign and a cut activity file and on a stray cell, as they must"
 
+# POWER MODES
+# Power by class in shift mode at the typical corner, with the activity of the scan shift simulation on the layout's
+# netlist, and in functional mode at the fast corner, with the workload's, beside the typical functional figure. The
+# static drop of each rail is analysed at both in OpenROAD on the DEF, fed at the block's supply pins only
+MODES_DIR := build/power_modes
+MODES_DB := $(POWER_LAYOUT)/final/saltation.odb
+MODES_DEF := $(POWER_LAYOUT)/final/saltation.def
+MODES_CHAINS := $(POWER_LAYOUT)/scan_chains.txt
+MODES_SPEF := $(POWER_LAYOUT)/parasitics/final
+MODES_LIMITS := signoff/saltation.limits.toml
+MODES_SHIFT := $(MODES_DIR)/shift_activity.tcl
+MODES_CASES := $(MODES_DIR)/cases
+# $(call power_mode,MODE,CORNER,ACTIVITY,EXTRACTION,OUT): the class table of one mode and corner
+power_mode = POWER_MODE=$(1) POWER_CORNER=$(2) POWER_DB=$(MODES_DB) POWER_ACTIVITY=$(3) \
+	POWER_PARASITICS=$(MODES_SPEF).$(4).spef POWER_NETLIST=$(POWER_NETLIST) POWER_NAME="$(MODES_DB)" \
+	POWER_TABLE=$(5).txt POWER_INSTANCES=$(5).tsv $(call layout,scripts/power_classes.tcl,$(5).log)
+# $(call power_drop,MODE,CORNER,ACTIVITY,EXTRACTION,OUT,LIMITS): the drop of both rails at one mode and corner
+power_drop = POWER_MODE=$(1) POWER_CORNER=$(2) POWER_DB=$(MODES_DEF) POWER_ACTIVITY=$(3) \
+	POWER_PARASITICS=$(MODES_SPEF).$(4).spef POWER_NETLIST=$(POWER_NETLIST) POWER_NAME="$(MODES_DEF)" \
+	POWER_DROP=$(5) POWER_LIMITS=$(6) openroad -threads 4 -no_init -exit scripts/power_drop.tcl > $(5).log 2>&1 \
+	|| { tail -5 $(5).log; exit 1; }
+
+.PHONY: power-modes test-power-modes
+
+power-modes: $(MODES_SHIFT)
+	$(call power_mode,func,typical,$(POWER_ACTIVITY),nominal,$(MODES_DIR)/func_typical)
+	$(call power_mode,shift,typical,$(MODES_SHIFT),nominal,$(MODES_DIR)/shift_typical)
+	$(call power_mode,func,fast,$(POWER_ACTIVITY),fast,$(MODES_DIR)/func_fast)
+	$(call power_drop,shift,typical,$(MODES_SHIFT),nominal,$(MODES_DIR)/shift_typical_drop,$(MODES_LIMITS))
+	$(call power_drop,func,fast,$(POWER_ACTIVITY),fast,$(MODES_DIR)/func_fast_drop,$(MODES_LIMITS))
+	python3 scripts/power_modes.py --layout $(MODES_DB) --table $(MODES_DIR)/power_modes.txt \
+		--power "func typical=$(MODES_DIR)/func_typical.txt" --power "shift typical=$(MODES_DIR)/shift_typical.txt" \
+		--power "func fast=$(MODES_DIR)/func_fast.txt" --drop "shift typical=$(MODES_DIR)/shift_typical_drop.txt" \
+		--drop "func fast=$(MODES_DIR)/func_fast_drop.txt"
+
+# The scan shift simulation of the final layout's netlist, built to record its toggles. The netlist is written anew
+# on every run but replaces the last one only where it differs, so the layout is read as it is and never rebuilt here
+$(MODES_DIR)/stitched.v: modes-netlist
+	@cmp -s $(MODES_DIR)/stitched.new.v $@ || cp $(MODES_DIR)/stitched.new.v $@
+
+.PHONY: modes-netlist
+modes-netlist:
+	mkdir -p $(MODES_DIR)
+	test -r $(MODES_DB) || { echo "cannot read $(MODES_DB)"; exit 1; }
+	LAYOUT=$(MODES_DB) LAYOUT_NETLIST=$(MODES_DIR)/stitched.new.v \
+		$(call layout,tools/layout_netlist.tcl,$(MODES_DIR)/stitched.log)
+
+$(MODES_DIR)/shift/scan_shift: $(MODES_DIR)/stitched.v $(SCAN_DIR)/cells.v $(SCAN_TB)
+	$(call scan_build,$(MODES_DIR)/stitched.v,$(MODES_DIR)/shift,$(SCAN_ACTIVITY_BUILD))
+
+$(MODES_DIR)/shift.saif: $(MODES_DIR)/shift/scan_shift $(MODES_CHAINS)
+	rm -f $@
+	$(call scan_run,$(MODES_DIR)/shift,$(MODES_CHAINS),$(MODES_DIR)/shift_run.log,+activity=$@) \
+		|| { rm -f $@; tail -20 $(MODES_DIR)/shift_run.log; exit 1; }
+	grep '^every' $(MODES_DIR)/shift_run.log
+
+$(MODES_SHIFT): $(MODES_DIR)/shift.saif scripts/saif_activity.py
+	python3 scripts/saif_activity.py --saif $< --scope scan_shift_tb/dut --netlist $(MODES_DIR)/stitched.v --activity $@
+
+# A simulation record cut short, a missing activity file, a shift activity cut in half or with no toggles, and a drop
+# limit that the layout breaches must each fail
+test-power-modes: $(MODES_SHIFT)
+	rm -rf $(MODES_CASES)
+	mkdir -p $(MODES_CASES)
+	head -c $$(( $$(wc -c < $(MODES_DIR)/shift.saif) / 2 )) $(MODES_DIR)/shift.saif > $(MODES_CASES)/cut.saif
+	! python3 scripts/saif_activity.py --saif $(MODES_CASES)/cut.saif --scope scan_shift_tb/dut \
+		--netlist $(MODES_DIR)/stitched.v --activity $(MODES_CASES)/cut.tcl > $(MODES_CASES)/cut.log
+	grep -q 'cut.saif ends before its last line' $(MODES_CASES)/cut.log
+	test ! -e $(MODES_CASES)/cut.tcl
+	! ( $(call power_mode,shift,typical,$(MODES_CASES)/missing.tcl,nominal,$(MODES_CASES)/missing) )
+	grep -q 'cannot read $(MODES_CASES)/missing.tcl' $(MODES_CASES)/missing.log
+	head -n $$(( $$(wc -l < $(MODES_SHIFT)) / 2 )) $(MODES_SHIFT) > $(MODES_CASES)/half.tcl
+	! ( $(call power_mode,shift,typical,$(MODES_CASES)/half.tcl,nominal,$(MODES_CASES)/half) )
+	grep -q 'activity annotates [0-9.]*% of pins and input ports, under 95%' $(MODES_CASES)/half.log
+	sed -E 's/\{[^ ]+ /{0 /' $(MODES_SHIFT) > $(MODES_CASES)/still.tcl
+	! ( $(call power_mode,shift,typical,$(MODES_CASES)/still.tcl,nominal,$(MODES_CASES)/still) )
+	grep -q '[0-9]* of [0-9]* registers change less than once in four shift cycles' $(MODES_CASES)/still.log
+	sed -E 's/^ir_drop_pct = .*/ir_drop_pct = 0.01/' $(MODES_LIMITS) > $(MODES_CASES)/tight.limits.toml
+	! ( $(call power_drop,shift,typical,$(MODES_SHIFT),nominal,$(MODES_CASES)/tight,$(MODES_CASES)/tight.limits.toml) )
+	grep -q 'VSS drops [0-9.]* mV, [0-9.]*% of 1.20 V, over 0.01%' $(MODES_CASES)/tight.log
+	@echo "power modes fail on a cut record, a missing, a cut and a still activity file and a breached drop limit, as they must"
+
 # BUFFER CAUSES
 # The repair buffers and inverters of a routed layout by the cause that needs them, at the slow corner, with the
 # surplus buffers listed for removal. BUFFER_LAYOUT may name another flow folder

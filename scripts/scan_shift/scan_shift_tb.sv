@@ -199,20 +199,38 @@ module scan_shift_tb;
   // SEQUENCE
 
   string path;
+`ifdef ACTIVITY
+  string activity_path;
+`endif
 
   initial begin
     if (!$value$plusargs("chains=%s", path))
       $fatal(1, "no +chains=FILE");
     read_chains(path);
 
+`ifdef ACTIVITY
+    // Built with ACTIVITY, the run records the toggles of the pass with both clocks for power analysis, and stops
+    // after it, so that the record holds shift mode alone
+    if (!$value$plusargs("activity=%s", activity_path))
+      $fatal(1, "no +activity=FILE");
+    $dumpfile(activity_path);
+    $dumpvars(0, dut);
+    shift_pass(1'b1, 1'b1);
+`else
     shift_pass(1'b1, 1'b1);
     shift_pass(1'b1, 1'b0);
     shift_pass(1'b0, 1'b1);
+`endif
 
     if (failed != 0)
       $error("%0d scan chain passes fail", failed);
+`ifdef ACTIVITY
+    else
+      $display("every scan chain shifts its pattern through with both clocks, activity in %s", activity_path);
+`else
     else
       $display("every scan chain shifts its pattern through in exactly its length, on its own clock");
+`endif
     $finish;
   end
 
