@@ -309,6 +309,99 @@ test-buffer-causes:
 	test ! -e $(BUFFER_CASES)/cut.surplus.txt
 	@echo "buffer causes fail on a missing extraction, a stray buffer and a cut-off repair buffer, as they must"
 
+# PORT PATHS
+# The routed wire along the path from each stream, AHB-Lite and reset port to its first register, through at most one
+# port buffer, against the limits in the settings. The same run counts the routed nets that detour, by cause, and
+# names the worst signal slew at the slow corner. PORT_LAYOUT may name another flow folder, PORT_SETTINGS another file
+# to read the limits from
+PORT_LAYOUT ?= $(FLOW)
+PORT_SETTINGS ?=
+PORT_DIR := build/port_paths
+# $(call port_paths,LAYOUT_FOLDER,OUTPUT[,LIMITS_FILE])
+port_paths = PORT_LAYOUT=$(1) PORT_TABLE=$(2).txt PORT_SETTINGS=$(or $(3),$(PORT_SETTINGS)) \
+	$(call layout,scripts/port_paths.tcl,$(2).log)
+
+.PHONY: port-paths test-port-paths
+
+port-paths:
+	mkdir -p $(PORT_DIR)
+	( $(call port_paths,$(PORT_LAYOUT),$(PORT_DIR)/port_paths) ); status=$$?; \
+		test ! -e $(PORT_DIR)/port_paths.txt || cat $(PORT_DIR)/port_paths.txt; exit $$status
+
+# A missing database, settings without the limits, a limit whose pattern matches no port, a port register moved
+# 400 um, a second buffer on a port path and a port path without its wire must each fail, and a branch of 400 um on
+# an output register's net must leave its port's path wire as it was. Unless named, the cases take input and output
+# stream ports that pass on the layout they are made from. With PORT_BASE_PASSES=1 that layout must pass and each bad
+# copy must fail on its one port alone
+PORT_CASES := $(PORT_DIR)/cases
+PORT_CASE_SCRIPTS := tests/cases/port_paths
+PORT_BASE_PASSES ?=
+PORT_MOVED ?=
+PORT_BUFFERED ?=
+PORT_UNROUTED ?=
+PORT_BRANCHED ?=
+port_case_db = PORT_DB=$(PORT_LAYOUT)/final/saltation.odb $(call layout,$(PORT_CASE_SCRIPTS)/$(1).tcl,$(PORT_CASES)/$(1)_db.log)
+port_one_failure = test -z "$(PORT_BASE_PASSES)" || grep -q ' 1 of [0-9]* ports fail' $(PORT_CASES)/$(1).log
+# $(call port_pick,NAME,LINE): the port named, else the one on that line of the passing ports
+port_pick = $(or $(1),$$(sed -n $(2)p $(PORT_CASES)/passing.txt))
+port_passing = awk '$$2 == "stream" && $$3 == "$(1)" && $$4 != "none" && $$6 == "register" && $$NF == "pass" \
+	{ print $$1 }' $(PORT_CASES)/base.ports.txt | head -$(2)
+
+test-port-paths:
+	rm -rf $(PORT_CASES)
+	mkdir -p $(foreach case,moved buffered unrouted branched,$(PORT_CASES)/$(case)/final $(PORT_CASES)/$(case)/parasitics)
+	! ( $(call port_paths,$(PORT_CASES)/missing,$(PORT_CASES)/missing) )
+	grep -q 'cannot read $(PORT_CASES)/missing/final/saltation.odb' $(PORT_CASES)/missing.log
+	printf 'source flow/settings.tcl\nunset -nocomplain port_wire_limit port_wire_limits\n' > $(PORT_CASES)/no_limits.tcl
+	! ( $(call port_paths,$(PORT_LAYOUT),$(PORT_CASES)/no_limits,$(PORT_CASES)/no_limits.tcl) )
+	grep -q '$(PORT_CASES)/no_limits.tcl sets no port_wire_limit' $(PORT_CASES)/no_limits.log
+	printf 'source flow/settings.tcl\nlappend port_wire_limits no_port_* 50.0\n' > $(PORT_CASES)/stray_limit.tcl
+	! ( $(call port_paths,$(PORT_LAYOUT),$(PORT_CASES)/stray_limit,$(PORT_CASES)/stray_limit.tcl) )
+	grep -qF 'pattern no_port_* in $(PORT_CASES)/stray_limit.tcl matches no checked port' $(PORT_CASES)/stray_limit.log
+
+	( $(call port_paths,$(PORT_LAYOUT),$(PORT_CASES)/base) ) > /dev/null || true
+	grep -qE '^PORT PATHS PASS|ports fail their path limits' $(PORT_CASES)/base.log
+	test -z "$(PORT_BASE_PASSES)" || grep -q '^PORT PATHS PASS' $(PORT_CASES)/base.log
+	$(call port_passing,in,3) > $(PORT_CASES)/passing.txt
+	$(call port_passing,out,1) >> $(PORT_CASES)/passing.txt
+	test $$(wc -l < $(PORT_CASES)/passing.txt) = 4 || test -n "$(PORT_MOVED)" -a -n "$(PORT_BUFFERED)" -a \
+		-n "$(PORT_UNROUTED)" -a -n "$(PORT_BRANCHED)" || { echo "name the ports of the cases"; exit 1; }
+
+	PORT_MOVED="$(call port_pick,$(PORT_MOVED),1)" MOVED_DB=$(PORT_CASES)/moved/final/saltation.odb \
+		$(call port_case_db,moved_register)
+	ln -s $(abspath $(PORT_LAYOUT))/parasitics/final.slow.spef $(PORT_CASES)/moved/parasitics/final.slow.spef
+	! ( $(call port_paths,$(PORT_CASES)/moved,$(PORT_CASES)/moved) )
+	! grep -qF "FAIL $(call port_pick,$(PORT_MOVED),1): distance" $(PORT_CASES)/base.txt
+	grep -qF "FAIL $(call port_pick,$(PORT_MOVED),1): distance" $(PORT_CASES)/moved.txt
+	grep -q 'ports fail their path limits' $(PORT_CASES)/moved.log
+	$(call port_one_failure,moved)
+
+	PORT_BUFFERED="$(call port_pick,$(PORT_BUFFERED),2)" BUFFERED_DB=$(PORT_CASES)/buffered/final/saltation.odb \
+		PORT_SPEF=$(PORT_LAYOUT)/parasitics/final.slow.spef BUFFERED_SPEF=$(PORT_CASES)/buffered/parasitics/final.slow.spef \
+		$(call port_case_db,second_buffer)
+	! ( $(call port_paths,$(PORT_CASES)/buffered,$(PORT_CASES)/buffered) )
+	! grep -qF "FAIL $(call port_pick,$(PORT_BUFFERED),2): two buffers" $(PORT_CASES)/base.txt
+	grep -qF "FAIL $(call port_pick,$(PORT_BUFFERED),2): two buffers" $(PORT_CASES)/buffered.txt
+	grep -q 'ports fail their path limits' $(PORT_CASES)/buffered.log
+	$(call port_one_failure,buffered)
+
+	PORT_UNROUTED="$(call port_pick,$(PORT_UNROUTED),3)" UNROUTED_DB=$(PORT_CASES)/unrouted/final/saltation.odb \
+		$(call port_case_db,unrouted_net)
+	ln -s $(abspath $(PORT_LAYOUT))/parasitics/final.slow.spef $(PORT_CASES)/unrouted/parasitics/final.slow.spef
+	! ( $(call port_paths,$(PORT_CASES)/unrouted,$(PORT_CASES)/unrouted) )
+	grep -q "net $$(sed -n 's/^UNROUTED //p' $(PORT_CASES)/unrouted_net_db.log) has no routed wire" $(PORT_CASES)/unrouted.log
+
+	PORT_BRANCHED="$(call port_pick,$(PORT_BRANCHED),4)" BRANCHED_DB=$(PORT_CASES)/branched/final/saltation.odb \
+		$(call port_case_db,far_branch)
+	ln -s $(abspath $(PORT_LAYOUT))/parasitics/final.slow.spef $(PORT_CASES)/branched/parasitics/final.slow.spef
+	( $(call port_paths,$(PORT_CASES)/branched,$(PORT_CASES)/branched) ) > /dev/null || true
+	test "$$(grep 'ports checked' $(PORT_CASES)/base.txt)" = "$$(grep 'ports checked' $(PORT_CASES)/branched.txt)"
+	awk -v port="$(call port_pick,$(PORT_BRANCHED),4)" '$$1 == port { path[++rows] = $$(NF-5); nets[rows] = $$(NF-4); \
+		verdict[rows] = $$NF } END { exit !(rows == 2 && path[1] == path[2] && nets[2] - nets[1] >= 399 && \
+		verdict[2] == "pass") }' $(PORT_CASES)/base.ports.txt $(PORT_CASES)/branched.ports.txt
+	@echo "port paths fail on a missing database, missing limits, a stray limit pattern, a moved register, a second buffer" \
+		"and an unrouted net, as they must, and measure a port's path apart from a far branch of its net"
+
 # EARLY SIGN-OFF
 # Constraints and taps on the placed layout. The best verdict of such a run is SIGNOFF PARTIAL
 CI_DIR := build/ci
