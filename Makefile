@@ -309,6 +309,30 @@ test-buffer-causes:
 	test ! -e $(BUFFER_CASES)/cut.surplus.txt
 	@echo "buffer causes fail on a missing extraction, a stray buffer and a cut-off repair buffer, as they must"
 
+# SURPLUS BUFFERS
+# The stage must fail on a missing database, a buffer that no step names and a repair buffer cut off from its driver
+SURPLUS_CASES := build/surplus_cases
+
+.PHONY: test-surplus-buffers
+
+test-surplus-buffers: $(FLOW)/route_global.odb
+	rm -rf $(SURPLUS_CASES)
+	mkdir -p $(SURPLUS_CASES)/missing $(SURPLUS_CASES)/stray $(SURPLUS_CASES)/cut
+	! ( FLOW_DIR=$(SURPLUS_CASES)/missing $(call layout,flow/surplus_buffers.tcl,$(SURPLUS_CASES)/missing.log) )
+	grep -q '$(SURPLUS_CASES)/missing/route_global.odb does not exist' $(SURPLUS_CASES)/missing.log
+	BUFFER_DB=$(FLOW)/route_global.odb STRAY_DB=$(SURPLUS_CASES)/stray/route_global.odb \
+		STRAY_OLD_NAME=$(SURPLUS_CASES)/stray/old_name.txt \
+		$(call layout,tests/cases/buffer_causes/stray_buffer.tcl,$(SURPLUS_CASES)/stray_db.log)
+	! ( FLOW_DIR=$(SURPLUS_CASES)/stray $(call layout,flow/surplus_buffers.tcl,$(SURPLUS_CASES)/stray.log) )
+	grep -q '1 buffers and inverters have no cause' $(SURPLUS_CASES)/stray.log
+	test ! -e $(SURPLUS_CASES)/stray/surplus_buffers.odb
+	BUFFER_DB=$(FLOW)/route_global.odb CUT_DB=$(SURPLUS_CASES)/cut/route_global.odb \
+		$(call layout,tests/cases/buffer_causes/cut_buffer.tcl,$(SURPLUS_CASES)/cut_db.log)
+	! ( FLOW_DIR=$(SURPLUS_CASES)/cut $(call layout,flow/surplus_buffers.tcl,$(SURPLUS_CASES)/cut.log) )
+	grep -q "$$(sed -n 's/^CUT //p' $(SURPLUS_CASES)/cut_db.log) has no input net" $(SURPLUS_CASES)/cut.log
+	test ! -e $(SURPLUS_CASES)/cut/surplus_buffers.odb
+	@echo "the surplus stage fails on a missing database, a stray buffer and a cut-off repair buffer, as it must"
+
 # PORT PATHS
 # The routed wire along the path from each stream, AHB-Lite and reset port to its first register, through at most one
 # port buffer, against the limits in the settings. The same run counts the routed nets that detour, by cause, and
@@ -438,7 +462,7 @@ ci:
 
 # CLOCK TREE, ROUTING AND FINISH
 # One big run at a time, on 8 threads
-ROUTE_STAGES := $(FLOW)/cts.odb $(FLOW)/cts_repair.odb $(FLOW)/route_global.odb $(FLOW)/route_detail.odb \
+ROUTE_STAGES := $(FLOW)/cts.odb $(FLOW)/cts_repair.odb $(FLOW)/route_global.odb $(FLOW)/surplus_buffers.odb $(FLOW)/route_detail.odb \
 	$(FLOW)/antenna.odb $(FLOW)/final/saltation.odb $(FLOW)/reports/final.summary.txt
 $(ROUTE_STAGES): LAYOUT_THREADS := 8
 STAGE_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/stage_reports.tcl flow/timing.tcl $(CONSTRAINTS) $(LAYOUT_OPTIONS)
@@ -476,7 +500,13 @@ $(FLOW)/cts_repair.odb: $(FLOW)/cts.odb flow/clock_tree_repair.tcl flow/clock_of
 $(FLOW)/route_global.odb: $(FLOW)/cts_repair.odb flow/global_route.tcl flow/trees.tcl flow/clock_offset.tcl $(STAGE_SCRIPTS)
 	$(call layout,flow/global_route.tcl,$(FLOW)/logs/route_global.log)
 
-$(FLOW)/route_detail.odb: $(FLOW)/route_global.odb flow/detailed_route.tcl flow/limit_eco.tcl flow/clock_offset.tcl flow/trees.tcl \
+# The repair buffers and inverters that no cause needs go before detailed routing
+$(FLOW)/surplus_buffers.odb: $(FLOW)/route_global.odb flow/surplus_buffers.tcl scripts/buffer_rules.tcl flow/clock_offset.tcl \
+		$(STAGE_SCRIPTS)
+	$(call layout,flow/surplus_buffers.tcl,$(FLOW)/logs/surplus_buffers.log)
+	grep '^SURPLUS' $(FLOW)/logs/surplus_buffers.log
+
+$(FLOW)/route_detail.odb: $(FLOW)/surplus_buffers.odb flow/detailed_route.tcl flow/limit_eco.tcl flow/clock_offset.tcl flow/trees.tcl \
 		$(STAGE_SCRIPTS)
 	$(call layout,flow/detailed_route.tcl,$(FLOW)/logs/route_detail.log)
 
@@ -596,6 +626,7 @@ own-checks: flow-signoff
 	cat $(FLOW)/reports/final.clocks.txt
 	$(MAKE) --no-print-directory test-cell-classes cell-classes test-clock-figures clock-figures
 	$(MAKE) --no-print-directory test-power-classes power-classes
+	$(MAKE) --no-print-directory test-buffer-causes buffer-causes test-surplus-buffers
 
 # REVISION B
 # The edge-clamp patches are applied to a copy of the RTL and the testbench, and a design file names the copy.

@@ -6,7 +6,7 @@ set reports $flow_dir/reports
 file mkdir $reports
 
 source flow/corners.tcl
-read_db $flow_dir/route_global.odb
+read_db $flow_dir/surplus_buffers.odb
 set ::clock_tree_built 1
 source flow/timing.tcl
 source flow/clock_offset.tcl

@@ -105,6 +105,7 @@ set hold_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_bu
 set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 set side_strip_layers {Metal1 Metal2 Metal3 Metal4}
 set route_setup_margin 0.05
+set surplus_hold_growth 1.0          ;# ns of fast-corner hold shortfall that the surplus removal may add, a few delay cells
 set eco_buffer_cell sg13g2_buf_8      ;# last slew and load violations after detailed routing
 set eco_sram_slew_aim 0.48           ;# ns at SRAM inputs, against the kit's 0.60
 set route_limit_margin 30            ;# percent of slew and load limits kept at global route
