@@ -35,7 +35,7 @@ $(NETLIST): $(RTL) $(CONSTRAINTS) $(SYNTHESIS_SCRIPTS)
 
 # LAYOUT STAGES
 $(FLOW)/floorplan.odb: $(NETLIST) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/north_pins.txt \
-		flow/scan_swap.tcl flow/bank_side.tcl flow/power_grid.tcl flow/supply_pins.tcl $(FLOW_SETTINGS)
+		flow/scan_swap.tcl flow/bank_side.tcl flow/port_registers.tcl flow/power_grid.tcl flow/supply_pins.tcl $(FLOW_SETTINGS)
 	mkdir -p $(FLOW)/logs
 	$(call layout,flow/floorplan.tcl,$(FLOW)/logs/floorplan.log)
 	grep '^FLOORPLAN' $(FLOW)/logs/floorplan.log
@@ -626,7 +626,9 @@ own-checks: flow-signoff
 	cat $(FLOW)/reports/final.clocks.txt
 	$(MAKE) --no-print-directory test-cell-classes cell-classes test-clock-figures clock-figures
 	$(MAKE) --no-print-directory test-power-classes power-classes
+	$(MAKE) --no-print-directory test-port-paths port-paths PORT_BASE_PASSES=1
 	$(MAKE) --no-print-directory test-buffer-causes buffer-causes test-surplus-buffers
+	$(MAKE) --no-print-directory test-power-modes power-modes
 
 # REVISION B
 # The edge-clamp patches are applied to a copy of the RTL and the testbench, and a design file names the copy.
@@ -762,7 +764,7 @@ test-eco-count: scripts/eco_count.py
 REVB_CHECKS := build/checks_revb
 REVB_RTL = $(sort $(wildcard $(REVB)/rtl/*.v))
 
-.PHONY: revb-equivalence revb-scan-shift revb-four-state revb-own-checks revb-signoff
+.PHONY: revb-equivalence revb-scan-shift revb-four-state revb-port-paths revb-own-checks revb-signoff
 
 revb-equivalence: $(ECO)/final/saltation.odb $(REVB)/design.json
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_DIR=$(REVB_CHECKS)/equivalence EQUIVALENCE_THREADS=4 \
@@ -777,7 +779,10 @@ revb-four-state: $(ECO)/final/saltation.odb $(ECO_NETLIST) $(REVB)/design.json
 		CHECKS_RTL="$(REVB_RTL)" FOUR_STATE_NETLIST=$(ECO_NETLIST) SCAN_LAYOUT=$(ECO)/final/saltation.odb \
 		SCAN_CHAINS=$(ECO)/scan_chains.txt
 
-revb-own-checks: eco-count revb-equivalence revb-scan-shift revb-four-state
+revb-port-paths: $(ECO)/final/saltation.odb
+	$(MAKE) --no-print-directory port-paths PORT_LAYOUT=$(ECO) PORT_DIR=build/port_paths_revb
+
+revb-own-checks: eco-count revb-equivalence revb-scan-shift revb-four-state revb-port-paths
 
 # The sign-off command on revision B's level, then the project's own checks. As for revision A, the verdict must be
 # SIGNOFF PASS or SIGNOFF OPEN

@@ -695,8 +695,25 @@ Cells
 Pins
 ~~~~
 
-* North edge: 175 pins (``sig_`` 69, ``aln_`` 69, ``map_`` 37) in the neighbors' order, kept in the flow's north pin order. At 2,050 um that is an average pitch of 11.7 um on the vertical layers.
-* West edge: 112 pins (AHB 90, clocks and resets 4, scan and test 18) on the center band's stretch of 514.64 um, an average pitch of 4.6 um on the horizontal layers.
+* North edge: 175 pins (``sig_`` 69, ``aln_`` 69, ``map_`` 37) in the neighbors' order, kept in the flow's north pin order. Since release 1.2 they stand over the top row's corridor, between the halos of ``u_work`` and ``u_map0``, at a pitch of 2.40 um (five Metal4 tracks), 417.6 um in all. Release 1.0 and 1.1 spread them over the whole edge at 11.52 um.
+* West edge: 112 pins (AHB 90, clocks and resets 4, scan and test 18) on the center band's stretch of 514.64 um, at a pitch of 4.20 um on the horizontal layers.
+
+The SRAMs block Metal2 and Metal4, the only vertical signal layers, so a north pin above a macro reaches the bands below only through the corridor. In R34, with the pins spread over the edge, ``sig_data`` ran east along the interface band to the corridor, down and back west to the ingest registers below ``u_work``, 768 um of wire on average and 2,042 um at most, and 187 signal nets carried over twice their half-perimeter. Over the corridor, every stream's data goes straight down the corridor to the measurement channel, where its readers and writers stand.
+
+Port registers
+~~~~~~~~~~~~~~
+
+Each port is registered inside the block (see Port budgets), and the floorplan fixes these registers next to their pins:
+
+* Each link port's register stands below its pin, under three rows kept for the port buffers, in the first row where it fits within one cell width of the pin's x. At a pitch of 2.40 um and a register 16.8 um wide that takes seven rows, so a register stands at most about 42 um below and 17 um beside its pin.
+* The AHB registers that the bus reaches (105 of the slave and 32 of the access unit) and the output registers of ``ahb_hrdata`` and ``ahb_hresp`` stand within 60 um of a strip of 5.76 um kept at the west edge for the port buffers. An output register stands at its pin's height, any other at the mean height of the inputs that reach it, each input weighted by one over the number of registers it reaches, so that a data bit keeps to its own pin and the address and handshakes pull little.
+* The reset synchronizers of ``rst_n`` (``u_core_reset``, ``u_core_flag``, ``u_access_reset``) and of ``hresetn`` (``u_fabric_flag``) stand beside their pins and hang on the reset tree's top buffer at the pin.
+* Each register keeps one spare of 0.96 um beside it, because repair sizes fixed cells up in place.
+* The port buffers' rows and strip and four rows each way of 40 um at the ``clk`` and ``hclk`` pins are blocked for global placement, for the port buffers and for the clock tree's top buffers and the SRAM tree's root.
+
+The outputs and the link inputs have a delay cell as their port buffer (``sg13g2_dlygate4sd2_1`` out, ``sg13g2_dlygate4sd3_1`` in). With the registers at the pins, a plain buffer left them short of hold at the fast corner, and hold repair put a second cell behind it. Their budgets have several nanoseconds to spare at the slow corner.
+
+A port's wire is measured along the routed nets from its pin, through at most one port buffer, to each pin of its first stage, and the longest such path counts. It is limited to 100 um. The north rows give at most about 60 um and the west strip about 70 um plus the rows between the pin and its register, so the limit leaves room for detailed routing's detours. The AHB inputs that the slave decodes or multiplexes ahead of its registers (address, write data, transfer type, size, select and ready) and the ready inputs of the output links, which enter the skid stage's enable, reach gates first, and ``ahb_hreadyout`` leaves through an inverter. Each write data bit reaches up to four registers' multiplexers, spread over up to eight rows of the 60 um strip, so the AHB ports are limited to 150 um. A reset pin is measured to its synchronizer alone. ``make port-paths`` measures each port on a final database and fails over the limit, over one buffer, or where a port's net has no wire.
 
 Power grid
 ----------

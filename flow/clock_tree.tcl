@@ -49,8 +49,16 @@ foreach inst [$block getInsts] {
 set reset_index 0
 dict for {name net} $reset_roots {
     lassign [strip_buffers $net] loads removed
-    set levels [fanout_tree $block $net $loads reset_tree_[incr reset_index] $tree_fanout {*}$fanout_tree_cells]
-    puts "CLOCK reset $name: $removed buffers removed, a tree of $levels levels built for [llength $loads] loads"
+    set direct {}
+    foreach bterm [$net getBTerms] {
+        if {[dict exists $port_synchronizers [$bterm getName]]} {
+            foreach pattern [dict get $port_synchronizers [$bterm getName]] {
+                lappend direct {*}[lmap iterm $loads { expr {[string match $pattern [string map {\\ {}} [[$iterm getInst] getName]]] ? $iterm : [continue]} }]
+            }
+        }
+    }
+    set levels [fanout_tree $block $net $loads reset_tree_[incr reset_index] $tree_fanout {*}$fanout_tree_cells $direct]
+    puts "CLOCK reset $name: $removed buffers removed, a tree of $levels levels built for [llength $loads] loads, [llength $direct] on its top buffer"
 }
 
 # The trees are held as built. Left open, later slew repair strung its buffers into them, and the recovery path ran
@@ -515,6 +523,42 @@ while {$offset - $sram_clock_offset > $sram_clock_aim} {
     set offset [mean_offset]
     puts [format "CLOCK delay cell %s ahead of the SRAM tree, mean offset %.3f ns" $best $offset]
     incr delay_index
+}
+
+# REGISTER TREE DELAY
+# The SRAM tree's four levels take 0.93 to 1.03 ns. Where the register tree comes out faster than that allows, a
+# balance cell goes ahead of the register tree's top buffers, the one that brings the offset nearest
+proc add_register_delay {cell} {
+    set tops [lmap iterm [$::clock_net getITerms] {
+        expr {[$iterm isInputSignal] && ![string match sram_clock_* [[$iterm getInst] getName]] ?
+            [get_pins [[$iterm getInst] getName]/A] : [continue]}
+    }]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $tops \
+        -buffer_name clk_balance_[incr ::balance_cells] -net_name clk_balance_net_$::balance_cells]
+    detailed_placement
+    estimate_parasitics -placement
+    return $buffer
+}
+# It aims just inside the tolerance, since each such cell delays every register and the routes add about 0.1 ns
+set register_aim [expr {$sram_clock_offset - $sram_clock_tolerance + $sram_clock_aim}]
+while {$offset < $sram_clock_offset - $sram_clock_tolerance} {
+    set best ""
+    set best_offset $offset
+    foreach cell $register_delay_cells {
+        set buffer [add_register_delay $cell]
+        set trial_offset [mean_offset]
+        remove_buffers [get_full_name $buffer]
+        if {abs($trial_offset - $register_aim) < abs($best_offset - $register_aim)} {
+            set best $cell
+            set best_offset $trial_offset
+        }
+    }
+    if {$best eq ""} {
+        break
+    }
+    add_register_delay $best
+    set offset [mean_offset]
+    puts [format "CLOCK delay cell %s ahead of the register tree, mean offset %.3f ns" $best $offset]
 }
 
 # The trees are held as built, so that no later repair evens the SRAM tree out against the registers or moves a

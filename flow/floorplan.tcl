@@ -74,6 +74,7 @@ source flow/pins.tcl
 # The scan swap must come before the grid, since the grid holds the instances' supply pins
 source flow/scan_swap.tcl
 source flow/bank_side.tcl
+source flow/port_registers.tcl
 source flow/power_grid.tcl
 
 set placed_area 0.0

@@ -3,12 +3,15 @@ set die [$block getDieArea]
 set die_ux [expr {double([$die xMax]) / $dbu}]
 set die_uy [expr {double([$die yMax]) / $dbu}]
 
-# North edge: the neighbors' order, west to east, spread over the core's width
+# North edge: the neighbors' order, west to east, over the top row's corridor. Spread across the whole edge, the pins
+# above the macros sent their wires east along the band to the corridor and back (sig_data[4]: 2,029 um for 291 um)
 set channel [open $north_pin_file]
 set north_pins [split [string trim [read $channel]] "\n"]
 close $channel
-set north_pitch [expr {floor(($core_ux - $core_lx - 2 * $macro_halo) / ([llength $north_pins] - 1) / 0.48) * 0.48}]
-set north_start [expr {0.48 * round(($core_lx + $core_ux - $north_pitch * ([llength $north_pins] - 1)) / 2 / 0.48)}]
+set north_low [expr {double([[[dict get $banks u_work] getBBox] xMax]) / $dbu + $macro_halo}]
+set north_high [expr {double([[[dict get $banks u_map0] getBBox] xMin]) / $dbu - $macro_halo}]
+set north_pitch [expr {floor(($north_high - $north_low) / ([llength $north_pins] - 1) / 0.48) * 0.48}]
+set north_start [expr {0.48 * round(($north_low + $north_high - $north_pitch * ([llength $north_pins] - 1)) / 2 / 0.48)}]
 set index 0
 foreach pin $north_pins {
     place_pin -pin_name $pin -layer $north_pin_layer -location [list [expr {$north_start + $index * $north_pitch}] $die_uy] \

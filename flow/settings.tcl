@@ -34,6 +34,16 @@ set west_pin_groups {
     {clk rst_n}
     {test_mode scan_en scan_in* scan_out*}
 }
+set port_register_rows 9             ;# rows next to a pin that its registers may take
+set port_buffer_rows 3               ;# rows under the north pins kept for the port buffers
+set port_buffer_strip 5.76          ;# um at the west edge kept for the port buffers
+set port_register_reach 60.0         ;# um from the west edge, for the AHB registers
+set port_register_spare 0.96         ;# um beside each fixed register, for repair to size it up in place
+set west_register_ports {ahb_*}
+set port_wire_limit 100.0            ;# um of wire from a port pin to its first register, port buffer included
+set port_wire_limits {ahb_* 150.0}   ;# the AHB registers fill a strip 60 um wide, a data bit's up to eight rows from its pin
+set clock_port_room {40.0 4}         ;# um from the west edge and rows each way kept free at clk and hclk
+set port_synchronizers {rst_n {u_core_reset/* u_core_flag/* u_access_reset/*} hresetn {u_fabric_flag/*}}
 
 # GRID
 set rail_width 0.44
@@ -59,6 +69,9 @@ set synchronizer_first_stage {*/first_stage*}
 
 # PLACEMENT
 set placement_density 0.55           ;# 0.62 overflowed the corridor at global route
+set port_output_cell sg13g2_dlygate4sd2_1
+set port_input_cell sg13g2_dlygate4sd3_1
+set delay_input_ports {sig_* aln_* map_*}   ;# the link inputs, whose registers stand at the pins
 set tie_fanout 8                     ;# loads of one tie cell, the Liberty fanout limit
 set raw_read_mux_cells {u_resampler/u_raw_read_mux/*}
 set raw_read_mux_padding 2           ;# free sites beside each mux cell, room for the revision B edge clamp
@@ -83,9 +96,10 @@ set clock_padding_height 4           ;# lowest height padded: the nets above a d
 set clock_trim_height 5              ;# lowest height balanced again on the extracted wires: the domains and above
 set clock_max_skew 0.10
 set clock_sink_slew 0.20              ;# slow corner; the clock check allows 150 ps at the typical one
-set sram_clock_offset 0.75           ;# SRAM clock pins ahead of the register leaves at the tree, slow corner; balancing on the routes adds about 0.1 ns
-set sram_clock_tolerance 0.10
+set sram_clock_offset 0.65           ;# SRAM clock pins ahead of the register leaves at the tree, slow corner
+set sram_clock_tolerance 0.15         ;# the routes add 0.1 to 0.3 ns more to the registers than to the SRAM tree
 set sram_clock_aim 0.03              ;# delay is added to the SRAM tree while it is this much too early
+set register_delay_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}   ;# ahead of the register tree's top buffers, about 0.1 pF
 set sram_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2}
 set revision_b_fanout 6              ;# two free slots on the leaves where revision B adds a flop
 set revision_b_reach 50.0            ;# around the raw read mux cells, in um

@@ -111,11 +111,12 @@ proc pin_item {iterm} {
 
 # FANOUT TREE
 # Loads are grouped level by level with the same fanout, so every load sees the same number of buffers. The top
-# level's inputs join the root net
-proc fanout_tree {block root loads name fanout leaf_master branch_master} {
-    set items [lmap iterm $loads { pin_item $iterm }]
+# level's inputs join the root net. Direct loads, such as a reset pin's synchronizer beside the pin, hang on the top
+# buffer itself
+proc fanout_tree {block root loads name fanout leaf_master branch_master {direct {}}} {
+    set items [lmap iterm $loads { expr {$iterm in $direct ? [continue] : [pin_item $iterm]} }]
     set level 0
-    while {[llength $items] > $fanout} {
+    while {[llength $items] + [llength $direct] > $fanout} {
         set next {}
         set index 0
         foreach group [balanced_groups $items $fanout] {
@@ -140,6 +141,10 @@ proc fanout_tree {block root loads name fanout leaf_master branch_master} {
     [$top findITerm X] connect $top_net
     foreach item $items {
         [lindex $item 2] connect $top_net
+    }
+    foreach iterm $direct {
+        $iterm disconnect
+        $iterm connect $top_net
     }
     [$top findITerm A] connect $root
     lassign [free_spot $x $y] x y

@@ -190,8 +190,12 @@ proc on_clock {net} {
     return 0
 }
 
+# Setup repair's remapped gates are logic, the inverters among them too, as the buffer causes count them
 proc inserted {inst} {
     set leaf [lindex [split [plain [$inst getName]] /] end]
+    if {[regexp {^remap\d+$} $leaf]} {
+        return 0
+    }
     foreach {pattern family} $::families {
         if {[regexp $pattern $leaf]} {
             return 1
