@@ -97,7 +97,7 @@ set clock_trim_height 5              ;# lowest height balanced again on the extr
 set clock_max_skew 0.10
 set clock_sink_slew 0.20              ;# slow corner; the clock check allows 150 ps at the typical one
 set sram_clock_offset 0.65           ;# SRAM clock pins ahead of the register leaves at the tree, slow corner
-set sram_clock_tolerance 0.15         ;# the routes add 0.1 to 0.3 ns more to the registers than to the SRAM tree
+set sram_clock_tolerance 0.10
 set sram_clock_aim 0.03              ;# delay is added to the SRAM tree while it is this much too early
 set register_delay_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}   ;# ahead of the register tree's top buffers, about 0.1 pF
 set sram_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2}
