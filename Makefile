@@ -273,6 +273,7 @@ test-power-modes: $(MODES_SHIFT)
 BUFFER_LAYOUT ?= $(FLOW)
 BUFFER_DIR := build/buffer_causes
 buffer_causes = BUFFER_LAYOUT=$(1) BUFFER_TABLE=$(2).txt BUFFER_SURPLUS=$(2).surplus.txt \
+	BUFFER_KEPT=$(if $(wildcard $(1)/reports/surplus_buffers.groups.txt),$(1)/reports/surplus_buffers.groups.txt) \
 	$(call layout,scripts/buffer_causes.tcl,$(2).log)
 
 .PHONY: buffer-causes test-buffer-causes
@@ -307,7 +308,12 @@ test-buffer-causes:
 	! ( $(call buffer_causes,$(BUFFER_CASES)/cut,$(BUFFER_CASES)/cut) )
 	grep -q "$$(sed -n 's/^CUT //p' $(BUFFER_CASES)/cut_db.log) has no input net" $(BUFFER_CASES)/cut.log
 	test ! -e $(BUFFER_CASES)/cut.surplus.txt
-	@echo "buffer causes fail on a missing extraction, a stray buffer and a cut-off repair buffer, as they must"
+
+	printf 'kept for no reason\n' > $(BUFFER_CASES)/bad_kept.txt
+	! ( BUFFER_LAYOUT=$(BUFFER_LAYOUT) BUFFER_TABLE=$(BUFFER_CASES)/bad_kept.txt.table BUFFER_SURPLUS=$(BUFFER_CASES)/bad_kept.surplus.txt \
+		BUFFER_KEPT=$(BUFFER_CASES)/bad_kept.txt $(call layout,scripts/buffer_causes.tcl,$(BUFFER_CASES)/bad_kept.log) )
+	grep -q 'unread line in $(BUFFER_CASES)/bad_kept.txt' $(BUFFER_CASES)/bad_kept.log
+	@echo "buffer causes fail on a missing extraction, a stray buffer, a cut-off repair buffer and an unread line of the stage's verdicts, as they must"
 
 # SURPLUS BUFFERS
 # The stage must fail on a missing database, a buffer that no step names and a repair buffer cut off from its driver
