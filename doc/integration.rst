@@ -3,9 +3,9 @@ SALTATION-FRA integration notes
 
 SALTATION-FRA is handed to chip integration as a flat hard block with nine SRAMs inside. These notes give what the
 top-level owner needs beyond the *SALTATION-FRA interface*: the views, the pins and channels, the supplies, the clocks
-and resets, and the rules that the chip must keep. Figures name the run that they come from. R34 is the closing run of
-revision A and E4 revision B's ECO on it, which together make release 1.1. R17, the closing run of release 1.0,
-appears only as a named comparison. R5 and R5S are earlier layouts of revision A, kept here only where they show why
+and resets, and the rules that the chip must keep. Figures name the run that they come from. R43 is the closing run of
+revision A and E5 revision B's ECO on it, which together make release 1.2. R34 and R17, the closing runs of releases
+1.1 and 1.0, appear only as named comparisons. R5 and R5S are earlier layouts of revision A, kept here only where they show why
 the supply pins are drawn as described below (R5S is R5 with its supply pins redrawn).
 
 Views
@@ -63,49 +63,67 @@ fault. It checks:
 ``make test-check-views`` shows the check failing on three bad copies of revision A's views: supply pins along the
 whole stripes, a fast model written from the slow one, and an abstract without its Metal5 obstruction.
 
-On R34's views the check found 287 signal pins (175 north shapes on Metal4, 112 west on Metal3), 84 pins of each
+On R43's views the check found 287 signal pins (175 north shapes on Metal4, 112 west on Metal3), 84 pins of each
 supply under four strap pairs, and 137 setup, 133 hold and 294 clock-to-output arcs at each corner. The slowest mean
-clock-to-output delay of R34's models is 4.638, 2.823 and 1.801 ns at the slow, typical and fast corners, counted from
-the ``clk`` pin, so it includes the block's clock latency. E4's views give the same pin and arc counts, and 4.639,
-2.823 and 1.801 ns. Release 1.0's models were slower (R17: 5.533, 3.328 and 2.118 ns).
+clock-to-output delay of R43's models is 4.280, 2.621 and 1.692 ns at the slow, typical and fast corners, counted from
+the ``clk`` pin, so it includes the block's clock latency. E5's views give the same pin and arc counts, and 4.296,
+2.630 and 1.697 ns. The output registers now stand at their pins, so the models are faster than release 1.1's (R34:
+4.638, 2.823 and 1.801 ns) and release 1.0's (R17: 5.533, 3.328 and 2.118 ns).
 
 We placed R5S's abstract in a test top with TopMetal2 straps at the pattern below, and the grid generator dropped a
-TopVia2 stack on all 84 pins of each supply. With the straps 50 um off the pattern it found nothing to connect. R34 and
-E4 draw their supply pins in the same way, and the view check finds the same 84 pins a net under the same four strap
+TopVia2 stack on all 84 pins of each supply. With the straps 50 um off the pattern it found nothing to connect. R43 and
+E5 draw their supply pins in the same way, and the view check finds the same 84 pins a net under the same four strap
 pairs. The test top was not repeated with their abstracts.
 
 Pins and channels
 -----------------
 
 The three streams sit on the north edge on Metal4, in the order of the neighbors' pin lists, which the flow reads from
-``flow/north_pins.txt``: ``sig_`` first from west to east, then ``aln_``, then ``map_``. The 175 north pins stand at a
-pitch of 11.52 um, centered on the core. The AHB-Lite slave, clocks, resets, scan and ``test_mode`` sit on the west
-edge on Metal3, at a pitch of 4.20 um on the stretch beside the center band (112 pins). Both pitches are whole
-multiples of the layer's track pitch.
+``flow/north_pins.txt``: ``sig_`` first from west to east, then ``aln_``, then ``map_``. Since release 1.2 the 175
+north pins stand over the top row's corridor at a pitch of 2.40 um, from x = 823.20 to 1,240.80 um. Releases
+1.0 and 1.1 spread them over the whole edge at 11.52 um (x = 59.04 to 2,063.52 um), so every north pin has moved, in
+the same order, and the chip's link wiring must be planned against release 1.2's abstract. The AHB-Lite slave,
+clocks, resets, scan and ``test_mode`` sit on the west edge on Metal3, at a pitch of 4.20 um on the stretch beside the
+center band (112 pins), where they stood in releases 1.0 and 1.1. Both pitches are whole multiples of the layer's
+track pitch.
 
 The macros stand in two columns, flush with the west and east core edges, in four rows. Each pair of rows turns its
 pins towards one shared channel, so the 64-bit read and write buses stay inside their channel and only samples,
-addresses and handshakes use the vertical corridor between the columns. In R34 the corridor is narrowest between
-``u_work`` and ``u_map0``, at 474.64 um, or 454.64 um between their halos, with the macros where they stood in R17.
+addresses and handshakes use the vertical corridor between the columns. The corridor is narrowest between
+``u_work`` and ``u_map0``, at 474.64 um, or 454.64 um between their halos, with the macros where they stood in R17,
+and the north pins stand over that stretch.
 The SRAMs block Metal1 to Metal4, so no vertical wire can cross a macro row, and the corridor is the only vertical path
 between the bands.
 
 The channel heights were set from the global-route congestion map. The first routes overflowed at the mouth of the
 corridor in the measurement channel, which carries the raw, working and map banks' buses and the raw read mux, so that
-channel was raised from 120 to 160 um (160.20 um in R34). The reference channel stays at 118.62 um. In R34, global
-route ended with 18 tracks of overflow on 15 edges, all within the reserve that the layer adjustments keep, so every
-edge still had free tracks. Of these, 11 lie along the west side of the corridor where it meets the measurement
-channel below ``u_work`` and beside ``u_work``, 6 lie in the reference channel and beside ``u_ref2``, and 1 lies beside
-``u_raw1`` (R17 ended with 27 tracks). Metal1 to Metal4 are also blocked in the 10 um strips between the macro columns
+channel was raised from 120 to 160 um (160.20 um). The reference channel stays at 118.62 um. In R43, global route
+ended with 28 tracks of overflow on 23 edges, all within the reserve that the layer adjustments keep, so every edge
+still had free tracks. Of these, 7 lie at the corridor's mouth in the reference channel, 7 where the corridor meets
+the center band above ``u_ref2``, 5 at the mouths of the measurement channel above ``u_raw0`` and ``u_raw1``, and 4
+where the corridor meets the measurement channel below ``u_work`` (R34 ended with 18 tracks, R17 with 27). Metal1 to Metal4 are also blocked in the 10 um strips between the macro columns
 and the die edge, where global route had pushed buses.
 
 Metal5 crosses the macros and carries the block's own signals and supply stripes, and TopMetal1 carries the block's
 supply stripes. The abstract therefore obstructs Metal1 to Metal5 and TopMetal1 over the whole block, and the chip must
 route nothing across it below TopMetal2.
 
-Pin access along the packed north edge and at the SRAM pins uses the lower layers heavily. Each link port is
-registered next to its pin, so a north pin drives or loads one flop (through a buffer where the port check needs one)
-and the chip sees only the port budgets.
+Each stream port is registered in the rows below its pin, and each AHB register that the bus reaches, the AHB
+output registers and the reset synchronizers stand within 60 um of the west edge beside their pins. A port reaches
+its first register, or the first gate where the slave decodes ahead of its registers, through at most one port buffer
+(a delay cell on the outputs) within 100 um of wire. ``make port-paths`` measures this on the final database of each
+revision. The chip therefore sees the port budgets with no wire of the block's own beyond that.
+
+Metal fill
+----------
+
+The block is handed without metal fill. The kit's density rules are judged over windows that cross the block's
+edge, and the chip's own straps and wiring change the density of those windows, so only the chip's fill can meet them;
+fill drawn in the block could not be moved for them. The chip's fill over the block must keep the kit's fill spacing
+to the block's wires and pins on Metal1 to Metal5 and TopMetal1, must not be drawn inside the SRAM macros, and must
+stay floating. Its coupling capacitance is not in the block's extraction, so the chip's timing of the block should be
+made with its own extraction after fill. The block's drc with the kit's main and extra rules passes without fill, and
+density is not checked there.
 
 Supplies
 --------
@@ -140,10 +158,12 @@ over the block, but only these straps connect to it.
 The static drop limit of 3% per rail (36 mV at 1.2 V) covers the path from the chip's supply to the block's cells,
 so the levels share it:
 
-* The block's own grid, fed at its pins, is given 0.5% (6 mV). It dropped 1.78 mV on ``VDD`` and 3.21 mV on
-  ``VSS`` (0.27%) in run R34, at 23.8 mW on the workload run at 115 MHz, and 1.79 and 3.21 mV in E4 at 23.8 mW.
-  The worst points are tree and reset buffers and a balance cell beside the west edge, about 608 um from the lower
-  edge, on the Metal1 rails, so the drop rests on the lower grid and not on TopMetal1. R17 dropped 1.04 and 1.23 mV
+* The block's own grid, fed at its pins, is given 0.5% (6 mV). It dropped 1.95 mV on ``VDD`` and 2.34 mV on
+  ``VSS`` (0.20%) in run R43, at 24.0 mW on the workload run at 115 MHz, and 1.95 and 2.35 mV in E5 at 24.0 mW
+  (R34: 1.78 and 3.21 mV at 23.8 mW). The worst points are the balance cells ahead of the ``clk`` top buffers beside
+  the west edge, 601 to 605 um from the lower edge, on the Metal1 rails, so the drop rests on the lower grid and not
+  on TopMetal1. At the power of functional mode at the fast corner (the flow's own analysis, 25.2 mW by its class
+  tables) the flow's grid analysis read 0.175% and 0.206%, and in scan shift at 25 MHz 0.037% and 0.046%. R17 dropped 1.04 and 1.23 mV
   at 33.1 mW with its worst point at the same spot, so the worst drop follows the cells gathered beside the clock and
   reset ports rather than the block's total power. The spot was not analyzed further.
 * With the stripes fed along their length (R5) the grid dropped 0.814 and 1.08 mV, and with the pins of R5S 0.875
@@ -155,12 +175,12 @@ Sign-off judges the block's drop against the whole 3%, because a locked limit ca
 configuration. The block's 0.5% share is therefore read from the sign-off figure of each run, not enforced by it.
 
 The strap pitch and width follow from the block's current and the TopMetal2 sheet resistance of 0.0145 ohm a square.
-In R34 the block draws I = 23.8 mW / 1.2 V = 19.8 mA over a die of W x H = 2,122.56 x 1,636.74 um, so a strap of
-pitch P carries the current of its band, I P / H = 4.85 mA at P = 400 um. We take the case where a strap is fed from
+In R43 the block draws I = 24.0 mW / 1.2 V = 20.0 mA over a die of W x H = 2,122.56 x 1,636.74 um, so a strap of
+pitch P carries the current of its band, I P / H = 4.89 mA at P = 400 um. We take the case where a strap is fed from
 one edge of the block only. The current then leaves the strap evenly along its length, and the far end drops
 I P / H x 0.0145 x W / (2 w), where w is the strap width. For 12 mV this gives P / w at most 64. The pattern has
-P = 400 um (four stripe pitches) and w = 10 um, which drop 7.5 mV (0.62%) fed from one edge and 1.9 mV (0.16%) fed
-from both. A strap then carries 0.48 mA per um of width against the layer's limit of 16 mA per um, and a pin takes
+P = 400 um (four stripe pitches) and w = 10 um, which drop 7.5 mV (0.63%) fed from one edge and 1.9 mV (0.16%) fed
+from both. A strap then carries 0.49 mA per um of width against the layer's limit of 16 mA per um, and a pin takes
 about 0.24 mA. Between two straps, a TopMetal1 stripe segment carries about 0.24 mA and drops under 0.1 mV, which
 matches the small change from R5 to R5S. The pattern was set in release 1.0 and stays unchanged. At R17's 33.1 mW
 it allowed P / w up to 46, and the straps dropped 10.4 mV from one edge.
@@ -172,11 +192,11 @@ Clocks, resets and test
   itself, so the chip needs no timing relation between them.
 * The block was signed off with every input driven by an ``sg13g2_buf_4`` and every output loading 10 fF. The timing
   models take the chip's own slew and load instead.
-* The block's clock latency is in its timing models. In R34, ``clk`` reached the block's registers 1.658 ns after
-  the port on average at the slow corner (0.710 ns at the fast corner), spread over 0.200 ns, and ``hclk`` reached
-  them 0.485 to 0.547 ns after its port. The SRAM clock pins are clocked 0.748 to 0.766 ns ahead of the register mean
-  inside the block at the slow corner (0.321 to 0.327 ns at the fast corner), and the models include that offset.
-  E4's figures are within 1 ps of these.
+* The block's clock latency is in its timing models. In R43, ``clk`` reached the block's registers 1.745 ns after
+  the port on average at the slow corner (0.740 ns at the fast corner), spread over 0.196 ns, and ``hclk`` reached
+  them 0.397 to 0.468 ns after its port. The SRAM clock pins are clocked 0.844 to 0.866 ns ahead of the register mean
+  inside the block at the slow corner (0.353 to 0.361 ns at the fast corner), and the models include that offset.
+  E5's final reports give figures within 1 ps of these.
 * ``rst_n`` is asserted asynchronously and released through a synchronizer inside the block. It must be held low for
   at least 200 ns.
 * ``hresetn`` must be held low for at least 160 ns and released in step with ``hclk``, as AHB-Lite requires. Its

@@ -731,10 +731,10 @@ Clock tree and gating
 The ``clk`` tree is built by the flow's own script for this floorplan, not by the tree builder:
 
 * Leaves hold up to eight registers, six near the raw read mux so that revision B finds free slots there. The leaves and the level above them keep to one band between macro rows, so no leaf serves both sides of a macro.
-* Each clock gate (14 in R17, 41 since the register gating of release 1.1) heads a domain of three levels below it and stands beside the domain's top buffer. A gate whose registers need more levels (the resampler's 813 and the map fitter's 578) is copied, each copy on the same clock, enable and test enable and clocking a part of the registers by place. The free registers get one level more in place of the gate, and each upper branch has a top buffer of its own at the clock port. Every register sees six buffers or gates, seven to eight with the balance cells (R34).
+* Each clock gate (14 in R17, 41 since the register gating of release 1.1) heads a domain of three levels below it and stands beside the domain's top buffer. A gate whose registers need more levels (the resampler's 813 and the map fitter's 578) is copied, each copy on the same clock, enable and test enable and clocking a part of the registers by place. The free registers get one level more in place of the gate, and each upper branch has a top buffer of its own at the clock port. Every register sees six buffers or gates, seven to eight with the balance cells in R34, and eight to ten in R43, where a balance cell stands ahead of the top buffers and the routes took more balance cells (65 against 52).
 * The tree is routed on Metal4 and Metal5, whose resistance per micron is a quarter of Metal2's, so its wire delays follow the lengths that the balance assumes.
 * Balance is by construction first: siblings are sized (leaves ``buf_4`` to ``buf_16``, their parents ``buf_2`` to ``buf_16``, the upper buffers ``buf_8`` or ``buf_16``), and a child gets at most one delay cell where sizing leaves a gap. The tree is balanced on placement estimates, again on the global routes with the earlier delay cells removed, and trimmed once more on the extracted wires. Padding towards the latest register stops above the leaves' parents. R34 holds 52 balance cells.
-* The SRAM clock pins have a tree of their own from a root beside the clock port. Its offset is what the tree gives once the register tree has its low insertion delay: 0.75 to 0.77 ns ahead of the register mean at the slow corner at R34, where the read path needs 0.63 ns. At the fast corner that is 0.32 to 0.33 ns, under the banks' data hold time, so the data inputs of the banks take hold cells (see the R34 record).
+* The SRAM clock pins have a tree of their own from a root beside the clock port, whose four levels take 0.93 to 1.03 ns at the tree. With the port registers at their pins the register tree came faster than in R34, so a balance cell may go ahead of its top buffers until the SRAM clock is 0.58 ns ahead at the tree; the routes then add 0.1 to 0.3 ns more to the registers than to the SRAMs. In R43 one ``sg13g2_buf_8`` stands there, and the SRAM clock is 0.843 to 0.864 ns ahead of the register mean at the slow corner, where the read path needs 0.63 ns, and 0.352 to 0.360 ns at the fast one. Release 1.1's 0.32 to 0.33 ns there left many bank data inputs short of hold (844 hold cells at R34, 577 at R43). A lower aim at the tree (0.557 ns, side run x24) gave 0.31 ns at the fast corner and 808 hold cells.
 * ``hclk`` (243 registers) keeps the tree builder's tree.
 * Clock gates (``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, test enable on ``scan_en``) stop the lanes, peak finder, map fitter and resampler outside their windows, the SRAM wrappers' port, write data and read registers outside their accesses, and the core access unit's access and configuration registers between loads.
 * The ``clk`` leaves near the raw read mux, and the ``hclk`` leaves at the AHB register file, keep at least two free slots under the fanout limit for revision B.

@@ -368,3 +368,102 @@ ideal clocks.
      - 0 router
      - 679,603 (38,449)
      - :doc:`r34_release_1_1`
+   * - R35
+     - not committed
+     - clock tree (stopped: SRAM clock 0.475 ns ahead)
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not kept
+     - :doc:`r43_release_1_2`
+   * - R36
+     - not committed
+     - global route
+     - +1.767 / 0.00 (flow)
+     - -0.111 (flow)
+     - 26
+     - not run
+     - 663,492 (37,326)
+     - :doc:`r43_release_1_2`
+   * - R37
+     - not committed
+     - clock tree (stopped: SRAM clock 0.489 ns ahead)
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not kept
+     - :doc:`r43_release_1_2`
+   * - R38
+     - not committed
+     - fill (stopped: resized fixed registers overlapped)
+     - +0.618 / 0.00 (flow)
+     - +0.105 (flow)
+     - 23
+     - 0 router
+     - 672,308 (37,723)
+     - :doc:`r43_release_1_2`
+   * - R39
+     - not committed
+     - GDS, final reports
+     - +0.675 / 0.00 (flow)
+     - +0.105 (flow)
+     - 30
+     - 0 router
+     - 673,685 (37,891)
+     - :doc:`r43_release_1_2`
+   * - R40
+     - not committed
+     - clock tree (stopped: scan order broken)
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not kept
+     - :doc:`r43_release_1_2`
+   * - R41
+     - not committed
+     - GDS, final reports
+     - +1.516 / 0.00 (flow)
+     - +0.105 (flow)
+     - 31
+     - 0 router
+     - 673,531 (37,722)
+     - :doc:`r43_release_1_2`
+   * - R42
+     - not committed
+     - GDS, final reports
+     - +1.266 / 0.00 (flow)
+     - +0.108 (flow)
+     - not kept
+     - 0 router
+     - 675,013 (37,982)
+     - :doc:`r43_release_1_2`
+   * - x24
+     - not committed
+     - GDS, final reports
+     - +1.279 / 0.00 (flow)
+     - +0.093 (flow)
+     - 33
+     - 0 router
+     - 677,550 (38,153)
+     - :doc:`r43_release_1_2`
+   * - R43
+     - eb48213
+     - GDS, full sign-off (SIGNOFF PASS)
+     - +1.694 / 0.00 (sign-off)
+     - +0.107 (sign-off)
+     - 28
+     - 0 router, 0 deck with the extra rules
+     - 673,908 (37,911)
+     - :doc:`r43_release_1_2`
+   * - E5
+     - eb48213
+     - revision B ECO on R43 to GDS, full sign-off
+     - +0.604 / 0.00 (sign-off)
+     - +0.107 (sign-off)
+     - incremental
+     - 0 router, 0 deck with the extra rules
+     - 676,706 (38,195)
+     - :doc:`r43_release_1_2`

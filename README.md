@@ -6,78 +6,95 @@ core's stored reference, fits a continuous delay map, resamples the signature on
 and sends the aligned signature and the delay map to the strain neighbor. It is a flat IHP SG13G2 block with nine
 SRAMs, a 115 MHz core clock and an AHB-Lite slave on a 50 MHz fabric clock.
 
-![Routed layout of revision A, run R34](doc/images/route.png)
+![Routed layout of revision A, run R43](doc/images/route.png)
 
 ## Status
 
-Release 1.1 is the current state. Revision A (`saltation`) is **signed off** on run R34, the layout of commit
-a92b3aa built from the gated RTL: SIGNOFF PASS (`--release` too), with the power goal of 29.5 mW met at 23.8 mW.
-Revision B (`saltation_revb`, the edge-clamp change) is built as an ECO on R34's routed database by
-`make revb-layout` and is **signed off** on run E4 (the ECO stage of commit 73e5ff5). The project's own checks pass on
-both (four-state, scan shift through all eight chains, layout targets, hand-off views, clock figures, cell classes,
-power classes, equivalence of the final layouts, change count). Two targets of release 1.1 are missed and stand in
-`signoff/pending` as the project's own rows: tie cells (827 against 800) and hold cells (844 against 600); their
-causes are below and in `runs/r34_release_1_1.rst`.
+Release 1.2 is the current state. Revision A (`saltation`) is **signed off** on run R43, the layout of commit
+eb48213: SIGNOFF PASS with the kit's extra rules in drc. Revision B (`saltation_revb`, the edge-clamp change) is built
+as an ECO on R43's routed database by `make revb-layout` and is **signed off** on run E5 (the same commit). The
+project's own checks pass on both (four-state, scan shift through all eight chains, layout targets, hand-off views,
+clock figures, cell classes, power classes, power modes and drop, port paths, buffer causes, equivalence of the final
+layouts, change count). Release 1.2 moved the 175 north pins over the corridor and fixed each port's register at its
+pin; every port now reaches its first register within the plan's wire limit through at most one port buffer. One
+target is missed and stands in `signoff/pending` as the project's own row: tie cells (827 against 800). The records
+are `runs/r43_release_1_2.rst` and, for the runs before, `runs/r34_release_1_1.rst`.
 
-| target (specification, release 1.1) | limit | revision A (R34) | revision B (E4) |
+| target (specification, releases 1.1 and 1.2) | limit | revision A (R43) | revision B (E5) |
 |---|---|---|---|
-| core clock `clk`, slow corner (1.08 V, 125 C), 5% OCV, 0.30 ns setup uncertainty | 115 MHz (8.695 ns) | setup slack +1.719 ns (func) | setup slack +1.197 ns (func) |
-| fabric clock `hclk`, 0.60 ns setup uncertainty | 50 MHz (20 ns) | met in every mode and corner (flow: +6.1 ns) | met (flow: +5.5 ns) |
+| core clock `clk`, slow corner (1.08 V, 125 C), 5% OCV, 0.30 ns setup uncertainty | 115 MHz (8.695 ns) | setup slack +1.694 ns (func; R34: +1.719) | setup slack +0.604 ns (func) |
+| fabric clock `hclk`, 0.60 ns setup uncertainty | 50 MHz (20 ns) | met in every mode and corner (flow: +5.9 ns) | met (flow: +5.7 ns) |
 | hold at the fast corner (1.32 V, -40 C), 50 ps uncertainty | slack >= 0 | +0.107 ns | +0.107 ns |
 | modes | func, shift | both timed at slow, typical and fast | both timed at slow, typical and fast |
-| power, workload run, typical corner | at most 29.5 mW (release 1.1 goal) | 23.805 mW (R17: 33.141) | 23.845 mW |
-| clock slew at register pins | 150 ps at typical | 86 ps worst, 0 of 5,476 pins over | 86 ps worst, 0 of 5,479 pins over |
-| `clk` arrival spread over its registers, slow corner, both modes | at most 0.30 ns | 0.200 ns | 0.200 ns (flow) |
-| `clk` mean insertion, slow corner | at most 1.8 ns | 1.659 ns (R17: 2.350) | 1.659 ns (flow) |
-| levels from the clock port to a register | at most 10 | 7 to 8 (R17: 12 to 15) | 7 to 8 |
-| SRAM clock pins ahead of the register mean, slow corner | at least 0.63 ns | 0.749 to 0.767 ns | 0.750 to 0.767 ns (flow) |
-| placed cells | at most 39,000 | 38,160 (R17: 41,589) | 38,449 |
-| tie cells | at most 800, eight loads each | **827**, eight loads at most (R17: 2,363) | 828 |
-| `clk` balance and padding cells | at most 150 | 52 (R17: 579) | 52 |
-| hold repair cells | at most 600 | **844** (R17: 1,011) | 844 |
+| power, workload run, typical corner | at most 29.5 mW (release 1.1 goal) | 23.990 mW (R34: 23.805) | 24.029 mW |
+| power in scan shift at 25 MHz, and func at the fast corner (flow's own analysis) | recorded (release 1.2) | 22.621 mW and 25.168 mW | not analysed |
+| clock slew at register pins | 150 ps at typical | 113 ps worst, 0 of 5,476 pins over | 123 ps worst, 0 of 5,479 pins over |
+| `clk` arrival spread over its registers, slow corner, both modes | at most 0.30 ns | 0.196 ns | 0.195 ns (flow) |
+| `clk` mean insertion, slow corner | at most 1.8 ns | 1.745 ns (R34: 1.659) | 1.745 ns (flow) |
+| levels from the clock port to a register | at most 10 | 8 to 10 (R34: 7 to 8) | 8 to 10 |
+| SRAM clock pins ahead of the register mean, slow corner | at least 0.63 ns | 0.844 to 0.866 ns | 0.844 to 0.866 ns (flow) |
+| placed cells | at most 38,000 (release 1.2) | 37,911 (R34: 38,160) | 38,195 |
+| tie cells | at most 800, eight loads each | **827**, eight loads at most | 828 |
+| `clk` balance and padding cells | at most 150 | 65 (R34: 52) | 65 |
+| hold repair cells | at most 600 | 577 (R34: 844) | 577 |
+| repair buffers and inverters without a cause (`make buffer-causes`) | removed or shown needed (release 1.2) | **189 buffers** left, all added by repairs after the surplus stage (R34: 544 and 71 inverters) | not counted |
+| port wire, pin to first register through at most one port buffer | 100 um, AHB 150 um (plan) | 0 of 267 ports over; `sig_data` 42 / 59 um mean / longest (R34: 242 over) | 0 of 267 over |
 | port budgets `sig_` in, `aln_`/`map_` out, AHB | 3.5, 4.0, 9 / 9 ns | met, from the mean clock arrival | met |
 | outline (frozen at RTL freeze) | die area at most 3,474,080 um2 | die 2,122.56 x 1,636.74 um (3,474,079 um2) | the same |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing check passes; clock tree on Metal4 and Metal5 | the same |
-| static IR drop per rail, fed where the chip's TopMetal2 straps cross | at most 3% | 0.268% (3.21 mV, VSS), 0.149% (VDD) | 0.268% (VSS), 0.149% (VDD) |
+| static IR drop per rail, fed where the chip's TopMetal2 straps cross | at most 3% | 0.195% (2.34 mV, VSS), 0.163% (VDD); at the fast corner's power (flow): 0.206% | 0.196% (VSS), 0.163% (VDD) |
 | frame, four cores, three rounds | at most 130,000 cycles | 114,050 cycles | 114,050 cycles |
-| revision B disturbance | at most 400 cells added or moved; macros, pins, clock tree and grid frozen | | 293 added, 4 removed, 2 moved, none resized; frozen parts unchanged |
-| DRC and LVS | clean | 0 markers (the kit's extra rules not run), LVS pass | 0 markers (the kit's extra rules not run), LVS pass |
-| scan | full scan, eight chains | 7 chains of 742 to 748 on `clk`, 243 on `hclk`, all flushed | the new registers in chains 5 and 7, all flushed |
+| revision B disturbance | at most 400 cells added or moved; macros, pins, clock tree and grid frozen | | 288 added, 4 removed, 0 moved, none resized; frozen parts unchanged |
+| DRC and LVS | clean, with the kit's extra rules (release 1.2) | 0 markers of 862 rules (1,730 s), LVS pass; density not checked (no fill) | 0 markers (1,851 s), LVS pass |
+| scan | full scan, eight chains | 7 chains on `clk`, 243 registers on `hclk`, all flushed | the new registers in chains 5 and 7, all flushed |
 
 Every figure comes from the sign-off command's report of the named run unless it says flow (the flow's own
-extraction) or names a check of the project's (`make clock-figures`, `make cell-classes`). Records are in `runs/`:
-`runs/r34_release_1_1.rst` for R34 and E4 with power and cells by class before and after, `runs/r18_r33_tree_and_repairs.rst`
-for the runs that led there, `runs/r17_closing.rst` for release 1.0, `runs/index.rst` for every run.
+extraction) or names a check of the project's (`make clock-figures`, `make cell-classes`, `make port-paths`,
+`make buffer-causes`, `make power-modes`). Records are in `runs/`: `runs/r43_release_1_2.rst` for R43 and E5 with
+port wire, detours, deck, power modes and cells before and after, `runs/r34_release_1_1.rst` for release 1.1,
+`runs/r18_r33_tree_and_repairs.rst` for the runs that led there, `runs/r17_closing.rst` for release 1.0, and
+`runs/index.rst` for every run.
 
 The size limit: `signoff/saltation.limits.toml` sets `cells = 62000`. That is the specification's ceiling on
-synthesized cells, and sign-off compares it with the synthesized netlist (33,094 cells at R34). By class (R34,
+synthesized cells, and sign-off compares it with the synthesized netlist (33,094 cells at R43). By class (R43,
 `make cell-classes`):
 
 | class | cells | class | cells |
 |---|---|---|---|
-| logic from synthesis | 25,465 | registers (all scan flops) | 5,476 |
-| rebuffering and setup repair | 2,899 | hold repair | 844 |
-| tie cells | 827 | `clk` tree with balance cells and SRAM tree | 992 |
-| `scan_en` tree | 791 | slew and load repair | 434 |
-| port buffers | 278 | `hclk` tree | 66 |
+| logic from synthesis | 25,454 | registers (all scan flops) | 5,476 |
+| rebuffering and setup repair | 2,829 | tie cells | 827 |
+| `clk` tree with balance cells and SRAM tree | 993 | `scan_en` tree | 791 |
+| hold repair | 577 | slew and load repair | 537 |
+| port buffers (delay cells on outputs and link inputs) | 278 | `hclk` tree | 61 |
 | clock gates (3 of them copies) | 44 | reset trees | 44 |
 
 Open, and weaknesses found:
 
-- Hold cells, 844 against 600. 577 sit on SRAM data inputs: the banks' data hold time at the fast corner (0.36 to
-  0.41 ns for a sharp edge) exceeds the 0.32 to 0.33 ns that the low-insertion `clk` tree leaves the SRAM clock
-  ahead there. Four attempts are recorded (bank margin, an own SRAM tree, delay cells only, hold after the trim).
 - Tie cells, 827 against 800. The 6,602 constant pins need 826 ties at the Liberty fanout limit of eight; tying the
   SRAM BIST pins to the functional nets instead made them unconstrained endpoints.
-- 615 repair buffers and inverters that no cause needs (`make buffer-causes`, 887 at R17) were not removed.
-- Power in shift mode and at corners other than typical is not analysed. The flow's own power analysis reads 20.2 mW
-  where sign-off reads 23.8 mW; the difference is the scan flops' internal power (`runs/r17_power.rst`).
-- The decks run without the kit's extra rules (sign-off turns them off above 10,000 cells), and density is not
-  checked.
+- 189 repair buffers that no cause needs stay in R43. The surplus stage removed 479 cells on the global routes and
+  kept 373 for a named cause (SRAM input hold, slew, capacitance, polarity, fanout); the 189 left were added after it
+  by the repair at the limits of the stage and of detailed routing, on nets that a removal took to seven or eight
+  loads over about 100 um, which the router buffers although no limit asks for it.
+- The register plan keeps long runs inside the block: the AHB access unit's write-data registers stand at the west
+  pins, so their nets to the reference banks' write multiplexers cross the corridor and back (up to 2,575 um for a
+  467 um half-perimeter), and the worst of them loads its register with 292.5 fF of the 300 fF limit. The worst
+  signal slew is 2.379 ns of 2.507 (sign-off) on another corridor crossing. 161 nets detour by over twice their
+  half-perimeter, none of them from the pin plan.
+- One of the 77 `clk` leaves kept for revision B has seven loads in R43 instead of six; E5's new register took it to
+  the Liberty limit of eight. The cause was not traced.
+- The `clk` mean insertion is 1.745 ns against 1.8, 0.09 ns more than R34: a balance cell stands ahead of the register
+  tree's top buffers, so that the SRAM clock is far enough ahead, and the routes add 0.2 ns more to the registers.
+- Shift and fast-corner power come from the flow's own analysis, which reads 20.4 mW where sign-off reads 24.0 mW at
+  the typical corner; the drop at them runs in OpenROAD, because the router's grid analysis read nine times too high
+  (`tools/README.rst`). In shift the SRAMs draw 5.8 mW, since their enables come from scan flops with random data.
+  Revision B's power was not analysed beyond sign-off's typical figure.
+- The block carries no metal fill, so the kit's density rules were not run; the integration notes give what the chip's
+  fill must respect.
 - Mutants: on the gated RTL 28 of 30 and 19 of 20 in control logic are caught; survivors 23, 24 and 99 (the
   ingest's beat-valid register without reset) are listed with reasons in the plan's verification section, and no
   design change was made to remove them. The beat-valid register's better test has to look at the register itself
-  and waits for the next job that may change the testbench, which is locked for this one.
+  and waits for a job that may change the testbench, which stays locked for this one.
 - Recovery and removal slack are the flow's own figures; sign-off times them within its setup and hold checks.
 
 ## Releases
@@ -96,6 +113,7 @@ where COMMIT is the release's "checked on" commit below.
 |---|---|---|---|---|
 | 1.0 | R17, 8bac102 | E3, e437a16 | 4dcf7b4 | `SIGNOFF PASS saltation: 30 passed`, `SIGNOFF PASS saltation_revb: 31 passed`, every own check passing |
 | 1.1 | R34, a92b3aa | E4, 73e5ff5 | 7fb2ae7 | `SIGNOFF PASS saltation: 30 passed`, `SIGNOFF PASS saltation_revb: 31 passed` (each with its record comparison), every own check passing; tie and hold cell targets missed |
+| 1.2 | R43, eb48213 | E5, eb48213 | see below | `SIGNOFF PASS saltation: 29 passed`, `SIGNOFF PASS saltation_revb: 30 passed` (drc with the kit's extra rules), every own check passing; tie cell target missed, 189 surplus buffers left; the 175 north pins moved from x = 59.04 - 2,063.52 um to x = 823.20 - 1,240.80 um (same order, 2.40 um pitch) |
 
 For release 1.0 the clean-clone run of 4dcf7b4 took 26 minutes. An earlier one of d43438c (the same files but README.md) took 30 minutes, rebuilt R17 and E3 byte for byte and gave 29 and 30 passed. Release 1.1
 changes the layout, so release 1.0 is rebuilt only from its own commit.
@@ -105,6 +123,12 @@ Release 1.1's figures come from R34 and E4, built in a working build folder from
 24 minutes, rebuilt both layouts with the same figures (power 23.805 / 23.845 mW, setup +1.719 / +1.197 ns, hold
 +0.107 ns, placed cells 38,160 / 38,449, synthesized 33,094 / 33,212, static drop 0.268%), found both layouts
 equivalent to their RTL, shifted all eight chains and found no unknown control output in the four-state run.
+
+Release 1.2 moves the north pins, so a chip that planned against release 1.1's abstract must take release 1.2's LEF
+and timing models; the west pins did not move. Release 1.1 is rebuilt only from its own commit. Its figures come from R43 and E5, built in the working build folder
+from the files of commit eb48213, which later commits of the release leave unchanged for the layout (records, README,
+integration notes). `signoff run --release` on each level and the clean-clone `make signoff` are recorded below once
+made.
 
 ## Using it
 
@@ -124,6 +148,9 @@ synthesis, layout, simulation and equivalence tools listed with their versions i
 | `make views` | the hand-off views of both revisions (GDS, LEF abstract, Liberty and SPEF at slow, typical and fast, netlists, SDC of each mode) in `build/flow/views/` and `build/eco/views/`, with their check |
 | `make clock-figures` | spread, insertion delay and levels of each clock per mode and corner from the final layout; fails over the targets |
 | `make cell-classes` | the placed cells of the final layout by the step that made them |
+| `make port-paths` | the routed wire from each stream, AHB-Lite and reset pin to its first register through at most one port buffer, against the plan's limits; the detours by cause and the worst slew |
+| `make buffer-causes` | the repair buffers and inverters of the final layout by the cause that needs them |
+| `make power-modes` | power by class in shift mode and at the fast corner beside the typical functional figure, with the static drop of each rail |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
 `build/` may be a link to a cache folder; everything in it is rebuilt from committed files.
@@ -139,7 +166,7 @@ synthesis, layout, simulation and equivalence tools listed with their versions i
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/` | floorplan, power grid, placement, scan, clock tree, routing, ECO and view scripts |
 | `tools/` | the make include, synthesis script and notes of the team's own tools |
-| `scripts/` | the project's own checks: layout targets, hand-off views, clock figures, cell classes, ECO change count, four-state and scan shift simulation |
+| `scripts/` | the project's own checks: layout targets, hand-off views, clock figures, cell classes, buffer causes, port paths, power by class and mode, ECO change count, four-state and scan shift simulation |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification (`plan.rst`, `interface.rst`), design review, integration notes |
 | `runs/` | the run table and the records of runs that decided something |
