@@ -725,6 +725,16 @@ Power grid
 
 The chip feeds the TopMetal1 stripes at the crossings of its TopMetal2 straps, 10 um wide at a 400 um pitch a net, as the integration notes derive them. Sign-off measures the block's drop from those feed points, and the stripe pitch and width are set from that analysis. The static drop limit of 3% on each rail is shared between the levels, since their drops add: the block's own grid takes 0.5% (it reads 0.09% in R5S), the straps across the block at most 1%, and the chip keeps 1.5% for its drop up to the block's edges.
 
+Metal fill
+----------
+
+The block is handed without metal fill, and the chip fills it with its own. The kit's density rules are judged over
+windows that cross the block's edge and take in the chip's straps and wiring, so only a fill drawn with the chip's
+layout can meet them there, and fill drawn in the block could not be moved for the chip's straps. Fill also adds
+coupling that the block's extraction does not hold, which the chip's own extraction after fill accounts for. The
+block's drc therefore runs the kit's main and extra rules without density, and the integration notes state what the
+chip's fill must keep to.
+
 Clock tree and gating
 ---------------------
 
