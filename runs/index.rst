@@ -467,3 +467,21 @@ ideal clocks.
      - 0 router, 0 deck with the extra rules
      - 676,706 (38,195)
      - :doc:`r43_release_1_2`
+   * - R44
+     - df07ffb (taken back in dc039fe)
+     - GDS, final reports, port-path check (failed: aln_last 106 um)
+     - +1.106 / 0.00 (flow)
+     - +0.101 (flow)
+     - 28
+     - 0 router
+     - 672,326 (37,699)
+     - :doc:`r43_release_1_2`
+   * - E6
+     - df07ffb (taken back in dc039fe)
+     - revision B ECO on R44 to GDS
+     - +0.191 / 0.00 (flow)
+     - +0.101 (flow)
+     - incremental
+     - 0 router
+     - 675,145 (37,986)
+     - :doc:`r43_release_1_2`

@@ -215,13 +215,23 @@ Side runs
 * R42: ``sg13g2_dlygate4sd3_1`` on the link inputs and the west buffer strip: setup +1.266 ns, 37,982 cells, all ports
   within one buffer but an inverter that the surplus stage had left without loads (no parasitics, so the port check
   could not run). The stage now removes it. Its rerun gave R43's figures.
+* R44 (after R43, not the release): the surplus stage repaired the limits only where sizing had left a driver over
+  one, and detailed routing only where a slew or load limit was broken, so that neither buffered again the nets that
+  the removal had left at seven or eight loads. From R43's global routes: no cell added by either repair, 0 slew and
+  load violations, placed cells 37,699, hold cells 566, setup +1.106 ns and hold +0.101 ns (flow), and 3 surplus
+  buffers left (added by setup and hold repair) against 189. But detailed routing took the five-pin net of
+  ``aln_last``'s output register to its port buffer the long way round the skid gates, 106 um against the plan's
+  100 um (62 um in R43), so the port-path check failed. E6, its ECO, reached setup +0.191 ns in the flow. Neither was
+  signed off, and the change was taken back (commit dc039fe), since there was no time left for a fix of that route and
+  a new release check.
 * x24: an SRAM clock tolerance of 0.15 ns at the tree let it stop 0.557 ns ahead. The fast-corner offset fell to
   0.31 ns, hold repair took 808 cells and the layout 38,153. The tolerance went back to 0.10 ns.
 
 What was not run or failed
 --------------------------
 
-* The 189 surplus buffers of R43 are not removed (see Cells).
+* The 189 surplus buffers of R43 are not removed (see Cells). R44 shows the cause and a fix that removes all but 3,
+  but that fix left one port path over its limit and was not released.
 * Tie cells stay at 827 against 800, for the reason given in R34's record.
 * One of the 77 ``clk`` leaves kept for revision B (``clk_tree_1_879_net``) has seven loads in R43 instead of six, so
   it kept one free slot, not two. E5 put its new ``clk`` register there, which takes the leaf to the Liberty limit of

@@ -75,7 +75,9 @@ Open, and weaknesses found:
 - 189 repair buffers that no cause needs stay in R43. The surplus stage removed 479 cells on the global routes and
   kept 373 for a named cause (SRAM input hold, slew, capacitance, polarity, fanout); the 189 left were added after it
   by the repair at the limits of the stage and of detailed routing, on nets that a removal took to seven or eight
-  loads over about 100 um, which the router buffers although no limit asks for it.
+  loads over about 100 um, which the router buffers although no limit asks for it. Repairing the limits only where
+  one is broken (side run R44) left 3, but its detailed routes took `aln_last` 106 um from its register, over the
+  100 um limit, and it was taken back for want of time to fix that route and check a new release.
 - The register plan keeps long runs inside the block: the AHB access unit's write-data registers stand at the west
   pins, so their nets to the reference banks' write multiplexers cross the corridor and back (up to 2,575 um for a
   467 um half-perimeter), and the worst of them loads its register with 292.5 fF of the 300 fF limit. The worst
@@ -113,7 +115,7 @@ where COMMIT is the release's "checked on" commit below.
 |---|---|---|---|---|
 | 1.0 | R17, 8bac102 | E3, e437a16 | 4dcf7b4 | `SIGNOFF PASS saltation: 30 passed`, `SIGNOFF PASS saltation_revb: 31 passed`, every own check passing |
 | 1.1 | R34, a92b3aa | E4, 73e5ff5 | 7fb2ae7 | `SIGNOFF PASS saltation: 30 passed`, `SIGNOFF PASS saltation_revb: 31 passed` (each with its record comparison), every own check passing; tie and hold cell targets missed |
-| 1.2 | R43, eb48213 | E5, eb48213 | see below | `SIGNOFF PASS saltation: 29 passed`, `SIGNOFF PASS saltation_revb: 30 passed` (drc with the kit's extra rules), every own check passing; tie cell target missed, 189 surplus buffers left; the 175 north pins moved from x = 59.04 - 2,063.52 um to x = 823.20 - 1,240.80 um (same order, 2.40 um pitch) |
+| 1.2 | R43, eb48213 | E5, eb48213 | see below | `SIGNOFF PASS saltation: 29 passed` (30 with `--release`), `SIGNOFF PASS saltation_revb: 30 passed` (31 with `--release`), drc with the kit's extra rules, every own check passing; tie cell target missed, 189 surplus buffers left; the 175 north pins moved from x = 59.04 - 2,063.52 um to x = 823.20 - 1,240.80 um (same order, 2.40 um pitch) |
 
 For release 1.0 the clean-clone run of 4dcf7b4 took 26 minutes. An earlier one of d43438c (the same files but README.md) took 30 minutes, rebuilt R17 and E3 byte for byte and gave 29 and 30 passed. Release 1.1
 changes the layout, so release 1.0 is rebuilt only from its own commit.
@@ -127,8 +129,9 @@ equivalent to their RTL, shifted all eight chains and found no unknown control o
 Release 1.2 moves the north pins, so a chip that planned against release 1.1's abstract must take release 1.2's LEF
 and timing models; the west pins did not move. Release 1.1 is rebuilt only from its own commit. Its figures come from R43 and E5, built in the working build folder
 from the files of commit eb48213, which later commits of the release leave unchanged for the layout (records, README,
-integration notes). `signoff run --release` on each level and the clean-clone `make signoff` are recorded below once
-made.
+integration notes, and the surplus-stage change of R44 taken back in dc039fe). `signoff run --release` passed on both
+levels in the working build (`SIGNOFF PASS saltation: 30 passed`, `SIGNOFF PASS saltation_revb: 31 passed`). The
+clean-clone `make signoff` of the release commit is recorded below once made.
 
 ## Using it
 
