@@ -115,7 +115,7 @@ where COMMIT is the release's "checked on" commit below.
 |---|---|---|---|---|
 | 1.0 | R17, 8bac102 | E3, e437a16 | 4dcf7b4 | `SIGNOFF PASS saltation: 30 passed`, `SIGNOFF PASS saltation_revb: 31 passed`, every own check passing |
 | 1.1 | R34, a92b3aa | E4, 73e5ff5 | 7fb2ae7 | `SIGNOFF PASS saltation: 30 passed`, `SIGNOFF PASS saltation_revb: 31 passed` (each with its record comparison), every own check passing; tie and hold cell targets missed |
-| 1.2 | R43, eb48213 | E5, eb48213 | see below | `SIGNOFF PASS saltation: 29 passed` (30 with `--release`), `SIGNOFF PASS saltation_revb: 30 passed` (31 with `--release`), drc with the kit's extra rules, every own check passing; tie cell target missed, 189 surplus buffers left; the 175 north pins moved from x = 59.04 - 2,063.52 um to x = 823.20 - 1,240.80 um (same order, 2.40 um pitch) |
+| 1.2 | R43, eb48213 | E5, eb48213 | dc039fe | `SIGNOFF PASS saltation: 29 passed` (30 with `--release`), `SIGNOFF PASS saltation_revb: 30 passed` (31 with `--release`), drc with the kit's extra rules, every own check passing; tie cell target missed, 189 surplus buffers left; the 175 north pins moved from x = 59.04 - 2,063.52 um to x = 823.20 - 1,240.80 um (same order, 2.40 um pitch) |
 
 For release 1.0 the clean-clone run of 4dcf7b4 took 26 minutes. An earlier one of d43438c (the same files but README.md) took 30 minutes, rebuilt R17 and E3 byte for byte and gave 29 and 30 passed. Release 1.1
 changes the layout, so release 1.0 is rebuilt only from its own commit.
@@ -131,7 +131,13 @@ and timing models; the west pins did not move. Release 1.1 is rebuilt only from 
 from the files of commit eb48213, which later commits of the release leave unchanged for the layout (records, README,
 integration notes, and the surplus-stage change of R44 taken back in dc039fe). `signoff run --release` passed on both
 levels in the working build (`SIGNOFF PASS saltation: 30 passed`, `SIGNOFF PASS saltation_revb: 31 passed`). The
-clean-clone `make signoff` of the release commit is recorded below once made.
+clean-clone `make signoff` of dc039fe took 65 minutes (drc with the extra rules is about half an hour a level), rebuilt
+both layouts with the same figures (setup +1.694 / +0.604 ns, hold +0.107 ns, power 23.990 / 24.029 mW, synthesized
+33,094 / 33,212 cells) and ended `SIGNOFF PASS saltation: 29 passed` and `SIGNOFF PASS saltation_revb: 30 passed`
+(the lock comparison is not applicable outside the working tree), with every own check passing: both final layouts
+equivalent to their RTL, all eight chains shifted, no unknown control output, all 267 ports within their limits on
+both revisions, and the power modes, buffer causes and surplus stage tests as they must. CI on a fresh clone with an
+empty HOME passed 7 of 7 steps in 3.5 minutes.
 
 ## Using it
 
