@@ -42,7 +42,8 @@ puts [format "CLOCK clk: %d delay cells added on the extracted wires, registers 
 
 # REPAIR ON EXTRACTED WIRES
 # The detailed routes round the macros came out longer than their global estimate. Slew, setup and hold are repaired
-# on the extracted wires, and the changed nets routed again, in rounds. Hold is repaired here alone, after the trim,
+# on the extracted wires, and the changed nets routed again, in rounds. The limits are repaired only where one is
+# broken: run on every round, repair buffered again the nets that the surplus stage had left at seven or eight loads. Hold is repaired here alone, after the trim,
 # since each move of the tree after a hold repair left more cells to add (R29)
 proc limit_violations {} {
     with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators -scenes slow}
@@ -53,7 +54,9 @@ while {$round < $route_repair_rounds && ([report_worst_slack_at max slow] < 0 ||
         || [limit_violations] > 0)} {
     incr round
     global_route -start_incremental
-    repair_design
+    if {[limit_violations] > 0} {
+        repair_design
+    }
     repair_timing -setup -setup_margin 0
     repair_hold
     detailed_placement

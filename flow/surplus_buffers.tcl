@@ -541,15 +541,17 @@ for {set round 0} {$round < $sizing_rounds && [llength [set over [over_margin [s
 set over [over_margin [sizing_drivers]]
 
 # REPAIR
-# At the limits, as detailed routing runs it. It mends what sizing could not, for want of a larger cell. It also
-# buffers again most nets that a removal took to seven or eight loads over more than about 100 um, which no limit
-# asks for (231 buffers on R34). Run here, those buffers count in this stage rather than in detailed routing
+# At the limits, and only where sizing left a driver over a limit. Run without need, it buffered again most nets that
+# a removal took to seven or eight loads over more than about 100 um, which no limit asks for (231 buffers on R34,
+# 200 on R43)
 set cells_before_repair [dict get [figures] cells]
-global_route -start_incremental
-repair_design
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
+if {[llength $over] || [llength [new_violators]]} {
+    global_route -start_incremental
+    repair_design
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
 
 # CHECKS
 # The stage may add no limit violation, may not take setup under the global route's repair margin, and may not leave
