@@ -539,16 +539,20 @@ proc add_register_delay {cell} {
     estimate_parasitics -placement
     return $buffer
 }
-# It aims just inside the tolerance, since each such cell delays every register and the routes add about 0.1 ns
+# It aims just inside the tolerance, since each such cell delays every register and the routes add about 0.1 ns.
+# The smallest delay that reaches the aim is taken, else the largest. Nearest to the aim alone had stopped 2 ps
+# under the tolerance (R45), since one more cell overshot the aim by more than that
 set register_aim [expr {$sram_clock_offset - $sram_clock_tolerance + $sram_clock_aim}]
-while {$offset < $sram_clock_offset - $sram_clock_tolerance} {
+while {$offset < $register_aim} {
     set best ""
     set best_offset $offset
     foreach cell $register_delay_cells {
         set buffer [add_register_delay $cell]
         set trial_offset [mean_offset]
         remove_buffers [get_full_name $buffer]
-        if {abs($trial_offset - $register_aim) < abs($best_offset - $register_aim)} {
+        set reaches [expr {$trial_offset >= $register_aim}]
+        set best_reaches [expr {$best_offset >= $register_aim}]
+        if {$reaches && (!$best_reaches || $trial_offset < $best_offset) || !$best_reaches && $trial_offset > $best_offset} {
             set best $cell
             set best_offset $trial_offset
         }
