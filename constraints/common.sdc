@@ -3,6 +3,10 @@ set_clock_uncertainty -setup 0.30 [get_clocks clk]
 set_clock_uncertainty -setup 0.60 [get_clocks hclk]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk hclk}]
 
+# TRANSITION
+# Design limit on every net, below the Liberty's 2.5 ns: at most 1.0 ns in every mode of every level
+set_max_transition 1.0 [current_design]
+
 # OCV
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -56,9 +60,14 @@ if {$scan_control_free} {
     set_input_delay {*}$outside -min 0.0 $scan_controls
 }
 
+# BOUNDS INTO THE CORE CLOCK DOMAIN
+# One functional core clock period less the 0.30 ns setup uncertainty and 0.40 ns for the receiving register's setup:
+# 7.995 ns at 115 MHz, 5.967 ns at 150 MHz
+set core_bound_ns [format %.3f [expr {$clk_period_ns - 0.70}]]
+
 # RESETS
 # rst_n is asynchronous and its release is synchronized inside. The bound keeps the assertion within one core clock period of every register that it reaches
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_bound_ns -ignore_clock_latency -from [get_ports rst_n]
 # Asynchronous input: no hold relation to any clock
 set_false_path -hold -from [get_ports rst_n]
 # hresetn is asserted asynchronously and released in step with hclk by the fabric. The bound is the hclk period less the fabric's 9 ns budget and the uncertainty, so the release reaches the AHB slave before the next hclk edge
@@ -68,9 +77,9 @@ set_false_path -hold -from [get_ports hresetn]
 
 # CLOCK CROSSINGS
 # clk to hclk: handshake and status bits behind two-stage synchronizers. The data words are held until the acknowledge returns, so a bound below one clk period keeps them settled before the receiver samples the synchronized request
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $core_bound_ns -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # hclk to clk: request, address and write data of the handshake, and the configuration words of the snapshot. They are held while the request is up, so the same one clk period bound applies
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $core_bound_ns -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # Asynchronous clocks: no hold relation across the crossing
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # Asynchronous clocks: no hold relation across the crossing

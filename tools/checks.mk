@@ -1,5 +1,5 @@
 # FOUR-STATE AND SCAN SHIFT CHECKS
-CHECKS_DIR := build/checks
+CHECKS_DIR := $(CHECK_ROOT)/checks
 CHECKS_RTL := $(sort $(wildcard rtl/*.v))
 CHECKS_THREADS ?= 4
 CHECKS_SEED ?= 1
@@ -13,7 +13,7 @@ SRAM_MODELS := $(SRAM_VERILOG)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(SRAM_VERILOG)
 
 # FOUR-STATE
 # The kit's cell models run without their specify blocks, as zero-delay gates
-FOUR_STATE_NETLIST ?= build/flow/synth/saltation.v
+FOUR_STATE_NETLIST ?= $(FLOW)/synth/saltation.v
 FOUR_STATE_FAULT := tests/cases/four_state/stream_valid_without_reset.patch
 FOUR_STATE_TB := scripts/four_state/four_state_tb.sv
 FOUR_STATE_MODELS := -f scripts/four_state/kit_models.f -v $(STDCELL_VERILOG)/sg13g2_udp.v -v $(STDCELL_VERILOG)/sg13g2_stdcell.v
@@ -51,8 +51,8 @@ four-state-fault: $(CHECKS_RTL) $(FOUR_STATE_TB) $(FOUR_STATE_FAULT)
 # SCAN SHIFT
 # The chains are read from the stitched layout and the scan step's chain file. Cells come from the Liberty
 # functions, which leave out the clock gate, so that has a model of its own
-SCAN_LAYOUT ?= build/flow/place_detail.odb
-SCAN_CHAINS ?= build/flow/scan_chains.txt
+SCAN_LAYOUT ?= $(FLOW)/place_detail.odb
+SCAN_CHAINS ?= $(FLOW)/scan_chains.txt
 SCAN_DIR := $(CHECKS_DIR)/scan_shift
 SCAN_TB := scripts/scan_shift/scan_shift_tb.sv scripts/scan_shift/sg13g2_slgcp_1.sv
 # $(call scan_build,NETLIST,DIR[,OPTIONS]) and $(call scan_run,DIR,CHAINS,LOG[,PLUSARGS])

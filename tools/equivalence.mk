@@ -1,10 +1,10 @@
 # EQUIVALENCE
 # The placed, stitched netlist against the RTL, in functional mode. The checker refuses a path through a symbolic
 # link and inputs in its working folder, so it runs in the real path of its folder, with every input one folder below
-EQUIVALENCE_DIR := build/ci/equivalence
+EQUIVALENCE_DIR := $(CHECK_ROOT)/ci/equivalence
 EQUIVALENCE_THREADS ?= 8
-EQUIVALENCE_LAYOUT ?= build/flow/place_detail.odb
-EQUIVALENCE_STAGES ?= build/flow/synth/stages
+EQUIVALENCE_LAYOUT ?= $(FLOW)/place_detail.odb
+EQUIVALENCE_STAGES ?= $(FLOW)/synth/stages
 EQUIVALENCE_RTL := $(sort $(wildcard rtl/*.v))
 EQUIVALENCE_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
