@@ -1,5 +1,9 @@
 # CLOCKS
-create_clock -name clk -period 8.695 [get_ports clk]
+# The level's core clock period: 115 MHz here, unless a speed grade's constraints set it before reading these
+if {![info exists clk_period_ns]} {
+    set clk_period_ns 8.695
+}
+create_clock -name clk -period $clk_period_ns [get_ports clk]
 create_clock -name hclk -period 20.0 [get_ports hclk]
 
 # MODE

@@ -2,6 +2,11 @@
 create_clock -name clk -period 40.0 [get_ports clk]
 create_clock -name hclk -period 40.0 [get_ports hclk]
 
+# The level's functional core clock period, which the bounds into the core clock domain follow in every mode
+if {![info exists clk_period_ns]} {
+    set clk_period_ns 8.695
+}
+
 # MODE
 # Shift mode: scan enable held on
 set_case_analysis 1 [get_ports scan_en]
