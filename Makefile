@@ -1,11 +1,19 @@
+# Folder of the check results; a speed grade's run names its own
+CHECK_ROOT ?= build
+# A speed grade's settings, read after flow/settings.tcl by every stage and check
+export LEVEL_SETTINGS ?=
+SETTINGS_ARGS = --settings flow/settings.tcl $(LEVEL_SETTINGS:%=--settings %)
+FUNC_SDC ?= constraints/func.sdc
+
 include tools/tools.mk
 include tools/checks.mk
 include tools/equivalence.mk
+include $(wildcard make/*.mk)
 
 FLOW := build/flow
 RTL := $(sort $(wildcard rtl/*.v))
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-FLOW_SETTINGS := flow/settings.tcl flow/libraries.tcl flow/timing.tcl $(CONSTRAINTS)
+FLOW_SETTINGS := flow/settings.tcl $(LEVEL_SETTINGS) flow/libraries.tcl flow/timing.tcl $(CONSTRAINTS)
 NETLIST := $(FLOW)/synth/saltation.v
 
 export FLOW_DIR := $(FLOW)
@@ -23,7 +31,7 @@ place: $(FLOW)/place_detail.odb $(FLOW)/reports/place_detail.summary.txt $(FLOW)
 # since global placement leaves tie cells in the macros' halos
 ci-flow: $(FLOW)/place_detail.odb
 	CHECK_STAGE=place_global $(call layout,flow/checks.tcl,$(FLOW)/logs/checks_global.log)
-	python3 scripts/check_layout_targets.py --def $(FLOW)/place_detail.def --settings flow/settings.tcl
+	python3 scripts/check_layout_targets.py --def $(FLOW)/place_detail.def $(SETTINGS_ARGS)
 	$(MAKE) --no-print-directory test-check-targets
 
 # SYNTHESIS
@@ -84,7 +92,7 @@ CLOCK_LAYOUT ?= $(FLOW)
 CLOCK_DB ?= $(CLOCK_LAYOUT)/final/saltation.odb
 CLOCK_PARASITICS ?= $(CLOCK_LAYOUT)/parasitics/final
 CLOCK_NAME ?= $(CLOCK_DB)
-CLOCK_DIR := build/clock_figures
+CLOCK_DIR := $(CHECK_ROOT)/clock_figures
 CLOCK_SESSIONS := func_slow func_typ func_fast shift_slow shift_typ shift_fast
 clock_session = CLOCK_MODE=$(firstword $(subst _, ,$(1))) CLOCK_CORNER=$(lastword $(subst _, ,$(1))) CLOCK_DB=$(CLOCK_DB) \
 	CLOCK_PARASITICS=$(2) CLOCK_FIGURES=$(3).txt $(call layout,scripts/clock_figures.tcl,$(3).log)
@@ -95,7 +103,7 @@ clock-figures:
 	rm -rf $(CLOCK_DIR)
 	mkdir -p $(CLOCK_DIR)
 	$(foreach session,$(CLOCK_SESSIONS),$(call clock_session,$(session),$(CLOCK_PARASITICS),$(CLOCK_DIR)/$(session)); )
-	python3 scripts/clock_figures.py --layout "$(CLOCK_NAME)" --table $(CLOCK_DIR)/clock_figures.txt \
+	python3 scripts/clock_figures.py $(SETTINGS_ARGS) --layout "$(CLOCK_NAME)" --table $(CLOCK_DIR)/clock_figures.txt \
 		$(CLOCK_SESSIONS:%=$(CLOCK_DIR)/%.txt)
 
 # Figures over the targets, a session cut short and a missing extraction must each fail, and figures within the
@@ -103,17 +111,17 @@ clock-figures:
 CLOCK_CASES := tests/cases/clock_figures
 test-clock-figures:
 	mkdir -p $(CLOCK_DIR)/cases
-	! python3 scripts/clock_figures.py --layout $(CLOCK_CASES)/wide_spread.txt --table $(CLOCK_DIR)/cases/wide.txt \
+	! python3 scripts/clock_figures.py $(SETTINGS_ARGS) --layout $(CLOCK_CASES)/wide_spread.txt --table $(CLOCK_DIR)/cases/wide.txt \
 		$(CLOCK_CASES)/wide_spread.txt > $(CLOCK_DIR)/cases/wide.log
 	grep -q 'func slow: clk register spread 0.400 ns, over 0.30 ns' $(CLOCK_DIR)/cases/wide.log
 	grep -q 'u_ref0/u_macro/A_CLK 0.550 ns ahead of the clk register mean, under 0.63 ns' $(CLOCK_DIR)/cases/wide.log
 	grep -q 'shift slow: no figures' $(CLOCK_DIR)/cases/wide.log
-	! python3 scripts/clock_figures.py --layout $(CLOCK_CASES)/cut_short.txt --table $(CLOCK_DIR)/cases/cut.txt \
+	! python3 scripts/clock_figures.py $(SETTINGS_ARGS) --layout $(CLOCK_CASES)/cut_short.txt --table $(CLOCK_DIR)/cases/cut.txt \
 		$(CLOCK_CASES)/narrow_func.txt $(CLOCK_CASES)/cut_short.txt > $(CLOCK_DIR)/cases/cut.log
 	grep -q 'cut_short.txt ends before its last line' $(CLOCK_DIR)/cases/cut.log
 	! ( $(call clock_session,func_slow,$(CLOCK_DIR)/cases/missing,$(CLOCK_DIR)/cases/missing) )
 	grep -q 'cannot read $(CLOCK_DIR)/cases/missing.slow.spef' $(CLOCK_DIR)/cases/missing.log
-	python3 scripts/clock_figures.py --layout $(CLOCK_CASES)/narrow_func.txt --table $(CLOCK_DIR)/cases/narrow.txt \
+	python3 scripts/clock_figures.py $(SETTINGS_ARGS) --layout $(CLOCK_CASES)/narrow_func.txt --table $(CLOCK_DIR)/cases/narrow.txt \
 		$(CLOCK_CASES)/narrow_func.txt $(CLOCK_CASES)/narrow_shift.txt > $(CLOCK_DIR)/cases/narrow.log
 	@echo "clock figures fail on the bad inputs and pass within the targets, as they must"
 
@@ -122,7 +130,7 @@ test-clock-figures:
 CELL_DB ?= $(FLOW)/final/saltation.odb
 CELL_NETLIST ?= $(NETLIST)
 CELL_NAME ?= $(CELL_DB)
-CELL_DIR := build/cell_classes
+CELL_DIR := $(CHECK_ROOT)/cell_classes
 cell_classes = CELL_DB=$(1) CELL_NETLIST=$(2) CELL_NAME="$(CELL_NAME)" CELL_TABLE=$(3).txt \
 	$(call layout,scripts/cell_classes.tcl,$(3).log)
 
@@ -154,7 +162,7 @@ POWER_PARASITICS ?= $(POWER_LAYOUT)/parasitics/final.nominal.spef
 POWER_NETLIST ?= $(POWER_LAYOUT)/synth/saltation.v
 POWER_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
 POWER_NAME ?= $(POWER_DB)
-POWER_DIR := build/power_classes
+POWER_DIR := $(CHECK_ROOT)/power_classes
 POWER_CASES := tests/cases/power_classes
 power_classes = POWER_DB=$(1) POWER_ACTIVITY=$(2) POWER_PARASITICS=$(POWER_PARASITICS) POWER_NETLIST=$(POWER_NETLIST) \
 	POWER_NAME="$(POWER_NAME)" POWER_TABLE=$(3).txt POWER_INSTANCES=$(3).tsv \
@@ -189,7 +197,7 @@ test-power-classes:
 # Power by class in shift mode at the typical corner, with the activity of the scan shift simulation on the layout's
 # netlist, and in functional mode at the fast corner, with the workload's, beside the typical functional figure. The
 # static drop of each rail is analysed at both in OpenROAD on the DEF, fed at the block's supply pins only
-MODES_DIR := build/power_modes
+MODES_DIR := $(CHECK_ROOT)/power_modes
 MODES_DB := $(POWER_LAYOUT)/final/saltation.odb
 MODES_DEF := $(POWER_LAYOUT)/final/saltation.def
 MODES_CHAINS := $(POWER_LAYOUT)/scan_chains.txt
@@ -271,7 +279,7 @@ test-power-modes: $(MODES_SHIFT)
 # The repair buffers and inverters of a routed layout by the cause that needs them, at the slow corner, with the
 # surplus buffers listed for removal. BUFFER_LAYOUT may name another flow folder
 BUFFER_LAYOUT ?= $(FLOW)
-BUFFER_DIR := build/buffer_causes
+BUFFER_DIR := $(CHECK_ROOT)/buffer_causes
 buffer_causes = BUFFER_LAYOUT=$(1) BUFFER_TABLE=$(2).txt BUFFER_SURPLUS=$(2).surplus.txt \
 	BUFFER_KEPT=$(if $(wildcard $(1)/reports/surplus_buffers.groups.txt),$(1)/reports/surplus_buffers.groups.txt) \
 	$(call layout,scripts/buffer_causes.tcl,$(2).log)
@@ -317,7 +325,7 @@ test-buffer-causes:
 
 # SURPLUS BUFFERS
 # The stage must fail on a missing database, a buffer that no step names and a repair buffer cut off from its driver
-SURPLUS_CASES := build/surplus_cases
+SURPLUS_CASES := $(CHECK_ROOT)/surplus_cases
 
 .PHONY: test-surplus-buffers
 
@@ -346,7 +354,7 @@ test-surplus-buffers: $(FLOW)/route_global.odb
 # to read the limits from
 PORT_LAYOUT ?= $(FLOW)
 PORT_SETTINGS ?=
-PORT_DIR := build/port_paths
+PORT_DIR := $(CHECK_ROOT)/port_paths
 # $(call port_paths,LAYOUT_FOLDER,OUTPUT[,LIMITS_FILE])
 port_paths = PORT_LAYOUT=$(1) PORT_TABLE=$(2).txt PORT_SETTINGS=$(or $(3),$(PORT_SETTINGS)) \
 	$(call layout,scripts/port_paths.tcl,$(2).log)
@@ -434,7 +442,7 @@ test-port-paths:
 
 # EARLY SIGN-OFF
 # Constraints and taps on the placed layout. The best verdict of such a run is SIGNOFF PARTIAL
-CI_DIR := build/ci
+CI_DIR := $(CHECK_ROOT)/ci
 signoff_run = signoff run signoff/saltation.toml $(1) > $(2) 2>&1; status=$$?; cat $(2); \
 	[ $$status = 0 ] && ! grep -q '^SIGNOFF FAIL' $(2)
 
@@ -471,7 +479,7 @@ ci:
 ROUTE_STAGES := $(FLOW)/cts.odb $(FLOW)/cts_repair.odb $(FLOW)/route_global.odb $(FLOW)/surplus_buffers.odb $(FLOW)/route_detail.odb \
 	$(FLOW)/antenna.odb $(FLOW)/final/saltation.odb $(FLOW)/reports/final.summary.txt
 $(ROUTE_STAGES): LAYOUT_THREADS := 8
-STAGE_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/stage_reports.tcl flow/timing.tcl $(CONSTRAINTS) $(LAYOUT_OPTIONS)
+STAGE_SCRIPTS := flow/settings.tcl $(LEVEL_SETTINGS) flow/corners.tcl flow/stage_reports.tcl flow/timing.tcl $(CONSTRAINTS) $(LAYOUT_OPTIONS)
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MASTERS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -553,7 +561,7 @@ VIEW_FILES := saltation.gds saltation.lef saltation.v saltation_powered.v saltat
 VIEW_SCRIPTS := flow/views.tcl $(STAGE_SCRIPTS)
 # $(call write_view,VIEW,LAYOUT_FOLDER)
 write_view = mkdir -p $(2)/logs; VIEW=$(1) FLOW_DIR=$(2) $(call layout,flow/views.tcl,$(2)/logs/views_$(1).log)
-check_views = python3 scripts/check_views.py --views $(1)/views --def $(1)/final/saltation.def --settings flow/settings.tcl \
+check_views = python3 scripts/check_views.py --views $(1)/views --def $(1)/final/saltation.def $(SETTINGS_ARGS) \
 	> $(1)/logs/check_views.log 2>&1; status=$$?; cat $(1)/logs/check_views.log; exit $$status
 
 .PHONY: views views-a views-b test-check-views
@@ -624,10 +632,11 @@ signoff: flow-signoff
 		tail -40 $(CI_DIR)/signoff.log; [ $$status = 0 ] && grep -qE '^SIGNOFF (PASS|OPEN)' $(CI_DIR)/signoff.log
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory revb-signoff
+	$(MAKE) --no-print-directory grade-signoff
 
 own-checks: flow-signoff
 	$(MAKE) --no-print-directory four-state-layout scan-shift SCAN_LAYOUT=$(FLOW)/final/saltation.odb
-	python3 scripts/check_layout_targets.py --routed --def $(FLOW)/final/saltation.def --settings flow/settings.tcl
+	python3 scripts/check_layout_targets.py --routed --def $(FLOW)/final/saltation.def $(SETTINGS_ARGS)
 	$(MAKE) --no-print-directory test-check-views
 	cat $(FLOW)/reports/final.clocks.txt
 	$(MAKE) --no-print-directory test-cell-classes cell-classes test-clock-figures clock-figures
@@ -767,7 +776,7 @@ test-eco-count: scripts/eco_count.py
 # REVISION B CHECKS
 # The project's own checks on revision B, in folders of their own: equivalence of the final netlist with the patched
 # RTL, the scan shift through every chain with the new registers in them, and the four-state check
-REVB_CHECKS := build/checks_revb
+REVB_CHECKS := $(CHECK_ROOT)/checks_revb
 REVB_RTL = $(sort $(wildcard $(REVB)/rtl/*.v))
 
 .PHONY: revb-equivalence revb-scan-shift revb-four-state revb-port-paths revb-own-checks revb-signoff
@@ -801,3 +810,41 @@ revb-signoff: revb-layout
 		> $(CI_DIR)/revb_signoff.log 2>&1; status=$$?; tail -40 $(CI_DIR)/revb_signoff.log; \
 		[ $$status = 0 ] && grep -qE '^SIGNOFF (PASS|OPEN)' $(CI_DIR)/revb_signoff.log
 	$(MAKE) --no-print-directory revb-own-checks
+
+# SPEED GRADE
+# Revision A's function at 150 MHz in the same outline and pins: the same scripts in a folder of their own, with the
+# grade's settings and constraints. Any target runs on the grade as grade-TARGET
+GRADE_FLOW := build/grade
+GRADE_PERIOD := 6.667
+GRADE_DESIGN := $(GRADE_FLOW)/design.json
+GRADE_SIGNOFF_OUT := build/signoff/saltation_150
+grade_make = $(MAKE) --no-print-directory FLOW=$(GRADE_FLOW) LEVEL_SETTINGS=flow/settings_150.tcl \
+	FUNC_SDC=constraints/func_150.sdc CHECK_ROOT=$(GRADE_FLOW)/checks $(1)
+
+.PHONY: grade-design grade-layout grade-own-checks grade-signoff
+
+grade-design: $(GRADE_DESIGN)
+
+$(GRADE_DESIGN): design.json scripts/grade_design.py
+	mkdir -p $(@D)
+	python3 scripts/grade_design.py --design design.json --period $(GRADE_PERIOD) --out $@
+
+grade-layout:
+	$(call grade_make,flow-signoff)
+
+# The checks of revision A's own-checks that judge a layout; the tests of the checks themselves run there
+grade-own-checks: grade-layout
+	$(call grade_make,four-state-layout scan-shift SCAN_LAYOUT=$(GRADE_FLOW)/final/saltation.odb)
+	python3 scripts/check_layout_targets.py --routed --def $(GRADE_FLOW)/final/saltation.def \
+		--settings flow/settings.tcl --settings flow/settings_150.tcl
+	cat $(GRADE_FLOW)/reports/final.clocks.txt
+	$(call grade_make,cell-classes clock-figures power-classes port-paths buffer-causes power-modes)
+
+grade-signoff: grade-layout $(GRADE_DESIGN)
+	@mkdir -p $(CI_DIR)
+	signoff run signoff/saltation_150.toml -j $(SIGNOFF_JOBS) --out $(GRADE_SIGNOFF_OUT) > $(CI_DIR)/grade_signoff.log 2>&1; \
+		status=$$?; tail -40 $(CI_DIR)/grade_signoff.log; [ $$status = 0 ] && grep -qE '^SIGNOFF (PASS|OPEN)' $(CI_DIR)/grade_signoff.log
+	$(MAKE) --no-print-directory grade-own-checks
+
+grade-%:
+	$(call grade_make,$*)

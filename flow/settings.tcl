@@ -98,6 +98,7 @@ set clock_max_skew 0.10
 set clock_sink_slew 0.20              ;# slow corner; the clock check allows 150 ps at the typical one
 set sram_clock_offset 0.65           ;# SRAM clock pins ahead of the register leaves at the tree, slow corner
 set sram_clock_tolerance 0.10
+set sram_clock_ahead_min 0.63         ;# ns at the slow corner, the clock figures' floor for every SRAM clock pin
 set sram_clock_aim 0.03              ;# delay is added to the SRAM tree while it is this much too early
 set register_delay_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}   ;# ahead of the register tree's top buffers, about 0.1 pF
 set sram_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2}
@@ -144,3 +145,10 @@ set corner_capacitance {slow 1.12 typical 1.00 fast 0.88}   ;# the rules are nom
 # VIEWS
 set corner_libraries {slow {slow_1p08V_125C slow_1p08V_125C} typical {typ_1p20V_25C typ_1p20V_25C}
     fast {fast_1p32V_m40C fast_1p32V_m55C}}   ;# cells, SRAMs
+
+# LEVEL
+# Each mode's constraints. A speed grade's own settings, named by LEVEL_SETTINGS, are read last and override
+set mode_sdc {func constraints/func.sdc shift constraints/shift.sdc}
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+    source $::env(LEVEL_SETTINGS)
+}

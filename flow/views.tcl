@@ -20,6 +20,17 @@ if {[dict exists $corner_libraries $view]} {
 read_db $flow_dir/final/saltation.odb
 set ::clock_tree_built 1
 
+# An SDC with the project's constraint files that it sources written in place, for a model SDC of its own
+proc sdc_text {path} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    while {[regexp -line {^source (constraints/\S+\.sdc)$} $text line inner]} {
+        set text [string map [list $line [sdc_text $inner]] $text]
+    }
+    return $text
+}
+
 switch $view {
     abstract {
         # ABSTRACT AND NETLIST
@@ -32,7 +43,7 @@ switch $view {
         # CONSTRAINTS OF THE MODE
         # The port budgets count from the mean clock arrival, so they are resolved on the slow corner's parasitics
         read_spef $views/saltation_slow.spef
-        read_sdc constraints/$view.sdc
+        read_sdc [dict get $mode_sdc $view]
         set_propagated_clock [all_clocks]
         write_sdc $views/saltation_$view.sdc
     }
@@ -44,12 +55,7 @@ switch $view {
         # a port
         file mkdir $flow_dir/models
         set model_sdc $flow_dir/models/func_$view.sdc
-        set channel [open constraints/common.sdc]
-        set common [read $channel]
-        close $channel
-        set channel [open constraints/func.sdc]
-        set text [string map [list "source constraints/common.sdc" $common] [read $channel]]
-        close $channel
+        set text [sdc_text [dict get $mode_sdc func]]
         regsub -all -line {^set_driving_cell .*$} $text "" text
         set channel [open $model_sdc w]
         puts -nonewline $channel $text

@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
 import argparse
+import re
 import sys
 
 # TARGETS
 CLK_SPREAD_NS = 0.30      # clk register spread at the slow corner, in each mode
-SRAM_AHEAD_NS = 0.63      # each SRAM clock pin ahead of the clk register mean at the slow corner, for the worst input hold
 JUDGED_CORNER = "slow"
 JUDGED_MODES = ("func", "shift")
 CORNER_ORDER = {"slow": 0, "typ": 1, "fast": 2}
@@ -35,6 +35,21 @@ def read_session(path):
     return session
 
 
+def sram_ahead(paths):
+    # The level's floor for each SRAM clock pin ahead of the clk register mean, from its settings (the last file wins)
+    value = None
+    for path in paths:
+        try:
+            text = open(path).read()
+        except OSError as error:
+            raise ValueError(f"cannot read {path}: {error.strerror}")
+        for match in re.finditer(r"^set sram_clock_ahead_min\s+([0-9.]+)", text, re.M):
+            value = float(match.group(1))
+    if value is None:
+        raise ValueError("no sram_clock_ahead_min in " + ", ".join(paths))
+    return value
+
+
 def summary(sinks):
     arrivals = [arrival for _, arrival, _ in sinks]
     levels = [level for _, _, level in sinks]
@@ -52,10 +67,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--layout", required=True, help="layout named in the table's title")
     parser.add_argument("--table", required=True)
+    parser.add_argument("--settings", action="append", required=True, help="flow settings; later files override earlier ones")
     parser.add_argument("sessions", nargs="+")
     arguments = parser.parse_args()
 
     try:
+        sram_floor = sram_ahead(arguments.settings)
         sessions = [read_session(path) for path in arguments.sessions]
     except ValueError as error:
         print(f"CLOCK FIGURES FAIL: {error}")
@@ -86,8 +103,8 @@ def main():
         if spread > CLK_SPREAD_NS:
             misses.append(f"{mode} {corner}: clk register spread {spread:.3f} ns, over {CLK_SPREAD_NS:.2f} ns")
         for (pin, arrival, _), offset in zip(sram, offsets):
-            if offset < SRAM_AHEAD_NS:
-                misses.append(f"{mode} {corner}: {pin} {offset:.3f} ns ahead of the clk register mean, under {SRAM_AHEAD_NS:.2f} ns")
+            if offset < sram_floor:
+                misses.append(f"{mode} {corner}: {pin} {offset:.3f} ns ahead of the clk register mean, under {sram_floor:.2f} ns")
     for mode in JUDGED_MODES:
         if mode not in judged:
             misses.append(f"{mode} {JUDGED_CORNER}: no figures")
@@ -106,7 +123,7 @@ def main():
     text += ["  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip() for row in rows]
     text.append("")
     text.append(f"Targets at the {JUDGED_CORNER} corner: clk spread at most {CLK_SPREAD_NS:.2f} ns, "
-                f"SRAM clock pins at least {SRAM_AHEAD_NS:.2f} ns ahead")
+                f"SRAM clock pins at least {sram_floor:.2f} ns ahead")
     text += [f"missed: {miss}" for miss in misses] or ["all met"]
     with open(arguments.table, "w") as channel:
         channel.write("\n".join(text) + "\n")

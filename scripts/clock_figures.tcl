@@ -20,7 +20,7 @@ foreach master $macro_masters {
 }
 read_db $::env(CLOCK_DB)
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc [dict get $mode_sdc $mode]
 set_propagated_clock [all_clocks]
 read_spef $parasitics
 

@@ -79,7 +79,7 @@ foreach master $macro_masters {
 }
 read_db $database
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc [dict get $mode_sdc func]
 set_propagated_clock [all_clocks]
 read_spef $parasitics
 

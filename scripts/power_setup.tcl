@@ -6,7 +6,7 @@ set activity_file $::env(POWER_ACTIVITY)
 set title $::env(POWER_NAME)
 set mode [expr {[info exists ::env(POWER_MODE)] ? $::env(POWER_MODE) : "func"}]
 set corner [expr {[info exists ::env(POWER_CORNER)] ? $::env(POWER_CORNER) : "typical"}]
-set sdc constraints/$mode.sdc
+set sdc [dict get $mode_sdc $mode]
 foreach path [list $layout $parasitics $netlist $activity_file $sdc] {
     if {![file readable $path]} {
         error "cannot read $path"

@@ -1,0 +1,8 @@
+# CONSTRAINTS
+set mode_sdc {func constraints/func_150.sdc shift constraints/shift_150.sdc}
+
+# CLOCK TREE
+# The SRAM read bounds the 6.667 ns cycle: 7.035 ns derated access + 0.30 uncertainty - 6.667 + 0.35 read register
+# setup + 0.10 derate on the two branches = 1.12 ns, and the tree's 0.10 ns tolerance on top
+set sram_clock_offset 1.25
+set sram_clock_ahead_min 1.15
