@@ -385,6 +385,10 @@ foreach group $groups {
 set block [ord::get_db_block]
 set buffer_names {}
 set removed_cells 0
+# An inverter group's anchor can be a cell of a later-removed group, so it is looked up again by name afterwards
+set inverter_anchors [lmap group $accepted {
+    expr {[dict get $group kind] eq "buffer" ? [continue] : [[dict get $group anchor] getName]}
+}]
 global_route -start_incremental
 foreach group $accepted {
     if {[dict get $group kind] eq "buffer"} {
@@ -411,12 +415,9 @@ foreach group $accepted {
 }
 # An inverter that stays but whose loads were all surplus inverters drives nothing now, and goes as well
 set idle_inverters 0
-foreach group $accepted {
-    if {[dict get $group kind] eq "buffer"} {
-        continue
-    }
-    set anchor [dict get $group anchor]
-    if {[$block findInst [$anchor getName]] eq "NULL"} {
+foreach name $inverter_anchors {
+    set anchor [$block findInst $name]
+    if {$anchor eq "NULL"} {
         continue
     }
     set output [[output_pin $anchor] getNet]
