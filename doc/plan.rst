@@ -700,6 +700,8 @@ Pins
 
 The SRAMs block Metal2 and Metal4, the only vertical signal layers, so a north pin above a macro reaches the bands below only through the corridor. In R34, with the pins spread over the edge, ``sig_data`` ran east along the interface band to the corridor, down and back west to the ingest registers below ``u_work``, 768 um of wire on average and 2,042 um at most, and 187 signal nets carried over twice their half-perimeter. Over the corridor, every stream's data goes straight down the corridor to the measurement channel, where its readers and writers stand.
 
+Since release 1.3 the pins no longer follow the macros and channels, because every speed grade must fit the chip's one footprint. Each signal pin is placed from ``flow/pin_table.txt``, which ``scripts/pin_table.py`` generates from release 1.2's revision A layout (R43) and which holds each pin's direction, layer, shape and placement as that layout has them. The floorplan stops where the netlist's ports and the table differ, or where the table breaks the north pin order or the west groups. The supply pins are not tabled, since they follow from the outline, the TopMetal1 stripes and the chip's strap pitch, which no grade changes. Release 1.2's revision A abstract from its routed layout is kept as ``flow/reference/saltation_release_1_2.lef`` (without the writer's comment line), and ``make abstract-check`` compares a level's abstract with it: outline, and every pin's direction, use, layers and rectangles, supply pins included. The obstructions and antenna figures describe the wiring inside the block and may differ between grades, so they are reported but not judged.
+
 Port registers
 ~~~~~~~~~~~~~~
 
