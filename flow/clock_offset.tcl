@@ -79,12 +79,47 @@ proc revision_b_leaves {reach {by registers}} {
 # Their hold is what detailed routing and extraction take back most: the worst final hold at R19 was wdata into a
 # bank, at +0.004 ns. Hold cells are delay cells: with the small buffers as well the repair added 1,122 cells, with
 # delay cells alone 619 (R30, R31). A bank's data hold time rises as the edge into it gets sharper
+#
+# The link inputs' registers are repaired to the constraints' hold alone, without the flow's margin: the port's delay
+# cell leaves them about 0.1 ns, and a second cell behind it breaks the port path's one-buffer rule (R45: 63 sig_data
+# bits, from a gated domain 0.04 ns later than in R43)
+proc link_input_clocks {} {
+    set clocks [dict create]
+    foreach port [[ord::get_db_block] getBTerms] {
+        if {[$port getIoType] ne "INPUT" || [$port getNet] eq "NULL"
+                || ![llength [lmap pattern $::delay_input_ports { expr {[string match $pattern [$port getName]] ? 1 : [continue]} }]]} {
+            continue
+        }
+        foreach buffer_input [[$port getNet] getITerms] {
+            foreach output [[$buffer_input getInst] getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                    continue
+                }
+                foreach sink [[$output getNet] getITerms] {
+                    set clock [[$sink getInst] findITerm CLK]
+                    if {[$sink isInputSignal] && $clock ne "NULL"} {
+                        dict set clocks [[$sink getInst] getName] [sta::db_to_sta_pin $clock]
+                    }
+                }
+            }
+        }
+    }
+    return [dict values $clocks]
+}
+
 proc repair_hold {} {
     set bank_clocks [get_pins -hierarchical */u_macro/A_CLK]
+    set link_clocks [link_input_clocks]
     set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::sram_hold_margin - $::hold_margin}] $bank_clocks
+    if {[llength $link_clocks]} {
+        set_clock_uncertainty -hold [expr {$::hold_uncertainty - $::hold_margin}] $link_clocks
+    }
     set_dont_use $::hold_dont_use
     repair_timing -hold -hold_margin $::hold_margin
     unset_dont_use $::hold_dont_use
     set_dont_use $::dont_use_cells
     unset_clock_uncertainty -hold $bank_clocks
+    if {[llength $link_clocks]} {
+        unset_clock_uncertainty -hold $link_clocks
+    }
 }

@@ -372,8 +372,12 @@ foreach group $groups {
         net_state $output
         dict set state $output lost [expr {$lost + $group_delay}]
     }
-    if {$driver ni $touched} {
-        lappend touched $driver
+    # By name, since the driver can be a cell of another group that goes
+    if {[string match *dbITerm* $driver]} {
+        set key [list [[$driver getInst] getName] [[$driver getMTerm] getName]]
+        if {$key ni $touched} {
+            lappend touched $key
+        }
     }
     lappend accepted $group
 }
@@ -509,7 +513,14 @@ proc new_violators {} {
 }
 
 proc sizing_drivers {} {
-    set drivers $::touched
+    set drivers {}
+    foreach key $::touched {
+        lassign $key name pin
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst ne "NULL"} {
+            lappend drivers [$inst findITerm $pin]
+        }
+    }
     foreach violator [new_violators] {
         set pin [get_pins -quiet [lindex $violator 1]]
         if {[llength $pin] != 1} {
