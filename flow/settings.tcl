@@ -110,6 +110,7 @@ set tree_fanout 8                    ;# scan_en and reset trees
 set fanout_tree_cells {sg13g2_buf_4 sg13g2_buf_16}  ;# leaves, then the levels above, whose nets span the die
 
 # TIMING REPAIR
+set repair_max_transition 0.90      ;# ns, the repairs' aim on every net, under the constraints' 1.0 ns
 set tree_setup_margin 0.30           ;# global routing reads setup worse than the placement estimate
 set hold_margin 0.05                 ;# register inputs
 set sram_hold_margin 0.05            ;# SRAM inputs; at 0.10 (R23) 583 data inputs took hold cells
