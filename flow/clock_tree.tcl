@@ -447,8 +447,11 @@ proc split_clock_net {net limit} {
     return [expr {1 + [split_clock_net $parent $::clock_leaf_fanout]}]
 }
 
-# The leaves are chosen a margin further out than revision B needs, since later repairs move registers a little
-set revision_b_leaves [revision_b_leaves [expr {$revision_b_reach + $revision_b_margin}]]
+# The leaves are chosen a margin further out than revision B needs, since later repairs move registers a little.
+# They are taken by their buffers as well, since revision B picks a leaf by where its buffer stands: at R43 a leaf
+# buffer stood at the mux, midway between seven registers 400 um off on either side, and kept one free slot, not two
+set slot_reach [expr {$revision_b_reach + $revision_b_margin}]
+set revision_b_leaves [dict merge [revision_b_leaves $slot_reach] [revision_b_leaves $slot_reach buffers]]
 set split_count 0
 set split_buffers 0
 foreach leaf [dict values $revision_b_leaves] {
@@ -526,15 +529,16 @@ while {$offset - $sram_clock_offset > $sram_clock_aim} {
 }
 
 # REGISTER TREE DELAY
-# The SRAM tree's four levels take 0.93 to 1.03 ns. Where the register tree comes out faster than that allows, a
-# balance cell goes ahead of the register tree's top buffers, the one that brings the offset nearest
+# The SRAM tree's four levels take 0.93 to 1.03 ns. Where the register tree comes out faster than that allows, delay
+# cells go ahead of the register tree's top buffers. They are named apart from the balance cells, which the global
+# route stage takes out and balances anew: the grade's six went there, and its offset fell from 1.35 to 0.88 ns
 proc add_register_delay {cell} {
     set tops [lmap iterm [$::clock_net getITerms] {
         expr {[$iterm isInputSignal] && ![string match sram_clock_* [[$iterm getInst] getName]] ?
             [get_pins [[$iterm getInst] getName]/A] : [continue]}
     }]
     set buffer [insert_buffer -buffer_cell $cell -load_pins $tops \
-        -buffer_name clk_balance_[incr ::balance_cells] -net_name clk_balance_net_$::balance_cells]
+        -buffer_name clk_offset_[incr ::offset_cells] -net_name clk_offset_net_$::offset_cells]
     detailed_placement
     estimate_parasitics -placement
     return $buffer

@@ -218,7 +218,7 @@ foreach inst [$block getInsts] {
     if {![regexp {^sg13g2_(buf|inv|dlygate)_} $master] || [dict exists $roles $inst]} {
         continue
     }
-    if {![regexp {^(_\d+_|remap\d+|clkbuf_.*|clock_split_\d+|sram_clock_.*|clk_tree_.*|clk_balance_\d+|reset_tree_.*|scan_en_tree_.*)$} $leaf]} {
+    if {![regexp {^(_\d+_|remap\d+|clkbuf_.*|clock_split_\d+|sram_clock_.*|clk_tree_.*|clk_balance_\d+|clk_offset_\d+|reset_tree_.*|scan_en_tree_.*)$} $leaf]} {
         lappend unknown "[plain [$inst getName]] ($master)"
     }
 }
@@ -356,7 +356,7 @@ foreach tree $trees {
     set corridor [crosses_corridor $points]
     set slack [worst_slack $rest]
     set worst_tree_slack [expr {min($worst_tree_slack, $slack)}]
-    if {[string match *dbITerm* $driver] && [regexp {^(clkbuf_|clock_split_|sram_clock_|clk_tree_|clk_balance_|reset_tree_|scan_en_tree_)} \
+    if {[string match *dbITerm* $driver] && [regexp {^(clkbuf_|clock_split_|sram_clock_|clk_tree_|clk_balance_|clk_offset_|reset_tree_|scan_en_tree_)} \
             [plain [[$driver getInst] getName]]]} {
         incr tree_roots
     }

@@ -8,6 +8,7 @@ set families {
     {^sram_clock_(root|delay_\d+)$}         {clock tree}
     {^clk_tree_(\d+_\d+|root)$}             {clock tree}
     {^clk_balance_\d+$}                     {clock tree}
+    {^clk_offset_\d+$}                      {clock tree}
     {^u_cell_copy_\d+$}                     {clock tree}
     {^reset_tree_\d+_(\d+_\d+|top)$}        {reset trees}
     {^scan_en_tree_(\d+_\d+|top)$}          {scan_en tree}
