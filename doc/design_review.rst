@@ -92,3 +92,28 @@ The plan was reviewed from the requirements and the plan alone, by working concr
      - serious
      - Integration rule in the specification: ``rst_n`` also resets both strain-side receivers. The block starts each stream at beat 0 after the reset.
      - ``test=core_reset``, the next stream starts at beat 0
+   * - R13
+     - The pin script derived the 175 north pins from the ``u_work`` and ``u_map0`` edges and the halo, and the 112 west pins from the channel heights, so a macro or channel change for the speed grade would move every pin. Release 1.2's abstract, the reference for the same footprint, was rebuilt by no command.
+     - serious
+     - Pins are placed from a committed table of release 1.2's positions, written by its generator. Release 1.2's abstract is committed as the reference, and every level's abstract is compared with it.
+     - ``make abstract-check`` on each level's abstract, and ``make test-abstract-check``, which fails on a pin moved by 0.48 um, a changed outline and a missing pin
+   * - R14
+     - Retiming in the shared RTL would add registers, ties, leaf and hold cells to revision A, whose cap of 38,000 placed cells had 89 to spare at R43, and would change the base of revision B's patch.
+     - serious
+     - Retiming cells form a class of their own beside the transition-limit buffers, and revision B's patch is regenerated on any changed RTL and its change count measured again. The grade closed without retiming, since synthesis and repair at the grade's period met the logic paths.
+     - cell classes of each level (``make cell-classes``); revision B's change count (``make eco-count``)
+   * - R15
+     - The grade's workload ran at the testbench's default 8.695 ns unless told otherwise, so sign-off's power item and the drop would come from 115 MHz activity or fail on the period.
+     - serious
+     - The grade has its own design file, written by ``make grade-design``, with ``clk`` at 6.667 ns and every bench run at that period.
+     - sign-off's bench and power items of ``saltation_150``
+   * - R16
+     - The offset figure left out the read register's setup (0.32 to 0.35 ns), the 5% derate on both clock branches and the tree's 0.1 ns tolerance. With the Liberty's 7.035 ns derated access the SRAM clock must lead by about 1.15 ns, so R43's 0.844 ns fails the read by up to 0.3 ns, and the clock-figures check held a fixed 0.63 ns.
+     - serious
+     - The grade's tree aims at 1.25 ns and its routed layout must keep 1.15 ns. The clock-figures check reads its floor from each level's settings.
+     - sign-off setup on the SRAM read class (``make path-classes``) and the clock figures of the grade
+   * - R17
+     - The constraints bounded the ``hclk`` to ``clk`` crossing and the ``rst_n`` path at a fixed 8.0 ns with reasons that say within one core clock period. At 6.667 ns the reasons were false and nothing checked them.
+     - serious
+     - The bounds into the ``clk`` domain are the level's ``clk`` period less 0.70 ns (7.995 ns at 115 MHz, 5.967 ns at 150 MHz).
+     - sign-off's sdc and constrained checks on the grade's constraints; the bounds are stated in the plan
