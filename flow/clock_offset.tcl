@@ -80,46 +80,47 @@ proc revision_b_leaves {reach {by registers}} {
 # bank, at +0.004 ns. Hold cells are delay cells: with the small buffers as well the repair added 1,122 cells, with
 # delay cells alone 619 (R30, R31). A bank's data hold time rises as the edge into it gets sharper
 #
-# The link inputs' registers are repaired to the constraints' hold alone, without the flow's margin: the port's delay
-# cell leaves them about 0.1 ns, and a second cell behind it breaks the port path's one-buffer rule (R45: 63 sig_data
-# bits, from a gated domain 0.04 ns later than in R43)
-proc link_input_clocks {} {
-    set clocks [dict create]
+# Port paths are repaired to the constraints' hold alone, without the flow's margin, and then held while the rest
+# gets the margin: the port's buffer leaves them about 0.1 ns, and a second cell behind it breaks the port path's
+# one-buffer rule (R45: 63 sig_data inputs; R47: 26 map_data outputs, each from a domain a few tens of ps off the
+# mean that the port budgets count from)
+proc port_path_nets {} {
+    set nets {}
     foreach port [[ord::get_db_block] getBTerms] {
-        if {[$port getIoType] ne "INPUT" || [$port getNet] eq "NULL"
-                || ![llength [lmap pattern $::delay_input_ports { expr {[string match $pattern [$port getName]] ? 1 : [continue]} }]]} {
+        set net [$port getNet]
+        if {$net eq "NULL" || [$port getSigType] ne "SIGNAL" || [$net getSigType] ne "SIGNAL"} {
             continue
         }
-        foreach buffer_input [[$port getNet] getITerms] {
-            foreach output [[$buffer_input getInst] getITerms] {
-                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
-                    continue
-                }
-                foreach sink [[$output getNet] getITerms] {
-                    set clock [[$sink getInst] findITerm CLK]
-                    if {[$sink isInputSignal] && $clock ne "NULL"} {
-                        dict set clocks [[$sink getInst] getName] [sta::db_to_sta_pin $clock]
-                    }
+        lappend nets $net
+        foreach pin [$net getITerms] {
+            foreach other [[$pin getInst] getITerms] {
+                if {$other ne $pin && [[$other getMTerm] getSigType] eq "SIGNAL" && [$other getNet] ne "NULL"
+                        && [$other getIoType] ne [$pin getIoType]} {
+                    lappend nets [$other getNet]
                 }
             }
         }
     }
-    return [dict values $clocks]
+    return [lsort -unique $nets]
 }
 
 proc repair_hold {} {
     set bank_clocks [get_pins -hierarchical */u_macro/A_CLK]
-    set link_clocks [link_input_clocks]
     set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::sram_hold_margin - $::hold_margin}] $bank_clocks
-    if {[llength $link_clocks]} {
-        set_clock_uncertainty -hold [expr {$::hold_uncertainty - $::hold_margin}] $link_clocks
-    }
     set_dont_use $::hold_dont_use
+    repair_timing -hold -hold_margin 0.0
+    set held {}
+    foreach net [port_path_nets] {
+        if {![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
     repair_timing -hold -hold_margin $::hold_margin
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
     unset_dont_use $::hold_dont_use
     set_dont_use $::dont_use_cells
     unset_clock_uncertainty -hold $bank_clocks
-    if {[llength $link_clocks]} {
-        unset_clock_uncertainty -hold $link_clocks
-    }
 }
