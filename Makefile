@@ -534,6 +534,23 @@ $(FLOW)/reports/final.summary.txt: $(FLOW)/final/saltation.odb flow/final_report
 	$(call layout,flow/final_reports.tcl,$(FLOW)/logs/final_reports.log)
 	cat $(FLOW)/reports/final.clocks.txt $@
 
+# REVISION B LEAF SLOTS
+# A revision B leaf taken one load over the revision B fanout must fail the final reports, which then write no summary
+LEAF_CASES := $(CHECK_ROOT)/leaf_cases
+
+.PHONY: test-leaf-slots
+
+test-leaf-slots: $(FLOW)/reports/final.summary.txt
+	rm -rf $(LEAF_CASES)
+	mkdir -p $(LEAF_CASES)/crowded/final
+	LEAF_DB=$(FLOW)/final/saltation.odb CROWDED_DB=$(LEAF_CASES)/crowded/final/saltation.odb \
+		$(call layout,tests/cases/clock_leaves/crowded_leaf.tcl,$(LEAF_CASES)/crowded_db.log)
+	! ( FLOW_DIR=$(LEAF_CASES)/crowded $(call layout,flow/final_reports.tcl,$(LEAF_CASES)/crowded.log) )
+	grep -q "revision B leaves over [0-9]* loads: $$(sed -n 's/^CROWDED //p' $(LEAF_CASES)/crowded_db.log) ([0-9]* loads)" \
+		$(LEAF_CASES)/crowded.log
+	test ! -e $(LEAF_CASES)/crowded/reports/final.summary.txt
+	@echo "the final reports fail on a revision B leaf over the revision B fanout, as they must"
+
 # PICTURES
 $(FLOW)/reports/route.png: $(FLOW)/final/saltation.odb flow/route_pictures.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/route_pictures.tcl > $(FLOW)/logs/route_picture.log 2>&1
@@ -639,6 +656,7 @@ own-checks: flow-signoff
 	python3 scripts/check_layout_targets.py --routed --def $(FLOW)/final/saltation.def $(SETTINGS_ARGS)
 	$(MAKE) --no-print-directory test-check-views
 	cat $(FLOW)/reports/final.clocks.txt
+	$(MAKE) --no-print-directory test-leaf-slots
 	$(MAKE) --no-print-directory test-cell-classes cell-classes test-clock-figures clock-figures
 	$(MAKE) --no-print-directory test-power-classes power-classes
 	$(MAKE) --no-print-directory test-port-paths port-paths PORT_BASE_PASSES=1

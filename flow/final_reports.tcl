@@ -10,6 +10,28 @@ set ::clock_tree_built 1
 source flow/timing.tcl
 set_propagated_clock [all_clocks]
 source flow/clock_offset.tcl
+
+# REVISION B LEAF SLOTS
+# The revision B flop joins a leaf whose buffer stands near the raw read mux. Registers that repairs moved near it
+# after the tree was built can sit on other leaves, which are not counted. Revision B's own layout, the folder that
+# holds its patch, may fill those leaves up to the Liberty limit
+set slot_limit [expr {[file exists $flow_dir/patch.tcl] ? $clock_leaf_fanout : $revision_b_fanout}]
+set leaves [revision_b_leaves $revision_b_reach buffers]
+set crowded {}
+dict for {name net} $leaves {
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    if {$loads > $slot_limit} {
+        lappend crowded "$name ($loads loads)"
+    }
+}
+set slots_line "[dict size $leaves] revision B leaves, [llength $crowded] of them over $slot_limit loads"
+puts "CLOCK $slots_line"
+
+# The stage fails before it extracts or writes a report, so that make runs it again
+if {[llength $crowded]} {
+    error "revision B leaves over $slot_limit loads: [join $crowded {, }]"
+}
+
 read_extracted_parasitics final
 set block [ord::get_db_block]
 
@@ -37,18 +59,6 @@ foreach {pin value} [lindex [sram_clock_offsets slow] 1] {
 close $channel
 report_clock_skew -scenes slow > $reports/final.skew.rpt
 report_clock_skew -hold -scenes fast >> $reports/final.skew.rpt
-
-# REVISION B LEAF SLOTS
-# The revision B flop joins a leaf whose buffer stands near the raw read mux. Registers that repairs moved near it
-# after the tree was built can sit on other leaves, which are not counted
-set leaves [revision_b_leaves $revision_b_reach buffers]
-set short_leaves 0
-dict for {name net} $leaves {
-    if {[llength [$net getITerms]] - 1 > $revision_b_fanout} {
-        incr short_leaves
-    }
-}
-set slots_line "[dict size $leaves] revision B leaves, $short_leaves of them over $revision_b_fanout loads"
 
 set clock_line [format "SRAM offset %.3f ns slow, %.3f ns fast" \
     [tcl::mathop::/ [tcl::mathop::+ {*}[dict values [lindex [sram_clock_offsets slow] 1]]] 9.0] \
