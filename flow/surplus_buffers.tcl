@@ -553,13 +553,34 @@ for {set round 0} {$round < $sizing_rounds && [llength [set over [over_margin [s
 set over [over_margin [sizing_drivers]]
 
 # REPAIR
-# At the limits, and only where sizing left a driver over a limit. Run without need, it buffered again most nets that
-# a removal took to seven or eight loads over more than about 100 um, which no limit asks for (231 buffers on R34,
-# 200 on R43)
+# At the limits, and only on the nets where sizing left a driver over a limit or the removal added a violation. Run
+# without need, it buffered again most nets that a removal took to seven or eight loads over more than about 100 um,
+# which no limit asks for (231 buffers on R34, 200 on R43)
+# Every other net is held meanwhile: a free repair buffered about 600 nets that no limit asked for (R49)
 set cells_before_repair [dict get [figures] cells]
-if {[llength $over] || [llength [new_violators]]} {
+set repair_nets {}
+foreach driver $over {
+    dict set repair_nets [[$driver getNet] getName] 1
+}
+foreach violator [new_violators] {
+    set pin [get_pins -quiet [lindex $violator 1]]
+    if {[llength $pin] == 1} {
+        dict set repair_nets [[[sta::sta_to_db_pin $pin] getNet] getName] 1
+    }
+}
+if {[dict size $repair_nets]} {
+    set held_nets {}
+    foreach net [$block getNets] {
+        if {![dict exists $repair_nets [$net getName]] && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held_nets $net
+        }
+    }
     global_route -start_incremental
     repair_design
+    foreach net $held_nets {
+        $net setDoNotTouch 0
+    }
     detailed_placement
     global_route -end_incremental
     estimate_parasitics -global_routing
