@@ -622,6 +622,8 @@ if {[llength $added]} {
     error "the removal adds limit violations: [join $added {, }]"
 }
 if {[dict get $after setup] < min([dict get $before setup], $route_setup_margin)} {
+    report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} -digits 3 \
+        > $reports/surplus_buffers.setup_fall.rpt
     error "setup falls from [dict get $before setup] to [dict get $after setup] ns"
 }
 if {[dict get $after hold_shortfall] > [dict get $before hold_shortfall] + $surplus_hold_growth} {
