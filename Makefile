@@ -202,7 +202,7 @@ MODES_DB := $(POWER_LAYOUT)/final/saltation.odb
 MODES_DEF := $(POWER_LAYOUT)/final/saltation.def
 MODES_CHAINS := $(POWER_LAYOUT)/scan_chains.txt
 MODES_SPEF := $(POWER_LAYOUT)/parasitics/final
-MODES_LIMITS := signoff/saltation.limits.toml
+MODES_LIMITS ?= signoff/saltation.limits.toml
 MODES_SHIFT := $(MODES_DIR)/shift_activity.tcl
 MODES_CASES := $(MODES_DIR)/cases
 # $(call power_mode,MODE,CORNER,ACTIVITY,EXTRACTION,OUT): the class table of one mode and corner
@@ -443,19 +443,21 @@ test-port-paths:
 # EARLY SIGN-OFF
 # Constraints and taps on the placed layout. The best verdict of such a run is SIGNOFF PARTIAL
 CI_DIR := $(CHECK_ROOT)/ci
-signoff_run = signoff run signoff/saltation.toml $(1) > $(2) 2>&1; status=$$?; cat $(2); \
+SIGNOFF_TOML ?= signoff/saltation.toml
+EARLY_OUT ?= build/signoff/ci_early
+signoff_run = signoff run $(SIGNOFF_TOML) $(1) > $(2) 2>&1; status=$$?; cat $(2); \
 	[ $$status = 0 ] && ! grep -q '^SIGNOFF FAIL' $(2)
 
 .PHONY: early ci
 
 early: $(FLOW)/place_detail.odb
 	@mkdir -p $(CI_DIR)
-	@$(call signoff_run,--early $(FLOW)/place_detail.def --out build/signoff/ci_early,$(CI_DIR)/early.log)
+	@$(call signoff_run,--early $(FLOW)/place_detail.def --out $(EARLY_OUT),$(CI_DIR)/early.log)
 
 # CONTINUOUS INTEGRATION
 # Every step runs, also after one has failed, and the last line counts them
 CI_FUNCTION := --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
-CI_STEPS := function ci-flow equivalence early four-state scan-shift test-eco-count
+CI_STEPS := function ci-flow equivalence early four-state scan-shift test-eco-count grade-ci
 
 ci:
 	@mkdir -p $(CI_DIR); passed=0; failed=0; \
@@ -638,18 +640,23 @@ test-check-views: views-a
 # SIGN-OFF
 # The whole level from a clean checkout: the layout, the sign-off command, and the project's own checks of what the
 # command does not judge. The command's verdict must be SIGNOFF PASS or SIGNOFF OPEN (every miss listed as pending)
-SIGNOFF_JOBS ?= 10
+SIGNOFF_JOBS ?= 5
 SIGNOFF_OUT := build/signoff/saltation
 
 .PHONY: signoff own-checks
 
-signoff: flow-signoff
+# Revision A's layout comes first, since revision B's ECO starts from it; the three levels then sign off side by side
+.PHONY: signoff-a
+
+signoff:
+	$(MAKE) --no-print-directory flow-signoff
+	$(MAKE) --no-print-directory -j 3 signoff-a revb-signoff grade-signoff
+
+signoff-a: flow-signoff
 	@mkdir -p $(CI_DIR)
 	signoff run signoff/saltation.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > $(CI_DIR)/signoff.log 2>&1; status=$$?; \
 		tail -40 $(CI_DIR)/signoff.log; [ $$status = 0 ] && grep -qE '^SIGNOFF (PASS|OPEN)' $(CI_DIR)/signoff.log
 	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory revb-signoff
-	$(MAKE) --no-print-directory grade-signoff
 
 own-checks: flow-signoff
 	$(MAKE) --no-print-directory four-state-layout scan-shift SCAN_LAYOUT=$(FLOW)/final/saltation.odb
@@ -662,6 +669,7 @@ own-checks: flow-signoff
 	$(MAKE) --no-print-directory test-port-paths port-paths PORT_BASE_PASSES=1
 	$(MAKE) --no-print-directory test-buffer-causes buffer-causes test-surplus-buffers
 	$(MAKE) --no-print-directory test-power-modes power-modes
+	$(MAKE) --no-print-directory test-abstract-check abstract-check
 
 # REVISION B
 # The edge-clamp patches are applied to a copy of the RTL and the testbench, and a design file names the copy.
@@ -815,7 +823,16 @@ revb-four-state: $(ECO)/final/saltation.odb $(ECO_NETLIST) $(REVB)/design.json
 revb-port-paths: $(ECO)/final/saltation.odb
 	$(MAKE) --no-print-directory port-paths PORT_LAYOUT=$(ECO) PORT_DIR=build/port_paths_revb
 
-revb-own-checks: eco-count revb-equivalence revb-scan-shift revb-four-state revb-port-paths
+# Power by mode and the drop, with the activity of revision B's sign-off run
+revb-power-modes: $(ECO)/final/saltation.odb
+	$(MAKE) --no-print-directory power-modes POWER_LAYOUT=$(ECO) CHECK_ROOT=$(CHECK_ROOT)/revb \
+		POWER_ACTIVITY=$(REVB_SIGNOFF_OUT)/activity/activity.tcl MODES_LIMITS=signoff/saltation_revb.limits.toml
+
+revb-abstract-check: views-b
+	$(MAKE) --no-print-directory abstract-check ABSTRACT_LEF=$(REVB_FLOW)/views/saltation.lef
+
+revb-own-checks: eco-count revb-equivalence revb-scan-shift revb-four-state revb-port-paths revb-power-modes \
+	revb-abstract-check
 
 # The sign-off command on revision B's level, then the project's own checks. As for revision A, the verdict must be
 # SIGNOFF PASS or SIGNOFF OPEN
@@ -837,15 +854,21 @@ GRADE_PERIOD := 6.667
 GRADE_DESIGN := $(GRADE_FLOW)/design.json
 GRADE_SIGNOFF_OUT := build/signoff/saltation_150
 grade_make = $(MAKE) --no-print-directory FLOW=$(GRADE_FLOW) LEVEL_SETTINGS=flow/settings_150.tcl \
-	FUNC_SDC=constraints/func_150.sdc CHECK_ROOT=$(GRADE_FLOW)/checks $(1)
+	FUNC_SDC=constraints/func_150.sdc CHECK_ROOT=$(GRADE_FLOW)/checks SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT) \
+	MODES_LIMITS=signoff/saltation_150.limits.toml SIGNOFF_TOML=signoff/saltation_150.toml \
+	EARLY_OUT=build/signoff/ci_early_150 $(1)
 
-.PHONY: grade-design grade-layout grade-own-checks grade-signoff
+.PHONY: grade-design grade-ci grade-layout grade-own-checks grade-signoff
 
 grade-design: $(GRADE_DESIGN)
 
 $(GRADE_DESIGN): design.json scripts/grade_design.py
 	mkdir -p $(@D)
 	python3 scripts/grade_design.py --design design.json --period $(GRADE_PERIOD) --out $@
+
+# The grade's synthesis through placement with its targets, and sign-off's early check, as CI runs them
+grade-ci: $(GRADE_DESIGN)
+	$(call grade_make,ci-flow early)
 
 grade-layout:
 	$(call grade_make,flow-signoff)
@@ -856,7 +879,7 @@ grade-own-checks: grade-layout
 	python3 scripts/check_layout_targets.py --routed --def $(GRADE_FLOW)/final/saltation.def \
 		--settings flow/settings.tcl --settings flow/settings_150.tcl
 	cat $(GRADE_FLOW)/reports/final.clocks.txt
-	$(call grade_make,cell-classes clock-figures power-classes port-paths buffer-causes power-modes)
+	$(call grade_make,cell-classes clock-figures power-classes port-paths buffer-causes power-modes abstract-check)
 
 grade-signoff: grade-layout $(GRADE_DESIGN)
 	@mkdir -p $(CI_DIR)
