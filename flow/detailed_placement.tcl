@@ -54,6 +54,22 @@ puts "PLACEMENT $moved_drivers bank input drivers moved to their pins' side"
 
 # DETAILED PLACEMENT
 detailed_placement
+
+# AHB PORT BUFFERS
+# Fixed once legalized, since setup repair after the clock tree moves cells off the supply rails that sag most. It took
+# three ahb_hwdata buffers 8 to 20 um up the west strip, and their port paths over the 150 um limit
+set fixed_buffers 0
+foreach inst [$block getInsts] {
+    if {![regexp {^(input|output)\d+$} [$inst getName] -> kind]} {
+        continue
+    }
+    set port [lindex [[[$inst findITerm [expr {$kind eq "input" ? "A" : "X"}]] getNet] getBTerms] 0]
+    if {[string match $west_register_ports [$port getName]]} {
+        $inst setPlacementStatus FIRM
+        incr fixed_buffers
+    }
+}
+puts "PLACEMENT $fixed_buffers AHB port buffers fixed"
 check_placement
 
 write_db $flow_dir/place_detail.odb
