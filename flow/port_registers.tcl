@@ -177,11 +177,13 @@ foreach bterm [$block getBTerms] {
 dict for {register pin_y} $output_registers {
     dict set anchors $register [list [list $pin_y 1.0]]
 }
+set synchronizers {}
 dict for {pin patterns} $port_synchronizers {
     set pin_y [lindex [pin_center [$block findBTerm $pin]] 1]
     foreach pattern $patterns {
         foreach register [lsort [lmap inst [$block getInsts] { expr {[string match $pattern [string map {\\ {}} [$inst getName]]] ? $inst : [continue]} }]] {
             dict lappend anchors $register [list $pin_y 1.0]
+            dict set synchronizers $register 1
         }
     }
 }
@@ -225,4 +227,146 @@ foreach pair [lsort -real -decreasing -index 1 $west_order] {
     fix_register $register [lindex $best 0] $west_start
     incr west_fixed
 }
-puts "FLOORPLAN $north_fixed link registers fixed below their north pins, $west_fixed AHB registers and reset synchronizers beside the west pins"
+
+# CROSSING REGISTERS AT THE BANKS
+# A register that takes its word from a fixed AHB register and feeds only the banks' write-data registers stands at
+# the mean x of their write pins, in the corridor halfway up the macro row between them and the AHB register. The box
+# of each of its nets then holds rows on one side of the macro row only, so neither the placer nor the repairs can put
+# a cell of it on the far side. The AHB register stays at the pins, since its output also feeds its own hold
+# multiplexer beside the bus pin. Left to the placer, the reference write data stood at the west end of the reference
+# channel or in the center band, and their nets went through the corridor and back, up to 2.6 mm each
+
+# Registers and macro pins that an instance's outputs reach through logic
+proc bank_pins {inst} {
+    set pending [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]} }]
+    set seen {}
+    set registers {}
+    set pins {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            if {[[$load getMaster] isBlock]} {
+                lappend pins $iterm
+                continue
+            }
+            if {[dict exists $seen $load]} {
+                continue
+            }
+            dict set seen $load 1
+            if {[is_register $load]} {
+                lappend registers $load
+                continue
+            }
+            foreach output [$load getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    return [list $registers $pins]
+}
+
+# The reset synchronizers reach every register through its reset pin, so only the bus registers count as sources
+set sources {}
+dict for {register weights} $anchors {
+    if {[dict exists $synchronizers $register]} {
+        continue
+    }
+    foreach receiver [lindex [bank_pins $register] 0] {
+        if {![dict exists $anchors $receiver] && [$receiver getPlacementStatus] ne "FIRM"} {
+            dict lappend sources $receiver [expr {[[$register getBBox] yMin] + [[$register getMaster] getHeight] / 2}]
+        }
+    }
+}
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set halo [expr {int(round($macro_halo * $dbu))}]
+        lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] \
+            [expr {[$box yMax] + $halo}] [$box yMin] [$box yMax]]
+    }
+}
+set bank_targets {}
+dict for {receiver source_y} $sources {
+    set write_pins {}
+    foreach load [lsearch -all -inline -not -exact [lindex [bank_pins $receiver] 0] $receiver] {
+        lassign [bank_pins $load] further pins
+        set writes [lmap pin $pins { expr {[string match $bank_write_pins [[$pin getMTerm] getName]] ? $pin : [continue]} }]
+        if {[llength $further] || ![llength $pins] || [llength $writes] < [llength $pins]} {
+            set write_pins {}
+            break
+        }
+        lappend write_pins {*}$writes
+    }
+    if {![llength $write_pins]} {
+        continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach pin $write_pins {
+        set box [$pin getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $write_pins]}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $write_pins]}]
+    }
+    set source_y [expr {([join $source_y +]) / double([llength $source_y])}]
+    set nearest ""
+    foreach macro $macro_boxes {
+        lassign $macro macro_left macro_bottom macro_right macro_top low high
+        if {$low > min($y, $source_y) && $high < max($y, $source_y) &&
+                ($nearest eq "" || abs(($low + $high) / 2.0 - $y) < abs($nearest - $y))} {
+            set nearest [expr {($low + $high) / 2.0}]
+        }
+    }
+    if {$nearest ne ""} {
+        set y $nearest
+    }
+    dict set bank_targets $receiver [list $x $y]
+}
+
+# The banks' read registers are fixed already
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        dict lappend row_used [expr {([$box yMin] - $core_ly_dbu) / $row_dbu}] [list [$box xMin] [$box xMax]]
+    }
+}
+set bank_fixed 0
+foreach pair [lsort -real -index 1 [lmap {register target} $bank_targets { list $register [lindex $target 0] }]] {
+    lassign $pair register
+    lassign [dict get $bank_targets $register] x y
+    set width [expr {[[$register getMaster] getWidth] + int(round($port_register_spare * $dbu))}]
+    set x [expr {int($x - $width / 2)}]
+    set home [expr {int(($y - $core_ly_dbu) / $row_dbu)}]
+    set best ""
+    for {set row [expr {$home - $port_register_rows}]} {$row <= $home + $port_register_rows} {incr row} {
+        set spot [row_spot $row $x $width]
+        if {$spot eq ""} {
+            continue
+        }
+        lassign $spot left bottom
+        set clear 1
+        foreach macro $macro_boxes {
+            lassign $macro macro_left macro_bottom macro_right macro_top
+            if {$left < $macro_right && $left + $width > $macro_left && $bottom < $macro_top && $bottom + $row_dbu > $macro_bottom} {
+                set clear 0
+            }
+        }
+        set cost [expr {abs($left - $x) + abs($row - $home) * $row_dbu}]
+        if {$clear && ($best eq "" || $cost < [lindex $best 1])} {
+            set best [list $row $cost]
+        }
+    }
+    if {$best eq "" || [lindex $best 1] > $port_register_reach * $dbu} {
+        error "no room for [$register getName] within $port_register_reach um of its place in the corridor"
+    }
+    fix_register $register [lindex $best 0] $x
+    incr bank_fixed
+}
+
+puts "FLOORPLAN $north_fixed link registers fixed below their north pins, $west_fixed AHB registers and reset synchronizers beside the west pins, $bank_fixed crossing registers in the corridor to their banks"

@@ -39,6 +39,7 @@ set port_buffer_rows 3               ;# rows under the north pins kept for the p
 set port_buffer_strip 5.76          ;# um at the west edge kept for the port buffers
 set port_register_reach 60.0         ;# um from the west edge, for the AHB registers
 set port_register_spare 0.96         ;# um beside each fixed register, for repair to size it up in place
+set bank_write_pins A_DIN*           ;# macro pins whose write registers' AHB-side drivers stand in the corridor
 set west_register_ports {ahb_*}
 set port_wire_limit 100.0            ;# um of wire from a port pin to its first register, port buffer included
 set port_wire_limits {ahb_* 150.0}   ;# the AHB registers fill a strip 60 um wide, a data bit's up to eight rows from its pin
