@@ -572,6 +572,57 @@ Every port is registered inside the block, so the budgets below leave each port 
 
 The reverse handshakes are budgeted like the other signals of their direction, because the neighbors sample them at the same edge. The minimum input and output delays are zero. Every input is driven by an ``sg13g2_buf_4`` and every output drives 10 fF, and the constraints use these figures. ``scan_en`` and ``test_mode`` are static in the functional mode.
 
+Transition limit
+----------------
+
+Every net of every level is held to a transition of 1.0 ns in every mode, set once in the common constraints. The
+Liberty allows 2.5 ns, and at 150 MHz such an edge would be a third of the cycle. The flow's repairs aim at 0.90 ns,
+because sign-off's extraction read three nets of R45 at up to 1.082 ns that the flow's own had under 1.0 ns. Clock
+pins keep their own 150 ps target at the typical corner.
+
+150 MHz speed grade
+-------------------
+
+The grade ``saltation_150`` is revision A at ``clk`` = 6.667 ns in the same outline and pins, so that the chip can take
+either grade into one footprint. The function, the testbench and the port budgets in ns are those of revision A;
+the bench runs at the grade's period. The grade is built by the same flow scripts in a folder of its own. Its own
+settings name its constraints and its SRAM clock offset, and its netlist is synthesized against its own period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - external delay
+     - inside the block at 6.667 ns
+   * - ``sig_`` inputs, ``aln_ready``, ``map_ready``
+     - 3.5 ns input delay
+     - 6.667 - 3.5 - 0.30 = 2.867 ns
+   * - ``aln_``, ``map_`` outputs, ``sig_ready``
+     - 4.0 ns output delay
+     - 6.667 - 4.0 - 0.30 = 2.367 ns
+   * - ``ahb_`` ports
+     - 9 ns on ``hclk``
+     - 10.4 ns, as at 115 MHz
+
+Every stream port has one register at its pin and one delay cell, so 2.367 ns leaves about 1.3 ns of room.
+
+The SRAM read bounds the cycle. Read data come 7.035 ns after A_CLK with the 5% derate, the read register at the
+macro's pins needs 0.32 to 0.35 ns of setup, the uncertainty is 0.30 ns, and the derate on the two clock branches
+takes about 0.1 ns at the grade's insertion delay. The SRAM clock must therefore lead the registers by
+7.035 + 0.30 + 0.35 + 0.10 - 6.667 = 1.12 ns. The tree aims at Δ = 1.25 ns, so that its 0.1 ns tolerance stays above
+that, and the clock figures of the routed grade must show 1.15 ns at every SRAM clock pin. The address, data and mask
+inputs then keep 6.667 - 1.35 - 0.30 - 1.0 = 4.0 ns, and the input hold gains the larger offset at both corners.
+The register tree's delay cells that set the offset are named apart from the balance cells, which the global route
+stage takes out and balances again.
+
+The bounds into the ``clk`` domain (the ``hclk`` to ``clk`` crossing, its reverse and ``rst_n``) are one functional
+``clk`` period less 0.30 ns of uncertainty and 0.40 ns of receiving setup: 7.995 ns at 115 MHz and 5.967 ns at
+150 MHz.
+
+The pins of all three levels come from a committed table of release 1.2's revision A, written by its generator, and
+release 1.2's abstract is kept as the reference that each level's abstract must equal in outline and pins. The
+macros, the grid inside the block and the cell placement may differ between the grades.
+
 Floorplan
 ---------
 
