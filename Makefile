@@ -131,18 +131,23 @@ CELL_DB ?= $(FLOW)/final/saltation.odb
 CELL_NETLIST ?= $(NETLIST)
 CELL_NAME ?= $(CELL_DB)
 CELL_DIR := $(CHECK_ROOT)/cell_classes
+# The transition limit's own class comes from the buffer causes of the same layout, and stays outside the cap
+CELL_TRANSITION_TABLE ?= $(CHECK_ROOT)/buffer_causes/buffer_causes.txt
+CELL_CAP ?= 38000
+# $(call cell_classes,LAYOUT,NETLIST,OUT[,TRANSITION_TABLE])
 cell_classes = CELL_DB=$(1) CELL_NETLIST=$(2) CELL_NAME="$(CELL_NAME)" CELL_TABLE=$(3).txt \
+	CELL_TRANSITION_TABLE=$(or $(4),$(CELL_TRANSITION_TABLE)) CELL_CAP=$(CELL_CAP) \
 	$(call layout,scripts/cell_classes.tcl,$(3).log)
 
 .PHONY: cell-classes test-cell-classes
 
-cell-classes:
+cell-classes: $(CELL_TRANSITION_TABLE)
 	mkdir -p $(CELL_DIR)
 	$(call cell_classes,$(CELL_DB),$(CELL_NETLIST),$(CELL_DIR)/cell_classes)
 	cat $(CELL_DIR)/cell_classes.txt
 
-# A layout with a cell that no step names, and a missing netlist, must each fail
-test-cell-classes:
+# A layout with a cell that no step names, a missing netlist and a missing or cut buffer cause table must each fail
+test-cell-classes: $(CELL_TRANSITION_TABLE)
 	rm -rf $(CELL_DIR)/cases
 	mkdir -p $(CELL_DIR)/cases
 	CELL_DB=$(CELL_DB) STRAY_DB=$(CELL_DIR)/cases/stray_cell.odb \
@@ -151,7 +156,12 @@ test-cell-classes:
 	grep -q 'unclassified: stray_cell (sg13g2_buf_1)' $(CELL_DIR)/cases/stray_cell.txt
 	! ( $(call cell_classes,$(CELL_DB),$(CELL_DIR)/cases/missing.v,$(CELL_DIR)/cases/missing) )
 	grep -q 'cannot read $(CELL_DIR)/cases/missing.v' $(CELL_DIR)/cases/missing.log
-	@echo "cell classes fail on a stray cell and a missing netlist, as they must"
+	! ( $(call cell_classes,$(CELL_DB),$(CELL_NETLIST),$(CELL_DIR)/cases/no_table,$(CELL_DIR)/cases/no_table.txt) )
+	grep -q 'cannot read $(CELL_DIR)/cases/no_table.txt' $(CELL_DIR)/cases/no_table.log
+	sed '/^transition limit /,$$d' $(CELL_TRANSITION_TABLE) > $(CELL_DIR)/cases/cut_table.txt
+	! ( $(call cell_classes,$(CELL_DB),$(CELL_NETLIST),$(CELL_DIR)/cases/cut_table,$(CELL_DIR)/cases/cut_table.txt) )
+	grep -q 'no transition limit line in $(CELL_DIR)/cases/cut_table.txt' $(CELL_DIR)/cases/cut_table.log
+	@echo "cell classes fail on a stray cell, a missing netlist and a missing and a cut buffer cause table, as they must"
 
 # POWER BY CLASS
 # Power of a routed layout by class at the typical corner, from its nominal extraction and the activity of the workload
@@ -291,8 +301,14 @@ buffer-causes:
 	$(call buffer_causes,$(BUFFER_LAYOUT),$(BUFFER_DIR)/buffer_causes)
 	cat $(BUFFER_DIR)/buffer_causes.txt
 
-# A missing extraction, a buffer that no step names and a repair buffer cut off from its driver must each fail. The
-# renamed buffer gets its new name in a copy of the extraction too
+# The table that cell-classes reads for the transition limit's class, where it is missing or older than the rules
+$(BUFFER_DIR)/buffer_causes.txt: scripts/buffer_causes.tcl scripts/buffer_rules.tcl
+	mkdir -p $(BUFFER_DIR)
+	$(call buffer_causes,$(BUFFER_LAYOUT),$(BUFFER_DIR)/buffer_causes)
+
+# A missing extraction, a buffer that no step names, a repair buffer cut off from its driver, an unread line of the
+# stage's verdicts and a slew verdict cut before its figures must each fail. The renamed buffer gets its new name in a
+# copy of the extraction too
 BUFFER_CASES := $(BUFFER_DIR)/cases
 test-buffer-causes:
 	rm -rf $(BUFFER_CASES)
@@ -321,7 +337,11 @@ test-buffer-causes:
 	! ( BUFFER_LAYOUT=$(BUFFER_LAYOUT) BUFFER_TABLE=$(BUFFER_CASES)/bad_kept.txt.table BUFFER_SURPLUS=$(BUFFER_CASES)/bad_kept.surplus.txt \
 		BUFFER_KEPT=$(BUFFER_CASES)/bad_kept.txt $(call layout,scripts/buffer_causes.tcl,$(BUFFER_CASES)/bad_kept.log) )
 	grep -q 'unread line in $(BUFFER_CASES)/bad_kept.txt' $(BUFFER_CASES)/bad_kept.log
-	@echo "buffer causes fail on a missing extraction, a stray buffer, a cut-off repair buffer and an unread line of the stage's verdicts, as they must"
+	grep -m 1 '^slew ' $(BUFFER_LAYOUT)/reports/surplus_buffers.groups.txt | sed 's/, setup .*//' > $(BUFFER_CASES)/cut_kept.txt
+	! ( BUFFER_LAYOUT=$(BUFFER_LAYOUT) BUFFER_TABLE=$(BUFFER_CASES)/cut_kept.txt.table BUFFER_SURPLUS=$(BUFFER_CASES)/cut_kept.surplus.txt \
+		BUFFER_KEPT=$(BUFFER_CASES)/cut_kept.txt $(call layout,scripts/buffer_causes.tcl,$(BUFFER_CASES)/cut_kept.log) )
+	grep -q 'no slew figures in $(BUFFER_CASES)/cut_kept.txt' $(BUFFER_CASES)/cut_kept.log
+	@echo "buffer causes fail on a missing extraction, a stray buffer, a cut-off repair buffer, an unread line of the stage's verdicts and a cut slew verdict, as they must"
 
 # SURPLUS BUFFERS
 # The stage must fail on a missing database, a buffer that no step names and a repair buffer cut off from its driver
