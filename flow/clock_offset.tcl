@@ -80,10 +80,11 @@ proc revision_b_leaves {reach {by registers}} {
 # bank, at +0.004 ns. Hold cells are delay cells: with the small buffers as well the repair added 1,122 cells, with
 # delay cells alone 619 (R30, R31). A bank's data hold time rises as the edge into it gets sharper
 #
-# Port paths are repaired to the constraints' hold alone, without the flow's margin, and then held while the rest
-# gets the margin: the port's buffer leaves them about 0.1 ns, and a second cell behind it breaks the port path's
+# Port paths are held while the rest is repaired with the flow's margin, and are then repaired to the constraints'
+# hold alone: the port's buffer leaves them about 0.1 ns, and a second cell behind it breaks the port path's
 # one-buffer rule (R45: 63 sig_data inputs; R47: 26 map_data outputs, each from a domain a few tens of ps off the
-# mean that the port budgets count from)
+# mean that the port budgets count from). Repaired the other way round, every other path took its cells in two
+# steps, and R51 had 659 hold cells
 proc port_path_nets {} {
     set nets {}
     foreach port [[ord::get_db_block] getBTerms] {
@@ -108,7 +109,6 @@ proc repair_hold {} {
     set bank_clocks [get_pins -hierarchical */u_macro/A_CLK]
     set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::sram_hold_margin - $::hold_margin}] $bank_clocks
     set_dont_use $::hold_dont_use
-    repair_timing -hold -hold_margin 0.0
     set held {}
     foreach net [port_path_nets] {
         if {![$net isDoNotTouch]} {
@@ -120,6 +120,7 @@ proc repair_hold {} {
     foreach net $held {
         $net setDoNotTouch 0
     }
+    repair_timing -hold -hold_margin 0.0
     unset_dont_use $::hold_dont_use
     set_dont_use $::dont_use_cells
     unset_clock_uncertainty -hold $bank_clocks
