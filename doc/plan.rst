@@ -761,7 +761,9 @@ Each port is registered inside the block (see Port budgets), and the floorplan f
 * Each link port's register stands below its pin, under three rows kept for the port buffers, in the first row where it fits within one cell width of the pin's x. At a pitch of 2.40 um and a register 16.8 um wide that takes seven rows, so a register stands at most about 42 um below and 17 um beside its pin.
 * The AHB registers that the bus reaches (105 of the slave and 32 of the access unit) and the output registers of ``ahb_hrdata`` and ``ahb_hresp`` stand within 60 um of a strip of 5.76 um kept at the west edge for the port buffers. An output register stands at its pin's height, any other at the mean height of the inputs that reach it, each input weighted by one over the number of registers it reaches, so that a data bit keeps to its own pin and the address and handshakes pull little.
 * The reset synchronizers of ``rst_n`` (``u_core_reset``, ``u_core_flag``, ``u_access_reset``) and of ``hresetn`` (``u_fabric_flag``) stand beside their pins and hang on the reset tree's top buffer at the pin.
+* The core access unit's 32 reference write-data registers (``ref_wdata``), which take their word from the AHB access unit's write-data registers at the west pins and drive the write data of the four reference banks, stand in the corridor at the mean x of their eight ``A_DIN`` pins, halfway up the ref2/ref3 macro row. Each of the two nets of a bit then spans one side of that row only. With the registers left to placement, the bits crossed the corridor and back (up to 2,664 um, 300 of 300 fF at R43); fixed there, the longest first net is 1,597 um and the worst load 257 fF. The rule is found by a query of the netlist (a register fed from a fixed AHB register whose loads are only the banks' write-data registers) and is kept to the ``A_DIN`` pins.
 * Each register keeps one spare of 0.96 um beside it, because repair sizes fixed cells up in place.
+* The AHB port buffers are fixed once they are legalized. Setup repair after the clock tree moves cells off the supply rails that sag most, and took three of them up to 20 um up the west strip, past the AHB ports' wire limit.
 * The port buffers' rows and strip and four rows each way of 40 um at the ``clk`` and ``hclk`` pins are blocked for global placement, for the port buffers and for the clock tree's top buffers and the SRAM tree's root.
 
 The outputs and the link inputs have a delay cell as their port buffer (``sg13g2_dlygate4sd2_1`` out, ``sg13g2_dlygate4sd3_1`` in). With the registers at the pins, a plain buffer left them short of hold at the fast corner, and hold repair put a second cell behind it. Their budgets have several nanoseconds to spare at the slow corner.
