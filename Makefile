@@ -146,7 +146,8 @@ cell-classes: $(CELL_TRANSITION_TABLE)
 	$(call cell_classes,$(CELL_DB),$(CELL_NETLIST),$(CELL_DIR)/cell_classes)
 	cat $(CELL_DIR)/cell_classes.txt
 
-# A layout with a cell that no step names, a missing netlist and a missing or cut buffer cause table must each fail
+# A layout with a cell that no step names, a missing netlist, and a buffer cause table that is missing, cut or of
+# another layout must each fail
 test-cell-classes: $(CELL_TRANSITION_TABLE)
 	rm -rf $(CELL_DIR)/cases
 	mkdir -p $(CELL_DIR)/cases
@@ -161,7 +162,10 @@ test-cell-classes: $(CELL_TRANSITION_TABLE)
 	sed '/^transition limit /,$$d' $(CELL_TRANSITION_TABLE) > $(CELL_DIR)/cases/cut_table.txt
 	! ( $(call cell_classes,$(CELL_DB),$(CELL_NETLIST),$(CELL_DIR)/cases/cut_table,$(CELL_DIR)/cases/cut_table.txt) )
 	grep -q 'no transition limit line in $(CELL_DIR)/cases/cut_table.txt' $(CELL_DIR)/cases/cut_table.log
-	@echo "cell classes fail on a stray cell, a missing netlist and a missing and a cut buffer cause table, as they must"
+	sed '1s| of [^ ]* by cause| of build/other/final/saltation.odb by cause|' $(CELL_TRANSITION_TABLE) > $(CELL_DIR)/cases/other_table.txt
+	! ( $(call cell_classes,$(CELL_DB),$(CELL_NETLIST),$(CELL_DIR)/cases/other_table,$(CELL_DIR)/cases/other_table.txt) )
+	grep -q 'counts build/other/final/saltation.odb, not $(CELL_DB)' $(CELL_DIR)/cases/other_table.log
+	@echo "cell classes fail on a stray cell, a missing netlist and a buffer cause table missing, cut or of another layout, as they must"
 
 # POWER BY CLASS
 # Power of a routed layout by class at the typical corner, from its nominal extraction and the activity of the workload

@@ -11,6 +11,54 @@ foreach path [list $database $parasitics] {
     }
 }
 
+# VERDICTS OF THE SURPLUS STAGE
+# The stage judged each surplus cell on the global routes and kept those that an SRAM input's hold, a limit, a slew
+# aim or the polarity needs. A slew verdict keeps the stage's figures, so that it can be judged again at the Liberty's
+# limit
+set kept_list [expr {[info exists ::env(BUFFER_KEPT)] ? $::env(BUFFER_KEPT) : ""}]
+set kept_causes {}
+set kept_figures {}
+set judged {}
+if {$kept_list ne ""} {
+    if {![file readable $kept_list]} {
+        error "cannot read $kept_list"
+    }
+    set channel [open $kept_list]
+    foreach line [split [read $channel] "\n"] {
+        if {[string trim $line] eq ""} {
+            continue
+        }
+        if {![regexp {^(.+?)\s+(buffer|inverter pair|inverter bypass|inverter)\s+(\S+)(\s.*)?$} $line -> verdict kind names details]} {
+            error "unread line in $kept_list: $line"
+        }
+        set figures {}
+        if {$verdict eq "slew"} {
+            if {![regexp {slew ([0-9.]+) of ([0-9.]+) ns, setup (\S+) ns, hold (\S+) ns$} $details -> far bound setup hold]} {
+                error "no slew figures in $kept_list: $line"
+            }
+            set figures [list $far $bound]
+            foreach value [list $setup $hold] {
+                if {$value eq "none"} {
+                    set value 1e9
+                } elseif {![string is double -strict $value]} {
+                    error "no slew figures in $kept_list: $line"
+                }
+                lappend figures $value
+            }
+        }
+        foreach name [split $names ,] {
+            dict set judged $name 1
+            if {$verdict ne "removed"} {
+                dict set kept_causes $name $verdict
+            }
+            if {$figures ne ""} {
+                dict set kept_figures $name $figures
+            }
+        }
+    }
+    close $channel
+}
+
 # DESIGN AND CONSTRAINTS
 set stdcell_liberty $stdcell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $stdcell_liberty
@@ -33,34 +81,30 @@ if {$missing + $partial > 0} {
     error "$missing drivers have no parasitics and $partial only part of them from $parasitics"
 }
 
+# LIBERTY'S LIMIT ALONE
+# The rules run first at the Liberty's transition limit alone, as before the constraints set 1.0 ns, then at the
+# repairs' aim, whose verdicts the table and the surplus list keep
+set liberty_slew_only 1
 source scripts/buffer_rules.tcl
+set liberty_slew_limit $cell_slew_limit
+set liberty_cell_aim [expr {$cell_slew_limit * $route_share}]
+set liberty_reach $cell_reach
+set liberty_surplus {}
+foreach inst [concat $surplus $surplus_inverters] {
+    dict set liberty_surplus [plain [$inst getName]] 1
+}
+
+set liberty_slew_only 0
+source scripts/buffer_rules.tcl
+set repair_cell_aim [expr {$cell_slew_limit * $route_share}]
+set rules_surplus {}
+foreach inst [concat $surplus $surplus_inverters] {
+    dict set rules_surplus $inst 1
+}
 
 # KEPT AT THE SURPLUS STAGE
-# The stage judged each surplus cell on the global routes and kept those that an SRAM input's hold, a limit, a slew
-# aim or the polarity needs. A cell that it kept and that these rules still call surplus takes the stage's cause
-set kept_list [expr {[info exists ::env(BUFFER_KEPT)] ? $::env(BUFFER_KEPT) : ""}]
-set kept_causes {}
-set judged {}
+# A cell that the stage kept and that these rules still call surplus takes the stage's cause
 if {$kept_list ne ""} {
-    if {![file readable $kept_list]} {
-        error "cannot read $kept_list"
-    }
-    set channel [open $kept_list]
-    foreach line [split [read $channel] "\n"] {
-        if {[string trim $line] eq ""} {
-            continue
-        }
-        if {![regexp {^(.+?)\s+(buffer|inverter pair|inverter bypass|inverter)\s+(\S+)(\s.*)?$} $line -> verdict kind names details]} {
-            error "unread line in $kept_list: $line"
-        }
-        foreach name [split $names ,] {
-            dict set judged $name 1
-            if {$verdict ne "removed"} {
-                dict set kept_causes $name $verdict
-            }
-        }
-    }
-    close $channel
     set kept_cause "kept by the stage"
     lappend causes $kept_cause
     dict set count $kept_cause [dict create trees 0 buffers 0 inverters 0]
@@ -92,6 +136,58 @@ if {$kept_list ne ""} {
         }
     }
     dict set count surplus trees [dict size $surplus_trees]
+}
+
+# TRANSITION LIMIT
+# Cells that the repairs' aim needs and the Liberty's limit alone leaves surplus. At the Liberty's limit the stage still
+# keeps what it kept for another cause than slew. A slew verdict is judged again from the stage's figures: a bound at
+# the repairs' cell aim becomes the Liberty's, an SRAM bound stays, and the group goes where it then meets the bound
+# and the stage's setup and hold. A group judged behind one that goes would have seen more load, which the figures
+# cannot show
+proc liberty_keeps {name} {
+    if {![dict exists $::kept_causes $name]} {
+        return 0
+    }
+    if {![dict exists $::kept_figures $name]} {
+        return 1
+    }
+    lassign [dict get $::kept_figures $name] far bound setup hold
+    if {abs($bound - $::repair_cell_aim) < 0.0015} {
+        set bound $::liberty_cell_aim
+    }
+    expr {$far > $bound || $setup < $::setup_threshold || $hold < $::hold_margin}
+}
+
+set surplus_left {}
+foreach inst [concat $surplus $surplus_inverters] {
+    dict set surplus_left $inst 1
+}
+set transition {}
+set transition_count [dict create buffers 0 inverters 0]
+set transition_trees {}
+set transition_long 0
+set transition_kept 0
+set liberty_kept 0
+foreach inst $repair_cells {
+    set name [plain [$inst getName]]
+    if {![dict exists $liberty_surplus $name]} {
+        continue
+    }
+    if {[liberty_keeps $name]} {
+        incr liberty_kept
+        continue
+    }
+    if {[dict exists $surplus_left $inst]} {
+        continue
+    }
+    lappend transition $name
+    dict incr transition_count [dict get $roles $inst]s
+    dict set transition_trees [dict get $tree_of $inst] 1
+    if {[dict exists $rules_surplus $inst]} {
+        incr transition_kept
+    } else {
+        incr transition_long
+    }
 }
 
 # TABLE
@@ -128,6 +224,16 @@ if {$kept_list ne ""} {
     lappend lines "kept by the surplus stage, by its cause: [join [lmap {cause number} $kept_by { string cat "$cause $number" }] {, }]"
     lappend lines "surplus cells that the stage never judged, added by later repairs: $unjudged"
 }
+lappend lines ""
+lappend lines [format "needed at the repairs' %.3f ns aim, surplus at the Liberty's %.3f ns alone (cells %.3f ns at global route, one buf_8 reaching %.0f um)" \
+    $cell_slew_limit $liberty_slew_limit $liberty_cell_aim $liberty_reach]
+lappend lines [format "%-22s %6s %8s %10s %7s" class trees buffers inverters share]
+lappend lines [format "%-22s %6d %8d %10d %6.1f%%" "transition limit" [dict size $transition_trees] \
+    [dict get $transition_count buffers] [dict get $transition_count inverters] [expr {100.0 * [llength $transition] / max($total, 1)}]]
+lappend lines [format "transition limit by need: long wire beyond the %.0f um reach %d, kept by the stage for slew %d" \
+    $cell_reach $transition_long $transition_kept]
+lappend lines [format "surplus at the Liberty's limit alone: %d by the rules, %d of them kept by the stage" \
+    [dict size $liberty_surplus] $liberty_kept]
 foreach line $unknown {
     lappend lines "unclassified: $line"
 }
@@ -136,6 +242,9 @@ puts $channel [join $lines "\n"]
 close $channel
 set channel [open [file rootname $table].trees.txt w]
 puts $channel [join [lsort $listing] "\n"]
+close $channel
+set channel [open [file rootname $table].transition.txt w]
+puts $channel [join [lsort -dictionary $transition] "\n"]
 close $channel
 puts [join $lines "\n"]
 

@@ -17,8 +17,11 @@ if {![regexp {default_max_transition\s*:\s*([0-9.]+)} $text -> cell_slew_limit]}
 if {![regexp {default_max_fanout\s*:\s*([0-9]+)} $text -> fanout_limit]} {
     error "no default_max_fanout in $stdcell_liberty"
 }
-# The repairs' own transition aim, under the constraints' limit, binds before the Liberty's
-set cell_slew_limit [expr {min($cell_slew_limit, $repair_max_transition)}]
+# The repairs' own transition aim, under the constraints' limit, binds before the Liberty's. A check sets
+# liberty_slew_only to judge by the Liberty's limit alone, as layouts were built before the constraints had one
+if {!([info exists liberty_slew_only] && $liberty_slew_only)} {
+    set cell_slew_limit [expr {min($cell_slew_limit, $repair_max_transition)}]
+}
 set sram_slew_limit $cell_slew_limit
 foreach path $sram_liberties {
     foreach {line value} [regexp -all -inline {max_transition\s*:\s*"?([0-9.]+)"?} [read_text $path]] {

@@ -2,11 +2,31 @@ set layout $::env(CELL_DB)
 set netlist $::env(CELL_NETLIST)
 set table $::env(CELL_TABLE)
 set title $::env(CELL_NAME)
-foreach path [list $layout $netlist] {
+set transition_table $::env(CELL_TRANSITION_TABLE)
+set cap $::env(CELL_CAP)
+foreach path [list $layout $netlist $transition_table] {
     if {![file readable $path]} {
         error "cannot read $path"
     }
 }
+if {![string is integer -strict $cap]} {
+    error "the cap on placed cells is no count: $cap"
+}
+
+# TRANSITION LIMIT CLASS
+# The buffers and inverters that the transition limit needs and the Liberty's limit alone does not, from the buffer
+# causes of the same layout
+set channel [open $transition_table]
+set text [read $channel]
+close $channel
+if {![regexp {^Repair buffers of (\S+) by cause} $text -> transition_layout]} {
+    error "no layout named in $transition_table"
+}
+if {![regexp -line {^transition limit\s+(\d+)\s+(\d+)\s+(\d+)\s+[0-9.]+%$} $text -> transition_trees transition_buffers transition_inverters]} {
+    error "no transition limit line in $transition_table"
+}
+set transition [expr {$transition_buffers + $transition_inverters}]
+
 read_db $layout
 set block [ord::get_db_block]
 
@@ -78,6 +98,11 @@ lappend lines ""
 lappend lines [format "placed %d cells: %d from synthesis, %d added by the flow" $total $kept [expr {$total - $kept}]]
 lappend lines [format "synthesized %d cells: %d kept in the layout, %d removed by the flow" [dict size $synthesized] \
     $kept $removed]
+lappend lines [format "transition limit class %d cells: %d buffers and %d inverters in %d trees, from %s" $transition \
+    $transition_buffers $transition_inverters $transition_trees $transition_table]
+set counted [expr {$total - $transition}]
+lappend lines [format "placed %d cells less the transition limit class: %d, %s the cap of %d by %d" $total $counted \
+    [expr {$counted <= $cap ? "within" : "over"}] $cap [expr {abs($cap - $counted)}]]
 foreach line $unclassified {
     lappend lines "unclassified: $line"
 }
@@ -91,5 +116,11 @@ if {$total != $placed} {
 }
 if {[llength $unclassified]} {
     error "[llength $unclassified] cells are unclassified"
+}
+if {[file normalize $transition_layout] ne [file normalize $layout]} {
+    error "$transition_table counts $transition_layout, not $layout"
+}
+if {[file mtime $transition_table] < [file mtime $layout]} {
+    error "$transition_table is older than $layout"
 }
 puts "CELL CLASSES PASS"
