@@ -28,6 +28,86 @@ set held [release_held $block]
 global_route -start_incremental
 set trimmed [balance_clock_tree [[$block findBTerm clk] getNet] $clock_balance_cells $clock_balance_tolerance 1 extracted \
     $clock_padding_tolerance $clock_trim_height $clock_trim_height]
+
+# ROUTED SRAM CLOCK OFFSET
+# The trim pads the registers only as far as the routes ask, so the offset on the extracted wires came out 0.876 and
+# 0.796 ns in two runs of one plan (R51, R54), and every 0.05 ns under about 0.85 ns cost some 50 hold cells at the
+# SRAM data inputs. Under its routed aim, the register tree's delay cells are resized, or one more is added, as the
+# smallest change that reaches the aim while the register mean stays within the insertion limit. A whole buf_16 more
+# took R55 to 1.814 ns
+proc routed_offset {} {
+    lassign [sram_clock_offsets slow] registers offsets
+    set offsets [dict values $offsets]
+    return [list [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}] $registers]
+}
+proc offset_cell {cell} {
+    set clock_net [[ord::get_db_block] findBTerm clk]
+    set tops [lmap iterm [[$clock_net getNet] getITerms] {
+        expr {[$iterm isInputSignal] && ![string match sram_clock_* [[$iterm getInst] getName]] ?
+            [sta::db_to_sta_pin $iterm] : [continue]}
+    }]
+    set index 1
+    while {[[ord::get_db_block] findInst clk_offset_$index] ne "NULL"} {
+        incr index
+    }
+    return [insert_buffer -buffer_cell $cell -load_pins $tops -buffer_name clk_offset_$index -net_name clk_offset_net_$index]
+}
+lassign [routed_offset] offset_before mean_before
+if {$offset_before < $sram_clock_routed_aim} {
+    # Candidates: each delay cell at each size, and one cell more
+    set trials {}
+    foreach inst [$block getInsts] {
+        if {![string match clk_offset_* [$inst getName]]} {
+            continue
+        }
+        set size [[$inst getMaster] getName]
+        foreach cell $register_delay_cells {
+            if {$cell eq $size} {
+                continue
+            }
+            replace_cell [sta::db_to_sta_inst $inst] $cell
+            lappend trials [list [$inst getName] $cell {*}[routed_offset]]
+            replace_cell [sta::db_to_sta_inst $inst] $size
+        }
+    }
+    foreach cell $register_delay_cells {
+        set buffer [offset_cell $cell]
+        lappend trials [list "" $cell {*}[routed_offset]]
+        remove_buffers [get_full_name $buffer]
+    }
+    set best ""
+    foreach trial $trials {
+        lassign $trial name cell offset mean
+        if {$mean > $clock_insertion_max} {
+            continue
+        }
+        if {$best eq ""} {
+            set best $trial
+            continue
+        }
+        set best_offset [lindex $best 2]
+        set reaches [expr {$offset >= $sram_clock_routed_aim}]
+        if {$reaches && ($best_offset < $sram_clock_routed_aim || $offset < $best_offset)
+                || $best_offset < $sram_clock_routed_aim && !$reaches && $offset > $best_offset} {
+            set best $trial
+        }
+    }
+    set change "none within the insertion limit"
+    if {$best ne "" && [lindex $best 2] > $offset_before} {
+        lassign $best name cell offset mean
+        if {$name eq ""} {
+            offset_cell $cell
+            set change [format "%s added" $cell]
+        } else {
+            replace_cell [sta::db_to_sta_inst [$block findInst $name]] $cell
+            set change [format "%s resized to %s" $name $cell]
+        }
+        incr trimmed
+        set change [format "%s, %.3f ns, register mean %.3f ns" $change $offset $mean]
+    }
+    puts [format "CLOCK routed SRAM offset %.3f ns, register mean %.3f ns, aim %.2f ns: %s" $offset_before $mean_before \
+        $sram_clock_routed_aim $change]
+}
 hold_again $block $held
 detailed_placement
 global_route -end_incremental

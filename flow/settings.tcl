@@ -100,6 +100,8 @@ set clock_sink_slew 0.20              ;# slow corner; the clock check allows 150
 set sram_clock_offset 0.65           ;# SRAM clock pins ahead of the register leaves at the tree, slow corner
 set sram_clock_tolerance 0.10
 set sram_clock_ahead_min 0.63         ;# ns at the slow corner, the clock figures' floor for every SRAM clock pin
+set sram_clock_routed_aim 0.85       ;# ns, mean offset on the extracted wires that the trim keeps, for the data inputs' hold
+set clock_insertion_max 1.79         ;# ns, clk register mean at the slow corner, within the clock target of 1.8 ns
 set sram_clock_aim 0.03              ;# delay is added to the SRAM tree while it is this much too early
 set register_delay_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}   ;# ahead of the register tree's top buffers, about 0.1 pF
 set sram_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2}

@@ -7,3 +7,5 @@ set mode_sdc {func constraints/func_150.sdc shift constraints/shift_150.sdc}
 # within its 0.10 ns tolerance of that
 set sram_clock_offset 1.25
 set sram_clock_ahead_min 1.15
+set sram_clock_routed_aim 1.15
+set clock_insertion_max 2.5          ;# the grade has no insertion target
