@@ -1,3 +1,4 @@
+FLOW := build/flow
 # Folder of the check results; a speed grade's run names its own
 CHECK_ROOT ?= build
 # A speed grade's settings, read after flow/settings.tcl by every stage and check
@@ -10,7 +11,6 @@ include tools/checks.mk
 include tools/equivalence.mk
 include $(wildcard make/*.mk)
 
-FLOW := build/flow
 RTL := $(sort $(wildcard rtl/*.v))
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_SETTINGS := flow/settings.tcl $(LEVEL_SETTINGS) flow/libraries.tcl flow/timing.tcl $(CONSTRAINTS)
