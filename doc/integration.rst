@@ -3,15 +3,16 @@ SALTATION-FRA integration notes
 
 SALTATION-FRA is handed to chip integration as a flat hard block with nine SRAMs inside. These notes give what the
 top-level owner needs beyond the *SALTATION-FRA interface*: the views, the pins and channels, the supplies, the clocks
-and resets, and the rules that the chip must keep. Figures name the run that they come from. R43 is the closing run of
-revision A and E5 revision B's ECO on it, which together make release 1.2. R34 and R17, the closing runs of releases
-1.1 and 1.0, appear only as named comparisons. R5 and R5S are earlier layouts of revision A, kept here only where they show why
+and resets, and the rules that the chip must keep. Figures name the run that they come from. Release 1.3 is made of
+R58, the closing run of revision A, E8, revision B's ECO on it, and G11, the 150 MHz speed grade of revision A. R43
+and E5 (release 1.2), R34 and R17 (releases 1.1 and 1.0) appear as named comparisons. R5 and R5S are earlier layouts of revision A, kept here only where they show why
 the supply pins are drawn as described below (R5S is R5 with its supply pins redrawn).
 
 Views
 -----
 
-``make views`` writes the hand-off views of both revisions. Each revision's views stand in the ``views/`` folder
+``make views`` writes the hand-off views of both revisions, and ``make grade-views-a`` those of the speed grade in
+``build/grade/views/``. Each revision's views stand in the ``views/`` folder
 beside the ``final/`` folder of its layout: ``build/flow/views/`` for revision A, and ``$(REVB_FLOW)/views/`` for
 revision B, whose layout folder the ECO stage gives in the make variable ``REVB_FLOW`` (``build/revb`` by default).
 ``make views-a`` and ``make views-b`` build one revision each.
@@ -46,6 +47,13 @@ one.
 
 The kit ships each SRAM with slow, typical and fast views, so no figure here rests on a typical-only model.
 
+The three levels share one footprint. Their abstracts equal release 1.2's in outline, pins (name, layer, shape and
+position) and supply pins, which ``make abstract-check`` holds against the committed reference, so a chip planned
+against release 1.2 takes any of them. What differs between the 115 MHz revisions and the 150 MHz grade is their
+timing and their contents: the Liberty models (the grade's clock latency is about 0.4 ns longer, since its SRAM clock
+runs 1.2 ns ahead of its registers), the SPEF, the netlists, the GDS and the constraints, whose ``clk`` period and
+bounds into the ``clk`` domain follow the grade's 6.667 ns. The obstructions of the abstracts came out equal too.
+
 ``scripts/check_views.py`` reads each revision's views after they are written, and ``make views`` fails if it finds a
 fault. It checks:
 
@@ -63,11 +71,11 @@ fault. It checks:
 ``make test-check-views`` shows the check failing on three bad copies of revision A's views: supply pins along the
 whole stripes, a fast model written from the slow one, and an abstract without its Metal5 obstruction.
 
-On R43's views the check found 287 signal pins (175 north shapes on Metal4, 112 west on Metal3), 84 pins of each
+On R58's views the check found 287 signal pins (175 north shapes on Metal4, 112 west on Metal3), 84 pins of each
 supply under four strap pairs, and 137 setup, 133 hold and 294 clock-to-output arcs at each corner. The slowest mean
-clock-to-output delay of R43's models is 4.280, 2.621 and 1.692 ns at the slow, typical and fast corners, counted from
-the ``clk`` pin, so it includes the block's clock latency. E5's views give the same pin and arc counts, and 4.296,
-2.630 and 1.697 ns. The output registers now stand at their pins, so the models are faster than release 1.1's (R34:
+clock-to-output delay of R58's models is 4.680, 2.839 and 1.804 ns at the slow, typical and fast corners, counted from
+the ``clk`` pin, so it includes the block's clock latency (R43: 4.280, 2.621 and 1.692 ns). E8's and G11's views give
+the same pin and arc counts; G11's models read 4.605, 2.801 and 1.811 ns. The output registers now stand at their pins, so the models are faster than release 1.1's (R34:
 4.638, 2.823 and 1.801 ns) and release 1.0's (R17: 5.533, 3.328 and 2.118 ns).
 
 We placed R5S's abstract in a test top with TopMetal2 straps at the pattern below, and the grid generator dropped a
@@ -79,7 +87,7 @@ Pins and channels
 -----------------
 
 The three streams sit on the north edge on Metal4, in the order of the neighbors' pin lists, which the flow reads from
-``flow/north_pins.txt``: ``sig_`` first from west to east, then ``aln_``, then ``map_``. Since release 1.2 the 175
+``flow/north_pins.txt`` and places from the pin table of release 1.2 (``flow/pin_table.txt``): ``sig_`` first from west to east, then ``aln_``, then ``map_``. Since release 1.2 the 175
 north pins stand over the top row's corridor at a pitch of 2.40 um, from x = 823.20 to 1,240.80 um. Releases
 1.0 and 1.1 spread them over the whole edge at 11.52 um (x = 59.04 to 2,063.52 um), so every north pin has moved, in
 the same order, and the chip's link wiring must be planned against release 1.2's abstract. The AHB-Lite slave,
@@ -158,7 +166,8 @@ over the block, but only these straps connect to it.
 The static drop limit of 3% per rail (36 mV at 1.2 V) covers the path from the chip's supply to the block's cells,
 so the levels share it:
 
-* The block's own grid, fed at its pins, is given 0.5% (6 mV). It dropped 1.95 mV on ``VDD`` and 2.34 mV on
+* The block's own grid, fed at its pins, is given 0.5% (6 mV). Sign-off read 0.212% (2.54 mV) in R58 at 24.0 mW,
+  0.212% in E8 at 24.1 mW, and 0.356% (4.27 mV) in the grade G11 at 29.1 mW, all within that share. It dropped 1.95 mV on ``VDD`` and 2.34 mV on
   ``VSS`` (0.20%) in run R43, at 24.0 mW on the workload run at 115 MHz, and 1.95 and 2.35 mV in E5 at 24.0 mW
   (R34: 1.78 and 3.21 mV at 23.8 mW). The worst points are the balance cells ahead of the ``clk`` top buffers beside
   the west edge, 601 to 605 um from the lower edge, on the Metal1 rails, so the drop rests on the lower grid and not
@@ -188,11 +197,12 @@ it allowed P / w up to 46, and the straps dropped 10.4 mV from one edge.
 Clocks, resets and test
 -----------------------
 
-* ``clk`` (115 MHz, 8.695 ns) and ``hclk`` (50 MHz, 20 ns) are asynchronous. The block synchronizes every crossing
+* ``clk`` (115 MHz, 8.695 ns; 150 MHz, 6.667 ns in the grade) and ``hclk`` (50 MHz, 20 ns) are asynchronous. The block synchronizes every crossing
   itself, so the chip needs no timing relation between them.
 * The block was signed off with every input driven by an ``sg13g2_buf_4`` and every output loading 10 fF. The timing
   models take the chip's own slew and load instead.
-* The block's clock latency is in its timing models. In R43, ``clk`` reached the block's registers 1.745 ns after
+* The block's clock latency is in its timing models. Sign-off reads a mean ``clk`` latency of 1.772 ns in R58,
+  1.776 ns in E8 and 2.166 ns in G11 at the slow corner. In R43, ``clk`` reached the block's registers 1.745 ns after
   the port on average at the slow corner (0.740 ns at the fast corner), spread over 0.196 ns, and ``hclk`` reached
   them 0.397 to 0.468 ns after its port. The SRAM clock pins are clocked 0.844 to 0.866 ns ahead of the register mean
   inside the block at the slow corner (0.353 to 0.361 ns at the fast corner), and the models include that offset.
@@ -241,7 +251,11 @@ zero, so the chip must hold each input until after the clock edge at the block's
      - 10 ns at each end
      - 40 - 10 - 0.30 = 29.7 ns (29.4 ns on ``hclk``)
 
+In the 150 MHz grade the chip may use the same external delays, and the block keeps 6.667 - 3.5 - 0.30 = 2.867 ns
+on the link inputs and 6.667 - 4.0 - 0.30 = 2.367 ns on the link outputs. The AHB budgets do not change.
+
 Open items
 ----------
 
-* None for the chip. The decks ran without the kit's extra rules, and density was not checked (see the README).
+* None for the chip. drc runs the kit's main and extra rules on every level; density is not run, since the block is
+  handed without fill (see Metal fill).

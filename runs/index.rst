@@ -485,3 +485,156 @@ ideal clocks.
      - 0 router
      - 675,145 (37,986)
      - :doc:`r43_release_1_2`
+   * - R45
+     - uncommitted, after 06b8622
+     - GDS (flow)
+     - +0.758 / 0.00 (flow)
+     - +0.108 (flow)
+     - 73 at global route
+     - 0 router
+     - 679,553 (38,302)
+     - :doc:`r58_release_1_3`
+   * - R47
+     - df47405 and later, uncommitted
+     - GDS (flow)
+     - +0.485 / 0.00 (flow)
+     - +0.111 (flow)
+     - not kept
+     - 0 router
+     - 683,461 (38,705)
+     - :doc:`r58_release_1_3`
+   * - R51
+     - e91cbee
+     - GDS, slack and electrical only
+     - +1.310 / 0.00
+     - +0.104
+     - not kept
+     - 0 router
+     - 682,465 (38,690)
+     - :doc:`r58_release_1_3`
+   * - E7
+     - revision B ECO on R51
+     - GDS (flow)
+     - +0.553 / 0.00 (flow)
+     - +0.075 (flow)
+     - incremental
+     - 0 router
+     - 685,359 (38,982)
+     - :doc:`r58_release_1_3`
+   * - R54
+     - after the hold order change
+     - GDS (flow)
+     - +0.421 / 0.00 (flow)
+     - +0.089 (flow)
+     - not kept
+     - 0 router
+     - 682,742 (38,720)
+     - :doc:`r58_release_1_3`
+   * - R55
+     - uncommitted
+     - GDS (flow)
+     - +0.422 / 0.00 (flow)
+     - +0.089 (flow)
+     - not kept
+     - 0 router
+     - 680,654 (38,600)
+     - :doc:`r58_release_1_3`
+   * - R56
+     - routed offset by resizing
+     - GDS (flow)
+     - +0.417 / 0.00 (flow)
+     - +0.088 (flow)
+     - not kept
+     - 0 router
+     - 681,334 (38,641)
+     - :doc:`r58_release_1_3`
+   * - R57
+     - SRAM hold margin 0.02
+     - GDS (flow)
+     - +0.417 / 0.00 (flow)
+     - +0.074 (flow)
+     - not kept
+     - 0 router
+     - 680,968 (38,620)
+     - :doc:`r58_release_1_3`
+   * - R58
+     - release 1.3 (SRAM hold margin 0.01)
+     - sign-off, SIGNOFF PASS
+     - +0.897 / 0.00
+     - +0.063
+     - 44 at global route
+     - 0
+     - 680,438 (38,589)
+     - :doc:`r58_release_1_3`
+   * - E8
+     - revision B ECO on R58
+     - sign-off, SIGNOFF PASS
+     - +0.244 / 0.00
+     - +0.069
+     - incremental
+     - 0
+     - 683,434 (38,894)
+     - :doc:`r58_release_1_3`
+   * - G1
+     - 9c4d70c, grade
+     - GDS (flow)
+     - +0.011 / 0.00 (flow, 6.667 ns)
+     - +0.110 (flow)
+     - 44 at global route
+     - 0 router
+     - 683,243 (38,847)
+     - :doc:`r58_release_1_3`
+   * - G2
+     - grade, offset aim 1.40 ns
+     - GDS (flow)
+     - -0.065 / -7.77 (flow)
+     - +0.098 (flow)
+     - not kept
+     - 0 router
+     - 684,577 (38,867)
+     - :doc:`r58_release_1_3`
+   * - G3
+     - grade, delay cells renamed
+     - surplus stage (stopped)
+     - -0.224 in the stage
+     - not judged
+     - not kept
+     - not run
+     - not kept
+     - :doc:`r58_release_1_3`
+   * - G5
+     - grade
+     - global route (stopped)
+     - -0.582 (scan_en bound)
+     - not judged
+     - 74
+     - not run
+     - 683,004 (39,067)
+     - :doc:`r58_release_1_3`
+   * - G8
+     - grade
+     - surplus stage (stopped)
+     - +0.277 to -0.110 in the stage
+     - not judged
+     - not kept
+     - not run
+     - not kept
+     - :doc:`r58_release_1_3`
+   * - G9
+     - grade
+     - GDS, slack and electrical only
+     - +0.240 / 0.00
+     - +0.109
+     - 60 at global route
+     - 0 router
+     - 677,637 (38,492)
+     - :doc:`r58_release_1_3`
+   * - G11
+     - release 1.3, grade
+     - sign-off, SIGNOFF PASS
+     - +0.246 / 0.00 (6.667 ns)
+     - +0.109
+     - 60 at global route
+     - 0
+     - 677,608 (38,490)
+     - :doc:`r58_release_1_3`
