@@ -17,6 +17,7 @@ set families {
     {^(fanout|load_slew|max_cap|wire)\d+$}  {slew and load repair}
     {^eco_(load|drive)}                     {slew and load repair}
     {^(rebuffer|split|remap)\d+$}           {rebuffering and setup repair}
+    {^revb_(patch_\d+|_\d+_)$}              {revision B patch}
 }
 
 proc plain {name} {
