@@ -178,7 +178,7 @@ POWER_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
 POWER_NAME ?= $(POWER_DB)
 POWER_DIR := $(CHECK_ROOT)/power_classes
 POWER_CASES := tests/cases/power_classes
-power_classes = POWER_DB=$(1) POWER_ACTIVITY=$(2) POWER_PARASITICS=$(POWER_PARASITICS) POWER_NETLIST=$(POWER_NETLIST) \
+power_classes = POWER_DB=$(1) POWER_ACTIVITY=$(2) POWER_PARASITICS=$(POWER_PARASITICS) POWER_NETLIST="$(POWER_NETLIST)" \
 	POWER_NAME="$(POWER_NAME)" POWER_TABLE=$(3).txt POWER_INSTANCES=$(3).tsv \
 	$(call layout,scripts/power_classes.tcl,$(3).log)
 
@@ -221,11 +221,11 @@ MODES_SHIFT := $(MODES_DIR)/shift_activity.tcl
 MODES_CASES := $(MODES_DIR)/cases
 # $(call power_mode,MODE,CORNER,ACTIVITY,EXTRACTION,OUT): the class table of one mode and corner
 power_mode = POWER_MODE=$(1) POWER_CORNER=$(2) POWER_DB=$(MODES_DB) POWER_ACTIVITY=$(3) \
-	POWER_PARASITICS=$(MODES_SPEF).$(4).spef POWER_NETLIST=$(POWER_NETLIST) POWER_NAME="$(MODES_DB)" \
+	POWER_PARASITICS=$(MODES_SPEF).$(4).spef POWER_NETLIST="$(POWER_NETLIST)" POWER_NAME="$(MODES_DB)" \
 	POWER_TABLE=$(5).txt POWER_INSTANCES=$(5).tsv $(call layout,scripts/power_classes.tcl,$(5).log)
 # $(call power_drop,MODE,CORNER,ACTIVITY,EXTRACTION,OUT,LIMITS): the drop of both rails at one mode and corner
 power_drop = POWER_MODE=$(1) POWER_CORNER=$(2) POWER_DB=$(MODES_DEF) POWER_ACTIVITY=$(3) \
-	POWER_PARASITICS=$(MODES_SPEF).$(4).spef POWER_NETLIST=$(POWER_NETLIST) POWER_NAME="$(MODES_DEF)" \
+	POWER_PARASITICS=$(MODES_SPEF).$(4).spef POWER_NETLIST="$(POWER_NETLIST)" POWER_NAME="$(MODES_DEF)" \
 	POWER_DROP=$(5) POWER_LIMITS=$(6) openroad -threads 4 -no_init -exit scripts/power_drop.tcl > $(5).log 2>&1 \
 	|| { tail -5 $(5).log; exit 1; }
 
@@ -850,7 +850,8 @@ revb-port-paths: $(ECO)/final/saltation.odb
 # Power by mode and the drop, with the activity of revision B's sign-off run
 revb-power-modes: $(ECO)/final/saltation.odb
 	$(MAKE) --no-print-directory power-modes POWER_LAYOUT=$(ECO) CHECK_ROOT=$(CHECK_ROOT)/revb \
-		POWER_ACTIVITY=$(REVB_SIGNOFF_OUT)/activity/activity.tcl MODES_LIMITS=signoff/saltation_revb.limits.toml
+		POWER_ACTIVITY=$(REVB_SIGNOFF_OUT)/activity/activity.tcl MODES_LIMITS=signoff/saltation_revb.limits.toml \
+		POWER_NETLIST="$(ECO_START:%/final/saltation.odb=%/synth/saltation.v) $(ECO_NETLIST)"
 
 revb-abstract-check: views-b
 	$(MAKE) --no-print-directory abstract-check ABSTRACT_LEF=$(REVB_FLOW)/views/saltation.lef

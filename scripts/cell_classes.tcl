@@ -4,7 +4,7 @@ set table $::env(CELL_TABLE)
 set title $::env(CELL_NAME)
 set transition_table $::env(CELL_TRANSITION_TABLE)
 set cap $::env(CELL_CAP)
-foreach path [list $layout $netlist $transition_table] {
+foreach path [list $layout {*}$netlist $transition_table] {
     if {![file readable $path]} {
         error "cannot read $path"
     }

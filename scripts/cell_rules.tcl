@@ -34,21 +34,6 @@ proc family {name} {
     return ""
 }
 
-# SYNTHESIZED CELLS
-# Instances of the kept modules are counted under their hierarchical names, as the layout holds them
-set channel [open $netlist]
-set text [read $channel]
-close $channel
-set modules {}
-foreach {body name} [regexp -all -inline {(?n)^module (\S+?)\s*\((?:.|\n)*?^endmodule} $text] {
-    set instances {}
-    foreach {line type instance} [regexp -all -inline {(?n)^\s+([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(} $body] {
-        if {$type ni {module input output inout wire assign}} {
-            lappend instances $type [plain $instance]
-        }
-    }
-    dict set modules $name $instances
-}
 proc expand {module prefix} {
     set cells {}
     foreach {type instance} [dict get $::modules $module] {
@@ -60,14 +45,33 @@ proc expand {module prefix} {
     }
     return $cells
 }
-set top [$block getName]
-if {![dict exists $modules $top]} {
-    error "$netlist has no module $top"
-}
+
+# SYNTHESIZED CELLS
+# Instances of the kept modules are counted under their hierarchical names, as the layout holds them. An ECO's
+# layout gives two netlists: the one its base was built from, and the patched one for its new registers
 set synthesized {}
-foreach {name type} [expand $top ""] {
-    if {![string match RM_IHPSG13_* $type]} {
-        dict set synthesized $name $type
+foreach source $netlist {
+    set channel [open $source]
+    set text [read $channel]
+    close $channel
+    set modules {}
+    foreach {body name} [regexp -all -inline {(?n)^module (\S+?)\s*\((?:.|\n)*?^endmodule} $text] {
+        set instances {}
+        foreach {line type instance} [regexp -all -inline {(?n)^\s+([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(} $body] {
+            if {$type ni {module input output inout wire assign}} {
+                lappend instances $type [plain $instance]
+            }
+        }
+        dict set modules $name $instances
+    }
+    set top [$block getName]
+    if {![dict exists $modules $top]} {
+        error "$source has no module $top"
+    }
+    foreach {name type} [expand $top ""] {
+        if {![string match RM_IHPSG13_* $type] && ![dict exists $synthesized $name]} {
+            dict set synthesized $name $type
+        }
     }
 }
 

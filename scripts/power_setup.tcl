@@ -7,7 +7,7 @@ set title $::env(POWER_NAME)
 set mode [expr {[info exists ::env(POWER_MODE)] ? $::env(POWER_MODE) : "func"}]
 set corner [expr {[info exists ::env(POWER_CORNER)] ? $::env(POWER_CORNER) : "typical"}]
 set sdc [dict get $mode_sdc $mode]
-foreach path [list $layout $parasitics $netlist $activity_file $sdc] {
+foreach path [list $layout $parasitics {*}$netlist $activity_file $sdc] {
     if {![file readable $path]} {
         error "cannot read $path"
     }
