@@ -195,19 +195,20 @@ sign-off's typical figure:
      - 0.129% / 0.224%
    * - revision B, E8
      - 24.073 mW
-     - see ``runs/e8/power_modes.txt``
-     -
-     -
-     -
+     - 20.485 mW
+     - 22.983 mW
+     - 25.258 mW
+     - 0.129% / 0.225%
    * - grade, G11
      - 29.052 mW
-     - see ``runs/g11/power_modes.txt``
-     -
-     -
-     -
+     - 24.665 mW
+     - 22.639 mW
+     - 30.437 mW
+     - 0.189% / 0.378%
 
 Revisions A and B keep release 1.1's goal of 29.5 mW. The grade's power has no goal. Sign-off's static drop is
-0.2115% (2.54 mV) on R58, within the block's 0.5% share in the integration notes.
+0.2115% (2.54 mV) on R58, 0.212% on E8 and 0.356% on G11, within the block's 0.5% share in the integration
+notes.
 
 Sign-off
 --------
@@ -219,6 +220,12 @@ Sign-off
 
 What was not run or failed
 --------------------------
+
+* The grade's port paths: 3 of 267 ports over the 100 um limit (``rst_n`` 104 um, ``aln_ready`` 102 um,
+  ``aln_data[63]`` just over), listed in ``signoff/pending``. Revisions A and B have none over.
+* The grade's clock has 12 to 13 levels from the port (five delay cells ahead of the register tree for the 1.2 ns
+  SRAM offset), against the 10 levels set for the 115 MHz revisions; its spread is 0.194 ns and its mean insertion
+  2.131 ns.
 
 * Tie cells stay at 827 against 800, for the cause in R34's record.
 * The flow's hold on R58 is +0.066 ns and sign-off's +0.063 ns, at a bank's data input: the SRAM inputs' hold margin

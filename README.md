@@ -6,97 +6,72 @@ core's stored reference, fits a continuous delay map, resamples the signature on
 and sends the aligned signature and the delay map to the strain neighbor. It is a flat IHP SG13G2 block with nine
 SRAMs, a 115 MHz core clock and an AHB-Lite slave on a 50 MHz fabric clock.
 
-![Routed layout of revision A, run R43](doc/images/route.png)
+![Routed layout of revision A, run R58](doc/images/route.png)
 
 ## Status
 
-Release 1.2 is the current state. Revision A (`saltation`) is **signed off** on run R43, the layout of commit
-eb48213: SIGNOFF PASS with the kit's extra rules in drc. Revision B (`saltation_revb`, the edge-clamp change) is built
-as an ECO on R43's routed database by `make revb-layout` and is **signed off** on run E5 (the same commit). The
-project's own checks pass on both (four-state, scan shift through all eight chains, layout targets, hand-off views,
-clock figures, cell classes, power classes, power modes and drop, port paths, buffer causes, equivalence of the final
-layouts, change count). Release 1.2 moved the 175 north pins over the corridor and fixed each port's register at its
-pin; every port now reaches its first register within the plan's wire limit through at most one port buffer. One
-target is missed and stands in `signoff/pending` as the project's own row: tie cells (827 against 800). The records
-are `runs/r43_release_1_2.rst` and, for the runs before, `runs/r34_release_1_1.rst`.
+Release 1.3 is the current state. It adds the 150 MHz speed grade `saltation_150` (revision A's function with `clk`
+at 6.667 ns, in release 1.2's outline and pins) and a 1.0 ns transition limit on every net of every level. All three
+levels are **signed off** with SIGNOFF PASS and the kit's main and extra rules in drc: revision A (`saltation`) on run
+R58, revision B (`saltation_revb`, the edge-clamp change, an ECO on R58's routed database) on run E8, and the grade on
+run G11. The project's own checks pass on each (four-state, scan shift through all eight chains, layout targets,
+hand-off views, the abstract against release 1.2's, clock figures, cell classes, power classes, power modes and drop,
+port paths, buffer causes, equivalence of the final layouts, change count). One target is missed and stands in
+`signoff/pending` as the project's own row on every level: tie cells (827 against 800). The grade misses its port
+path limit on three ports by up to 4 um, listed in `signoff/pending` as well. The record is `runs/r58_release_1_3.rst`;
+the figures below come from the layouts of commit 3b0e1c5 (see Releases).
 
-| target (specification, releases 1.1 and 1.2) | limit | revision A (R43) | revision B (E5) |
-|---|---|---|---|
-| core clock `clk`, slow corner (1.08 V, 125 C), 5% OCV, 0.30 ns setup uncertainty | 115 MHz (8.695 ns) | setup slack +1.694 ns (func; R34: +1.719) | setup slack +0.604 ns (func) |
-| fabric clock `hclk`, 0.60 ns setup uncertainty | 50 MHz (20 ns) | met in every mode and corner (flow: +5.9 ns) | met (flow: +5.7 ns) |
-| hold at the fast corner (1.32 V, -40 C), 50 ps uncertainty | slack >= 0 | +0.107 ns | +0.107 ns |
-| modes | func, shift | both timed at slow, typical and fast | both timed at slow, typical and fast |
-| power, workload run, typical corner | at most 29.5 mW (release 1.1 goal) | 23.990 mW (R34: 23.805) | 24.029 mW |
-| power in scan shift at 25 MHz, and func at the fast corner (flow's own analysis) | recorded (release 1.2) | 22.621 mW and 25.168 mW | not analysed |
-| clock slew at register pins | 150 ps at typical | 113 ps worst, 0 of 5,476 pins over | 123 ps worst, 0 of 5,479 pins over |
-| `clk` arrival spread over its registers, slow corner, both modes | at most 0.30 ns | 0.196 ns | 0.195 ns (flow) |
-| `clk` mean insertion, slow corner | at most 1.8 ns | 1.745 ns (R34: 1.659) | 1.745 ns (flow) |
-| levels from the clock port to a register | at most 10 | 8 to 10 (R34: 7 to 8) | 8 to 10 |
-| SRAM clock pins ahead of the register mean, slow corner | at least 0.63 ns | 0.844 to 0.866 ns | 0.844 to 0.866 ns (flow) |
-| placed cells | at most 38,000 (release 1.2) | 37,911 (R34: 38,160) | 38,195 |
-| tie cells | at most 800, eight loads each | **827**, eight loads at most | 828 |
-| `clk` balance and padding cells | at most 150 | 65 (R34: 52) | 65 |
-| hold repair cells | at most 600 | 577 (R34: 844) | 577 |
-| repair buffers and inverters without a cause (`make buffer-causes`) | removed or shown needed (release 1.2) | **189 buffers** left, all added by repairs after the surplus stage (R34: 544 and 71 inverters) | not counted |
-| port wire, pin to first register through at most one port buffer | 100 um, AHB 150 um (plan) | 0 of 267 ports over; `sig_data` 42 / 59 um mean / longest (R34: 242 over) | 0 of 267 over |
-| port budgets `sig_` in, `aln_`/`map_` out, AHB | 3.5, 4.0, 9 / 9 ns | met, from the mean clock arrival | met |
-| outline (frozen at RTL freeze) | die area at most 3,474,080 um2 | die 2,122.56 x 1,636.74 um (3,474,079 um2) | the same |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing check passes; clock tree on Metal4 and Metal5 | the same |
-| static IR drop per rail, fed where the chip's TopMetal2 straps cross | at most 3% | 0.195% (2.34 mV, VSS), 0.163% (VDD); at the fast corner's power (flow): 0.206% | 0.196% (VSS), 0.163% (VDD) |
-| frame, four cores, three rounds | at most 130,000 cycles | 114,050 cycles | 114,050 cycles |
-| revision B disturbance | at most 400 cells added or moved; macros, pins, clock tree and grid frozen | | 288 added, 4 removed, 0 moved, none resized; frozen parts unchanged |
-| DRC and LVS | clean, with the kit's extra rules (release 1.2) | 0 markers of 862 rules (1,730 s), LVS pass; density not checked (no fill) | 0 markers (1,851 s), LVS pass |
-| scan | full scan, eight chains | 7 chains on `clk`, 243 registers on `hclk`, all flushed | the new registers in chains 5 and 7, all flushed |
+| target | limit | revision A (R58) | revision B (E8) | grade (G11) |
+|---|---|---|---|---|
+| core clock `clk`, slow corner (1.08 V, 125 C), 5% OCV, 0.30 ns setup uncertainty | 115 MHz (8.695 ns); the grade 150 MHz (6.667 ns) | setup slack +0.897 ns (R43: +1.694) | +0.244 ns | +0.246 ns at 6.667 ns |
+| fabric clock `hclk`, 0.60 ns setup uncertainty | 50 MHz (20 ns) | met in every mode and corner (flow: +6.6 ns) | met (flow: +6.5 ns) | met (flow: +6.5 ns) |
+| hold at the fast corner (1.32 V, -40 C), 50 ps uncertainty | slack >= 0 | +0.063 ns | +0.069 ns | +0.109 ns |
+| transition on every net, every mode (release 1.3) | at most 1.0 ns | 0.899 ns worst (R43: 2.379 ns) | 0.899 ns | 0.869 ns |
+| worst load against its limit | within the Liberty's | every cell output over 55 fF under its limit (R43: 292.5 of 300 fF) | the same | the same |
+| power, workload run, typical corner | at most 29.5 mW (115 MHz) | 24.035 mW | 24.073 mW | 29.052 mW (no goal) |
+| power in scan shift at 25 MHz and func at the fast corner (flow's own analysis) | recorded | 22.886 and 25.221 mW | 22.983 and 25.258 mW | 22.639 and 30.437 mW |
+| clock slew at register pins | 150 ps at typical | met (sign-off clocks check) | met | met |
+| `clk` arrival spread over its registers, slow corner | at most 0.30 ns | 0.145 ns | 0.153 ns | 0.194 ns |
+| `clk` mean insertion, slow corner | at most 1.8 ns (115 MHz) | 1.741 ns | 1.744 ns | 2.131 ns (no target) |
+| levels from the clock port to a register | at most 10 (115 MHz) | 8 to 9 | 8 to 9 | **12 to 13** (no target set; the offset's delay cells) |
+| SRAM clock pins ahead of the register mean, slow corner | 0.63 ns; the grade 1.15 ns | 0.834 to 0.858 ns | 0.836 to 0.861 ns | 1.188 to 1.234 ns |
+| placed cells | at most 38,000 plus the transition-limit class | 38,589, of which 850 for the transition limit: 37,739 | 38,894 | 38,490, of which 758 for the transition limit (no cap) |
+| tie cells | at most 800 | **827** | 828 | 827 |
+| hold repair cells | at most 600 | 572 | 583 | 148 |
+| repair buffers without a cause (`make buffer-causes`) | removed or shown needed | 6 (R43: 189) | not counted | 11 |
+| port wire, pin to first register through at most one port buffer | 100 um, AHB 150 um | 0 of 267 ports over | 0 of 267 | **3 of 267 over** (104, 102 and just over 100 um) |
+| outline and pins | release 1.2's abstract (release 1.3) | equal (`make abstract-check`) | equal | equal |
+| static IR drop per rail | at most 3%, block's share 0.5% | 0.212% (sign-off); 0.224% at the fast corner's power (flow) | 0.212%; 0.225% (flow) | 0.356%; 0.378% (flow) |
+| frame, four cores, three rounds | at most 130,000 cycles | 114,050 cycles | 114,050 cycles | 114,058 cycles |
+| revision B disturbance | at most 400 cells added or moved | | 311 added, 6 removed, 0 moved, 0 resized | |
+| DRC and LVS | clean, main and extra rules | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass |
 
-Every figure comes from the sign-off command's report of the named run unless it says flow (the flow's own
-extraction) or names a check of the project's (`make clock-figures`, `make cell-classes`, `make port-paths`,
-`make buffer-causes`, `make power-modes`). Records are in `runs/`: `runs/r43_release_1_2.rst` for R43 and E5 with
-port wire, detours, deck, power modes and cells before and after, `runs/r34_release_1_1.rst` for release 1.1,
-`runs/r18_r33_tree_and_repairs.rst` for the runs that led there, `runs/r17_closing.rst` for release 1.0, and
-`runs/index.rst` for every run.
-
-The size limit: `signoff/saltation.limits.toml` sets `cells = 62000`. That is the specification's ceiling on
-synthesized cells, and sign-off compares it with the synthesized netlist (33,094 cells at R43). By class (R43,
-`make cell-classes`):
-
-| class | cells | class | cells |
-|---|---|---|---|
-| logic from synthesis | 25,454 | registers (all scan flops) | 5,476 |
-| rebuffering and setup repair | 2,829 | tie cells | 827 |
-| `clk` tree with balance cells and SRAM tree | 993 | `scan_en` tree | 791 |
-| hold repair | 577 | slew and load repair | 537 |
-| port buffers (delay cells on outputs and link inputs) | 278 | `hclk` tree | 61 |
-| clock gates (3 of them copies) | 44 | reset trees | 44 |
+Every figure comes from the sign-off command's report of the named run unless it says flow or names one of the
+project's checks. The grade's timing by class before and after is in `runs/grade/`.
 
 Open, and weaknesses found:
 
+- The grade's port paths: `rst_n` 104 um, `aln_ready` 102 um and `aln_data[63]` just over the 100 um limit, from
+  detailed routing's detours and, for `aln_ready`, setup repair at 6.667 ns, which made its port cell a buffer with
+  its first gates 100 um from the pin. Revisions A and B have none over. No rerun of the grade was made for it.
+- The grade's clock has 12 to 13 levels from the port, since five delay cells ahead of the register tree keep the
+  SRAM clock 1.2 ns ahead; the 10-level target was set for the 115 MHz revisions.
 - Tie cells, 827 against 800. The 6,602 constant pins need 826 ties at the Liberty fanout limit of eight; tying the
   SRAM BIST pins to the functional nets instead made them unconstrained endpoints.
-- 189 repair buffers that no cause needs stay in R43. The surplus stage removed 479 cells on the global routes and
-  kept 373 for a named cause (SRAM input hold, slew, capacitance, polarity, fanout); the 189 left were added after it
-  by the repair at the limits of the stage and of detailed routing, on nets that a removal took to seven or eight
-  loads over about 100 um, which the router buffers although no limit asks for it. Repairing the limits only where
-  one is broken (side run R44) left 3, but its detailed routes took `aln_last` 106 um from its register, over the
-  100 um limit, and it was taken back for want of time to fix that route and check a new release.
-- The register plan keeps long runs inside the block: the AHB access unit's write-data registers stand at the west
-  pins, so their nets to the reference banks' write multiplexers cross the corridor and back (up to 2,575 um for a
-  467 um half-perimeter), and the worst of them loads its register with 292.5 fF of the 300 fF limit. The worst
-  signal slew is 2.379 ns of 2.507 (sign-off) on another corridor crossing. 161 nets detour by over twice their
-  half-perimeter, none of them from the pin plan.
-- One of the 77 `clk` leaves kept for revision B has seven loads in R43 instead of six; E5's new register took it to
-  the Liberty limit of eight. The cause was not traced.
-- The `clk` mean insertion is 1.745 ns against 1.8, 0.09 ns more than R34: a balance cell stands ahead of the register
-  tree's top buffers, so that the SRAM clock is far enough ahead, and the routes add 0.2 ns more to the registers.
-- Shift and fast-corner power come from the flow's own analysis, which reads 20.4 mW where sign-off reads 24.0 mW at
-  the typical corner; the drop at them runs in OpenROAD, because the router's grid analysis read nine times too high
-  (`tools/README.rst`). In shift the SRAMs draw 5.8 mW, since their enables come from scan flops with random data.
-  Revision B's power was not analysed beyond sign-off's typical figure.
+- Hold at the SRAM data inputs is the thinnest margin (+0.063 ns on R58): their repair margin went from 0.05 to
+  0.01 ns to keep hold cells under 600, since the other lever, a larger routed SRAM offset, is bounded by the 1.8 ns
+  insertion target.
+- The transition-limit class (850 cells) is an upper estimate: 698 of them are groups that the surplus stage kept
+  for slew, judged again from their own figures.
+- The AHB response path (`response_rdata`, up to 1,842 um for a 363 um half-perimeter) has the shape of the write-data
+  chain that release 1.3 replanned, and was left as it is.
+- Revision B's new `clk` register joins a leaf that then has seven loads; its two slots were kept.
+- Shift and fast-corner power come from the flow's own analysis, which reads about 4 mW less than sign-off at the
+  typical corner; the drop there runs in OpenROAD (`tools/README.rst`).
 - The block carries no metal fill, so the kit's density rules were not run; the integration notes give what the chip's
   fill must respect.
-- Mutants: on the gated RTL 28 of 30 and 19 of 20 in control logic are caught; survivors 23, 24 and 99 (the
-  ingest's beat-valid register without reset) are listed with reasons in the plan's verification section, and no
-  design change was made to remove them. The beat-valid register's better test has to look at the register itself
-  and waits for a job that may change the testbench, which stays locked for this one.
+- Mutants: survivors 23, 24 and 99 are listed with reasons in the plan's verification section; the testbench stays
+  locked.
 - Recovery and removal slack are the flow's own figures; sign-off times them within its setup and hold checks.
 
 ## Releases
