@@ -19,7 +19,8 @@ hand-off views, the abstract against release 1.2's, clock figures, cell classes,
 port paths, buffer causes, equivalence of the final layouts, change count). One target is missed and stands in
 `signoff/pending` as the project's own row on every level: tie cells (827 against 800). The grade misses its port
 path limit on three ports by up to 4 um, listed in `signoff/pending` as well. The record is `runs/r58_release_1_3.rst`;
-the figures below come from the layouts of commit 3b0e1c5 (see Releases).
+the figures below come from the layouts of commit 8fdf7ca, which later commits of the release leave unchanged
+for the layout (see Releases).
 
 | target | limit | revision A (R58) | revision B (E8) | grade (G11) |
 |---|---|---|---|---|
@@ -76,7 +77,7 @@ Open, and weaknesses found:
 
 ## Releases
 
-A release pairs one signed-off run of each revision, checked together by `make signoff` on a clean clone of one
+A release pairs one signed-off run of each level, checked together by `make signoff` on a clean clone of one
 commit. The layouts of both runs are rebuilt from that commit, so a release is built with
 
 ```
@@ -91,6 +92,7 @@ where COMMIT is the release's "checked on" commit below.
 | 1.0 | R17, 8bac102 | E3, e437a16 | 4dcf7b4 | `SIGNOFF PASS saltation: 30 passed`, `SIGNOFF PASS saltation_revb: 31 passed`, every own check passing |
 | 1.1 | R34, a92b3aa | E4, 73e5ff5 | 7fb2ae7 | `SIGNOFF PASS saltation: 30 passed`, `SIGNOFF PASS saltation_revb: 31 passed` (each with its record comparison), every own check passing; tie and hold cell targets missed |
 | 1.2 | R43, eb48213 | E5, eb48213 | dc039fe | `SIGNOFF PASS saltation: 29 passed` (30 with `--release`), `SIGNOFF PASS saltation_revb: 30 passed` (31 with `--release`), drc with the kit's extra rules, every own check passing; tie cell target missed, 189 surplus buffers left; the 175 north pins moved from x = 59.04 - 2,063.52 um to x = 823.20 - 1,240.80 um (same order, 2.40 um pitch) |
+| 1.3 | R58, 8fdf7ca; grade G11, 8fdf7ca | E8, 8fdf7ca | 5f176dc | `SIGNOFF PASS saltation: 29 passed` (30 with `--release`), `SIGNOFF PASS saltation_revb: 30 passed` (31), `SIGNOFF PASS saltation_150: 29 passed` (30), drc with the kit's main and extra rules, own checks passing with two listed misses (tie cells; three port paths of the grade); outline and pins unchanged from release 1.2 |
 
 For release 1.0 the clean-clone run of 4dcf7b4 took 26 minutes. An earlier one of d43438c (the same files but README.md) took 30 minutes, rebuilt R17 and E3 byte for byte and gave 29 and 30 passed. Release 1.1
 changes the layout, so release 1.0 is rebuilt only from its own commit.
@@ -114,6 +116,19 @@ equivalent to their RTL, all eight chains shifted, no unknown control output, al
 both revisions, and the power modes, buffer causes and surplus stage tests as they must. CI on a fresh clone with an
 empty HOME passed 7 of 7 steps in 3.5 minutes.
 
+Release 1.3 keeps release 1.2's outline, pins and supply pins on all three levels, so a chip planned against release
+1.2 takes either grade; only the timing models, parasitics, netlists, GDS and constraints differ. Its figures come
+from R58, E8 and G11, built in the working build folder from the files of commit 8fdf7ca, which later commits of the
+release leave unchanged for the layout (checks, records, README, integration notes). `signoff run --release` passed
+on all three levels in the working build (30, 31 and 30 passed). The clean-clone `make signoff` of 5f176dc took
+47 minutes, with the three sign-offs side by side, rebuilt all three layouts byte for byte (the same DEFs, setup
++0.897 / +0.244 / +0.246 ns, hold +0.063 / +0.069 / +0.109 ns, power 24.035 / 24.073 / 29.052 mW) and ended
+`SIGNOFF PASS saltation: 29 passed`, `SIGNOFF PASS saltation_revb: 30 passed` and `SIGNOFF PASS saltation_150:
+29 passed` (the lock comparison is not applicable outside the working tree), with every own check passing: the final
+layouts equivalent to their RTL, all eight chains shifted on each, no unknown control output, the abstracts equal to
+release 1.2's, port paths 0 over on revisions A and B and the grade's three listed ones. CI on a fresh clone with an
+empty HOME passed 8 of 8 steps in 4.2 minutes, the grade's synthesis through placement and its early check included.
+
 ## Using it
 
 The project needs the installed tools of this machine: the `signoff` command (the project's sign-off), OpenROAD,
@@ -123,7 +138,8 @@ synthesis, layout, simulation and equivalence tools listed with their versions i
 | command | what it does |
 |---|---|
 | `make ci` | the test command: function checks (lock, design, bench, coverage, mutants), synthesis through placement with the floorplan and scan target check, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, the four-state check, the scan shift simulation and the change count on its bad layouts; ends with `N passed, N failed` |
-| `make signoff` | the whole level from a clean checkout to GDS and hand-off views, the sign-off command, and the project's own checks, then the same for revision B |
+| `make signoff` | every level from a clean checkout: revision A's layout, then revision A, revision B and the 150 MHz grade side by side, each to GDS and hand-off views, the sign-off command and the project's own checks |
+| `make grade-layout`, `make grade-signoff` | the 150 MHz grade's layout in `build/grade/` with its own settings (`flow/settings_150.tcl`) and constraints; its sign-off on level `saltation_150` and its own checks. `make grade-TARGET` runs any target on the grade |
 | `make flow-signoff` | layout only: synthesis, floorplan, placement, clock tree, routing, fill, GDS and views in `build/flow/` |
 | `make revb-layout` | revision B's layout as an ECO on revision A's final database, with its change count, GDS and views in `build/eco/` |
 | `make revb-signoff` | revision B's layout, the sign-off command on level `saltation_revb`, and the project's own checks of it |
@@ -134,6 +150,8 @@ synthesis, layout, simulation and equivalence tools listed with their versions i
 | `make cell-classes` | the placed cells of the final layout by the step that made them |
 | `make port-paths` | the routed wire from each stream, AHB-Lite and reset pin to its first register through at most one port buffer, against the plan's limits; the detours by cause and the worst slew |
 | `make buffer-causes` | the repair buffers and inverters of the final layout by the cause that needs them |
+| `make path-classes` | failing and tight setup endpoints by class (SRAM read, SRAM input, port, crossing, wire, logic by unit); `PATH_SDC` names a grade's constraints |
+| `make abstract-check` | the level's LEF abstract against release 1.2's in outline and pins |
 | `make power-modes` | power by class in shift mode and at the fast corner beside the typical functional figure, with the static drop of each rail |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
