@@ -218,6 +218,10 @@ Sign-off
   moved or resized.
 * G11: SIGNOFF PASS saltation_150, 29 passed, setup +0.246 ns, hold +0.109 ns.
 
+``signoff run --release`` passed on all three in the working build (30, 31 and 30 passed). A clean clone of 5f176dc
+ran ``make signoff`` in 47 minutes, rebuilt the three final DEFs byte for byte and ended with the same verdicts and
+figures, every own check passing but the two listed misses.
+
 What was not run or failed
 --------------------------
 
