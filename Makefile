@@ -51,14 +51,19 @@ $(FLOW)/floorplan.odb: $(NETLIST) flow/floorplan.tcl flow/macros.tcl flow/pins.t
 $(FLOW)/place_initial.odb: $(FLOW)/floorplan.odb flow/global_placement.tcl
 	PLACE_PASS=initial $(call layout,flow/global_placement.tcl,$(FLOW)/logs/place_initial.log)
 
-$(FLOW)/scan.odb: $(FLOW)/place_initial.odb flow/scan_stitch.tcl
+# The spare cells' grid clusters and site flops stand fixed before the scan stitch, whose chains take the flops
+$(FLOW)/spare_pool.odb: $(FLOW)/place_initial.odb flow/spare_pool.tcl flow/spare_sites.tcl flow/settings.tcl $(LEVEL_SETTINGS)
+	$(call layout,flow/spare_pool.tcl,$(FLOW)/logs/spare_pool.log)
+	grep '^SPARE' $(FLOW)/logs/spare_pool.log
+
+$(FLOW)/scan.odb: $(FLOW)/spare_pool.odb flow/scan_stitch.tcl
 	$(call layout,flow/scan_stitch.tcl,$(FLOW)/logs/scan.log)
 	grep '^SCAN' $(FLOW)/logs/scan.log
 
 $(FLOW)/place_global.odb: $(FLOW)/scan.odb flow/global_placement.tcl flow/trees.tcl
 	PLACE_PASS=timing $(call layout,flow/global_placement.tcl,$(FLOW)/logs/place_global.log)
 
-$(FLOW)/place_detail.odb: $(FLOW)/place_global.odb flow/detailed_placement.tcl
+$(FLOW)/place_detail.odb: $(FLOW)/place_global.odb flow/detailed_placement.tcl flow/spare_sites.tcl flow/settings.tcl $(LEVEL_SETTINGS)
 	$(call layout,flow/detailed_placement.tcl,$(FLOW)/logs/place_detail.log)
 	CHECK_STAGE=place_detail $(call layout,flow/checks.tcl,$(FLOW)/logs/checks_detail.log)
 
@@ -106,8 +111,8 @@ clock-figures:
 	python3 scripts/clock_figures.py $(SETTINGS_ARGS) --layout "$(CLOCK_NAME)" --table $(CLOCK_DIR)/clock_figures.txt \
 		$(CLOCK_SESSIONS:%=$(CLOCK_DIR)/%.txt)
 
-# Figures over the targets, a session cut short and a missing extraction must each fail, and figures within the
-# targets must pass
+# Figures over the targets, a tree deeper than the level's target, a session cut short and a missing extraction must
+# each fail, and figures within the targets must pass
 CLOCK_CASES := tests/cases/clock_figures
 test-clock-figures:
 	mkdir -p $(CLOCK_DIR)/cases
@@ -121,8 +126,11 @@ test-clock-figures:
 	grep -q 'cut_short.txt ends before its last line' $(CLOCK_DIR)/cases/cut.log
 	! ( $(call clock_session,func_slow,$(CLOCK_DIR)/cases/missing,$(CLOCK_DIR)/cases/missing) )
 	grep -q 'cannot read $(CLOCK_DIR)/cases/missing.slow.spef' $(CLOCK_DIR)/cases/missing.log
-	python3 scripts/clock_figures.py $(SETTINGS_ARGS) --layout $(CLOCK_CASES)/narrow_func.txt --table $(CLOCK_DIR)/cases/narrow.txt \
-		$(CLOCK_CASES)/narrow_func.txt $(CLOCK_CASES)/narrow_shift.txt > $(CLOCK_DIR)/cases/narrow.log
+	! python3 scripts/clock_figures.py $(SETTINGS_ARGS) --layout $(CLOCK_CASES)/narrow_func.txt --table $(CLOCK_DIR)/cases/deep.txt \
+		$(CLOCK_CASES)/narrow_func.txt $(CLOCK_CASES)/narrow_shift.txt > $(CLOCK_DIR)/cases/deep.log
+	grep -q 'func slow: clk register levels up to 11, over 10' $(CLOCK_DIR)/cases/deep.log
+	python3 scripts/clock_figures.py $(SETTINGS_ARGS) --settings $(CLOCK_CASES)/levels_11.tcl --layout $(CLOCK_CASES)/narrow_func.txt \
+		--table $(CLOCK_DIR)/cases/narrow.txt $(CLOCK_CASES)/narrow_func.txt $(CLOCK_CASES)/narrow_shift.txt > $(CLOCK_DIR)/cases/narrow.log
 	@echo "clock figures fail on the bad inputs and pass within the targets, as they must"
 
 # CELL CLASSES

@@ -57,7 +57,15 @@ dict for {name net} $reset_roots {
             }
         }
     }
-    set levels [fanout_tree $block $net $loads reset_tree_[incr reset_index] $tree_fanout {*}$fanout_tree_cells $direct]
+    # A tree that reaches spare flops keeps a free slot on every buffer, so that a change can give a tied spare the reset
+    set fanout $tree_fanout
+    foreach iterm $loads {
+        if {[string match spare_* [[$iterm getInst] getName]]} {
+            set fanout [expr {$tree_fanout - 1}]
+            break
+        }
+    }
+    set levels [fanout_tree $block $net $loads reset_tree_[incr reset_index] $fanout {*}$fanout_tree_cells $direct]
     puts "CLOCK reset $name: $removed buffers removed, a tree of $levels levels built for [llength $loads] loads, [llength $direct] on its top buffer"
 }
 

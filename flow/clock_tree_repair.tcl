@@ -15,7 +15,9 @@ set_placement_padding -instances [get_cells $raw_read_mux_cells] -left $raw_read
 # REPAIR AFTER THE TREE
 estimate_parasitics -placement
 repair_design
+tap_margin 1
 repair_timing -setup -setup_margin $tree_setup_margin
+tap_margin 0
 detailed_placement
 check_placement
 

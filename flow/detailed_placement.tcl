@@ -52,6 +52,58 @@ foreach bank [$block getInsts] {
 }
 puts "PLACEMENT $moved_drivers bank input drivers moved to their pins' side"
 
+# SPARE ALLOTMENTS
+# Fixed among the cells that revision B's patch joins, before legalization moves the rest round them
+source flow/spare_sites.tcl
+source flow/trees.tcl
+spare_sites_init $block
+set allotment_groups 0
+foreach {site pattern size mix} $spare_allotments {
+    set items {}
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+            lassign [$inst getLocation] x y
+            lappend items [list $x $y $inst]
+        }
+    }
+    if {![llength $items]} {
+        error "no cell matches $pattern"
+    }
+    set groups [expr {$size ? [balanced_groups $items $size] : [list $items]}]
+    set cells {}
+    foreach {master count} $mix {
+        for {set index 0} {$index < $count} {incr index} {
+            lappend cells $master
+        }
+    }
+    set index 0
+    set slots [llength $groups]
+    foreach master $cells {
+        set group [expr {$index % $slots}]
+        lappend group_cells($site,$group) $master
+        incr index
+    }
+    for {set group 0} {$group < $slots} {incr group} {
+        set name m$allotment_groups
+        lassign [centroid [lindex $groups $group]] x y
+        spare_target $x $y
+        set counts {}
+        foreach master $group_cells($site,$group) {
+            set type [string range $master 7 end]
+            dict incr counts $type
+            set cell [spare_cell spare_${name}_${type}_[expr {[dict get $counts $type] - 1}] $master]
+            spare_tie_inputs $cell $name
+            spare_place $cell $name
+        }
+        spare_place_ties $name
+        incr allotment_groups
+    }
+}
+global_connect
+file copy -force $flow_dir/reports/spare_grid.tsv $flow_dir/reports/spare_pool.tsv
+spare_record_write $flow_dir/reports/spare_pool.tsv a
+puts "PLACEMENT [spare_count] spare cells and ties in $allotment_groups allotment groups fixed"
+
 # DETAILED PLACEMENT
 detailed_placement
 

@@ -137,7 +137,9 @@ while {$round < $route_repair_rounds && ([report_worst_slack_at max slow] < 0 ||
     if {[limit_violations] > 0} {
         repair_design
     }
+    tap_margin 1
     repair_timing -setup -setup_margin 0
+    tap_margin 0
     repair_hold
     detailed_placement
     global_route -end_incremental

@@ -63,7 +63,17 @@ report_clock_skew -hold -scenes fast >> $reports/final.skew.rpt
 set clock_line [format "SRAM offset %.3f ns slow, %.3f ns fast" \
     [tcl::mathop::/ [tcl::mathop::+ {*}[dict values [lindex [sram_clock_offsets slow] 1]]] 9.0] \
     [tcl::mathop::/ [tcl::mathop::+ {*}[dict values [lindex [sram_clock_offsets fast] 1]]] 9.0]]
-write_stage_reports final "extracted" "$drc router violations, $antennas antenna violations, $clock_line, $slots_line"
+# TAP PATHS
+# The margin that revision C's join gates will take, at the slow corner in functional mode
+report_checks -path_delay max -to [get_pins $tap_register_pins] -scenes slow -digits 3 > $reports/final.tap_paths.rpt
+set channel [open $reports/final.tap_paths.rpt]
+set tap_slack [regexp -inline -- {-?[0-9]+\.[0-9]+(?=\s+slack)} [read $channel]]
+close $channel
+if {$tap_slack eq ""} {
+    error "final.tap_paths.rpt holds no slack"
+}
+set tap_line [format "tap paths setup %.3f ns slow (margin %.2f ns)" $tap_slack $tap_setup_margin]
+write_stage_reports final "extracted" "$drc router violations, $antennas antenna violations, $clock_line, $slots_line, $tap_line"
 
 # RESET TIMING
 # Recovery at the slow corner and removal at the fast one, in functional mode

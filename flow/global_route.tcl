@@ -86,7 +86,9 @@ puts [format "CLOCK clk: %d cells resized and %d balance cells added on the rout
 # drivers then missed the limits with no room left to buffer them. Hold waits for the extracted wires, once the tree
 # is trimmed on them
 repair_design -slew_margin $route_limit_margin -cap_margin $route_limit_margin
+tap_margin 1
 repair_timing -setup -setup_margin $route_setup_margin
+tap_margin 0
 detailed_placement
 global_route -allow_congestion -verbose -congestion_report_file $reports/route_global.congestion.rpt
 estimate_parasitics -global_routing
@@ -96,7 +98,9 @@ set round 0
 while {$round == 0 || ($round < $route_repair_rounds && [report_worst_slack_at max slow] < 0)} {
     incr round
     global_route -start_incremental
+    tap_margin 1
     repair_timing -setup -setup_margin $route_setup_margin
+    tap_margin 0
     repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
     detailed_placement
     global_route -end_incremental

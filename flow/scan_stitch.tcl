@@ -2,7 +2,7 @@ source flow/settings.tcl
 set flow_dir $::env(FLOW_DIR)
 
 source flow/libraries.tcl
-read_db $flow_dir/place_initial.odb
+read_db $flow_dir/spare_pool.odb
 set block [ord::get_db_block]
 
 # CLOCK DOMAINS
@@ -81,7 +81,7 @@ foreach {port count} [list clk $clk_chains hclk $hclk_chains] {
 # and must not be a synchronizer's first stage. The reset register nearest the end, in any chain of the same clock,
 # takes the last place.
 proc can_end {inst pattern} {
-    return [expr {![string match $pattern [$inst getName]] && [has_reset $inst]}]
+    return [expr {![string match $pattern [$inst getName]] && ![string match spare_* [$inst getName]] && [has_reset $inst]}]
 }
 set ends {}
 for {set index 0} {$index < [llength $chains] / 2} {incr index} {

@@ -77,6 +77,25 @@ set tie_fanout 8                     ;# loads of one tie cell, the Liberty fanou
 set raw_read_mux_cells {u_resampler/u_raw_read_mux/*}
 set raw_read_mux_padding 2           ;# free sites beside each mux cell, room for the revision B edge clamp
 
+# SPARE CELLS
+# Revision C's metal-only change may use only these masters. A grid cluster holds one of each, its flop on clk
+set spare_types {sg13g2_inv_1 sg13g2_inv_4 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_a21o_1
+    sg13g2_or2_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_dlygate4sd3_1 sg13g2_sdfrbp_1}
+set spare_cluster_cells $spare_types
+set spare_grid_pitch 220.0           ;# um in both directions within each standard-cell region
+set spare_tie_loads 7                ;# one slot of the fanout limit left on every spare tie
+set spare_flop_sites {channel clk u_resampler/u_raw_read_mux/* core clk u_core_access/* ahb hclk u_ahb_slave/*}
+set spare_flop_kinds {reset 2 tied 2}
+# Beside the tap registers and the AHB register file, the patch that revision B measured, mapped onto the spare
+# masters, with the buffers and delay cells of its repair, and half again
+set spare_allotments {
+    tap u_resampler/tap_samples* 4 {sg13g2_a21o_1 96 sg13g2_nand2_1 89 sg13g2_inv_1 84 sg13g2_o21ai_1 70 sg13g2_a21oi_1 69
+        sg13g2_or2_1 16 sg13g2_nor2_1 7 sg13g2_buf_2 42 sg13g2_buf_8 29 sg13g2_dlygate4sd3_1 30}
+    ahb u_ahb_slave/* 0 {sg13g2_a21o_1 11 sg13g2_nand2_1 10 sg13g2_inv_1 9 sg13g2_o21ai_1 8 sg13g2_a21oi_1 8 sg13g2_or2_1 2
+        sg13g2_nor2_1 1 sg13g2_buf_2 5 sg13g2_buf_8 3 sg13g2_dlygate4sd3_1 3}
+}   ;# site, its cells, registers to a group (0: one group at their centroid), masters and counts
+set spare_reset_units {clk u_correlator/* hclk u_ahb_slave/*}   ;# registers whose reset net is the domain's
+
 # CLOCK TREE
 set clock_leaf_fanout 8              ;# the Liberty fanout limit, clock nets included
 set clock_leaf_cell sg13g2_buf_8
@@ -101,6 +120,7 @@ set sram_clock_offset 0.65           ;# SRAM clock pins ahead of the register le
 set sram_clock_tolerance 0.10
 set sram_clock_ahead_min 0.63         ;# ns at the slow corner, the clock figures' floor for every SRAM clock pin
 set sram_clock_routed_aim 0.85       ;# ns, mean offset on the extracted wires that the trim keeps, for the data inputs' hold
+set clock_levels_max 10             ;# buffers, delay cells and gates from the clock port to a clk register
 set clock_insertion_max 1.79         ;# ns, clk register mean at the slow corner, within the clock target of 1.8 ns
 set sram_clock_aim 0.03              ;# delay is added to the SRAM tree while it is this much too early
 set register_delay_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}   ;# ahead of the register tree's top buffers, about 0.1 pF
@@ -119,6 +139,9 @@ set hold_margin 0.05                 ;# register inputs
 set sram_hold_margin 0.01            ;# SRAM inputs; at 0.10 (R23) 583 data inputs took hold cells, at 0.05 (R52) 528, at 0.03 (R56) 462, at 0.02 (R57) 438
 set hold_uncertainty 0.05            ;# the constraints' hold uncertainty of clk
 set hold_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+set tap_register_pins {u_resampler/tap_samples*/D}
+set tap_setup_margin 3.05            ;# ns on the paths into them: revision B's cost there (2.78, R58 to E8) and the spare sites' detour
 
 # GLOBAL ROUTE
 set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}

@@ -223,7 +223,7 @@ foreach inst [$block getInsts] {
     if {![regexp {^sg13g2_(buf|inv|dlygate)_} $master] || [dict exists $roles $inst]} {
         continue
     }
-    if {![regexp {^(_\d+_|remap\d+|clkbuf_.*|clock_split_\d+|sram_clock_.*|clk_tree_.*|clk_balance_\d+|clk_offset_\d+|reset_tree_.*|scan_en_tree_.*)$} $leaf]} {
+    if {![regexp {^(_\d+_|remap\d+|clkbuf_.*|clock_split_\d+|sram_clock_.*|clk_tree_.*|clk_balance_\d+|clk_offset_\d+|reset_tree_.*|scan_en_tree_.*|spare_.*)$} $leaf]} {
         lappend unknown "[plain [$inst getName]] ($master)"
     }
 }

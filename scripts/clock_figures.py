@@ -35,18 +35,18 @@ def read_session(path):
     return session
 
 
-def sram_ahead(paths):
-    # The level's floor for each SRAM clock pin ahead of the clk register mean, from its settings (the last file wins)
+def setting(paths, name):
+    # A target of the level from its settings, the last file that sets it winning
     value = None
     for path in paths:
         try:
             text = open(path).read()
         except OSError as error:
             raise ValueError(f"cannot read {path}: {error.strerror}")
-        for match in re.finditer(r"^set sram_clock_ahead_min\s+([0-9.]+)", text, re.M):
+        for match in re.finditer(r"^set " + name + r"\s+([0-9.]+)", text, re.M):
             value = float(match.group(1))
     if value is None:
-        raise ValueError("no sram_clock_ahead_min in " + ", ".join(paths))
+        raise ValueError(f"no {name} in " + ", ".join(paths))
     return value
 
 
@@ -72,7 +72,8 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        sram_floor = sram_ahead(arguments.settings)
+        sram_floor = setting(arguments.settings, "sram_clock_ahead_min")
+        levels_max = int(setting(arguments.settings, "clock_levels_max"))
         sessions = [read_session(path) for path in arguments.sessions]
     except ValueError as error:
         print(f"CLOCK FIGURES FAIL: {error}")
@@ -102,6 +103,9 @@ def main():
         spread = registers["clk"]["spread"]
         if spread > CLK_SPREAD_NS:
             misses.append(f"{mode} {corner}: clk register spread {spread:.3f} ns, over {CLK_SPREAD_NS:.2f} ns")
+        deepest = registers["clk"]["levels"][1]
+        if deepest > levels_max:
+            misses.append(f"{mode} {corner}: clk register levels up to {deepest}, over {levels_max}")
         for (pin, arrival, _), offset in zip(sram, offsets):
             if offset < sram_floor:
                 misses.append(f"{mode} {corner}: {pin} {offset:.3f} ns ahead of the clk register mean, under {sram_floor:.2f} ns")
@@ -123,7 +127,7 @@ def main():
     text += ["  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip() for row in rows]
     text.append("")
     text.append(f"Targets at the {JUDGED_CORNER} corner: clk spread at most {CLK_SPREAD_NS:.2f} ns, "
-                f"SRAM clock pins at least {sram_floor:.2f} ns ahead")
+                f"SRAM clock pins at least {sram_floor:.2f} ns ahead, at most {levels_max} levels to a clk register")
     text += [f"missed: {miss}" for miss in misses] or ["all met"]
     with open(arguments.table, "w") as channel:
         channel.write("\n".join(text) + "\n")

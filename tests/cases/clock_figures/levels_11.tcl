@@ -1,0 +1,1 @@
+set clock_levels_max 11
