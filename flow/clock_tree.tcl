@@ -105,6 +105,29 @@ foreach iterm $clock_loads {
 }
 puts "CLOCK clk: $removed placement buffers removed, [llength $free_sinks] free sinks, [dict size $gate_sinks] clock gates"
 
+# A clock gate's copy takes the scan_en net with room nearest to it, since the tree's leaves are full
+proc scan_enable_room {block x y} {
+    set best {}
+    foreach inst [$block getInsts] {
+        if {![string match scan_en_tree_* [$inst getName]]} {
+            continue
+        }
+        set net [[$inst findITerm X] getNet]
+        if {[llength [$net getITerms]] > $::tree_fanout} {
+            continue
+        }
+        lassign [$inst getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$best eq {} || $distance < [lindex $best 0]} {
+            set best [list $distance $net]
+        }
+    }
+    if {$best eq {}} {
+        error "no scan_en net has room for a clock gate copy"
+    }
+    return [lindex $best 1]
+}
+
 # ZONES
 # Horizontal bands between and beside the macro rows. Leaves and the level above them keep to one band, so that no
 # leaf serves both sides of a macro
@@ -205,8 +228,12 @@ dict for {gate sinks} $gate_sinks {
     dict set gate_sinks $gate [lmap item [lindex $groups 0] { lindex $item 2 }]
     foreach group [lrange $groups 1 end] {
         set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy_[incr copies]]
+        lassign [centroid $group] x y
         foreach pin {CLK GATE SCE} {
             set net [[$inst findITerm $pin] getNet]
+            if {$pin eq "SCE" && [llength [$net getITerms]] > $tree_fanout} {
+                set net [scan_enable_room $block $x $y]
+            }
             set held [$net isDoNotTouch]
             $net setDoNotTouch 0
             [$copy findITerm $pin] connect $net

@@ -105,6 +105,18 @@ spare_record_write $flow_dir/reports/spare_pool.tsv a
 puts "PLACEMENT [spare_count] spare cells and ties in $allotment_groups allotment groups fixed"
 
 # DETAILED PLACEMENT
+# The fixed registers keep the room on their right that repair sizes them into, since the AHB port buffers are
+# fixed once legalized and a buffer there overlapped a register sized up at 6.667 ns (grade run 12)
+set fixed_registers {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] &&
+            ![string match spare_* [$inst getName]]} {
+        lappend fixed_registers [string map {\\ {}} [$inst getName]]
+    }
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set_placement_padding -instances [get_cells $fixed_registers] \
+    -right [expr {int(round($port_register_spare * [$block getDbUnitsPerMicron] / $site_width))}]
 detailed_placement
 
 # AHB PORT BUFFERS

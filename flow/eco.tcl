@@ -355,7 +355,7 @@ foreach inst $new_registers {
             continue
         }
         foreach register $registers {
-            if {$register in $new_registers} {
+            if {$register in $new_registers || [string match spare_* [$register getName]]} {
                 continue
             }
             if {$nearest eq "" || [distance [$register getLocation] $here] < $best} {
@@ -389,6 +389,26 @@ foreach inst $new_registers {
             set enable $net
             set best [distance $place $here]
         }
+    }
+    # The spare flops fill the leaves, so the nearest branch of the tree with room serves where no leaf has any
+    if {$enable eq ""} {
+        foreach driver [$block getInsts] {
+            if {![string match scan_en_tree_* [$driver getName]]} {
+                continue
+            }
+            set net [[$driver findITerm X] getNet]
+            if {$net eq "NULL" || [llength [sinks $net]] >= $tree_fanout} {
+                continue
+            }
+            set place [$driver getLocation]
+            if {$enable eq "" || [distance $place $here] < $best} {
+                set enable $net
+                set best [distance $place $here]
+            }
+        }
+    }
+    if {$enable eq ""} {
+        error "no scan_en net with room for [$inst getName]"
     }
     $enable setDoNotTouch 0
     [$inst findITerm SCE] connect $enable

@@ -585,9 +585,11 @@ def main():
     report = []
 
     # Every net of the database by its vector, for reuse
+    # Spare cells and their ties stand apart from the logic: none of their nets is reused
     by_vector = {}
-    for net in old.driver:
-        by_vector.setdefault(old_sim.value(net), []).append(net)
+    for net, driver in old.driver.items():
+        if not driver[0].startswith('spare_'):
+            by_vector.setdefault(old_sim.value(net), []).append(net)
 
     # REGISTERS
     old_registers = {name for name in old.instances if old.is_boundary(name)}
@@ -595,7 +597,7 @@ def main():
     # The layout copies a clock gate whose domain needs more levels than the tree gives; a copy shares its gate's
     # pins and stands for no register of the netlist
     missing = sorted(name for name in old_registers - new_registers
-                     if re.sub(r'_copy_\d+$', '', name) not in new_registers)
+                     if re.sub(r'_copy_\d+$', '', name) not in new_registers and not name.startswith('spare_'))
     if missing:
         raise SystemExit('registers of the database missing from the new netlist: ' + ', '.join(missing[:10]))
     added_registers = sorted(new_registers - old_registers)

@@ -5,7 +5,7 @@ set platform_lef_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set macro_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 set dont_use_cells {sg13g2_sighold sg13g2_lgcp_1 sg13g2_dlhq_* sg13g2_dlhr_* sg13g2_dlhrq_* sg13g2_dllr_* sg13g2_dllrq_*
-    sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_dfrbp_2}
+    sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_dfrbp_2 sg13g2_sdfrbp_2}   ;# the spare flops' larger size, so no repair sizes them
 
 # FLOORPLAN
 set target_utilization 0.52          ;# cells and macros over the core
@@ -90,10 +90,11 @@ set spare_flop_kinds {reset 2 tied 2}
 # masters, with the buffers and delay cells of its repair, and half again
 set spare_allotments {
     tap u_resampler/tap_samples* 4 {sg13g2_a21o_1 96 sg13g2_nand2_1 89 sg13g2_inv_1 84 sg13g2_o21ai_1 70 sg13g2_a21oi_1 69
-        sg13g2_or2_1 16 sg13g2_nor2_1 7 sg13g2_buf_2 42 sg13g2_buf_8 29 sg13g2_dlygate4sd3_1 30}
+        sg13g2_or2_1 16 sg13g2_nor2_1 7 sg13g2_buf_2 42 sg13g2_buf_8 45 sg13g2_dlygate4sd3_1 30}
     ahb u_ahb_slave/* 0 {sg13g2_a21o_1 11 sg13g2_nand2_1 10 sg13g2_inv_1 9 sg13g2_o21ai_1 8 sg13g2_a21oi_1 8 sg13g2_or2_1 2
         sg13g2_nor2_1 1 sg13g2_buf_2 5 sg13g2_buf_8 3 sg13g2_dlygate4sd3_1 3}
 }   ;# site, its cells, registers to a group (0: one group at their centroid), masters and counts
+set spare_port_margin 40.0           ;# um round the port registers' zones that spares keep clear of
 set spare_reset_units {clk u_correlator/* hclk u_ahb_slave/*}   ;# registers whose reset net is the domain's
 
 # CLOCK TREE

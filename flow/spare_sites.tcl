@@ -14,13 +14,48 @@ proc spare_sites_init {block} {
     }
     set ::spare_segments [lsort -integer -index 0 $::spare_segments]
     set ::spare_site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    # A fixed register keeps its room for sizing up on the right
+    set room [expr {int(round($::port_register_spare * [$block getDbUnitsPerMicron]))}]
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER}} {
-            spare_occupy [$inst getBBox]
+            set box [$inst getBBox]
+            if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+                set box [odb::Rect [$box xMin] [$box yMin] [expr {[$box xMax] + $room}] [$box yMax]]
+            }
+            spare_occupy $box
         }
     }
     foreach blockage [$block getBlockages] {
         spare_occupy [$blockage getBBox]
+    }
+
+    # The port registers' rows under the north pins and the AHB strip at the west pins stay free of spares, which had
+    # taken the port paths over their limits (R60: 71 of 267 ports)
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set die [$block getDieArea]
+    set row_height [[lindex [$block getRows] 0] getBBox]
+    set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+    set north {}
+    set west {}
+    foreach bterm [$block getBTerms] {
+        set box [$bterm getBBox]
+        if {[$box yMax] >= [$die yMax]} {
+            lappend north [$box xMin] [$box xMax]
+        } elseif {[$box xMin] <= [$die xMin]} {
+            lappend west [$box yMin] [$box yMax]
+        }
+    }
+    set margin [expr {int(round($::spare_port_margin * $dbu))}]
+    if {[llength $north]} {
+        spare_occupy [odb::Rect [expr {[tcl::mathfunc::min {*}$north] - $margin}] \
+            [expr {[$core yMax] - ($::port_buffer_rows + $::port_register_rows + 2) * $row_height}] \
+            [expr {[tcl::mathfunc::max {*}$north] + $margin}] [$core yMax]]
+    }
+    if {[llength $west]} {
+        spare_occupy [odb::Rect [$core xMin] [expr {[tcl::mathfunc::min {*}$west] - $margin}] \
+            [expr {[$core xMin] + int(round(($::port_register_reach + $::port_buffer_strip) * $dbu)) + $margin}] \
+            [expr {[tcl::mathfunc::max {*}$west] + $margin}]]
     }
 }
 

@@ -24,13 +24,8 @@ read_sdc [dict get $mode_sdc $mode]
 set_propagated_clock [all_clocks]
 read_spef $parasitics
 
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers} $annotation -> missing partial]} {
-    error "no annotation count in the report:\n$annotation"
-}
-if {$missing + $partial > 0} {
-    error "$missing drivers have no parasitics and $partial only part of them from $parasitics"
-}
+source scripts/annotation.tcl
+check_annotation $parasitics
 
 # LEVELS
 # Buffers, inverters, delay cells and clock gates from each clock port to every sink, by the database

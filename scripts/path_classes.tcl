@@ -23,14 +23,8 @@ if {[llength [all_clocks]] == 0} {
 set_propagated_clock [all_clocks]
 read_spef $parasitics
 
-with_output_to_variable annotation {report_parasitic_annotation}
-set annotation_pattern {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers}
-if {![regexp $annotation_pattern $annotation -> missing partial]} {
-    error "no annotation count in the report:\n$annotation"
-}
-if {$missing + $partial > 0} {
-    error "$missing drivers have no parasitics and $partial only part of them from $parasitics"
-}
+source scripts/annotation.tcl
+check_annotation $parasitics
 
 # ENDPOINTS UNDER THE MARGIN
 # One path for each endpoint in each path group, the worst kept where an endpoint is in two groups. A group that fills

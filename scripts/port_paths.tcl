@@ -83,14 +83,8 @@ read_sdc [dict get $mode_sdc func]
 set_propagated_clock [all_clocks]
 read_spef $parasitics
 
-with_output_to_variable annotation {report_parasitic_annotation}
-set annotation_pattern {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers}
-if {![regexp $annotation_pattern $annotation -> missing partial]} {
-    error "no annotation count in the report:\n$annotation"
-}
-if {$missing + $partial > 0} {
-    error "$missing drivers have no parasitics and $partial only part of them from $parasitics"
-}
+source scripts/annotation.tcl
+check_annotation $parasitics
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
