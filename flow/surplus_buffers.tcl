@@ -264,7 +264,7 @@ set groups [lmap entry $groups { lindex $entry 1 }]
 # buffers because their hold takes most of the hold cells: removing the buffers ahead of them added about 50 hold
 # cells on R34. The growth of the driver's slew stands in for the delay that the added load and wire cost
 set kept {}
-foreach cause {held port polarity "SRAM input" fanout capacitance slew setup hold} {
+foreach cause {held spare port polarity "SRAM input" fanout capacitance slew setup hold} {
     dict set kept $cause 0
 }
 dict set kept polarity [llength $polarity]
@@ -280,11 +280,15 @@ foreach group $groups {
     set driver [net_driver $net]
     set outputs [lmap inst $ends { [output_pin $inst] getNet }]
 
+    # A spare's output may take over no load, since the sizing below would then resize the spare
     set cause ""
     foreach inst [concat $cells [list $anchor]] {
         if {[$inst isDoNotTouch] || [[[$inst findITerm A] getNet] isDoNotTouch]} {
             set cause held
         }
+    }
+    if {$cause eq "" && ([is_spare $anchor] || [string match *dbITerm* $driver] && [is_spare [$driver getInst]])} {
+        set cause spare
     }
     if {$cause eq "" && ([string match *dbBTerm* $driver] || [llength [concat {*}[lmap output $outputs { $output getBTerms }]]])} {
         set cause port
@@ -421,7 +425,7 @@ foreach group $accepted {
 set idle_inverters 0
 foreach name $inverter_anchors {
     set anchor [$block findInst $name]
-    if {$anchor eq "NULL"} {
+    if {$anchor eq "NULL" || [is_spare $anchor]} {
         continue
     }
     set output [[output_pin $anchor] getNet]
@@ -541,7 +545,7 @@ for {set round 0} {$round < $sizing_rounds && [llength [set over [over_margin [s
     global_route -start_incremental
     foreach driver $over {
         set inst [$driver getInst]
-        if {![[$inst getMaster] isBlock] && [set cell [larger_cell $inst]] ne ""} {
+        if {![[$inst getMaster] isBlock] && ![is_spare $inst] && [set cell [larger_cell $inst]] ne ""} {
             replace_cell [sta::db_to_sta_inst $inst] $cell
             incr resized
         }

@@ -73,13 +73,8 @@ read_sdc [dict get $mode_sdc func]
 set_propagated_clock [all_clocks]
 read_spef $parasitics
 
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers} $annotation -> missing partial]} {
-    error "no annotation count in the report:\n$annotation"
-}
-if {$missing + $partial > 0} {
-    error "$missing drivers have no parasitics and $partial only part of them from $parasitics"
-}
+source scripts/annotation.tcl
+check_annotation $parasitics
 
 # LIBERTY'S LIMIT ALONE
 # The rules run first at the Liberty's transition limit alone, as before the constraints set 1.0 ns, then at the
@@ -208,9 +203,15 @@ foreach cause $causes {
 }
 set counted [expr {$buffers + $inverters}]
 lappend lines [format "%-22s %6d %8d %10d %6.1f%%" all [llength $trees] $buffers $inverters [expr {100.0 * $counted / max($total, 1)}]]
+set spare_kinds {buffers 0 inverters 0}
+foreach inst $spare_cells {
+    dict incr spare_kinds [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? "inverters" : "buffers"}]
+}
+lappend lines [format "%-22s %6s %8d %10d" spare - [dict get $spare_kinds buffers] [dict get $spare_kinds inverters]]
 lappend lines ""
 lappend lines [format "repair buffers and inverters %d, hold cells %d (counted apart), repair cells of other kinds %d" \
     $total [llength [dict keys [dict filter $roles value hold]]] $non_buffer_repairs]
+lappend lines [format "spare buffers, delay cells and inverters %d, no repair cells and never surplus" [llength $spare_cells]]
 lappend lines [format "slew limits at global route: cells %.3f ns, SRAM inputs %.3f ns (%d%% kept back)" \
     [expr {$cell_slew_limit * $route_share}] [expr {$sram_slew_limit * $route_share}] $route_limit_margin]
 lappend lines [format "one buf_8 reaches %.0f um into cell inputs and %.0f um into SRAM inputs" $cell_reach $sram_reach]

@@ -144,7 +144,15 @@ proc plain {name} {
     return [string map {\\ {}} $name]
 }
 
+# Spares are no repair cells, whatever their master, and keep their names when a change uses them
+proc is_spare {inst} {
+    return [string match spare_* [$inst getName]]
+}
+
 proc role {inst} {
+    if {[is_spare $inst]} {
+        return ""
+    }
     set leaf [lindex [split [plain [$inst getName]] /] end]
     set master [[$inst getMaster] getName]
     if {[regexp {^hold\d+$} $leaf]} {
@@ -215,15 +223,23 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Buffers and inverters outside every named family, other than the synthesized ones, cannot be given a cause
+# Buffers and inverters outside every named family, other than the synthesized ones, cannot be given a cause. The
+# spares are counted apart
 set unknown {}
+set spare_cells {}
 foreach inst [$block getInsts] {
     set leaf [lindex [split [plain [$inst getName]] /] end]
     set master [[$inst getMaster] getName]
+    if {[is_spare $inst]} {
+        if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+            lappend spare_cells $inst
+        }
+        continue
+    }
     if {![regexp {^sg13g2_(buf|inv|dlygate)_} $master] || [dict exists $roles $inst]} {
         continue
     }
-    if {![regexp {^(_\d+_|remap\d+|clkbuf_.*|clock_split_\d+|sram_clock_.*|clk_tree_.*|clk_balance_\d+|clk_offset_\d+|reset_tree_.*|scan_en_tree_.*|spare_.*)$} $leaf]} {
+    if {![regexp {^(_\d+_|remap\d+|clkbuf_.*|clock_split_\d+|sram_clock_.*|clk_tree_.*|clk_balance_\d+|clk_offset_\d+|reset_tree_.*|scan_en_tree_.*)$} $leaf]} {
         lappend unknown "[plain [$inst getName]] ($master)"
     }
 }

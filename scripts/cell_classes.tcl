@@ -37,7 +37,8 @@ source scripts/cell_rules.tcl
 set order {
     "clock tree, clk" "clock tree, hclk" "clock gates, clk" "clock gates, hclk" "scan_en tree" "reset trees"
     "hold repair" "slew and load repair" "rebuffering and setup repair" "port buffers" "tie cells" "antenna diodes"
-    "tap and decap cells" "registers" "logic from synthesis, resized" "logic from synthesis" "unclassified"
+    "tap and decap cells" "registers" "logic from synthesis, resized" "logic from synthesis" "spare cells" "spare ties"
+    "unclassified"
 }
 set counts {}
 set makers {}
@@ -100,9 +101,17 @@ lappend lines [format "synthesized %d cells: %d kept in the layout, %d removed b
     $kept $removed]
 lappend lines [format "transition limit class %d cells: %d buffers and %d inverters in %d trees, from %s" $transition \
     $transition_buffers $transition_inverters $transition_trees $transition_table]
-set counted [expr {$total - $transition}]
-lappend lines [format "placed %d cells less the transition limit class: %d, %s the cap of %d by %d" $total $counted \
-    [expr {$counted <= $cap ? "within" : "over"}] $cap [expr {abs($cap - $counted)}]]
+set spare_cells [dict get $counts "spare cells"]
+set spare_ties [dict get $counts "spare ties"]
+lappend lines [format "spare classes %d cells: %d spare cells and %d spare ties" [expr {$spare_cells + $spare_ties}] \
+    $spare_cells $spare_ties]
+set counted [expr {$total - $transition - $spare_cells - $spare_ties}]
+lappend lines [format "placed %d cells less the transition limit and spare classes: %d, %s the cap of %d by %d" $total \
+    $counted [expr {$counted <= $cap ? "within" : "over"}] $cap [expr {abs($cap - $counted)}]]
+set tie_target 800
+set functional_ties [dict get $counts "tie cells"]
+lappend lines [format "functional tie cells %d, spare ties apart: %s the target of %d by %d" $functional_ties \
+    [expr {$functional_ties <= $tie_target ? "within" : "over"}] $tie_target [expr {abs($tie_target - $functional_ties)}]]
 foreach line $unclassified {
     lappend lines "unclassified: $line"
 }

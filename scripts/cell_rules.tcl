@@ -1,8 +1,10 @@
 # NAMES THAT THE FLOW GIVES
 # The last part of an instance name, against the step that made it. Cells that repairs add inside the kept raw read
 # mux carry its path in front. Timing-driven global placement names its buffers as the later repairs name theirs when
-# they rebuffer a net, so one class holds them all
+# they rebuffer a net, so one class holds them all. Spares keep their names when a metal-only change uses them
 set families {
+    {^spare_tie_}                           {spare ties}
+    {^spare_}                               {spare cells}
     {^clkbuf_}                              {clock tree}
     {^clock_split_\d+$}                     {clock tree}
     {^sram_clock_(root|delay_\d+)$}         {clock tree}
@@ -190,15 +192,17 @@ foreach name [lindex [tree_cells $reset_roots buf|dlygate] 0] {
 }
 
 # CLASS OF A PLACED CELL
-# Tie cells, diodes, taps and decaps are known by their master, tree cells by where they stand, and the rest by the
-# name of the step that made them. The maker is empty for a name that no step gives
+# Spares are known by their names, tie cells, diodes, taps and decaps by their master, tree cells by where they
+# stand, and the rest by the name of the step that made them. The maker is empty for a name that no step gives
 proc cell_class {name cell} {
     if {[dict exists $::synthesized $name]} {
         set maker synthesis
     } else {
         set maker [family $name]
     }
-    if {[string match sg13g2_tie* $cell]} {
+    if {$maker in {"spare cells" "spare ties"}} {
+        set class $maker
+    } elseif {[string match sg13g2_tie* $cell]} {
         set class "tie cells"
     } elseif {[string match sg13g2_antenna* $cell]} {
         set class "antenna diodes"

@@ -65,6 +65,9 @@ proc power_class {name cell master} {
         "tie cells" {
             return "tie cells"
         }
+        "spare cells" - "spare ties" {
+            return "spare cells and ties"
+        }
         "antenna diodes" - "tap and decap cells" {
             return "fill, taps, decaps and diodes"
         }
@@ -106,7 +109,7 @@ close $channel
 # TABLE
 set fixed {
     "clk tree buffers" "clk balance and padding" "SRAM clock tree and delay cells" "hclk tree" "clock gates" SRAMs
-    "hold repair buffers" "tie cells" "other logic" "fill, taps, decaps and diodes" unclassified
+    "hold repair buffers" "tie cells" "spare cells and ties" "other logic" "fill, taps, decaps and diodes" unclassified
 }
 set order [concat [lsort -dictionary [lsearch -all -inline [dict keys $totals] registers,*]] $fixed]
 proc milliwatts {watts} {
