@@ -590,6 +590,17 @@ if {[dict size $repair_nets]} {
     estimate_parasitics -global_routing
 }
 
+# SETUP AFTER THE REMOVAL
+# Where a removal took a path under the global route's repair margin, setup repair mends that path alone: the grade's
+# map fitter adder fell from +0.321 to +0.038 ns (grade run 13), under the margin of 0.05 ns
+if {[report_worst_slack_at max slow] < $route_setup_margin} {
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $route_setup_margin
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+
 # CHECKS
 # The stage may add no limit violation, may not take setup under the global route's repair margin, and may not leave
 # hold repair more delay to add than before
