@@ -677,12 +677,13 @@ SIGNOFF_OUT := build/signoff/saltation
 
 .PHONY: signoff own-checks
 
-# Revision A's layout comes first, since revision B's ECO starts from it; the three levels then sign off side by side
+# Revision A's layout comes first, since the changes of revisions B and C start from it; the four levels then sign
+# off side by side
 .PHONY: signoff-a
 
 signoff:
 	$(MAKE) --no-print-directory flow-signoff
-	$(MAKE) --no-print-directory -j 3 signoff-a revb-signoff grade-signoff
+	$(MAKE) --no-print-directory -j 4 signoff-a revb-signoff revc-signoff grade-signoff
 
 signoff-a: flow-signoff
 	@mkdir -p $(CI_DIR)
@@ -878,6 +879,65 @@ revb-signoff: revb-layout
 		> $(CI_DIR)/revb_signoff.log 2>&1; status=$$?; tail -40 $(CI_DIR)/revb_signoff.log; \
 		[ $$status = 0 ] && grep -qE '^SIGNOFF (PASS|OPEN)' $(CI_DIR)/revb_signoff.log
 	$(MAKE) --no-print-directory revb-own-checks
+
+# REVISION C
+# Revision B's function as a metal-only change of revision A's final layout: the patch mapped onto the spares,
+# reconnected, and only the changed nets routed (make/revc.mk, make/revc_route.mk). REVC_BASE names revision A's
+# flow folder
+REVC_BASE ?= $(REVA_LAYOUT)
+REVC_SIGNOFF_OUT := build/signoff/saltation_revc
+REVC_CHECKS := $(CHECK_ROOT)/checks_revc
+
+.PHONY: revc-layout views-c revc-own-checks revc-signoff revc-equivalence revc-scan-shift revc-four-state revc-used
+
+revc-layout: revc-connect revc-route $(REVC)/reports/final.summary.txt $(REVC)/final/saltation.gds views-c
+	cat $(REVC)/reports/connect.summary.txt $(REVC)/reports/final.summary.txt
+
+views-c: $(VIEW_FILES:%=$(REVC)/views/%)
+	@$(call check_views,$(REVC))
+
+$(REVC)/reports/final.summary.txt: $(REVC)/final/saltation.odb flow/final_reports.tcl flow/clock_offset.tcl $(STAGE_SCRIPTS)
+	FLOW_DIR=$(REVC) $(call layout,flow/final_reports.tcl,$(REVC)/logs/final_reports.log)
+	cat $(REVC)/reports/final.clocks.txt $@
+
+# The spares that the change took, from the assignment, for the pool report
+$(REVC)/reports/used_spares.txt: $(REVC)/spare_connections.tcl
+	grep -o 'spare_[A-Za-z0-9_]*' $< | sort -u > $@
+
+revc-used: $(REVC)/reports/used_spares.txt
+
+revc-equivalence: $(REVC)/final/saltation.odb $(REVB)/design.json
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_DIR=$(REVC_CHECKS)/equivalence EQUIVALENCE_THREADS=4 \
+		EQUIVALENCE_LAYOUT=$(REVC)/final/saltation.odb EQUIVALENCE_STAGES=$(ECO)/synth/stages EQUIVALENCE_RTL="$(REVB_RTL)"
+
+revc-scan-shift: $(REVC)/final/saltation.odb
+	$(MAKE) --no-print-directory scan-shift CHECKS_DIR=$(REVC_CHECKS) SCAN_LAYOUT=$(REVC)/final/saltation.odb \
+		SCAN_CHAINS=$(REVC_BASE)/scan_chains.txt
+
+revc-four-state: $(REVC)/final/saltation.odb $(ECO_NETLIST) $(REVB)/design.json
+	$(MAKE) --no-print-directory four-state-rtl four-state-netlist four-state-layout CHECKS_DIR=$(REVC_CHECKS) \
+		CHECKS_RTL="$(REVB_RTL)" FOUR_STATE_NETLIST=$(ECO_NETLIST) SCAN_LAYOUT=$(REVC)/final/saltation.odb \
+		SCAN_CHAINS=$(REVC_BASE)/scan_chains.txt
+
+# The pool after the change, the held nets and masks, and the checks that revision B runs
+revc-own-checks: revc-layout $(REVC)/reports/used_spares.txt
+	$(MAKE) --no-print-directory spare-pool SPARE_LAYOUT=$(REVC_BASE) SPARE_DB=$(REVC)/final/saltation.odb \
+		SPARE_USED=$(REVC)/reports/used_spares.txt CHECK_ROOT=$(REVC_CHECKS)
+	$(MAKE) --no-print-directory revc-held-nets revc-mask-diff
+	$(MAKE) --no-print-directory revc-equivalence revc-scan-shift revc-four-state
+	$(MAKE) --no-print-directory port-paths PORT_LAYOUT=$(REVC) PORT_DIR=$(REVC_CHECKS)/port_paths
+	$(MAKE) --no-print-directory clock-figures CLOCK_LAYOUT=$(REVC) CHECK_ROOT=$(REVC_CHECKS)
+	$(MAKE) --no-print-directory power-modes POWER_LAYOUT=$(REVC) CHECK_ROOT=$(REVC_CHECKS) \
+		POWER_ACTIVITY=$(REVC_SIGNOFF_OUT)/activity/activity.tcl MODES_LIMITS=signoff/saltation_revc.limits.toml \
+		POWER_NETLIST="$(REVC_BASE)/synth/saltation.v $(ECO_NETLIST)"
+	$(MAKE) --no-print-directory abstract-check ABSTRACT_LEF=$(REVC)/views/saltation.lef
+
+revc-signoff: revc-layout
+	@mkdir -p $(CI_DIR)
+	signoff run signoff/saltation_revc.toml -j $(SIGNOFF_JOBS) -D reva=$(REVC_BASE) --out $(REVC_SIGNOFF_OUT) \
+		> $(CI_DIR)/revc_signoff.log 2>&1; status=$$?; tail -40 $(CI_DIR)/revc_signoff.log; \
+		[ $$status = 0 ] && grep -qE '^SIGNOFF (PASS|OPEN)' $(CI_DIR)/revc_signoff.log
+	$(MAKE) --no-print-directory revc-own-checks
 
 # SPEED GRADE
 # Revision A's function at 150 MHz in the same outline and pins: the same scripts in a folder of their own, with the

@@ -117,3 +117,28 @@ The plan was reviewed from the requirements and the plan alone, by working concr
      - serious
      - The bounds into the ``clk`` domain are the level's ``clk`` period less 0.70 ns (7.995 ns at 115 MHz, 5.967 ns at 150 MHz).
      - sign-off's sdc and constrained checks on the grade's constraints; the bounds are stated in the plan
+   * - R18
+     - Revision B's change sits on the block's worst paths into the tap registers, and revision C's gates on fixed spare sites cannot be sized or buffered freely, so an AND-OR join of two levels plus a detour on each of 80 tap bits would fail setup.
+     - serious
+     - Revision A's repairs hold the paths into the tap registers to the clock period less 3.05 ns, derived from revision B's measured cost there (2.78 ns from R58 to E8, not the 0.65 ns by which its worst path overall moved) and the sites' detour. The join spares stand among the tap registers. Revision C's timing is judged on placement estimates before it is routed.
+     - tap path margin in revision A's final reports; revision C's sign-off setup at the slow corner
+   * - R19
+     - An allotment sized from the requirements' 80 gates cannot hold revision B's patch of 268 gates, 152 of them AND-OR, AOI22, OR and three-input types, nor the buffers that its repair added.
+     - serious
+     - The allotments hold the patch mapped onto the pool's masters (328 gates), the 65 buffers and delay cells of revision B's repair, and half again, by master, beside the tap registers and the AHB register file.
+     - the revision C stage's assignment within reach, and ``make test-revc-reach``, which stops on a pool without the tap allotment
+   * - R20
+     - A reroute of the touched nets also moves neighbours and clock trunks, which shifts the SRAM clock offset where the data inputs' hold is thinnest, and antenna repair adds diodes, which are new cells.
+     - serious
+     - Only the changed nets are routed, with every other net held as special wiring in a scratch session and the routed nets spliced back. No diode and no fill change. A held-nets check fails when a net outside the changed ones, a clock net among them, has other wires.
+     - sign-off's frozen check on ``saltation_revc`` (base layers, clock tree); ``make revc-held-nets`` and ``make test-revc-held-nets``
+   * - R21
+     - A spare flop wired the wrong way round for its reset would need a new tie cell or break a fanout limit, and a spare renamed to the register it replaces would fail the frozen clock tree.
+     - serious
+     - Each flop site has spares with the reset on the domain's reset net and spares tied inactive, every spare tie keeps a free load slot, reset trees that reach spares are built with a fanout of seven, and used spares keep their names, which the crossing entries of ``saltation_revc`` name.
+     - equivalence of revision C's layout with revision B's RTL, resets included; the frozen clock tree check; the pool report's free slots
+   * - R22
+     - One cluster within 100 um of all logic needs about 113 clusters, about 3.5% of the cells, more than a first estimate allowed for.
+     - serious
+     - The grid's pitch (220 um per standard-cell region) and content are stated in the plan with the count (78 clusters, 1,482 cells, 3.6%) and the farthest distance that they give (138 um by construction).
+     - the pool report: clusters, count by master, farthest logic from a cluster

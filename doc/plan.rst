@@ -839,6 +839,111 @@ The holding register is what lets the core take every field whole once its synch
 
 It is done as an ECO script on revision A's routed database, with the RTL change as a patch. Macros, pins, clock tree and grid stay frozen, and at most 400 cells are added or moved. Each new flop joins an existing clock leaf of its own clock, the ``hclk`` flops the ``hclk`` chain and the ``clk`` flop the nearest ``clk`` chain.
 
+Spare cells and revision C
+--------------------------
+
+From release 1.4, revision A's base layers carry a pool of spare cells, so that a functional change approved after the
+base masks are made costs only metal and via masks. Revision C is the first such change: revision B's edge clamp made
+on revision A's routed database with no cell added, removed, moved or resized. Revision B stays the placement ECO for a
+change approved before the base masks.
+
+The pool has three parts, all placed before detailed placement, fixed and held, so that no repair, resizing or
+removal step touches them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - content
+     - cells
+   * - grid clusters
+     - one each of ``inv_1``, ``inv_4``, ``nand2_1``, ``nor2_1``, ``a21oi_1``, ``o21ai_1``, ``a21o_1``, ``or2_1``,
+       ``mux2_1``, ``xor2_1``, ``buf_2``, ``buf_8``, ``dlygate4sd3_1`` and ``sdfrbp_1``, four tie-low and one tie-high
+     - 78 x 19 = 1,482
+   * - tap allotment
+     - beside the tap registers, 20 groups of four registers each
+     - 548 gates and their ties
+   * - AHB allotment
+     - beside the AHB register file
+     - 60 gates and their ties
+   * - site flops
+     - ``sdfrbp_1`` at three sites, two on the domain's reset net and two tied inactive at each
+     - 12 and their ties
+
+The grid covers each standard-cell region (a run of rows of one span) with clusters at a 220 um pitch in both
+directions. The nine regions hold 2.09 mm2 of rows, and the pitch gives 78 clusters, 1,482 cells or 3.6% of the
+placed cells, with no point of a region farther than 138 um from a cluster. A 160 um pitch would have kept that under
+108 um for 120 clusters (2,280 cells, 5.6%). The pool report of R62 measures 134 um from the farthest standard cell to
+its nearest cluster. Clusters keep clear of the port registers' rows under the north pins and of the AHB strip at the
+west pins, 40 um round them, since in R60 four clusters there took 71 of the 267 port paths over their limits.
+
+The allotments are sized from revision B's measured change. Its patch has 268 new gates (E10), of which 152 are
+AND-OR, AOI22, OR and three-input types. Mapped onto the pool's masters by the team's synthesis with every other cell
+barred, they become 328 gates. Revision B's repair added up to 65 buffers and delay cells, and half again is kept in
+reserve, so the allotments hold (328 + 65) x 1.5 = 590 gates. By master:
+
+.. list-table::
+   :header-rows: 1
+
+   * - master
+     - tap
+     - AHB
+   * - ``a21o_1``
+     - 96
+     - 11
+   * - ``nand2_1``
+     - 89
+     - 10
+   * - ``inv_1``
+     - 84
+     - 9
+   * - ``o21ai_1``
+     - 70
+     - 8
+   * - ``a21oi_1``
+     - 69
+     - 8
+   * - ``or2_1``
+     - 16
+     - 2
+   * - ``nor2_1``
+     - 7
+     - 1
+   * - ``buf_2``
+     - 42
+     - 5
+   * - ``buf_8``
+     - 45
+     - 3
+   * - ``dlygate4sd3_1``
+     - 30
+     - 3
+
+The AHB share follows revision B's own placement, where 21 of its 268 gates stood beside the AHB register file and
+the rest beside the tap registers.
+
+Every spare input is on a spare tie of at most seven loads, so each tie keeps a free slot and a change can join a
+constant of either value beside any cluster. Spare outputs are left open. The spare flops are sinks of ungated leaves
+(``clk`` in the measurement channel, ``clk`` beside the core access unit, and ``hclk`` beside the AHB register file,
+and ``clk`` in every grid cluster) and links of their clock's scan chain, so using one changes neither the tree nor a
+chain. Their data input is tied low. A reset tree that reaches a spare flop is built with a fanout of seven, so each
+of its buffers keeps a slot for a tied spare that a change must give the reset. The spare flops' larger size is barred
+from repair, and the chains never end on a spare.
+
+Revision B's change sits on the paths into the tap registers. E8 measured its cost there: the worst tap path went from
++3.03 ns in R58 to +0.24 ns in E8, 2.78 ns, though revision B's worst path overall moved only 0.65 ns (from another
+path group). Revision C's gates stand on fixed sites and cannot be sized or buffered beyond the pool's buffers, so the
+repairs of revision A hold the paths into the tap registers to the clock period less 3.05 ns (2.78 ns and 0.27 ns for
+the sites' detour), by a maximum delay that the flow alone sets while it repairs. The final reports record the margin
+(R62: +4.275 ns).
+
+The revision C stage computes the patch as for revision B, maps its new gates onto the pool's masters, and assigns
+each gate to a free spare of its master by the wire that it adds, from the registers back, within 150 um of its
+best place. Each new register takes a spare flop of its clock and reset kind. Gates that revision B would sweep stay in
+place with their outputs unloaded. Pins are reconnected in the routed database, and only the changed nets are routed,
+with every other net's wires held. The stage stops, and writes no layout, when the pool within reach cannot hold the
+patch.
+
 Hierarchy
 ---------
 

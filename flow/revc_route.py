@@ -386,6 +386,39 @@ def splice(arguments):
     print(f'SPLICE {len(routes)} routed nets put into {arguments.out}, {len(patched.nets) - len(routes)} held as they were')
 
 
+# NEIGHBOURS
+def neighbours(arguments):
+    """Held signal nets that a violation of the route names, added to the nets to route. A clock net is never taken."""
+    layout = Def(arguments.def_file)
+    routed = read_changed_nets(arguments.changed)
+    try:
+        with open(arguments.drc) as channel:
+            report = channel.read()
+    except OSError:
+        raise DefError(f'cannot read {arguments.drc}')
+    written = {plain(name): name for name in layout.nets}
+    specials = {plain(name) for name in layout.statements('SPECIALNETS')}
+    taken = []
+    clocks = []
+    for sources in re.findall(r'^\s*srcs: (.*)$', report, re.M):
+        for source in sources.split():
+            kind, _, name = source.partition(':')
+            name = plain(name)
+            if kind != 'net' or name in routed or name in taken or name in specials:
+                continue
+            if name not in written:
+                raise DefError(f'{arguments.drc} names net {name}, which {layout.path} lacks')
+            if '+ USE CLOCK' in ' '.join(layout.nets[written[name]]):
+                clocks.append(name)
+                continue
+            taken.append(name)
+    if clocks:
+        raise DefError('a violation needs clock nets moved: ' + ', '.join(sorted(set(clocks))))
+    with open(arguments.out, 'w') as channel:
+        channel.writelines(name + '\n' for name in routed + taken)
+    print(f'NEIGHBOURS {len(taken)} held nets taken into the route: ' + ', '.join(taken))
+
+
 def main():
     parser = argparse.ArgumentParser(description='Hold every net but the changed ones as special wiring for a '
                                                  'scratch route, and splice the routed nets back')
@@ -400,10 +433,17 @@ def main():
     join.add_argument('--routed', required=True, help='DEF written by the scratch route')
     join.add_argument('--changed', required=True, help='changed nets, one a line')
     join.add_argument('--out', required=True, help='DEF to write')
+    taking = commands.add_parser('neighbours', help='add the held nets that the route\'s violations name')
+    taking.add_argument('--def', dest='def_file', required=True, help='patched DEF')
+    taking.add_argument('--changed', required=True, help='nets routed so far, one a line')
+    taking.add_argument('--drc', required=True, help='the route\'s violation report')
+    taking.add_argument('--out', required=True, help='list of the nets to route next')
     arguments = parser.parse_args()
     try:
         if arguments.command == 'scratch':
             write_scratch(arguments)
+        elif arguments.command == 'neighbours':
+            neighbours(arguments)
         else:
             splice(arguments)
     except DefError as error:

@@ -26,7 +26,8 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # GLOBAL ROUTE
-foreach {layer adjustment} $route_adjustments {
+# The held wires stand in the global router's grid as they are, so no track is set aside for wires to come
+foreach {layer adjustment} $revc_route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 # The congestion report is written only where some gcell edge overflows

@@ -16,18 +16,31 @@ REVC_METAL_LAYERS := 'Metal[1-5].*' 'Via[1-4].*'
 
 revc-route: $(REVC_ROUTE_DIR)/final/saltation.odb
 
-# A layout that the checks at the end reject keeps its DEF for a look but loses its database, so that make runs the
-# route again
+# Held signal nets that the route's violations name are taken into the next round with their wires, up to
+# REVC_ROUTE_ROUNDS rounds; a violation on a clock net stops it. A layout that the checks at the end reject keeps its
+# DEF for a look but loses its database, so that make runs the route again
+REVC_ROUTED = $(REVC_ROUTE_DIR)/reports/rerouted_nets.txt
+REVC_ROUTE_ROUNDS ?= 4
+
 $(REVC_ROUTE_DIR)/final/saltation.odb: $(REVC_ROUTE_DIR)/connect.def $(REVC_ROUTE_DIR)/reports/changed_nets.txt \
 		flow/revc_route.py flow/revc_route.tcl flow/revc_final.tcl flow/settings.tcl flow/timing.tcl $(wildcard constraints/*.sdc)
 	mkdir -p $(REVC_ROUTE_DIR)/route $(REVC_ROUTE_DIR)/logs
-	python3 flow/revc_route.py scratch --def $(REVC_ROUTE_DIR)/connect.def --changed $(REVC_CHANGED) \
-		--lef $(REVC_TECH_LEF) --out $(REVC_ROUTE_DIR)/route/scratch.def
-	REVC_DIR=$(REVC_ROUTE_DIR) $(call layout,flow/revc_route.tcl,$(REVC_ROUTE_DIR)/logs/revc_route.log)
-	python3 flow/revc_route.py splice --def $(REVC_ROUTE_DIR)/connect.def --routed $(REVC_ROUTE_DIR)/route/routed.def \
-		--changed $(REVC_CHANGED) --out $(REVC_ROUTE_DIR)/route/spliced.def
-	( REVC_DIR=$(REVC_ROUTE_DIR) $(call layout,flow/revc_final.tcl,$(REVC_ROUTE_DIR)/logs/revc_final.log) ) \
-		|| { rm -f $@; exit 1; }
+	rm -f $@
+	cp $(REVC_CHANGED) $(REVC_ROUTED)
+	for round in $$(seq $(REVC_ROUTE_ROUNDS)); do \
+		python3 flow/revc_route.py scratch --def $(REVC_ROUTE_DIR)/connect.def --changed $(REVC_ROUTED) \
+			--lef $(REVC_TECH_LEF) --out $(REVC_ROUTE_DIR)/route/scratch.def || exit 1; \
+		( REVC_DIR=$(REVC_ROUTE_DIR) $(call layout,flow/revc_route.tcl,$(REVC_ROUTE_DIR)/logs/revc_route.log) ) || exit 1; \
+		python3 flow/revc_route.py splice --def $(REVC_ROUTE_DIR)/connect.def --routed $(REVC_ROUTE_DIR)/route/routed.def \
+			--changed $(REVC_ROUTED) --out $(REVC_ROUTE_DIR)/route/spliced.def || exit 1; \
+		if ( REVC_DIR=$(REVC_ROUTE_DIR) $(call layout,flow/revc_final.tcl,$(REVC_ROUTE_DIR)/logs/revc_final.log) ); then \
+			echo "ROUTE round $$round closed"; break; fi; \
+		rm -f $@; \
+		python3 flow/revc_route.py neighbours --def $(REVC_ROUTE_DIR)/connect.def --changed $(REVC_ROUTED) \
+			--drc $(REVC_ROUTE_DIR)/reports/revc_route.drc.rpt --out $(REVC_ROUTED).next || exit 1; \
+		if cmp -s $(REVC_ROUTED) $(REVC_ROUTED).next; then echo "ROUTE no held net to take after round $$round"; exit 1; fi; \
+		mv $(REVC_ROUTED).next $(REVC_ROUTED); \
+	done; test -e $@
 	cat $(REVC_ROUTE_DIR)/reports/revc_route.summary.txt $(REVC_ROUTE_DIR)/reports/revc_final.summary.txt
 
 # HELD NETS
@@ -37,7 +50,7 @@ held_nets = python3 scripts/held_nets.py --before $(REVC_BASE)/final/saltation.d
 	--report $(3).txt > $(3).log 2>&1; status=$$?; cat $(3).log; exit $$status
 
 revc-held-nets: $(REVC_ROUTE_DIR)/final/saltation.odb
-	$(call held_nets,$(REVC_ROUTE_DIR)/final/saltation.def,$(REVC_CHANGED),$(REVC_ROUTE_DIR)/reports/held_nets)
+	$(call held_nets,$(REVC_ROUTE_DIR)/final/saltation.def,$(REVC_ROUTED),$(REVC_ROUTE_DIR)/reports/held_nets)
 
 # A clock leaf with one segment moved by a track, a signal net outside the patch with one segment moved, a fill cell
 # moved, a via definition changed and a missing changed-net list must each fail. The bad copies are made from revision C's final DEF
@@ -53,28 +66,28 @@ move_segment = awk -v kind=$(1) -v name_file=$(3).net \
 		&& $$1 == "NEW" && $$3 == "(" && $$6 == ")" && $$7 == "(" && $$10 == ")" && ($$8 == "*" || $$9 == "*") { \
 		if ($$9 == "*") $$5 += 420; else $$4 += 480; \
 		done = 1; print key > name_file } \
-	{ print }' $(REVC_CHANGED) $(2) > $(3)
+	{ print }' $(REVC_ROUTED) $(2) > $(3)
 
 test-revc-held-nets: $(REVC_ROUTE_DIR)/final/saltation.odb
 	rm -rf $(REVC_HELD_CASES)
 	mkdir -p $(REVC_HELD_CASES)
 	$(call move_segment,clock,$(REVC_ROUTE_DIR)/final/saltation.def,$(REVC_HELD_CASES)/clock.def)
-	! ( $(call held_nets,$(REVC_HELD_CASES)/clock.def,$(REVC_CHANGED),$(REVC_HELD_CASES)/clock) )
+	! ( $(call held_nets,$(REVC_HELD_CASES)/clock.def,$(REVC_ROUTED),$(REVC_HELD_CASES)/clock) )
 	grep -qF "FAIL clock net $$(cat $(REVC_HELD_CASES)/clock.def.net) outside the changed nets has other wiring: 1 shapes gone, 1 new" \
 		$(REVC_HELD_CASES)/clock.log
 	$(call move_segment,signal,$(REVC_ROUTE_DIR)/final/saltation.def,$(REVC_HELD_CASES)/signal.def)
-	! ( $(call held_nets,$(REVC_HELD_CASES)/signal.def,$(REVC_CHANGED),$(REVC_HELD_CASES)/signal) )
+	! ( $(call held_nets,$(REVC_HELD_CASES)/signal.def,$(REVC_ROUTED),$(REVC_HELD_CASES)/signal) )
 	grep -qF "FAIL net $$(cat $(REVC_HELD_CASES)/signal.def.net) outside the changed nets has other wiring: 1 shapes gone, 1 new" \
 		$(REVC_HELD_CASES)/signal.log
 	awk '/^COMPONENTS / { cells = 1 } /^END COMPONENTS/ { cells = 0 } \
 		cells && !done && $$2 ~ /^FILLER_/ { for (i = 3; i < NF; i++) if ($$i == "PLACED") { $$(i + 2) += 480; done = 1 } \
 		if (done) print $$2 > "$(REVC_HELD_CASES)/fill.def.cell" } { print }' $(REVC_ROUTE_DIR)/final/saltation.def \
 		> $(REVC_HELD_CASES)/fill.def
-	! ( $(call held_nets,$(REVC_HELD_CASES)/fill.def,$(REVC_CHANGED),$(REVC_HELD_CASES)/fill) )
+	! ( $(call held_nets,$(REVC_HELD_CASES)/fill.def,$(REVC_ROUTED),$(REVC_HELD_CASES)/fill) )
 	grep -qF "FAIL cell $$(cat $(REVC_HELD_CASES)/fill.def.cell) moved" $(REVC_HELD_CASES)/fill.log
 	awk '/^VIAS / { vias = 1 } /^END VIAS/ { vias = 0 } vias && !done && $$1 == "-" { sub(/;$$/, "+ ORIGIN 10 0 ;"); done = 1; \
 		print $$2 > "$(REVC_HELD_CASES)/via.def.via" } { print }' $(REVC_ROUTE_DIR)/final/saltation.def > $(REVC_HELD_CASES)/via.def
-	! ( $(call held_nets,$(REVC_HELD_CASES)/via.def,$(REVC_CHANGED),$(REVC_HELD_CASES)/via) )
+	! ( $(call held_nets,$(REVC_HELD_CASES)/via.def,$(REVC_ROUTED),$(REVC_HELD_CASES)/via) )
 	grep -qF "FAIL via $$(cat $(REVC_HELD_CASES)/via.def.via) changed or gone" $(REVC_HELD_CASES)/via.log
 	! ( $(call held_nets,$(REVC_ROUTE_DIR)/final/saltation.def,$(REVC_HELD_CASES)/missing.txt,$(REVC_HELD_CASES)/missing) )
 	grep -q "FAIL cannot read $(REVC_HELD_CASES)/missing.txt" $(REVC_HELD_CASES)/missing.log
