@@ -33,6 +33,7 @@ ci-flow: $(FLOW)/place_detail.odb
 	CHECK_STAGE=place_global $(call layout,flow/checks.tcl,$(FLOW)/logs/checks_global.log)
 	python3 scripts/check_layout_targets.py --def $(FLOW)/place_detail.def $(SETTINGS_ARGS)
 	$(MAKE) --no-print-directory test-check-targets
+	$(MAKE) --no-print-directory spare-pool test-spare-pool SPARE_DB=$(FLOW)/place_detail.odb
 
 # SYNTHESIS
 $(NETLIST): $(RTL) $(CONSTRAINTS) $(SYNTHESIS_SCRIPTS)
@@ -489,7 +490,7 @@ early: $(FLOW)/place_detail.odb
 # CONTINUOUS INTEGRATION
 # Every step runs, also after one has failed, and the last line counts them
 CI_FUNCTION := --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
-CI_STEPS := function ci-flow equivalence early four-state scan-shift test-eco-count grade-ci
+CI_STEPS := function ci-flow equivalence early four-state scan-shift test-eco-count revc-ci grade-ci
 
 ci:
 	@mkdir -p $(CI_DIR); passed=0; failed=0; \
@@ -902,9 +903,12 @@ $(REVC)/reports/final.summary.txt: $(REVC)/final/saltation.odb flow/final_report
 
 # The spares that the change took, from the assignment, for the pool report
 $(REVC)/reports/used_spares.txt: $(REVC)/spare_connections.tcl
-	grep -o 'spare_[A-Za-z0-9_]*' $< | sort -u > $@
+	grep -o '{spare {spare_[A-Za-z0-9_]*}' $< | sed 's/^{spare {//; s/}$$//' | sort -u > $@
 
 revc-used: $(REVC)/reports/used_spares.txt
+
+# The route takes the nets over the used spares first
+$(REVC)/final/saltation.odb: $(REVC)/reports/used_spares.txt
 
 revc-equivalence: $(REVC)/final/saltation.odb $(REVB)/design.json
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_DIR=$(REVC_CHECKS)/equivalence EQUIVALENCE_THREADS=4 \
@@ -938,6 +942,21 @@ revc-signoff: revc-layout
 		> $(CI_DIR)/revc_signoff.log 2>&1; status=$$?; tail -40 $(CI_DIR)/revc_signoff.log; \
 		[ $$status = 0 ] && grep -qE '^SIGNOFF (PASS|OPEN)' $(CI_DIR)/revc_signoff.log
 	$(MAKE) --no-print-directory revc-own-checks
+
+# REVISION C IN CI
+# Revision B's patch taken against the placed layout, mapped onto the spare masters, and assigned to a pool without
+# its tap allotment, where the stage must stop and write nothing
+REVC_CI := $(CHECK_ROOT)/revc_ci
+
+revc-ci: $(FLOW)/place_detail.odb $(ECO_NETLIST)
+	mkdir -p $(REVC_CI)/eco/reports
+	LAYOUT=$(FLOW)/place_detail.odb LAYOUT_NETLIST=$(REVC_CI)/eco/revision_a.v \
+		$(call layout,tools/layout_netlist.tcl,$(REVC_CI)/eco/revision_a.log)
+	python3 flow/eco_patch.py --layout-netlist $(REVC_CI)/eco/revision_a.v --layout-def $(FLOW)/place_detail.def \
+		--netlist $(ECO_NETLIST) $(ECO_LIBERTY:%=--liberty %) --skip-port 'scan_out*' --patch $(REVC_CI)/eco/patch.tcl \
+		--report $(REVC_CI)/eco/reports/patch.txt
+	$(MAKE) --no-print-directory test-revc-reach REVC=$(REVC_CI)/revc REVC_ECO=$(REVC_CI)/eco REVC_BASE=$(FLOW) \
+		REVC_DEF=$(FLOW)/place_detail.def REVC_CASES=$(REVC_CI)/cases
 
 # SPEED GRADE
 # Revision A's function at 150 MHz in the same outline and pins: the same scripts in a folder of their own, with the

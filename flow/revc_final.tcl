@@ -17,14 +17,18 @@ write_def $revc_dir/final/saltation.def
 # CHECKS
 # Revision C may add no cell, so an antenna violation is reported here and left for a change of the route or a spare
 # diode, never mended with a new one
-set opens [check_wiring]
+# A loop is redundant metal on one net, neither an open nor a short, and is counted apart
+with_output_to_variable wiring_text {set faults [check_wiring]}
+puts $wiring_text
+set loops [regexp -all -line {^Loop } $wiring_text]
+set opens [expr {$faults - $loops}]
 set drc_report $reports/revc_final.drc.rpt
 drt::check_drc -output_file $drc_report
 set drc [count_drc $drc_report]
 set antennas [check_antennas -report_file $reports/revc_final.antenna.rpt]
 
-set line [format "revc final: %d router violations, %d antenna violations, %d wiring faults, %d s" $drc $antennas $opens \
-    [expr {[clock seconds] - $stage_start}]]
+set line [format "revc final: %d router violations, %d antenna violations, %d wiring faults, %d loops, %d s" $drc \
+    $antennas $opens $loops [expr {[clock seconds] - $stage_start}]]
 set channel [open $reports/revc_final.summary.txt w]
 puts $channel $line
 close $channel

@@ -419,6 +419,86 @@ def neighbours(arguments):
     print(f'NEIGHBOURS {len(taken)} held nets taken into the route: ' + ', '.join(taken))
 
 
+# COVERING NETS
+def covering(arguments):
+    """Held signal nets whose Metal1 or Metal2 wiring passes over a used spare, taken into the route with their wires.
+
+    The base route did not reach the spares' open outputs, so its wires may lie over the only ways in. A clock net is
+    never taken; one that lies over a used spare is named."""
+    layout = Def(arguments.def_file)
+    routed = read_changed_nets(arguments.changed)
+    used = set(read_changed_nets(arguments.used))
+    sizes = {}
+    for lef in arguments.cell_lef:
+        macro = None
+        with open(lef) as channel:
+            for line in channel:
+                words = line.split()
+                if words[:1] == ['MACRO']:
+                    macro = words[1]
+                elif macro and words[:1] == ['SIZE']:
+                    sizes[macro] = (float(words[1]), float(words[3]))
+    units = layout.units()
+    margin = int(arguments.margin * units)
+    boxes = []
+    for name, text in layout.components().items():
+        if plain(name) not in used:
+            continue
+        match = re.search(r'- \S+ (\S+) .*\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)', text)
+        if not match or match.group(1) not in sizes:
+            raise DefError(f'{layout.path}: cannot place used spare {plain(name)}')
+        width, height = sizes[match.group(1)]
+        x, y = int(match.group(2)), int(match.group(3))
+        boxes.append((x - margin, y - margin, x + int(width * units) + margin, y + int(height * units) + margin))
+    if len(boxes) != len(used):
+        raise DefError(f'{layout.path} places {len(boxes)} of the {len(used)} used spares')
+    taken = []
+    clocks = []
+    for written, lines in layout.nets.items():
+        name, connections, properties, rule, wiring = parse_net(lines, layout.path)
+        plain_name = plain(written)
+        if plain_name in routed or not wiring:
+            continue
+        over = False
+        for keyword, tokens in wiring:
+            for statement in wire_statements(tokens, name, layout.path):
+                if statement[0] not in ('Metal1', 'Metal2'):
+                    continue
+                points = []
+                previous = None
+                position = 1
+                while position < len(statement):
+                    if statement[position] == 'RECT':
+                        position = statement.index(')', position) + 1
+                    elif statement[position] == '(':
+                        previous, position = point(statement, position, previous, name, layout.path)
+                        points.append(previous)
+                    else:
+                        position += 1
+                if not points:
+                    continue
+                xs = [item[0] for item in points]
+                ys = [item[1] for item in points]
+                for box in boxes:
+                    if min(xs) <= box[2] and max(xs) >= box[0] and min(ys) <= box[3] and max(ys) >= box[1]:
+                        over = True
+                        break
+                if over:
+                    break
+            if over:
+                break
+        if not over:
+            continue
+        if any(item == ['+', 'USE', 'CLOCK'] for item in properties):
+            clocks.append(plain_name)
+        else:
+            taken.append(plain_name)
+    with open(arguments.out, 'w') as channel:
+        channel.writelines(item + '\n' for item in routed + taken)
+    print(f'COVERING {len(taken)} held nets over the {len(used)} used spares taken into the route'
+          + (f'; {len(clocks)} clock nets over them stay: ' + ', '.join(clocks) if clocks else ''))
+
+
 def main():
     parser = argparse.ArgumentParser(description='Hold every net but the changed ones as special wiring for a '
                                                  'scratch route, and splice the routed nets back')
@@ -438,9 +518,18 @@ def main():
     taking.add_argument('--changed', required=True, help='nets routed so far, one a line')
     taking.add_argument('--drc', required=True, help='the route\'s violation report')
     taking.add_argument('--out', required=True, help='list of the nets to route next')
+    cover = commands.add_parser('covering', help='add the held nets that pass over the used spares')
+    cover.add_argument('--def', dest='def_file', required=True, help='patched DEF')
+    cover.add_argument('--changed', required=True, help='changed nets, one a line')
+    cover.add_argument('--used', required=True, help='used spares, one a line')
+    cover.add_argument('--cell-lef', action='append', required=True, help='cell LEF, for the spares\' sizes')
+    cover.add_argument('--margin', type=float, default=0.0, help='um round each used spare')
+    cover.add_argument('--out', required=True, help='list of the nets to route')
     arguments = parser.parse_args()
     try:
-        if arguments.command == 'scratch':
+        if arguments.command == 'covering':
+            covering(arguments)
+        elif arguments.command == 'scratch':
             write_scratch(arguments)
         elif arguments.command == 'neighbours':
             neighbours(arguments)

@@ -48,7 +48,7 @@ if {[file exists $congestion_report]} {
 # Antenna violations are cured by metal alone: a diode would be a new cell in the base layers
 set drc_report $reports/revc_route.drc.rpt
 detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer \
-    -bridge_antennas -verbose 1
+    -bridge_antennas -verbose 1 {*}[expr {[info exists ::env(REVC_ROUTE_OPTIONS)] ? $::env(REVC_ROUTE_OPTIONS) : $revc_route_options}]
 set drc [count_drc $drc_report]
 
 # Where the changed nets' pins lie between held wires the route can end with a few violations. The mending step

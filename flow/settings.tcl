@@ -147,6 +147,7 @@ set tap_setup_margin 3.05            ;# ns on the paths into them: revision B's 
 # GLOBAL ROUTE
 set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 set revc_route_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}   ;# revision C, with every other wire in place
+set revc_route_options {}             ;# more options of the revision C route
 set side_strip_layers {Metal1 Metal2 Metal3 Metal4}
 set route_setup_margin 0.05
 set surplus_hold_growth 1.0          ;# ns of fast-corner hold shortfall that the surplus removal may add, a few delay cells

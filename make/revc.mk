@@ -9,6 +9,7 @@ REVC_BASE ?= $(FLOW)
 REVC_ECO ?= build/eco
 REVC_PATCH ?= $(REVC_ECO)/patch.tcl
 REVC_START ?= $(REVC_BASE)/final/saltation.odb
+REVC_DEF ?= $(REVC_BASE)/final/saltation.def
 REVC_POOL ?= $(REVC_BASE)/reports/spare_pool.tsv
 REVC_REACH ?= 150
 REVC_MAP_FANOUT ?= 4
@@ -49,12 +50,20 @@ $(REVC)/reports/mapping.txt: $(REVC)/map/mapped.v
 # Stops, and writes no connections, when the pool within reach cannot hold the patch
 revc_assign = python3 flow/revc_patch.py assign --patch $(REVC_PATCH) $(REVC_LIBERTY:%=--liberty %) \
 	--mapped $(REVC)/map/mapped.v --ports $(REVC)/map/ports.json --layout-netlist $(REVC_ECO)/revision_a.v \
-	--layout-def $(REVC_BASE)/final/saltation.def $(CELL_LEFS:%=--lef %) --pool $(1) --pool-gates $(SPARE_GATES) \
+	--layout-def $(REVC_DEF) $(CELL_LEFS:%=--lef %) --pool $(1) --pool-gates $(SPARE_GATES) \
 	--flop-sites $(REVC_FLOP_SITES) \
 	--reach $(REVC_REACH) --connect $(2) --report $(3)
 
-$(REVC)/spare_connections.tcl: $(REVC)/reports/mapping.txt $(REVC_POOL) $(REVC_ECO)/revision_a.v
-	$(call revc_assign,$(REVC_POOL),$@,$(REVC)/reports/assignment.txt)
+# Spares that the route found no way into stay out of the pool, each with its reason in flow/revc_avoid.txt
+REVC_AVOID ?= flow/revc_avoid.txt
+
+$(REVC)/pool.tsv: $(REVC_POOL) $(REVC_AVOID)
+	mkdir -p $(REVC)
+	awk -F '\t' 'NR == FNR { if ($$1 !~ /^#/ && NF) avoid[$$1] = 1; next } !($$1 in avoid)' $(REVC_AVOID) $(REVC_POOL) > $@
+	echo "$$(( $$(wc -l < $(REVC_POOL)) - $$(wc -l < $@) )) spares kept out of the pool"
+
+$(REVC)/spare_connections.tcl: $(REVC)/reports/mapping.txt $(REVC)/pool.tsv $(REVC_ECO)/revision_a.v
+	$(call revc_assign,$(REVC)/pool.tsv,$@,$(REVC)/reports/assignment.txt)
 
 # CONNECTION
 # Writes connect.odb and connect.def with the changed nets' wires removed, the list of those nets, and the patch

@@ -16,17 +16,24 @@ REVC_METAL_LAYERS := 'Metal[1-5].*' 'Via[1-4].*'
 
 revc-route: $(REVC_ROUTE_DIR)/final/saltation.odb
 
-# Held signal nets that the route's violations name are taken into the next round with their wires, up to
+# Held signal nets that the route's violations name are then taken into the next round with their wires, up to
 # REVC_ROUTE_ROUNDS rounds; a violation on a clock net stops it. A layout that the checks at the end reject keeps its
 # DEF for a look but loses its database, so that make runs the route again
 REVC_ROUTED = $(REVC_ROUTE_DIR)/reports/rerouted_nets.txt
+# The held signal nets over the used spares go first, since the base route left the spares' open outputs no way in
+REVC_USED ?= $(REVC_ROUTE_DIR)/reports/used_spares.txt
+REVC_CELL_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+REVC_COVER_MARGIN ?= 1.0
 REVC_ROUTE_ROUNDS ?= 4
 
 $(REVC_ROUTE_DIR)/final/saltation.odb: $(REVC_ROUTE_DIR)/connect.def $(REVC_ROUTE_DIR)/reports/changed_nets.txt \
 		flow/revc_route.py flow/revc_route.tcl flow/revc_final.tcl flow/settings.tcl flow/timing.tcl $(wildcard constraints/*.sdc)
 	mkdir -p $(REVC_ROUTE_DIR)/route $(REVC_ROUTE_DIR)/logs
 	rm -f $@
-	cp $(REVC_CHANGED) $(REVC_ROUTED)
+	if [ -s "$(REVC_USED)" ]; then \
+		python3 flow/revc_route.py covering --def $(REVC_ROUTE_DIR)/connect.def --changed $(REVC_CHANGED) \
+			--used $(REVC_USED) $(REVC_CELL_LEF:%=--cell-lef %) --margin $(REVC_COVER_MARGIN) --out $(REVC_ROUTED) || exit 1; \
+	else cp $(REVC_CHANGED) $(REVC_ROUTED); fi
 	for round in $$(seq $(REVC_ROUTE_ROUNDS)); do \
 		python3 flow/revc_route.py scratch --def $(REVC_ROUTE_DIR)/connect.def --changed $(REVC_ROUTED) \
 			--lef $(REVC_TECH_LEF) --out $(REVC_ROUTE_DIR)/route/scratch.def || exit 1; \
