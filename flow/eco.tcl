@@ -110,7 +110,7 @@ proc held_leaf {net inst} {
         set best ""
         set best_distance ""
         foreach other [[ord::get_db_block] getInsts] {
-            if {[$other getMaster] ne $tie} {
+            if {[$other getMaster] ne $tie || [string match spare_* [$other getName]]} {
                 continue
             }
             set output [[tie_output $other] getNet]

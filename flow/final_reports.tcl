@@ -36,7 +36,14 @@ read_extracted_parasitics final
 set block [ord::get_db_block]
 
 # ROUTING AND ANTENNAS
-set drc [count_drc $reports/[expr {[file exists $reports/antenna.drc.rpt] ? "antenna" : "route_detail"}].drc.rpt]
+# Revision C's route leaves its own report
+set drc_stage route_detail
+foreach stage {antenna revc_final} {
+    if {[file exists $reports/$stage.drc.rpt]} {
+        set drc_stage $stage
+    }
+}
+set drc [count_drc $reports/$drc_stage.drc.rpt]
 set antennas [check_antennas -report_file $reports/final.antenna.rpt]
 check_placement
 
