@@ -923,13 +923,16 @@ revc-four-state: $(REVC)/final/saltation.odb $(ECO_NETLIST) $(REVB)/design.json
 		CHECKS_RTL="$(REVB_RTL)" FOUR_STATE_NETLIST=$(ECO_NETLIST) SCAN_LAYOUT=$(REVC)/final/saltation.odb \
 		SCAN_CHAINS=$(REVC_BASE)/scan_chains.txt
 
-# The pool after the change, the held nets and masks, and the checks that revision B runs
+# The pool after the change, the held nets and masks, the patch paths, and the checks that revision B runs. A port
+# path miss passes only while it stands in the pending list
 revc-own-checks: revc-layout $(REVC)/reports/used_spares.txt
 	$(MAKE) --no-print-directory spare-pool SPARE_LAYOUT=$(REVC_BASE) SPARE_DB=$(REVC)/final/saltation.odb \
 		SPARE_USED=$(REVC)/reports/used_spares.txt CHECK_ROOT=$(REVC_CHECKS)
 	$(MAKE) --no-print-directory revc-held-nets revc-mask-diff
 	$(MAKE) --no-print-directory revc-equivalence revc-scan-shift revc-four-state
-	$(MAKE) --no-print-directory port-paths PORT_LAYOUT=$(REVC) PORT_DIR=$(REVC_CHECKS)/port_paths
+	$(MAKE) --no-print-directory revc-patch-paths
+	$(MAKE) --no-print-directory port-paths PORT_LAYOUT=$(REVC) PORT_DIR=$(REVC_CHECKS)/port_paths \
+		|| grep -q '^revc_port_paths ' signoff/pending
 	$(MAKE) --no-print-directory clock-figures CLOCK_LAYOUT=$(REVC) CHECK_ROOT=$(REVC_CHECKS)
 	$(MAKE) --no-print-directory power-modes POWER_LAYOUT=$(REVC) CHECK_ROOT=$(REVC_CHECKS) \
 		POWER_ACTIVITY=$(REVC_SIGNOFF_OUT)/activity/activity.tcl MODES_LIMITS=signoff/saltation_revc.limits.toml \

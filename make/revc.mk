@@ -86,3 +86,16 @@ test-revc-reach: $(REVC)/reports/mapping.txt $(REVC_POOL) $(REVC_ECO)/revision_a
 	test ! -e $(REVC_CASES)/spare_connections.tcl
 	cat $(REVC_CASES)/reach.log
 	@echo "the assignment stops on a pool that cannot hold the patch, as it must"
+
+# PATCH PATHS
+# The patch's register inputs on the routed layout, setup at the slow corner and hold at the fast one
+PATCH_LAYOUT ?= $(REVC)
+patch_paths = PATCH_LAYOUT=$(1) PATCH_CONNECTIONS=$(1)/spare_connections.tcl PATCH_TABLE=$(2) \
+	$(call layout,scripts/patch_paths.tcl,$(2).log)
+
+.PHONY: revc-patch-paths
+
+revc-patch-paths:
+	mkdir -p $(PATCH_LAYOUT)/reports
+	$(call patch_paths,$(PATCH_LAYOUT),$(PATCH_LAYOUT)/reports/patch_paths.txt)
+	cat $(PATCH_LAYOUT)/reports/patch_paths.txt

@@ -1,6 +1,6 @@
 # PARASITIC ANNOTATION
-# Every driver with a net must carry the extraction's parasitics. Outputs left open, the spare cells' among them,
-# have no net to annotate
+# Every driver with a net must carry the extraction's parasitics. Outputs left open, the spare cells' among them, and
+# outputs whose net has no load (the gates that revision C leaves unloaded) have no wire to annotate
 proc check_annotation {parasitics} {
     with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
     if {![regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially unannotated drivers} $annotation -> listed names partial]} {
@@ -10,7 +10,8 @@ proc check_annotation {parasitics} {
     set open_outputs 0
     foreach name [split [string trim $names] "\n"] {
         set pin [get_pins -quiet [string trim $name]]
-        if {[llength $pin] == 1 && [[sta::sta_to_db_pin $pin] getNet] eq "NULL"} {
+        set net [expr {[llength $pin] == 1 ? [[sta::sta_to_db_pin $pin] getNet] : ""}]
+        if {$net eq "NULL" || ($net ne "" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
             incr open_outputs
         } else {
             incr missing
