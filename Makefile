@@ -33,7 +33,7 @@ ci-flow: $(FLOW)/place_detail.odb
 	CHECK_STAGE=place_global $(call layout,flow/checks.tcl,$(FLOW)/logs/checks_global.log)
 	python3 scripts/check_layout_targets.py --def $(FLOW)/place_detail.def $(SETTINGS_ARGS)
 	$(MAKE) --no-print-directory test-check-targets
-	$(MAKE) --no-print-directory spare-pool test-spare-pool SPARE_DB=$(FLOW)/place_detail.odb
+	$(MAKE) --no-print-directory spare-pool SPARE_DB=$(FLOW)/place_detail.odb
 
 # SYNTHESIS
 $(NETLIST): $(RTL) $(CONSTRAINTS) $(SYNTHESIS_SCRIPTS)
@@ -704,6 +704,7 @@ own-checks: flow-signoff
 	$(MAKE) --no-print-directory test-buffer-causes buffer-causes test-surplus-buffers
 	$(MAKE) --no-print-directory test-power-modes power-modes
 	$(MAKE) --no-print-directory test-abstract-check abstract-check
+	$(MAKE) --no-print-directory spare-pool test-spare-pool response-path test-register-nets
 
 # REVISION B
 # The edge-clamp patches are applied to a copy of the RTL and the testbench, and a design file names the copy.
@@ -839,7 +840,7 @@ test-eco-count: scripts/eco_count.py
 REVB_CHECKS := $(CHECK_ROOT)/checks_revb
 REVB_RTL = $(sort $(wildcard $(REVB)/rtl/*.v))
 
-.PHONY: revb-equivalence revb-scan-shift revb-four-state revb-port-paths revb-own-checks revb-signoff
+.PHONY: revb-equivalence revb-scan-shift revb-four-state revb-port-paths revb-own-checks revb-signoff revb-spare-pool
 
 revb-equivalence: $(ECO)/final/saltation.odb $(REVB)/design.json
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_DIR=$(REVB_CHECKS)/equivalence EQUIVALENCE_THREADS=4 \
@@ -867,7 +868,12 @@ revb-abstract-check: views-b
 	$(MAKE) --no-print-directory abstract-check ABSTRACT_LEF=$(REVB_FLOW)/views/saltation.lef
 
 revb-own-checks: eco-count revb-equivalence revb-scan-shift revb-four-state revb-port-paths revb-power-modes \
-	revb-abstract-check
+	revb-abstract-check revb-spare-pool
+
+# The placement ECO leaves every spare of revision A as it was
+revb-spare-pool: $(ECO)/final/saltation.odb
+	$(MAKE) --no-print-directory spare-pool SPARE_LAYOUT=$(REVA_LAYOUT) SPARE_DB=$(ECO)/final/saltation.odb \
+		CHECK_ROOT=$(REVB_CHECKS)
 
 # The sign-off command on revision B's level, then the project's own checks. As for revision A, the verdict must be
 # SIGNOFF PASS or SIGNOFF OPEN
@@ -997,7 +1003,7 @@ grade-own-checks: grade-layout
 	cat $(GRADE_FLOW)/reports/final.clocks.txt
 	$(call grade_make,cell-classes clock-figures power-classes)
 	$(call grade_make,port-paths) || grep -q '^grade_port_paths ' signoff/pending
-	$(call grade_make,buffer-causes power-modes abstract-check)
+	$(call grade_make,buffer-causes power-modes abstract-check spare-pool)
 
 grade-signoff: grade-layout $(GRADE_DESIGN)
 	@mkdir -p $(CI_DIR)
