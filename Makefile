@@ -897,7 +897,8 @@ REVC_CHECKS := $(CHECK_ROOT)/checks_revc
 
 .PHONY: revc-layout views-c revc-own-checks revc-signoff revc-equivalence revc-scan-shift revc-four-state revc-used
 
-revc-layout: revc-connect revc-route $(REVC)/reports/final.summary.txt $(REVC)/final/saltation.gds views-c
+revc-layout: revc-connect revc-route $(REVC)/reports/final.summary.txt $(REVC)/final/saltation.gds views-c \
+		$(REVC)/scan_chains.txt
 	cat $(REVC)/reports/connect.summary.txt $(REVC)/reports/final.summary.txt
 
 views-c: $(VIEW_FILES:%=$(REVC)/views/%)
@@ -906,6 +907,10 @@ views-c: $(VIEW_FILES:%=$(REVC)/views/%)
 $(REVC)/reports/final.summary.txt: $(REVC)/final/saltation.odb flow/final_reports.tcl flow/clock_offset.tcl $(STAGE_SCRIPTS)
 	FLOW_DIR=$(REVC) $(call layout,flow/final_reports.tcl,$(REVC)/logs/final_reports.log)
 	cat $(REVC)/reports/final.clocks.txt $@
+
+# The chains are revision A's, the spare flops that the change took among their links
+$(REVC)/scan_chains.txt: $(REVC_BASE)/scan_chains.txt
+	cp $< $@
 
 # The spares that the change took, from the assignment, for the pool report
 $(REVC)/reports/used_spares.txt: $(REVC)/spare_connections.tcl
@@ -922,7 +927,7 @@ revc-equivalence: $(REVC)/final/saltation.odb $(REVB)/design.json
 
 revc-scan-shift: $(REVC)/final/saltation.odb
 	$(MAKE) --no-print-directory scan-shift CHECKS_DIR=$(REVC_CHECKS) SCAN_LAYOUT=$(REVC)/final/saltation.odb \
-		SCAN_CHAINS=$(REVC_BASE)/scan_chains.txt
+		SCAN_CHAINS=$(REVC)/scan_chains.txt
 
 revc-four-state: $(REVC)/final/saltation.odb $(ECO_NETLIST) $(REVB)/design.json
 	$(MAKE) --no-print-directory four-state-rtl four-state-netlist four-state-layout CHECKS_DIR=$(REVC_CHECKS) \
@@ -934,7 +939,7 @@ revc-four-state: $(REVC)/final/saltation.odb $(ECO_NETLIST) $(REVB)/design.json
 revc-own-checks: revc-layout $(REVC)/reports/used_spares.txt
 	$(MAKE) --no-print-directory spare-pool SPARE_LAYOUT=$(REVC_BASE) SPARE_DB=$(REVC)/final/saltation.odb \
 		SPARE_USED=$(REVC)/reports/used_spares.txt CHECK_ROOT=$(REVC_CHECKS)
-	$(MAKE) --no-print-directory revc-held-nets revc-mask-diff
+	$(MAKE) --no-print-directory revc-held-nets revc-mask-diff test-revc-held-nets test-mask-diff
 	$(MAKE) --no-print-directory revc-equivalence revc-scan-shift revc-four-state
 	$(MAKE) --no-print-directory revc-patch-paths
 	$(MAKE) --no-print-directory port-paths PORT_LAYOUT=$(REVC) PORT_DIR=$(REVC_CHECKS)/port_paths \
