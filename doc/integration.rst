@@ -3,16 +3,18 @@ SALTATION-FRA integration notes
 
 SALTATION-FRA is handed to chip integration as a flat hard block with nine SRAMs inside. These notes give what the
 top-level owner needs beyond the *SALTATION-FRA interface*: the views, the pins and channels, the supplies, the clocks
-and resets, and the rules that the chip must keep. Figures name the run that they come from. Release 1.3 is made of
-R58, the closing run of revision A, E8, revision B's ECO on it, and G11, the 150 MHz speed grade of revision A. R43
-and E5 (release 1.2), R34 and R17 (releases 1.1 and 1.0) appear as named comparisons. R5 and R5S are earlier layouts of revision A, kept here only where they show why
+and resets, and the rules that the chip must keep. Figures name the run that they come from. Release 1.4 is made of
+R62, the closing run of revision A with its spare cell pool, E11, revision B's placement ECO on it, C7, revision C,
+the same function as a metal-only change of R62, and G13, the 150 MHz speed grade of revision A with the same pool.
+R58, E8 and G11 (release 1.3), R43 and E5 (release 1.2), R34 and R17 (releases 1.1 and 1.0) appear as named
+comparisons. R5 and R5S are earlier layouts of revision A, kept here only where they show why
 the supply pins are drawn as described below (R5S is R5 with its supply pins redrawn).
 
 Views
 -----
 
-``make views`` writes the hand-off views of both revisions, and ``make grade-views-a`` those of the speed grade in
-``build/grade/views/``. Each revision's views stand in the ``views/`` folder
+``make views`` writes the hand-off views of revisions A and B, ``make views-c`` those of revision C in
+``build/revc/views/``, and ``make grade-views-a`` those of the speed grade in ``build/grade/views/``. Each revision's views stand in the ``views/`` folder
 beside the ``final/`` folder of its layout: ``build/flow/views/`` for revision A, and ``$(REVB_FLOW)/views/`` for
 revision B, whose layout folder the ECO stage gives in the make variable ``REVB_FLOW`` (``build/revb`` by default).
 ``make views-a`` and ``make views-b`` build one revision each.
@@ -47,7 +49,9 @@ one.
 
 The kit ships each SRAM with slow, typical and fast views, so no figure here rests on a typical-only model.
 
-The three levels share one footprint. Their abstracts equal release 1.2's in outline, pins (name, layer, shape and
+Revision C's views differ from revision A's in the netlists, the SPEF and the timing models (its patch paths and the
+rerouted nets), and its GDS only on Metal1 to Metal5 and Via1 to Via4; its LEF abstract is revision A's. Revision B's
+views differ in all of these and in its base layers. The four levels share one footprint. Their abstracts equal release 1.2's in outline, pins (name, layer, shape and
 position) and supply pins, which ``make abstract-check`` holds against the committed reference, so a chip planned
 against release 1.2 takes any of them. What differs between the 115 MHz revisions and the 150 MHz grade is their
 timing and their contents: the Liberty models (the grade's clock latency is about 0.4 ns longer, since its SRAM clock
@@ -253,6 +257,48 @@ zero, so the chip must hold each input until after the clock edge at the block's
 
 In the 150 MHz grade the chip may use the same external delays, and the block keeps 6.667 - 3.5 - 0.30 = 2.867 ns
 on the link inputs and 6.667 - 4.0 - 0.30 = 2.367 ns on the link outputs. The AHB budgets do not change.
+
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.4 revision A's base layers (and the grade's) carry a pool of spare cells, so that a functional change
+after the base masks are made needs only new metal and via masks. ``build/flow/reports/spare_pool.tsv`` lists every
+spare cell and spare tie of a layout with its master, place and group, and ``make spare-pool`` reports the pool of a
+final layout against it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - where
+     - content
+   * - ``g0`` to ``g77``
+     - a 220 um grid over each standard-cell region, clear of the north port rows and the west AHB strip
+     - one each of ``inv_1``, ``inv_4``, ``nand2_1``, ``nor2_1``, ``a21oi_1``, ``o21ai_1``, ``a21o_1``, ``or2_1``,
+       ``mux2_1``, ``xor2_1``, ``buf_2``, ``buf_8``, ``dlygate4sd3_1`` and ``sdfrbp_1`` on ``clk``, with four tie-low and
+       one tie-high
+   * - ``m0`` to ``m19``
+     - among the resampler's tap registers in the measurement channel
+     - 548 gates of ten masters (the plan's table) with their ties
+   * - ``m20``
+     - beside the AHB register file, east of the AHB strip
+     - 60 gates with their ties
+   * - ``flop_channel``, ``flop_core``, ``flop_ahb``
+     - measurement channel (``clk``), core access unit (``clk``), AHB register file (``hclk``)
+     - four ``sdfrbp_1`` each, two on the domain's reset net and two with the reset tied inactive
+
+Spare names begin with ``spare_``. Every spare input is on a spare tie (``spare_tie_*``) with at most seven loads, and
+every spare output is open. The spare flops are sinks of ungated leaves of their clock and links of their clock's scan
+chain, with the data input tied low, so a change that uses one changes neither the clock tree nor a chain. The
+spare flops' reset trees keep a free slot on each buffer.
+
+A metal-only change is made in the way of revision C, which ``make revc-layout`` builds from revision A's final
+database: the change is synthesized and compared with the layout's netlist, the new gates are mapped onto the spare
+masters by synthesis with every other cell barred, each is assigned to a free spare within 150 um of its best place by
+the wire that it adds, and pins are reconnected. Only the changed nets are routed, with every other net held as
+special wiring in a scratch session and the routed nets spliced back, so that no cell, fill cell or clock wire
+changes. ``make revc-held-nets`` shows that no other net moved, and ``make revc-mask-diff`` compares the two GDS files
+layer by layer.
 
 Open items
 ----------

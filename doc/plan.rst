@@ -874,13 +874,15 @@ The grid covers each standard-cell region (a run of rows of one span) with clust
 directions. The nine regions hold 2.09 mm2 of rows, and the pitch gives 78 clusters, 1,482 cells or 3.6% of the
 placed cells, with no point of a region farther than 138 um from a cluster. A 160 um pitch would have kept that under
 108 um for 120 clusters (2,280 cells, 5.6%). The pool report of R62 measures 134 um from the farthest standard cell to
-its nearest cluster. Clusters keep clear of the port registers' rows under the north pins and of the AHB strip at the
+its nearest cluster. With the allotments and the site flops the pool holds 2,297 cells, 5.6% of R62's placed cells.
+Clusters keep clear of the port registers' rows under the north pins and of the AHB strip at the
 west pins, 40 um round them, since in R60 four clusters there took 71 of the 267 port paths over their limits.
 
 The allotments are sized from revision B's measured change. Its patch has 268 new gates (E10), of which 152 are
 AND-OR, AOI22, OR and three-input types. Mapped onto the pool's masters by the team's synthesis with every other cell
 barred, they become 328 gates. Revision B's repair added up to 65 buffers and delay cells, and half again is kept in
-reserve, so the allotments hold (328 + 65) x 1.5 = 590 gates. By master:
+reserve, so the allotments hold (328 + 65) x 1.5 = 590 gates, and 18 more ``buf_8`` for the long patch nets that a
+first assignment found no buffer for, 608 in all. By master:
 
 .. list-table::
    :header-rows: 1
@@ -935,13 +937,15 @@ Revision B's change sits on the paths into the tap registers. E8 measured its co
 path group). Revision C's gates stand on fixed sites and cannot be sized or buffered beyond the pool's buffers, so the
 repairs of revision A hold the paths into the tap registers to the clock period less 3.05 ns (2.78 ns and 0.27 ns for
 the sites' detour), by a maximum delay that the flow alone sets while it repairs. The final reports record the margin
-(R62: +4.275 ns).
+(R62: +4.275 ns; revision C leaves +0.994 ns on its 86 patch ends).
 
 The revision C stage computes the patch as for revision B, maps its new gates onto the pool's masters, and assigns
 each gate to a free spare of its master by the wire that it adds, from the registers back, within 150 um of its
 best place. Each new register takes a spare flop of its clock and reset kind. Gates that revision B would sweep stay in
 place with their outputs unloaded. Pins are reconnected in the routed database, and only the changed nets are routed,
-with every other net's wires held. The stage stops, and writes no layout, when the pool within reach cannot hold the
+with every other net's wires held as special wiring. The base route did not reach the spares' open outputs, so the held
+signal nets whose Metal1 or Metal2 wires pass over a used spare are routed with the changed ones, and so is a held
+signal net that a violation of the route names, in a second round. No clock net is ever rerouted. The stage stops, and writes no layout, when the pool within reach cannot hold the
 patch.
 
 Hierarchy

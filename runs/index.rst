@@ -638,3 +638,129 @@ ideal clocks.
      - 0
      - 677,608 (38,490)
      - :doc:`r58_release_1_3`
+   * - R59
+     - b9c9abf
+     - final reports
+     - +1.000 / 0.00
+     - +0.071
+     - 45 at global route
+     - 0
+     - 708,520 (40,762)
+     - :doc:`r62_release_1_4` (first layout with the pool; port paths not measured (R60 found them over))
+   * - R60
+     - b9c9abf and working files
+     - final reports
+     - +0.565 / 0.00
+     - +0.068
+     - not recorded
+     - 0
+     - 710,858 (41,018)
+     - :doc:`r62_release_1_4` (71 of 267 ports over their limits: clusters among the north port registers, the AHB allotment in the west strip)
+   * - R61
+     - working files
+     - final reports
+     - +1.097 / 0.00
+     - +0.070
+     - 47
+     - 0
+     - 709,044 (40,794)
+     - :doc:`r62_release_1_4` (ports 0 over; two scan_en leaves at 9 and 10 loads (clock gate copies); a spare flop sized up)
+   * - R62
+     - 0143917
+     - sign-off, SIGNOFF PASS
+     - +0.158 / 0.00 (sign-off +0.641)
+     - +0.069 (sign-off +0.062)
+     - 46 at global route
+     - 0
+     - 707,794 (40,830)
+     - :doc:`r62_release_1_4` (release 1.4, revision A)
+   * - E9
+     - working files
+     - ECO stage (stopped)
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not kept
+     - :doc:`r62_release_1_4` (no scan_en leaf with room for the third new register)
+   * - E10
+     - 0143917
+     - sign-off, SIGNOFF PASS
+     - +0.158 / 0.00 (sign-off +0.640)
+     - +0.071
+     - not recorded
+     - 0
+     - 710,661 (41,118)
+     - :doc:`r62_release_1_4` (tied cfg_edge_clamp's reset to a spare tie; replaced by E11)
+   * - E11
+     - c2ac763
+     - sign-off
+     - +0.158 / 0.00
+     - +0.072
+     - not recorded
+     - 0
+     - 710,675 (41,120)
+     - :doc:`r62_release_1_4` (release 1.4, revision B)
+   * - C1
+     - cf75bd0
+     - revision C route
+     - not reached
+     - not reached
+     - 64 at global route
+     - 31
+     - not kept
+     - :doc:`r62_release_1_4` (16 shorts with held nets at the used spares)
+   * - C2
+     - working files
+     - revision C route
+     - not reached
+     - not reached
+     - 0
+     - 27
+     - not kept
+     - :doc:`r62_release_1_4` (global route without track adjustments)
+   * - C3 to C5
+     - working files
+     - revision C route
+     - not reached
+     - not reached
+     - 0
+     - 1 to 2
+     - not kept
+     - :doc:`r62_release_1_4` (held nets over the used spares rerouted first; seed and off-track wires changed nothing)
+   * - C6
+     - 4b8056b
+     - revision C route
+     - not reached
+     - not reached
+     - 0
+     - 1 and 2 antenna
+     - not kept
+     - :doc:`r62_release_1_4` (a spare kept out of the pool; the wrong one)
+   * - C7
+     - c2ac763
+     - sign-off
+     - +0.158 / 0.00
+     - +0.069
+     - 0
+     - 0
+     - 707,794 (40,830)
+     - :doc:`r62_release_1_4` (release 1.4, revision C, metal-only on R62)
+   * - G12
+     - 0143917
+     - surplus stage (stopped)
+     - +0.321 to +0.038 in the stage
+     - not reached
+     - not recorded
+     - not run
+     - not kept
+     - :doc:`r62_release_1_4` (the removal took the map fitter adder under the margin; earlier, a port buffer in a register's room)
+   * - G13
+     - 0143917 and c2ac763
+     - sign-off, SIGNOFF PASS
+     - +0.079 / 0.00 (6.667 ns; sign-off +0.312)
+     - +0.090 (sign-off +0.118)
+     - 138 at global route
+     - 0
+     - 709,857 (41,062)
+     - :doc:`r62_release_1_4` (release 1.4, grade)

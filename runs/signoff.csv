@@ -28,16 +28,30 @@ saltation_150,synth_cells,33232
 saltation_150,timed_endpoints,24786
 saltation_150,wire_length_um,2.79451e+06
 saltation_revb,bench_frame_cycles,114050
-saltation_revb,cell_area_um2,710661
+saltation_revb,cell_area_um2,710675
 saltation_revb,core_area_um2,3.3934e+06
 saltation_revb,die_area_um2,3.47408e+06
 saltation_revb,excepted_endpoints,1722
 saltation_revb,exceptions,12
-saltation_revb,hold_slack_ns,0.066545
+saltation_revb,hold_slack_ns,0.066938
 saltation_revb,max_delays_ns,17.995
 saltation_revb,period_ns,8.695
-saltation_revb,power_mw,24.9388
-saltation_revb,setup_slack_ns,0.640253
+saltation_revb,power_mw,24.9381
+saltation_revb,setup_slack_ns,0.640286
 saltation_revb,synth_cells,33219
 saltation_revb,timed_endpoints,24800
-saltation_revb,wire_length_um,2.80329e+06
+saltation_revb,wire_length_um,2.8031e+06
+saltation_revc,bench_frame_cycles,114050
+saltation_revc,cell_area_um2,707794
+saltation_revc,core_area_um2,3.3934e+06
+saltation_revc,die_area_um2,3.47408e+06
+saltation_revc,excepted_endpoints,1718
+saltation_revc,exceptions,12
+saltation_revc,hold_slack_ns,0.062315
+saltation_revc,max_delays_ns,17.995
+saltation_revc,period_ns,8.695
+saltation_revc,power_mw,24.9474
+saltation_revc,setup_slack_ns,0.640644
+saltation_revc,synth_cells,33219
+saltation_revc,timed_endpoints,24792
+saltation_revc,wire_length_um,2.82045e+06
