@@ -204,3 +204,9 @@ What failed or was not run
 * Held clock nets lose their wider spacing rule in the scratch route; the router warns of new wires inside that
   spacing at six places of C7. The technology rules and sign-off's routing check hold.
 * E9 (the ECO on R60) stopped on a full ``scan_en`` leaf; E10 tied a reset to a spare tie and was replaced by E11.
+* Cells by class were not taken from C7's folder: its cells are R62's (sign-off's frozen check: none added, removed,
+  moved or resized), but its folder lacks the surplus stage's verdicts, so the buffer causes there would count the
+  transition-limit class at 154 cells instead of R62's 841. ``make buffer-causes`` still runs on revision B without
+  the patch's cells in its families, as in release 1.3 (51 of them unclassified), so E11's cells are given in total.
+* The clean-clone ``make signoff`` was rerun twice after faults that it would have met in revision C's own checks
+  (the parasitic check on unloaded outputs, the chain list); its result is in the README.
