@@ -82,6 +82,9 @@ the ``clk`` pin, so it includes the block's clock latency (R43: 4.280, 2.621 and
 the same pin and arc counts; G11's models read 4.605, 2.801 and 1.811 ns. The output registers now stand at their pins, so the models are faster than release 1.1's (R34:
 4.638, 2.823 and 1.801 ns) and release 1.0's (R17: 5.533, 3.328 and 2.118 ns).
 
+Release 1.4's views (R62, E11, C7 and G13) pass the same check with the same pin counts; their netlists carry the
+spare cells, whose outputs are open, so a chip's own checks of unloaded outputs should expect the ``spare_`` cells.
+
 We placed R5S's abstract in a test top with TopMetal2 straps at the pattern below, and the grid generator dropped a
 TopVia2 stack on all 84 pins of each supply. With the straps 50 um off the pattern it found nothing to connect. R43 and
 E5 draw their supply pins in the same way, and the view check finds the same 84 pins a net under the same four strap

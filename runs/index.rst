@@ -666,7 +666,7 @@ ideal clocks.
      - 709,044 (40,794)
      - :doc:`r62_release_1_4` (ports 0 over; two scan_en leaves at 9 and 10 loads (clock gate copies); a spare flop sized up)
    * - R62
-     - 0143917
+     - fb730e5 (its surplus stage uncommitted until then)
      - sign-off, SIGNOFF PASS
      - +0.158 / 0.00 (sign-off +0.641)
      - +0.069 (sign-off +0.062)
@@ -684,7 +684,7 @@ ideal clocks.
      - not kept
      - :doc:`r62_release_1_4` (no scan_en leaf with room for the third new register)
    * - E10
-     - 0143917
+     - fb730e5
      - sign-off, SIGNOFF PASS
      - +0.158 / 0.00 (sign-off +0.640)
      - +0.071
@@ -747,7 +747,7 @@ ideal clocks.
      - 707,794 (40,830)
      - :doc:`r62_release_1_4` (release 1.4, revision C, metal-only on R62)
    * - G12
-     - 0143917
+     - fb730e5
      - surplus stage (stopped)
      - +0.321 to +0.038 in the stage
      - not reached
@@ -756,7 +756,7 @@ ideal clocks.
      - not kept
      - :doc:`r62_release_1_4` (the removal took the map fitter adder under the margin; earlier, a port buffer in a register's room)
    * - G13
-     - 0143917 and c2ac763
+     - e5c8a8b
      - sign-off, SIGNOFF PASS
      - +0.079 / 0.00 (6.667 ns; sign-off +0.312)
      - +0.090 (sign-off +0.118)

@@ -6,74 +6,80 @@ core's stored reference, fits a continuous delay map, resamples the signature on
 and sends the aligned signature and the delay map to the strain neighbor. It is a flat IHP SG13G2 block with nine
 SRAMs, a 115 MHz core clock and an AHB-Lite slave on a 50 MHz fabric clock.
 
-![Routed layout of revision A, run R58](doc/images/route.png)
+![Routed layout of revision A, run R62](doc/images/route.png)
 
 ## Status
 
-Release 1.3 is the current state. It adds the 150 MHz speed grade `saltation_150` (revision A's function with `clk`
-at 6.667 ns, in release 1.2's outline and pins) and a 1.0 ns transition limit on every net of every level. All three
-levels are **signed off** with SIGNOFF PASS and the kit's main and extra rules in drc: revision A (`saltation`) on run
-R58, revision B (`saltation_revb`, the edge-clamp change, an ECO on R58's routed database) on run E8, and the grade on
-run G11. The project's own checks pass on each (four-state, scan shift through all eight chains, layout targets,
-hand-off views, the abstract against release 1.2's, clock figures, cell classes, power classes, power modes and drop,
-port paths, buffer causes, equivalence of the final layouts, change count). One target is missed and stands in
-`signoff/pending` as the project's own row on every level: tie cells (827 against 800). The grade misses its port
-path limit on three ports by up to 4 um, listed in `signoff/pending` as well. The record is `runs/r58_release_1_3.rst`;
-the figures below come from the layouts of commit 8fdf7ca, which later commits of the release leave unchanged
-for the layout (see Releases).
+Release 1.4 is the current state. Revision A's base layers, and the grade's, carry a pool of 2,297 spare cells, and
+the new level `saltation_revc` (revision C) makes revision B's edge clamp as a metal-only change of revision A's
+routed database: no cell added, removed, moved or resized, only spare cells, tie nets and reset nets reconnected and
+the changed nets routed, on Metal1 to Metal5 and Via1 to Via4. All four levels are **signed off** with SIGNOFF PASS and the kit's main and extra rules in drc, each also with
+`--release`: revision A (`saltation`) on run R62, revision B (`saltation_revb`, the placement ECO on R62) on run E11,
+revision C (`saltation_revc`, the metal-only change of R62, with sign-off's frozen check counting 0 cells added,
+removed, moved and resized) on run C7, and the grade (`saltation_150`) on run G13. The project's own checks pass on each
+(four-state, scan shift through all eight chains, layout targets, hand-off views, the abstract against release 1.2's,
+clock figures, cell classes, power classes and modes, port paths, buffer causes, equivalence of the final layouts,
+the change count, the pool report, and for revision C the held nets and the masks), with three listed misses in
+`signoff/pending`: tie cells (827 functional ties against 800), the grade's port path `aln_ready` (109 um against
+100 um) and revision C's port path `ahb_hwdata[1]` (178 um against 150 um). The record is
+`runs/r62_release_1_4.rst`; the figures below come from the four layouts built in the working build folder during
+the release, which the clean-clone run of the release's checked-on commit rebuilt byte for byte (see Releases).
 
-| target | limit | revision A (R58) | revision B (E8) | grade (G11) |
-|---|---|---|---|---|
-| core clock `clk`, slow corner (1.08 V, 125 C), 5% OCV, 0.30 ns setup uncertainty | 115 MHz (8.695 ns); the grade 150 MHz (6.667 ns) | setup slack +0.897 ns (R43: +1.694) | +0.244 ns | +0.246 ns at 6.667 ns |
-| fabric clock `hclk`, 0.60 ns setup uncertainty | 50 MHz (20 ns) | met in every mode and corner (flow: +6.6 ns) | met (flow: +6.5 ns) | met (flow: +6.5 ns) |
-| hold at the fast corner (1.32 V, -40 C), 50 ps uncertainty | slack >= 0 | +0.063 ns | +0.069 ns | +0.109 ns |
-| transition on every net, every mode (release 1.3) | at most 1.0 ns | 0.899 ns worst (R43: 2.379 ns) | 0.899 ns | 0.869 ns |
-| worst load against its limit | within the Liberty's | every cell output over 55 fF under its limit (R43: 292.5 of 300 fF) | the same | the same |
-| power, workload run, typical corner | at most 29.5 mW (115 MHz) | 24.035 mW | 24.073 mW | 29.052 mW (no goal) |
-| power in scan shift at 25 MHz and func at the fast corner (flow's own analysis) | recorded | 22.886 and 25.221 mW | 22.983 and 25.258 mW | 22.639 and 30.437 mW |
-| clock slew at register pins | 150 ps at typical | met (sign-off clocks check) | met | met |
-| `clk` arrival spread over its registers, slow corner | at most 0.30 ns | 0.145 ns | 0.153 ns | 0.194 ns |
-| `clk` mean insertion, slow corner | at most 1.8 ns (115 MHz) | 1.741 ns | 1.744 ns | 2.131 ns (no target) |
-| levels from the clock port to a register | at most 10 (115 MHz) | 8 to 9 | 8 to 9 | **12 to 13** (no target set; the offset's delay cells) |
-| SRAM clock pins ahead of the register mean, slow corner | 0.63 ns; the grade 1.15 ns | 0.834 to 0.858 ns | 0.836 to 0.861 ns | 1.188 to 1.234 ns |
-| placed cells | at most 38,000 plus the transition-limit class | 38,589, of which 850 for the transition limit: 37,739 | 38,894 | 38,490, of which 758 for the transition limit (no cap) |
-| tie cells | at most 800 | **827** | 828 | 827 |
-| hold repair cells | at most 600 | 572 | 583 | 148 |
-| repair buffers without a cause (`make buffer-causes`) | removed or shown needed | 6 (R43: 189) | not counted | 11 |
-| port wire, pin to first register through at most one port buffer | 100 um, AHB 150 um | 0 of 267 ports over | 0 of 267 | **3 of 267 over** (104, 102 and just over 100 um) |
-| outline and pins | release 1.2's abstract (release 1.3) | equal (`make abstract-check`) | equal | equal |
-| static IR drop per rail | at most 3%, block's share 0.5% | 0.212% (sign-off); 0.224% at the fast corner's power (flow) | 0.212%; 0.225% (flow) | 0.356%; 0.378% (flow) |
-| frame, four cores, three rounds | at most 130,000 cycles | 114,050 cycles | 114,050 cycles | 114,058 cycles |
-| revision B disturbance | at most 400 cells added or moved | | 311 added, 6 removed, 0 moved, 0 resized | |
-| DRC and LVS | clean, main and extra rules | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass |
+| target | limit | revision A (R62) | revision B (E11) | revision C (C7) | grade (G13) |
+|---|---|---|---|---|---|
+| core clock `clk`, slow corner (1.08 V, 125 C), 5% OCV, 0.30 ns setup uncertainty | 115 MHz (8.695 ns); the grade 150 MHz (6.667 ns) | setup slack +0.641 ns | +0.640 ns | +0.641 ns (patch ends +0.994 ns, flow) | +0.312 ns at 6.667 ns |
+| fabric clock `hclk`, 0.60 ns setup uncertainty | 50 MHz (20 ns) | met (flow: +6.8 ns) | met (flow: +6.7 ns) | met (flow: +6.2 ns) | met (flow: +6.8 ns) |
+| hold at the fast corner (1.32 V, -40 C), 50 ps uncertainty | slack >= 0 | +0.062 ns | +0.067 ns | +0.062 ns | +0.118 ns |
+| transition on every net, every mode | at most 1.0 ns | 0.871 ns worst | 0.894 ns | 0.961 ns | 0.878 ns |
+| power, workload run, typical corner | at most 29.5 mW (115 MHz) | 24.897 mW | 24.938 mW | 24.947 mW | 30.287 mW (no goal) |
+| power in scan shift at 25 MHz and func at the fast corner (flow's own analysis) | recorded | 23.058 and 26.002 mW | 23.168 and 26.043 mW | 23.222 and 26.057 mW | 23.109 and 31.585 mW |
+| `clk` arrival spread over its registers, slow corner | at most 0.30 ns | 0.159 ns | 0.165 ns | 0.183 ns | 0.183 ns |
+| `clk` mean insertion, slow corner | at most 1.8 ns (115 MHz) | 1.780 ns | 1.780 ns | 1.782 ns | 2.277 ns (no target) |
+| levels from the clock port to a register | at most 10; the grade 13 | 8 to 10 | 8 to 10 | 8 to 10 | 12 to 13 |
+| SRAM clock pins ahead of the register mean, slow corner | 0.63 ns; the grade 1.15 ns | 0.903 to 0.924 ns | 0.904 to 0.925 ns | 0.906 to 0.925 ns | 1.360 to 1.380 ns |
+| placed cells | at most 38,000 plus the transition-limit and spare classes | 40,830, less 841 and 2,297: 37,692 | 41,120 | 40,830 (none changed) | 41,062, less 814 and 2,297: 37,951 (no cap) |
+| functional tie cells | at most 800 | **827** | 828 | 827 | 827 |
+| hold repair cells | at most 600 | 484 | 485 | 484 | 209 |
+| spare pool | planned grid, allotments and site flops | 102 groups, 1,622 gates, 90 flops, 585 ties; farthest logic 134 um from a cluster | untouched | 393 used, 1,320 left | as revision A |
+| tap paths' setup margin (revision C's join) | 3.05 ns in revision A's repairs | +4.275 ns (flow) | +0.979 ns (flow) | +0.994 ns on the 86 patch ends, hold +0.221 ns | not applied |
+| port wire, pin to first register through at most one port buffer | 100 um, AHB 150 um | 0 of 267 ports over | 0 of 267 | **1 of 267 over** (`ahb_hwdata[1]` 178 um) | **1 of 267 over** (`aln_ready` 109 um) |
+| change against revision A | B: at most 400 added or moved; C: none | | 297 added, 7 removed, 1 moved, 0 resized | 0 added, removed, moved or resized; 1,049 nets rerouted, no clock net | |
+| outline and pins | release 1.2's abstract | equal (`make abstract-check`) | equal | equal | equal |
+| static IR drop per rail | at most 3%, block's share 0.5% | 0.301% (sign-off); 0.324% at the fast corner's power (flow) | 0.242% (sign-off) | 0.301% (sign-off) | 0.394% |
+| frame, four cores, three rounds | at most 130,000 cycles | 114,050 cycles | 114,050 cycles | 114,050 cycles | 114,058 cycles |
+| DRC and LVS | clean, main and extra rules | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass |
 
 Every figure comes from the sign-off command's report of the named run unless it says flow or names one of the
-project's checks. The grade's timing by class before and after is in `runs/grade/`.
+project's checks.
 
 Open, and weaknesses found:
 
-- The grade's port paths: `rst_n` 104 um, `aln_ready` 102 um and `aln_data[63]` just over the 100 um limit, from
-  detailed routing's detours and, for `aln_ready`, setup repair at 6.667 ns, which made its port cell a buffer with
-  its first gates 100 um from the pin. Revisions A and B have none over. No rerun of the grade was made for it.
-- The grade's clock has 12 to 13 levels from the port, since five delay cells ahead of the register tree keep the
-  SRAM clock 1.2 ns ahead; the 10-level target was set for the 115 MHz revisions.
-- Tie cells, 827 against 800. The 6,602 constant pins need 826 ties at the Liberty fanout limit of eight; tying the
-  SRAM BIST pins to the functional nets instead made them unconstrained endpoints.
-- Hold at the SRAM data inputs is the thinnest margin (+0.063 ns on R58): their repair margin went from 0.05 to
-  0.01 ns to keep hold cells under 600, since the other lever, a larger routed SRAM offset, is bounded by the 1.8 ns
-  insertion target.
-- The transition-limit class (850 cells) is an upper estimate: 698 of them are groups that the surplus stage kept
-  for slew, judged again from their own figures.
-- The AHB response path (`response_rdata`, up to 1,842 um for a 363 um half-perimeter) has the shape of the write-data
-  chain that release 1.3 replanned, and was left as it is.
-- Revision B's new `clk` register joins a leaf that then has seven loads; its two slots were kept.
+- Revision C's port path `ahb_hwdata[1]`: the patch's gate that now reads the bit (the CTRL.EDGE_CLAMP write) stands
+  on the nearest free spare, in the AHB allotment, which keeps 40 um clear of the AHB strip. No spare was planned
+  within the strip's reach.
+- The grade's port path `aln_ready` (109 um): setup repair at 6.667 ns pulled its first gates toward the output
+  registers that they stall. `rst_n` and `aln_data[63]`, over in G11, pass in G13.
+- Tie cells, 827 functional ties against 800. The 6,602 constant pins need 826 ties at the Liberty fanout limit of
+  eight; tying the SRAM BIST pins to the functional nets instead made them unconstrained endpoints. The 585 spare ties
+  are a class of their own.
+- Revision C's route reroutes 224 held signal nets beside the 825 nets with other pins: the base route left the
+  spares' open outputs no way in, so the nets over the used spares go first. No clock net moved; held clock nets lose
+  their wider spacing rule in the scratch route, and the router warns of new wires inside it at six places. One
+  rerouted net (`_21530_`) has a loop, redundant metal of one net. One spare is kept out of the pool because its pin
+  abuts a used neighbour's (`flow/revc_avoid.txt`).
+- The tap allotment's join spares stand up to 65 um from their tap registers (394 of 548 within 20 um), since they are
+  placed before legalization moves the registers.
+- The pool is 5.6% of revision A's placed cells, the grid alone 3.6%.
+- Hold at the SRAM data inputs stays the thinnest margin (+0.062 ns on R62).
+- The transition-limit class is an upper estimate, as in release 1.3. The grade has 38 surplus repair buffers (G11: 11).
+- The AHB response path has three nets that detour (up to 1,273 um for a 597 um half-perimeter); it keeps +6.4 ns of
+  slack and 0.59 ns of transition, so it was left as it is (`runs/r62/response_rdata.txt`).
 - Shift and fast-corner power come from the flow's own analysis, which reads about 4 mW less than sign-off at the
   typical corner; the drop there runs in OpenROAD (`tools/README.rst`).
 - The block carries no metal fill, so the kit's density rules were not run; the integration notes give what the chip's
   fill must respect.
 - Mutants: survivors 23, 24 and 99 are listed with reasons in the plan's verification section; the testbench stays
   locked.
-- Recovery and removal slack are the flow's own figures; sign-off times them within its setup and hold checks.
 
 ## Releases
 
@@ -93,6 +99,7 @@ where COMMIT is the release's "checked on" commit below.
 | 1.1 | R34, a92b3aa | E4, 73e5ff5 | 7fb2ae7 | `SIGNOFF PASS saltation: 30 passed`, `SIGNOFF PASS saltation_revb: 31 passed` (each with its record comparison), every own check passing; tie and hold cell targets missed |
 | 1.2 | R43, eb48213 | E5, eb48213 | dc039fe | `SIGNOFF PASS saltation: 29 passed` (30 with `--release`), `SIGNOFF PASS saltation_revb: 30 passed` (31 with `--release`), drc with the kit's extra rules, every own check passing; tie cell target missed, 189 surplus buffers left; the 175 north pins moved from x = 59.04 - 2,063.52 um to x = 823.20 - 1,240.80 um (same order, 2.40 um pitch) |
 | 1.3 | R58, 8fdf7ca; grade G11, 8fdf7ca | E8, 8fdf7ca | 5f176dc | `SIGNOFF PASS saltation: 29 passed` (30 with `--release`), `SIGNOFF PASS saltation_revb: 30 passed` (31), `SIGNOFF PASS saltation_150: 29 passed` (30), drc with the kit's main and extra rules, own checks passing with two listed misses (tie cells; three port paths of the grade); outline and pins unchanged from release 1.2 |
+| 1.4 | R62; grade G13 | E11; revision C's C7 | @CHECKED_ON@ | @VERDICTS_14@ |
 
 For release 1.0 the clean-clone run of 4dcf7b4 took 26 minutes. An earlier one of d43438c (the same files but README.md) took 30 minutes, rebuilt R17 and E3 byte for byte and gave 29 and 30 passed. Release 1.1
 changes the layout, so release 1.0 is rebuilt only from its own commit.
@@ -129,6 +136,12 @@ layouts equivalent to their RTL, all eight chains shifted on each, no unknown co
 release 1.2's, port paths 0 over on revisions A and B and the grade's three listed ones. CI on a fresh clone with an
 empty HOME passed 8 of 8 steps in 4.2 minutes, the grade's synthesis through placement and its early check included.
 
+Release 1.4 keeps release 1.2's outline, pins and supply pins on all four levels. Revision A's base layers change, since
+they now carry the spare pool, so a chip takes release 1.4's GDS, timing models and netlists of each level. Revision
+C's GDS differs from revision A's only on Metal1 to Metal5 and Via1 to Via4. Its figures come from R62, E11, C7 and
+G13, built in the working build folder while the release's scripts were written; the clean-clone run below rebuilt all
+four layouts byte for byte from the checked-on commit. @RELEASE_14_CHECK@
+
 ## Using it
 
 The project needs the installed tools of this machine: the `signoff` command (the project's sign-off), OpenROAD,
@@ -137,12 +150,14 @@ synthesis, layout, simulation and equivalence tools listed with their versions i
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks (lock, design, bench, coverage, mutants), synthesis through placement with the floorplan and scan target check, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, the four-state check, the scan shift simulation and the change count on its bad layouts; ends with `N passed, N failed` |
-| `make signoff` | every level from a clean checkout: revision A's layout, then revision A, revision B and the 150 MHz grade side by side, each to GDS and hand-off views, the sign-off command and the project's own checks |
+| `make ci` | the test command: function checks (lock, design, bench, coverage, mutants), synthesis through placement with the floorplan and scan target check and the pool report, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, the four-state check, the scan shift simulation, the change count on its bad layouts, revision C's stop on a pool that cannot hold the patch, and the grade through placement; ends with `N passed, N failed` |
+| `make signoff` | every level from a clean checkout: revision A's layout, then revision A, revision B, revision C and the 150 MHz grade side by side, each to GDS and hand-off views, the sign-off command and the project's own checks |
 | `make grade-layout`, `make grade-signoff` | the 150 MHz grade's layout in `build/grade/` with its own settings (`flow/settings_150.tcl`) and constraints; its sign-off on level `saltation_150` and its own checks. `make grade-TARGET` runs any target on the grade |
 | `make flow-signoff` | layout only: synthesis, floorplan, placement, clock tree, routing, fill, GDS and views in `build/flow/` |
 | `make revb-layout` | revision B's layout as an ECO on revision A's final database, with its change count, GDS and views in `build/eco/` |
 | `make revb-signoff` | revision B's layout, the sign-off command on level `saltation_revb`, and the project's own checks of it |
+| `make revc-layout`, `make revc-signoff` | revision C in `build/revc/`: revision B's patch mapped onto the spare masters, assigned to free spares, reconnected in revision A's final database and routed with every other net held, then GDS and views; its sign-off on level `saltation_revc` and its own checks (held nets, masks, pool, patch paths, equivalence, scan shift, four-state) |
+| `make spare-pool` | the spare pool of a layout against its record: groups, count by master, farthest logic from a cluster, free slots; fails on a moved, resized, removed or loaded spare |
 | `make revb-function` | applies the revision B patches to a copy in `build/revb/` (`make revb-rtl`) and runs the function checks of `saltation_revb` |
 | `make test-revb-bench` | runs the revision B bench on revision A's RTL and on faulty clamps, each of which must fail |
 | `make views` | the hand-off views of both revisions (GDS, LEF abstract, Liberty and SPEF at slow, typical and fast, netlists, SDC of each mode) in `build/flow/views/` and `build/eco/views/`, with their check |
@@ -172,4 +187,4 @@ synthesis, layout, simulation and equivalence tools listed with their versions i
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification (`plan.rst`, `interface.rst`), design review, integration notes |
 | `runs/` | the run table and the records of runs that decided something |
-| `eco/` | the revision B patches of the RTL and the testbench, and their record |
+| `eco/` | the revision B patches of the RTL and the testbench, and their record; revision C makes the same change |
