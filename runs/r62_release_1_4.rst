@@ -89,7 +89,7 @@ becomes 365 cells (``runs/c7/mapping.txt``): 68 ``inv_1``, 67 ``a21o_1``, 57 ``o
 52 ``a21oi_1``, 36 ``buf_2``, 19 ``or2_1``, 10 ``nor2_1``, 1 ``mux2_1``. The assignment took 393 spares: 339 of the
 allotments, 51 of grid clusters, and three flops, ``spare_flop_ahb_reset_0`` for ``ctrl_edge_clamp`` (reset on
 ``hresetn``), ``spare_flop_ahb_tied_0`` for ``snapshot_data[49]`` and ``spare_flop_core_tied_1`` for
-``cfg_edge_clamp``. Revision A nets that the patch took over eight loads moved loads behind spare buffers. 1,323 pins
+``cfg_edge_clamp``. Revision A nets that the patch took over eight loads moved loads behind spare buffers. 1,324 pins
 were reconnected; 825 nets have other pins.
 
 The route took seven runs to close:
