@@ -208,5 +208,7 @@ What failed or was not run
   moved or resized), but its folder lacks the surplus stage's verdicts, so the buffer causes there would count the
   transition-limit class at 154 cells instead of R62's 841. ``make buffer-causes`` still runs on revision B without
   the patch's cells in its families, as in release 1.3 (51 of them unclassified), so E11's cells are given in total.
-* The clean-clone ``make signoff`` was rerun twice after faults that it would have met in revision C's own checks
-  (the parasitic check on unloaded outputs, the chain list); its result is in the README.
+* The clean-clone ``make signoff`` was restarted twice after faults that it would have met in revision C's own
+  checks (the parasitic check on unloaded outputs, the chain list). A clone of 00811e0 then failed only revision C's
+  record comparison, its row of ``runs/signoff.csv`` being committed later; the clone of f699e20 passed every level in
+  52 minutes and rebuilt all four layouts byte for byte.

@@ -50,7 +50,9 @@ the release, which the clean-clone run of the release's checked-on commit rebuil
 | DRC and LVS | clean, main and extra rules | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass |
 
 Every figure comes from the sign-off command's report of the named run unless it says flow or names one of the
-project's checks.
+project's checks. Revision B's clock leaves hold: every leaf of revision A where revision B may add a register keeps at
+most six loads (R62: 76 such leaves, none over six, which the final reports fail on), and E11's new registers take
+those slots (none of its leaves over the Liberty's eight).
 
 Open, and weaknesses found:
 
@@ -99,7 +101,7 @@ where COMMIT is the release's "checked on" commit below.
 | 1.1 | R34, a92b3aa | E4, 73e5ff5 | 7fb2ae7 | `SIGNOFF PASS saltation: 30 passed`, `SIGNOFF PASS saltation_revb: 31 passed` (each with its record comparison), every own check passing; tie and hold cell targets missed |
 | 1.2 | R43, eb48213 | E5, eb48213 | dc039fe | `SIGNOFF PASS saltation: 29 passed` (30 with `--release`), `SIGNOFF PASS saltation_revb: 30 passed` (31 with `--release`), drc with the kit's extra rules, every own check passing; tie cell target missed, 189 surplus buffers left; the 175 north pins moved from x = 59.04 - 2,063.52 um to x = 823.20 - 1,240.80 um (same order, 2.40 um pitch) |
 | 1.3 | R58, 8fdf7ca; grade G11, 8fdf7ca | E8, 8fdf7ca | 5f176dc | `SIGNOFF PASS saltation: 29 passed` (30 with `--release`), `SIGNOFF PASS saltation_revb: 30 passed` (31), `SIGNOFF PASS saltation_150: 29 passed` (30), drc with the kit's main and extra rules, own checks passing with two listed misses (tie cells; three port paths of the grade); outline and pins unchanged from release 1.2 |
-| 1.4 | R62; grade G13 | E11; revision C's C7 | @CHECKED_ON@ | @VERDICTS_14@ |
+| 1.4 | R62; grade G13 | E11; revision C's C7 | f699e20 | `SIGNOFF PASS saltation: 29 passed` (30 with `--release`), `SIGNOFF PASS saltation_revb: 30 passed` (31), `SIGNOFF PASS saltation_revc: 30 passed` (31; frozen check: 0 cells added, removed, moved or resized), `SIGNOFF PASS saltation_150: 29 passed` (30), drc with the kit's main and extra rules, own checks passing with three listed misses (functional tie cells; one port path each of the grade and of revision C); outline and pins unchanged from release 1.2 |
 
 For release 1.0 the clean-clone run of 4dcf7b4 took 26 minutes. An earlier one of d43438c (the same files but README.md) took 30 minutes, rebuilt R17 and E3 byte for byte and gave 29 and 30 passed. Release 1.1
 changes the layout, so release 1.0 is rebuilt only from its own commit.
@@ -140,7 +142,17 @@ Release 1.4 keeps release 1.2's outline, pins and supply pins on all four levels
 they now carry the spare pool, so a chip takes release 1.4's GDS, timing models and netlists of each level. Revision
 C's GDS differs from revision A's only on Metal1 to Metal5 and Via1 to Via4. Its figures come from R62, E11, C7 and
 G13, built in the working build folder while the release's scripts were written; the clean-clone run below rebuilt all
-four layouts byte for byte from the checked-on commit. @RELEASE_14_CHECK@
+four layouts byte for byte from the checked-on commit. `signoff run --release` passed on all four levels in the working build (30, 31, 31 and 30 passed). The clean-clone
+`make signoff` of f699e20 took 52 minutes, with the four sign-offs side by side, rebuilt all four layouts byte for
+byte (the same DEFs as R62, E11, C7 and G13) and ended `SIGNOFF PASS saltation: 29 passed`, `SIGNOFF PASS
+saltation_revb: 30 passed`, `SIGNOFF PASS saltation_revc: 30 passed` and `SIGNOFF PASS saltation_150: 29 passed` (the
+lock comparison is not applicable outside the working tree), with every own check passing but the three listed
+misses: the final layouts equivalent to their RTL (revision C to revision B's), all eight chains shifted on each, no
+unknown control output, the abstracts equal to release 1.2's, the pool report passing on every level (revision B's
+spares untouched), revision C's held nets and masks. An earlier clean clone of 00811e0 rebuilt the same layouts and
+passed revisions A and B and the grade, but failed revision C's record comparison, since its row of
+`runs/signoff.csv` was committed after that commit. CI on a fresh clone of 637ea20 with an empty HOME passed 9 of 9
+steps in 7.7 minutes, the pool report at placement and revision C's stop on a pool without its tap allotment included.
 
 ## Using it
 
