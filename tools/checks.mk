@@ -1,12 +1,13 @@
 # FOUR-STATE AND SCAN SHIFT CHECKS
 CHECKS_DIR := $(CHECK_ROOT)/checks
-CHECKS_RTL := $(sort $(wildcard rtl/*.v))
+CHECKS_RTL = $(RTL)
 CHECKS_THREADS ?= 4
 CHECKS_SEED ?= 1
 STDCELL_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 STDCELL_TYPICAL_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-SRAM_MODELS := $(SRAM_VERILOG)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(SRAM_VERILOG)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+SRAM_MODELS := $(SRAM_VERILOG)/RM_IHPSG13_1P_1024x64_c2_bm_bist.v $(SRAM_VERILOG)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	$(SRAM_VERILOG)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
 	$(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 .PHONY: four-state four-state-rtl four-state-netlist four-state-layout four-state-fault scan-shift scan-shift-fault
@@ -17,8 +18,10 @@ FOUR_STATE_NETLIST ?= $(FLOW)/synth/saltation.v
 FOUR_STATE_FAULT := tests/cases/four_state/stream_valid_without_reset.patch
 FOUR_STATE_TB := scripts/four_state/four_state_tb.sv
 FOUR_STATE_MODELS := -f scripts/four_state/kit_models.f -v $(STDCELL_VERILOG)/sg13g2_udp.v -v $(STDCELL_VERILOG)/sg13g2_stdcell.v
+# CHECKS_DEFINES names the defines of a level's organization, for its RTL
+CHECKS_DEFINES ?=
 four_state = poppy sim -nospecify --timescale 1ns/1ps --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) \
-	--top four_state_tb --seed $(CHECKS_SEED) $(FOUR_STATE_MODELS) $(1) $(FOUR_STATE_TB) > $(2) 2>&1
+	--top four_state_tb --seed $(CHECKS_SEED) $(CHECKS_DEFINES:%=+define+%) $(FOUR_STATE_MODELS) $(1) $(FOUR_STATE_TB) > $(2) 2>&1
 
 four-state: four-state-rtl four-state-netlist four-state-fault
 

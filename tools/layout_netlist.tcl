@@ -10,7 +10,7 @@ if {[file extension $layout] eq ".odb"} {
 } else {
     read_lef $stdcell_lef_dir/sg13g2_tech.lef
     read_lef $stdcell_lef_dir/sg13g2_stdcell.lef
-    foreach master {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
+    foreach master {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
         read_lef $sram_lef_dir/$master.lef
     }
     read_def $layout

@@ -3,7 +3,11 @@ set sources [lrange $argv 3 end]
 
 set stdcell $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 set sram $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+# A level with other SRAM masters or a define of its own names them in SYNTH_MACROS and SYNTH_DEFINES
 set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+if {[info exists env(SYNTH_MACROS)] && $env(SYNTH_MACROS) ne ""} {
+    set macros $env(SYNTH_MACROS)
+}
 
 # LIBRARIES
 read_liberty $stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -38,7 +42,13 @@ if {$view eq "units"} {
 }
 
 # DESIGN
-read_rtl -top saltation $sources
+set define_options {}
+if {[info exists env(SYNTH_DEFINES)]} {
+    foreach define $env(SYNTH_DEFINES) {
+        lappend define_options -define $define
+    }
+}
+read_rtl -top saltation {*}$define_options $sources
 link_design saltation
 read_sdc -read_dir /opt/signoff $sdc_file
 

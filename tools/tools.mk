@@ -1,8 +1,10 @@
 # SYNTHESIS
 # $(call synthesize,VIEW,OUT_DIR,LOG[,SOURCES]): flat is the netlist for layout, units the kept hierarchy for the cell
-# count. SOURCES defaults to the RTL; revision B passes its patched copy
+# count. SOURCES defaults to the RTL; revision B passes its patched copy. The script reads the Liberty and LEF of
+# the level's SRAM masters, and SYNTH_DEFINES from the environment
 SYNTHESIS_SCRIPTS := tools/synth.tcl tools/unit_counts.tcl
-synthesize = gatesyn tools/synth.tcl $(1) $(2) $(FUNC_SDC) $(or $(4),$(RTL)) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+synthesize = SYNTH_MACROS="$(SRAM_MASTERS)" gatesyn tools/synth.tcl $(1) $(2) $(FUNC_SDC) $(or $(4),$(RTL)) > $(3) 2>&1 \
+	|| { tail -20 $(3); exit 1; }
 
 # LAYOUT
 # $(call layout,SCRIPT,LOG): one stage in a session of its own. A constraint that matches nothing only warns there, so its
