@@ -23,12 +23,21 @@ module core_access (
 
     // reference bank port
     output reg          ref_select,
+`ifdef SALTATION_REF1K
+    output reg  [1:0]   ref_en,               // u_ref01, u_ref23
+    output reg          ref_we,
+    output reg  [9:0]   ref_addr,             // core 1 or 3 in the upper half
+    output reg  [31:0]  ref_wdata,
+    output reg          ref_half,
+    input  wire [127:0] ref_rdata,
+`else
     output reg  [3:0]   ref_en,
     output reg          ref_we,
     output reg  [8:0]   ref_addr,
     output reg  [31:0]  ref_wdata,
     output reg          ref_half,
     input  wire [255:0] ref_rdata,
+`endif
 
     // configuration snapshot
     input  wire         snapshot_start,
@@ -67,7 +76,11 @@ module core_access (
 
     reg [2:0] state;
     reg       read_wait;
+`ifdef SALTATION_REF1K
+    reg       ref_macro;                      // u_ref23
+`else
     reg [1:0] ref_bank;
+`endif
 
     // STATUS
 
@@ -97,14 +110,22 @@ module core_access (
 
     // The command was launched with the request, so it has settled once the request is through
     wire [1:0]  command_bank = command_address[11:10];
+`ifdef SALTATION_REF1K
+    wire [63:0] bank_word = ref_macro ? ref_rdata[127:64] : ref_rdata[63:0];
+`else
     wire [63:0] bank_word = ref_rdata[64 * ref_bank +: 64];
+`endif
 
     always @(posedge clk) begin
         if (!srst_n) begin
             state <= IDLE;
             acknowledge <= 1'b0;
             ref_select <= 1'b0;
+`ifdef SALTATION_REF1K
+            ref_en <= 2'd0;
+`else
             ref_en <= 4'd0;
+`endif
             ref_we <= 1'b0;
         end else begin
             case (state)
@@ -115,12 +136,20 @@ module core_access (
                     end else if (execute) begin
                         state <= ACCESS;
                         ref_select <= 1'b1;
+`ifdef SALTATION_REF1K
+                        ref_en <= {command_bank[1], ~command_bank[1]};
+`else
                         ref_en <= 4'b0001 << command_bank;
+`endif
                         ref_we <= command_write;
                     end
                 end
                 ACCESS: begin
+`ifdef SALTATION_REF1K
+                    ref_en <= 2'd0;
+`else
                     ref_en <= 4'd0;
+`endif
                     ref_we <= 1'b0;
                     if (command_write) begin
                         state <= RESPOND;
@@ -167,8 +196,13 @@ module core_access (
 
     always @(posedge port_clk) begin
         if (execute) begin
+`ifdef SALTATION_REF1K
+            ref_addr <= {command_bank[0], command_address[9:1]};
+            ref_macro <= command_bank[1];
+`else
             ref_addr <= command_address[9:1];
             ref_bank <= command_bank;
+`endif
             ref_half <= command_address[0];
             ref_wdata <= command_wdata;
             response_error <= ~command_status & busy;

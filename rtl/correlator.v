@@ -13,9 +13,15 @@ module correlator #(
     input  wire         pass_raw,
     /* verilator lint_on UNUSEDSIGNAL */
     output wire         pass_busy,
+`ifdef SALTATION_REF1K
+    output wire [1:0]   ref_en,
+    output wire [9:0]   ref_addr,
+    input  wire [127:0] ref_rdata,
+`else
     output wire [3:0]   ref_en,
     output wire [8:0]   ref_addr,
     input  wire [255:0] ref_rdata,
+`endif
     output wire         meas_en,
     output wire [8:0]   meas_addr,
     input  wire [63:0]  meas_rdata,

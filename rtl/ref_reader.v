@@ -5,14 +5,25 @@ module ref_reader (
     input  wire [4:0]   segment,
     input  wire [5:0]   cycle,             // sample index within the segment
     input  wire [1:0]   core,              // held for the whole pass
+`ifdef SALTATION_REF1K
+    output wire [1:0]   ref_en,            // u_ref01, u_ref23
+    output wire [9:0]   ref_addr,
+    input  wire [127:0] ref_rdata,
+`else
     output wire [3:0]   ref_en,
     output wire [8:0]   ref_addr,
     input  wire [255:0] ref_rdata,
+`endif
     output reg  [15:0]  sample             // reference sample, three cycles after the request
 );
 
     // READ REQUEST
 
+`ifdef SALTATION_REF1K
+    // Cores 0 and 1 share u_ref01, cores 2 and 3 u_ref23, the odd core in the upper 512 words
+    assign ref_en = issue ? {core[1], ~core[1]} : 2'b00;
+    assign ref_addr = {core[0], segment, cycle[5:2]};
+`else
     reg [3:0] bank_select;
 
     always @(*) begin
@@ -26,6 +37,7 @@ module ref_reader (
 
     assign ref_en = issue ? bank_select : 4'b0000;
     assign ref_addr = {segment, cycle[5:2]};
+`endif
 
     // SAMPLE POSITION ALONG THE READ
 
@@ -41,7 +53,11 @@ module ref_reader (
 
     // BANK AND SAMPLE SELECT
 
+`ifdef SALTATION_REF1K
+    wire [63:0] bank_word = core[1] ? ref_rdata[127:64] : ref_rdata[63:0];
+`else
     wire [63:0] bank_word = ref_rdata[64 * core +: 64];
+`endif
 
     always @(posedge clk) begin
         sample <= bank_word[16 * position_read +: 16];

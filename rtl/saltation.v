@@ -183,9 +183,15 @@ module saltation #(
     wire         frame_error;
     wire         core_done;
     wire         access_select;
+`ifdef SALTATION_REF1K
+    wire [1:0]   access_ref_en;
+    wire         access_ref_we;
+    wire [9:0]   access_ref_addr;
+`else
     wire [3:0]   access_ref_en;
     wire         access_ref_we;
     wire [8:0]   access_ref_addr;
+`endif
     wire [31:0]  access_ref_wdata;
     wire         access_ref_half;
     wire [255:0] ref_rdata;
@@ -219,7 +225,11 @@ module saltation #(
         .ref_addr             (access_ref_addr),
         .ref_wdata            (access_ref_wdata),
         .ref_half             (access_ref_half),
+`ifdef SALTATION_REF1K
+        .ref_rdata            (ref_rdata[127:0]),
+`else
         .ref_rdata            (ref_rdata),
+`endif
         .snapshot_start       (snapshot_start),
         .snapshot_done        (snapshot_done),
         .snapshot_request     (snapshot_request),
@@ -342,8 +352,13 @@ module saltation #(
 
     // CORRELATOR
 
+`ifdef SALTATION_REF1K
+    wire [1:0]  correlator_ref_en;
+    wire [9:0]  correlator_ref_addr;
+`else
     wire [3:0]  correlator_ref_en;
     wire [8:0]  correlator_ref_addr;
+`endif
     wire        meas_en;
     wire [8:0]  meas_addr;
     wire [63:0] meas_rdata;
@@ -365,7 +380,11 @@ module saltation #(
         .pass_busy  (pass_busy),
         .ref_en     (correlator_ref_en),
         .ref_addr   (correlator_ref_addr),
+`ifdef SALTATION_REF1K
+        .ref_rdata  (ref_rdata[127:0]),
+`else
         .ref_rdata  (ref_rdata),
+`endif
         .meas_en    (meas_en),
         .meas_addr  (meas_addr),
         .meas_rdata (meas_rdata),
@@ -519,6 +538,36 @@ module saltation #(
 
     // REFERENCE BANKS
 
+`ifdef SALTATION_REF1K
+    wire [1:0]  ref_en = access_select ? access_ref_en : correlator_ref_en;
+    wire [9:0]  ref_addr = access_select ? access_ref_addr : correlator_ref_addr;
+    wire        ref_we = access_select & access_ref_we;
+
+    // Each macro holds two cores, so only the lower half of the read bus is driven
+    sram_1024x64 u_ref01 (
+        .clk     (clk),
+        .srst_n  (access_rst_n),
+        .scan_en (scan_en),
+        .en      (ref_en[0]),
+        .we      (ref_we),
+        .addr    (ref_addr),
+        .wdata   ({access_ref_wdata, access_ref_wdata}),
+        .half    (access_ref_half),
+        .rdata   (ref_rdata[63:0])
+    );
+
+    sram_1024x64 u_ref23 (
+        .clk     (clk),
+        .srst_n  (access_rst_n),
+        .scan_en (scan_en),
+        .en      (ref_en[1]),
+        .we      (ref_we),
+        .addr    (ref_addr),
+        .wdata   ({access_ref_wdata, access_ref_wdata}),
+        .half    (access_ref_half),
+        .rdata   (ref_rdata[127:64])
+    );
+`else
     wire [3:0]  ref_en = access_select ? access_ref_en : correlator_ref_en;
     wire [8:0]  ref_addr = access_select ? access_ref_addr : correlator_ref_addr;
     wire        ref_we = access_select & access_ref_we;
@@ -578,6 +627,7 @@ module saltation #(
         .half    (access_ref_half),
         .rdata   (ref_rdata[255:192])
     );
+`endif
 
     // WORKING BANK
 
