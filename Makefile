@@ -6,12 +6,18 @@ export LEVEL_SETTINGS ?=
 SETTINGS_ARGS = --settings flow/settings.tcl $(LEVEL_SETTINGS:%=--settings %)
 FUNC_SDC ?= constraints/func.sdc
 
+# Sources that only the derivative's organization reads, and those that a level adds
+REF1K_RTL := rtl/sram_1024x64.v
+REF1K_FLOW ?= build/ref1k
+REF1K_DEFINES := SALTATION_REF1K
+RTL_LEVEL ?=
+RTL := $(sort $(filter-out $(REF1K_RTL),$(wildcard rtl/*.v)) $(RTL_LEVEL))
+
 include tools/tools.mk
 include tools/checks.mk
 include tools/equivalence.mk
 include $(wildcard make/*.mk)
 
-RTL := $(sort $(wildcard rtl/*.v))
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_SETTINGS := flow/settings.tcl $(LEVEL_SETTINGS) flow/libraries.tcl flow/timing.tcl $(CONSTRAINTS)
 NETLIST := $(FLOW)/synth/saltation.v
@@ -31,7 +37,7 @@ place: $(FLOW)/place_detail.odb $(FLOW)/reports/place_detail.summary.txt $(FLOW)
 # since global placement leaves tie cells in the macros' halos
 ci-flow: $(FLOW)/place_detail.odb
 	CHECK_STAGE=place_global $(call layout,flow/checks.tcl,$(FLOW)/logs/checks_global.log)
-	python3 scripts/check_layout_targets.py --def $(FLOW)/place_detail.def $(SETTINGS_ARGS)
+	python3 scripts/check_layout_targets.py --def $(FLOW)/place_detail.def $(SETTINGS_ARGS) --limits $(MODES_LIMITS)
 	$(MAKE) --no-print-directory test-check-targets
 	$(MAKE) --no-print-directory spare-pool SPARE_DB=$(FLOW)/place_detail.odb
 
@@ -79,7 +85,7 @@ $(FLOW)/reports/place_detail.png: $(FLOW)/place_detail.odb flow/picture.tcl
 
 # TARGET CHECKS
 check-targets: $(FLOW)/place_detail.odb
-	python3 scripts/check_layout_targets.py --def $(FLOW)/place_detail.def --settings flow/settings.tcl
+	python3 scripts/check_layout_targets.py --def $(FLOW)/place_detail.def $(SETTINGS_ARGS) --limits $(MODES_LIMITS)
 
 # Each bad input must fail the check
 test-check-targets: $(FLOW)/place_detail.odb
@@ -517,7 +523,7 @@ $(ROUTE_STAGES): LAYOUT_THREADS := 8
 STAGE_SCRIPTS := flow/settings.tcl $(LEVEL_SETTINGS) flow/corners.tcl flow/stage_reports.tcl flow/timing.tcl $(CONSTRAINTS) $(LAYOUT_OPTIONS)
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-SRAM_MASTERS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+SRAM_MASTERS ?= RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 CELL_LEFS := $(PLATFORM)/lef/sg13g2_stdcell.lef $(foreach master,$(SRAM_MASTERS),$(SRAM_KIT)/lef/$(master).lef)
 CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	$(foreach master,$(SRAM_MASTERS),$(SRAM_KIT)/gds/$(master).gds)
@@ -694,7 +700,7 @@ signoff-a: flow-signoff
 
 own-checks: flow-signoff
 	$(MAKE) --no-print-directory four-state-layout scan-shift SCAN_LAYOUT=$(FLOW)/final/saltation.odb
-	python3 scripts/check_layout_targets.py --routed --def $(FLOW)/final/saltation.def $(SETTINGS_ARGS)
+	python3 scripts/check_layout_targets.py --routed --def $(FLOW)/final/saltation.def $(SETTINGS_ARGS) --limits $(MODES_LIMITS)
 	$(MAKE) --no-print-directory test-check-views
 	cat $(FLOW)/reports/final.clocks.txt
 	$(MAKE) --no-print-directory test-leaf-slots
@@ -1004,7 +1010,7 @@ grade-layout:
 grade-own-checks: grade-layout
 	$(call grade_make,four-state-layout scan-shift SCAN_LAYOUT=$(GRADE_FLOW)/final/saltation.odb)
 	python3 scripts/check_layout_targets.py --routed --def $(GRADE_FLOW)/final/saltation.def \
-		--settings flow/settings.tcl --settings flow/settings_150.tcl
+		--settings flow/settings.tcl --settings flow/settings_150.tcl --limits signoff/saltation_150.limits.toml
 	cat $(GRADE_FLOW)/reports/final.clocks.txt
 	$(call grade_make,cell-classes clock-figures power-classes)
 	$(call grade_make,port-paths) || grep -q '^grade_port_paths ' signoff/pending
@@ -1018,3 +1024,52 @@ grade-signoff: grade-layout $(GRADE_DESIGN)
 
 grade-%:
 	$(call grade_make,$*)
+
+# DERIVATIVE
+# Revision A's function with the references in two 1024-word macros, level saltation_ref1k: the same scripts in a
+# folder of their own, with the derivative's settings, define and sources. Any target runs on it as ref1k-TARGET
+REF1K_SIGNOFF_OUT := build/signoff/saltation_ref1k
+ref1k_make = $(MAKE) --no-print-directory FLOW=$(REF1K_FLOW) LEVEL_SETTINGS=flow/settings_ref1k.tcl \
+	SYNTH_DEFINES="$(REF1K_DEFINES)" RTL_LEVEL="$(REF1K_RTL)" CHECKS_DEFINES="$(REF1K_DEFINES)" \
+	SRAM_MASTERS="RM_IHPSG13_1P_1024x64_c2_bm_bist $(SRAM_MASTERS)" CHECK_ROOT=$(REF1K_FLOW)/checks \
+	SIGNOFF_OUT=$(REF1K_SIGNOFF_OUT) MODES_LIMITS=signoff/saltation_ref1k.limits.toml \
+	SIGNOFF_TOML=signoff/saltation_ref1k.toml EARLY_OUT=build/signoff/ci_early_ref1k $(1)
+
+.PHONY: ref1k-ci ref1k-layout ref1k-own-checks ref1k-signoff ref1k-pin-table
+
+$(REF1K_FLOW)/floorplan.odb: flow/pin_table_ref1k.txt
+
+# The committed pin table must be what its generator writes from release 1.2's
+ref1k-pin-table:
+	mkdir -p $(REF1K_FLOW)
+	python3 scripts/shift_pin_table.py --to-settings flow/settings_ref1k.tcl --out $(REF1K_FLOW)/pin_table_ref1k.txt
+	tail -n +2 $(REF1K_FLOW)/pin_table_ref1k.txt > $(REF1K_FLOW)/pin_table_body.txt
+	tail -n +2 flow/pin_table_ref1k.txt | cmp - $(REF1K_FLOW)/pin_table_body.txt
+
+# The derivative's synthesis through placement with its targets, and sign-off's early check, as CI runs them
+ref1k-ci: ref1k-design ref1k-pin-table
+	$(call ref1k_make,ci-flow early)
+
+ref1k-layout: ref1k-design
+	$(call ref1k_make,flow-signoff)
+
+ref1k-signoff: ref1k-layout
+	@mkdir -p $(CI_DIR)
+	signoff run signoff/saltation_ref1k.toml -j $(SIGNOFF_JOBS) --out $(REF1K_SIGNOFF_OUT) > $(CI_DIR)/ref1k_signoff.log 2>&1; \
+		status=$$?; tail -40 $(CI_DIR)/ref1k_signoff.log; [ $$status = 0 ] && grep -qE '^SIGNOFF (PASS|OPEN)' $(CI_DIR)/ref1k_signoff.log
+	$(MAKE) --no-print-directory ref1k-own-checks
+
+# The checks of revision A's own-checks that judge a layout, with the derivative's abstract and pins in place of
+# release 1.2's; the tests of the checks themselves run on revision A
+ref1k-own-checks: ref1k-layout
+	$(call ref1k_make,four-state-rtl four-state-netlist four-state-layout scan-shift \
+		SCAN_LAYOUT=$(REF1K_FLOW)/final/saltation.odb)
+	$(MAKE) --no-print-directory ref1k-layout-targets REF1K_TARGETS_DEF=$(REF1K_FLOW)/final/saltation.def \
+		REF1K_TARGETS_OPTIONS=--routed
+	cat $(REF1K_FLOW)/reports/final.clocks.txt
+	$(call ref1k_make,cell-classes clock-figures power-classes port-paths buffer-causes power-modes)
+	$(MAKE) --no-print-directory ref1k-pin-check ref1k-abstract-check
+	$(call ref1k_make,spare-pool response-path)
+
+ref1k-%:
+	$(call ref1k_make,$*)

@@ -19,22 +19,47 @@ if {[lsort [dict keys $banks]] ne [lsort [dict keys $macro_orientation]]} {
 
 set height_512 [expr {double([[[dict get $banks u_work] getMaster] getHeight]) / $dbu}]
 
-# Rows from the south edge: reference pair, reference channel, ref2/ref3, center band, raw pair, measurement channel, top row
+# ROWS
+# The reference rows stand from the south edge up, the second one a reference channel above the first; the top row
+# stands an interface band below the north edge, and the raw row a measurement channel below it
+set row_bottoms {}
+set row_heights {}
+dict for {row units} $macro_rows {
+    dict set row_heights $row [tcl::mathfunc::max {*}[lmap {unit side} $units {
+        expr {double([[[dict get $banks $unit] getMaster] getHeight]) / $dbu}
+    }]]
+}
 set ref_low_y $core_ly
-set ref_high_y [expr {$ref_low_y + $height_512 + $reference_channel}]
-set top_y [expr {$core_uy - $interface_band - $height_512}]
-set raw_y [expr {$top_y - $measurement_channel - $height_512}]
+set reference_top [expr {$ref_low_y + [dict get $row_heights reference_low]}]
+if {[dict exists $macro_rows reference_high]} {
+    set ref_high_y [expr {$reference_top + $reference_channel}]
+}
+set top_y [expr {$core_uy - $interface_band - [dict get $row_heights top]}]
+set raw_y [expr {$top_y - $measurement_channel - [dict get $row_heights raw]}]
 
 # Bottom edges on the row grid
 foreach name {ref_high_y top_y raw_y} {
-    set $name [expr {$core_ly + floor(([set $name] - $core_ly) / $row_height) * $row_height}]
+    if {[info exists $name]} {
+        set $name [expr {$core_ly + floor(([set $name] - $core_ly) / $row_height) * $row_height}]
+    }
+}
+dict set row_bottoms reference_low $ref_low_y
+dict set row_bottoms raw $raw_y
+dict set row_bottoms top $top_y
+if {[info exists ref_high_y]} {
+    dict set row_bottoms reference_high $ref_high_y
+    set reference_top [expr {$ref_high_y + [dict get $row_heights reference_high]}]
 }
 
-set placement [dict create \
-    u_ref0 [list west $ref_low_y] u_ref1 [list east $ref_low_y] \
-    u_ref2 [list west $ref_high_y] u_ref3 [list east $ref_high_y] \
-    u_raw0 [list west $raw_y] u_raw1 [list east $raw_y] \
-    u_work [list west $top_y] u_map0 [list east_second $top_y] u_map1 [list east $top_y]]
+set placement {}
+dict for {row units} $macro_rows {
+    foreach {unit side} $units {
+        dict set placement $unit [list $side [dict get $row_bottoms $row]]
+    }
+}
+if {[lsort [dict keys $placement]] ne [lsort [dict keys $banks]]} {
+    error "the macro rows place [lsort [dict keys $placement]], the netlist has [lsort [dict keys $banks]]"
+}
 
 # u_map0 stands one halo west of u_map1: abutted, the two macros' edge shapes broke the Metal1 spacing and n-well
 # rules of the kit's deck
@@ -54,9 +79,12 @@ dict for {unit where} $placement {
 # Rows under the macros and their halos go, so no cell is placed there
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-puts [format "FLOORPLAN reference channel %.2f um, measurement channel %.2f um, center band %.2f um, interface band %.2f um" \
-    [expr {$ref_high_y - $ref_low_y - $height_512}] [expr {$top_y - $raw_y - $height_512}] \
-    [expr {$raw_y - $ref_high_y - $height_512}] [expr {$core_uy - $top_y - $height_512}]]
+if {[info exists ref_high_y]} {
+    puts [format "FLOORPLAN reference channel %.2f um" [expr {$ref_high_y - $ref_low_y - [dict get $row_heights reference_low]}]]
+}
+puts [format "FLOORPLAN measurement channel %.2f um, center band %.2f um, interface band %.2f um" \
+    [expr {$top_y - $raw_y - [dict get $row_heights raw]}] [expr {$raw_y - $reference_top}] \
+    [expr {$core_uy - $top_y - [dict get $row_heights top]}]]
 foreach unit [lsort [dict keys $banks]] {
     set inst [dict get $banks $unit]
     set box [$inst getBBox]

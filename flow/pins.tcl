@@ -2,7 +2,6 @@
 # Every signal pin is placed from the table of release 1.2's layout, so that each speed grade keeps that footprint
 # whatever its macros and channels do. The north order and the west groups of the settings are checked against it.
 # PIN_TABLE names another table, for the tests of these checks
-set pin_table_file flow/pin_table.txt
 if {[info exists ::env(PIN_TABLE)]} {
     set pin_table_file $::env(PIN_TABLE)
 }

@@ -17,7 +17,7 @@ define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer Metal5 -width $core_metal5_width -pitch $core_metal5_pitch \
     -offset [expr {($core_metal5_pitch + $row_height) / 2}] -spacing [expr {$row_height - $core_metal5_width}]
-add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -pitch $topmetal1_pitch -offset [expr {$topmetal1_pitch / 2}]
+add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -pitch $topmetal1_pitch -offset $topmetal1_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 

@@ -23,11 +23,18 @@ set min_corridor 400.0               ;# narrowest corridor between the macro col
 set macro_halo 10.0
 set read_register_rows 4             ;# rows beside each bank's output pins that its read registers may fill
 set macro_orientation {u_work R0 u_map0 R0 u_map1 R0 u_raw0 MX u_raw1 MX u_ref2 R0 u_ref3 R0 u_ref0 MX u_ref1 MX}
+set macro_rows {
+    reference_low {u_ref0 west u_ref1 east}
+    reference_high {u_ref2 west u_ref3 east}
+    raw {u_raw0 west u_raw1 east}
+    top {u_work west u_map0 east_second u_map1 east}
+}   ;# south to north, each bank with the core edge that it stands flush with
 
 # PINS
 set north_pin_layer Metal4
 set west_pin_layer Metal3
 set north_pin_file flow/north_pins.txt
+set pin_table_file flow/pin_table.txt      ;# release 1.2's pins
 set west_pin_groups {
     {ahb_hsel ahb_htrans* ahb_hwrite ahb_hsize* ahb_hready ahb_haddr* ahb_hwdata* ahb_hrdata* ahb_hreadyout ahb_hresp}
     {hclk hresetn}
@@ -50,6 +57,7 @@ set port_synchronizers {rst_n {u_core_reset/* u_core_flag/* u_access_reset/*} hr
 set rail_width 0.44
 set topmetal1_width 5.0
 set topmetal1_pitch 100.0
+set topmetal1_offset 50.0            ;# core edge to the first VDD stripe
 set core_metal5_width 2.0
 set core_metal5_rows 26              ;# stripe pitch over the logic, even so both nets keep their rails
 set macro_metal5_width 2.0

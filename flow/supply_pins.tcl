@@ -7,7 +7,9 @@ set topmetal1 [[ord::get_db_tech] findLayer TopMetal1]
 
 # Strap pairs centered on the die, on whole microns
 set die_height [expr {double([[$block getDieArea] dy]) / $dbu}]
-set strap_pairs [expr {int($die_height / $strap_pitch)}]
+if {![info exists strap_pairs]} {
+    set strap_pairs [expr {int($die_height / $strap_pitch)}]
+}
 set pattern_height [expr {($strap_pairs - 1) * $strap_pitch + 2 * $strap_width + $strap_spacing}]
 set first_strap [expr {round(($die_height - $pattern_height) / 2)}]
 

@@ -4,6 +4,7 @@ import fnmatch
 import os
 import re
 import sys
+import tomllib
 
 # TARGETS
 UTILIZATION = 0.52
@@ -15,18 +16,18 @@ MIN_CHANNEL_UM = 100.0
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 CLK_CHAINS = 7
 HCLK_CHAINS = 1
-ORIENTATION = {
-    "u_work": "R0", "u_map0": "R0", "u_map1": "R0",
-    "u_raw0": "MX", "u_raw1": "MX",
-    "u_ref2": "R0", "u_ref3": "R0",
-    "u_ref0": "MX", "u_ref1": "MX",
-}
-WEST = {"u_work", "u_raw0", "u_ref2", "u_ref0"}
-EAST = {"u_map1", "u_raw1", "u_ref3", "u_ref1"}
-ROWS = [("u_ref0", "u_ref1"), ("u_ref2", "u_ref3"), ("u_raw0", "u_raw1"), ("u_work", "u_map0", "u_map1")]
+# Macro rows from the south, each with the orientation that turns its pins to the channel it faces
+ROW_ORIENTATION = {"reference_low": "MX", "reference_high": "R0", "raw": "MX", "top": "R0"}
+REQUIRED_ROWS = ("reference_low", "raw", "top")
+SIDES = ("west", "east", "east_second")
+DIE_AREA_GOAL = "die_area_um2"
 NORTH_PREFIXES = ("sig_", "aln_", "map_")
 WEST_PATTERNS = ("ahb_*", "clk", "hclk", "rst_n", "hresetn", "scan_*", "test_mode")
 DEF_ORIENT = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
+PIN_TURNS = {
+    "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x),
+}
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 PASS_THROUGH = {"X": "A", "Y": "A", "GCLK": "CLK"}
 
@@ -70,7 +71,53 @@ def read_settings(paths):
     return values
 
 
-def check_settings(settings):
+def tcl_list(text):
+    words = []
+    position = 0
+    while True:
+        position = re.compile(r"\s*").match(text, position).end()
+        if position >= len(text):
+            return words
+        if text[position] == "{":
+            depth = 0
+            for end in range(position, len(text)):
+                depth += {"{": 1, "}": -1}.get(text[end], 0)
+                if depth == 0:
+                    break
+            if depth:
+                raise ValueError(f"unbalanced braces in '{text.strip()}'")
+            words.append(text[position + 1:end])
+            position = end + 1
+        else:
+            match = re.compile(r"\S+").match(text, position)
+            words.append(match.group(0))
+            position = match.end()
+
+
+# Rows from the south as (row, [(unit, side), ...]), and each unit's orientation
+def read_macro_layout(settings):
+    rows = []
+    try:
+        words = tcl_list(settings.get("macro_rows", ""))
+        if not words or len(words) % 2:
+            raise ValueError("not a list of rows and their banks")
+        for name, body in zip(words[0::2], words[1::2]):
+            units = tcl_list(body)
+            if not units or len(units) % 2:
+                raise ValueError(f"row {name} is not a list of banks and their sides")
+            rows.append((name, list(zip(units[0::2], units[1::2]))))
+    except ValueError as error:
+        fail(f"settings: macro_rows is missing or unreadable, {error}")
+        rows = []
+    try:
+        words = tcl_list(settings.get("macro_orientation", ""))
+    except ValueError as error:
+        fail(f"settings: macro_orientation is unreadable, {error}")
+        words = []
+    return rows, dict(zip(words[0::2], words[1::2]))
+
+
+def check_settings(settings, layout):
     def number(name):
         try:
             return float(settings[name])
@@ -99,11 +146,38 @@ def check_settings(settings):
         fail(f"settings: clk_chains is {settings['clk_chains']}, the target is {CLK_CHAINS}")
     if number("hclk_chains") not in (None, HCLK_CHAINS):
         fail(f"settings: hclk_chains is {settings['hclk_chains']}, the target is {HCLK_CHAINS}")
-    words = settings.get("macro_orientation", "").split()
-    orientation = dict(zip(words[0::2], words[1::2]))
-    for unit, wanted in ORIENTATION.items():
-        if orientation.get(unit) != wanted:
-            fail(f"settings: {unit} is {orientation.get(unit)}, the floorplan needs {wanted}")
+
+    # Macro rows
+    rows, orientation = layout
+    names = [name for name, _ in rows]
+    for name in names:
+        if name not in ROW_ORIENTATION:
+            fail(f"settings: macro row {name} is none of {', '.join(ROW_ORIENTATION)}")
+    for name in REQUIRED_ROWS:
+        if rows and name not in names:
+            fail(f"settings: macro_rows has no {name} row")
+    known = [name for name in names if name in ROW_ORIENTATION]
+    if known != [name for name in ROW_ORIENTATION if name in known]:
+        fail(f"settings: macro_rows are {', '.join(known)}, the floorplan stacks {', '.join(ROW_ORIENTATION)} from the south")
+    row_of = {}
+    for name, units in rows:
+        for unit, side in units:
+            if side not in SIDES:
+                fail(f"settings: {unit} stands flush with '{side}', none of {', '.join(SIDES)}")
+            if unit in row_of:
+                fail(f"settings: {unit} stands in rows {row_of[unit]} and {name}")
+            row_of[unit] = name
+        sides = [side for _, side in units]
+        if sides.count("west") != 1 or sides.count("east") != 1 or sides.count("east_second") > 1:
+            fail(f"settings: macro row {name} needs one bank flush west and one flush east")
+    for unit in orientation:
+        if rows and unit not in row_of:
+            fail(f"settings: {unit} has an orientation but stands in no macro row")
+    for name, units in rows:
+        wanted = ROW_ORIENTATION.get(name)
+        for unit, _ in units:
+            if wanted and orientation.get(unit) != wanted:
+                fail(f"settings: {unit} is {orientation.get(unit)}, the floorplan needs {wanted}")
 
 
 # DEF
@@ -136,11 +210,19 @@ def read_def(path):
             continue
         name, net, rest = match.groups()
         layer = re.search(r"\+ LAYER (\S+)", rest)
-        place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", rest)
+        place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+        shape = re.search(r"\+ LAYER \S+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", rest)
+        box = None
+        if place and shape and place.group(4) in PIN_TURNS:
+            x, y = int(place.group(2)), int(place.group(3))
+            low_x, low_y, high_x, high_y = (int(v) for v in shape.groups())
+            corners = [PIN_TURNS[place.group(4)](cx, cy) for cx, cy in ((low_x, low_y), (high_x, high_y))]
+            box = (x + min(c[0] for c in corners), y + min(c[1] for c in corners),
+                   x + max(c[0] for c in corners), y + max(c[1] for c in corners))
         design["pins"][plain(name)] = {
             "net": plain(net), "layer": layer.group(1) if layer else None,
             "x": int(place.group(2)) if place else None, "y": int(place.group(3)) if place else None,
-            "supply": "+ USE POWER" in rest or "+ USE GROUND" in rest,
+            "box": box, "supply": "+ USE POWER" in rest or "+ USE GROUND" in rest,
         }
 
     for item in section("NETS").split(";"):
@@ -153,6 +235,22 @@ def read_def(path):
         for layer in re.findall(r"(?:ROUTED|NEW)\s+(\S+)", rest):
             design["wires"].append((plain(name), layer))
     return design
+
+
+def read_die_goal(path):
+    if not path:
+        return None
+    try:
+        with open(path, "rb") as limits:
+            goals = tomllib.load(limits).get("goal", [])
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        fail(f"limits: cannot read {path}: {error}")
+        return None
+    found = [goal.get("max") for goal in goals if goal.get("figure") == DIE_AREA_GOAL]
+    if len(found) != 1 or not isinstance(found[0], (int, float)):
+        fail(f"limits: {path} has no single {DIE_AREA_GOAL} goal with a maximum")
+        return None
+    return float(found[0]), path
 
 
 def read_sizes(paths):
@@ -172,7 +270,7 @@ def inside(component, box, dbu):
 
 
 # FLOORPLAN
-def check_floorplan(design, sizes, settings, routed):
+def check_floorplan(design, sizes, settings, layout, routed, die_goal):
     dbu = design["dbu"]
     die_lx, die_ly, die_ux, die_uy = (v / dbu for v in design["die"])
     if not design["rows"]:
@@ -204,62 +302,103 @@ def check_floorplan(design, sizes, settings, routed):
         fail(f"floorplan: utilization {100 * utilization:.1f}%, the target is {100 * UTILIZATION:.0f}% +/- {100 * UTILIZATION_TOLERANCE:.0f}")
     print(f"core {core_ux - core_lx:.2f} x {core_uy - core_ly:.2f} um, aspect {aspect:.3f}, utilization {100 * utilization:.1f}%")
 
+    # Die area
+    die_area = (die_ux - die_lx) * (die_uy - die_ly)
+    if die_goal is None:
+        judged = "no goal given, not judged"
+    else:
+        goal, source = die_goal
+        judged = f"goal {goal:.0f} um2 in {source}"
+        if die_area > goal:
+            fail(f"floorplan: die area {die_area:.0f} um2, over the goal of {goal:.0f} um2 in {source}")
+    print(f"die {die_ux - die_lx:.2f} x {die_uy - die_ly:.2f} um, {die_area:.0f} um2, {judged}")
+
     # Macros
+    rows, orientations = layout
+    side_of = {unit: side for _, units in rows for unit, side in units}
+    units_of = {name: [unit for unit, _ in units] for name, units in rows}
     macros = {}
+    found = set()
     for name, component in design["components"].items():
         match = re.match(r"^(u_[a-z0-9]+)/u_macro$", name)
         if match and component["master"].startswith("RM_IHPSG13"):
+            found.add(match.group(1))
+            if component["master"] not in sizes:
+                continue
             width, height = sizes[component["master"]]
             if component["orient"] in ("W", "E", "FW", "FE"):
                 width, height = height, width
             box = (component["x"] / dbu, component["y"] / dbu,
                    (component["x"] + round(width * dbu)) / dbu, (component["y"] + round(height * dbu)) / dbu)
             macros[match.group(1)] = dict(component, box=box)
-    for unit in ORIENTATION:
-        if unit not in macros:
+    for unit in side_of:
+        if unit not in found:
             fail(f"macros: {unit}/u_macro is missing")
+    for unit in sorted(found - set(side_of)):
+        fail(f"macros: {unit} stands in no macro row of the settings")
     for unit, macro in macros.items():
         lx, ly, ux, uy = macro["box"]
         orientation = DEF_ORIENT.get(macro["orient"], macro["orient"])
-        if unit in ORIENTATION and orientation != ORIENTATION[unit]:
-            fail(f"macros: {unit} is {orientation}, the floorplan needs {ORIENTATION[unit]}")
+        if unit in side_of and orientation != orientations.get(unit):
+            fail(f"macros: {unit} is {orientation}, the floorplan needs {orientations.get(unit)}")
         if macro["status"] not in ("FIXED", "FIRM"):
             fail(f"macros: {unit} is {macro['status']}, not fixed")
         if lx < core_lx - 1e-6 or ly < core_ly - 1e-6 or ux > core_ux + 1e-6 or uy > core_uy + 1e-6:
             fail(f"macros: {unit} lies outside the core")
         if macro["x"] % 5 or macro["y"] % 5:
             fail(f"macros: {unit} is off the manufacturing grid")
-        if unit in WEST and abs(lx - core_lx) > 0.01:
+        if side_of.get(unit) == "west" and abs(lx - core_lx) > 0.01:
             fail(f"macros: {unit} is not flush with the west core edge")
-        if unit in EAST and abs(ux - core_ux) > 0.01:
+        if side_of.get(unit) == "east" and abs(ux - core_ux) > 0.01:
             fail(f"macros: {unit} is not flush with the east core edge")
         for other, other_macro in macros.items():
             if other < unit:
                 olx, oly, oux, ouy = other_macro["box"]
                 if lx < oux and olx < ux and ly < ouy and oly < uy:
                     fail(f"macros: {unit} and {other} overlap")
-    if not all(unit in macros for unit in ORIENTATION):
+    if not side_of or not all(unit in macros for unit in side_of) or not all(row in units_of for row in REQUIRED_ROWS):
         return None
     halo = float(settings.get("macro_halo", "0"))
-    if abs(macros["u_map1"]["box"][0] - macros["u_map0"]["box"][2] - halo) > 0.01:
-        fail(f"macros: u_map0 does not stand one halo ({halo} um) west of u_map1")
-    if abs(macros["u_ref0"]["box"][1] - core_ly) > 0.01:
-        fail("macros: u_ref0 is not flush with the south core edge")
+    for name, units in rows:
+        east = [unit for unit, side in units if side == "east"]
+        for unit, side in units:
+            if side == "east_second" and east and abs(macros[east[0]]["box"][0] - macros[unit]["box"][2] - halo) > 0.01:
+                fail(f"macros: {unit} does not stand one halo ({halo} um) west of {east[0]}")
+    for unit in units_of["reference_low"]:
+        if abs(macros[unit]["box"][1] - core_ly) > 0.01:
+            fail(f"macros: {unit} is not flush with the south core edge")
     bottoms = []
-    for row in ROWS:
-        ys = {round(macros[unit]["box"][1], 3) for unit in row}
+    for name, units in rows:
+        ys = {round(macros[unit]["box"][1], 3) for unit in units_of[name]}
         if len(ys) != 1:
-            fail(f"macros: {', '.join(row)} do not share a bottom edge")
+            fail(f"macros: {', '.join(units_of[name])} do not share a bottom edge")
         bottoms.append(min(ys))
     if bottoms != sorted(bottoms):
-        fail("macros: the rows are not in the order ref0/ref1, ref2/ref3, raw0/raw1, work/map0/map1 from the south")
-    reference = macros["u_ref2"]["box"][1] - macros["u_ref0"]["box"][3]
-    measurement = macros["u_work"]["box"][1] - macros["u_raw0"]["box"][3]
-    center = macros["u_raw0"]["box"][1] - macros["u_ref2"]["box"][3]
-    for label, height in (("reference channel", reference), ("measurement channel", measurement)):
+        order = ", ".join("/".join(units_of[name]) for name, _ in rows)
+        fail(f"macros: the rows are not in the order {order} from the south")
+
+    # Channels and bands
+    def row_bottom(name):
+        return min(macros[unit]["box"][1] for unit in units_of[name])
+
+    def row_top(name):
+        return max(macros[unit]["box"][3] for unit in units_of[name])
+
+    highest_reference = "reference_high" if "reference_high" in units_of else "reference_low"
+    channels = []
+    if "reference_high" in units_of:
+        channels.append(("reference channel", row_bottom("reference_high") - row_top("reference_low")))
+    channels.append(("measurement channel", row_bottom("top") - row_top("raw")))
+    center = row_bottom("raw") - row_top(highest_reference)
+    for label, height in channels:
         if height < MIN_CHANNEL_UM:
             fail(f"floorplan: {label} is {height:.2f} um, under {MIN_CHANNEL_UM} um")
-    print(f"reference channel {reference:.2f} um, measurement channel {measurement:.2f} um, center band {center:.2f} um")
+    print(", ".join(f"{label} {height:.2f} um" for label, height in channels) + f", center band {center:.2f} um")
+
+    # The top row's corridor, inside the halos, that the north pins stand over
+    west_top = [macros[unit]["box"][2] for unit in units_of["top"] if side_of[unit] == "west"]
+    east_top = [macros[unit]["box"][0] for unit in units_of["top"] if side_of[unit] != "west"]
+    corridor = (max(west_top) + halo, min(east_top) - halo) if west_top and east_top else None
 
     # Halos: no standard cell within the halo of a macro
     halo = float(settings.get("macro_halo", MIN_HALO_UM))
@@ -279,7 +418,7 @@ def check_floorplan(design, sizes, settings, routed):
         fail(f"halo: {intruders} cells lie within the macros' halos in all")
 
     # Revision B: the raw read mux stands in the measurement channel
-    channel = (core_lx, macros["u_raw0"]["box"][3], core_ux, macros["u_work"]["box"][1])
+    channel = (core_lx, row_top("raw"), core_ux, row_bottom("top"))
     mux_pattern = settings.get("raw_read_mux_cells", "u_resampler/u_raw_read_mux/*")
     mux_cells = [name for name in design["components"] if fnmatch.fnmatchcase(name, mux_pattern)]
     if not mux_cells:
@@ -288,8 +427,8 @@ def check_floorplan(design, sizes, settings, routed):
     if outside:
         fail(f"revision B: {len(outside)} of {len(mux_cells)} raw read mux cells lie outside the measurement channel, such as {outside[0]}")
 
-    return {"die": (die_lx, die_ly, die_ux, die_uy), "west_band": (macros["u_ref2"]["box"][3], macros["u_raw0"]["box"][1]),
-            "channel": channel}
+    return {"die": (die_lx, die_ly, die_ux, die_uy), "west_band": (row_top(highest_reference), row_bottom("raw")),
+            "channel": channel, "corridor": corridor}
 
 
 # PINS
@@ -325,11 +464,32 @@ def check_pins(design, north_order, floorplan):
     placed = [name for _, name in sorted(north)]
     listed = [name for name in north_order if name in placed]
     if placed != listed:
-        first = next(i for i, (a, b) in enumerate(zip(placed, listed)) if a != b)
-        fail(f"pins: north order differs from the pin list at position {first}: {placed[first]} stands where {listed[first]} belongs")
+        first = next((i for i, (a, b) in enumerate(zip(placed, listed)) if a != b), min(len(placed), len(listed)))
+        if first < min(len(placed), len(listed)):
+            fail(f"pins: north order differs from the pin list at position {first}: {placed[first]} stands where {listed[first]} belongs")
+        else:
+            fail(f"pins: {len(placed)} north pins placed, {len(listed)} of them in the pin list")
     absent = [name for name in north_order if name not in design["pins"]]
     if absent:
         fail(f"pins: {len(absent)} names of the north pin list are not ports, such as {absent[0]}")
+
+    # North pins over the top row's corridor
+    corridor = floorplan.get("corridor") if floorplan else None
+    if corridor and north:
+        spans = []
+        for _, name in sorted(north):
+            box = design["pins"][name]["box"]
+            if box is None:
+                fail(f"pins: {name} has no shape that the check can read")
+                continue
+            spans.append((name, box[0] / dbu, box[2] / dbu))
+        outside = [span for span in spans if span[1] < corridor[0] - 1e-6 or span[2] > corridor[1] + 1e-6]
+        if outside:
+            fail(f"pins: {len(outside)} north pins lie outside the top row's corridor (x {corridor[0]:.2f} to "
+                 f"{corridor[1]:.2f} um), the westernmost {outside[0][0]} at x {outside[0][1]:.2f} to {outside[0][2]:.2f} um")
+        if spans:
+            print(f"north pins from x {min(s[1] for s in spans):.2f} to {max(s[2] for s in spans):.2f} um, "
+                  f"the top row's corridor from {corridor[0]:.2f} to {corridor[1]:.2f} um")
 
 
 # SCAN
@@ -450,10 +610,14 @@ def main():
     parser.add_argument("--settings", action="append", required=True, help="flow settings; later files override earlier ones")
     parser.add_argument("--north", help="north pin list; default: the settings' north_pin_file")
     parser.add_argument("--routed", action="store_true", help="a routed layout: utilization is printed, not judged")
+    parser.add_argument("--limits", help="sign-off limits whose die area goal the die must meet; default: the settings' "
+                        "limits_file, and without either the die area is printed, not judged")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
-    check_settings(settings)
+    layout = read_macro_layout(settings)
+    check_settings(settings, layout)
+    die_goal = read_die_goal(arguments.limits or settings.get("limits_file"))
     north_file = arguments.north or settings.get("north_pin_file", "flow/north_pins.txt")
     north_order = [line.strip() for line in open(north_file) if line.strip()]
 
@@ -463,7 +627,7 @@ def main():
     lefs += [os.path.join(settings.get("sram_dir", ""), "lef", f"{master}.lef") for master in masters]
     sizes = read_sizes(lefs)
 
-    floorplan = check_floorplan(design, sizes, settings, arguments.routed)
+    floorplan = check_floorplan(design, sizes, settings, layout, arguments.routed, die_goal)
     check_pins(design, north_order, floorplan)
     check_scan(design, settings, floorplan)
     check_wires(design)

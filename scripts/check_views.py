@@ -90,7 +90,7 @@ def strap_rows(settings, height):
     pitch = float(settings["strap_pitch"])
     width = float(settings["strap_width"])
     spacing = float(settings["strap_spacing"])
-    pairs = int(height / pitch)
+    pairs = int(settings["strap_pairs"]) if "strap_pairs" in settings else int(height / pitch)
     first = math.floor((height - (pairs - 1) * pitch - 2 * width - spacing) / 2 + 0.5)
     return {
         "VDD": [first + pair * pitch for pair in range(pairs)],
