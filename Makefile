@@ -33,12 +33,15 @@ floorplan: $(FLOW)/floorplan.odb
 
 place: $(FLOW)/place_detail.odb $(FLOW)/reports/place_detail.summary.txt $(FLOW)/reports/place_detail.png
 
+# The tests of the target checks, which run on revision A's placement
+CI_FLOW_TESTS ?= test-check-targets
+
 # Synthesis through global placement, with the checks that CI holds it to. The targets are judged after legalization,
 # since global placement leaves tie cells in the macros' halos
 ci-flow: $(FLOW)/place_detail.odb
 	CHECK_STAGE=place_global $(call layout,flow/checks.tcl,$(FLOW)/logs/checks_global.log)
 	python3 scripts/check_layout_targets.py --def $(FLOW)/place_detail.def $(SETTINGS_ARGS) --limits $(MODES_LIMITS)
-	$(MAKE) --no-print-directory test-check-targets
+	$(if $(CI_FLOW_TESTS),$(MAKE) --no-print-directory $(CI_FLOW_TESTS))
 	$(MAKE) --no-print-directory spare-pool SPARE_DB=$(FLOW)/place_detail.odb
 
 # SYNTHESIS
@@ -496,7 +499,7 @@ early: $(FLOW)/place_detail.odb
 # CONTINUOUS INTEGRATION
 # Every step runs, also after one has failed, and the last line counts them
 CI_FUNCTION := --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
-CI_STEPS := function ci-flow equivalence early four-state scan-shift test-eco-count revc-ci grade-ci
+CI_STEPS := function ci-flow equivalence early four-state scan-shift test-eco-count revc-ci grade-ci ref1k-bench ref1k-ci
 
 ci:
 	@mkdir -p $(CI_DIR); passed=0; failed=0; \
@@ -1035,7 +1038,7 @@ ref1k_make = $(MAKE) --no-print-directory FLOW=$(REF1K_FLOW) LEVEL_SETTINGS=flow
 	SIGNOFF_OUT=$(REF1K_SIGNOFF_OUT) MODES_LIMITS=signoff/saltation_ref1k.limits.toml \
 	SIGNOFF_TOML=signoff/saltation_ref1k.toml EARLY_OUT=build/signoff/ci_early_ref1k $(1)
 
-.PHONY: ref1k-ci ref1k-layout ref1k-own-checks ref1k-signoff ref1k-pin-table
+.PHONY: ref1k-ci ref1k-bench ref1k-layout ref1k-own-checks ref1k-signoff ref1k-pin-table
 
 $(REF1K_FLOW)/floorplan.odb: flow/pin_table_ref1k.txt
 
@@ -1048,7 +1051,15 @@ ref1k-pin-table:
 
 # The derivative's synthesis through placement with its targets, and sign-off's early check, as CI runs them
 ref1k-ci: ref1k-design ref1k-pin-table
-	$(call ref1k_make,ci-flow early)
+	$(call ref1k_make,ci-flow early CI_FLOW_TESTS=)
+	$(MAKE) --no-print-directory test-ref1k-layout-targets test-ref1k-pin-check
+
+# The locked testbench on the derivative's organization
+ref1k-bench: ref1k-design
+	@mkdir -p $(CI_DIR)
+	@signoff run signoff/saltation_ref1k.toml --only lock,design,bench -j 8 --out build/signoff/ci_ref1k_bench \
+		> $(CI_DIR)/ref1k_bench.log 2>&1; status=$$?; cat $(CI_DIR)/ref1k_bench.log; \
+		[ $$status = 0 ] && ! grep -q '^SIGNOFF FAIL' $(CI_DIR)/ref1k_bench.log
 
 ref1k-layout: ref1k-design
 	$(call ref1k_make,flow-signoff)

@@ -1,7 +1,7 @@
 SALTATION-FRA design review
 ===========================
 
-The plan was reviewed from the requirements and the plan alone, by working concrete cases through it and recomputing its budgets. Findings R1 to R12 come from the first review. S1 to S4 come from the review of the changed plan, which moved the configuration snapshot and fixed the crossings and resets. Every fix below is part of the *SALTATION-FRA plan* and the *SALTATION-FRA interface*. The tests are runs of the top-level testbench, and the cases come from the model's generator.
+The plan was reviewed from the requirements and the plan alone, by working concrete cases through it and recomputing its budgets. Findings R1 to R12 come from the first review. S1 to S4 come from the review of the changed plan, which moved the configuration snapshot and fixed the crossings and resets. Later jobs that changed the architecture had the same review: R13 to R17 the 150 MHz speed grade, R18 to R22 the spare cell pool and revision C, and R23 to R26 the derivative with 1024-word reference macros. Every fix below is part of the *SALTATION-FRA plan* and the *SALTATION-FRA interface*. The tests are runs of the top-level testbench, and the cases come from the model's generator.
 
 .. list-table::
    :header-rows: 1
@@ -142,3 +142,23 @@ The plan was reviewed from the requirements and the plan alone, by working concr
      - serious
      - The grid's pitch (220 um per standard-cell region) and content are stated in the plan with the count (78 clusters, 1,482 cells, 3.6%) and the farthest distance that they give (138 um by construction).
      - the pool report: clusters, count by master, farthest logic from a cluster
+   * - R23
+     - At revision A's core width the derivative's die area goal allows at most 410 rows, a core of 1.357:1, which the layout check's 1.30 +/- 0.05 fails; the 1.3:1 shape at the saved area is 2,056.7 um wide and puts ``u_map0``'s halo under the last twelve north pins; sized at 52% from the placed netlist, the core would exceed revision A's.
+     - serious
+     - The outline is fixed from the derivative's synthesized netlist with the flow's allowance, and its width from the north pins at release 1.2's x: 4,364 sites by 411 rows (1.348:1, die 3,333,601 um2).
+     - the derivative's layout targets (aspect, die area goal, north pins inside the top row's corridor) and ``make test-ref1k-layout-targets``, which fails on a core 80 sites narrower, on revision A's core and on the tallest core under the goal at revision A's width; sign-off's die area goal
+   * - R24
+     - The abstract check compares every level with release 1.2's outline and pins, and the layout targets expected ``u_ref0`` to ``u_ref3`` in two rows, so both fail on the derivative by design and its placement fails CI.
+     - serious
+     - The derivative has its own committed abstract reference and a pin comparison against release 1.2's north order, pitch and x and west order; the layout targets read macro names, rows and orientations from each level's settings.
+     - ``make ref1k-pin-check``, ``make ref1k-abstract-check`` and their tests (a moved north pin, swapped west pins, a pin off the edge, a missing pin, a cut file); the layout targets of both levels in CI
+   * - R25
+     - Revision B's RTL patch uses the 256-bit reference read bus declaration in the top as context and changes the core access unit that holds the reference port, so sizing either for the derivative breaks the patch and revision B no longer rebuilds.
+     - serious
+     - The derivative's code stands in ``ifdef`` blocks that leave the patch's context as it was; without the define, revision A's and revision B's synthesized netlists are byte-identical to release 1.4's.
+     - revision A, B and C layouts rebuilt byte for byte from the release commit; the patch applied without fuzz
+   * - R26
+     - A parameter chose the organization, but the locked testbench and the sign-off bench override none and the design file has no parameter key, so sign-off would simulate, check and power revision A's organization against the derivative's layout.
+     - serious
+     - One define, ``SALTATION_REF1K``, chooses the organization, and the derivative's design file, synthesis, equivalence check and gate-level runs all set it.
+     - sign-off's equivalence and simulation checks on ``saltation_ref1k``; the locked testbench on both organizations in CI; the derivative's synthesized netlist proved against its RTL, and seen to fail against the RTL without the define

@@ -948,6 +948,175 @@ signal nets whose Metal1 or Metal2 wires pass over a used spare are routed with 
 signal net that a violation of the route names, in a second round. No clock net is ever rerouted. The stage stops, and writes no layout, when the pool within reach cannot hold the
 patch.
 
+Derivative with 1024-word reference macros
+------------------------------------------
+
+From release 1.5 the block also exists as a derivative, level ``saltation_ref1k``, for a chip whose memory list
+holds the kit's 1024-word macro and fewer, larger memories. It keeps revision A's function, ports, clocks, modes,
+port budgets and testbench, and holds the four cores' references in two RM_IHPSG13_1P_1024x64_c2_bm_bist macros
+instead of four 512x64 ones, seven SRAMs in all. Its reference store departs from the requirements' four banks
+behind a 4:1 select, so revision A stays the block of the requirements. Revisions A, B and C and the grade are built
+from the same files and rebuild byte for byte.
+
+Organization
+~~~~~~~~~~~~
+
+One define, ``SALTATION_REF1K``, chooses the organization. The derivative's design file (written by
+``scripts/ref1k_design.py``), its synthesis, its equivalence check and its gate-level runs all set it, since the
+locked testbench and the sign-off bench override no parameter. Without it the RTL is revision A's, and revision A's
+and revision B's synthesized netlists are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - holds
+     - address of core c, word w
+   * - ``u_ref01``
+     - cores 0 and 1
+     - 512 (c mod 2) + w
+   * - ``u_ref23``
+     - cores 2 and 3
+     - 512 (c mod 2) + w
+
+The AHB view of the reference store does not change: core c, word w is written and read in macro c/2 at the address
+above, only while the sequencer is idle, with an ERROR response otherwise. The new wrapper (``sram_1024x64``) has the
+512x64 wrapper's registered ports, read register, clock gates and tied BIST pins, with a 10-bit address.
+
+Macro figures
+~~~~~~~~~~~~~
+
+From the kit's LEF and slow-corner Liberty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+   * - size
+     - 784.48 x 191.34 um
+     - 784.48 x 336.46 um
+   * - read data after A_CLK, over the table
+     - 6.31 to 6.73 ns
+     - 7.16 to 7.58 ns
+   * - input setup and hold tables, pin capacitance
+     - equal
+     - equal (A_ADDR gains bit 9)
+   * - supply pins
+     - VDD! on the pin side, VDDARRAY! and VSS! upright on Metal4
+     - the same, VDDARRAY! over the taller array
+
+The two macros take 527,892 um2 against 600,410 um2 for four, so the macros total 1,077,176 um2 against 1,149,694.
+
+Reference path
+~~~~~~~~~~~~~~
+
+The bank read register stays at the macro's output pins. The 4:1 bank select of cycle 2 becomes a 2:1 macro select
+by the core's upper bit, with the word-to-sample select in the same cycle, so the path keeps its six stages and its
+reserve cycle. The later read data come out of the read cycle's margin. At the slow corner, with 5% derate and 0.30 ns
+uncertainty, the 1024x64's slowest read (7.58 ns, 7.96 ns derated) leaves 8.695 - 7.96 - 0.30 = 0.44 ns with the
+SRAM clock in step with the registers, against 1.36 ns for the 512x64. The SRAM clock leads by Δ, so the read register
+has 0.44 + Δ for its setup and the wire: 1.29 ns at the routed aim of 0.85 ns. A second read register would leave
+the reference a cycle behind the measurement taps, so none is added.
+
+Hold at the inputs still sets the lead, and the 1024x64's setup and hold tables are the 512x64's. So one lead serves
+all seven macros: the 0.63 ns threshold and the tree's 0.65 ns aim derived in SRAM timing and clock offset, with
+the routed aim of 0.85 ns. The clock figures check it at every SRAM clock pin of both kinds.
+
+Floorplan
+~~~~~~~~~
+
+::
+
+    north edge: sig_, aln_, map_ pins at release 1.2's x
+    +-------------------------------------------------------------------+
+    | interface band: link registers, skid buffers                      |
+    | [ u_work  R0, pins down ]  corridor   [ u_map0 ] [ u_map1 ] R0    |
+    |  measurement channel: raw read mux, read registers, resampler     |
+    | [ u_raw0  MX, pins up   ]  corridor   [ u_raw1  MX, pins up ]     |
+    |                                                                   |
+   W| center band: AHB slave (west end), sequencer, lanes in a row,     |
+    | peak finder, map fitter                                           |
+    |  reference channel: bank read registers, 2:1 select               |
+    | [ u_ref01 MX, pins up   ]  corridor   [ u_ref23 MX, pins up ]     |
+    +-------------------------------------------------------------------+
+
+The two 1024x64 macros stand in the south row, flush south, west and east, with their pins up. The rows above are
+revision A's, so one 336 um strip under the reference channel replaces two 191 um strips and the channel between
+them. The reference channel has no macro row above it and opens into the center band. The floorplan script takes the
+rows from the level's settings (``macro_rows``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - orientation
+     - lower left (um)
+   * - ``u_ref01``
+     - MX
+     - 10.08, 11.34
+   * - ``u_ref23``
+     - MX
+     - 1,320.32, 11.34
+   * - ``u_raw0``
+     - MX
+     - 10.08, 941.22
+   * - ``u_raw1``
+     - MX
+     - 1,320.32, 941.22
+   * - ``u_work``
+     - R0
+     - 10.08, 1,292.76
+   * - ``u_map0``
+     - R0
+     - 1,261.52, 1,292.76
+   * - ``u_map1``
+     - R0
+     - 1,688.16, 1,292.76
+
+The measurement channel (160.20 um) and the interface band (80.82 um) keep revision A's heights. The center band,
+reference channel included, is 593.42 um between the reference macros' tops and the raw row, against revision A's
+489.06 um center band and 118.62 um reference channel. The corridor is 456.96 um inside the halos at its narrowest.
+
+Outline
+~~~~~~~
+
+The outline was fixed at the derivative's RTL freeze from its synthesized netlist, with revision A's rules and one
+more, the north pins:
+
+* Synthesis gives 511,262 um2 of cells; with the flow's 8% allowance and 1,077,176 um2 of macros at 52%, the core is
+  3.13 mm2, which the floorplan script sizes at 411 rows of 4,202 sites.
+* The north pins keep release 1.2's x (823.10 to 1,240.90 um), and ``u_map0``'s halo must clear the last of them.
+  ``u_map0`` stands 2 x 416.64 + 10 um west of the east core edge, so the core must be at least 2,084.2 um wide, 4,342
+  sites. We take 4,364 sites (2,094.72 um), which leaves 10.62 um to the halo.
+* At that width the layout check's 1.35:1 bound needs at least 1,551.7 um of height, 411 rows (1,553.58 um,
+  1.348:1).
+* The die, with revision A's margins, is 2,114.88 x 1,576.26 um = 3,333,601 um2, under the derivative's goal of
+  3,345,000 um2, at 52.9% utilization after placement.
+
+So the core is 4,364 sites by 411 rows, 2,094.72 x 1,553.58 um.
+
+Pins and supply
+~~~~~~~~~~~~~~~
+
+Every signal pin keeps release 1.2's layer, shape, order and, for the north pins, x. ``flow/pin_table_ref1k.txt`` is
+release 1.2's pin table with every pin 16 rows (60.48 um) lower, written by ``scripts/shift_pin_table.py``. The
+north pins so stand on the lower north edge, and the west pins keep their 4.20 um pitch and move down with the raw row,
+which hangs from the north edge. They span 463.68 to 929.88 um, the lowest 116 um above the reference macros.
+
+The TopMetal1 stripes keep their 100 um pitch, with the first VDD stripe 40 um from the core edge (50 um in revision A)
+so that both nets keep 21 stripes on the narrower core. The chip's straps cross the block in four pairs at the 400 um
+pitch (1,230 um of the 1,576 um height), so each net has 84 supply pins, as in revision A.
+
+Spare pool
+~~~~~~~~~~
+
+The pool keeps revision A's rules and plan (Spare cells and revision C): grid clusters of the same 19 cells at the
+same 220 um pitch over each standard-cell region, so their count follows the derivative's regions; the tap and AHB
+allotments of revision B's mapped patch, which is the same change in both organizations; and the same site flops.
+``make ref1k-spare-pool`` reports the measured figures.
+
 Hierarchy
 ---------
 
