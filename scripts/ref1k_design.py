@@ -12,6 +12,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", required=True, help="revision A's design file")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--rtl", default="rtl", help="folder that stands in for rtl/ in the source list")
     arguments = parser.parse_args()
 
     design = json.load(open(arguments.design))
@@ -21,6 +22,9 @@ def main():
     if WRAPPER in files or "rtl/sram_512x64.v" not in files:
         raise SystemExit(f"{arguments.design}: expected revision A's sources, with the 512x64 wrapper and without {WRAPPER}")
     design["files"] = sorted(files + [WRAPPER])
+    if arguments.rtl != "rtl":
+        design["files"] = [arguments.rtl.rstrip("/") + name[len("rtl"):] if name.startswith("rtl/") else name
+                           for name in design["files"]]
 
     # ORGANIZATION
     # The define reaches every simulation of the RTL, the bench's among them, so the bench needs none of its own
