@@ -1146,6 +1146,18 @@ The gating moved the draw. The beat-valid mutant, last drawn before the wrapper 
 
 Coverage on the gated RTL is 98.99% of lines (888 of 897) and 97.57% of branches (482 of 494), against 98.99% (886 of 895) and 98.00% (490 of 500) before. The two branches that the gating leaves uncovered are the empty else arms of the two gated blocks in the core access unit. They can't be reached, because their gate opens only when one of the other arms loads.
 
+The derivative's RTL passes the same locked testbench, all twelve runs, with the define set (coverage 99.01% of lines
+and 97.58% of branches). Sign-off's draw on it catches 28 of 30 mutants and 20 of 20 in control logic, with the two
+survivors of revision A's kinds (the access unit's test-mode select and the map output's gate enable), and none of its
+mutants fell in the derivative's code. So ``make ref1k-mutants`` runs 14 one-line faults of that code against the
+testbench: the 2:1 macro select inverted and stuck at either macro, the upper address bit stuck at 0 or 1 or taken
+from the wrong core bit, the macro enables swapped, the AHB decode swapped, its upper address bit stuck, its response
+select stuck and inverted, the write halves inverted and one macro's read bus wired to the wrong slice. Thirteen are
+caught. The survivor enables both macros on every correlator read. The extra read only refreshes the other macro's
+read register, which the select never takes while the core is held for the pass, and the access unit holds the
+correlator's enables off for the whole of an AHB access, so no port shows it. Only power shows it, and the testbench
+looks at ports alone, so it stays listed.
+
 Measured figures
 ----------------
 
