@@ -27,6 +27,20 @@ saltation_150,setup_slack_ns,0.311575
 saltation_150,synth_cells,33232
 saltation_150,timed_endpoints,24786
 saltation_150,wire_length_um,2.79451e+06
+saltation_ref1k,bench_frame_cycles,114050
+saltation_ref1k,cell_area_um2,676644
+saltation_ref1k,core_area_um2,3.25432e+06
+saltation_ref1k,die_area_um2,3.3336e+06
+saltation_ref1k,excepted_endpoints,1688
+saltation_ref1k,exceptions,12
+saltation_ref1k,hold_slack_ns,0.079155
+saltation_ref1k,max_delays_ns,17.995
+saltation_ref1k,period_ns,8.695
+saltation_ref1k,power_mw,25.2699
+saltation_ref1k,setup_slack_ns,0.514578
+saltation_ref1k,synth_cells,32642
+saltation_ref1k,timed_endpoints,23070
+saltation_ref1k,wire_length_um,2.50875e+06
 saltation_revb,bench_frame_cycles,114050
 saltation_revb,cell_area_um2,710675
 saltation_revb,core_area_um2,3.3934e+06
