@@ -764,3 +764,30 @@ ideal clocks.
      - 0
      - 709,857 (41,062)
      - :doc:`r62_release_1_4` (release 1.4, grade)
+   * - D1
+     - 1cba85b
+     - sign-off, SIGNOFF PASS
+     - +0.003 / 0.00 (sign-off +0.515)
+     - +0.068 (sign-off +0.079)
+     - 17 at global route
+     - 0
+     - 676,644 (39,661)
+     - :doc:`d1_release_1_5` (release 1.5, the derivative ``saltation_ref1k``; ``ahb_hwdata[8]`` 154 um)
+   * - D2
+     - 1cba85b with the west gate region
+     - final layout, port paths
+     - +0.671 / 0.00
+     - +0.070
+     - 27 at global route
+     - 0
+     - 676,936 (39,533)
+     - :doc:`d1_release_1_5` (AHB bus 127 um; ``rst_n``, ``hresetn`` and ``aln_data[63]`` over)
+   * - D3
+     - 1cba85b with the west gate region, reset gates in
+     - final layout, port paths
+     - +0.327 / 0.00
+     - +0.075
+     - 10 at global route
+     - 0
+     - 676,951 (39,499)
+     - :doc:`d1_release_1_5` (``rst_n``, ``hresetn``, ``aln_data[11]`` over, ``sig_ready`` two buffers)
