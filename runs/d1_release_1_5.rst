@@ -174,7 +174,8 @@ further east (x 55 to 79 um), pulled by their selects from the address decode, a
 * D3: the reset inputs' gates joined the region. ``rst_n`` stayed at 147 um (its AHB status gate 170 um above the pin),
   ``hresetn`` 110 um, ``aln_data[11]`` 103 um, and ``sig_ready`` took a second buffer.
 
-Both attempts fixed the bus and broke others, so D1 stands and the miss is listed (``ref1k_port_paths`` in
+The attempts' change is kept as ``runs/d1/west_gate_region.patch`` (D3; D2 without the reset inputs), with
+``set west_gate_reach 66.0`` in the derivative's settings. Both attempts fixed the bus and broke others, so D1 stands and the miss is listed (``ref1k_port_paths`` in
 ``signoff/pending``). A third attempt, holding only the multiplexers next to their registers after placement, was not
 made.
 
