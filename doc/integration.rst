@@ -3,10 +3,10 @@ SALTATION-FRA integration notes
 
 SALTATION-FRA is handed to chip integration as a flat hard block with nine SRAMs inside. These notes give what the
 top-level owner needs beyond the *SALTATION-FRA interface*: the views, the pins and channels, the supplies, the clocks
-and resets, and the rules that the chip must keep. Figures name the run that they come from. Release 1.4 is made of
-R62, the closing run of revision A with its spare cell pool, E11, revision B's placement ECO on it, C7, revision C,
-the same function as a metal-only change of R62, and G13, the 150 MHz speed grade of revision A with the same pool.
-R58, E8 and G11 (release 1.3), R43 and E5 (release 1.2), R34 and R17 (releases 1.1 and 1.0) appear as named
+and resets, and the rules that the chip must keep. Figures name the run that they come from. Release 1.5 is made of
+R62, the closing run of revision A with its spare cell pool, E11, revision B's placement ECO on it, C8, revision C,
+the same function as a metal-only change of R62, G13, the 150 MHz speed grade of revision A with the same pool, and
+D1, the derivative with two 1024-word reference macros (see its section). C7 (release 1.4's revision C) and R58, E8 and G11 (release 1.3), R43 and E5 (release 1.2), R34 and R17 (releases 1.1 and 1.0) appear as named
 comparisons. R5 and R5S are earlier layouts of revision A, kept here only where they show why
 the supply pins are drawn as described below (R5S is R5 with its supply pins redrawn).
 
@@ -51,7 +51,7 @@ The kit ships each SRAM with slow, typical and fast views, so no figure here res
 
 Revision C's views differ from revision A's in the netlists, the SPEF and the timing models (its patch paths and the
 rerouted nets), and its GDS only on Metal1 to Metal5 and Via1 to Via4; its LEF abstract is revision A's. Revision B's
-views differ in all of these and in its base layers. The four levels share one footprint. Their abstracts equal release 1.2's in outline, pins (name, layer, shape and
+views differ in all of these and in its base layers. Revisions A, B and C and the grade share one footprint; the derivative has its own (see its section). Their abstracts equal release 1.2's in outline, pins (name, layer, shape and
 position) and supply pins, which ``make abstract-check`` holds against the committed reference, so a chip planned
 against release 1.2 takes any of them. What differs between the 115 MHz revisions and the 150 MHz grade is their
 timing and their contents: the Liberty models (the grade's clock latency is about 0.4 ns longer, since its SRAM clock
@@ -303,8 +303,64 @@ special wiring in a scratch session and the routed nets spliced back, so that no
 changes. ``make revc-held-nets`` shows that no other net moved, and ``make revc-mask-diff`` compares the two GDS files
 layer by layer.
 
+Derivative with 1024-word reference macros
+------------------------------------------
+
+From release 1.5 the block also comes as a derivative, ``saltation_ref1k``, for a chip whose memory list holds the
+kit's 1024-word macro. It keeps revision A's function, ports, pin order, clocks, modes and port budgets, and holds the
+references in two RM_IHPSG13_1P_1024x64_c2_bm_bist macros, so it has seven SRAMs. Revision A stays the block of the
+requirements, and revisions B and C are changes of revision A only. ``make ref1k-layout`` builds the derivative's
+layout and views in ``build/ref1k``, and ``make ref1k-signoff`` signs it off. The figures come from D1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revision A (R62)
+     - derivative (D1)
+   * - die
+     - 2,122.56 x 1,636.74 um
+     - 2,114.88 x 1,576.26 um
+   * - north pins
+     - release 1.2's order, pitch and x, on the north edge
+     - the same x, order and pitch, on the lower north edge
+   * - west pins
+     - release 1.2's order at a 4.20 um pitch, 524.16 to 990.36 um
+     - the same order and pitch, 60.48 um lower (463.68 to 929.88 um)
+   * - supply pins
+     - 84 on each net, TopMetal1 stripes from 50 um inside the core edge, four strap pairs from y = 203 um (VDD)
+     - 84 on each net, stripes from 40 um inside the core edge, four strap pairs from y = 173 um (VDD)
+   * - SRAMs
+     - 9: seven 512x64, two 256x32
+     - 7: two 1024x64, three 512x64, two 256x32
+   * - timing models
+     - ``saltation_*.lib`` of R62
+     - ``build/ref1k/views/saltation_*.lib``; the same arcs, slowest mean clock to output 4.773 ns at the slow corner
+   * - power, workload, typical
+     - 24.897 mW, SRAMs 3.891 mW (flow)
+     - 25.27 mW, SRAMs 4.884 mW (flow)
+   * - static drop from the strap crossings
+     - 0.301% (VSS)
+     - 0.290% (VSS)
+
+The derivative's abstract is its own (``flow/reference/saltation_ref1k.lef``). A chip planned against release 1.2's
+footprint takes it only where the lower north edge and the lower west pins are allowed for: the north pins keep their
+x, and every pin is 60.48 um lower than in revision A, since the die is 16 rows shorter. ``make ref1k-pin-check``
+holds the north pins to release 1.2's order, pitch and x and the west pins to its order. The chip's straps must cross
+the block at the same 400 um pitch, centered on its height, which gives four pairs; the narrower core moves the first
+TopMetal1 stripe so that both nets keep 21 stripes.
+
+The AHB view of the reference store is unchanged (core c, word w in macro c/2 at 512 (c mod 2) + w, written and
+read only while the sequencer is idle). The reference read from the 1024x64 arrives about 0.86 ns later than from
+the 512x64, which the block absorbs inside its read cycle; no port timing changes because of it. The port budgets are
+revision A's; one AHB data bit, ``ahb_hwdata[8]``, has 154 um of wire to its first gates against the project's 150 um
+(see Open items). The hand-off views are the same set as revision A's, in ``build/ref1k/views/``, and the spare pool
+follows revision A's rules (68 grid clusters, the same allotments and site flops).
+
 Open items
 ----------
 
-* None for the chip. drc runs the kit's main and extra rules on every level; density is not run, since the block is
+* The derivative's ``ahb_hwdata[8]`` has 154 um of wire from its pin to its first gates, against the project's
+  150 um for the AHB pins. Its input delay budget holds (sign-off's port timing passes), so the chip sees no change.
+* None else for the chip. drc runs the kit's main and extra rules on every level; density is not run, since the block is
   handed without fill (see Metal fill).
