@@ -948,7 +948,7 @@ revc-four-state: $(REVC)/final/saltation.odb $(ECO_NETLIST) $(REVB)/design.json
 revc-own-checks: revc-layout $(REVC)/reports/used_spares.txt
 	$(MAKE) --no-print-directory spare-pool SPARE_LAYOUT=$(REVC_BASE) SPARE_DB=$(REVC)/final/saltation.odb \
 		SPARE_USED=$(REVC)/reports/used_spares.txt CHECK_ROOT=$(REVC_CHECKS)
-	$(MAKE) --no-print-directory revc-held-nets revc-mask-diff test-revc-held-nets test-mask-diff
+	$(MAKE) --no-print-directory revc-held-nets revc-mask-diff test-revc-held-nets test-mask-diff test-revc-rule-spacing
 	$(MAKE) --no-print-directory revc-equivalence revc-scan-shift revc-four-state
 	$(MAKE) --no-print-directory revc-patch-paths
 	$(MAKE) --no-print-directory port-paths PORT_LAYOUT=$(REVC) PORT_DIR=$(REVC_CHECKS)/port_paths \

@@ -310,6 +310,7 @@ def write_scratch(arguments):
 
     held = []
     regular = []
+    ruled = 0
     stripped = 0
     for written, lines in layout.nets.items():
         name, connections, properties, rule, wiring = parse_net(lines, layout.path)
@@ -323,6 +324,11 @@ def write_scratch(arguments):
                 text += f' + NONDEFAULTRULE {rule}'
             regular.append(text + ' ;\n')
             continue
+        # Special wiring carries no rule, so a held net with a non-default rule stays a regular net with its wires
+        if rule:
+            regular.extend(lines)
+            ruled += 1
+            continue
         shapes = special_shapes(name, rule, wiring, widths, rules, layout.path)
         held.append(header + (' ' + settings if settings else '') + '\n')
         held.extend(line + '\n' for line in shapes)
@@ -332,22 +338,29 @@ def write_scratch(arguments):
     nets_start, nets_end = layout.sections['NETS']
     special_count = len(layout.statements('SPECIALNETS'))
     output = layout.lines[:special_start]
-    output.append(f'SPECIALNETS {special_count + len(layout.nets) - len(changed)} ;\n')
+    output.append(f'SPECIALNETS {special_count + len(layout.nets) - len(changed) - ruled} ;\n')
     output.extend(layout.lines[special_start + 1:special_end])
     output.extend(held)
     output.extend(layout.lines[special_end:nets_start])
-    output.append(f'NETS {len(regular)} ;\n')
+    output.append(f'NETS {len(changed) + ruled} ;\n')
     output.extend(regular)
     output.extend(layout.lines[nets_end:])
     with open(arguments.out, 'w') as channel:
         channel.writelines(output)
-    print(f'SCRATCH {len(layout.nets) - len(changed)} nets held as special wiring, {len(changed)} changed nets to route'
+    print(f'SCRATCH {len(layout.nets) - len(changed) - ruled} nets held as special wiring, {ruled} held with their '
+          f'non-default rule, {len(changed)} changed nets to route'
           + (f', wiring taken off {stripped} of them' if stripped else ''))
 
 
 # SPLICE
 def connections_of(lines, path):
     return sorted(parse_net(lines, path)[1])
+
+
+def wire_set(lines, path):
+    """The routing statements of a net, in any order."""
+    name, connections, properties, rule, wiring = parse_net(lines, path)
+    return sorted(' '.join(statement) for keyword, tokens in wiring for statement in wire_statements(tokens, name, path))
 
 
 def splice(arguments):
@@ -375,6 +388,16 @@ def splice(arguments):
         routes[name] = routed.nets[name]
     if unrouted:
         raise DefError(f'{len(unrouted)} changed nets have no wiring: ' + ', '.join(unrouted[:10]))
+
+    # The held nets that kept their rule were regular nets in the scratch route, which must have left their wires
+    moved = []
+    for name in sorted(set(routed.nets) - changed):
+        if name not in patched.nets:
+            raise DefError(f'{routed.path} has net {plain(name)}, which {patched.path} lacks')
+        if wire_set(routed.nets[name], routed.path) != wire_set(patched.nets[name], patched.path):
+            moved.append(plain(name))
+    if moved:
+        raise DefError(f'the scratch route moved the wires of {len(moved)} held nets: ' + ', '.join(moved[:10]))
 
     nets_start, nets_end = patched.sections['NETS']
     output = patched.lines[:nets_start + 1]

@@ -15,8 +15,23 @@ foreach master $macro_masters {
 }
 read_def $route_dir/scratch.def
 set block [ord::get_db_block]
-set changed [lmap net [$block getNets] { expr {[$net isSpecial] ? [continue] : $net} }]
-puts "ROUTE [llength $changed] changed nets to route"
+
+# Special wiring carries no rule, so held nets with a non-default rule (the upper clock tree) come as regular nets with
+# their wires and rule, and the router keeps new metal at the rule's spacing. They are set dont-touch, since the router
+# may move a regular net's wires to make way, and the splice fails on one that moved
+set changed {}
+set ruled {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    } elseif {[$net getWire] ne "NULL"} {
+        $net setDoNotTouch 1
+        lappend ruled $net
+    } else {
+        lappend changed $net
+    }
+}
+puts "ROUTE [llength $changed] changed nets to route, [llength $ruled] held nets keep their non-default rule"
 
 # TIMING
 # The changed nets carry the patch's paths, so the routers see their slack at the slow corner

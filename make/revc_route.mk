@@ -3,7 +3,7 @@
 # nets' wires) and reports/changed_nets.txt in the revision C folder. Only those nets are routed, every other net is
 # held as special wiring in a scratch session, and the routed nets are spliced back. REVC_BASE names revision A's
 # flow folder, and REVC_ROUTE_DIR may name another folder than revision C's
-REVC_ROUTE_DIR ?= build/revc
+REVC_ROUTE_DIR ?= $(REVC)
 REVC_BASE ?= $(FLOW)
 REVC_CHANGED = $(REVC_ROUTE_DIR)/reports/changed_nets.txt
 REVC_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
@@ -12,7 +12,7 @@ REVC_PYTHON = $(or $(PYTHON_EXE),python3)
 # Layers that a metal-only change may draw on: the signal layers, not the grid's TopMetal1
 REVC_METAL_LAYERS := 'Metal[1-5].*' 'Via[1-4].*'
 
-.PHONY: revc-route revc-held-nets revc-mask-diff test-revc-route test-revc-held-nets test-mask-diff
+.PHONY: revc-route revc-held-nets revc-mask-diff test-revc-route test-revc-held-nets test-revc-rule-spacing test-mask-diff
 
 revc-route: $(REVC_ROUTE_DIR)/final/saltation.odb
 
@@ -48,7 +48,54 @@ $(REVC_ROUTE_DIR)/final/saltation.odb: $(REVC_ROUTE_DIR)/connect.def $(REVC_ROUT
 		if cmp -s $(REVC_ROUTED) $(REVC_ROUTED).next; then echo "ROUTE no held net to take after round $$round"; exit 1; fi; \
 		mv $(REVC_ROUTED).next $(REVC_ROUTED); \
 	done; test -e $@
-	cat $(REVC_ROUTE_DIR)/reports/revc_route.summary.txt $(REVC_ROUTE_DIR)/reports/revc_final.summary.txt
+	( $(call rule_spacing,$(REVC_ROUTE_DIR)/logs/revc_final.log,$(REVC_RULE_SPACING)) ) || { rm -f $@; exit 1; }
+	cat $(REVC_ROUTE_DIR)/reports/revc_route.summary.txt $(REVC_ROUTE_DIR)/reports/revc_final.summary.txt \
+		$(REVC_RULE_SPACING)
+
+# RULE SPACING
+# No new metal may lie inside the spacing of a held clock net's non-default rule. The router's check in the final
+# session counts such places, and a count that cannot be read fails
+REVC_RULE_SPACING = $(REVC_ROUTE_DIR)/reports/revc_rule_spacing.txt
+# $(call rule_spacing,LOG,REPORT)
+rule_spacing = places=$$($(call rule_spacing_places,$(1))) || { echo "FAIL cannot read the rule spacing count in $(1)"; exit 1; }; \
+	echo "revc rule spacing: $$places places where metal lies inside a held net's non-default spacing" > $(2); \
+	[ "$$places" = 0 ] || { echo "FAIL $$places places where metal lies inside a held net's non-default spacing ($(1))"; exit 1; }
+
+# A clock rule widened to 2 um on every layer in a copy of the spliced layout, the first lines of a log, before the
+# check, a warning in another form and a missing log must each fail, and so must a splice whose scratch route moved a held
+# clock wire
+REVC_RULE_CASES = $(REVC_ROUTE_DIR)/cases/rule_spacing
+
+test-revc-rule-spacing: $(REVC_ROUTE_DIR)/final/saltation.odb
+	rm -rf $(REVC_RULE_CASES)
+	mkdir -p $(REVC_RULE_CASES)/wide/route $(REVC_RULE_CASES)/wide/logs
+	awk '/^NONDEFAULTRULES / { rules = 1 } /^END NONDEFAULTRULES/ { rules = 0 } \
+		rules && $$1 == "+" && $$2 == "LAYER" { for (i = 3; i < NF; i++) if ($$i == "SPACING") $$(i + 1) = 2000 } { print }' \
+		$(REVC_ROUTE_DIR)/route/spliced.def > $(REVC_RULE_CASES)/wide/route/spliced.def
+	( REVC_DIR=$(REVC_RULE_CASES)/wide $(call layout,flow/revc_final.tcl,$(REVC_RULE_CASES)/wide/logs/revc_final.log) )
+	! ( $(call rule_spacing,$(REVC_RULE_CASES)/wide/logs/revc_final.log,$(REVC_RULE_CASES)/wide.txt) ) \
+		> $(REVC_RULE_CASES)/wide.log
+	grep -q '^revc rule spacing: [1-9][0-9]* places' $(REVC_RULE_CASES)/wide.txt
+	cat $(REVC_RULE_CASES)/wide.log
+
+	head -n 3 $(REVC_ROUTE_DIR)/logs/revc_final.log > $(REVC_RULE_CASES)/unchecked.log
+	! ( $(call rule_spacing,$(REVC_RULE_CASES)/unchecked.log,$(REVC_RULE_CASES)/unchecked.txt) ) \
+		> $(REVC_RULE_CASES)/unchecked.out
+	grep -q '^FAIL cannot read' $(REVC_RULE_CASES)/unchecked.out
+	$(call rule_spacing_reworded,$(REVC_RULE_CASES)/wide/logs/revc_final.log,$(REVC_RULE_CASES)/other_form.log)
+	! ( $(call rule_spacing,$(REVC_RULE_CASES)/other_form.log,$(REVC_RULE_CASES)/other_form.txt) ) \
+		> $(REVC_RULE_CASES)/other_form.out
+	grep -q '^FAIL cannot read' $(REVC_RULE_CASES)/other_form.out
+	! ( $(call rule_spacing,$(REVC_RULE_CASES)/missing.log,$(REVC_RULE_CASES)/missing.txt) ) > $(REVC_RULE_CASES)/missing.out 2>&1
+	grep -q '^FAIL cannot read' $(REVC_RULE_CASES)/missing.out
+
+	awk '/^NETS / { nets = 1 } nets && $$1 == "-" { ruled = / NONDEFAULTRULE / } \
+		nets && ruled && !done && $$1 == "NEW" && $$3 == "(" && $$6 == ")" && $$7 == "(" && $$10 == ")" && $$8 == "*" { \
+		$$4 += 480; done = 1 } { print }' $(REVC_ROUTE_DIR)/route/routed.def > $(REVC_RULE_CASES)/moved_clock.def
+	! python3 flow/revc_route.py splice --def $(REVC_ROUTE_DIR)/connect.def --routed $(REVC_RULE_CASES)/moved_clock.def \
+		--changed $(REVC_ROUTED) --out $(REVC_RULE_CASES)/moved_clock.out.def > $(REVC_RULE_CASES)/moved_clock.log
+	grep -q 'the scratch route moved the wires of 1 held nets' $(REVC_RULE_CASES)/moved_clock.log
+	@echo "the rule spacing count fails on a widened clock rule, an unchecked log, another form and a missing log, and the splice on a moved clock wire, as they must"
 
 # HELD NETS
 # Every net outside the changed ones, clock nets among them, every cell and fill cell, the pins and the grid must be
@@ -114,7 +161,7 @@ test-revc-route:
 	TIE_SWAP_DB=$(REVC_BASE)/final/saltation.odb TIE_SWAP_DIR=$(REVC_SWAP) TIE_SWAP_MOVES=$(REVC_SWAP_MOVES) \
 		$(call layout,tests/cases/revc_route/tie_swap.tcl,$(REVC_SWAP)/logs/tie_swap.log)
 	grep '^TIE' $(REVC_SWAP)/logs/tie_swap.log
-	$(MAKE) --no-print-directory revc-held-nets test-revc-held-nets REVC_ROUTE_DIR=$(REVC_SWAP)
+	$(MAKE) --no-print-directory revc-held-nets test-revc-held-nets test-revc-rule-spacing REVC_ROUTE_DIR=$(REVC_SWAP)
 	grep -q "^nets rerouted: $$(wc -l < $(REVC_SWAP)/reports/changed_nets.txt) of $$(wc -l < $(REVC_SWAP)/reports/changed_nets.txt)" \
 		$(REVC_SWAP)/reports/held_nets.log
 

@@ -61,7 +61,7 @@ while {[llength $receivers] && $moved < $moves} {
     set nearest ""
     set closest 0
     foreach iterm [loads $source] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
+        if {[[[$iterm getInst] getMaster] isBlock] || [[$iterm getInst] isDoNotTouch]} {
             continue
         }
         set gap [distance [pin_place $iterm] $here]
