@@ -945,7 +945,9 @@ best place. Each new register takes a spare flop of its clock and reset kind. Ga
 place with their outputs unloaded. Pins are reconnected in the routed database, and only the changed nets are routed,
 with every other net's wires held as special wiring. The base route did not reach the spares' open outputs, so the held
 signal nets whose Metal1 or Metal2 wires pass over a used spare are routed with the changed ones, and so is a held
-signal net that a violation of the route names, in a second round. No clock net is ever rerouted. The stage stops, and writes no layout, when the pool within reach cannot hold the
+signal net that a violation of the route names, in a second round. No clock net is ever rerouted. Special wiring carries no non-default rule, so the held nets that have one (the
+clock nets) stay regular nets with their wires fixed in the scratch session, and the router keeps new metal at their
+rule's spacing; the stage fails where its check finds any metal inside that spacing (C8: 0 places, C7: 8). The stage stops, and writes no layout, when the pool within reach cannot hold the
 patch.
 
 Derivative with 1024-word reference macros

@@ -6,55 +6,69 @@ core's stored reference, fits a continuous delay map, resamples the signature on
 and sends the aligned signature and the delay map to the strain neighbor. It is a flat IHP SG13G2 block with nine
 SRAMs, a 115 MHz core clock and an AHB-Lite slave on a 50 MHz fabric clock.
 
-![Routed layout of revision A, run R62](doc/images/route.png)
+![Routed layout of the derivative saltation_ref1k, run D1](doc/images/route_ref1k.png)
+
+The picture is D1, the routed layout of the derivative with two 1024-word reference macros in the south row;
+revision A's R62 is `doc/images/route.png`.
 
 ## Status
 
-Release 1.4 is the current state. Revision A's base layers, and the grade's, carry a pool of 2,297 spare cells, and
-the new level `saltation_revc` (revision C) makes revision B's edge clamp as a metal-only change of revision A's
-routed database: no cell added, removed, moved or resized, only spare cells, tie nets and reset nets reconnected and
-the changed nets routed, on Metal1 to Metal5 and Via1 to Via4. All four levels are **signed off** with SIGNOFF PASS and the kit's main and extra rules in drc, each also with
-`--release`: revision A (`saltation`) on run R62, revision B (`saltation_revb`, the placement ECO on R62) on run E11,
-revision C (`saltation_revc`, the metal-only change of R62, with sign-off's frozen check counting 0 cells added,
-removed, moved and resized) on run C7, and the grade (`saltation_150`) on run G13. The project's own checks pass on each
-(four-state, scan shift through all eight chains, layout targets, hand-off views, the abstract against release 1.2's,
-clock figures, cell classes, power classes and modes, port paths, buffer causes, equivalence of the final layouts,
-the change count, the pool report, and for revision C the held nets and the masks), with three listed misses in
-`signoff/pending`: tie cells (827 functional ties against 800), the grade's port path `aln_ready` (109 um against
-100 um) and revision C's port path `ahb_hwdata[1]` (178 um against 150 um). The record is
-`runs/r62_release_1_4.rst`; the figures below come from the four layouts built in the working build folder during
-the release, which the clean-clone run of the release's checked-on commit rebuilt byte for byte (see Releases).
+Release 1.5 is the current state. It adds the derivative `saltation_ref1k`: revision A's function, ports, clocks,
+modes and port budgets with the four cores' references in two RM_IHPSG13_1P_1024x64_c2_bm_bist macros (`u_ref01`,
+`u_ref23`), seven SRAMs on a die of 3,333,601 um2, chosen by the RTL define `SALTATION_REF1K`. Revision A stays the
+block of the requirements; revisions A and B and the grade rebuild byte for byte from this release's files, and
+revision C is rebuilt with its held clock nets keeping their spacing rule (0 places inside it, against 8 in C7).
+All five levels are **signed off** with SIGNOFF PASS and the kit's main and extra rules in drc, each also with
+`--release`: revision A (`saltation`) on run R62, revision B (`saltation_revb`) on E11, revision C (`saltation_revc`,
+the metal-only change of R62) on C8, the grade (`saltation_150`) on G13 and the derivative (`saltation_ref1k`) on D1.
+The project's own checks pass on each, with four listed misses in `signoff/pending`: tie cells of revisions A, B and
+C and the grade (827 functional ties against 800; the derivative has 757), the grade's port path `aln_ready` (109 um
+against 100 um), revision C's port path `ahb_hwdata[1]` (178 um against 150 um) and the derivative's port path
+`ahb_hwdata[8]` (154 um against 150 um). The records are `runs/d1_release_1_5.rst` and `runs/r62_release_1_4.rst`;
+the figures below come from the layouts built in the working build folder, which the clean-clone run of the
+release's checked-on commit rebuilt (see Releases).
 
-| target | limit | revision A (R62) | revision B (E11) | revision C (C7) | grade (G13) |
-|---|---|---|---|---|---|
-| core clock `clk`, slow corner (1.08 V, 125 C), 5% OCV, 0.30 ns setup uncertainty | 115 MHz (8.695 ns); the grade 150 MHz (6.667 ns) | setup slack +0.641 ns | +0.640 ns | +0.641 ns (patch ends +0.994 ns, flow) | +0.312 ns at 6.667 ns |
-| fabric clock `hclk`, 0.60 ns setup uncertainty | 50 MHz (20 ns) | met (flow: +6.8 ns) | met (flow: +6.7 ns) | met (flow: +6.2 ns) | met (flow: +6.8 ns) |
-| hold at the fast corner (1.32 V, -40 C), 50 ps uncertainty | slack >= 0 | +0.062 ns | +0.067 ns | +0.062 ns | +0.118 ns |
-| transition on every net, every mode | at most 1.0 ns | 0.871 ns worst | 0.894 ns | 0.961 ns | 0.878 ns |
-| power, workload run, typical corner | at most 29.5 mW (115 MHz) | 24.897 mW | 24.938 mW | 24.947 mW | 30.287 mW (no goal) |
-| power in scan shift at 25 MHz and func at the fast corner (flow's own analysis) | recorded | 23.058 and 26.002 mW | 23.168 and 26.043 mW | 23.222 and 26.057 mW | 23.109 and 31.585 mW |
-| `clk` arrival spread over its registers, slow corner | at most 0.30 ns | 0.159 ns | 0.165 ns | 0.183 ns | 0.183 ns |
-| `clk` mean insertion, slow corner | at most 1.8 ns (115 MHz) | 1.780 ns | 1.780 ns | 1.782 ns | 2.277 ns (no target) |
-| levels from the clock port to a register | at most 10; the grade 13 | 8 to 10 | 8 to 10 | 8 to 10 | 12 to 13 |
-| SRAM clock pins ahead of the register mean, slow corner | 0.63 ns; the grade 1.15 ns | 0.903 to 0.924 ns | 0.904 to 0.925 ns | 0.906 to 0.925 ns | 1.360 to 1.380 ns |
-| placed cells | at most 38,000 plus the transition-limit and spare classes | 40,830, less 841 and 2,297: 37,692 | 41,120 | 40,830 (none changed) | 41,062, less 814 and 2,297: 37,951 (no cap) |
-| functional tie cells | at most 800 | **827** | 828 | 827 | 827 |
-| hold repair cells | at most 600 | 484 | 485 | 484 | 209 |
-| spare pool | planned grid, allotments and site flops | 102 groups, 1,622 gates, 90 flops, 585 ties; farthest logic 134 um from a cluster | untouched | 393 used, 1,320 left | as revision A |
-| tap paths' setup margin (revision C's join) | 3.05 ns in revision A's repairs | +4.275 ns (flow) | +0.979 ns (flow) | +0.994 ns on the 86 patch ends, hold +0.221 ns | not applied |
-| port wire, pin to first register through at most one port buffer | 100 um, AHB 150 um | 0 of 267 ports over | 0 of 267 | **1 of 267 over** (`ahb_hwdata[1]` 178 um) | **1 of 267 over** (`aln_ready` 109 um) |
-| change against revision A | B: at most 400 added or moved; C: none | | 297 added, 7 removed, 1 moved, 0 resized | 0 added, removed, moved or resized; 1,049 nets rerouted, no clock net | |
-| outline and pins | release 1.2's abstract | equal (`make abstract-check`) | equal | equal | equal |
-| static IR drop per rail | at most 3%, block's share 0.5% | 0.301% (sign-off); 0.324% at the fast corner's power (flow) | 0.242% (sign-off) | 0.301% (sign-off) | 0.394% |
-| frame, four cores, three rounds | at most 130,000 cycles | 114,050 cycles | 114,050 cycles | 114,050 cycles | 114,058 cycles |
-| DRC and LVS | clean, main and extra rules | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass |
+| target | limit | revision A (R62) | revision B (E11) | revision C (C8) | grade (G13) | derivative (D1) |
+|---|---|---|---|---|---|---|
+| core clock `clk`, slow corner (1.08 V, 125 C), 5% OCV, 0.30 ns setup uncertainty | 115 MHz (8.695 ns); the grade 150 MHz (6.667 ns) | setup slack +0.641 ns | +0.640 ns | +0.644 ns (patch ends +1.085 ns, flow) | +0.312 ns at 6.667 ns | +0.515 ns |
+| fabric clock `hclk`, 0.60 ns setup uncertainty | 50 MHz (20 ns) | met (flow: +6.8 ns) | met (flow: +6.7 ns) | met (flow: +6.2 ns) | met (flow: +6.8 ns) | met (flow: +6.9 ns) |
+| hold at the fast corner (1.32 V, -40 C), 50 ps uncertainty | slack >= 0 | +0.062 ns | +0.067 ns | +0.062 ns | +0.118 ns | +0.079 ns |
+| transition on every net, every mode | at most 1.0 ns | 0.871 ns worst | 0.894 ns | 0.963 ns | 0.878 ns | 0.859 ns |
+| power, workload run, typical corner | at most 29.5 mW (115 MHz) | 24.897 mW | 24.938 mW | 24.952 mW | 30.287 mW (no goal) | 25.27 mW |
+| power in scan shift at 25 MHz and func at the fast corner (flow's own analysis) | recorded | 23.058 and 26.002 mW | 23.168 and 26.043 mW | 23.222 and 26.057 mW (C7) | 23.109 and 31.585 mW | 20.754 and 26.624 mW |
+| `clk` arrival spread over its registers, slow corner | at most 0.30 ns | 0.159 ns | 0.165 ns | 0.183 ns (C7) | 0.183 ns | 0.198 ns |
+| `clk` mean insertion, slow corner | at most 1.8 ns (115 MHz) | 1.780 ns | 1.780 ns | 1.782 ns (C7) | 2.277 ns (no target) | 1.656 ns |
+| levels from the clock port to a register | at most 10; the grade 13 | 8 to 10 | 8 to 10 | 8 to 10 | 12 to 13 | 7 to 9 |
+| SRAM clock pins ahead of the register mean, slow corner | 0.63 ns; the grade 1.15 ns | 0.903 to 0.924 ns | 0.904 to 0.925 ns | 0.906 to 0.925 ns (C7) | 1.360 to 1.380 ns | 0.864 to 0.928 ns (1024x64 0.928 ns) |
+| placed cells | at most 38,000 plus the transition-limit and spare classes | 40,830, less 841 and 2,297: 37,692 | 41,120 | 40,830 (none changed) | 41,062, less 814 and 2,297: 37,951 (no cap) | 39,661, less 799 and 2,107: 36,755 |
+| functional tie cells | at most 800 | **827** | 828 | 827 | 827 | 757 |
+| hold repair cells | at most 600 | 484 | 485 | 484 | 209 | 253 |
+| spare pool | planned grid, allotments and site flops | 102 groups, 1,622 gates, 90 flops, 585 ties; farthest logic 134 um from a cluster | untouched | 393 used, 1,320 left | as revision A | 92 groups, 1,492 gates, 80 flops, 535 ties; farthest 145 um |
+| tap paths' setup margin (revision C's join) | 3.05 ns in revision A's repairs | +4.275 ns (flow) | +0.979 ns (flow) | +1.085 ns on the patch ends, hold +0.220 ns | not applied | +4.083 ns (flow) |
+| port wire, pin to first register through at most one port buffer | 100 um, AHB 150 um | 0 of 267 ports over | 0 of 267 | **1 of 267 over** (`ahb_hwdata[1]` 178 um) | **1 of 267 over** (`aln_ready` 109 um) | **1 of 267 over** (`ahb_hwdata[8]` 154 um) |
+| change against revision A | B: at most 400 added or moved; C: none | | 297 added, 7 removed, 1 moved, 0 resized | 0 added, removed, moved or resized; 1,049 nets routed, 1,036 rerouted, no clock net; 0 places inside a clock rule's spacing | | |
+| outline and pins | release 1.2's abstract; the derivative its own, with release 1.2's north x and pin order | equal (`make abstract-check`) | equal | equal | equal | own abstract equal; north pins at release 1.2's x, all pins 60.48 um lower (`make ref1k-pin-check`) |
+| die area | at most 3,474,080 um2; the derivative 3,345,000 um2 | 3,474,079 um2 | the same | the same | the same | 3,333,601 um2 |
+| static IR drop per rail | at most 3%, block's share 0.5% | 0.301% (sign-off); 0.324% at the fast corner's power (flow) | 0.242% (sign-off) | 0.301% (sign-off) | 0.394% | 0.290% (sign-off); 0.308% at the fast corner's power (flow) |
+| frame, four cores, three rounds | at most 130,000 cycles | 114,050 cycles | 114,050 cycles | 114,050 cycles | 114,058 cycles | 114,050 cycles |
+| DRC and LVS | clean, main and extra rules | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass |
 
 Every figure comes from the sign-off command's report of the named run unless it says flow or names one of the
-project's checks. Revision B's clock leaves hold: every leaf of revision A where revision B may add a register keeps at
-most six loads (R62: 76 such leaves, none over six, which the final reports fail on), and E11's new registers take
-those slots (none of its leaves over the Liberty's eight).
+project's checks; figures marked C7 are release 1.4's revision C, whose own checks C8 repeats in the clean-clone run.
+Revision B's clock leaves hold: every leaf of revision A where revision B may add a register keeps at most six loads
+(R62: 76 such leaves, none over six, which the final reports fail on), and E11's new registers take those slots (none
+of its leaves over the Liberty's eight).
 
 Open, and weaknesses found:
+
+- The derivative's port path `ahb_hwdata[8]` (154 um): its write multiplexers stand up to 45 um east of their AHB
+  registers, pulled by their selects from the address decode (revision A has the same bus at up to 143 um). Two
+  attempts fenced the AHB inputs' gates into the strip (D2, D3): the bus came to 127 um but the reset inputs' loads
+  were pushed out (`rst_n` up to 151 um). A third attempt was not made.
+- The derivative's worst logic path (the map fitter's multiply) has +0.004 ns in the flow's extraction and +0.515 ns
+  at sign-off, and its reference read class keeps +1.122 ns (flow) after the 1024x64's 0.86 ns later read data.
+- One directed mutant of the derivative survives the locked testbench: both macros enabled on every correlator read,
+  which only power shows (plan, Verification).
 
 - Revision C's port path `ahb_hwdata[1]`: the patch's gate that now reads the bit (the CTRL.EDGE_CLAMP write) stands
   on the nearest free spare, in the AHB allotment, which keeps 40 um clear of the AHB strip. No spare was planned
@@ -65,10 +79,11 @@ Open, and weaknesses found:
   eight; tying the SRAM BIST pins to the functional nets instead made them unconstrained endpoints. The 585 spare ties
   are a class of their own.
 - Revision C's route reroutes 224 held signal nets beside the 825 nets with other pins: the base route left the
-  spares' open outputs no way in, so the nets over the used spares go first. No clock net moved; held clock nets lose
-  their wider spacing rule in the scratch route, and the router warns of new wires inside it at six places. One
-  rerouted net (`_21530_`) has a loop, redundant metal of one net. One spare is kept out of the pool because its pin
-  abuts a used neighbour's (`flow/revc_avoid.txt`).
+  spares' open outputs no way in, so the nets over the used spares go first. No clock net moved. Since C8 the held
+  clock nets keep their non-default rule in the scratch route, so the router's check finds 0 places inside their
+  spacing (C7: 8), and the flow fails on any; sign-off's routing check does not judge that spacing, so the flow's
+  count is the only guard. One rerouted net (`_21530_`) has a loop, redundant metal of one net. One spare is kept out
+  of the pool because its pin abuts a used neighbour's (`flow/revc_avoid.txt`).
 - The tap allotment's join spares stand up to 65 um from their tap registers (394 of 548 within 20 um), since they are
   placed before legalization moves the registers.
 - The pool is 5.6% of revision A's placed cells, the grid alone 3.6%.
@@ -162,8 +177,10 @@ synthesis, layout, simulation and equivalence tools listed with their versions i
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks (lock, design, bench, coverage, mutants), synthesis through placement with the floorplan and scan target check and the pool report, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, the four-state check, the scan shift simulation, the change count on its bad layouts, revision C's stop on a pool that cannot hold the patch, and the grade through placement; ends with `N passed, N failed` |
-| `make signoff` | every level from a clean checkout: revision A's layout, then revision A, revision B, revision C and the 150 MHz grade side by side, each to GDS and hand-off views, the sign-off command and the project's own checks |
+| `make ci` | the test command: function checks (lock, design, bench, coverage, mutants), synthesis through placement with the floorplan and scan target check and the pool report, equivalence of the placed netlist with the RTL, the early sign-off of the placed layout, the four-state check, the scan shift simulation, the change count on its bad layouts, revision C's stop on a pool that cannot hold the patch, the grade through placement, the locked testbench on the derivative's organization, and the derivative's synthesis through placement with its layout targets, early check and the bad-input tests of its pin comparison and layout targets; ends with `N passed, N failed` |
+| `make signoff` | every level from a clean checkout: revision A's layout, then revision A, revision B, revision C, the 150 MHz grade and the derivative side by side, each to GDS and hand-off views, the sign-off command and the project's own checks |
+| `make ref1k-layout`, `make ref1k-signoff` | the derivative's layout in `build/ref1k/` with its settings (`flow/settings_ref1k.tcl`), define and sources; its sign-off on level `saltation_ref1k` and its own checks (four-state, scan shift, layout targets, clock figures, cell and power classes, port paths, buffer causes, power modes, its abstract and the pin comparison with release 1.2, pool). `make ref1k-TARGET` runs any target on the derivative |
+| `make ref1k-function`, `make ref1k-mutants`, `make ref1k-equivalence` | the function checks of the derivative's RTL, the directed mutants of its reference organization against the locked testbench, and its synthesized netlist against its RTL |
 | `make grade-layout`, `make grade-signoff` | the 150 MHz grade's layout in `build/grade/` with its own settings (`flow/settings_150.tcl`) and constraints; its sign-off on level `saltation_150` and its own checks. `make grade-TARGET` runs any target on the grade |
 | `make flow-signoff` | layout only: synthesis, floorplan, placement, clock tree, routing, fill, GDS and views in `build/flow/` |
 | `make revb-layout` | revision B's layout as an ECO on revision A's final database, with its change count, GDS and views in `build/eco/` |
