@@ -179,6 +179,53 @@ The attempts' change is kept as ``runs/d1/west_gate_region.patch`` (D3; D2 witho
 ``signoff/pending``). A third attempt, holding only the multiplexers next to their registers after placement, was not
 made.
 
+Revision C's held clock nets (C8)
+---------------------------------
+
+Revision C's scratch route held every unchanged net as special wiring, which in DEF carries no non-default rule. The
+12 clock nets with a rule (``hclk``, ``clk_sram`` and their tree nets) so lost their wider spacing (0.37 to 0.56 um
+against the LEF's 0.18 to 0.21 um), and the router's final check on C7 warned of metal inside it at 8 places (the
+release 1.4 record counted six in an earlier round). A count of our own on C7's DEF found five net pairs, for example
+``clknet_1_1_0_hclk`` beside ``net7599`` on Metal4 at 0.28 um.
+
+Held nets with a rule now stay regular nets in the scratch session, with their wires, their rule and dont-touch, and
+the splice fails if any of their wires moved. Blockages of the rule's width also gave 0 places, but the router then
+counted 402 false violations between each clock wire and its own blockage, so they were dropped. The flow writes the
+router's count to ``reports/revc_rule_spacing.txt`` and fails on any place, on a missing or cut log and on a reworded
+warning (``make test-revc-rule-spacing``, which also fails on C7's log with 8 places)::
+
+    revc rule spacing: 0 places where metal lies inside a held net's non-default spacing
+    SIGNOFF PASS saltation_revc: 31 passed; not applicable: rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - C7
+     - C8
+   * - places inside a clock rule's spacing
+     - 8
+     - 0
+   * - nets routed, rerouted, clock nets among them
+     - 1,049, 1,036, none
+     - 1,049, 1,036 (the same list), none
+   * - routed wire of the changed nets
+     - 125,342.0 um
+     - 125,323.2 um
+   * - sign-off setup, hold, power
+     - +0.641 ns, +0.062 ns, 24.947 mW
+     - +0.644 ns, +0.062 ns, 24.952 mW
+   * - patch paths setup, hold (flow)
+     - +0.994 ns, +0.221 ns
+     - +1.085 ns, +0.220 ns
+   * - frozen check, held nets, masks
+     - 0 cells changed; pass; Metal1 to Metal5 and Via1 to Via4
+     - the same
+
+Sign-off's own routing check notes that nets with a rule were held to the LEF's spacing, so the flow's count is the
+only check of it. ``--release`` also passed (31). C8 was built by ``make revc-layout`` from the files of commit
+987bb5b.
+
 Checks seen to fail
 -------------------
 

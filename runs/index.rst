@@ -791,3 +791,12 @@ ideal clocks.
      - 0
      - 676,951 (39,499)
      - :doc:`d1_release_1_5` (``rst_n``, ``hresetn``, ``aln_data[11]`` over, ``sig_ready`` two buffers)
+   * - C8
+     - 987bb5b
+     - sign-off, SIGNOFF PASS
+     - +0.162 / 0.00 (sign-off +0.644)
+     - +0.069 (sign-off +0.062)
+     - 0 (revision C route)
+     - 0
+     - 707,794 (40,830)
+     - :doc:`d1_release_1_5` (revision C with the held clock nets' rule kept: 0 places inside its spacing)
