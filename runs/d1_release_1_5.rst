@@ -22,6 +22,9 @@ Sign-off on D1 (``runs/d1/signoff_summary.txt``, ``runs/d1/signoff_items.txt``):
     total: 25.27 mW on the run test=workload, mode func, corner typ_1p20V_25C
     drop/VSS: 0.28975 % (at most 3)
 
+With ``--release`` the same layout gives ``SIGNOFF PASS saltation_ref1k: 30 passed``
+(``runs/d1/signoff_release_summary.txt``).
+
 Plan figures against D1:
 
 .. list-table::
