@@ -1117,7 +1117,10 @@ Spare pool
 The pool keeps revision A's rules and plan (Spare cells and revision C): grid clusters of the same 19 cells at the
 same 220 um pitch over each standard-cell region, so their count follows the derivative's regions; the tap and AHB
 allotments of revision B's mapped patch, which is the same change in both organizations; and the same site flops.
-``make ref1k-spare-pool`` reports the measured figures.
+On D1 the grid has 68 clusters (884 gates, 68 flops and 340 ties, against revision A's 78), the allotments the same
+21 groups of 608 gates, and the sites 12 flops; 1,572 spare cells and 535 spare ties in all. The farthest logic is
+145 um from its nearest cluster (a port buffer at the west edge), against 134 um in R62, since the derivative's
+standard-cell regions are cut differently by the macro rows. ``make ref1k-spare-pool`` reports these figures.
 
 Hierarchy
 ---------
