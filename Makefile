@@ -688,12 +688,12 @@ SIGNOFF_OUT := build/signoff/saltation
 .PHONY: signoff own-checks
 
 # Revision A's layout comes first, since the changes of revisions B and C start from it; the other levels then sign
-# off side by side
+# off four at a time, since five side by side ran out of the machine's 47 GB
 .PHONY: signoff-a
 
 signoff:
 	$(MAKE) --no-print-directory flow-signoff
-	$(MAKE) --no-print-directory -j 5 signoff-a revb-signoff revc-signoff grade-signoff ref1k-signoff
+	$(MAKE) --no-print-directory -j 4 signoff-a revb-signoff revc-signoff grade-signoff ref1k-signoff
 
 signoff-a: flow-signoff
 	@mkdir -p $(CI_DIR)
