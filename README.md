@@ -25,8 +25,9 @@ The project's own checks pass on each, with four listed misses in `signoff/pendi
 C and the grade (827 functional ties against 800; the derivative has 757), the grade's port path `aln_ready` (109 um
 against 100 um), revision C's port path `ahb_hwdata[1]` (178 um against 150 um) and the derivative's port path
 `ahb_hwdata[8]` (154 um against 150 um). The records are `runs/d1_release_1_5.rst` and `runs/r62_release_1_4.rst`;
-the figures below come from the layouts built in the working build folder, which the clean-clone run of the
-release's checked-on commit rebuilt (see Releases).
+the figures below come from the layouts built in the working build folder (R62, E11 and G13 from release 1.4's
+files, C8 from those of 987bb5b, D1 from those of 1cba85b), which the clean-clone run of the release's checked-on
+commit 10e9870 rebuilt byte for byte (see Releases).
 
 | target | limit | revision A (R62) | revision B (E11) | revision C (C8) | grade (G13) | derivative (D1) |
 |---|---|---|---|---|---|---|
@@ -117,6 +118,7 @@ where COMMIT is the release's "checked on" commit below.
 | 1.2 | R43, eb48213 | E5, eb48213 | dc039fe | `SIGNOFF PASS saltation: 29 passed` (30 with `--release`), `SIGNOFF PASS saltation_revb: 30 passed` (31 with `--release`), drc with the kit's extra rules, every own check passing; tie cell target missed, 189 surplus buffers left; the 175 north pins moved from x = 59.04 - 2,063.52 um to x = 823.20 - 1,240.80 um (same order, 2.40 um pitch) |
 | 1.3 | R58, 8fdf7ca; grade G11, 8fdf7ca | E8, 8fdf7ca | 5f176dc | `SIGNOFF PASS saltation: 29 passed` (30 with `--release`), `SIGNOFF PASS saltation_revb: 30 passed` (31), `SIGNOFF PASS saltation_150: 29 passed` (30), drc with the kit's main and extra rules, own checks passing with two listed misses (tie cells; three port paths of the grade); outline and pins unchanged from release 1.2 |
 | 1.4 | R62; grade G13 | E11; revision C's C7 | f699e20 | `SIGNOFF PASS saltation: 29 passed` (30 with `--release`), `SIGNOFF PASS saltation_revb: 30 passed` (31), `SIGNOFF PASS saltation_revc: 30 passed` (31; frozen check: 0 cells added, removed, moved or resized), `SIGNOFF PASS saltation_150: 29 passed` (30), drc with the kit's main and extra rules, own checks passing with three listed misses (functional tie cells; one port path each of the grade and of revision C); outline and pins unchanged from release 1.2 |
+| 1.5 | R62; grade G13; derivative D1 | E11; revision C's C8 | 10e9870 | `SIGNOFF PASS saltation: 29 passed` (30 with `--release`), `SIGNOFF PASS saltation_revb: 30 passed` (31), `SIGNOFF PASS saltation_revc: 30 passed` (31), `SIGNOFF PASS saltation_150: 29 passed` (30), `SIGNOFF PASS saltation_ref1k: 29 passed` (30), drc with the kit's main and extra rules, own checks passing with four listed misses (functional tie cells of the 1.2 footprint's levels; one port path each of the grade, revision C and the derivative); revisions A, B and C and the grade keep release 1.2's outline and pins, the derivative has its own |
 
 For release 1.0 the clean-clone run of 4dcf7b4 took 26 minutes. An earlier one of d43438c (the same files but README.md) took 30 minutes, rebuilt R17 and E3 byte for byte and gave 29 and 30 passed. Release 1.1
 changes the layout, so release 1.0 is rebuilt only from its own commit.
@@ -168,6 +170,20 @@ spares untouched), revision C's held nets and masks. An earlier clean clone of 0
 passed revisions A and B and the grade, but failed revision C's record comparison, since its row of
 `runs/signoff.csv` was committed after that commit. CI on a fresh clone of 637ea20 with an empty HOME passed 9 of 9
 steps in 7.7 minutes, the pool report at placement and revision C's stop on a pool without its tap allotment included.
+
+Release 1.5 adds the derivative `saltation_ref1k` (run D1) and rebuilds revision C as C8, whose scratch route keeps
+the held clock nets' spacing rule. Revisions A and B and the grade are release 1.4's layouts, rebuilt byte for byte
+from this release's files, since the derivative's RTL stands behind its define. The clean-clone `make signoff` of
+10e9870 took 99 minutes, with four sign-offs at a time (and, for its last 55 minutes, three `--release` runs of the
+working tree beside it), rebuilt all five layouts byte for byte (the same DEFs as R62, E11, C8, G13 and D1) and ended
+`SIGNOFF PASS saltation: 29 passed`, `SIGNOFF PASS saltation_revb: 30 passed`, `SIGNOFF PASS saltation_revc: 30
+passed`, `SIGNOFF PASS saltation_150: 29 passed` and `SIGNOFF PASS saltation_ref1k: 29 passed` (the lock comparison
+is not applicable outside the working tree), with every own check passing but the four listed misses. `signoff run
+--release` on those rebuilt layouts, from the working tree at the same commit, passed on revisions A and B and the
+grade (30, 31, 30); D1 (30) and C8 (31) passed it in the working build. An earlier clean clone of 6003dbb ran five
+sign-offs side by side and ran out of memory, which killed revision B's; the other four passed and all five layouts
+were the same. CI on a fresh clone of 6003dbb with an empty HOME passed 11 of 11 steps in 12.1 minutes, while that
+clean-clone run was going.
 
 ## Using it
 
