@@ -179,8 +179,8 @@ working tree beside it), rebuilt all five layouts byte for byte (the same DEFs a
 `SIGNOFF PASS saltation: 29 passed`, `SIGNOFF PASS saltation_revb: 30 passed`, `SIGNOFF PASS saltation_revc: 30
 passed`, `SIGNOFF PASS saltation_150: 29 passed` and `SIGNOFF PASS saltation_ref1k: 29 passed` (the lock comparison
 is not applicable outside the working tree), with every own check passing but the four listed misses. `signoff run
---release` on those rebuilt layouts, from the working tree at the same commit, passed on revisions A and B and the
-grade (30, 31, 30); D1 (30) and C8 (31) passed it in the working build. An earlier clean clone of 6003dbb ran five
+--release` on those rebuilt layouts, from the working tree at the same commit, passed on revisions A, B and C and the
+grade (30, 31, 31, 30), and on D1 (30) in the working build. An earlier clean clone of 6003dbb ran five
 sign-offs side by side and ran out of memory, which killed revision B's; the other four passed and all five layouts
 were the same. CI on a fresh clone of 6003dbb with an empty HOME passed 11 of 11 steps in 12.1 minutes, while that
 clean-clone run was going.
