@@ -52,6 +52,61 @@ foreach bank [$block getInsts] {
 }
 puts "PLACEMENT $moved_drivers bank input drivers moved to their pins' side"
 
+# PORT GATES
+# A level that sets port_gate_reach moves the gates that a named input's port buffer drives toward the pin, before
+# legalization, until none stands farther from the pin than the reach (um). They move along the pin's edge first,
+# since toward the edge the port registers fill the rows. Left to timing-driven placement, they stood beside the logic
+# that their outputs feed, and the port path ran past its wire limit
+set moved_gates 0
+foreach {pattern reach} [expr {[info exists port_gate_reach] ? $port_gate_reach : {}}] {
+    set reach_dbu [expr {int(round($reach * [$block getDbUnitsPerMicron]))}]
+    set matched 0
+    foreach bterm [$block getBTerms] {
+        if {![string match $pattern [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
+            continue
+        }
+        incr matched
+        set pin_box [$bterm getBBox]
+        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set vertical [expr {[$pin_box xMin] <= [[$block getDieArea] xMin] || [$pin_box xMax] >= [[$block getDieArea] xMax]}]
+        set loads {}
+        foreach iterm [[$bterm getNet] getITerms] {
+            set buffer [$iterm getInst]
+            if {[regexp {^input\d+$} [$buffer getName]]} {
+                set loads [[$buffer findITerm X] getNet]
+            }
+        }
+        if {$loads eq {}} {
+            error "no port buffer on [$bterm getName]"
+        }
+        foreach iterm [$loads getITerms] {
+            set gate [$iterm getInst]
+            if {![$iterm isInputSignal] || [$gate isFixed] || [[$gate getMaster] isSequential] || [[$gate getMaster] isBlock]} {
+                continue
+            }
+            set box [$gate getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set across [expr {$vertical ? $x - $pin_x : $y - $pin_y}]
+            set along [expr {$vertical ? $y - $pin_y : $x - $pin_x}]
+            if {abs($across) + abs($along) <= $reach_dbu} {
+                continue
+            }
+            set across [expr {abs($across) > $reach_dbu ? ($across > 0 ? $reach_dbu : -$reach_dbu) : $across}]
+            set along [expr {($along > 0 ? 1 : -1) * min(abs($along), $reach_dbu - abs($across))}]
+            set new_x [expr {$pin_x + ($vertical ? $across : $along)}]
+            set new_y [expr {$pin_y + ($vertical ? $along : $across)}]
+            $gate setLocation [expr {$new_x - ([$box xMax] - [$box xMin]) / 2}] [expr {$new_y - ([$box yMax] - [$box yMin]) / 2}]
+            incr moved_gates
+        }
+    }
+    if {!$matched} {
+        error "no input port matches $pattern"
+    }
+}
+puts "PLACEMENT $moved_gates port gates moved toward their pins"
+
 # SPARE ALLOTMENTS
 # Fixed among the cells that revision B's patch joins, before legalization moves the rest round them
 source flow/spare_sites.tcl

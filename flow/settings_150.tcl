@@ -11,3 +11,9 @@ set sram_clock_routed_aim 1.15
 set clock_insertion_max 2.5          ;# the grade has no insertion target
 set tap_setup_margin 0.0             ;# revision C is made on revision A at 115 MHz only
 set clock_levels_max 13              ;# five delay cells of the 1.2 ns SRAM offset ahead of the register tree's eight levels
+
+# PLACEMENT
+# At 6.667 ns the stall gates that aln_ready drives were placed by the logic that they feed, below the north link
+# registers and 40 um aside, and the port path reached 109 um. Pulled within 75 um of the pin, they keep 25 um for the
+# router's detours
+set port_gate_reach {aln_ready 75.0}
