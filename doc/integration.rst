@@ -16,7 +16,7 @@ Views
 ``make views`` writes the hand-off views of revisions A and B, ``make views-c`` those of revision C in
 ``build/revc/views/``, and ``make grade-views-a`` those of the speed grade in ``build/grade/views/``. Each revision's views stand in the ``views/`` folder
 beside the ``final/`` folder of its layout: ``build/flow/views/`` for revision A, and ``$(REVB_FLOW)/views/`` for
-revision B, whose layout folder the ECO stage gives in the make variable ``REVB_FLOW`` (``build/revb`` by default).
+revision B, whose layout folder the ECO stage gives in the make variable ``REVB_FLOW`` (``build/eco`` by default).
 ``make views-a`` and ``make views-b`` build one revision each.
 
 .. list-table::

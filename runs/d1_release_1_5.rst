@@ -229,6 +229,28 @@ Sign-off's own routing check notes that nets with a rule were held to the LEF's 
 only check of it. ``--release`` also passed (31). C8 was built by ``make revc-layout`` from the files of commit
 987bb5b.
 
+Release check
+-------------
+
+Release 1.5 adds the derivative (D1) and rebuilds revision C as C8. Revisions A and B and the grade are release 1.4's
+layouts, R62, E11 and G13, built from release 1.4's files and rebuilt byte for byte from this release's, since the
+derivative's RTL stands behind its define. Revisions A, B and C and the grade keep release 1.2's outline and pins, and
+the derivative has its own. drc ran the kit's main and extra rules on every level.
+
+The clean-clone ``make signoff`` of 10e9870 took 99 minutes, with four sign-offs at a time (and, for its last
+55 minutes, three ``--release`` runs of the working tree beside it). It rebuilt all five layouts byte for byte (the
+same DEFs as R62, E11, C8, G13 and D1) and ended ``SIGNOFF PASS saltation: 29 passed``,
+``SIGNOFF PASS saltation_revb: 30 passed``, ``SIGNOFF PASS saltation_revc: 30 passed``,
+``SIGNOFF PASS saltation_150: 29 passed`` and ``SIGNOFF PASS saltation_ref1k: 29 passed`` (the lock comparison is not
+applicable outside the working tree). Every own check passed but the four listed misses, the functional tie cells of
+revisions A, B and C and the grade, and one port path each of the grade, revision C and the derivative.
+``signoff run --release`` on those rebuilt layouts, from the working tree at the same commit, passed on revisions A, B
+and C and the grade (30, 31, 31 and 30 passed), and on D1 (30) in the working build.
+
+An earlier clean clone of 6003dbb ran the five sign-offs side by side and ran out of memory, which killed revision B's.
+The other four passed, and all five layouts were the same. CI on a fresh clone of 6003dbb with an empty HOME passed
+11 of 11 steps in 12.1 minutes, while that clean-clone run was going.
+
 Checks seen to fail
 -------------------
 

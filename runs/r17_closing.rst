@@ -174,3 +174,12 @@ E3 adds 340 cells (272 patch gates, 3 registers, and the fanout and hold buffers
 removes 4, moves 1 (``_50511_``, one site, legalized beside a new cell) and resizes none; macros, pins, the clock tree
 and the grid shapes are unchanged. The ``clk`` register joins a leaf beside the mux and chain 5 (747 registers), the
 two ``hclk`` registers join leaves at the register file and chain 7 (245).
+
+Release check
+-------------
+
+Release 1.0 pairs R17 (commit 8bac102) with E3 (commit e437a16). The clean-clone ``make signoff`` of 4dcf7b4 took
+26 minutes and ended ``SIGNOFF PASS saltation: 30 passed`` and ``SIGNOFF PASS saltation_revb: 31 passed``, with every
+own check passing. An earlier clean clone of d43438c, whose files differ only in README.md, took 30 minutes, rebuilt
+R17 and E3 byte for byte and gave 29 and 30 passed. Release 1.1 changes the layout, so release 1.0 is rebuilt only
+from its own commit.

@@ -158,6 +158,37 @@ ports 278, fanout 2,371 (1,196 buffers and 1,175 inverters), long wires in the c
 setup 0, and 615 that no cause needs (544 buffers, 71 inverters), against 887 at R17. Those 615 were not removed:
 their list rests on an upper bound of the slew reach, and a removal round on the routed database was not run.
 
+Release check
+-------------
+
+Release 1.1 pairs R34 with E4, revision B's ECO on R34. Both were built in a working build folder from the files of
+commits a92b3aa and 73e5ff5, which later commits of the release leave unchanged for the layout. The clean-clone
+``make signoff`` of 7fb2ae7 took 24 minutes and rebuilt both layouts with the same figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R34
+     - E4
+   * - power on the workload (sign-off)
+     - 23.805 mW
+     - 23.845 mW
+   * - setup slack
+     - +1.719 ns
+     - +1.197 ns
+   * - placed cells
+     - 38,160
+     - 38,449
+   * - synthesized cells
+     - 33,094
+     - 33,212
+
+Hold was +0.107 ns and the static drop 0.268%. The run ended ``SIGNOFF PASS saltation: 30 passed`` and
+``SIGNOFF PASS saltation_revb: 31 passed``, each with its record comparison. It found both layouts equivalent to their
+RTL, shifted all eight chains and found no unknown control output in the four-state run. Every own check passed, and
+the tie and hold cell targets stay missed (see Misses and their causes).
+
 Misses and their causes
 -----------------------
 

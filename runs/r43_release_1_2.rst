@@ -227,6 +227,30 @@ Side runs
 * x24: an SRAM clock tolerance of 0.15 ns at the tree let it stop 0.557 ns ahead. The fast-corner offset fell to
   0.31 ns, hold repair took 808 cells and the layout 38,153. The tolerance went back to 0.10 ns.
 
+Release check
+-------------
+
+Release 1.2 moves the north pins, so a chip that planned against release 1.1's abstract must take release 1.2's LEF
+and timing models. The west pins did not move. Release 1.1 is rebuilt only from its own commit.
+
+R43 and E5 were built in the working build folder from the files of commit eb48213, which later commits of the release
+leave unchanged for the layout (records, README, integration notes, and the surplus stage change of R44, taken back in
+dc039fe). ``signoff run --release`` passed on both levels in the working build (``SIGNOFF PASS saltation: 30 passed``,
+``SIGNOFF PASS saltation_revb: 31 passed``).
+
+The clean-clone ``make signoff`` of dc039fe took 65 minutes, since drc with the extra rules takes about half an hour a
+level. It rebuilt both layouts with the same figures (setup +1.694 / +0.604 ns, hold +0.107 ns, power 23.990 /
+24.029 mW, synthesized 33,094 / 33,212 cells) and ended ``SIGNOFF PASS saltation: 29 passed`` and
+``SIGNOFF PASS saltation_revb: 30 passed`` (the lock comparison is not applicable outside the working tree). Every
+own check passed:
+
+* both final layouts equivalent to their RTL
+* all eight chains shifted, and no unknown control output
+* all 267 ports within their limits on both revisions
+* the tests of the power modes, buffer causes and surplus stage as they must
+
+CI on a fresh clone with an empty HOME passed 7 of 7 steps in 3.5 minutes.
+
 What was not run or failed
 --------------------------
 
@@ -236,6 +260,6 @@ What was not run or failed
 * One of the 77 ``clk`` leaves kept for revision B (``clk_tree_1_879_net``) has seven loads in R43 instead of six, so
   it kept one free slot, not two. E5 put its new ``clk`` register there, which takes the leaf to the Liberty limit of
   eight. Why the leaf has a seventh load was not traced.
-* Power in shift mode and at the fast corner comes from the flow's own analysis, which reads about 4 mW more than
+* Power in shift mode and at the fast corner comes from the flow's own analysis, which reads about 4 mW less than
   sign-off's for the same activity, and the drop from OpenROAD, since the router's own grid analysis read nine times
   too high (``tools/README.rst``).

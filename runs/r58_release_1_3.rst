@@ -218,9 +218,30 @@ Sign-off
   moved or resized.
 * G11: SIGNOFF PASS saltation_150, 29 passed, setup +0.246 ns, hold +0.109 ns.
 
-``signoff run --release`` passed on all three in the working build (30, 31 and 30 passed). A clean clone of 5f176dc
-ran ``make signoff`` in 47 minutes, rebuilt the three final DEFs byte for byte and ended with the same verdicts and
-figures, every own check passing but the two listed misses.
+``signoff run --release`` passed on all three in the working build (30, 31 and 30 passed). The clean-clone check of the
+release is below.
+
+Release check
+-------------
+
+Release 1.3 keeps release 1.2's outline, pins and supply pins on all three levels, so a chip planned against release
+1.2 takes either grade. Only the timing models, parasitics, netlists, GDS and constraints differ. R58, E8 and G11 were
+built from the files of commit 8fdf7ca, which later commits of the release leave unchanged for the layout (checks,
+records, README, integration notes).
+
+The clean-clone ``make signoff`` of 5f176dc took 47 minutes, with the three sign-offs side by side. It rebuilt all
+three final DEFs byte for byte, with the setup, hold and power given above, and ended
+``SIGNOFF PASS saltation: 29 passed``, ``SIGNOFF PASS saltation_revb: 30 passed`` and
+``SIGNOFF PASS saltation_150: 29 passed`` (the lock comparison is not applicable outside the working tree). Every own
+check passed but the two listed misses, tie cells and the grade's three port paths:
+
+* the final layouts equivalent to their RTL
+* all eight chains shifted on each level, and no unknown control output
+* the abstracts equal to release 1.2's
+* port paths 0 over on revisions A and B
+
+CI on a fresh clone with an empty HOME passed 8 of 8 steps in 4.2 minutes, the grade's synthesis through placement and
+its early check included.
 
 What was not run or failed
 --------------------------

@@ -190,6 +190,35 @@ Sign-off
      - +0.312 at 6.667 ns, +0.118
      - 30.287 (no goal)
 
+Revision B's leaves
+-------------------
+
+Every ``clk`` leaf of revision A where revision B may add a register keeps at most six loads, and the final reports
+fail on one over. R62 has 76 such leaves, none over six. E11's new registers take those slots, and its final reports
+count 112 such leaves, none over the Liberty's eight (``runs/r62/final_summary.txt``, ``runs/e11/final_summary.txt``).
+
+Release check
+-------------
+
+Release 1.4 keeps release 1.2's outline, pins and supply pins on all four levels. Revision A's base layers change,
+since they now carry the spare pool, so a chip takes release 1.4's GDS, timing models and netlists of each level.
+
+The clean-clone ``make signoff`` of f699e20 took 52 minutes, with the four sign-offs side by side. It rebuilt all four
+layouts byte for byte (the same DEFs as R62, E11, C7 and G13) and ended ``SIGNOFF PASS saltation: 29 passed``,
+``SIGNOFF PASS saltation_revb: 30 passed``, ``SIGNOFF PASS saltation_revc: 30 passed`` (frozen check: 0 cells added,
+removed, moved or resized) and ``SIGNOFF PASS saltation_150: 29 passed`` (the lock comparison is not applicable
+outside the working tree). Every own check passed but the three listed misses (functional tie cells, and one port path
+each of the grade and revision C):
+
+* the final layouts equivalent to their RTL, revision C's to revision B's
+* all eight chains shifted on each level, and no unknown control output
+* the abstracts equal to release 1.2's
+* the pool report passing on every level, with revision B's spares untouched
+* revision C's held nets and masks
+
+CI on a fresh clone of 637ea20 with an empty HOME passed 9 of 9 steps in 7.7 minutes, the pool report at placement and
+revision C's stop on a pool without its tap allotment included.
+
 What failed or was not run
 --------------------------
 
@@ -209,6 +238,6 @@ What failed or was not run
   transition-limit class at 154 cells instead of R62's 841. ``make buffer-causes`` still runs on revision B without
   the patch's cells in its families, as in release 1.3 (51 of them unclassified), so E11's cells are given in total.
 * The clean-clone ``make signoff`` was restarted twice after faults that it would have met in revision C's own
-  checks (the parasitic check on unloaded outputs, the chain list). A clone of 00811e0 then failed only revision C's
-  record comparison, its row of ``runs/signoff.csv`` being committed later; the clone of f699e20 passed every level in
-  52 minutes and rebuilt all four layouts byte for byte.
+  checks (the parasitic check on unloaded outputs, the chain list). A clone of 00811e0 then rebuilt the same layouts
+  and passed revisions A and B and the grade, but failed revision C's record comparison, since its row of
+  ``runs/signoff.csv`` was committed after that commit. The release check above is the clone of f699e20.
