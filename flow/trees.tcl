@@ -298,6 +298,34 @@ proc clock_parasitics {wires} {
     }
 }
 
+# Levels from the clock port to each register below the net, counted as the clock figures count them
+proc clock_sink_levels {net {level 0}} {
+    set levels {}
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+            continue
+        }
+        set inst [$load getInst]
+        if {![clock_element $inst]} {
+            dict set levels $load $level
+        } elseif {[set below [clock_output $inst]] ne "NULL"} {
+            set levels [dict merge $levels [clock_sink_levels $below [expr {$level + 1}]]]
+        }
+    }
+    return $levels
+}
+
+# A new delay cell ahead of a child adds a level to every register below it, so none is added where one of them
+# stands at clock_levels_max already. The grade's routed trim took 59 registers to 14 levels so (G14)
+proc level_room {levels sinks} {
+    foreach sink $sinks {
+        if {[dict exists $levels $sink] && [dict get $levels $sink] >= $::clock_levels_max} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc delay_ahead {iterm cell} {
     return [insert_buffer -buffer_cell $cell -load_pins [sta::db_to_sta_pin $iterm] \
         -buffer_name clk_balance_[incr ::balance_cells] -net_name clk_balance_net_$::balance_cells]
@@ -305,7 +333,7 @@ proc delay_ahead {iterm cell} {
 
 # A child gets at most one delay cell: one that stands ahead of it already takes a larger cell instead of a second
 # in a row. Stacked cells had taken a branch to 11 levels (R32). Returns 1 for a new cell
-proc delay_child {iterm limit delays} {
+proc delay_child {iterm limit delays {room 1}} {
     set existing ""
     set inst [$iterm getInst]
     set net [$iterm getNet]
@@ -316,6 +344,10 @@ proc delay_child {iterm limit delays} {
         set existing [$driver getInst]
     }
     if {$existing eq ""} {
+        if {!$room} {
+            incr ::level_held
+            return 0
+        }
         foreach delay $delays {
             lassign $delay value cell
             if {$value <= $limit} {
@@ -366,6 +398,7 @@ proc balance_clock_tree {net cells tolerance rounds wires padding lowest {siblin
     puts "CLOCK balance cells [join [lmap item $delays { format {%s %.3f} [lindex $item 1] [lindex $item 0] }] {, }]"
 
     set added 0
+    set ::level_held 0
     foreach height [lsort -integer [dict keys $families]] {
         if {$height < $siblings_lowest} {
             continue
@@ -373,6 +406,7 @@ proc balance_clock_tree {net cells tolerance rounds wires padding lowest {siblin
         for {set round 0} {$round < $rounds} {incr round} {
             clock_parasitics $wires
             set arrivals [register_arrivals clk slow]
+            set levels [clock_sink_levels $net]
             set inserted 0
             set changed 0
             set worst 0.0
@@ -383,7 +417,8 @@ proc balance_clock_tree {net cells tolerance rounds wires padding lowest {siblin
                 foreach child $family mean $means {
                     set missing [expr {$latest - $mean}]
                     if {$missing > $tolerance} {
-                        incr inserted [delay_child [lindex $child 0] [expr {$missing + $tolerance / 2}] $delays]
+                        incr inserted [delay_child [lindex $child 0] [expr {$missing + $tolerance / 2}] $delays \
+                            [level_room $levels [lindex $child 1]]]
                         incr changed
                     }
                 }
@@ -406,6 +441,7 @@ proc balance_clock_tree {net cells tolerance rounds wires padding lowest {siblin
         }
         clock_parasitics $wires
         set arrivals [register_arrivals clk slow]
+        set levels [clock_sink_levels $net]
         set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
         set inserted 0
         foreach family [dict get $families $height] {
@@ -413,12 +449,15 @@ proc balance_clock_tree {net cells tolerance rounds wires padding lowest {siblin
                 set child_latest [tcl::mathfunc::max {*}[lmap sink [lindex $child 1] { dict get $arrivals $sink }]]
                 set early [expr {$latest - $child_latest}]
                 if {$early > $padding} {
-                    incr inserted [delay_child [lindex $child 0] $early $delays]
+                    incr inserted [delay_child [lindex $child 0] $early $delays [level_room $levels [lindex $child 1]]]
                 }
             }
         }
         puts [format "CLOCK padding height %d: latest register %.3f ns, %d delay cells added" $height $latest $inserted]
         incr added $inserted
+    }
+    if {$::level_held} {
+        puts "CLOCK $::level_held delay cells left out at the limit of $::clock_levels_max levels"
     }
     return $added
 }

@@ -1,4 +1,4 @@
-include = "signoff/saltation.limits.toml"
+include = ["signoff/saltation.limits.toml", "signoff/kit_liberty.toml"]
 design = "design.json"
 patience = 3
 

@@ -1,4 +1,4 @@
-include = "signoff/saltation_150.limits.toml"
+include = ["signoff/saltation_150.limits.toml", "signoff/kit_liberty.toml"]
 design = "$layout/design.json"
 patience = 3
 

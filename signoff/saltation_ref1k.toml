@@ -1,4 +1,4 @@
-include = "signoff/saltation_ref1k.limits.toml"
+include = ["signoff/saltation_ref1k.limits.toml", "signoff/kit_liberty.toml"]
 design = "$ref1k/design.json"
 patience = 3
 

@@ -1,4 +1,4 @@
-include = "signoff/saltation_revb.limits.toml"
+include = ["signoff/saltation_revb.limits.toml", "signoff/kit_liberty.toml"]
 design = "$revb/design.json"
 patience = 3
 

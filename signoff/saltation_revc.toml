@@ -1,4 +1,4 @@
-include = "signoff/saltation_revc.limits.toml"
+include = ["signoff/saltation_revc.limits.toml", "signoff/kit_liberty.toml"]
 design = "$revb/design.json"
 patience = 3
 
