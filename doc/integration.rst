@@ -47,6 +47,11 @@ leaves out the clock-crossing exceptions that have ``-to``, which only makes the
 nominal extraction with its capacitance scaled by 1.12 at the slow corner, 1.00 at the typical one and 0.88 at the fast
 one.
 
+The models are characterized on the kit's standard-cell Liberty (revision 0.1.4 in ``$PDK_ROOT``), and since release
+1.6 sign-off times every level on the same files. The flow platform carries an older copy (revision 0.1.3) that is
+about 5% faster per stage, and a chip timed on it would read the block about 0.4 ns better than we sign it off. The
+chip should time the block's views and its own cells on the kit's files.
+
 The kit ships each SRAM with slow, typical and fast views, so no figure here rests on a typical-only model.
 
 Revision C's views differ from revision A's in the netlists, the SPEF and the timing models (its patch paths and the

@@ -580,6 +580,25 @@ Liberty allows 2.5 ns, and at 150 MHz such an edge would be a third of the cycle
 because sign-off's extraction read three nets of R45 at up to 1.082 ns that the flow's own had under 1.0 ns. Clock
 pins keep their own 150 ps target at the typical corner.
 
+Flow timing against sign-off
+----------------------------
+
+The flow's final reports and sign-off time the same layout with the same constraints, derates, uncertainty and timer.
+Up to release 1.5 they read different standard-cell Liberty: the flow the kit's revision 0.1.4, which synthesis and
+the hand-off models use too, and sign-off the flow platform's copy of revision 0.1.3, about 5% faster per stage. On
+R62 the worst setup path read +0.158 ns in the flow and +0.641 ns at sign-off, and 0.41 ns of that was the Liberty
+(run T1). Since release 1.6 sign-off names the kit's files for its three corners, and R62 reads +0.234 ns.
+
+What remains is the extraction. The flow extracts with the same rules and corner scaling as sign-off, but on the
+placement estimate's via resistances (2 ohm a cut against the technology's 20 ohm), and its extraction gives short
+logic nets 15 to 25% more capacitance. The flow therefore reads paths of many short nets up to about 0.08 ns
+pessimistic, and paths dominated by wire or clock (SRAM reads, long crossings, the reset tree) up to 60 ps optimistic.
+Hold at the fast corner reads up to 30 ps optimistic, and slew on long nets up to 0.16 ns low. We trust the flow's
+setup slack as a floor on the logic paths that set the worst slack, and take its figures on wire-heavy paths, hold
+and slew with a margin: the repairs aim at 0.90 ns of slew, and the SRAM offset and hold margins leave more than
+30 ps. The grade extracts with the technology's via resistances since G16. Revisions A, B and C and the derivative
+keep the estimate's, so that their layouts stay as released, and take the change at the next respin of revision A.
+
 150 MHz speed grade
 -------------------
 
@@ -768,6 +787,13 @@ Each port is registered inside the block (see Port budgets), and the floorplan f
 
 The outputs and the link inputs have a delay cell as their port buffer (``sg13g2_dlygate4sd2_1`` out, ``sg13g2_dlygate4sd3_1`` in). With the registers at the pins, a plain buffer left them short of hold at the fast corner, and hold repair put a second cell behind it. Their budgets have several nanoseconds to spare at the slow corner.
 
+In the 150 MHz grade, the stall gates that ``aln_ready`` drives were placed beside the logic that they feed, below
+the north link registers and 40 um aside, and its port wire came to 109 um (G13). The grade's settings name the port
+with a reach of 75 um: before legalization, any gate that the port buffer drives and that stands farther from the pin
+is moved toward it, along the pin's edge first, since toward the edge the port registers fill the rows. G16 has the
+port at 78 um. The same rule with a reach of 90 um on the derivative's ``ahb_hwdata`` bits (D4) brought that bus to
+125 um, but the layout lost other targets, so the derivative keeps D1.
+
 A port's wire is measured along the routed nets from its pin, through at most one port buffer, to each pin of its first stage, and the longest such path counts. It is limited to 100 um. The north rows give at most about 60 um and the west strip about 70 um plus the rows between the pin and its register, so the limit leaves room for detailed routing's detours. The AHB inputs that the slave decodes or multiplexes ahead of its registers (address, write data, transfer type, size, select and ready) and the ready inputs of the output links, which enter the skid stage's enable, reach gates first, and ``ahb_hreadyout`` leaves through an inverter. Each write data bit reaches up to four registers' multiplexers, spread over up to eight rows of the 60 um strip, so the AHB ports are limited to 150 um. A reset pin is measured to its synchronizer alone. ``make port-paths`` measures each port on a final database and fails over the limit, over one buffer, or where a port's net has no wire.
 
 Power grid
@@ -798,7 +824,7 @@ The ``clk`` tree is built by the flow's own script for this floorplan, not by th
 * Leaves hold up to eight registers, six near the raw read mux so that revision B finds free slots there. The leaves and the level above them keep to one band between macro rows, so no leaf serves both sides of a macro.
 * Each clock gate (14 in R17, 41 since the register gating of release 1.1) heads a domain of three levels below it and stands beside the domain's top buffer. A gate whose registers need more levels (the resampler's 813 and the map fitter's 578) is copied, each copy on the same clock, enable and test enable and clocking a part of the registers by place. The free registers get one level more in place of the gate, and each upper branch has a top buffer of its own at the clock port. Every register sees six buffers or gates, seven to eight with the balance cells in R34, and eight to ten in R43, where a balance cell stands ahead of the top buffers and the routes took more balance cells (65 against 52).
 * The tree is routed on Metal4 and Metal5, whose resistance per micron is a quarter of Metal2's, so its wire delays follow the lengths that the balance assumes.
-* Balance is by construction first: siblings are sized (leaves ``buf_4`` to ``buf_16``, their parents ``buf_2`` to ``buf_16``, the upper buffers ``buf_8`` or ``buf_16``), and a child gets at most one delay cell where sizing leaves a gap. The tree is balanced on placement estimates, again on the global routes with the earlier delay cells removed, and trimmed once more on the extracted wires. Padding towards the latest register stops above the leaves' parents. R34 holds 52 balance cells.
+* Balance is by construction first: siblings are sized (leaves ``buf_4`` to ``buf_16``, their parents ``buf_2`` to ``buf_16``, the upper buffers ``buf_8`` or ``buf_16``), and a child gets at most one delay cell where sizing leaves a gap. The tree is balanced on placement estimates, again on the global routes with the earlier delay cells removed, and trimmed once more on the extracted wires. Padding towards the latest register stops above the leaves' parents. R34 holds 52 balance cells. A new balance or padding cell is added only where every register below it keeps within the level target; a cell already there may still be resized. The grade's routed trim had taken 59 registers to 14 levels without that rule (G14).
 * The SRAM clock pins have a tree of their own from a root beside the clock port, whose four levels take 0.93 to 1.03 ns at the tree. With the port registers at their pins the register tree came faster than in R34, so a balance cell may go ahead of its top buffers until the SRAM clock is 0.58 ns ahead at the tree; the routes then add 0.1 to 0.3 ns more to the registers than to the SRAMs. In R43 one ``sg13g2_buf_8`` stands there, and the SRAM clock is 0.843 to 0.864 ns ahead of the register mean at the slow corner, where the read path needs 0.63 ns, and 0.352 to 0.360 ns at the fast one. Release 1.1's 0.32 to 0.33 ns there left many bank data inputs short of hold (844 hold cells at R34, 577 at R43). A lower aim at the tree (0.557 ns, side run x24) gave 0.31 ns at the fast corner and 808 hold cells.
 * ``hclk`` (243 registers) keeps the tree builder's tree.
 * Clock gates (``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, test enable on ``scan_en``) stop the lanes, peak finder, map fitter and resampler outside their windows, the SRAM wrappers' port, write data and read registers outside their accesses, and the core access unit's access and configuration registers between loads.

@@ -5,28 +5,28 @@ saltation,core_area_um2,3.3934e+06
 saltation,die_area_um2,3.47408e+06
 saltation,excepted_endpoints,1712
 saltation,exceptions,12
-saltation,hold_slack_ns,0.062223
+saltation,hold_slack_ns,0.035569
 saltation,max_delays_ns,17.995
 saltation,period_ns,8.695
-saltation,power_mw,24.8974
-saltation,setup_slack_ns,0.641125
+saltation,power_mw,25.2215
+saltation,setup_slack_ns,0.233688
 saltation,synth_cells,33125
 saltation,timed_endpoints,24786
 saltation,wire_length_um,2.75902e+06
 saltation_150,bench_frame_cycles,114058
-saltation_150,cell_area_um2,709857
+saltation_150,cell_area_um2,712266
 saltation_150,core_area_um2,3.3934e+06
 saltation_150,die_area_um2,3.47408e+06
 saltation_150,excepted_endpoints,1712
 saltation_150,exceptions,12
-saltation_150,hold_slack_ns,0.117535
+saltation_150,hold_slack_ns,0.103712
 saltation_150,max_delays_ns,15.967
 saltation_150,period_ns,6.667
-saltation_150,power_mw,30.2874
-saltation_150,setup_slack_ns,0.311575
+saltation_150,power_mw,30.3124
+saltation_150,setup_slack_ns,0.182983
 saltation_150,synth_cells,33232
 saltation_150,timed_endpoints,24786
-saltation_150,wire_length_um,2.79451e+06
+saltation_150,wire_length_um,2.80131e+06
 saltation_ref1k,bench_frame_cycles,114050
 saltation_ref1k,cell_area_um2,676644
 saltation_ref1k,core_area_um2,3.25432e+06
@@ -47,11 +47,11 @@ saltation_revb,core_area_um2,3.3934e+06
 saltation_revb,die_area_um2,3.47408e+06
 saltation_revb,excepted_endpoints,1722
 saltation_revb,exceptions,12
-saltation_revb,hold_slack_ns,0.066938
+saltation_revb,hold_slack_ns,0.040877
 saltation_revb,max_delays_ns,17.995
 saltation_revb,period_ns,8.695
-saltation_revb,power_mw,24.9381
-saltation_revb,setup_slack_ns,0.640286
+saltation_revb,power_mw,25.2626
+saltation_revb,setup_slack_ns,0.232863
 saltation_revb,synth_cells,33219
 saltation_revb,timed_endpoints,24800
 saltation_revb,wire_length_um,2.8031e+06
@@ -61,11 +61,11 @@ saltation_revc,core_area_um2,3.3934e+06
 saltation_revc,die_area_um2,3.47408e+06
 saltation_revc,excepted_endpoints,1718
 saltation_revc,exceptions,12
-saltation_revc,hold_slack_ns,0.062315
+saltation_revc,hold_slack_ns,0.035746
 saltation_revc,max_delays_ns,17.995
 saltation_revc,period_ns,8.695
-saltation_revc,power_mw,24.9474
-saltation_revc,setup_slack_ns,0.640644
+saltation_revc,power_mw,25.2767
+saltation_revc,setup_slack_ns,0.236975
 saltation_revc,synth_cells,33219
 saltation_revc,timed_endpoints,24792
-saltation_revc,wire_length_um,2.82045e+06
+saltation_revc,wire_length_um,2.82043e+06
