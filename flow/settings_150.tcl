@@ -17,3 +17,9 @@ set clock_levels_max 13              ;# five delay cells of the 1.2 ns SRAM offs
 # registers and 40 um aside, and the port path reached 109 um. Pulled within 75 um of the pin, they keep 25 um for the
 # router's detours
 set port_gate_reach {aln_ready 75.0}
+
+# EXTRACTION
+# The placement estimate's via resistances (2 ohm a cut, TopVia1 0.4) stood in the database when the wires were
+# extracted, so the flow read wire-heavy paths up to 60 ps better than sign-off does (T1). Each cut takes the
+# technology's resistance before extraction, as sign-off's does
+set extraction_cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}

@@ -77,6 +77,11 @@ proc count_drc {report} {
 proc read_extracted_parasitics {name {corners {slow fast}}} {
     set folder $::env(FLOW_DIR)/parasitics
     file mkdir $folder
+    if {[info exists ::extraction_cut_resistance]} {
+        dict for {layer ohms} $::extraction_cut_resistance {
+            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+        }
+    }
     extract_parasitics -ext_model_file $::extraction_rules
     write_spef $folder/$name.nominal.spef
     set channel [open $folder/$name.nominal.spef]

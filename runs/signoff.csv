@@ -14,19 +14,19 @@ saltation,synth_cells,33125
 saltation,timed_endpoints,24786
 saltation,wire_length_um,2.75902e+06
 saltation_150,bench_frame_cycles,114058
-saltation_150,cell_area_um2,712266
+saltation_150,cell_area_um2,712286
 saltation_150,core_area_um2,3.3934e+06
 saltation_150,die_area_um2,3.47408e+06
 saltation_150,excepted_endpoints,1712
 saltation_150,exceptions,12
-saltation_150,hold_slack_ns,0.103712
+saltation_150,hold_slack_ns,0.089602
 saltation_150,max_delays_ns,15.967
 saltation_150,period_ns,6.667
-saltation_150,power_mw,30.3124
-saltation_150,setup_slack_ns,0.182983
+saltation_150,power_mw,30.6591
+saltation_150,setup_slack_ns,0.118026
 saltation_150,synth_cells,33232
 saltation_150,timed_endpoints,24786
-saltation_150,wire_length_um,2.80131e+06
+saltation_150,wire_length_um,2.80198e+06
 saltation_ref1k,bench_frame_cycles,114050
 saltation_ref1k,cell_area_um2,676644
 saltation_ref1k,core_area_um2,3.25432e+06
