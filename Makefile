@@ -1008,15 +1008,14 @@ grade-ci: $(GRADE_DESIGN)
 grade-layout:
 	$(call grade_make,flow-signoff)
 
-# The checks of revision A's own-checks that judge a layout; the tests of the checks themselves run there. A port
-# path miss of the grade passes only while it stands in the pending list
+# The checks of revision A's own-checks that judge a layout; the tests of the checks themselves run there
 grade-own-checks: grade-layout
 	$(call grade_make,four-state-layout scan-shift SCAN_LAYOUT=$(GRADE_FLOW)/final/saltation.odb)
 	python3 scripts/check_layout_targets.py --routed --def $(GRADE_FLOW)/final/saltation.def \
 		--settings flow/settings.tcl --settings flow/settings_150.tcl --limits signoff/saltation_150.limits.toml
 	cat $(GRADE_FLOW)/reports/final.clocks.txt
 	$(call grade_make,cell-classes clock-figures power-classes)
-	$(call grade_make,port-paths) || grep -q '^grade_port_paths ' signoff/pending
+	$(call grade_make,port-paths)
 	$(call grade_make,buffer-causes power-modes abstract-check spare-pool)
 
 grade-signoff: grade-layout $(GRADE_DESIGN)
