@@ -800,3 +800,48 @@ ideal clocks.
      - 0
      - 707,794 (40,830)
      - :doc:`d1_release_1_5` (revision C with the held clock nets' rule kept: 0 places inside its spacing)
+   * - T1
+     - f53db65
+     - timing comparison of R62 and D1
+     - flow +0.158 against sign-off +0.641 (R62)
+     - not judged
+     - not run
+     - not run
+     - R62's
+     - :doc:`t1_flow_against_signoff` (0.41 ns of the 0.48 ns is the standard-cell Liberty that sign-off read)
+   * - G14
+     - b2c3b87
+     - sign-off, SIGNOFF PASS (platform Liberty)
+     - +0.046 / 0.00 (sign-off +0.183)
+     - +0.107 (sign-off +0.104)
+     - 144 at global route
+     - 0
+     - 712,266 (41,481)
+     - :doc:`g16_release_1_6` (``aln_ready`` 79 um, 59 registers at 14 clock levels)
+   * - D4
+     - b2c3b87 with the derivative's port gates
+     - final layout, port paths
+     - +0.199 / 0.00
+     - +0.056
+     - 23 at global route
+     - 0
+     - not kept
+     - :doc:`g16_release_1_6` (AHB bus 125 um, 32 ports over with a second cell)
+   * - G15
+     - 91d711a
+     - final layout, own checks in part
+     - +0.046 / 0.00
+     - +0.107
+     - 144 at global route
+     - 0
+     - not kept
+     - :doc:`g16_release_1_6` (12 to 13 levels, clk spread 0.222 ns)
+   * - G16
+     - cce3a72
+     - sign-off, SIGNOFF PASS
+     - +0.039 / 0.00 (sign-off +0.118)
+     - +0.021 (sign-off +0.090)
+     - 144 at global route
+     - 0
+     - 712,286 (41,485)
+     - :doc:`g16_release_1_6` (release 1.6, grade; ``aln_ready`` 78 um, 0 of 267 ports over)

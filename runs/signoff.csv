@@ -33,11 +33,11 @@ saltation_ref1k,core_area_um2,3.25432e+06
 saltation_ref1k,die_area_um2,3.3336e+06
 saltation_ref1k,excepted_endpoints,1688
 saltation_ref1k,exceptions,12
-saltation_ref1k,hold_slack_ns,0.079155
+saltation_ref1k,hold_slack_ns,0.045874
 saltation_ref1k,max_delays_ns,17.995
 saltation_ref1k,period_ns,8.695
-saltation_ref1k,power_mw,25.2699
-saltation_ref1k,setup_slack_ns,0.514578
+saltation_ref1k,power_mw,25.595
+saltation_ref1k,setup_slack_ns,0.127596
 saltation_ref1k,synth_cells,32642
 saltation_ref1k,timed_endpoints,23070
 saltation_ref1k,wire_length_um,2.50875e+06

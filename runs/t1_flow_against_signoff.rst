@@ -225,16 +225,72 @@ Where the flow's figures hold
 Flow settings
 -------------
 
-- The Liberty. ``flow/settings.tcl`` takes the cells from the kit (``stdcell_dir``), and sign-off from the platform.
-  Pointing the flow at the platform's files would give the flow sign-off's cell delays (+0.41 ns on R62's worst path)
-  and would have left 9 of the 20 tap endpoints out of the repair after the clock tree. It would also time the layout
-  on the older characterization, so we leave the kit's files in the flow and take the 0.4 ns as a margin that sign-off
-  does not count.
+- The Liberty. ``flow/settings.tcl`` takes the cells from the kit (``stdcell_dir``), and sign-off took them from the
+  platform. Pointing the flow at the platform's files would give the flow sign-off's cell delays (+0.41 ns on R62's
+  worst path) and would have left 9 of the 20 tap endpoints out of the repair after the clock tree. It would also time
+  the layout on the older characterization, so the flow keeps the kit's files and sign-off was moved to them instead
+  (see What followed).
 - The via resistance. The flow's extraction runs after ``setRC.tcl`` has written the placement estimate's cut
   resistances into the database. Setting the cut layers to the LEF's values before ``extract_parasitics`` in
   ``read_extracted_parasitics``, as sign-off does, would bring the flow's wire and clock delays to sign-off's: about
   +50 ps on the launch clock of the worst path, and the 60 ps by which the reset and long wire paths read better in the
-  flow would close. We changed no flow file.
+  flow would close. The comparison itself changed no flow file.
+
+What followed
+-------------
+
+Sign-off's Liberty was the larger cause, and it was sign-off that read the older file: synthesis, the flow and the
+hand-off timing models all use the kit's revision 0.1.4. From release 1.6 every level's sign-off names the kit's files
+for its three corners. We ran ``make timing-compare`` again on R62 against that sign-off run
+(``COMPARE_SIGNOFF=build/signoff/r62_kit_record``, output ``build/tcmp/r62_kit``). The Liberty step is now 0.000 ns
+on every class, and what is left is the extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - flow
+     - extraction
+     - sign-off, kit Liberty
+     - sign-off, platform Liberty (release 1.5)
+   * - logic
+     - 0.158
+     - +0.076
+     - 0.234
+     - 0.641
+   * - port
+     - 1.679
+     - +0.020 (port budget +0.035, timer -0.013)
+     - 1.721
+     - 1.873
+   * - sram_read
+     - 1.974
+     - -0.044
+     - 1.930
+     - 1.970
+   * - wire
+     - 2.135
+     - -0.058
+     - 2.077
+     - 2.227
+   * - sram_input
+     - 5.231
+     - -0.011
+     - 5.220
+     - 5.265
+   * - crossing
+     - 5.501
+     - -0.020
+     - 5.481
+     - 5.502
+
+R62's hold at sign-off went from +0.062 to +0.036 ns with the kit's fast Liberty. The via resistance went into the
+grade's own settings, since the grade was rebuilt in this release (G16, its record in runs); revisions A, B and C and
+the derivative keep the estimate's values so that their layouts stay as released.
+
+The extraction rules and the corner scaling of the capacitance (1.12 slow, 0.88 fast) are the same in both, so the
+capacitance difference lies in the extraction itself and in the merge of segments that the cut resistance changes.
+It was not traced further.
 
 Not checked
 -----------
