@@ -342,11 +342,11 @@ layout and views in ``build/ref1k``, and ``make ref1k-signoff`` signs it off. Th
      - ``saltation_*.lib`` of R62
      - ``build/ref1k/views/saltation_*.lib``; the same arcs, slowest mean clock to output 4.773 ns at the slow corner
    * - power, workload, typical
-     - 24.897 mW, SRAMs 3.891 mW (flow)
-     - 25.27 mW, SRAMs 4.884 mW (flow)
+     - 25.222 mW (kit Liberty; 24.897 mW on the platform's), SRAMs 3.891 mW (flow)
+     - 25.595 mW (kit Liberty; 25.27 mW on the platform's), SRAMs 4.884 mW (flow)
    * - static drop from the strap crossings
-     - 0.301% (VSS)
-     - 0.290% (VSS)
+     - 0.303% (VSS)
+     - 0.292% (VSS)
 
 The derivative's abstract is its own (``flow/reference/saltation_ref1k.lef``). A chip planned against release 1.2's
 footprint takes it only where the lower north edge and the lower west pins are allowed for: the north pins keep their
