@@ -149,3 +149,22 @@ What was not run
 ----------------
 
 G15 was not signed off, since G16 followed it within the hour. D4 was not signed off.
+
+Release check
+-------------
+
+Release 1.6 pairs R62, E11 and C8 (unchanged) with G16 and D1, all signed off on the kit's Liberty. The records
+(``--record``) gave SIGNOFF PASS with 29 (R62), 30 (E11), 30 (C8), 29 (D1) and 29 (G16) passed, and ``--release`` 30,
+31, 31, 30 and 30 passed.
+
+The clean-clone ``make signoff`` of 9f509da took 83 minutes, with four sign-offs at a time, rebuilt all five layouts
+byte for byte (the final DEFs of R62, E11, C8, G16 and D1) and ended ``SIGNOFF PASS`` on every level: saltation 29,
+saltation_revb 30, saltation_revc 30, saltation_150 29 and saltation_ref1k 29 passed (the lock check does not apply
+outside the working tree). The project's own checks passed on every level, with the three listed misses.
+
+An earlier clean clone of 7124d3b also rebuilt the five layouts byte for byte and gave SIGNOFF PASS on revision A and
+the grade, but its derivative sign-off failed its record check alone: that commit's ``runs/signoff.csv`` still held
+D1's figures on the platform's Liberty. It was stopped, and the release was checked on the later commit.
+
+CI on a fresh clone of 9f509da with an empty HOME passed 11 of 11 steps in 9.1 minutes, while the clean-clone run
+was going.
