@@ -68,8 +68,8 @@ scan port budgets of its configuration). The other levels keep the estimate's va
 released.
 
 G16 own checks (``make grade-own-checks`` with ``GRADE_FLOW=build/g16``): four-state and scan shift through all
-chains pass, layout targets pass, the clock figures pass (spread 0.178 ns, SRAM clock pins 1.337 to 1.368 ns ahead
-of the register mean 2.320 ns, 12 to 13 levels), port paths 0 of 267 over, abstract equal to release 1.2's, cell
+chains pass, layout targets pass, the clock figures pass (spread 0.178 ns, SRAM clock pins 1.339 to 1.370 ns ahead
+of the register mean 2.322 ns, 12 to 13 levels), port paths 0 of 267 over, abstract equal to release 1.2's, cell
 classes 41,485 placed, less 820 transition-limit and 2,297 spare cells, 38,368 (the grade has no cap), 235 hold
 cells and 827 functional ties (the listed miss).
 

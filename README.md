@@ -27,9 +27,9 @@ layouts the clean-clone `make signoff` of 9f509da rebuilt byte for byte.
 | power, workload, typical corner | at most 29.5 mW (115 MHz) | 25.222 mW | 25.263 mW | 25.277 mW | 30.659 mW (no goal) | 25.595 mW |
 | power, shift at 25 MHz and func at the fast corner (flow) | recorded | 23.058 and 26.002 mW | 23.168 and 26.043 mW | 23.222 and 26.057 mW (C7) | 23.128 and 31.570 mW | 20.754 and 26.624 mW |
 | `clk` arrival spread | at most 0.30 ns | 0.159 ns | 0.165 ns | 0.183 ns (C7) | 0.178 ns | 0.198 ns |
-| `clk` mean insertion | at most 1.8 ns (115 MHz) | 1.780 ns | 1.780 ns | 1.782 ns (C7) | 2.320 ns (no target) | 1.656 ns |
+| `clk` mean insertion | at most 1.8 ns (115 MHz) | 1.780 ns | 1.780 ns | 1.782 ns (C7) | 2.322 ns (no target) | 1.656 ns |
 | levels, clock port to register | at most 10; grade 13 | 8 to 10 | 8 to 10 | 8 to 10 | 12 to 13 | 7 to 9 |
-| SRAM clock pins ahead of the register mean | 0.63 ns; grade 1.15 ns | 0.903 to 0.924 ns | 0.904 to 0.925 ns | 0.906 to 0.925 ns (C7) | 1.337 to 1.368 ns | 0.864 to 0.928 ns (1024x64 0.928 ns) |
+| SRAM clock pins ahead of the register mean | 0.63 ns; grade 1.15 ns | 0.903 to 0.924 ns | 0.904 to 0.925 ns | 0.906 to 0.925 ns (C7) | 1.339 to 1.370 ns | 0.864 to 0.928 ns (1024x64 0.928 ns) |
 | placed cells | at most 38,000 plus the transition-limit and spare classes | 40,830, less 841 and 2,297: 37,692 | 41,120 | 40,830 (none changed) | 41,485, less 820 and 2,297: 38,368 (no cap) | 39,661, less 799 and 2,107: 36,755 |
 | functional tie cells | at most 800 | **827** | 828 | 827 | 827 | 757 |
 | hold repair cells | at most 600 | 484 | 485 | 484 | 235 | 253 |
