@@ -3,7 +3,10 @@ FLOW := build/flow
 CHECK_ROOT ?= build
 # A speed grade's settings, read after flow/settings.tcl by every stage and check
 export LEVEL_SETTINGS ?=
-SETTINGS_ARGS = --settings flow/settings.tcl $(LEVEL_SETTINGS:%=--settings %)
+# Release 1.7's respin of the base layers, taken by every level together. At 0 the release 1.6 layouts rebuild
+export RESPIN ?= 0
+RESPIN_SETTINGS := $(if $(filter 1,$(RESPIN)),flow/settings_respin.tcl)
+SETTINGS_ARGS = --settings flow/settings.tcl $(RESPIN_SETTINGS:%=--settings %) $(LEVEL_SETTINGS:%=--settings %)
 FUNC_SDC ?= constraints/func.sdc
 
 # Sources that only the derivative's organization reads, and those that a level adds
@@ -19,7 +22,7 @@ include tools/equivalence.mk
 include $(wildcard make/*.mk)
 
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-FLOW_SETTINGS := flow/settings.tcl $(LEVEL_SETTINGS) flow/libraries.tcl flow/timing.tcl $(CONSTRAINTS)
+FLOW_SETTINGS := flow/settings.tcl $(RESPIN_SETTINGS) $(LEVEL_SETTINGS) flow/libraries.tcl flow/timing.tcl $(CONSTRAINTS)
 NETLIST := $(FLOW)/synth/saltation.v
 
 export FLOW_DIR := $(FLOW)
@@ -62,7 +65,7 @@ $(FLOW)/place_initial.odb: $(FLOW)/floorplan.odb flow/global_placement.tcl
 	PLACE_PASS=initial $(call layout,flow/global_placement.tcl,$(FLOW)/logs/place_initial.log)
 
 # The spare cells' grid clusters and site flops stand fixed before the scan stitch, whose chains take the flops
-$(FLOW)/spare_pool.odb: $(FLOW)/place_initial.odb flow/spare_pool.tcl flow/spare_sites.tcl flow/settings.tcl $(LEVEL_SETTINGS)
+$(FLOW)/spare_pool.odb: $(FLOW)/place_initial.odb flow/spare_pool.tcl flow/spare_sites.tcl flow/settings.tcl $(RESPIN_SETTINGS) $(LEVEL_SETTINGS)
 	$(call layout,flow/spare_pool.tcl,$(FLOW)/logs/spare_pool.log)
 	grep '^SPARE' $(FLOW)/logs/spare_pool.log
 
@@ -73,7 +76,7 @@ $(FLOW)/scan.odb: $(FLOW)/spare_pool.odb flow/scan_stitch.tcl
 $(FLOW)/place_global.odb: $(FLOW)/scan.odb flow/global_placement.tcl flow/trees.tcl
 	PLACE_PASS=timing $(call layout,flow/global_placement.tcl,$(FLOW)/logs/place_global.log)
 
-$(FLOW)/place_detail.odb: $(FLOW)/place_global.odb flow/detailed_placement.tcl flow/spare_sites.tcl flow/settings.tcl $(LEVEL_SETTINGS)
+$(FLOW)/place_detail.odb: $(FLOW)/place_global.odb flow/detailed_placement.tcl flow/spare_sites.tcl flow/settings.tcl $(RESPIN_SETTINGS) $(LEVEL_SETTINGS)
 	$(call layout,flow/detailed_placement.tcl,$(FLOW)/logs/place_detail.log)
 	CHECK_STAGE=place_detail $(call layout,flow/checks.tcl,$(FLOW)/logs/checks_detail.log)
 
@@ -121,7 +124,29 @@ clock-figures:
 	python3 scripts/clock_figures.py $(SETTINGS_ARGS) --layout "$(CLOCK_NAME)" --table $(CLOCK_DIR)/clock_figures.txt \
 		$(CLOCK_SESSIONS:%=$(CLOCK_DIR)/%.txt)
 
-# Figures over the targets, a tree deeper than the level's target, a session cut short and a missing extraction must
+# The same figures on sign-off's extraction, on which the targets are judged. OpenROAD reads sign-off's copy of the
+# layout, whose names match its extraction
+CLOCK_SIGNOFF_OUT ?= $(SIGNOFF_OUT)
+CLOCK_SIGNOFF_SPEF := slow:slow_1p08V_125C nominal:typ_1p20V_25C fast:fast_1p32V_m40C
+CLOCK_SIGNOFF_DIR := $(CHECK_ROOT)/clock_figures_signoff
+clock_session_signoff = CLOCK_MODE=$(firstword $(subst _, ,$(1))) CLOCK_CORNER=$(lastword $(subst _, ,$(1))) \
+	CLOCK_DB=$(CLOCK_SIGNOFF_OUT)/layout/final.odb CLOCK_PARASITICS=$(CLOCK_SIGNOFF_DIR)/signoff CLOCK_FIGURES=$(2).txt \
+	openroad -no_splash -threads 4 -exit scripts/clock_figures.tcl > $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }
+
+.PHONY: clock-figures-signoff
+clock-figures-signoff:
+	rm -rf $(CLOCK_SIGNOFF_DIR)
+	mkdir -p $(CLOCK_SIGNOFF_DIR)
+	for pair in $(CLOCK_SIGNOFF_SPEF); do \
+		spef=$(CLOCK_SIGNOFF_OUT)/parasitics/$${pair#*:}.spef; \
+		test -s $$spef || { echo "CLOCK FIGURES FAIL: no sign-off extraction $$spef"; exit 1; }; \
+		ln -s $(abspath $(CLOCK_SIGNOFF_OUT))/parasitics/$${pair#*:}.spef $(CLOCK_SIGNOFF_DIR)/signoff.$${pair%%:*}.spef || exit 1; \
+	done
+	$(foreach session,$(CLOCK_SESSIONS),$(call clock_session_signoff,$(session),$(CLOCK_SIGNOFF_DIR)/$(session)); )
+	python3 scripts/clock_figures.py $(SETTINGS_ARGS) --layout "$(CLOCK_NAME) on sign-off's extraction" \
+		--table $(CLOCK_SIGNOFF_DIR)/clock_figures.txt $(CLOCK_SESSIONS:%=$(CLOCK_SIGNOFF_DIR)/%.txt)
+
+# Figures over the targets, a tree deeper than the level's target, a late register mean, a session cut short and a missing extraction must
 # each fail, and figures within the targets must pass
 CLOCK_CASES := tests/cases/clock_figures
 test-clock-figures:
@@ -139,6 +164,9 @@ test-clock-figures:
 	! python3 scripts/clock_figures.py $(SETTINGS_ARGS) --layout $(CLOCK_CASES)/narrow_func.txt --table $(CLOCK_DIR)/cases/deep.txt \
 		$(CLOCK_CASES)/narrow_func.txt $(CLOCK_CASES)/narrow_shift.txt > $(CLOCK_DIR)/cases/deep.log
 	grep -q 'func slow: clk register levels up to 11, over 10' $(CLOCK_DIR)/cases/deep.log
+	! python3 scripts/clock_figures.py $(SETTINGS_ARGS) --settings $(CLOCK_CASES)/levels_11.tcl --layout $(CLOCK_CASES)/late_insertion.txt \
+		--table $(CLOCK_DIR)/cases/late.txt $(CLOCK_CASES)/late_insertion.txt $(CLOCK_CASES)/narrow_shift.txt > $(CLOCK_DIR)/cases/late.log
+	grep -q 'func slow: clk register mean insertion 1.888 ns, over 1.80 ns' $(CLOCK_DIR)/cases/late.log
 	python3 scripts/clock_figures.py $(SETTINGS_ARGS) --settings $(CLOCK_CASES)/levels_11.tcl --layout $(CLOCK_CASES)/narrow_func.txt \
 		--table $(CLOCK_DIR)/cases/narrow.txt $(CLOCK_CASES)/narrow_func.txt $(CLOCK_CASES)/narrow_shift.txt > $(CLOCK_DIR)/cases/narrow.log
 	@echo "clock figures fail on the bad inputs and pass within the targets, as they must"
@@ -164,8 +192,8 @@ cell-classes: $(CELL_TRANSITION_TABLE)
 	$(call cell_classes,$(CELL_DB),$(CELL_NETLIST),$(CELL_DIR)/cell_classes)
 	cat $(CELL_DIR)/cell_classes.txt
 
-# A layout with a cell that no step names, a missing netlist, and a buffer cause table that is missing, cut or of
-# another layout must each fail
+# A layout with a cell that no step names, a missing netlist, a buffer cause table that is missing, cut or of
+# another layout, a layout that is cut short, and one whose functional ties are split apart or removed must each fail
 test-cell-classes: $(CELL_TRANSITION_TABLE)
 	rm -rf $(CELL_DIR)/cases
 	mkdir -p $(CELL_DIR)/cases
@@ -183,7 +211,21 @@ test-cell-classes: $(CELL_TRANSITION_TABLE)
 	sed '1s| of [^ ]* by cause| of build/other/final/saltation.odb by cause|' $(CELL_TRANSITION_TABLE) > $(CELL_DIR)/cases/other_table.txt
 	! ( $(call cell_classes,$(CELL_DB),$(CELL_NETLIST),$(CELL_DIR)/cases/other_table,$(CELL_DIR)/cases/other_table.txt) )
 	grep -q 'counts build/other/final/saltation.odb, not $(CELL_DB)' $(CELL_DIR)/cases/other_table.log
-	@echo "cell classes fail on a stray cell, a missing netlist and a buffer cause table missing, cut or of another layout, as they must"
+	head -c 4096 $(CELL_DB) > $(CELL_DIR)/cases/cut.odb
+	! ( $(call cell_classes,$(CELL_DIR)/cases/cut.odb,$(CELL_NETLIST),$(CELL_DIR)/cases/cut) )
+	grep -q 'cannot read the layout $(CELL_DIR)/cases/cut.odb' $(CELL_DIR)/cases/cut.log
+	CELL_DB=$(CELL_DB) SPLIT_DB=$(CELL_DIR)/cases/split_ties.odb \
+		$(call layout,tests/cases/cell_classes/split_ties.tcl,$(CELL_DIR)/cases/split_ties_db.log)
+	sed '1s| of [^ ]* by cause| of $(CELL_DIR)/cases/split_ties.odb by cause|' $(CELL_TRANSITION_TABLE) > $(CELL_DIR)/cases/split_ties_table.txt
+	! ( $(call cell_classes,$(CELL_DIR)/cases/split_ties.odb,$(CELL_NETLIST),$(CELL_DIR)/cases/split_ties,$(CELL_DIR)/cases/split_ties_table.txt) )
+	grep -q '^FAIL: functional tie cells [0-9]*, over the limit of [0-9]*$$' $(CELL_DIR)/cases/split_ties.txt
+	grep -q 'the functional tie cells fail their floor' $(CELL_DIR)/cases/split_ties.log
+	CELL_DB=$(CELL_DB) NO_TIES_DB=$(CELL_DIR)/cases/no_ties.odb \
+		$(call layout,tests/cases/cell_classes/no_ties.tcl,$(CELL_DIR)/cases/no_ties_db.log)
+	sed '1s| of [^ ]* by cause| of $(CELL_DIR)/cases/no_ties.odb by cause|' $(CELL_TRANSITION_TABLE) > $(CELL_DIR)/cases/no_ties_table.txt
+	! ( $(call cell_classes,$(CELL_DIR)/cases/no_ties.odb,$(CELL_NETLIST),$(CELL_DIR)/cases/no_ties,$(CELL_DIR)/cases/no_ties_table.txt) )
+	grep -q '^FAIL: no pins are tied to functional tie cells$$' $(CELL_DIR)/cases/no_ties.txt
+	@echo "cell classes fail on a stray cell, a missing netlist, a buffer cause table missing, cut or of another layout, a cut layout and split or missing ties, as they must"
 
 # POWER BY CLASS
 # Power of a routed layout by class at the typical corner, from its nominal extraction and the activity of the workload
@@ -523,7 +565,7 @@ ci:
 ROUTE_STAGES := $(FLOW)/cts.odb $(FLOW)/cts_repair.odb $(FLOW)/route_global.odb $(FLOW)/surplus_buffers.odb $(FLOW)/route_detail.odb \
 	$(FLOW)/antenna.odb $(FLOW)/final/saltation.odb $(FLOW)/reports/final.summary.txt
 $(ROUTE_STAGES): LAYOUT_THREADS := 8
-STAGE_SCRIPTS := flow/settings.tcl $(LEVEL_SETTINGS) flow/corners.tcl flow/stage_reports.tcl flow/timing.tcl $(CONSTRAINTS) $(LAYOUT_OPTIONS)
+STAGE_SCRIPTS := flow/settings.tcl $(RESPIN_SETTINGS) $(LEVEL_SETTINGS) flow/corners.tcl flow/stage_reports.tcl flow/timing.tcl $(CONSTRAINTS) $(LAYOUT_OPTIONS)
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MASTERS ?= RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -714,6 +756,7 @@ own-checks: flow-signoff
 	$(MAKE) --no-print-directory test-power-modes power-modes
 	$(MAKE) --no-print-directory test-abstract-check abstract-check
 	$(MAKE) --no-print-directory spare-pool test-spare-pool response-path test-register-nets
+	$(MAKE) --no-print-directory clock-figures-signoff || grep -q '^clock_insertion ' signoff/pending
 
 # REVISION B
 # The edge-clamp patches are applied to a copy of the RTL and the testbench, and a design file names the copy.
@@ -849,7 +892,7 @@ test-eco-count: scripts/eco_count.py
 REVB_CHECKS := $(CHECK_ROOT)/checks_revb
 REVB_RTL = $(sort $(wildcard $(REVB)/rtl/*.v))
 
-.PHONY: revb-equivalence revb-scan-shift revb-four-state revb-port-paths revb-own-checks revb-signoff revb-spare-pool
+.PHONY: revb-equivalence revb-scan-shift revb-four-state revb-port-paths revb-own-checks revb-signoff revb-spare-pool revb-clock-figures
 
 revb-equivalence: $(ECO)/final/saltation.odb $(REVB)/design.json
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_DIR=$(REVB_CHECKS)/equivalence EQUIVALENCE_THREADS=4 \
@@ -877,7 +920,11 @@ revb-abstract-check: views-b
 	$(MAKE) --no-print-directory abstract-check ABSTRACT_LEF=$(REVB_FLOW)/views/saltation.lef
 
 revb-own-checks: eco-count revb-equivalence revb-scan-shift revb-four-state revb-port-paths revb-power-modes \
-	revb-abstract-check revb-spare-pool
+	revb-abstract-check revb-spare-pool revb-clock-figures
+
+revb-clock-figures: $(ECO)/final/saltation.odb
+	$(MAKE) --no-print-directory clock-figures-signoff CLOCK_LAYOUT=$(ECO) CHECK_ROOT=$(REVB_CHECKS) \
+		CLOCK_SIGNOFF_OUT=$(REVB_SIGNOFF_OUT) || grep -q '^clock_insertion ' signoff/pending
 
 # The placement ECO leaves every spare of revision A as it was
 revb-spare-pool: $(ECO)/final/saltation.odb
@@ -954,6 +1001,8 @@ revc-own-checks: revc-layout $(REVC)/reports/used_spares.txt
 	$(MAKE) --no-print-directory port-paths PORT_LAYOUT=$(REVC) PORT_DIR=$(REVC_CHECKS)/port_paths \
 		|| grep -q '^revc_port_paths ' signoff/pending
 	$(MAKE) --no-print-directory clock-figures CLOCK_LAYOUT=$(REVC) CHECK_ROOT=$(REVC_CHECKS)
+	$(MAKE) --no-print-directory clock-figures-signoff CLOCK_LAYOUT=$(REVC) CHECK_ROOT=$(REVC_CHECKS) \
+		CLOCK_SIGNOFF_OUT=$(REVC_SIGNOFF_OUT) || grep -q '^clock_insertion ' signoff/pending
 	$(MAKE) --no-print-directory power-modes POWER_LAYOUT=$(REVC) CHECK_ROOT=$(REVC_CHECKS) \
 		POWER_ACTIVITY=$(REVC_SIGNOFF_OUT)/activity/activity.tcl MODES_LIMITS=signoff/saltation_revc.limits.toml \
 		POWER_NETLIST="$(REVC_BASE)/synth/saltation.v $(ECO_NETLIST)"
@@ -1012,9 +1061,9 @@ grade-layout:
 grade-own-checks: grade-layout
 	$(call grade_make,four-state-layout scan-shift SCAN_LAYOUT=$(GRADE_FLOW)/final/saltation.odb)
 	python3 scripts/check_layout_targets.py --routed --def $(GRADE_FLOW)/final/saltation.def \
-		--settings flow/settings.tcl --settings flow/settings_150.tcl --limits signoff/saltation_150.limits.toml
+		--settings flow/settings.tcl $(RESPIN_SETTINGS:%=--settings %) --settings flow/settings_150.tcl --limits signoff/saltation_150.limits.toml
 	cat $(GRADE_FLOW)/reports/final.clocks.txt
-	$(call grade_make,cell-classes clock-figures power-classes)
+	$(call grade_make,cell-classes clock-figures clock-figures-signoff power-classes)
 	$(call grade_make,port-paths)
 	$(call grade_make,buffer-causes power-modes abstract-check spare-pool)
 
@@ -1077,7 +1126,7 @@ ref1k-own-checks: ref1k-layout
 	$(MAKE) --no-print-directory ref1k-layout-targets REF1K_TARGETS_DEF=$(REF1K_FLOW)/final/saltation.def \
 		REF1K_TARGETS_OPTIONS=--routed
 	cat $(REF1K_FLOW)/reports/final.clocks.txt
-	$(call ref1k_make,cell-classes clock-figures power-classes)
+	$(call ref1k_make,cell-classes clock-figures clock-figures-signoff power-classes)
 	$(call ref1k_make,port-paths) || grep -q '^ref1k_port_paths ' signoff/pending
 	$(call ref1k_make,buffer-causes power-modes)
 	$(MAKE) --no-print-directory ref1k-pin-check ref1k-abstract-check

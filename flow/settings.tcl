@@ -131,6 +131,7 @@ set sram_clock_ahead_min 0.63         ;# ns at the slow corner, the clock figure
 set sram_clock_routed_aim 0.85       ;# ns, mean offset on the extracted wires that the trim keeps, for the data inputs' hold
 set clock_levels_max 10             ;# buffers, delay cells and gates from the clock port to a clk register
 set clock_insertion_max 1.79         ;# ns, clk register mean at the slow corner, within the clock target of 1.8 ns
+set clock_insertion_target 1.8      ;# ns, clk register mean at the slow corner, judged by the clock figures
 set sram_clock_aim 0.03              ;# delay is added to the SRAM tree while it is this much too early
 set register_delay_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}   ;# ahead of the register tree's top buffers, about 0.1 pF
 set sram_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2}
@@ -187,6 +188,9 @@ set corner_libraries {slow {slow_1p08V_125C slow_1p08V_125C} typical {typ_1p20V_
 # LEVEL
 # Each mode's constraints. A speed grade's own settings, named by LEVEL_SETTINGS, are read last and override
 set mode_sdc {func constraints/func.sdc shift constraints/shift.sdc}
+if {[info exists ::env(RESPIN)] && $::env(RESPIN) eq "1"} {
+    source flow/settings_respin.tcl
+}
 if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
     source $::env(LEVEL_SETTINGS)
 }

@@ -9,6 +9,7 @@ set sram_clock_offset 1.25
 set sram_clock_ahead_min 1.15
 set sram_clock_routed_aim 1.15
 set clock_insertion_max 2.5          ;# the grade has no insertion target
+set clock_insertion_target none
 set tap_setup_margin 0.0             ;# revision C is made on revision A at 115 MHz only
 set clock_levels_max 13              ;# five delay cells of the 1.2 ns SRAM offset ahead of the register tree's eight levels
 

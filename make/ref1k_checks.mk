@@ -2,7 +2,7 @@
 # The placed or routed layout of saltation_ref1k against the floorplan targets, its macro rows and the die area goal
 # of its limits. REF1K_TARGETS_OPTIONS=--routed judges a routed layout
 REF1K_LIMITS := signoff/saltation_ref1k.limits.toml
-REF1K_SETTINGS_ARGS := --settings flow/settings.tcl --settings flow/settings_ref1k.tcl
+REF1K_SETTINGS_ARGS := --settings flow/settings.tcl $(RESPIN_SETTINGS:%=--settings %) --settings flow/settings_ref1k.tcl
 REF1K_TARGETS_DEF ?= $(REF1K_FLOW)/place_detail.def
 REF1K_TARGETS_OPTIONS ?=
 REF1K_CASES = $(CHECK_ROOT)/ref1k_cases

@@ -33,7 +33,7 @@ revc-assign: $(REVC)/spare_connections.tcl
 revc-connect: $(REVC)/connect.odb
 
 # MAPPING
-$(REVC)/map/mapped.v: $(REVC_PATCH) $(REVC_SCRIPTS) $(REVC_MAP_SCRIPT) flow/settings.tcl
+$(REVC)/map/mapped.v: $(REVC_PATCH) $(REVC_SCRIPTS) $(REVC_MAP_SCRIPT) flow/settings.tcl $(RESPIN_SETTINGS)
 	@test -n "$(SPARE_GATES)" || { echo "no spare_types in flow/settings.tcl"; exit 1; }
 	mkdir -p $(REVC)/map $(REVC)/logs
 	python3 flow/revc_patch.py module --patch $(REVC_PATCH) $(REVC_LIBERTY:%=--liberty %) \
@@ -69,7 +69,7 @@ $(REVC)/spare_connections.tcl: $(REVC)/reports/mapping.txt $(REVC)/pool.tsv $(RE
 # Writes connect.odb and connect.def with the changed nets' wires removed, the list of those nets, and the patch
 # paths' timing on placement estimates
 $(REVC)/connect.odb $(REVC)/connect.def $(REVC)/reports/changed_nets.txt &: $(REVC)/spare_connections.tcl $(REVC_START) \
-		flow/revc_connect.tcl flow/settings.tcl flow/corners.tcl flow/stage_reports.tcl flow/timing.tcl
+		flow/revc_connect.tcl flow/settings.tcl $(RESPIN_SETTINGS) flow/corners.tcl flow/stage_reports.tcl flow/timing.tcl
 	REVC_START=$(REVC_START) REVC_CONNECT=$< FLOW_DIR=$(REVC) $(call layout,flow/revc_connect.tcl,$(REVC)/logs/connect.log)
 	grep '^REVC' $(REVC)/logs/connect.log
 

@@ -27,7 +27,7 @@ REVC_COVER_MARGIN ?= 1.0
 REVC_ROUTE_ROUNDS ?= 4
 
 $(REVC_ROUTE_DIR)/final/saltation.odb: $(REVC_ROUTE_DIR)/connect.def $(REVC_ROUTE_DIR)/reports/changed_nets.txt \
-		flow/revc_route.py flow/revc_route.tcl flow/revc_final.tcl flow/settings.tcl flow/timing.tcl $(wildcard constraints/*.sdc)
+		flow/revc_route.py flow/revc_route.tcl flow/revc_final.tcl flow/settings.tcl $(RESPIN_SETTINGS) flow/timing.tcl $(wildcard constraints/*.sdc)
 	mkdir -p $(REVC_ROUTE_DIR)/route $(REVC_ROUTE_DIR)/logs
 	rm -f $@
 	if [ -s "$(REVC_USED)" ]; then \

@@ -1,3 +1,4 @@
+source flow/settings.tcl
 set layout $::env(CELL_DB)
 set netlist $::env(CELL_NETLIST)
 set table $::env(CELL_TABLE)
@@ -27,7 +28,9 @@ if {![regexp -line {^transition limit\s+(\d+)\s+(\d+)\s+(\d+)\s+[0-9.]+%$} $text
 }
 set transition [expr {$transition_buffers + $transition_inverters}]
 
-read_db $layout
+if {[catch {read_db $layout}]} {
+    error "cannot read the layout $layout"
+}
 set block [ord::get_db_block]
 
 source scripts/cell_rules.tcl
@@ -47,6 +50,7 @@ set fill 0
 set macros 0
 set kept 0
 set unclassified {}
+set tie_pins {hi 0 lo 0}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set cell [$master getName]
@@ -73,6 +77,25 @@ foreach inst [$block getInsts] {
     }
     dict incr counts $class
     dict incr makers [list $class $maker]
+
+    # Loads of the functional ties by constant, spare cells apart
+    if {$class ne "tie cells"} {
+        continue
+    }
+    if {![regexp {^sg13g2_tie(hi|lo)} $cell -> value]} {
+        error "tie cell $name has no known constant ($cell)"
+    }
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [set net [$output getNet]] eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [family [plain [[$iterm getInst] getName]]] ni {"spare cells" "spare ties"}} {
+                dict incr tie_pins $value
+            }
+        }
+        dict incr tie_pins $value [llength [$net getBTerms]]
+    }
 }
 set removed [expr {[dict size $synthesized] - $kept}]
 
@@ -108,10 +131,24 @@ lappend lines [format "spare classes %d cells: %d spare cells and %d spare ties"
 set counted [expr {$total - $transition - $spare_cells - $spare_ties}]
 lappend lines [format "placed %d cells less the transition limit and spare classes: %d, %s the cap of %d by %d" $total \
     $counted [expr {$counted <= $cap ? "within" : "over"}] $cap [expr {abs($cap - $counted)}]]
-set tie_target 800
+
+# TIE FLOOR
+# Each constant needs a tie for every tie_fanout of its pins, the Liberty fanout limit, and no netlist of the design
+# can have fewer. The limit adds 1%, rounded up, for ties that placement keeps apart, whose loads lie too far from
+# one another to share a cell
 set functional_ties [dict get $counts "tie cells"]
-lappend lines [format "functional tie cells %d, spare ties apart: %s the target of %d by %d" $functional_ties \
-    [expr {$functional_ties <= $tie_target ? "within" : "over"}] $tie_target [expr {abs($tie_target - $functional_ties)}]]
+set tie_high [dict get $tie_pins hi]
+set tie_low [dict get $tie_pins lo]
+set tie_floor [expr {($tie_high + $tie_fanout - 1) / $tie_fanout + ($tie_low + $tie_fanout - 1) / $tie_fanout}]
+set tie_limit [expr {$tie_floor + ($tie_floor + 99) / 100}]
+lappend lines [format "functional tie cells %d, spare ties apart, for %d tie-high and %d tie-low pins:\
+    floor %d at %d loads a cell, limit %d, %s by %d" $functional_ties $tie_high $tie_low $tie_floor $tie_fanout \
+    $tie_limit [expr {$functional_ties <= $tie_limit ? "within" : "over"}] [expr {abs($tie_limit - $functional_ties)}]]
+if {$tie_high + $tie_low == 0} {
+    lappend lines "FAIL: no pins are tied to functional tie cells"
+} elseif {$functional_ties > $tie_limit} {
+    lappend lines [format "FAIL: functional tie cells %d, over the limit of %d" $functional_ties $tie_limit]
+}
 foreach line $unclassified {
     lappend lines "unclassified: $line"
 }
@@ -131,5 +168,8 @@ if {[file normalize $transition_layout] ne [file normalize $layout]} {
 }
 if {[file mtime $transition_table] < [file mtime $layout]} {
     error "$transition_table is older than $layout"
+}
+if {$tie_high + $tie_low == 0 || $functional_ties > $tie_limit} {
+    error "the functional tie cells fail their floor"
 }
 puts "CELL CLASSES PASS"

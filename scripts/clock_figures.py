@@ -35,7 +35,7 @@ def read_session(path):
     return session
 
 
-def setting(paths, name):
+def setting(paths, name, none_allowed=False):
     # A target of the level from its settings, the last file that sets it winning
     value = None
     for path in paths:
@@ -43,11 +43,13 @@ def setting(paths, name):
             text = open(path).read()
         except OSError as error:
             raise ValueError(f"cannot read {path}: {error.strerror}")
-        for match in re.finditer(r"^set " + name + r"\s+([0-9.]+)", text, re.M):
-            value = float(match.group(1))
-    if value is None:
+        for match in re.finditer(r"^set " + name + r"\s+([0-9.]+|none)\b", text, re.M):
+            value = match.group(1)
+    if value == "none" and none_allowed:
+        return None
+    if value is None or value == "none":
         raise ValueError(f"no {name} in " + ", ".join(paths))
-    return value
+    return float(value)
 
 
 def summary(sinks):
@@ -74,6 +76,7 @@ def main():
     try:
         sram_floor = setting(arguments.settings, "sram_clock_ahead_min")
         levels_max = int(setting(arguments.settings, "clock_levels_max"))
+        insertion_target = setting(arguments.settings, "clock_insertion_target", none_allowed=True)
         sessions = [read_session(path) for path in arguments.sessions]
     except ValueError as error:
         print(f"CLOCK FIGURES FAIL: {error}")
@@ -103,6 +106,9 @@ def main():
         spread = registers["clk"]["spread"]
         if spread > CLK_SPREAD_NS:
             misses.append(f"{mode} {corner}: clk register spread {spread:.3f} ns, over {CLK_SPREAD_NS:.2f} ns")
+        mean = registers["clk"]["mean"]
+        if insertion_target is not None and mean > insertion_target:
+            misses.append(f"{mode} {corner}: clk register mean insertion {mean:.3f} ns, over {insertion_target:.2f} ns")
         deepest = registers["clk"]["levels"][1]
         if deepest > levels_max:
             misses.append(f"{mode} {corner}: clk register levels up to {deepest}, over {levels_max}")
@@ -126,7 +132,8 @@ def main():
     ]
     text += ["  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip() for row in rows]
     text.append("")
-    text.append(f"Targets at the {JUDGED_CORNER} corner: clk spread at most {CLK_SPREAD_NS:.2f} ns, "
+    insertion = "no insertion target" if insertion_target is None else f"clk mean insertion at most {insertion_target:.2f} ns"
+    text.append(f"Targets at the {JUDGED_CORNER} corner: clk spread at most {CLK_SPREAD_NS:.2f} ns, {insertion}, "
                 f"SRAM clock pins at least {sram_floor:.2f} ns ahead, at most {levels_max} levels to a clk register")
     text += [f"missed: {miss}" for miss in misses] or ["all met"]
     with open(arguments.table, "w") as channel:

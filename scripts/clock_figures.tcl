@@ -22,9 +22,8 @@ read_db $::env(CLOCK_DB)
 set ::clock_tree_built 1
 read_sdc [dict get $mode_sdc $mode]
 set_propagated_clock [all_clocks]
-read_spef $parasitics
-
 source scripts/annotation.tcl
+read_parasitics $parasitics
 check_annotation $parasitics
 
 # LEVELS
@@ -57,7 +56,7 @@ foreach clock {clk hclk} {
 # ARRIVALS
 # Midway between early and late, so that the derates cancel
 proc clock_arrival {pin clock} {
-    with_output_to_variable text {report_arrival -digits 4 $pin}
+    set text [capture {report_arrival -digits 4 $pin}]
     if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
         error "no rising $clock arrival at [get_full_name $pin]"
     }

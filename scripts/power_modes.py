@@ -124,8 +124,10 @@ def main():
         for rail in ("VDD", "VSS"):
             lines.append(f"{name} {rail} worst pin: {drop['rails'][rail]['worst']}")
     lines.append(f"sources: {drops[0][1]['sources']}")
-    lines.append("The drop analysis computes its own power from the same activity, with about twice the class "
-                 "tables' internal power in each scan flop.")
+    lines.append("The drop analysis computes its own power from the same activity in OpenROAD, as sign-off does. It "
+                 "counts a pin's internal power table without a when condition in full beside the state tables, where "
+                 "the class tables count it only for the states that no when condition covers, and it loads each net "
+                 "with the top of every pin's capacitance range.")
 
     with open(arguments.table, "w") as channel:
         channel.write("\n".join(lines) + "\n")

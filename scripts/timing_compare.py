@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Side-by-side setup paths and endpoint figures of the flow's timing and sign-off's, from scripts/timing_compare.tcl."""
+"""Side-by-side setup and SRAM hold paths and endpoint figures of the flow's timing and sign-off's, from
+scripts/timing_compare.tcl."""
 
 import argparse
 import re
@@ -13,7 +14,14 @@ STEPS = [
     ("rest of the setup (scan case analysis, corners)", "flow_signoff_spef", "signoff_flow_liberty"),
     ("standard-cell Liberty", "signoff_flow_liberty", "signoff"),
 ]
+# The hold paths have one session more: the flow's own extraction again, with the technology's cut resistances
+HOLD_SESSIONS = SESSIONS + ["flow_cut_spef"]
+CUT_STEPS = [
+    ("cut resistance", "flow", "flow_cut_spef"),
+    ("rest of the extraction", "flow_cut_spef", "flow_signoff_spef"),
+]
 NUMBER = r"-?\d+\.\d+"
+NOTABLE = 0.020
 
 
 class ParseError(Exception):
@@ -29,7 +37,7 @@ def read(path):
 
 
 # PATH REPORTS
-def parse_path(endpoint, text, source):
+def parse_path(endpoint, text, source, hold=False):
     # The worst path comes first, one for each path group
     cut = re.search(r"slack \((?:MET|VIOLATED)\)", text)
     text = text[:cut.end()] if cut else text
@@ -69,8 +77,9 @@ def parse_path(endpoint, text, source):
         elif label == "clock uncertainty":
             path["uncertainty"] = values[0]
         elif label.startswith("library setup time") or label.startswith("output external delay") \
-                or label.startswith("max_delay"):
+                or label.startswith("max_delay") or label.startswith("library hold time"):
             path["check"] = values[0]
+            path["check_label"] = label
     # The launch clock ends at the startpoint's clock pin, or at the row ahead of an input port
     launch_rows = [row for row in path["rows"] if row["section"] == "launch"]
     start_instance = path["start"]
@@ -84,6 +93,8 @@ def parse_path(endpoint, text, source):
     else:
         path["launch"] = launch_rows[index]["time"]
         data_rows = launch_rows[index + 1:]
+    if hold and not path.get("check_label", "").startswith("library hold time"):
+        raise ParseError(f"{source}: the path to {endpoint} has no library hold time")
     if path["capture"] is None:
         path["capture"] = path["period"]
     path["arrival"] = launch_rows[-1]["time"]
@@ -93,12 +104,12 @@ def parse_path(endpoint, text, source):
     return path
 
 
-def parse_paths(path):
+def parse_paths(path, hold=False):
     text = read(path)
     parts = re.split(r"^ENDPOINT (\S+)\n", text, flags=re.M)
     if len(parts) < 3:
         raise ParseError(f"{path} holds no ENDPOINT section")
-    return {parts[i]: parse_path(parts[i], parts[i + 1], path) for i in range(1, len(parts), 2)}
+    return {parts[i]: parse_path(parts[i], parts[i + 1], path, hold) for i in range(1, len(parts), 2)}
 
 
 # ENDPOINT SLACKS AND LIMITS
@@ -214,7 +225,7 @@ def table(header, rows):
     return "\n".join(lines)
 
 
-def components(path):
+def components(path, check="setup, external"):
     return {
         "launch clock": path["launch"],
         "data cells": path["cell_delay"],
@@ -222,9 +233,15 @@ def components(path):
         "capture clock": path["capture"] - path["period"],
         "CRPR": path["crpr"],
         "uncertainty": path["uncertainty"],
-        "setup, external": path["check"],
+        check: path["check"],
         "slack": path["slack"],
     }
+
+
+def sram_hold(slacks):
+    """Hold slacks at the pins of the SRAM macros, by pin."""
+    return {key[1]: value[0] for key, value in slacks.items()
+            if key[0] == "min" and value[1] == "hold" and re.search(r"/u_macro/[^/]+$", key[1])}
 
 
 def stage_rows(flow, signoff):
@@ -252,6 +269,7 @@ def main():
     parser.add_argument("--signoff-setup", required=True, help="sign-off's sta.tsv at the slow corner")
     parser.add_argument("--signoff-hold", required=True, help="sign-off's sta.tsv at the fast corner")
     parser.add_argument("--classes", required=True, help="endpoint list with a class after each pin")
+    parser.add_argument("--hold-endpoints", required=True, help="SRAM input pins whose hold paths are compared")
     parser.add_argument("--out", required=True)
     parser.add_argument("--nets", type=int, default=6)
     arguments = parser.parse_args()
@@ -268,6 +286,14 @@ def main():
         missing = [pin for _, pin in classes if pin not in found]
         if missing:
             raise ParseError(f"{session}.paths.rpt has no path to {missing[0]}")
+    holds = {session: parse_paths(f"{folder}/{session}.hold.rpt", hold=True) for session in HOLD_SESSIONS}
+    hold_pins = [line.strip() for line in read(arguments.hold_endpoints).splitlines() if line.strip()]
+    if not hold_pins:
+        raise ParseError(f"{arguments.hold_endpoints} names no endpoint")
+    for session, found in holds.items():
+        missing = [pin for pin in hold_pins if pin not in found]
+        if missing:
+            raise ParseError(f"{session}.hold.rpt has no path to {missing[0]}")
     recorded = signoff_slacks(arguments.signoff_setup)
     out = []
     period = paths["flow"][classes[0][1]]["period"]
@@ -369,6 +395,7 @@ def main():
                          [[pin, f"{mine * scale:.4f}", f"{yours * scale:.4f}", f"{delta * scale:+.4f}"]
                           for delta, pin, mine, yours in worse[:5] + [item for item in highest if item not in worse[:5]]]))
 
+    hold_out, hold_lines = hold_tables(arguments, holds, hold_pins, hold, folder)
     with open(f"{arguments.out}/summary.txt", "w") as handle:
         handle.write("\n".join(out) + "\n")
 
@@ -384,6 +411,92 @@ def main():
     with open(f"{arguments.out}/stages.txt", "w") as handle:
         handle.write("\n".join(lines))
     print("\n".join(out))
+
+    with open(f"{arguments.out}/hold.txt", "w") as handle:
+        handle.write("\n".join(hold_out) + "\n")
+    with open(f"{arguments.out}/hold_stages.txt", "w") as handle:
+        handle.write("\n".join(hold_lines))
+    print()
+    print("\n".join(hold_out))
+
+
+def hold_tables(arguments, holds, pins, recorded, folder):
+    """Hold at the SRAM inputs, fast corner: the steps, the cut resistance's share, components and stages."""
+    out = [f"SRAM input hold of {arguments.name}, flow against sign-off, generated by scripts/timing_compare.py",
+           "fast corner, functional mode, slacks in ns", ""]
+    header = ["endpoint", "flow"] + [step[0].split(" (")[0] for step in STEPS] + ["sign-off", "recorded", "SPEF alone",
+                                                                               "cut resistance", "left"]
+    rows = []
+    notable = []
+    for pin in pins:
+        slack = {session: holds[session][pin]["slack"] for session in HOLD_SESSIONS}
+        record = recorded.get(("min", pin))
+        steps = [(name, slack[b] - slack[a]) for name, a, b in STEPS + CUT_STEPS]
+        steps.append(("left after the cut resistance", slack["signoff"] - slack["flow_cut_spef"]))
+        rows.append([pin, f"{slack['flow']:.4f}"] + [f"{value:+.4f}" for _, value in steps[:len(STEPS)]]
+                    + [f"{slack['signoff']:.4f}", "-" if record is None else f"{record[0]:.4f}",
+                       f"{slack['signoff'] - slack['signoff_flow_spef']:+.4f}", f"{steps[len(STEPS)][1]:+.4f}",
+                       f"{steps[-1][1]:+.4f}"])
+        flow_parts = components(holds["flow"][pin], "hold time")
+        signoff_parts = components(holds["signoff"][pin], "hold time")
+        over = [f"{name.split(' (')[0]} {value * 1000:+.1f}" for name, value in steps if abs(value) > NOTABLE]
+        over += [f"{key} {(signoff_parts[key] - flow_parts[key]) * 1000:+.1f}" for key in flow_parts
+                 if key != "slack" and abs(signoff_parts[key] - flow_parts[key]) > NOTABLE]
+        if over:
+            notable.append(f"{pin}: " + ", ".join(over) + " ps")
+    out.append(table(header, rows))
+    out.append("")
+    out.append("Steps as for setup. cut resistance: the flow's extraction again with the technology's cut resistances "
+               "less the flow's. left: sign-off less that session.")
+    out.append("")
+    out.append(f"Steps, and components of sign-off less flow, over {NOTABLE * 1000:.0f} ps:" if notable
+               else f"No step or component over {NOTABLE * 1000:.0f} ps.")
+    out += [f"  {line}" for line in notable]
+    out.append("")
+
+    # Where the slack goes, endpoint by endpoint
+    out.append("Components (ns): the flow, with the cut resistances, the flow's setup with sign-off's SPEF, sign-off")
+    for pin in pins:
+        parts = [components(holds[session][pin], "hold time")
+                 for session in ("flow", "flow_cut_spef", "flow_signoff_spef", "signoff")]
+        out.append("")
+        out.append(f"{holds['flow'][pin]['start']} -> {pin}")
+        out.append(table(["", "flow", "cut resistance", "sign-off SPEF", "sign-off", "sign-off less flow"],
+                         [[key, f"{parts[0][key]:.4f}", f"{parts[1][key]:.4f}", f"{parts[2][key]:.4f}",
+                           f"{parts[3][key]:.4f}", f"{parts[3][key] - parts[0][key]:+.4f}"] for key in parts[0]]))
+    out.append("")
+
+    # Sign-off's session against its own figures, and every SRAM input
+    session = parse_slacks(f"{folder}/signoff.hold_slacks.tsv", 5)
+    apart = sum(1 for key in session if key in recorded and abs(session[key][0] - recorded[key][0]) > 0.001)
+    out.append(f"Sign-off session against sign-off's own sta.tsv: {apart} of {len(session)} hold endpoints "
+               "differ by more than 1 ps")
+    theirs = sram_hold(recorded)
+    for name in ("flow", "flow_cut_spef"):
+        mine = sram_hold(parse_slacks(f"{folder}/{name}.slacks.tsv", 5))
+        common = sorted((theirs[pin] - mine[pin], pin, mine[pin], theirs[pin]) for pin in mine if pin in theirs)
+        if not common:
+            raise ParseError(f"no SRAM hold endpoint is in both {name}.slacks.tsv and sign-off's list")
+        worse = [item for item in common if item[0] < 0]
+        out.append("")
+        out.append(f"SRAM inputs, {name} against sign-off: {len(common)} endpoints in both, sign-off worse at "
+                   f"{len(worse)}, by more than 10 ps at {sum(1 for item in worse if item[0] < -0.010)}, "
+                   f"by more than 20 ps at {sum(1 for item in worse if item[0] < -0.020)}; "
+                   f"worst {min(mine.values()):.4f} against {min(theirs.values()):.4f}")
+        nearest = sorted(common, key=lambda item: item[2])[:5]
+        out.append(table(["endpoint", name, "sign-off", "difference"],
+                         [[pin, f"{value:.4f}", f"{other:.4f}", f"{delta:+.4f}"] for delta, pin, value, other
+                          in worse[:5] + [item for item in nearest if item not in worse[:5]]]))
+
+    lines = [f"SRAM input hold paths of {arguments.name} stage by stage, flow against sign-off, generated by "
+             "scripts/timing_compare.py", "cap fF, slew and delay ns; lau launch clock and data, cap capture clock", ""]
+    for pin in pins:
+        lines.append(f"{holds['flow'][pin]['start']} -> {pin}, slack {holds['flow'][pin]['slack']:.4f} flow, "
+                     f"{holds['signoff'][pin]['slack']:.4f} sign-off")
+        lines.append(table(["", "pin", "cell", "cap", "slew", "delay", "s-o cap", "s-o slew", "s-o delay", "delay diff"],
+                           stage_rows(holds["flow"][pin], holds["signoff"][pin])))
+        lines.append("")
+    return out, lines
 
 
 if __name__ == "__main__":
