@@ -108,6 +108,148 @@ if {$offset_before < $sram_clock_routed_aim} {
     puts [format "CLOCK routed SRAM offset %.3f ns, register mean %.3f ns, aim %.2f ns: %s" $offset_before $mean_before \
         $sram_clock_routed_aim $change]
 }
+
+# ROUTED INSERTION TRIM
+# On the technology's via resistances the register mean read 0.04 ns later than on the estimate's, over the 1.8 ns
+# target (R62). While the mean is over the limit, the delay cell above one of the register tree's top buffers takes
+# the next faster size, each time the one that leaves the latest register earliest, so that the spread shrinks too.
+# Only the branches that change come earlier, so the SRAM data inputs lose hold margin on those branches alone
+if {[info exists clock_trim_ladder]} {
+    lassign [routed_offset] offset mean
+    set tops {}
+    foreach inst [$block getInsts] {
+        if {[string match clk_offset_* [$inst getName]]} {
+            lappend tops {*}[lmap iterm [[[$inst findITerm X] getNet] getITerms] {
+                expr {[$iterm isInputSignal] && [string match clk_balance_* [[$iterm getInst] getName]] ? [[$iterm getInst] getName] : [continue]}
+            }]
+        }
+    }
+    set resized {}
+    while {$mean > $clock_insertion_max} {
+        set best ""
+        foreach name $tops {
+            set size [[[$block findInst $name] getMaster] getName]
+            set step [lsearch -exact $clock_trim_ladder $size]
+            if {$step < 0 || $step + 1 >= [llength $clock_trim_ladder]} {
+                continue
+            }
+            set faster [lindex $clock_trim_ladder [expr {$step + 1}]]
+            replace_cell [get_cells $name] $faster
+            lassign [routed_offset] trial_offset trial_mean
+            set trial_late [lindex [register_clock_spread clk slow] 1]
+            replace_cell [get_cells $name] $size
+            if {$trial_offset >= $sram_clock_trim_floor && ($best eq "" || $trial_late < [lindex $best 4])} {
+                set best [list $name $faster $trial_offset $trial_mean $trial_late]
+            }
+        }
+        if {$best eq ""} {
+            break
+        }
+        lassign $best name faster offset mean late
+        replace_cell [get_cells $name] $faster
+        lappend resized "$name $faster"
+        incr trimmed
+    }
+    puts [format "CLOCK routed insertion trim: %d top delay cells faster (%s), register mean %.3f ns, SRAM lead %.3f ns" \
+        [llength $resized] [join $resized ", "] $mean $offset]
+    if {$mean > $clock_insertion_max} {
+        puts [format "CLOCK register mean %.3f ns stays over %.2f ns" $mean $clock_insertion_max]
+    }
+}
+
+# SRAM WRITE REGISTER SKEW
+# The reference banks' write data registers launch most of the SRAM inputs that need hold cells, while their own data
+# inputs keep over 0.3 ns of hold at the fast corner and several ns of setup. A delay cell ahead of a clock leaf that
+# serves only such registers fixes its eight inputs at once. Each leaf takes the smallest cell that lifts its worst
+# hold at the fast corner to the SRAM margin, as long as its registers stay inside the clock spread target at the
+# slow corner; otherwise the largest cell that does, and hold repair does the rest
+proc matches_any {patterns name} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+proc leaf_figures {pins} {
+    with_output_to_variable text {report_checks -path_delay min -scenes fast -from $pins -format end -group_path_count 1 -digits 4}
+    if {![regexp {\s(-?[0-9.]+) \((MET|VIOLATED)\)} $text -> hold]} {
+        set hold 1.0
+    }
+    set latest 0.0
+    foreach pin $pins {
+        with_output_to_variable text {report_arrival -scene slow -digits 4 $pin}
+        if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+            error "no rising clk arrival at [get_full_name $pin]"
+        }
+        set latest [expr {max($latest, ($early + $late) / 2)}]
+    }
+    return [list $hold $latest]
+}
+if {[info exists sram_write_skew]} {
+    lassign $sram_write_skew skew_cells skew_patterns
+    lassign [register_clock_spread clk slow] earliest
+    set latest_allowed [expr {$earliest + $clock_spread_target - $clock_spread_guard}]
+    set leaves {}
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {![matches_any $skew_patterns $name] || [set clock_pin [$inst findITerm CLK]] eq "NULL"} {
+            continue
+        }
+        set driver [[$clock_pin getNet] getFirstOutput]
+        if {$driver ne "NULL" && [regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+            dict set leaves [[$driver getInst] getName] 1
+        }
+    }
+    set skewed 0
+    set counts {}
+    foreach leaf [lsort [dict keys $leaves]] {
+        set leaf_inst [$block findInst $leaf]
+        set pins {}
+        foreach iterm [[[$leaf_inst findITerm X] getNet] getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set name [string map {\\ {}} [[$iterm getInst] getName]]
+            if {![matches_any $skew_patterns $name]} {
+                set pins {}
+                break
+            }
+            lappend pins [sta::db_to_sta_pin $iterm]
+        }
+        if {![llength $pins] || [lindex [leaf_figures $pins] 0] >= $sram_hold_margin + $sram_write_skew_reserve} {
+            continue
+        }
+        set chosen ""
+        foreach cell $skew_cells {
+            set trial [insert_buffer -buffer_cell $cell -load_pins [get_pins $leaf/A] -buffer_name clk_skew_trial \
+                -net_name clk_skew_trial_net]
+            lassign [leaf_figures $pins] hold latest
+            remove_buffers [get_full_name $trial]
+            if {$latest > $latest_allowed} {
+                break
+            }
+            set chosen $cell
+            if {$hold >= $sram_hold_margin + $sram_write_skew_reserve} {
+                break
+            }
+        }
+        if {$chosen eq ""} {
+            continue
+        }
+        incr skewed
+        dict incr counts $chosen
+        set buffer [insert_buffer -buffer_cell $chosen -load_pins [get_pins $leaf/A] -buffer_name clk_skew_$skewed \
+            -net_name clk_skew_net_$skewed]
+        set skew_inst [sta::sta_to_db_inst $buffer]
+        set skew_net [[$skew_inst findITerm X] getNet]
+        $skew_net setSigType CLOCK
+        lappend held $skew_inst $skew_net
+        incr trimmed
+    }
+    puts "CLOCK SRAM write registers: $skewed of [dict size $leaves] clock leaves delayed ([join [lmap {cell count} $counts {format {%d %s} $count $cell}] {, }]), registers kept before [format %.3f $latest_allowed] ns"
+}
+
 hold_again $block $held
 detailed_placement
 global_route -end_incremental
