@@ -597,7 +597,8 @@ $(FLOW)/cts_repair.odb: $(FLOW)/cts.odb flow/clock_tree_repair.tcl flow/clock_of
 
 # The global route writes its DEF and congestion report in any case, and its database only where detailed routing may
 # start from it
-$(FLOW)/route_global.odb: $(FLOW)/cts_repair.odb flow/global_route.tcl flow/trees.tcl flow/clock_offset.tcl $(STAGE_SCRIPTS)
+$(FLOW)/route_global.odb: $(FLOW)/cts_repair.odb flow/global_route.tcl flow/trees.tcl flow/clock_offset.tcl \
+		flow/spare_keepout.tcl flow/spare_sites.tcl $(STAGE_SCRIPTS)
 	$(call layout,flow/global_route.tcl,$(FLOW)/logs/route_global.log)
 
 # The repair buffers and inverters that no cause needs go before detailed routing
@@ -607,6 +608,7 @@ $(FLOW)/surplus_buffers.odb: $(FLOW)/route_global.odb flow/surplus_buffers.tcl s
 	grep '^SURPLUS' $(FLOW)/logs/surplus_buffers.log
 
 $(FLOW)/route_detail.odb: $(FLOW)/surplus_buffers.odb flow/detailed_route.tcl flow/limit_eco.tcl flow/clock_offset.tcl flow/trees.tcl \
+		flow/spare_keepout.tcl flow/spare_sites.tcl \
 		$(STAGE_SCRIPTS)
 	$(call layout,flow/detailed_route.tcl,$(FLOW)/logs/route_detail.log)
 

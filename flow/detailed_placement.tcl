@@ -112,6 +112,17 @@ puts "PLACEMENT $moved_gates port gates moved toward their pins"
 source flow/spare_sites.tcl
 source flow/trees.tcl
 spare_sites_init $block
+proc place_allotment {name masters} {
+    set counts {}
+    foreach master $masters {
+        set type [string range $master 7 end]
+        dict incr counts $type
+        set cell [spare_cell spare_${name}_${type}_[expr {[dict get $counts $type] - 1}] $master]
+        spare_tie_inputs $cell $name
+        spare_place $cell $name
+    }
+    spare_place_ties $name
+}
 set allotment_groups 0
 foreach {site pattern size mix} $spare_allotments {
     set items {}
@@ -139,20 +150,43 @@ foreach {site pattern size mix} $spare_allotments {
         incr index
     }
     for {set group 0} {$group < $slots} {incr group} {
-        set name m$allotment_groups
         lassign [centroid [lindex $groups $group]] x y
         spare_target $x $y
-        set counts {}
-        foreach master $group_cells($site,$group) {
-            set type [string range $master 7 end]
-            dict incr counts $type
-            set cell [spare_cell spare_${name}_${type}_[expr {[dict get $counts $type] - 1}] $master]
-            spare_tie_inputs $cell $name
-            spare_place $cell $name
-        }
-        spare_place_ties $name
+        place_allotment m$allotment_groups $group_cells($site,$group)
         incr allotment_groups
     }
+}
+
+# PORT ALLOTMENTS
+# A change whose new gate reads a port input stands inside the port registers' zone, at a depth from the pin that
+# keeps the port wire within its limit
+foreach {site port depth mix} [expr {[info exists spare_port_allotments] ? $spare_port_allotments : {}}] {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+        error "no port $port for the $site allotment"
+    }
+    set pin [$bterm getBBox]
+    set die [$block getDieArea]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set step [expr {int(round($depth * [$block getDbUnitsPerMicron]))}]
+    if {[$pin xMin] <= [$die xMin]} {
+        incr x $step
+    } elseif {[$pin xMax] >= [$die xMax]} {
+        incr x -$step
+    } elseif {[$pin yMax] >= [$die yMax]} {
+        incr y -$step
+    } else {
+        incr y $step
+    }
+    set masters {}
+    foreach {master count} $mix {
+        lappend masters {*}[lrepeat $count $master]
+    }
+    spare_target $x $y open
+    place_allotment m$allotment_groups $masters
+    puts [format "PLACEMENT %s allotment m%d: %d spares %.1f um from %s" $site $allotment_groups [llength $masters] $depth $port]
+    incr allotment_groups
 }
 global_connect
 file copy -force $flow_dir/reports/spare_grid.tsv $flow_dir/reports/spare_pool.tsv

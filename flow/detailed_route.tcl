@@ -206,6 +206,10 @@ if {$eco_round > 0} {
 set drc [count_drc $drc_report]
 set antennas [check_antennas -report_file $reports/route_detail.antenna.rpt]
 
+# SPARE KEEP-OUT
+source flow/spare_keepout.tcl
+spare_keepout_remove $block
+
 # The database and DEF are written before the last extraction, which drops the router's patches
 write_db $flow_dir/route_detail.odb
 write_def $flow_dir/route_detail.def

@@ -40,6 +40,10 @@ foreach inst [$block getInsts] {
     }
 }
 
+# SPARE KEEP-OUT
+source flow/spare_keepout.tcl
+spare_keepout_add $block
+
 # GLOBAL ROUTE
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

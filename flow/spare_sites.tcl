@@ -5,6 +5,8 @@ proc spare_sites_init {block} {
     set ::spare_block $block
     set ::spare_segments {}
     set ::spare_used {}
+    set ::spare_open_used {}
+    set ::spare_zones closed
     set ::spare_records {}
     set ::spare_pending_ties {}
     set ::spare_tie_nets {}
@@ -30,7 +32,13 @@ proc spare_sites_init {block} {
     }
 
     # The port registers' rows under the north pins and the AHB strip at the west pins stay free of spares, which had
-    # taken the port paths over their limits (R60: 71 of 267 ports)
+    # taken the port paths over their limits (R60: 71 of 267 ports). Only a target that opens the zones reaches them
+    foreach zone [spare_port_zones $block] {
+        spare_occupy $zone zone
+    }
+}
+
+proc spare_port_zones {block} {
     set dbu [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
     set die [$block getDieArea]
@@ -47,19 +55,21 @@ proc spare_sites_init {block} {
         }
     }
     set margin [expr {int(round($::spare_port_margin * $dbu))}]
+    set zones {}
     if {[llength $north]} {
-        spare_occupy [odb::Rect [expr {[tcl::mathfunc::min {*}$north] - $margin}] \
+        lappend zones [odb::Rect [expr {[tcl::mathfunc::min {*}$north] - $margin}] \
             [expr {[$core yMax] - ($::port_buffer_rows + $::port_register_rows + 2) * $row_height}] \
             [expr {[tcl::mathfunc::max {*}$north] + $margin}] [$core yMax]]
     }
     if {[llength $west]} {
-        spare_occupy [odb::Rect [$core xMin] [expr {[tcl::mathfunc::min {*}$west] - $margin}] \
+        lappend zones [odb::Rect [$core xMin] [expr {[tcl::mathfunc::min {*}$west] - $margin}] \
             [expr {[$core xMin] + int(round(($::port_register_reach + $::port_buffer_strip) * $dbu)) + $margin}] \
             [expr {[tcl::mathfunc::max {*}$west] + $margin}]]
     }
+    return $zones
 }
 
-proc spare_occupy {box} {
+proc spare_occupy {box {kind cell}} {
     set x0 [$box xMin]
     set x1 [$box xMax]
     foreach segment $::spare_segments {
@@ -68,6 +78,9 @@ proc spare_occupy {box} {
             continue
         }
         dict lappend ::spare_used "$y $sx0" [list $x0 $x1]
+        if {$kind ne "zone"} {
+            dict lappend ::spare_open_used "$y $sx0" [list $x0 $x1]
+        }
     }
 }
 
@@ -103,15 +116,19 @@ proc spare_regions {block} {
     return [lsort -integer -index 1 [lsort -integer -index 0 $regions]]
 }
 
-proc spare_target {x y} {
+# A target with zones open lets its spares stand in the port registers' zones, for a change that a port's first gate
+# must take beside the pin
+proc spare_target {x y {zones closed}} {
     set ::spare_x $x
     set ::spare_y $y
+    set ::spare_zones $zones
 }
 
 # The free position nearest the target for a cell of this width, as {cost x y orient}
 proc spare_free_site {width} {
     set best {}
     set site $::spare_site_width
+    set used [expr {$::spare_zones eq "open" ? $::spare_open_used : $::spare_used}]
     foreach segment $::spare_segments {
         lassign $segment y x0 x1 orient y1
         set dy [expr {abs(($y + $y1) / 2 - $::spare_y)}]
@@ -119,8 +136,8 @@ proc spare_free_site {width} {
             continue
         }
         set edges [list [list $x0 $x0]]
-        if {[dict exists $::spare_used "$y $x0"]} {
-            set edges [concat $edges [lsort -integer -index 0 [dict get $::spare_used "$y $x0"]]]
+        if {[dict exists $used "$y $x0"]} {
+            set edges [concat $edges [lsort -integer -index 0 [dict get $used "$y $x0"]]]
         }
         lappend edges [list $x1 $x1]
         set gap_start $x0
@@ -168,6 +185,7 @@ proc spare_place {inst group} {
         $inst setDoNotTouch 1
     }
     dict lappend ::spare_used "$y $segment" [list $x [expr {$x + $width}]]
+    dict lappend ::spare_open_used "$y $segment" [list $x [expr {$x + $width}]]
     set dbu [$::spare_block getDbUnitsPerMicron]
     lappend ::spare_records [list [$inst getName] [[$inst getMaster] getName] [format %.3f [expr {double($x) / $dbu}]] \
         [format %.3f [expr {double($y) / $dbu}]] $orient $group]

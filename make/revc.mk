@@ -11,7 +11,9 @@ REVC_PATCH ?= $(REVC_ECO)/patch.tcl
 REVC_START ?= $(REVC_BASE)/final/saltation.odb
 REVC_DEF ?= $(REVC_BASE)/final/saltation.def
 REVC_POOL ?= $(REVC_BASE)/reports/spare_pool.tsv
-REVC_REACH ?= 150
+# On the respun base one nand2 of the cfg_edge_clamp cone finds its nearest free spare just over 150 um out (C8 took
+# one at 149.4 um)
+REVC_REACH ?= $(if $(RESPIN_SETTINGS),200,150)
 REVC_MAP_FANOUT ?= 4
 REVC_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach master,$(SRAM_MASTERS),$(SRAM_KIT)/lib/$(master)_slow_1p08V_125C.lib)
