@@ -120,7 +120,7 @@ proc repair_hold {} {
     foreach net $held {
         $net setDoNotTouch 0
     }
-    repair_timing -hold -hold_margin 0.0
+    repair_timing -hold -hold_margin $::hold_final_margin
     unset_dont_use $::hold_dont_use
     set_dont_use $::dont_use_cells
     unset_clock_uncertainty -hold $bank_clocks

@@ -148,6 +148,7 @@ set tree_setup_margin 0.30           ;# global routing reads setup worse than th
 set hold_margin 0.05                 ;# register inputs
 set sram_hold_margin 0.01            ;# SRAM inputs; at 0.10 (R23) 583 data inputs took hold cells, at 0.05 (R52) 528, at 0.03 (R56) 462, at 0.02 (R57) 438
 set hold_uncertainty 0.05            ;# the constraints' hold uncertainty of clk
+set hold_final_margin 0.0            ;# the last hold repair, port paths included
 set hold_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 set tap_register_pins {u_resampler/tap_samples*/D}

@@ -17,6 +17,10 @@ set sram_clock_trim_floor 0.80       ;# ns, SRAM mean lead that the trim keeps, 
 # optimism on the estimate's vias; 40 ps are left
 set sram_hold_margin 0.015
 set hold_margin 0.04
+# The last hold repair, with the port nets free, also pads every end that meets hold narrowly unless its margin is
+# just under zero. In the derivative that put a hold cell on 39 output ports' wires (R69). Ends under zero are
+# still repaired
+set hold_final_margin -0.001
 
 # SPARE POOL
 # Revision C's CTRL.EDGE_CLAMP write reads ahb_hwdata[1] in the first of three nand2 gates (C8) and keeps the bit in an
