@@ -423,6 +423,14 @@ def neighbours(arguments):
     specials = {plain(name) for name in layout.statements('SPECIALNETS')}
     taken = []
     clocks = []
+    boxes = []
+    units = layout.units()
+    margin = int(arguments.inst_margin * units)
+    for sources, x0, y0, x1, y1 in re.findall(r'^\s*srcs: (.*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)',
+                                             report, re.M):
+        if margin and any(source.startswith('inst:') for source in sources.split()):
+            boxes.append((int(float(x0) * units) - margin, int(float(y0) * units) - margin,
+                          int(float(x1) * units) + margin, int(float(y1) * units) + margin))
     for sources in re.findall(r'^\s*srcs: (.*)$', report, re.M):
         for source in sources.split():
             kind, _, name = source.partition(':')
@@ -437,44 +445,18 @@ def neighbours(arguments):
             taken.append(name)
     if clocks:
         raise DefError('a violation needs clock nets moved: ' + ', '.join(sorted(set(clocks))))
+    # A wire too near a cell's own shapes names no other net; the held nets over the place are taken instead
+    near = []
+    if boxes:
+        near, _ = held_nets_over(layout, routed + taken, boxes)
     with open(arguments.out, 'w') as channel:
-        channel.writelines(name + '\n' for name in routed + taken)
-    print(f'NEIGHBOURS {len(taken)} held nets taken into the route: ' + ', '.join(taken))
+        channel.writelines(name + '\n' for name in routed + taken + near)
+    print(f'NEIGHBOURS {len(taken)} held nets taken into the route: ' + ', '.join(taken)
+          + (f'; {len(near)} held nets over {len(boxes)} places by a cell: ' + ', '.join(near) if boxes else ''))
 
 
-# COVERING NETS
-def covering(arguments):
-    """Held signal nets whose Metal1 or Metal2 wiring passes over a used spare, taken into the route with their wires.
-
-    The base route did not reach the spares' open outputs, so its wires may lie over the only ways in. A clock net is
-    never taken; one that lies over a used spare is named."""
-    layout = Def(arguments.def_file)
-    routed = read_changed_nets(arguments.changed)
-    used = set(read_changed_nets(arguments.used))
-    sizes = {}
-    for lef in arguments.cell_lef:
-        macro = None
-        with open(lef) as channel:
-            for line in channel:
-                words = line.split()
-                if words[:1] == ['MACRO']:
-                    macro = words[1]
-                elif macro and words[:1] == ['SIZE']:
-                    sizes[macro] = (float(words[1]), float(words[3]))
-    units = layout.units()
-    margin = int(arguments.margin * units)
-    boxes = []
-    for name, text in layout.components().items():
-        if plain(name) not in used:
-            continue
-        match = re.search(r'- \S+ (\S+) .*\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)', text)
-        if not match or match.group(1) not in sizes:
-            raise DefError(f'{layout.path}: cannot place used spare {plain(name)}')
-        width, height = sizes[match.group(1)]
-        x, y = int(match.group(2)), int(match.group(3))
-        boxes.append((x - margin, y - margin, x + int(width * units) + margin, y + int(height * units) + margin))
-    if len(boxes) != len(used):
-        raise DefError(f'{layout.path} places {len(boxes)} of the {len(used)} used spares')
+def held_nets_over(layout, routed, boxes):
+    """Held nets whose Metal1 or Metal2 wiring passes over one of the boxes, as (signal nets, clock nets)."""
     taken = []
     clocks = []
     for written, lines in layout.nets.items():
@@ -516,6 +498,43 @@ def covering(arguments):
             clocks.append(plain_name)
         else:
             taken.append(plain_name)
+    return taken, clocks
+
+
+# COVERING NETS
+def covering(arguments):
+    """Held signal nets whose Metal1 or Metal2 wiring passes over a used spare, taken into the route with their wires.
+
+    The base route did not reach the spares' open outputs, so its wires may lie over the only ways in. A clock net is
+    never taken; one that lies over a used spare is named."""
+    layout = Def(arguments.def_file)
+    routed = read_changed_nets(arguments.changed)
+    used = set(read_changed_nets(arguments.used))
+    sizes = {}
+    for lef in arguments.cell_lef:
+        macro = None
+        with open(lef) as channel:
+            for line in channel:
+                words = line.split()
+                if words[:1] == ['MACRO']:
+                    macro = words[1]
+                elif macro and words[:1] == ['SIZE']:
+                    sizes[macro] = (float(words[1]), float(words[3]))
+    units = layout.units()
+    margin = int(arguments.margin * units)
+    boxes = []
+    for name, text in layout.components().items():
+        if plain(name) not in used:
+            continue
+        match = re.search(r'- \S+ (\S+) .*\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)', text)
+        if not match or match.group(1) not in sizes:
+            raise DefError(f'{layout.path}: cannot place used spare {plain(name)}')
+        width, height = sizes[match.group(1)]
+        x, y = int(match.group(2)), int(match.group(3))
+        boxes.append((x - margin, y - margin, x + int(width * units) + margin, y + int(height * units) + margin))
+    if len(boxes) != len(used):
+        raise DefError(f'{layout.path} places {len(boxes)} of the {len(used)} used spares')
+    taken, clocks = held_nets_over(layout, routed, boxes)
     with open(arguments.out, 'w') as channel:
         channel.writelines(item + '\n' for item in routed + taken)
     print(f'COVERING {len(taken)} held nets over the {len(used)} used spares taken into the route'
@@ -538,6 +557,8 @@ def main():
     join.add_argument('--out', required=True, help='DEF to write')
     taking = commands.add_parser('neighbours', help='add the held nets that the route\'s violations name')
     taking.add_argument('--def', dest='def_file', required=True, help='patched DEF')
+    taking.add_argument('--inst-margin', type=float, default=0.0,
+                        help='um round a violation against a cell in which held nets are taken too; 0 takes none')
     taking.add_argument('--changed', required=True, help='nets routed so far, one a line')
     taking.add_argument('--drc', required=True, help='the route\'s violation report')
     taking.add_argument('--out', required=True, help='list of the nets to route next')

@@ -25,6 +25,9 @@ REVC_USED ?= $(REVC_ROUTE_DIR)/reports/used_spares.txt
 REVC_CELL_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 REVC_COVER_MARGIN ?= 1.0
 REVC_ROUTE_ROUNDS ?= 4
+# On the respun base the route left wires too near two flops' own pins (C9), which names no held net to take; the held
+# nets within 3 um of such a place are taken then
+REVC_INST_MARGIN ?= $(if $(RESPIN_SETTINGS),3.0)
 
 $(REVC_ROUTE_DIR)/final/saltation.odb: $(REVC_ROUTE_DIR)/connect.def $(REVC_ROUTE_DIR)/reports/changed_nets.txt \
 		flow/revc_route.py flow/revc_route.tcl flow/revc_final.tcl flow/settings.tcl $(RESPIN_SETTINGS) flow/timing.tcl $(wildcard constraints/*.sdc)
@@ -44,7 +47,8 @@ $(REVC_ROUTE_DIR)/final/saltation.odb: $(REVC_ROUTE_DIR)/connect.def $(REVC_ROUT
 			echo "ROUTE round $$round closed"; break; fi; \
 		rm -f $@; \
 		python3 flow/revc_route.py neighbours --def $(REVC_ROUTE_DIR)/connect.def --changed $(REVC_ROUTED) \
-			--drc $(REVC_ROUTE_DIR)/reports/revc_route.drc.rpt --out $(REVC_ROUTED).next || exit 1; \
+			--drc $(REVC_ROUTE_DIR)/reports/revc_route.drc.rpt $(REVC_INST_MARGIN:%=--inst-margin %) \
+			--out $(REVC_ROUTED).next || exit 1; \
 		if cmp -s $(REVC_ROUTED) $(REVC_ROUTED).next; then echo "ROUTE no held net to take after round $$round"; exit 1; fi; \
 		mv $(REVC_ROUTED).next $(REVC_ROUTED); \
 	done; test -e $@
