@@ -4,7 +4,7 @@ CHECK_ROOT ?= build
 # A speed grade's settings, read after flow/settings.tcl by every stage and check
 export LEVEL_SETTINGS ?=
 # Release 1.7's respin of the base layers, taken by every level together. At 0 the release 1.6 layouts rebuild
-export RESPIN ?= 0
+export RESPIN ?= 1
 RESPIN_SETTINGS := $(if $(filter 1,$(RESPIN)),flow/settings_respin.tcl)
 SETTINGS_ARGS = --settings flow/settings.tcl $(RESPIN_SETTINGS:%=--settings %) $(LEVEL_SETTINGS:%=--settings %)
 FUNC_SDC ?= constraints/func.sdc

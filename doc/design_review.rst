@@ -1,7 +1,7 @@
 SALTATION-FRA design review
 ===========================
 
-The plan was reviewed from the requirements and the plan alone, by working concrete cases through it and recomputing its budgets. Findings R1 to R12 come from the first review. S1 to S4 come from the review of the changed plan, which moved the configuration snapshot and fixed the crossings and resets. Later jobs that changed the architecture had the same review: R13 to R17 the 150 MHz speed grade, R18 to R22 the spare cell pool and revision C, and R23 to R26 the derivative with 1024-word reference macros. Every fix below is part of the *SALTATION-FRA plan* and the *SALTATION-FRA interface*. The tests are runs of the top-level testbench, and the cases come from the model's generator.
+The plan was reviewed from the requirements and the plan alone, by working concrete cases through it and recomputing its budgets. Findings R1 to R12 come from the first review. S1 to S4 come from the review of the changed plan, which moved the configuration snapshot and fixed the crossings and resets. Later jobs that changed the architecture had the same review: R13 to R17 the 150 MHz speed grade, R18 to R22 the spare cell pool and revision C, R23 to R26 the derivative with 1024-word reference macros, and R27 to R31 the respin of revision A's base layers. Every fix below is part of the *SALTATION-FRA plan* and the *SALTATION-FRA interface*. The tests are runs of the top-level testbench, and the cases come from the model's generator.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +162,28 @@ The plan was reviewed from the requirements and the plan alone, by working concr
      - serious
      - One define, ``SALTATION_REF1K``, chooses the organization, and the derivative's design file, synthesis, equivalence check and gate-level runs all set it.
      - sign-off's equivalence and simulation checks on ``saltation_ref1k``; the locked testbench on both organizations in CI; the derivative's synthesized netlist proved against its RTL, and seen to fail against the RTL without the define
+   * - R27
+     - R62's mean ``clk`` insertion reads 1.780 ns on the flow's extraction with the placement estimate's via resistances, but 1.813 ns on sign-off's, over the 1.8 ns target, and the clock figures check reported insertion without judging it. With the corrected extraction a respun base reads over the target, and a fallback on a missed target would void the respin for a figure that R62 met only on the wrong reading.
+     - serious
+     - The clock figures check judges the mean insertion at the slow corner in both modes, on the flow's extraction and on sign-off's (``make clock-figures-signoff``), and a late mean is a bad-input case. R62's figure stands in the pending list until the respin lands. On the respun base the routed trim speeds up the delay cells over the register tree's top buffers, latest branch first, until the flow reads 1.79 ns, while the SRAM clock pins keep at least 0.80 ns of lead.
+     - the clock figures on sign-off's extraction of every new layout, and ``make test-clock-figures``
+   * - R28
+     - Revision C reroutes every held net whose Metal1 or Metal2 wire crosses a used spare (223 nets on C7, ``ahb_hrdata[31]`` from 114 to 162 um). Spares for the CTRL write placed inside the AHB strip would pass ``ahb_hwdata[1]``'s miss on to a neighbouring bit, while the plan judged the strip only on revision A.
+     - serious
+     - From the global route until the routed database is written, revision A keeps other nets' Metal1 and Metal2 wires 1 um clear of every spare in a port zone, with a window round each pin. Revision C's port paths are judged on revision C.
+     - port paths of the new revision C (``make port-paths`` in its own checks)
+   * - R29
+     - The respin's settings would go into the common flow settings, so a failure of any level would leave main unable to rebuild release 1.6's five layouts, and a grade that failed alone could not go back to G16, which lacks the new pool.
+     - serious
+     - One make variable, ``RESPIN``, makes every level read ``flow/settings_respin.tcl`` ahead of its own settings. Each new behaviour acts only where a setting of that file asks for it.
+     - the clean-clone ``make signoff`` of the release commit, and revision A rebuilt with the switch off
+   * - R30
+     - Hold at ``u_ref2/u_macro/A_DIN[61]`` is +0.069 ns in the flow and +0.036 ns at sign-off, 33 ps apart and never split into causes, while the flow keeps 0.01 ns of hold margin at the SRAM inputs. The comparison covered setup only.
+     - minor
+     - The timing comparison splits hold at the ten worst SRAM inputs like the setup classes. The via resistances take 24 to 38 ps of the gap and 2 to 4 ps remain (7.9 ps worst of 874 ends), so the flow's SRAM hold margin is 0.015 ns, that remainder and a reserve of the same size.
+     - ``make timing-compare`` on the new revision A (hold tables)
+   * - R31
+     - Revision C's avoid list and its snapshot crossing entry name R62's spare instances; on a new base they may name the wrong cells.
+     - minor
+     - Both are read again from the new base's assignment: the avoided spare and ``spare_flop_ahb_tied_0`` keep their places and roles, so neither file changes.
+     - revision C's sign-off on the new base (crossings, frozen)

@@ -596,8 +596,8 @@ pessimistic, and paths dominated by wire or clock (SRAM reads, long crossings, t
 Hold at the fast corner reads up to 30 ps optimistic, and slew on long nets up to 0.16 ns low. We trust the flow's
 setup slack as a floor on the logic paths that set the worst slack, and take its figures on wire-heavy paths, hold
 and slew with a margin: the repairs aim at 0.90 ns of slew, and the SRAM offset and hold margins leave more than
-30 ps. The grade extracts with the technology's via resistances since G16. Revisions A, B and C and the derivative
-keep the estimate's, so that their layouts stay as released, and take the change at the next respin of revision A.
+30 ps. The grade extracts with the technology's via resistances since G16, and every level since release 1.7
+(section Base-layer respin).
 
 150 MHz speed grade
 -------------------
@@ -830,7 +830,7 @@ The ``clk`` tree is built by the flow's own script for this floorplan, not by th
 * Clock gates (``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, test enable on ``scan_en``) stop the lanes, peak finder, map fitter and resampler outside their windows, the SRAM wrappers' port, write data and read registers outside their accesses, and the core access unit's access and configuration registers between loads.
 * The ``clk`` leaves near the raw read mux, and the ``hclk`` leaves at the AHB register file, keep at least two free slots under the fanout limit for revision B.
 
-The target at the slow corner, in both modes, is a spread of ``clk`` arrival over its registers of at most 0.30 ns, with the SRAM clock pins at least 0.63 ns ahead of the register mean. ``make clock-figures`` reports spread, insertion delay and levels per clock, mode and corner from the final layout and fails over the target.
+The target at the slow corner, in both modes, is a spread of ``clk`` arrival over its registers of at most 0.30 ns and a register mean of at most 1.8 ns, with the SRAM clock pins at least 0.63 ns ahead of the register mean. ``make clock-figures`` reports spread, insertion delay and levels per clock, mode and corner from the final layout and its extraction and fails over the target, and ``make clock-figures-signoff`` does the same on sign-off's extraction, on which the target is judged.
 
 Within each scan chain, the registers of one clock leaf are stitched in a row once the tree is built, so that few shift paths cross between leaves (973 leaf changes at R34 against 3,694 in stitch order). Hold is repaired once, after the trim, on extracted wires and with delay cells.
 
@@ -1147,6 +1147,77 @@ On D1 the grid has 68 clusters (884 gates, 68 flops and 340 ties, against revisi
 21 groups of 608 gates, and the sites 12 flops; 1,572 spare cells and 535 spare ties in all. The farthest logic is
 145 um from its nearest cluster (a port buffer at the west edge), against 134 um in R62, since the derivative's
 standard-cell regions are cut differently by the macro rows. ``make ref1k-spare-pool`` reports these figures.
+
+Base-layer respin
+-----------------
+
+Release 1.7 lays revision A's base layers out again, and revisions B and C, the grade and the derivative are made
+again on them. The RTL, the outline, the pins and every limit stay as they were. One make variable, ``RESPIN``, makes
+every level read ``flow/settings_respin.tcl`` ahead of its own settings, and each new step of the flow acts only where
+a setting of that file asks for it. With ``RESPIN=0`` make rebuilds release 1.6's five layouts.
+
+Extraction
+~~~~~~~~~~
+
+Every level extracts with the technology's cut resistances (22 ohm a contact, 20 ohm on Via1 to Via4, 4 and 2.2 ohm
+on the top vias), as the grade has since G16. On R62's global routes this alone took the flow's register mean from
+1.780 to 1.824 ns and the SRAM lead from 0.910 to 0.898 ns, and raised the hold cells from 484 to 546 (run R63).
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The target is a mean ``clk`` insertion of at most 1.8 ns over the registers at the slow corner, in both modes, read
+on sign-off's extraction. The clock figures check judges it on the flow's extraction and on sign-off's
+(``make clock-figures-signoff``, which reads sign-off's copy of the layout with its parasitics). R62 reads 1.813 ns
+there.
+
+Insertion and SRAM lead move together, since the SRAM tree's insertion is fixed by its own buffers: every 0.01 ns
+taken off the register mean is taken off the lead, and the lead sets hold at the SRAM data inputs. Taking out the
+register tree's offset cell (a ``buf_16`` of 0.123 ns) left a lead of 0.80 ns and 694 hold cells (R64). The routed
+trim therefore speeds up the delay cells over the register tree's top buffers one size at a time
+(``dlygate4sd2`` to ``dlygate4sd1`` to ``buf_4``), each time on the branch that leaves the latest register earliest,
+until the flow reads 1.79 ns, and never below an SRAM lead of 0.80 ns. Only the registers of the changed branches
+come earlier, so the spread grows less than the mean falls. On R66, sign-off read 7 ps under the flow, which is the
+reason for the 10 ps kept under the target.
+
+A delay cell ahead of the clock leaves of the reference banks' write data registers (R66) fixed up to eight SRAM
+inputs at once, but on the placed respin base it cost more hold cells on the scan inputs of the delayed registers than
+it saved, and it was taken out again.
+
+Hold margins
+~~~~~~~~~~~~
+
+With the technology's vias the flow reads hold at the SRAM data inputs within 8 ps of sign-off (R62, the worst of 874
+ends; 2 to 4 ps at the ten worst). The flow's SRAM hold margin is 0.015 ns, that remainder and a reserve of the same
+size. The register inputs' margin had covered the flow's 30 ps of optimism on the estimate's vias and is 0.04 ns. The
+last hold repair, in which the port nets are free, pads every end that meets hold narrowly unless its margin is just
+under zero, and in the derivative that put a hold cell on 39 output ports' wires (R69), so it runs at -0.001 ns.
+
+CTRL write spares
+~~~~~~~~~~~~~~~~~
+
+Revision C's write of ``CTRL.EDGE_CLAMP`` reads ``ahb_hwdata[1]`` in the first of three ``nand2`` gates, and the bit's
+read into ``HRDATA[1]`` joins the strip's decode in a ``nand2`` and an ``or2``. Revision A holds an allotment of these
+gates with a reserve (six ``nand2``, an ``or2``, an ``a21o`` and an inverter, group ``m21``) 66 um from the pin along
+its row, where the bit's own first gates end, inside the AHB strip, which no other spare may enter. The register stays
+on the AHB site flop ``spare_flop_ahb_reset_0``: a flop added at detailed placement would be on no scan chain.
+
+From the global route until the routed database is written, Metal1 and Metal2 are closed to other nets for 1 um round
+each spare in a port zone, with a window of 0.5 um round every signal pin, so that revision C does not reroute a
+neighbouring port net over them. On the respun base revision C's assignment reaches 200 um (one ``nand2`` of the
+``cfg_edge_clamp`` cone found its nearest free spare just over 150 um, C8 149.4 um), splits patch nets longer than
+400 um with a spare buffer (a 417 um net into the ``cfg_edge_clamp`` flop broke the antenna ratio on Metal3), and its
+route takes the held nets within 3 um of a violation against a cell's own shapes into the next round.
+
+Tie cells
+~~~~~~~~~
+
+Every flop of the kit has a reset pin, so each register without a reset needs a tie, and the macros' BIST, mask and
+delay pins need more. Each tie drives at most eight loads, the Liberty fanout limit, so a layout with H tie-high and
+L tie-low pins needs at least ceil(H/8) + ceil(L/8) functional ties. The limit adds 1%, rounded up, for ties that
+placement keeps apart. Revision A has 5,463 tie-high and 1,148 tie-low pins, a floor of 827 and a limit of 836. The
+cell classes check computes the floor from each layout's own pins and fails above it, and it fails on a layout whose
+tie groups are split (6,611 ties, as one per load).
 
 Hierarchy
 ---------

@@ -445,6 +445,27 @@ def neighbours(arguments):
             taken.append(name)
     if clocks:
         raise DefError('a violation needs clock nets moved: ' + ', '.join(sorted(set(clocks))))
+    # An antenna that the route could not cure: the held nets round the gates on its net are taken, so that the
+    # next round has room for a bridge, and the net itself if it was held
+    if arguments.antenna and margin:
+        try:
+            with open(arguments.antenna) as channel:
+                antenna_report = channel.read()
+        except OSError:
+            raise DefError(f'cannot read {arguments.antenna}')
+        places = {plain(name): text for name, text in layout.components().items()}
+        for block in re.split(r'^Net: ', antenna_report, flags=re.M)[1:]:
+            net = plain(block.split()[0])
+            if 'VIOLATED' not in block:
+                continue
+            if net not in routed and net not in taken and net in written and net not in specials:
+                taken.append(net)
+            for instance in re.findall(r'^\s*Pin:\s+(\S+)/\S+', block, re.M):
+                match = re.search(r'\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)', places.get(plain(instance), ''))
+                if not match:
+                    raise DefError(f'{layout.path}: cannot place {plain(instance)} of antenna net {net}')
+                x, y = int(match.group(1)), int(match.group(2))
+                boxes.append((x - margin, y - margin, x + margin + 5 * units, y + margin + 4 * units))
     # A wire too near a cell's own shapes names no other net; the held nets over the place are taken instead
     near = []
     if boxes:
@@ -557,6 +578,7 @@ def main():
     join.add_argument('--out', required=True, help='DEF to write')
     taking = commands.add_parser('neighbours', help='add the held nets that the route\'s violations name')
     taking.add_argument('--def', dest='def_file', required=True, help='patched DEF')
+    taking.add_argument('--antenna', help='antenna report of the last round, whose violations take nets too')
     taking.add_argument('--inst-margin', type=float, default=0.0,
                         help='um round a violation against a cell in which held nets are taken too; 0 takes none')
     taking.add_argument('--changed', required=True, help='nets routed so far, one a line')

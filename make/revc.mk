@@ -14,6 +14,9 @@ REVC_POOL ?= $(REVC_BASE)/reports/spare_pool.tsv
 # On the respun base one nand2 of the cfg_edge_clamp cone finds its nearest free spare just over 150 um out (C8 took
 # one at 149.4 um)
 REVC_REACH ?= $(if $(RESPIN_SETTINGS),200,150)
+# A spare buffer splits every patch net longer than this. On the respun base patch nets of 417 um and less broke the
+# antenna ratio on Metal3 (229 against 200 into the cfg_edge_clamp flop's D), which revision C cannot mend with a diode
+REVC_BUFFER_LENGTH ?= $(if $(RESPIN_SETTINGS),300,500)
 REVC_MAP_FANOUT ?= 4
 REVC_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach master,$(SRAM_MASTERS),$(SRAM_KIT)/lib/$(master)_slow_1p08V_125C.lib)
@@ -49,12 +52,15 @@ $(REVC)/reports/mapping.txt: $(REVC)/map/mapped.v
 		--ports $(REVC)/map/ports.json --report $@
 
 # ASSIGNMENT
-# Stops, and writes no connections, when the pool within reach cannot hold the patch
-revc_assign = python3 flow/revc_patch.py assign --patch $(REVC_PATCH) $(REVC_LIBERTY:%=--liberty %) \
+# Stops, and writes no connections, when the pool within reach cannot hold the patch. Some of its ties between spares
+# of equal cost fall in the order of Python's sets, which the hash seed changes from run to run: two runs on the
+# respun base took different inverters. On the respun base the seed is fixed
+REVC_HASH_SEED ?= $(if $(RESPIN_SETTINGS),0)
+revc_assign = $(REVC_HASH_SEED:%=PYTHONHASHSEED=%) python3 flow/revc_patch.py assign --patch $(REVC_PATCH) $(REVC_LIBERTY:%=--liberty %) \
 	--mapped $(REVC)/map/mapped.v --ports $(REVC)/map/ports.json --layout-netlist $(REVC_ECO)/revision_a.v \
 	--layout-def $(REVC_DEF) $(CELL_LEFS:%=--lef %) --pool $(1) --pool-gates $(SPARE_GATES) \
 	--flop-sites $(REVC_FLOP_SITES) \
-	--reach $(REVC_REACH) --connect $(2) --report $(3)
+	--reach $(REVC_REACH) --buffer-length $(REVC_BUFFER_LENGTH) --connect $(2) --report $(3)
 
 # Spares that the route found no way into stay out of the pool, each with its reason in flow/revc_avoid.txt
 REVC_AVOID ?= flow/revc_avoid.txt

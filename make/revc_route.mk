@@ -48,6 +48,7 @@ $(REVC_ROUTE_DIR)/final/saltation.odb: $(REVC_ROUTE_DIR)/connect.def $(REVC_ROUT
 		rm -f $@; \
 		python3 flow/revc_route.py neighbours --def $(REVC_ROUTE_DIR)/connect.def --changed $(REVC_ROUTED) \
 			--drc $(REVC_ROUTE_DIR)/reports/revc_route.drc.rpt $(REVC_INST_MARGIN:%=--inst-margin %) \
+			$(if $(REVC_INST_MARGIN),--antenna $(REVC_ROUTE_DIR)/reports/revc_final.antenna.rpt) \
 			--out $(REVC_ROUTED).next || exit 1; \
 		if cmp -s $(REVC_ROUTED) $(REVC_ROUTED).next; then echo "ROUTE no held net to take after round $$round"; exit 1; fi; \
 		mv $(REVC_ROUTED).next $(REVC_ROUTED); \
