@@ -56,16 +56,16 @@ saltation_revb,synth_cells,33219
 saltation_revb,timed_endpoints,24800
 saltation_revb,wire_length_um,2.80483e+06
 saltation_revc,bench_frame_cycles,114050
-saltation_revc,cell_area_um2,707794
+saltation_revc,cell_area_um2,712470
 saltation_revc,core_area_um2,3.3934e+06
 saltation_revc,die_area_um2,3.47408e+06
 saltation_revc,excepted_endpoints,1718
 saltation_revc,exceptions,12
-saltation_revc,hold_slack_ns,0.035746
+saltation_revc,hold_slack_ns,0.084842
 saltation_revc,max_delays_ns,17.995
 saltation_revc,period_ns,8.695
-saltation_revc,power_mw,25.2767
-saltation_revc,setup_slack_ns,0.236975
+saltation_revc,power_mw,25.3509
+saltation_revc,setup_slack_ns,1.01759
 saltation_revc,synth_cells,33219
 saltation_revc,timed_endpoints,24792
-saltation_revc,wire_length_um,2.82043e+06
+saltation_revc,wire_length_um,2.81829e+06
