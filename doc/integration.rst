@@ -3,10 +3,13 @@ SALTATION-FRA integration notes
 
 SALTATION-FRA is handed to chip integration as a flat hard block with nine SRAMs inside. These notes give what the
 top-level owner needs beyond the *SALTATION-FRA interface*: the views, the pins and channels, the supplies, the clocks
-and resets, and the rules that the chip must keep. Figures name the run that they come from. Release 1.5 is made of
-R62, the closing run of revision A with its spare cell pool, E11, revision B's placement ECO on it, C8, revision C,
-the same function as a metal-only change of R62, G13, the 150 MHz speed grade of revision A with the same pool, and
-D1, the derivative with two 1024-word reference macros (see its section). C7 (release 1.4's revision C) and R58, E8 and G11 (release 1.3), R43 and E5 (release 1.2), R34 and R17 (releases 1.1 and 1.0) appear as named
+and resets, and the rules that the chip must keep. Figures name the run that they come from. Release 1.7 is made of
+R67, revision A's base layers laid out again with the technology's via resistances in the extraction, a clock tree
+trimmed to the 1.8 ns insertion and spares for revision C's CTRL write inside the AHB strip, E12, revision B's
+placement ECO on it, C9, revision C, the same function as a metal-only change of R67, G17, the 150 MHz speed grade of
+revision A with the same pool, and D5, the derivative with two 1024-word reference macros (see its section). R62, E11
+and C8 (releases 1.4 to 1.6), C7 (release 1.4's revision C) and R58, E8 and G11 (release 1.3), R43 and E5 (release
+1.2), R34 and R17 (releases 1.1 and 1.0) appear as named
 comparisons. R5 and R5S are earlier layouts of revision A, kept here only where they show why
 the supply pins are drawn as described below (R5S is R5 with its supply pins redrawn).
 
@@ -85,7 +88,7 @@ supply under four strap pairs, and 137 setup, 133 hold and 294 clock-to-output a
 clock-to-output delay of R58's models is 4.680, 2.839 and 1.804 ns at the slow, typical and fast corners, counted from
 the ``clk`` pin, so it includes the block's clock latency (R43: 4.280, 2.621 and 1.692 ns). E8's and G11's views give
 the same pin and arc counts; G11's models read 4.605, 2.801 and 1.811 ns. The output registers now stand at their pins, so the models are faster than release 1.1's (R34:
-4.638, 2.823 and 1.801 ns) and release 1.0's (R17: 5.533, 3.328 and 2.118 ns).
+4.638, 2.823 and 1.801 ns) and release 1.0's (R17: 5.533, 3.328 and 2.118 ns). Release 1.7's R67 gives the same pin and arc counts, with a slowest mean clock-to-output of 5.479, 3.412 and 2.219 ns against R62's 5.456, 3.362 and 2.165 ns (D5: 4.918, 3.045 and 1.974 ns, D1 4.773, 2.932 and 1.890 ns).
 
 Release 1.4's views (R62, E11, C7 and G13) pass the same check with the same pin counts; their netlists carry the
 spare cells, whose outputs are open, so a chip's own checks of unloaded outputs should expect the ``spare_`` cells.
@@ -291,6 +294,10 @@ final layout against it.
    * - ``m20``
      - beside the AHB register file, east of the AHB strip
      - 60 gates with their ties
+   * - ``m21`` (from release 1.7)
+     - inside the AHB strip, 66 um from ``ahb_hwdata[1]``'s pin along its row
+     - six ``nand2_1``, an ``or2_1``, an ``a21o_1`` and an ``inv_1`` for the ``CTRL.EDGE_CLAMP`` write and its read,
+       with three tie-lows; other nets keep 1 um clear of them on Metal1 and Metal2
    * - ``flop_channel``, ``flop_core``, ``flop_ahb``
      - measurement channel (``clk``), core access unit (``clk``), AHB register file (``hclk``)
      - four ``sdfrbp_1`` each, two on the domain's reset net and two with the reset tied inactive
@@ -303,7 +310,8 @@ spare flops' reset trees keep a free slot on each buffer.
 A metal-only change is made in the way of revision C, which ``make revc-layout`` builds from revision A's final
 database: the change is synthesized and compared with the layout's netlist, the new gates are mapped onto the spare
 masters by synthesis with every other cell barred, each is assigned to a free spare within 150 um of its best place by
-the wire that it adds, and pins are reconnected. Only the changed nets are routed, with every other net held as
+the wire that it adds (200 um on release 1.7's base, with a spare buffer on every patch net over 300 um), and pins are
+reconnected. Only the changed nets are routed, with every other net held as
 special wiring in a scratch session and the routed nets spliced back, so that no cell, fill cell or clock wire
 changes. ``make revc-held-nets`` shows that no other net moved, and ``make revc-mask-diff`` compares the two GDS files
 layer by layer.
@@ -315,14 +323,14 @@ From release 1.5 the block also comes as a derivative, ``saltation_ref1k``, for 
 kit's 1024-word macro. It keeps revision A's function, ports, pin order, clocks, modes and port budgets, and holds the
 references in two RM_IHPSG13_1P_1024x64_c2_bm_bist macros, so it has seven SRAMs. Revision A stays the block of the
 requirements, and revisions B and C are changes of revision A only. ``make ref1k-layout`` builds the derivative's
-layout and views in ``build/ref1k``, and ``make ref1k-signoff`` signs it off. The figures come from D1.
+layout and views in ``build/ref1k``, and ``make ref1k-signoff`` signs it off. The figures come from D5 (release 1.7).
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - revision A (R62)
-     - derivative (D1)
+     - revision A (R67)
+     - derivative (D5)
    * - die
      - 2,122.56 x 1,636.74 um
      - 2,114.88 x 1,576.26 um
@@ -339,14 +347,14 @@ layout and views in ``build/ref1k``, and ``make ref1k-signoff`` signs it off. Th
      - 9: seven 512x64, two 256x32
      - 7: two 1024x64, three 512x64, two 256x32
    * - timing models
-     - ``saltation_*.lib`` of R62
-     - ``build/ref1k/views/saltation_*.lib``; the same arcs, slowest mean clock to output 4.773 ns at the slow corner
+     - ``saltation_*.lib`` of R67
+     - ``build/ref1k/views/saltation_*.lib``; the same arcs, slowest mean clock to output 4.918 ns at the slow corner
    * - power, workload, typical
-     - 25.222 mW (kit Liberty; 24.897 mW on the platform's), SRAMs 3.891 mW (flow)
-     - 25.595 mW (kit Liberty; 25.27 mW on the platform's), SRAMs 4.884 mW (flow)
+     - 25.302 mW
+     - 25.57 mW
    * - static drop from the strap crossings
-     - 0.303% (VSS)
-     - 0.292% (VSS)
+     - 0.302% (VSS)
+     - 0.294% (VSS)
 
 The derivative's abstract is its own (``flow/reference/saltation_ref1k.lef``). A chip planned against release 1.2's
 footprint takes it only where the lower north edge and the lower west pins are allowed for: the north pins keep their

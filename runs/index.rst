@@ -845,3 +845,93 @@ ideal clocks.
      - 0
      - 712,286 (41,485)
      - :doc:`g16_release_1_6` (release 1.6, grade; ``aln_ready`` 78 um, 0 of 267 ports over)
+   * - R63
+     - 994d21a and the record's settings
+     - detailed route on R62's global routes
+     - +0.162 / 0.00
+     - +0.059
+     - 46 at global route
+     - 0
+     - 709,024 (40,892)
+     - :doc:`r67_release_1_7` (technology via resistances alone: register mean 1.824 ns, 546 hold cells)
+   * - R64
+     - 994d21a and the record's settings
+     - detailed route on R62's global routes
+     - +0.146 / 0.00
+     - +0.067
+     - 46 at global route
+     - 0
+     - 711,508 (41,039)
+     - :doc:`r67_release_1_7` (offset cell taken out: 1.721 ns, lead 0.786 ns, 694 hold cells)
+   * - R65
+     - 994d21a and the record's settings
+     - detailed route on R62's global routes
+     - +0.245 / 0.00
+     - +0.079
+     - 46 at global route
+     - 0
+     - 710,704 (40,988)
+     - :doc:`r67_release_1_7` (top delay cells faster, latest branch first: 1.776 ns, 642 hold cells)
+   * - R66
+     - 994d21a and the record's settings
+     - detailed route on R62's global routes
+     - +0.245 / 0.00
+     - +0.078
+     - 46 at global route
+     - 0
+     - 709,871 (40,950)
+     - :doc:`r67_release_1_7` (and write register skew: 572 hold cells; sign-off's extraction 1.767 ns)
+   * - R67
+     - eab4882
+     - sign-off, SIGNOFF PASS
+     - +0.939 / 0.00 (sign-off +1.021)
+     - +0.064 (sign-off +0.084)
+     - 45 at global route
+     - 0
+     - 712,470 (41,014)
+     - :doc:`r67_release_1_7` (release 1.7, revision A; mean insertion 1.764 ns on sign-off's extraction, 675 hold cells)
+   * - E12
+     - eab4882
+     - sign-off, SIGNOFF PASS
+     - +0.939 / 0.00 (sign-off +1.021)
+     - +0.085 (sign-off +0.084)
+     - not run
+     - 0
+     - 715,398 (41,310)
+     - :doc:`r67_release_1_7` (release 1.7, revision B on R67; 302 added, 6 removed)
+   * - C9
+     - eab4882
+     - sign-off, SIGNOFF PASS
+     - +0.935 / 0.00 (sign-off +1.018)
+     - +0.067 (sign-off +0.085)
+     - not run
+     - 0
+     - 712,470 (41,014)
+     - :doc:`r67_release_1_7` (release 1.7, revision C on R67; ``ahb_hwdata[1]`` 77 um, 0 of 267 ports over)
+   * - G17
+     - eab4882
+     - sign-off, SIGNOFF PASS
+     - +0.058 / 0.00 (sign-off +0.163)
+     - +0.092 (sign-off +0.086)
+     - 171 at global route
+     - 0
+     - 710,089 (41,128)
+     - :doc:`r67_release_1_7` (release 1.7, grade; ``aln_ready`` 76 um, 0 of 267 ports over)
+   * - R69
+     - ce30637
+     - final layout
+     - +0.313 / 0.00
+     - not kept
+     - 20 at global route
+     - 0
+     - not kept
+     - :doc:`r67_release_1_7` (derivative with the last hold repair at a margin of 0: 39 ports over)
+   * - D5
+     - eab4882
+     - sign-off, SIGNOFF PASS
+     - +0.313 / 0.00 (sign-off +0.404)
+     - +0.009 (sign-off +0.009)
+     - 20 at global route
+     - 0
+     - 677,985 (39,732)
+     - :doc:`r67_release_1_7` (release 1.7, derivative; ``ahb_hwdata[8]`` 154 um)
