@@ -188,7 +188,7 @@ Sign-off's figures unless marked; the clock figures on sign-off's extraction (``
      - 297 added, 7 removed, 1 moved
      - 302 added, 6 removed, 0 moved
 
-Revision C, C9 against C8: SIGNOFF PASS 30 (record) and @C9REL@ (``--release``), setup +1.018 ns (C8 +0.237), hold
+Revision C, C9 against C8: SIGNOFF PASS 30 (record) and SIGNOFF PASS 31 (``--release``), setup +1.018 ns (C8 +0.237), hold
 +0.085 ns (+0.036), worst transition 0.945 ns (0.966), 25.351 mW (25.277), IR drop 0.302% (0.303%), frozen check 0
 cells added, removed, moved or resized and 1,055 nets rerouted (C8 1,036), 402 spares used (393), 0 of 267 ports
 over (1, ``ahb_hwdata[1]`` 178 um, now 77 um), 1,077 nets routed with no loop (C8 had one on ``_21530_``), 0 places
@@ -258,4 +258,4 @@ layouts byte for byte (the DEFs of R67, E12, C9, G17 and D5 against the working 
 the working tree) with those levels' own checks passing, and ``saltation_revc`` failed only its record check, since
 that commit's ``runs/signoff.csv`` still held C8's figures (setup 1.0176 against 0.23697). C9's record was then
 committed (a2f24bc, which changes ``runs/signoff.csv`` alone), the clone was moved to it, and ``make revc-signoff``
-ran again there: @CLONEC@. CI on a fresh clone of eab4882 with an empty HOME passed 11 of 11 steps in 9.7 minutes.
+ran again there: SIGNOFF PASS ``saltation_revc`` 30 with its own checks passing, in 31 minutes. CI on a fresh clone of eab4882 with an empty HOME passed 11 of 11 steps in 9.7 minutes.
