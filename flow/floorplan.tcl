@@ -40,10 +40,11 @@ lassign $frozen_core_rows_sites rows sites
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {$sites * $site_width}]
 
-# The two macro columns and the narrowest corridor must fit, in the lower rows and in the top row
+# The two macro columns and the narrowest corridor must fit, in the lower rows and in the top row, where the map banks
+# stand one halo apart
 set width_512 [expr {double([[[ord::get_db] findMaster RM_IHPSG13_1P_512x64_c2_bm_bist] getWidth]) / $dbu}]
 set width_256 [expr {double([[[ord::get_db] findMaster RM_IHPSG13_1P_256x32_c2_bm_bist] getWidth]) / $dbu}]
-set narrowest [expr {$core_width - $width_512 - max($width_512, 2 * $width_256) - 2 * $macro_halo}]
+set narrowest [expr {$core_width - $width_512 - max($width_512, 2 * $width_256 + $macro_halo) - 2 * $macro_halo}]
 if {$narrowest < $min_corridor} {
     error "core width $core_width um leaves a corridor of $narrowest um, under $min_corridor um"
 }

@@ -130,6 +130,7 @@ foreach clock {clk hclk} {
 # rows are blocked for global placement, or the placer fills them and the buffers stand beyond the registers, which
 # doubled the port's wire. The west pins keep a strip at the edge for theirs
 set top_row [expr {$row_count - 1 - $port_buffer_rows}]
+set north_rows [expr {[info exists north_register_rows] ? $north_register_rows : $port_register_rows}]
 set north_x [lmap pin $north_pins { lindex [pin_center [$block findBTerm $pin]] 0 }]
 odb::dbBlockage_create $block [expr {int([tcl::mathfunc::min {*}$north_x]) - $site_dbu * 20}] \
     [expr {$core_ly_dbu + ($top_row + 1) * $row_dbu}] [expr {int([tcl::mathfunc::max {*}$north_x]) + $site_dbu * 20}] $core_uy_dbu
@@ -141,7 +142,7 @@ foreach pin $north_pins {
         set x [expr {$pin_x - [[$register getMaster] getWidth] / 2}]
         set row $top_row
         while {![fix_register $register $row $x [[$register getMaster] getWidth]]} {
-            if {[incr row -1] <= $top_row - $port_register_rows} {
+            if {[incr row -1] <= $top_row - $north_rows} {
                 error "no room for [$register getName] below $pin"
             }
         }

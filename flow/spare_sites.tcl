@@ -57,8 +57,9 @@ proc spare_port_zones {block} {
     set margin [expr {int(round($::spare_port_margin * $dbu))}]
     set zones {}
     if {[llength $north]} {
+        set rows [expr {[info exists ::north_register_rows] ? $::north_register_rows : $::port_register_rows}]
         lappend zones [odb::Rect [expr {[tcl::mathfunc::min {*}$north] - $margin}] \
-            [expr {[$core yMax] - ($::port_buffer_rows + $::port_register_rows + 2) * $row_height}] \
+            [expr {[$core yMax] - ($::port_buffer_rows + $rows + 2) * $row_height}] \
             [expr {[tcl::mathfunc::max {*}$north] + $margin}] [$core yMax]]
     }
     if {[llength $west]} {

@@ -297,9 +297,16 @@ def check_floorplan(design, sizes, settings, layout, routed, die_goal):
             continue
         area += sizes[master][0] * sizes[master][1]
     utilization = area / core_area
-    # The target is the starting utilization; the routed layout adds the tree, repair and ECO cells
-    if not routed and abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-        fail(f"floorplan: utilization {100 * utilization:.1f}%, the target is {100 * UTILIZATION:.0f}% +/- {100 * UTILIZATION_TOLERANCE:.0f}")
+    # The target is the starting utilization; the routed layout adds the tree, repair and ECO cells. A derivative's
+    # outline may plan its own, which its settings give
+    target = UTILIZATION
+    if "level_utilization_target" in settings:
+        try:
+            target = float(settings["level_utilization_target"])
+        except ValueError:
+            fail(f"settings: level_utilization_target is '{settings['level_utilization_target']}', not a number")
+    if not routed and abs(utilization - target) > UTILIZATION_TOLERANCE:
+        fail(f"floorplan: utilization {100 * utilization:.1f}%, the target is {100 * target:.0f}% +/- {100 * UTILIZATION_TOLERANCE:.0f}")
     print(f"core {core_ux - core_lx:.2f} x {core_uy - core_ly:.2f} um, aspect {aspect:.3f}, utilization {100 * utilization:.1f}%")
 
     # Die area

@@ -1,0 +1,124 @@
+include = ["signoff/saltation_compact.limits.toml", "signoff/kit_liberty.toml"]
+design = "design.json"
+patience = 3
+
+# Revision A in a compact outline: its design file, netlist, modes and constraints, laid out in a folder of its own
+[vars]
+layout = "build/compact"
+
+[files]
+synth = "$layout/synth/saltation.v"
+def = "$layout/final/saltation.def"
+gds = "$layout/final/saltation.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; functional mode holds scan_en and test_mode low"
+
+# Budgets that the specification states for the functional links hold in shift mode too; scan ports carry the
+# budgets of the specification's scan section
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "sig_*"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "aln_*"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "map_*"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "an AHB-Lite slave tells a transfer from IDLE and BUSY by HTRANS[1] alone; HTRANS[0] only separates SEQ from NONSEQ and BUSY from IDLE, which this slave treats alike"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_access.request", "u_ahb_access.snapshot_acknowledge", "u_ahb_slave.ctrl_enable", "u_core_access.acknowledge", "u_core_access.snapshot_request"]
+reason = "request and acknowledge of the four-phase access and snapshot handshakes, and the quasi-static ENABLE bit, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_flag.first_stage", "u_core_flag.second_stage", "u_core_reset.first_stage", "u_core_reset.second_stage", "u_access_reset.first_stage"]
+reason = "rst_n enters the clk domain through its reset synchronizer and the both-edge synchronizer of the access unit, and hclk as the core-in-reset flag"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_fabric_flag.first_stage", "u_fabric_flag.second_stage"]
+reason = "hresetn enters the clk domain only as the synchronized fabric-reset flag"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_access.command_address", "u_ahb_access.command_wdata", "u_ahb_access.command_write", "u_ahb_access.command_status"]
+reason = "command registers are launched only while request and synchronized acknowledge are both low, and held until the next launch; the clk side takes them after its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_access.snapshot_data"]
+reason = "snapshot holding register, loaded before the acknowledge rises and held until the synchronized request falls; the clk side takes it after its synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_access.response_rdata", "u_core_access.response_error"]
+reason = "response registers are loaded before the acknowledge rises and held while it is high; the hclk side takes them after its synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+reason = "AHB-Lite releases HRESETn in step with HCLK, so the AHB slave and the hclk side of the crossing take it directly as their asynchronous reset and answer from the first cycle after release"
+
+# GOALS
+# Release 1.1: total power on the workload, from 33.1 mW at release 1.0
+[[goal]]
+figure = "power_mw"
+max = 29.5
