@@ -8,6 +8,7 @@ set mode_sdc {func constraints/func_150.sdc shift constraints/shift_150.sdc}
 set sram_clock_offset 1.25
 set sram_clock_ahead_min 1.15
 set sram_clock_routed_aim 1.15
+set sram_clock_trim_floor 1.15       ;# the routed insertion trim keeps the grade's own floor, not the 115 MHz levels' 0.80 ns
 set clock_insertion_max 2.5          ;# the grade has no insertion target
 set clock_insertion_target none
 set tap_setup_margin 0.0             ;# revision C is made on revision A at 115 MHz only
