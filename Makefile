@@ -541,7 +541,8 @@ early: $(FLOW)/place_detail.odb
 # CONTINUOUS INTEGRATION
 # Every step runs, also after one has failed, and the last line counts them
 CI_FUNCTION := --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
-CI_STEPS := function ci-flow equivalence early four-state scan-shift test-eco-count revc-ci grade-ci ref1k-bench ref1k-ci
+CI_STEPS := function ci-flow equivalence early four-state scan-shift test-eco-count revc-ci grade-ci ref1k-bench ref1k-ci \
+	compact-ci
 
 ci:
 	@mkdir -p $(CI_DIR); passed=0; failed=0; \
@@ -673,7 +674,7 @@ check_views = python3 scripts/check_views.py --views $(1)/views --def $(1)/final
 # Revision B's GDS is reached only through these patterns, and make would delete it as an intermediate file
 .PRECIOUS: %/final/saltation.gds
 
-views: views-a views-b
+views: views-a views-b views-compact
 
 views-a: $(VIEW_FILES:%=$(FLOW)/views/%)
 	@$(call check_views,$(FLOW))
@@ -737,7 +738,7 @@ SIGNOFF_OUT := build/signoff/saltation
 
 signoff:
 	$(MAKE) --no-print-directory flow-signoff
-	$(MAKE) --no-print-directory -j 4 signoff-a revb-signoff revc-signoff grade-signoff ref1k-signoff
+	$(MAKE) --no-print-directory -j 4 signoff-a revb-signoff revc-signoff grade-signoff ref1k-signoff compact-signoff
 
 signoff-a: flow-signoff
 	@mkdir -p $(CI_DIR)

@@ -1,7 +1,7 @@
 SALTATION-FRA design review
 ===========================
 
-The plan was reviewed from the requirements and the plan alone, by working concrete cases through it and recomputing its budgets. Findings R1 to R12 come from the first review. S1 to S4 come from the review of the changed plan, which moved the configuration snapshot and fixed the crossings and resets. Later jobs that changed the architecture had the same review: R13 to R17 the 150 MHz speed grade, R18 to R22 the spare cell pool and revision C, R23 to R26 the derivative with 1024-word reference macros, and R27 to R31 the respin of revision A's base layers. Every fix below is part of the *SALTATION-FRA plan* and the *SALTATION-FRA interface*. The tests are runs of the top-level testbench, and the cases come from the model's generator.
+The plan was reviewed from the requirements and the plan alone, by working concrete cases through it and recomputing its budgets. Findings R1 to R12 come from the first review. S1 to S4 come from the review of the changed plan, which moved the configuration snapshot and fixed the crossings and resets. Later jobs that changed the architecture had the same review: R13 to R17 the 150 MHz speed grade, R18 to R22 the spare cell pool and revision C, R23 to R26 the derivative with 1024-word reference macros, R27 to R31 the respin of revision A's base layers, and R32 to R36 the derivative in a compact outline, read against release 1.7's scripts and the kit's SRAM views. Every fix below is part of the *SALTATION-FRA plan* and the *SALTATION-FRA interface*. The tests are runs of the top-level testbench, and the cases come from the model's generator.
 
 .. list-table::
    :header-rows: 1
@@ -187,3 +187,28 @@ The plan was reviewed from the requirements and the plan alone, by working concr
      - minor
      - Both are read again from the new base's assignment: the avoided spare and ``spare_flop_ahb_tied_0`` keep their places and roles, so neither file changes.
      - revision C's sign-off on the new base (crossings, frozen)
+   * - R32
+     - The layout targets hold every placed layout to 52% +/- 3 points of utilization. The compact outline puts revision A's cells and macros (about 1,805,000 um2 at the floorplan) at 59.2% of a 3,048,083 um2 core, so the level would fail CI at its first placement.
+     - serious
+     - The level's settings carry its own utilization target, 60% +/- 3 points, from revision A's placed cells and macros at 59.7% of the core. Revision A keeps 52%, and the die area goal stands.
+     - ``make test-compact-layout-targets``, in which revision A's placement fails under the level's 60% target and the die area goal; the level's layout targets on K10 (59.7% placed, 60.9% routed)
+   * - R33
+     - The plan gave the top row's corridor as 353 um, without the 10 um between the map banks. It is 363.28 um, 343.28 um inside the halos, under the floorplan's 400 um minimum, so the floorplan stops. At 2.40 um the 175 north pins take 417.6 um, and pins over the interface band beside the corridor fail the pin check. Stacking the map banks instead fails the row checks and turns one bank's pins away from the measurement channel.
+     - serious
+     - The level sets its own minimum corridor (340 um) with its reason, and the floorplan's corridor figure counts the halo between the map banks. The north pins move to 1.92 um (four Metal4 tracks), 334.08 um centered on the corridor from x = 809.28 um. The top row is not stacked.
+     - ``make compact-pin-check`` and ``make test-compact-pin-check``; global route of K1 to K10, none with overflow at the north edge; ``min_corridor`` in the level's settings
+   * - R34
+     - With revision A's channels the center band's stretch of the west edge is 405.90 um, and the 112 west pins take 466.2 um at 4.20 um. At 3.36 um the AHB group shrinks from 373.8 to 299 um, while ``ahb_hwdata`` already reaches about 143 um on revision A and 154 um on the ref1k derivative.
+     - serious
+     - The west pins move to 3.36 um (eight Metal3 tracks). The gates that an ``ahb_hwdata`` port buffer drives are pulled to within 90 um of the pin before legalization. Placed trials show the AHB port wires within 150 um and ``rst_n`` within 100 um before the routed runs.
+     - ``make compact-placed-port-wires`` on the placed trials (an estimate); port paths of the routed K2 to K10, with every AHB port within 150 um from K4 on (120 um at most on K10), and ``rst_n`` (107 um) and ``map_data[1]`` (106 um) over 100 um on K10, listed
+   * - R35
+     - The plan's fallback named levers that the checks hold fixed (channel heights, macro orientations, rows). If three attempts stayed over the route gate, the level would have no GDS and no SIGNOFF PASS, and inside ``make signoff`` it would hold back the sign-off of the other five levels.
+     - serious
+     - The level's settings may change what revision A's floorplan fixes, each change with its reason in the plan. The level joins ``make signoff``, CI and the release only once its sign-off passes, and a level that fails is recorded and stays out.
+     - the level's own make targets (``compact-*``); the level in ``make signoff`` and CI once K10's sign-off passes; the clean-clone ``make signoff`` of the release commit
+   * - R36
+     - A draft of the plan let a level count as signed off with a missed project budget listed in signoff/pending, against the requirements' definition, under which the design is signed off only when one ``make signoff`` run gives SIGNOFF PASS at every level with every check passing, and each miss stays listed until then.
+     - serious
+     - The requirements' definition stands. The README says for each level whether every target of the requirements is met, and names each open row as a target of the requirements or a budget of the project.
+     - the README's status table against signoff/pending

@@ -370,6 +370,45 @@ revision A's; one AHB data bit, ``ahb_hwdata[8]``, has 154 um of wire to its fir
 (see Open items). The hand-off views are the same set as revision A's, in ``build/ref1k/views/``, and the spare pool
 follows revision A's rules (68 grid clusters, the same allotments and site flops).
 
+Derivative in a compact outline
+-------------------------------
+
+From release 1.8 the block also comes as a second derivative, ``saltation_compact``: revision A's netlist, ports,
+clocks, modes and port budgets in 10% less die area, for a chip floorplan that gives the aligner less room. Its
+abstract is its own (``flow/reference/saltation_compact.lef``). ``make compact-layout`` builds its layout in
+``build/compact``, ``make views-compact`` writes the hand-off views in ``build/compact/views/``, and ``make
+compact-signoff`` signs it off. The figures come from K10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revision A (R67)
+     - compact derivative (K10)
+   * - die
+     - 2,122.56 x 1,636.74 um
+     - 2,011.20 x 1,553.58 um (3,124,560 um2)
+   * - north pins, Metal4
+     - 2.40 um pitch, x = 823.20 to 1,240.80 um
+     - 1.92 um pitch, x = 809.28 to 1,143.36 um
+   * - west pins, Metal3
+     - 4.20 um pitch, 524.16 to 990.36 um
+     - 3.36 um pitch, 511.98 to 884.94 um (``ahb_hsel`` at the top)
+   * - supply pins
+     - 84 on each net, TopMetal1 stripes from 50 um inside the core edge, four strap pairs from y = 203 um (VDD)
+     - 80 on each net, stripes from 20 um inside the core edge, four strap pairs from y = 162 um (VDD)
+
+Pin positions are centers. Both edges keep revision A's pin order, groups, layers and shapes, and ``make
+compact-pin-check`` holds the abstract to the pitches, the first north x and both orders. The north pins stand over the
+top row's corridor, 343.28 um wide inside the macros' halos. The chip's straps must cross the block at the 400 um
+pitch, centered on its height, and each net keeps 20 TopMetal1 stripes on the narrower core.
+
+The macro rows and channels are revision A's, except that the reference channel is four rows lower (103.50 um) and the
+measurement channel five rows higher (179.10 um). With revision A's heights global route overflowed by 718 tracks, and
+K10 by 131. The link registers take twelve rows under the 1.92 um north pitch. The port budgets in ns are revision
+A's, and two ports have more wire inside the block than the project's 100 um (``map_data[1]`` 106 um, ``rst_n``
+107 um), which the chip does not see at the boundary.
+
 Open items
 ----------
 

@@ -1219,6 +1219,239 @@ placement keeps apart. Revision A has 5,463 tie-high and 1,148 tie-low pins, a f
 cell classes check computes the floor from each layout's own pins and fails above it, and it fails on a layout whose
 tie groups are split (6,611 ties, as one per load).
 
+Derivative in a compact outline
+-------------------------------
+
+From release 1.8 the block also exists as a second derivative, level ``saltation_compact``, for a chip floorplan that
+gives the aligner less room. It is revision A's RTL, synthesized netlist, constraints, modes, port budgets and
+testbench in an outline of 10% less die area, so only the floorplan changes. The outline departs from the
+requirements' 52% starting utilization, so revision A stays the block of the requirements. Revisions A, B and C, the
+grade and the ref1k derivative are built from the same files and rebuild byte for byte.
+
+``flow/settings_compact.tcl`` holds every setting in which the level differs from revision A, with its reason, and
+``make compact-TARGET`` runs any target of the flow on the level in its own folder. The figures below come from the
+trials K1 to K10 of the outline. K10 is the level's layout.
+
+Outline
+~~~~~~~
+
+The outline follows from revision A's placement, the die area goal and the top macro row:
+
+* R67's placed cells and macros take 1,818,900 um2, 53.6% of revision A's 3,393,400 um2 core. The die area goal is
+  3,126,600 um2, revision A's 3,474,079 um2 less 10%.
+* With revision A's core margins (10.08 um in x, 11.34 um in y) and an aspect of 1.3:1, the core is 4,148 sites by
+  405 rows, 1,991.04 x 1,530.90 um (1.301:1), and the die is 2,011.20 x 1,553.58 um = 3,124,560 um2. A 406th row, or
+  three more sites, would exceed the goal.
+* The top row bounds the width from below. ``u_work`` (784.48 um) stands flush west, and ``u_map0`` and ``u_map1``
+  (416.64 um each, one 10 um halo apart, 843.28 um together) flush east. The top row's corridor is then 363.28 um, or
+  343.28 um inside the halos, and it must hold the 175 north pins at 1.92 um, 334.08 um from the first pin's center to
+  the last. At 4,148 sites about 4.6 um is left at each end.
+
+So the core is 4,148 sites by 405 rows (``frozen_core_rows_sites``). Revision A's placed cells and macros fill 59.7% of
+it, and so does K10's detailed placement (60.9% once routed). The level's settings therefore give the layout targets
+their own utilization target of 60% +/- 3 points (``level_utilization_target``). Revision A keeps 52%.
+
+Floorplan
+~~~~~~~~~
+
+The rows, their contents and the macro orientations are revision A's, in a narrower and lower core. The floorplan
+script places the macros from the level's settings as for revision A. In K10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - orientation
+     - lower left (um)
+   * - ``u_ref0``
+     - MX
+     - 10.08, 11.34
+   * - ``u_ref1``
+     - MX
+     - 1,216.64, 11.34
+   * - ``u_ref2``
+     - R0
+     - 10.08, 306.18
+   * - ``u_ref3``
+     - R0
+     - 1,216.64, 306.18
+   * - ``u_raw0``
+     - MX
+     - 10.08, 899.64
+   * - ``u_raw1``
+     - MX
+     - 1,216.64, 899.64
+   * - ``u_work``
+     - R0
+     - 10.08, 1,270.08
+   * - ``u_map0``
+     - R0
+     - 1,157.84, 1,270.08
+   * - ``u_map1``
+     - R0
+     - 1,584.48, 1,270.08
+
+The lower corridors are 1,991.04 - 2 x 784.48 = 422.08 um, 402.08 um inside the halos, against 533.44 um in revision A.
+The top row's corridor is 343.28 um inside the halos, so the level's minimum corridor is 340 um (``min_corridor``,
+400 um in revision A). The floorplan script's corridor figure now counts the halo between the map banks. It had left
+that halo out and read 353.28 um for this outline. Revision A reads 454.64 um, still over its 400 um, and its layout
+does not change.
+
+The four rows of macros take 765.36 um of the 1,530.90 um core height, and the channels share the rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - height (um)
+     - revision A
+     - K1
+     - K3
+     - K10
+   * - reference channel
+     - 118.62
+     - 118.62
+     - 99.72
+     - 103.50
+   * - center band
+     - 489.06
+     - 405.90
+     - 402.12
+     - 402.12
+   * - measurement channel
+     - 160.20
+     - 160.20
+     - 201.78
+     - 179.10
+   * - interface band
+     - 80.82
+     - 80.82
+     - 61.92
+     - 80.82
+   * - global-route overflow (tracks)
+     - 45 (R67)
+     - 718
+     - 204
+     - 131
+   * - of which between ``u_map0`` and ``u_map1``
+     -
+     - 267
+     - 71
+     -
+
+K1 kept revision A's channel heights and overflowed by 718 tracks, over the route gate of 700. Of these, 267 lay in
+the 10 um gap between ``u_map0`` and ``u_map1``, where 31 wires ran on 19 tracks along the banks' height. The map
+fitter (579 cells) had left the shorter center band for the measurement channel (median y 1,164 um against 824 um in
+revision A), and the map banks' write registers (``wdata_q`` of ``u_map0`` and ``u_map1`` and the fitter's
+``write_data``, 25 of 32 each) stood above the map banks from the first placement on, so the write data crossed the
+gap.
+
+From K2 on, the reference channel gives height to the measurement channel. It holds only its banks' port registers,
+38% of its raw area. In K10 the reference channel is four rows lower than in revision A, the measurement channel five
+rows higher, and the center band one row lower than in K1. K3 took the height from the interface band instead (about
+60 um, with the measurement channel at about 200 um) and overflowed by 204 tracks against K10's 131, so the interface
+band keeps revision A's height.
+
+A placement region that guided the map write path below the top row (K7) failed at placement. A region that holds
+cells is closed to every other cell, and the rest of the design needed 198% of the rows that were left to it.
+
+Pins and supply
+~~~~~~~~~~~~~~~
+
+Every signal pin keeps revision A's layer, shape, order and group. Only the pitches and positions change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+     - pitch
+     - first pin (center)
+     - last pin (center)
+   * - north
+     - 175
+     - Metal4
+     - 1.92 um (four tracks)
+     - ``sig_data[0]``, x = 809.28 um
+     - ``map_last``, x = 1,143.36 um
+   * - west
+     - 112
+     - Metal3
+     - 3.36 um (eight tracks)
+     - ``ahb_hsel``, y = 884.94 um
+     - ``scan_out[7]``, y = 511.98 um
+
+The north pins follow the neighbor's order (``flow/north_pins.txt``) over the top row's corridor, which runs from
+804.56 to 1,147.84 um inside the halos. At release 1.2's 2.40 um they would take 417.6 um. Their link registers need
+about 9.3 rows under the span (175 scan registers of 16.8 um, each with 0.96 um beside it for sizing, over 334.08 um),
+so the level keeps 12 rows for them (``north_register_rows``, 9 in revision A). Global route judged the pin access at
+this pitch, and none of K1 to K10 overflowed at the north edge.
+
+The west pins span 372.96 um, centered on the center band's stretch of the west edge (497.52 to 899.64 um) and clear
+of the macros' halos. At revision A's 4.20 um they would take 466.2 um. The 90 AHB pins take 299.04 um against
+373.8 um in revision A, and the AHB strip holds the same registers on less edge. In K2 the write multiplexers that each
+``ahb_hwdata`` bit feeds stood up to 93 um from the edge (83 um in revision A), and ``ahb_hwdata[10]`` reached 158 um.
+The level therefore pulls the gates that an ``ahb_hwdata`` port buffer drives to within 90 um of the pin before
+legalization (``port_gate_reach``, the step of the ref1k derivative's D4), and K10's AHB ports reach 120 um at most.
+
+``flow/pin_table_compact.txt`` is written by ``scripts/compact_pin_table.py`` from revision A's pin table and the
+level's settings, and ``make compact-pin-table`` fails where the committed table differs. ``make compact-pin-check``
+holds the abstract to the orders, the pitches and the first north x, and ``make compact-abstract-check`` holds it to the
+level's committed reference (``flow/reference/saltation_compact.lef``).
+
+The TopMetal1 stripes keep their 100 um pitch, with the first VDD stripe 20 um from the core edge (50 um in revision A)
+so that both nets keep 20 stripes on the narrower core. Four of the chip's strap pairs cross the 1,553.58 um die at
+the 400 um pitch, as on the ref1k derivative, so each net has 80 supply pins.
+
+Port wires are the level's known risk. On K10, 2 of the 267 ports are over the 100 um limit: ``map_data[1]`` at 106 um
+and ``rst_n`` at 107 um. Both are detours of nets with several loads, in the 12-row register block under the north pins
+at the 1.92 um pitch and at the reset synchronizers. Three attempts missed:
+
+* K5 aligned each north register by its pin on the port side. Three ports were over (``aln_data[30]`` 106 um,
+  ``map_data[5]`` 105 um, ``rst_n`` 103 um).
+* K6 kept a slot for each output's port buffer beside its register. Global route overflowed by 795 tracks, 280 of them
+  between the map banks, and the run was stopped.
+* K9 placed each north output's port buffer over its register's Q pin. Two ports were over (``aln_data[53]`` 109 um,
+  ``aln_data[61]`` 116 um).
+
+The miss therefore stays listed with K10's figures. ``make compact-placed-port-wires`` estimates
+the port wires of a placed trial from its placement alone, and the routed check stays the judge.
+
+Spare pool
+~~~~~~~~~~
+
+The pool keeps revision A's rules and plan (Spare cells and revision C): grid clusters of the same 19 cells at the same
+220 um pitch over each standard-cell region, so that their count follows the outline; the tap and AHB allotments,
+the CTRL write group ``m21`` included; and the same site flops. ``make compact-spare-pool`` reports it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R67
+     - K10
+   * - grid clusters
+     - 78
+     - 64
+   * - grid gates, flops and ties
+     - 1,014, 78 and 390
+     - 832, 64 and 320
+   * - allotments
+     - 22 groups, 617 gates and 192 ties
+     - 22 groups, 617 gates and 192 ties
+   * - site flops
+     - 12
+     - 12
+   * - spare cells and spare ties in all
+     - 1,721 and 588
+     - 1,525 and 518
+   * - farthest logic from its nearest cluster
+     - 133.7 um
+     - 143.7 um
+
+The farthest logic in K10 is the port buffer of ``ahb_hsel`` at the west edge, where the clusters keep clear of the AHB
+strip. Every spare tie keeps a free slot, and the site flops' reset nets keep one or two.
+
 Hierarchy
 ---------
 

@@ -76,6 +76,10 @@ compact-ci: compact-pin-table
 compact-layout:
 	$(call compact_make,flow-signoff)
 
+.PHONY: views-compact
+views-compact:
+	$(call compact_make,views-a)
+
 compact-signoff: compact-layout
 	@mkdir -p $(CI_DIR)
 	signoff run signoff/saltation_compact.toml -j $(SIGNOFF_JOBS) --out $(COMPACT_SIGNOFF_OUT) \

@@ -935,3 +935,102 @@ ideal clocks.
      - 0
      - 677,985 (39,732)
      - :doc:`r67_release_1_7` (release 1.7, derivative; ``ahb_hwdata[8]`` 154 um)
+   * - K1
+     - before c3603db (not kept)
+     - global route
+     - +1.205 / 0.00 at global route
+     - -0.091 before repair
+     - 718
+     - not run
+     - 703,719 (40,863)
+     - :doc:`k10_compact` (compact derivative, revision A's channels: 267 tracks over in the gap between the map banks)
+   * - K2
+     - before c3603db (not kept)
+     - final layout
+     - +0.903 / 0.00
+     - +0.062
+     - 162
+     - 0
+     - 705,776 (40,729)
+     - :doc:`k10_compact` (channels 100 and 180 um: ``ahb_hwdata[10]`` 158 um, ``map_data[1]`` 118 um)
+   * - K3
+     - before c3603db (not kept)
+     - global route
+     - +1.198 / 0.00 at global route
+     - -0.088 before repair
+     - 204
+     - not run
+     - 703,192 (40,791)
+     - :doc:`k10_compact` (interface band 60 um: 71 tracks over in the map-bank gap)
+   * - K4
+     - before c3603db (not kept)
+     - final layout
+     - +0.229 / 0.00
+     - +0.082
+     - 205
+     - 0
+     - 705,825 (40,714)
+     - :doc:`k10_compact` (``ahb_hwdata`` gates within 90 um: AHB at 126 um, ``map_data[1]`` 110 um)
+   * - K5
+     - before c3603db (not kept)
+     - final layout
+     - +0.320 / 0.00
+     - +0.083
+     - 162
+     - 0
+     - 710,764 (40,931)
+     - :doc:`k10_compact` (north registers aligned by their port pin: 3 ports over)
+   * - K6
+     - before c3603db (not kept)
+     - global route
+     - +0.979 / 0.00 at global route
+     - -0.043 before repair
+     - 795
+     - not run
+     - 707,680 (41,184)
+     - :doc:`k10_compact` (output buffer slots beside the registers: stopped)
+   * - K7
+     - before c3603db (not kept)
+     - initial placement failed
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not reached
+     - :doc:`k10_compact` (region guiding the map write path: GPL-0301, 198% in the rest)
+   * - K8
+     - before c3603db
+     - final layout
+     - +0.229 / 0.00
+     - +0.082
+     - 205
+     - 0
+     - 705,825 (40,714)
+     - :doc:`k10_compact` (K4 from committed files; reference channel 99.72 um under 100 um, sign-off stopped)
+   * - K9
+     - before c3603db (not kept)
+     - final layout
+     - +0.250 / 0.00
+     - +0.061
+     - 246
+     - 0
+     - 705,602 (40,722)
+     - :doc:`k10_compact` (north output buffers over their registers' Q: 2 ports over)
+   * - K10
+     - c3603db
+     - sign-off, SIGNOFF PASS
+     - +0.965 / 0.00 (sign-off +1.028)
+     - +0.072 (sign-off +0.068)
+     - 131 at global route
+     - 0
+     - 707,837 (40,918)
+     - :doc:`k10_compact` (release 1.8, compact derivative; 2 of 267 ports over, 38,065 counted cells)
+   * - G17
+     - 053ec40
+     - clock reports read again
+     - +0.058 / 0.00 (sign-off +0.163)
+     - +0.092 (sign-off +0.086)
+     - 171 at global route
+     - 0
+     - 710,089 (41,128)
+     - :doc:`g17_sram_lead` (the grade's SRAM lead, 1.164 to 1.203 ns, traced to the routed balance's step)

@@ -27,6 +27,20 @@ saltation_150,setup_slack_ns,0.162903
 saltation_150,synth_cells,33232
 saltation_150,timed_endpoints,24786
 saltation_150,wire_length_um,2.79335e+06
+saltation_compact,bench_frame_cycles,114050
+saltation_compact,cell_area_um2,707837
+saltation_compact,core_area_um2,3.04808e+06
+saltation_compact,die_area_um2,3.12456e+06
+saltation_compact,excepted_endpoints,1712
+saltation_compact,exceptions,12
+saltation_compact,hold_slack_ns,0.067949
+saltation_compact,max_delays_ns,17.995
+saltation_compact,period_ns,8.695
+saltation_compact,power_mw,25.155
+saltation_compact,setup_slack_ns,1.02779
+saltation_compact,synth_cells,33125
+saltation_compact,timed_endpoints,24758
+saltation_compact,wire_length_um,2.90179e+06
 saltation_ref1k,bench_frame_cycles,114050
 saltation_ref1k,cell_area_um2,677985
 saltation_ref1k,core_area_um2,3.25432e+06
