@@ -403,8 +403,8 @@ compact-pin-check`` holds the abstract to the pitches, the first north x and bot
 top row's corridor, 343.28 um wide inside the macros' halos. The chip's straps must cross the block at the 400 um
 pitch, centered on its height, and each net keeps 20 TopMetal1 stripes on the narrower core.
 
-The macro rows and channels are revision A's, except that the reference channel is four rows lower (103.50 um) and the
-measurement channel five rows higher (179.10 um). With revision A's heights global route overflowed by 718 tracks, and
+The macro rows and channels are revision A's, except that the reference channel is four rows shorter (103.50 um) and the
+measurement channel five rows taller (179.10 um). With revision A's heights global route overflowed by 718 tracks, and
 K10 by 131. The link registers take twelve rows under the 1.92 um north pitch. The port budgets in ns are revision
 A's, and two ports have more wire inside the block than the project's 100 um (``map_data[1]`` 106 um, ``rst_n``
 107 um), which the chip does not see at the boundary.

@@ -1346,8 +1346,8 @@ revision A), and the map banks' write registers (``wdata_q`` of ``u_map0`` and `
 gap.
 
 From K2 on, the reference channel gives height to the measurement channel. It holds only its banks' port registers,
-38% of its raw area. In K10 the reference channel is four rows lower than in revision A, the measurement channel five
-rows higher, and the center band one row lower than in K1. K3 took the height from the interface band instead (about
+38% of its raw area. In K10 the reference channel is four rows shorter than in revision A, the measurement channel five
+rows taller, and the center band one row shorter than in K1. K3 took the height from the interface band instead (about
 60 um, with the measurement channel at about 200 um) and overflowed by 204 tracks against K10's 131, so the interface
 band keeps revision A's height.
 

@@ -11,7 +11,7 @@ compact_make = $(MAKE) --no-print-directory FLOW=$(COMPACT_FLOW) LEVEL_SETTINGS=
 	CHECK_ROOT=$(COMPACT_FLOW)/checks SIGNOFF_OUT=$(COMPACT_SIGNOFF_OUT) MODES_LIMITS=$(COMPACT_LIMITS) \
 	SIGNOFF_TOML=signoff/saltation_compact.toml EARLY_OUT=build/signoff/ci_early_compact $(1)
 
-.PHONY: compact-pin-table compact-ci compact-layout compact-signoff compact-own-checks compact-netlist-check \
+.PHONY: compact-pin-table test-compact-pin-table test-compact-corridor compact-ci compact-layout compact-signoff compact-own-checks compact-netlist-check \
 	test-compact-netlist-check compact-layout-targets test-compact-layout-targets
 
 $(COMPACT_FLOW)/floorplan.odb: flow/pin_table_compact.txt
@@ -26,6 +26,28 @@ compact-pin-table:
 	$(COMPACT_PIN_COMMAND) $(COMPACT_FLOW)/pin_table_compact.txt
 	tail -n +2 $(COMPACT_FLOW)/pin_table_compact.txt > $(COMPACT_FLOW)/pin_table_body.txt
 	tail -n +2 flow/pin_table_compact.txt | cmp - $(COMPACT_FLOW)/pin_table_body.txt
+
+# The committed table made with the first north pin one track east must differ from the generator's output
+test-compact-pin-table:
+	mkdir -p $(COMPACT_CASES)/pin_table
+	sed 's/^set north_pin_first_x .*/set north_pin_first_x 809.76/' $(COMPACT_SETTINGS) > $(COMPACT_CASES)/pin_table/moved.tcl
+	python3 scripts/compact_pin_table.py --table flow/pin_table.txt --settings flow/settings.tcl \
+		--settings $(COMPACT_CASES)/pin_table/moved.tcl --out $(COMPACT_CASES)/pin_table/moved.txt
+	! $(MAKE) --no-print-directory compact-pin-table COMPACT_PIN_COMMAND="cp $(COMPACT_CASES)/pin_table/moved.txt" \
+		> $(COMPACT_CASES)/pin_table/moved.log 2>&1
+	grep -q 'differ' $(COMPACT_CASES)/pin_table/moved.log
+	@echo "the committed pin table differs from one made with a moved first pin, as it must"
+
+# CORRIDOR
+# The floorplan must stop on the compact outline under revision A's minimum corridor of 400 um
+test-compact-corridor: $(COMPACT_FLOW)/synth/saltation.v
+	rm -rf $(COMPACT_CASES)/corridor
+	mkdir -p $(COMPACT_CASES)/corridor
+	! ( FLOW_DIR=$(COMPACT_CASES)/corridor NETLIST=$(COMPACT_FLOW)/synth/saltation.v \
+		LEVEL_SETTINGS=tests/cases/layout_targets/compact_corridor_400.tcl \
+		$(call layout,flow/floorplan.tcl,$(COMPACT_CASES)/corridor/floorplan.log) )
+	grep -q 'leaves a corridor of 343.2[0-9]* um, under 400.0 um' $(COMPACT_CASES)/corridor/floorplan.log
+	@echo "the floorplan stops on the compact outline under a 400 um corridor, as it must"
 
 # NETLIST
 # The derivative synthesizes revision A's RTL with revision A's script and constraints, and its netlist must be
@@ -71,7 +93,8 @@ test-compact-layout-targets:
 # THE LEVEL
 compact-ci: compact-pin-table
 	$(call compact_make,ci-flow early CI_FLOW_TESTS=)
-	$(MAKE) --no-print-directory test-compact-layout-targets test-compact-pin-check
+	$(MAKE) --no-print-directory test-compact-layout-targets test-compact-pin-check test-compact-pin-table \
+		test-compact-corridor
 
 compact-layout:
 	$(call compact_make,flow-signoff)

@@ -1,0 +1,2 @@
+source flow/settings_compact.tcl
+set min_corridor 400.0
