@@ -80,7 +80,7 @@ compact-layout-targets:
 
 # The derivative's placement must pass. Revision A's placement, in revision A's outline under the derivative's
 # utilization target and die area goal, must fail
-test-compact-layout-targets:
+test-compact-layout-targets: $(FLOW)/place_detail.odb
 	rm -rf $(COMPACT_CASES)/layout_targets
 	mkdir -p $(COMPACT_CASES)/layout_targets
 	$(call check_compact_targets,$(COMPACT_FLOW)/place_detail.def) > $(COMPACT_CASES)/layout_targets/planned.log
