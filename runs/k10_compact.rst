@@ -195,6 +195,18 @@ clock figures on both extractions, the cell classes and tie floor, the spare poo
 518 spare ties, the farthest logic 143.7 um from a cluster against R67's 133.7 um), power by class and mode, and the
 bad-input cases of the new checks. The port paths fail on the two ports above, which stand in ``signoff/pending``.
 
+Release 1.8
+-----------
+
+``make signoff`` on a clean clone of 9a685c3 rebuilt all six levels in 94 minutes and gave SIGNOFF PASS on each
+(revision A, the grade and both derivatives 29 checks, revisions B and C 30, the record compared on every one), with
+every level's own checks passing and the three port and cell rows of the derivatives found in ``signoff/pending``. The
+final DEFs of R67, E12, C9, G17, D5 and K10 came out byte for byte. The shared scripts changed for the level
+(``flow/floorplan.tcl``'s corridor figure, ``flow/port_registers.tcl`` and ``flow/spare_sites.tcl`` reading
+``north_register_rows``, the layout targets' level utilization) act only where the level's settings ask, and revision
+A had been rebuilt byte for byte with them before. ``runs/k10/`` keeps excerpts of K10's sign-off, the clean clone's
+verdicts and K10's own checks.
+
 Not run or not judged
 ---------------------
 
