@@ -205,7 +205,9 @@ final DEFs of R67, E12, C9, G17, D5 and K10 came out byte for byte. The shared s
 (``flow/floorplan.tcl``'s corridor figure, ``flow/port_registers.tcl`` and ``flow/spare_sites.tcl`` reading
 ``north_register_rows``, the layout targets' level utilization) act only where the level's settings ask, and revision
 A had been rebuilt byte for byte with them before. ``runs/k10/`` keeps excerpts of K10's sign-off, the clean clone's
-verdicts and K10's own checks.
+verdicts and K10's own checks. After the clean clone, ``signoff run --release`` on K10 gave SIGNOFF PASS with 30
+checks, its record compared in 16 of 16 figures. CI on a fresh clone of fe0293d with an empty HOME passed 12 of 12
+steps in 7.1 minutes, ``compact-ci`` in 48 s.
 
 Not run or not judged
 ---------------------
