@@ -17,8 +17,8 @@ The grade `saltation_150` is revision A at 150 MHz, the derivative `saltation_re
 The design is signed off when one `make signoff` run gives SIGNOFF PASS at every level with every check of the
 project passing and `signoff/pending` empty. That is not yet the case. Release 1.8 (9a685c3) adds the compact
 derivative: all six levels give SIGNOFF PASS in one clean-clone `make signoff` with their own checks (the compact
-derivative also with `--release`), and five rows
-stand in `signoff/pending`, each a budget of the project, not a target of the requirements:
+derivative also with `--release`), and four rows stand in `signoff/pending`, each a budget of the project, not a
+target of the requirements:
 
 | level (run) | targets of the requirements | open rows (project budgets) |
 |---|---|---|
@@ -98,4 +98,4 @@ A release pairs one run of each level that gave SIGNOFF PASS, checked together b
 | 1.5 | R62, E11, C8, G13, D1 | 10e9870 | five pass; four misses listed | 99 |
 | 1.6 | R62, E11, C8, G16, D1 | 9f509da | five pass on the kit's Liberty; three misses listed | 83 |
 | 1.7 | R67, E12, C9, G17, D5 | eab4882, a2f24bc | five pass; two misses listed | 73 + 31 |
-| 1.8 | R67, E12, C9, G17, D5, K10 | 9a685c3 | six pass, K10 also with `--release`; five rows listed | 94 |
+| 1.8 | R67, E12, C9, G17, D5, K10 | 9a685c3 | six pass, K10 also with `--release`; four rows listed | 94 |
