@@ -226,6 +226,8 @@ Clocks, resets and test
   at least 200 ns.
 * ``hresetn`` must be held low for at least 160 ns and released in step with ``hclk``, as AHB-Lite requires. Its
   release must reach the pin within the same 9 ns as the AHB inputs.
+* Both clocks must run at their rated periods while ``rst_n`` is held for its minimum length, and ``clk`` while
+  ``hresetn`` is, because the minimum lengths count their cycles.
 * ``rst_n`` must also reset both strain-side receivers of ``aln_`` and ``map_``, so that they drop any partial stream.
   After ``rst_n`` the block starts each output stream at beat 0.
 * Scan has eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``: seven on ``clk`` and one on ``hclk``. In shift

@@ -264,7 +264,7 @@ A signature is 512 beats. The block counts beats from the first beat after ``rst
    * - ``sig_last`` on beat b < 511
      - beats 0 to b dropped, FRAME_ERROR set, the next beat is beat 0
    * - ``sig_core`` changes, ``sig_last`` on beat 511
-     - dropped at beat 511, FRAME_ERROR set, the next beat is beat 0
+     - dropped and FRAME_ERROR set at beat 511, the next beat is beat 0
    * - ``sig_core`` changes, ``sig_last`` early
      - as an early ``sig_last``
    * - no ``sig_last`` on beat 511
@@ -277,6 +277,8 @@ A dropped signature releases its raw bank and leaves no trace in the outputs. A 
 * ``rst_n`` is released and the core domain has left reset.
 * CTRL.ENABLE is 1, as seen through its synchronizer.
 * A raw bank is free or is being filled, or beats are being discarded.
+
+While they hold, ``sig_ready`` is high, except for one cycle before beat 511 of a signature while another signature is held.
 
 Clearing ENABLE in the middle of a signature pauses the link. The beats already taken are kept, and the signature continues when ENABLE is set again. The block holds at most two signatures in its raw banks, the one being processed and the next one.
 
@@ -304,7 +306,7 @@ After its third round a core leaves on both output links. Cores leave in the ord
      - ``map_last`` on beat 255
      - ``map_core`` equals the signature's ``sig_core`` on every beat
 
-The two outputs drain independently. Holding ``aln_ready`` low stalls only the aligned stream, and the map stream of the same core drains at its own pace, and the same holds the other way round. With its sink ready, a stream runs at one beat a cycle.
+The two outputs drain independently. Holding ``aln_ready`` low stalls only the aligned stream, and the map stream of the same core drains at its own pace, and the same holds the other way round. With its sink ready, a stream runs at one beat a cycle. After a stall, the stream is back at one beat a cycle at most three cycles after its sink is ready again.
 
 While an output has not drained, the bank behind it stays reserved for it:
 
@@ -415,7 +417,7 @@ The ID reset value is for 8 lanes. It is 0x5A17_030B with 11 lanes and 0x5A17_03
      - 0
      - BUSY
      - RO
-     - 1 while the core domain holds or processes a signature or an output stream has not drained
+     - 1 from the first beat of a signature until its output streams have drained, and while beats are discarded
    * - STATUS
      - 1
      - FRAME_ERROR
@@ -425,7 +427,7 @@ The ID reset value is for 8 lanes. It is 0x5A17_030B with 11 lanes and 0x5A17_03
      - 15:8
      - DONE_COUNT
      - RO
-     - cores finished since ``rst_n``, modulo 256, counted when a core's third round ends
+     - cores finished since ``rst_n``, modulo 256, counted when a core's third round ends, as its output streams start
 
 Unused bits read as zero, and writes to them and to RO fields are ignored with an OKAY response. With FIRST greater than LAST no segment is used, so every map entry has VALID 0 and DELAY 0 and the aligned signature equals the raw one.
 
@@ -448,7 +450,7 @@ Within the half, the lower sample is in bits 15:0, in the sample format above. A
 Configuration use
 -----------------
 
-Each core uses one snapshot of CTRL.EDGE_CLAMP, MIN_PEAK, OUTLIER and REF_WINDOW, taken when its round 1 starts. A register write therefore never changes a core in progress, and it is first used by the next core whose round 1 starts after the write. CTRL.ENABLE does not go through the snapshot. It reaches the input link through a synchronizer within three ``clk`` cycles.
+Each core uses one snapshot of CTRL.EDGE_CLAMP, MIN_PEAK, OUTLIER and REF_WINDOW, taken when its round 1 starts. Round 1 of a core starts once its signature has been taken and the core before has finished its third round (its output streams start), and the snapshot takes the registers within 16 ``clk`` cycles of the later of the two. A core starts round 1 only while ``hclk`` runs or ``hresetn`` is asserted. A register write therefore never changes a core in progress, and it is first used by the next core whose round 1 starts after the write. CTRL.ENABLE does not go through the snapshot. It reaches the input link through a synchronizer within three ``clk`` cycles of the ``hclk`` edge that ends the CTRL write.
 
 While ``hresetn`` is asserted, or its release has not yet reached the core domain, a core that starts uses the reset values.
 
@@ -465,14 +467,14 @@ Where two requests can meet on one address or resource, the outcome is as follow
      - outcome
    * - REF access while STATUS.BUSY is 1
      - ERROR, nothing written
-   * - REF access that meets the first beat of a signature in the core domain
+   * - REF access during whose wait states, or in the 4 ``clk`` cycles before whose address phase, the first beat of a signature is taken
      - order free, the access is either carried out in full with OKAY or refused with ERROR
    * - STATUS or REF access while ``rst_n`` is asserted
      - ERROR, the request is dropped and nothing is written
    * - ``rst_n`` asserted while a STATUS or REF access waits
-     - ERROR, the request is dropped. A REF write may already have reached its word, so the word holds either its old value or the written one, and no other word changes
-   * - STATUS or REF access within 4 ``hclk`` cycles after ``rst_n`` is released
-     - order free, either ERROR or served correctly, and served from the fifth cycle on
+     - ERROR, the request is dropped. A REF write may already have reached its word, so the word holds either its old value or the written one, and no other word changes. An access that ends within 5 ``hclk`` cycles of the assertion may instead complete with OKAY and its correct result (order free)
+   * - STATUS or REF access whose address phase is sampled at one of the first four rising ``hclk`` edges after the ``rst_n`` release
+     - order free, either ERROR or served correctly, and served from the fifth edge on
    * - access to an address outside the register map
      - ERROR
    * - ``ahb_hsize`` other than word
@@ -515,6 +517,8 @@ SRAM contents, including the reference banks, survive both resets.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
+
+Both clocks must run at their rated periods while ``rst_n`` is held for its minimum length, and ``clk`` while ``hresetn`` is, because the chains below count their cycles.
 
 ``rst_n`` must be low for at least 200 ns. The longest chain it must clear is a STATUS or REF access waiting in the handshake:
 
