@@ -16,10 +16,10 @@
  );
  
      wire acknowledge_sync;
-@@ -117,7 +118,7 @@
- 
+@@ -127,7 +128,7 @@
      always @(posedge hclk) begin
-         if (snapshot_request_sync & ~snapshot_acknowledge) begin
+         snapshot_held <= snapshot_request_sync;
+         if (snapshot_request_sync & ~snapshot_held) begin
 -            snapshot_data <= {cfg_last, cfg_first, cfg_outlier, cfg_min_peak};
 +            snapshot_data <= {cfg_edge_clamp, cfg_last, cfg_first, cfg_outlier, cfg_min_peak};
          end
@@ -68,7 +68,7 @@
                  register_value[22:0] = min_peak_next;
 --- a/rtl/core_access.v
 +++ b/rtl/core_access.v
-@@ -35,7 +35,8 @@
+@@ -43,7 +43,8 @@
      output reg          snapshot_done,
      output reg          snapshot_request,
      input  wire         snapshot_acknowledge,
@@ -78,7 +78,7 @@
      output reg  [22:0]  cfg_min_peak,
      output reg  [15:0]  cfg_outlier,
      output reg  [4:0]   cfg_first,
-@@ -222,6 +223,16 @@
+@@ -256,6 +257,16 @@
          .gated_clk   (snapshot_clk)
      );
  
@@ -151,7 +151,7 @@
          .tap_index    (tap_first),
 --- a/rtl/saltation.v
 +++ b/rtl/saltation.v
-@@ -102,6 +102,7 @@
+@@ -106,6 +106,7 @@
      wire        access_error;
      wire [31:0] access_rdata;
      wire        ctrl_enable;
@@ -159,7 +159,7 @@
      wire [22:0] fabric_min_peak;
      wire [15:0] fabric_outlier;
      wire [4:0]  fabric_first;
-@@ -117,7 +118,7 @@
+@@ -121,7 +122,7 @@
      wire [31:0] response_rdata;
      wire        snapshot_request;
      wire        snapshot_acknowledge;
@@ -168,7 +168,7 @@
  
      ahb_slave #(
          .LANES (LANES)
-@@ -142,6 +143,7 @@
+@@ -146,6 +147,7 @@
          .access_error   (access_error),
          .access_rdata   (access_rdata),
          .ctrl_enable    (ctrl_enable),
@@ -176,7 +176,7 @@
          .cfg_min_peak   (fabric_min_peak),
          .cfg_outlier    (fabric_outlier),
          .cfg_first      (fabric_first),
-@@ -168,6 +170,7 @@
+@@ -172,6 +174,7 @@
          .acknowledge          (acknowledge),
          .response_error       (response_error),
          .response_rdata       (response_rdata),
@@ -184,7 +184,7 @@
          .cfg_min_peak         (fabric_min_peak),
          .cfg_outlier          (fabric_outlier),
          .cfg_first            (fabric_first),
-@@ -191,6 +194,7 @@
+@@ -201,6 +204,7 @@
      wire [255:0] ref_rdata;
      wire         snapshot_start;
      wire         snapshot_done;
@@ -192,7 +192,7 @@
      wire [22:0]  cfg_min_peak;
      wire [15:0]  cfg_outlier;
      wire [4:0]   cfg_first;
-@@ -225,6 +229,7 @@
+@@ -238,6 +242,7 @@
          .snapshot_request     (snapshot_request),
          .snapshot_acknowledge (snapshot_acknowledge),
          .snapshot_data        (snapshot_data),
@@ -200,7 +200,7 @@
          .cfg_min_peak         (cfg_min_peak),
          .cfg_outlier          (cfg_outlier),
          .cfg_first            (cfg_first),
-@@ -429,6 +434,7 @@
+@@ -451,6 +456,7 @@
          .rst_n      (core_rst_n),
          .scan_en    (scan_en),
          .start      (resample_start),

@@ -2,7 +2,7 @@
 module ahb_access (
     input  wire        hclk,
     input  wire        hresetn,
-    input  wire        core_running,          // rst_n released, synchronized to hclk
+    input  wire        core_running,          // rst_n high, both edges timed on hclk
 
     // slave requests
     input  wire        access_start,
@@ -54,9 +54,14 @@ module ahb_access (
     // ACCESS REQUEST
 
     reg pending;
+    reg request_held;
 
+    // hresetn clears request and pending at slightly different times, so launch reads a copy of request that has no
+    // clear. Otherwise the command could reload while the core domain may still take it
     wire active = pending | access_start;
-    wire launch = active & ~request & ~acknowledge_sync & core_running;
+    wire launch = active & ~request_held & ~acknowledge_sync & core_running;
+    wire drop = active & ~core_running;
+    wire request_next = ~drop & (launch | (request & ~acknowledge_sync));
 
     always @(posedge hclk or negedge hresetn) begin
         if (!hresetn) begin
@@ -67,24 +72,27 @@ module ahb_access (
         end else begin
             access_done <= 1'b0;
 
+            request <= request_next;
+
             // A core reset ends the access with an error and drops the request
-            if (active & ~core_running) begin
+            if (drop) begin
                 pending <= 1'b0;
-                request <= 1'b0;
                 access_done <= 1'b1;
                 access_error <= 1'b1;
             end else if (launch) begin
                 pending <= 1'b1;
-                request <= 1'b1;
             end else if (request & acknowledge_sync) begin
                 pending <= 1'b0;
-                request <= 1'b0;
                 access_done <= 1'b1;
                 access_error <= response_error;
             end else if (access_start) begin
                 pending <= 1'b1;
             end
         end
+    end
+
+    always @(posedge hclk) begin
+        request_held <= request_next;
     end
 
     // The command holds from launch until the next launch, which waits for the acknowledge to fall
@@ -105,18 +113,20 @@ module ahb_access (
 
     // SNAPSHOT RESPONSE
 
+    reg snapshot_held;
+
     always @(posedge hclk or negedge hresetn) begin
         if (!hresetn) begin
             snapshot_acknowledge <= 1'b0;
-        end else if (snapshot_request_sync & ~snapshot_acknowledge) begin
-            snapshot_acknowledge <= 1'b1;
-        end else if (~snapshot_request_sync & snapshot_acknowledge) begin
-            snapshot_acknowledge <= 1'b0;
+        end else begin
+            snapshot_acknowledge <= snapshot_request_sync;
         end
     end
 
+    // The load reads a copy of the acknowledge without a clear, for the same reason as launch
     always @(posedge hclk) begin
-        if (snapshot_request_sync & ~snapshot_acknowledge) begin
+        snapshot_held <= snapshot_request_sync;
+        if (snapshot_request_sync & ~snapshot_held) begin
             snapshot_data <= {cfg_last, cfg_first, cfg_outlier, cfg_min_peak};
         end
     end

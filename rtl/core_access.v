@@ -1,10 +1,9 @@
 // Core side of the fabric crossings for status, reference-bank access and the snapshot.
 module core_access (
     input  wire         clk,
-    input  wire         rst_n,                // synchronizers
-    input  wire         srst_n,               // everything else, synchronous
+    input  wire         srst_n,               // synchronous, both edges timed on clk
     input  wire         scan_en,
-    input  wire         fabric_running,       // hresetn released, synchronized to clk
+    input  wire         fabric_running,       // hresetn high, both edges timed on clk
 
     // access handshake
     input  wire         request,
@@ -60,16 +59,17 @@ module core_access (
     wire request_sync;
     wire snapshot_acknowledge_sync;
 
+    // The synchronizers have no reset, so a reset never changes what they pass; srst_n alone holds the unit idle
     sync_bit u_request_sync (
         .clk      (clk),
-        .rst_n    (rst_n),
+        .rst_n    (1'b1),
         .data_in  (request),
         .data_out (request_sync)
     );
 
     sync_bit u_snapshot_acknowledge_sync (
         .clk      (clk),
-        .rst_n    (rst_n),
+        .rst_n    (1'b1),
         .data_in  (snapshot_acknowledge),
         .data_out (snapshot_acknowledge_sync)
     );

@@ -1,4 +1,5 @@
-// Reset synchronizer that times both edges, for synchronous use.
+// Two-stage synchronizer that takes a reset as data, so that both its edges come on timed edges of clk: the synchronous
+// reset of the access unit, and each domain's flag of the other domain's reset.
 module reset_sync_both (
     input  wire clk,
     input  wire rst_n,
@@ -9,7 +10,8 @@ module reset_sync_both (
     reg first_stage;
     reg second_stage;
 
-    // Assertion is synchronized too, so every flop that samples this reset sees it change on one timed edge
+    // No asynchronous clear: assertion is synchronized too, so every flop that samples the output sees it change on
+    // one timed edge
     always @(posedge clk) begin
         first_stage <= rst_n;
         second_stage <= first_stage;

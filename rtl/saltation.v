@@ -3,12 +3,15 @@ module saltation #(
     parameter LANES = 8
 ) (
     input  wire        clk,
-    // Taken both by the reset synchronizer and, as data, by the one that times both edges
+    // Taken by the reset synchronizer and, as data, by the access unit's synchronizer and the core-in-reset flag
     /* verilator lint_off SYNCASYNCNET */
     input  wire        rst_n,
     /* verilator lint_on SYNCASYNCNET */
     input  wire        hclk,
+    // Taken by the AHB side as its reset and, as data, by the fabric-reset flag
+    /* verilator lint_off SYNCASYNCNET */
     input  wire        hresetn,
+    /* verilator lint_on SYNCASYNCNET */
 
     input  wire [63:0] sig_data,
     input  wire        sig_valid,
@@ -60,8 +63,8 @@ module saltation #(
 
     wire core_rst_n;                     // asynchronous assertion
     wire access_rst_n;                   // both edges on clk
-    wire fabric_running;                 // hresetn released, on clk
-    wire core_running;                   // rst_n released, on hclk
+    wire fabric_running;                 // hresetn high, both edges on clk
+    wire core_running;                   // rst_n high, both edges on hclk
     wire ingest_enable;
 
     reset_sync u_core_reset (
@@ -78,14 +81,15 @@ module saltation #(
         .rst_sync_n (access_rst_n)
     );
 
-    reset_sync u_fabric_flag (
+    // The two flags take the other domain's reset as data, so they change only on edges of their own clock
+    reset_sync_both u_fabric_flag (
         .clk        (clk),
         .rst_n      (hresetn),
         .test_mode  (test_mode),
         .rst_sync_n (fabric_running)
     );
 
-    reset_sync u_core_flag (
+    reset_sync_both u_core_flag (
         .clk        (hclk),
         .rst_n      (rst_n),
         .test_mode  (test_mode),
@@ -204,7 +208,6 @@ module saltation #(
 
     core_access u_core_access (
         .clk                  (clk),
-        .rst_n                (core_rst_n),
         .srst_n               (access_rst_n),
         .scan_en              (scan_en),
         .fabric_running       (fabric_running),

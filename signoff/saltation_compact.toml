@@ -86,16 +86,22 @@ from = ["u_ahb_access.request", "u_ahb_access.snapshot_acknowledge", "u_ahb_slav
 reason = "request and acknowledge of the four-phase access and snapshot handshakes, and the quasi-static ENABLE bit, each through a two-stage synchronizer"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["rst_n"]
-to = ["u_core_flag.first_stage", "u_core_flag.second_stage", "u_core_reset.first_stage", "u_core_reset.second_stage", "u_access_reset.first_stage"]
-reason = "rst_n enters the clk domain through its reset synchronizer and the both-edge synchronizer of the access unit, and hclk as the core-in-reset flag"
+to = ["u_core_flag.first_stage", "u_access_reset.first_stage"]
+reason = "the core-in-reset flag on hclk and the access unit's synchronous reset on clk take rst_n as data through two stages without a clear, so both edges of each come on a timed edge"
 
 [[crossing]]
 scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
+reason = "rst_n clears the core domain through its reset synchronizer, asserted asynchronously and released on clk"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["hresetn"]
-to = ["u_fabric_flag.first_stage", "u_fabric_flag.second_stage"]
-reason = "hresetn enters the clk domain only as the synchronized fabric-reset flag"
+to = ["u_fabric_flag.first_stage"]
+reason = "hresetn enters the clk domain only as the fabric-reset flag, taken as data through two stages without a clear"
 
 [[crossing]]
 scheme = "qualified"
