@@ -78,7 +78,7 @@
      output reg  [22:0]  cfg_min_peak,
      output reg  [15:0]  cfg_outlier,
      output reg  [4:0]   cfg_first,
-@@ -256,6 +257,16 @@
+@@ -257,6 +258,16 @@
          .gated_clk   (snapshot_clk)
      );
  

@@ -87,7 +87,8 @@ module core_access (
     reg       frame_error;
     reg [7:0] done_count;
 
-    wire execute = (state == IDLE) & request_sync;
+    // The request synchronizer runs through a reset, so an execute must wait for the reset to end
+    wire execute = srst_n & (state == IDLE) & request_sync;
     wire status_write = execute & command_status & command_write;
 
     always @(posedge clk) begin

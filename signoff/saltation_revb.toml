@@ -92,6 +92,13 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "an AHB-Lite slave tells a transfer from IDLE and BUSY by HTRANS[1] alone; HTRANS[0] only separates SEQ from NONSEQ and BUSY from IDLE, which this slave treats alike"
 
+# A second bench of the handshakes: back-to-back accesses, resets while accesses wait, and the held words checked in
+# RTL runs. The run with clk at 24 ns lets the acknowledge return later than a launch could come
+[[extra_bench]]
+top = "handshake_tb"
+files = ["tb/ahb_master.sv", "tb/handshake_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3", "+seed=4 +core_ns=24"]
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
