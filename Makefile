@@ -728,6 +728,8 @@ test-check-views: views-a
 # The whole level from a clean checkout: the layout, the sign-off command, and the project's own checks of what the
 # command does not judge. The command's verdict must be SIGNOFF PASS or SIGNOFF OPEN (every miss listed as pending)
 SIGNOFF_JOBS ?= 5
+# --record writes each level's main figures to runs/signoff.csv instead of comparing them
+SIGNOFF_RECORD ?=
 SIGNOFF_OUT := build/signoff/saltation
 
 .PHONY: signoff own-checks
@@ -742,7 +744,7 @@ signoff:
 
 signoff-a: flow-signoff
 	@mkdir -p $(CI_DIR)
-	signoff run signoff/saltation.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > $(CI_DIR)/signoff.log 2>&1; status=$$?; \
+	signoff run signoff/saltation.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) > $(CI_DIR)/signoff.log 2>&1; status=$$?; \
 		tail -40 $(CI_DIR)/signoff.log; [ $$status = 0 ] && grep -qE '^SIGNOFF (PASS|OPEN)' $(CI_DIR)/signoff.log
 	$(MAKE) --no-print-directory own-checks
 
@@ -814,7 +816,8 @@ test-revb-bench: $(REVB)/design.json
 REVA_LAYOUT ?= $(FLOW)
 ECO := build/eco
 ECO_START := $(REVA_LAYOUT)/final/saltation.odb
-ECO_NETLIST := $(ECO)/synth/saltation.v
+REVB_NETLIST := build/eco/synth/saltation.v
+ECO_NETLIST ?= $(REVB_NETLIST)
 ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach master,$(SRAM_MASTERS),$(SRAM_KIT)/lib/$(master)_slow_1p08V_125C.lib)
 ECO_LEFS := $(CELL_LEFS)
@@ -827,9 +830,9 @@ revb-layout: eco $(ECO)/final/saltation.gds views-b
 	cat $(ECO)/reports/patch.txt $(ECO)/reports/*.summary.txt
 
 # Synthesis of the patched RTL, with revision A's script and settings
-$(ECO_NETLIST): $(REVB)/design.json $(SYNTHESIS_SCRIPTS) $(CONSTRAINTS)
-	mkdir -p $(ECO)/synth $(ECO)/logs
-	$(call synthesize,flat,$(ECO)/synth,$(ECO)/logs/synth.log,$(sort $(wildcard $(REVB)/rtl/*.v)))
+$(REVB_NETLIST): $(REVB)/design.json $(SYNTHESIS_SCRIPTS) $(CONSTRAINTS)
+	mkdir -p $(@D) build/eco/logs
+	$(call synthesize,flat,$(@D),build/eco/logs/synth.log,$(sort $(wildcard $(REVB)/rtl/*.v)))
 
 # Revision A's routed database as a netlist, for the comparison
 $(ECO)/revision_a.v: $(ECO_START) tools/layout_netlist.tcl
@@ -941,7 +944,7 @@ REVB_SIGNOFF_OUT := build/signoff/saltation_revb
 
 revb-signoff: revb-layout
 	@mkdir -p $(CI_DIR)
-	signoff run signoff/saltation_revb.toml -j $(REVB_SIGNOFF_JOBS) -D reva=$(REVA_LAYOUT) --out $(REVB_SIGNOFF_OUT) \
+	signoff run signoff/saltation_revb.toml -j $(REVB_SIGNOFF_JOBS) $(SIGNOFF_RECORD) -D reva=$(REVA_LAYOUT) --out $(REVB_SIGNOFF_OUT) \
 		> $(CI_DIR)/revb_signoff.log 2>&1; status=$$?; tail -40 $(CI_DIR)/revb_signoff.log; \
 		[ $$status = 0 ] && grep -qE '^SIGNOFF (PASS|OPEN)' $(CI_DIR)/revb_signoff.log
 	$(MAKE) --no-print-directory revb-own-checks
@@ -1013,7 +1016,7 @@ revc-own-checks: revc-layout $(REVC)/reports/used_spares.txt
 
 revc-signoff: revc-layout
 	@mkdir -p $(CI_DIR)
-	signoff run signoff/saltation_revc.toml -j $(SIGNOFF_JOBS) -D reva=$(REVC_BASE) --out $(REVC_SIGNOFF_OUT) \
+	signoff run signoff/saltation_revc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) -D reva=$(REVC_BASE) --out $(REVC_SIGNOFF_OUT) \
 		> $(CI_DIR)/revc_signoff.log 2>&1; status=$$?; tail -40 $(CI_DIR)/revc_signoff.log; \
 		[ $$status = 0 ] && grep -qE '^SIGNOFF (PASS|OPEN)' $(CI_DIR)/revc_signoff.log
 	$(MAKE) --no-print-directory revc-own-checks
@@ -1072,7 +1075,7 @@ grade-own-checks: grade-layout
 
 grade-signoff: grade-layout $(GRADE_DESIGN)
 	@mkdir -p $(CI_DIR)
-	signoff run signoff/saltation_150.toml -j $(SIGNOFF_JOBS) --out $(GRADE_SIGNOFF_OUT) > $(CI_DIR)/grade_signoff.log 2>&1; \
+	signoff run signoff/saltation_150.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(GRADE_SIGNOFF_OUT) > $(CI_DIR)/grade_signoff.log 2>&1; \
 		status=$$?; tail -40 $(CI_DIR)/grade_signoff.log; [ $$status = 0 ] && grep -qE '^SIGNOFF (PASS|OPEN)' $(CI_DIR)/grade_signoff.log
 	$(MAKE) --no-print-directory grade-own-checks
 
@@ -1117,7 +1120,7 @@ ref1k-layout: ref1k-design
 
 ref1k-signoff: ref1k-layout
 	@mkdir -p $(CI_DIR)
-	signoff run signoff/saltation_ref1k.toml -j $(SIGNOFF_JOBS) --out $(REF1K_SIGNOFF_OUT) > $(CI_DIR)/ref1k_signoff.log 2>&1; \
+	signoff run signoff/saltation_ref1k.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(REF1K_SIGNOFF_OUT) > $(CI_DIR)/ref1k_signoff.log 2>&1; \
 		status=$$?; tail -40 $(CI_DIR)/ref1k_signoff.log; [ $$status = 0 ] && grep -qE '^SIGNOFF (PASS|OPEN)' $(CI_DIR)/ref1k_signoff.log
 	$(MAKE) --no-print-directory ref1k-own-checks
 

@@ -190,3 +190,19 @@ registers join leaves at the register file and chain 7. Run E1 was the same stag
      - all eight chains, with 747 registers in chain 5 and 245 in chain 7
    * - four-state check on the patched RTL, its netlist and the layout
      - no control output unknown after reset
+
+Compact derivative
+------------------
+
+The compact derivative ``saltation_compact`` takes release 1.9's reset flags and handshake loads by the same ECO
+stage, on its release 1.8 layout (K10), because a new run of the changed netlist in its outline overflowed global
+route. ``compact_base.patch`` turns ``rtl/`` back into release 1.8's RTL. It is written by
+``git diff -R 6a8d6ca -- rtl/`` with its two file headers swapped, and ``make compact-layout`` applies it to a copy in
+``build/compact_base/``, lays that copy out with the level's settings (K10, byte for byte) and runs the stage with
+revision A's netlist as the new one. Two steps of the stage serve that change and act nowhere in revision B, whose
+patch comes out the same:
+
+* A register that gains or loses a reset or an enable comes back from synthesis under another name, because the name
+  carries the cell type. The patch keeps the database's instance when the rest of the name matches exactly one.
+* A register that leaves a held reset net lets go of that tree's leaf, and a new load on a full held net with no
+  sibling room goes to the net above the leaves.

@@ -153,7 +153,12 @@ proc held_leaf {net inst} {
             set best_distance $distance
         }
     }
+    # With every sibling full, the net above them takes the load if it has room
     if {$best eq ""} {
+        set parent [[[$driver getInst] findITerm A] getNet]
+        if {$parent ne "NULL" && [load_count $parent] < $::tree_fanout} {
+            return $parent
+        }
         error "no leaf beside [$net getName] has room for [$inst getName]"
     }
     return $best
@@ -200,8 +205,16 @@ foreach item $eco_reconnections {
     }
     set inst [dict get $start_insts $name]
     set iterm [$inst findITerm $pin]
-    lappend touched [$iterm getNet]
-    $iterm disconnect
+    set old_net [$iterm getNet]
+    lappend touched $old_net
+    # A pin leaving a held net, such as a register that loses its reset, lets go of that tree's leaf
+    if {[$old_net isDoNotTouch]} {
+        $old_net setDoNotTouch 0
+        $iterm disconnect
+        $old_net setDoNotTouch 1
+    } else {
+        $iterm disconnect
+    }
     connect_pin $inst $pin $target
 }
 

@@ -314,6 +314,15 @@ class Netlist:
             for target, source in zip(left, right):
                 alias[net_name(target)] = net_name(source)
 
+    def rename(self, name, new_name):
+        """Gives an instance another name, with every reference to it."""
+        self.instances[new_name] = self.instances.pop(name)
+        for net, (instance, pin) in self.driver.items():
+            if instance == name:
+                self.driver[net] = (new_name, pin)
+        for net, loads in self.loads.items():
+            self.loads[net] = [(new_name if instance == name else instance, pin) for instance, pin in loads]
+
     def is_boundary(self, instance):
         """Registers, clock gates and macros start and end the cones."""
         master = self.instances[instance][0]
@@ -574,15 +583,34 @@ def main():
     parser.add_argument('--report', required=True)
     arguments = parser.parse_args()
 
+    report = []
     cells = read_liberty(arguments.liberty)
     old = Netlist(arguments.layout_netlist, cells, arguments.top)
     new = Netlist(arguments.netlist, cells, arguments.top)
     places = read_def_places(arguments.layout_def)
+
+    # REGISTER NAMES
+    # Synthesis names a register after its cell type too, so one that gains or loses a reset or an enable comes back
+    # under another name. It keeps the database's instance when the rest of the name matches exactly one
+    def plain_register(name):
+        return re.sub(r'\$_[A-Z0-9_]+$', '', name)
+
+    old_only = {}
+    for name in old.instances:
+        if old.is_boundary(name) and name not in new.instances:
+            old_only.setdefault(plain_register(name), []).append(name)
+    for name in sorted(new.instances):
+        if not new.is_boundary(name) or name in old.instances:
+            continue
+        matches = old_only.get(plain_register(name), [])
+        if len(matches) == 1:
+            new.rename(name, matches[0])
+            report.append(f'register {name} kept as {matches[0]}')
+
     old_sim = Simulator(old)
     new_sim = Simulator(new, old_sim.leaf_values)
     comparison = Comparison(old_sim, new_sim, [(Simulator(old, {}, seed=seed), Simulator(new, {}, seed=seed))
                                                for seed in range(CHECK_SETS + 1, 2 * CHECK_SETS + 1)])
-    report = []
 
     # Every net of the database by its vector, for reuse
     # Spare cells and their ties stand apart from the logic: none of their nets is reused

@@ -11,6 +11,30 @@ compact_make = $(MAKE) --no-print-directory FLOW=$(COMPACT_FLOW) LEVEL_SETTINGS=
 	CHECK_ROOT=$(COMPACT_FLOW)/checks SIGNOFF_OUT=$(COMPACT_SIGNOFF_OUT) MODES_LIMITS=$(COMPACT_LIMITS) \
 	SIGNOFF_TOML=signoff/saltation_compact.toml EARLY_OUT=build/signoff/ci_early_compact $(1)
 
+# BASE AND ECO
+# The level is its release 1.8 layout (K10) with the reset flags and handshake loads of release 1.9 put in by an ECO,
+# since a new run of the changed netlist in this outline overflowed global route by 1,056 tracks (K11). The base is
+# release 1.8's RTL, remade from a patch, laid out with the level's settings in a folder of its own
+COMPACT_BASE ?= build/compact_base
+COMPACT_BASE_PATCH := eco/compact_base.patch
+COMPACT_BASE_RTL := $(patsubst rtl/%,$(COMPACT_BASE)/rtl/%,$(RTL))
+compact_base_make = $(call compact_make,FLOW=$(COMPACT_BASE) CHECK_ROOT=$(COMPACT_BASE)/checks RTL="$(COMPACT_BASE_RTL)" $(1))
+compact_eco_make = $(MAKE) --no-print-directory ECO=$(COMPACT_FLOW) REVA_LAYOUT=$(COMPACT_BASE) ECO_NETLIST=$(NETLIST) \
+	LEVEL_SETTINGS=$(COMPACT_SETTINGS) CHECK_ROOT=$(COMPACT_FLOW)/checks $(1)
+# Checks on the level's layout: the ECO wrote these files, and no stage of the flow may remake them in its folder
+COMPACT_ECO_FILES := $(COMPACT_FLOW)/final/saltation.odb $(COMPACT_FLOW)/final/saltation.gds \
+	$(COMPACT_FLOW)/reports/final.summary.txt $(COMPACT_FLOW)/scan_chains.txt
+compact_layout_make = $(call compact_make,$(COMPACT_ECO_FILES:%=-o %) $(1))
+
+$(COMPACT_BASE)/rtl/patched: $(RTL) $(COMPACT_BASE_PATCH)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(RTL) $(@D)/
+	patch -s -p1 --no-backup-if-mismatch -d $(COMPACT_BASE) < $(COMPACT_BASE_PATCH)
+	touch $@
+
+$(COMPACT_BASE)/floorplan.odb: flow/pin_table_compact.txt
+
 .PHONY: compact-pin-table test-compact-pin-table test-compact-corridor compact-ci compact-layout compact-signoff compact-own-checks compact-netlist-check \
 	test-compact-netlist-check compact-layout-targets test-compact-layout-targets
 
@@ -96,31 +120,35 @@ compact-ci: compact-pin-table
 	$(MAKE) --no-print-directory test-compact-layout-targets test-compact-pin-check test-compact-pin-table \
 		test-compact-corridor
 
-compact-layout:
-	$(call compact_make,flow-signoff)
+compact-layout: $(COMPACT_BASE)/rtl/patched
+	$(call compact_base_make,final)
+	$(call compact_make,synth)
+	$(call compact_eco_make,$(COMPACT_FLOW)/reports/final.summary.txt $(COMPACT_FLOW)/final/saltation.gds)
+	$(call compact_layout_make,views-a $(COMPACT_FLOW)/reports/route.png)
+	cat $(COMPACT_FLOW)/reports/patch.txt $(COMPACT_FLOW)/reports/*.summary.txt
 
 .PHONY: views-compact
 views-compact:
-	$(call compact_make,views-a)
+	$(call compact_layout_make,views-a)
 
 compact-signoff: compact-layout
 	@mkdir -p $(CI_DIR)
-	signoff run signoff/saltation_compact.toml -j $(SIGNOFF_JOBS) --out $(COMPACT_SIGNOFF_OUT) \
+	signoff run signoff/saltation_compact.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(COMPACT_SIGNOFF_OUT) \
 		> $(CI_DIR)/compact_signoff.log 2>&1; status=$$?; tail -40 $(CI_DIR)/compact_signoff.log; \
 		[ $$status = 0 ] && grep -qE '^SIGNOFF (PASS|OPEN)' $(CI_DIR)/compact_signoff.log
 	$(MAKE) --no-print-directory compact-own-checks
 
 compact-own-checks: compact-layout
 	$(MAKE) --no-print-directory compact-netlist-check test-compact-netlist-check
-	$(call compact_make,four-state-layout scan-shift SCAN_LAYOUT=$(COMPACT_FLOW)/final/saltation.odb)
+	$(call compact_layout_make,four-state-layout scan-shift SCAN_LAYOUT=$(COMPACT_FLOW)/final/saltation.odb)
 	$(MAKE) --no-print-directory compact-layout-targets COMPACT_TARGETS_DEF=$(COMPACT_FLOW)/final/saltation.def \
 		COMPACT_TARGETS_OPTIONS=--routed
 	cat $(COMPACT_FLOW)/reports/final.clocks.txt
-	$(call compact_make,cell-classes clock-figures clock-figures-signoff power-classes)
-	$(call compact_make,port-paths) || grep -q '^compact_port_paths ' signoff/pending
-	$(call compact_make,buffer-causes power-modes spare-pool response-path)
+	$(call compact_layout_make,cell-classes clock-figures clock-figures-signoff power-classes)
+	$(call compact_layout_make,port-paths) || grep -q '^compact_port_paths ' signoff/pending
+	$(call compact_layout_make,buffer-causes power-modes spare-pool response-path)
 	$(MAKE) --no-print-directory compact-pin-check compact-abstract-check test-compact-pin-check \
 		test-compact-abstract-reference test-placed-port-wires
 
 compact-%:
-	$(call compact_make,$*)
+	$(call compact_layout_make,$*)

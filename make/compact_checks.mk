@@ -146,7 +146,7 @@ test-compact-abstract-reference: $(COMPACT_CASE_LEF)
 # An estimate for placed trials of the compact outline: the Manhattan distance from each port pin through its port
 # buffer to its first stage cells, against the limits of the settings. Routing adds detours, so the routed check
 # stays the judge. COMPACT_TRIAL_SETTINGS adds a trial's settings file
-COMPACT_PLACED_DEF ?= $(COMPACT_FLOW)/place_detail.def
+COMPACT_PLACED_DEF ?= $(COMPACT_BASE)/place_detail.def
 COMPACT_TRIAL_SETTINGS ?=
 PORT_WIRE_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 placed_port_wires = python3 scripts/placed_port_wires.py --def $(1) $(2:%=--settings %) $(CELL_LEFS:%=--lef %) \
@@ -160,7 +160,7 @@ compact-placed-port-wires:
 # ahb_hrdata[0] moved 400 um east must fail on that port alone
 PORT_WIRE_CASES = $(COMPACT_CASES)/port_wires
 PORT_WIRES_REVISION_A_DEF ?= $(REVA_LAYOUT)/place_detail.def
-PORT_WIRES_TRIAL_DEF ?= $(COMPACT_FLOW)/place_detail.def
+PORT_WIRES_TRIAL_DEF ?= $(COMPACT_BASE)/place_detail.def
 PORT_WIRES_TRIAL_SETTINGS ?=
 PORT_WIRES_MOVED_REGISTER := u_ahb_slave\/ahb_hrdata\[0\]$$_DFFE_PN0P_
 port_wires_finished = grep -q '^PLACED PORT WIRES \(PASS\|FAIL\): [0-9]* of [0-9]* ports over$$' $(1)
