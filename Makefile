@@ -613,7 +613,7 @@ $(FLOW)/route_detail.odb: $(FLOW)/surplus_buffers.odb flow/detailed_route.tcl fl
 		$(STAGE_SCRIPTS)
 	$(call layout,flow/detailed_route.tcl,$(FLOW)/logs/route_detail.log)
 
-$(FLOW)/antenna.odb: $(FLOW)/route_detail.odb flow/antennas.tcl $(STAGE_SCRIPTS)
+$(FLOW)/antenna.odb: $(FLOW)/route_detail.odb flow/antennas.tcl flow/clock_slew.tcl $(STAGE_SCRIPTS)
 	$(call layout,flow/antennas.tcl,$(FLOW)/logs/antenna.log)
 
 $(FLOW)/final/saltation.odb: $(FLOW)/antenna.odb flow/fill.tcl $(STAGE_SCRIPTS)
@@ -852,7 +852,7 @@ $(ECO)/route_detail.odb: $(ECO)/patch.tcl $(ECO_START) flow/eco.tcl flow/clock_o
 	ECO_START=$(ECO_START) FLOW_DIR=$(ECO) $(call layout,flow/eco.tcl,$(ECO)/logs/eco.log)
 	grep '^ECO' $(ECO)/logs/eco.log
 
-$(ECO)/antenna.odb: $(ECO)/route_detail.odb flow/antennas.tcl $(STAGE_SCRIPTS)
+$(ECO)/antenna.odb: $(ECO)/route_detail.odb flow/antennas.tcl flow/clock_slew.tcl $(STAGE_SCRIPTS)
 	FLOW_DIR=$(ECO) $(call layout,flow/antennas.tcl,$(ECO)/logs/antenna.log)
 
 $(ECO)/final/saltation.odb: $(ECO)/antenna.odb flow/fill.tcl $(STAGE_SCRIPTS)

@@ -28,6 +28,8 @@ while {$violations > 0 && $round < $antenna_rounds} {
     set drc [count_drc $reports/antenna.drc.rpt]
     incr round
 }
+source flow/clock_slew.tcl
+
 write_db $flow_dir/antenna.odb
 write_def $flow_dir/antenna.def
 
