@@ -153,12 +153,32 @@ proc held_leaf {net inst} {
             set best_distance $distance
         }
     }
-    # With every sibling full, the net above them takes the load if it has room
+    # With every sibling full, the nearest net with room below the full one takes the load, so that no load ever
+    # reaches the port ahead of the tree
     if {$best eq ""} {
-        set parent [[[$driver getInst] findITerm A] getNet]
-        if {$parent ne "NULL" && [load_count $parent] < $::tree_fanout} {
-            return $parent
+        set pending [list $net]
+        while {[llength $pending]} {
+            set pending [lassign $pending below]
+            foreach iterm [$below getITerms] {
+                set buffer [$iterm getInst]
+                if {![$iterm isInputSignal] || ![regexp {^sg13g2_buf_} [[$buffer getMaster] getName]]} {
+                    continue
+                }
+                set leaf [[$buffer findITerm X] getNet]
+                lappend pending $leaf
+                if {[load_count $leaf] >= $::tree_fanout} {
+                    continue
+                }
+                lassign [$buffer getLocation] leaf_x leaf_y
+                set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $leaf
+                    set best_distance $distance
+                }
+            }
         }
+    }
+    if {$best eq ""} {
         error "no leaf beside [$net getName] has room for [$inst getName]"
     }
     return $best
@@ -193,6 +213,24 @@ foreach cell $eco_cells {
 }
 
 # Changed register inputs and ports take their new nets
+# Every changed pin lets go of its old net first, so that a register which loses its reset frees its slot on that
+# tree's leaf before another pin looks for room there
+foreach item $eco_reconnections {
+    lassign $item name pin target
+    if {$name eq "port"} {
+        continue
+    }
+    set iterm [[dict get $start_insts $name] findITerm $pin]
+    set old_net [$iterm getNet]
+    lappend touched $old_net
+    if {[$old_net isDoNotTouch]} {
+        $old_net setDoNotTouch 0
+        $iterm disconnect
+        $old_net setDoNotTouch 1
+    } else {
+        $iterm disconnect
+    }
+}
 foreach item $eco_reconnections {
     lassign $item name pin target
     if {$name eq "port"} {
@@ -203,19 +241,7 @@ foreach item $eco_reconnections {
         lappend touched [patch_net $target]
         continue
     }
-    set inst [dict get $start_insts $name]
-    set iterm [$inst findITerm $pin]
-    set old_net [$iterm getNet]
-    lappend touched $old_net
-    # A pin leaving a held net, such as a register that loses its reset, lets go of that tree's leaf
-    if {[$old_net isDoNotTouch]} {
-        $old_net setDoNotTouch 0
-        $iterm disconnect
-        $old_net setDoNotTouch 1
-    } else {
-        $iterm disconnect
-    }
-    connect_pin $inst $pin $target
+    connect_pin [dict get $start_insts $name] $pin $target
 }
 
 # Dead gates go, and nets left without pins with them

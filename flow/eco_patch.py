@@ -897,6 +897,10 @@ def main():
     for name, pin, net in changed:
         if name == 'port' or name in added_registers:
             continue
+        # A pin tied in the new netlist, such as the clear of a register that lost its reset, goes to a tie
+        driver = new.driver.get(net)
+        if driver and driver[0] != 'port' and new.instances[driver[0]][0].startswith('sg13g2_tie'):
+            continue
         old_net = old.instances[name][1][pin]
         limit = copy_cost(net)
         for cost, mode, cubes in rectify(old_net, net):
