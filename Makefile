@@ -149,26 +149,28 @@ clock-figures-signoff:
 # Figures over the targets, a tree deeper than the level's target, a late register mean, a session cut short and a missing extraction must
 # each fail, and figures within the targets must pass
 CLOCK_CASES := tests/cases/clock_figures
+# Apart from the figures' folder, which clock-figures empties and a parallel make may run beside this test
+CLOCK_CASES_DIR := $(CHECK_ROOT)/clock_figures_cases
 test-clock-figures:
-	mkdir -p $(CLOCK_DIR)/cases
-	! python3 scripts/clock_figures.py $(SETTINGS_ARGS) --layout $(CLOCK_CASES)/wide_spread.txt --table $(CLOCK_DIR)/cases/wide.txt \
-		$(CLOCK_CASES)/wide_spread.txt > $(CLOCK_DIR)/cases/wide.log
-	grep -q 'func slow: clk register spread 0.400 ns, over 0.30 ns' $(CLOCK_DIR)/cases/wide.log
-	grep -q 'u_ref0/u_macro/A_CLK 0.550 ns ahead of the clk register mean, under 0.63 ns' $(CLOCK_DIR)/cases/wide.log
-	grep -q 'shift slow: no figures' $(CLOCK_DIR)/cases/wide.log
-	! python3 scripts/clock_figures.py $(SETTINGS_ARGS) --layout $(CLOCK_CASES)/cut_short.txt --table $(CLOCK_DIR)/cases/cut.txt \
-		$(CLOCK_CASES)/narrow_func.txt $(CLOCK_CASES)/cut_short.txt > $(CLOCK_DIR)/cases/cut.log
-	grep -q 'cut_short.txt ends before its last line' $(CLOCK_DIR)/cases/cut.log
-	! ( $(call clock_session,func_slow,$(CLOCK_DIR)/cases/missing,$(CLOCK_DIR)/cases/missing) )
-	grep -q 'cannot read $(CLOCK_DIR)/cases/missing.slow.spef' $(CLOCK_DIR)/cases/missing.log
-	! python3 scripts/clock_figures.py $(SETTINGS_ARGS) --layout $(CLOCK_CASES)/narrow_func.txt --table $(CLOCK_DIR)/cases/deep.txt \
-		$(CLOCK_CASES)/narrow_func.txt $(CLOCK_CASES)/narrow_shift.txt > $(CLOCK_DIR)/cases/deep.log
-	grep -q 'func slow: clk register levels up to 11, over 10' $(CLOCK_DIR)/cases/deep.log
+	mkdir -p $(CLOCK_CASES_DIR)
+	! python3 scripts/clock_figures.py $(SETTINGS_ARGS) --layout $(CLOCK_CASES)/wide_spread.txt --table $(CLOCK_CASES_DIR)/wide.txt \
+		$(CLOCK_CASES)/wide_spread.txt > $(CLOCK_CASES_DIR)/wide.log
+	grep -q 'func slow: clk register spread 0.400 ns, over 0.30 ns' $(CLOCK_CASES_DIR)/wide.log
+	grep -q 'u_ref0/u_macro/A_CLK 0.550 ns ahead of the clk register mean, under 0.63 ns' $(CLOCK_CASES_DIR)/wide.log
+	grep -q 'shift slow: no figures' $(CLOCK_CASES_DIR)/wide.log
+	! python3 scripts/clock_figures.py $(SETTINGS_ARGS) --layout $(CLOCK_CASES)/cut_short.txt --table $(CLOCK_CASES_DIR)/cut.txt \
+		$(CLOCK_CASES)/narrow_func.txt $(CLOCK_CASES)/cut_short.txt > $(CLOCK_CASES_DIR)/cut.log
+	grep -q 'cut_short.txt ends before its last line' $(CLOCK_CASES_DIR)/cut.log
+	! ( $(call clock_session,func_slow,$(CLOCK_CASES_DIR)/missing,$(CLOCK_CASES_DIR)/missing) )
+	grep -q 'cannot read $(CLOCK_CASES_DIR)/missing.slow.spef' $(CLOCK_CASES_DIR)/missing.log
+	! python3 scripts/clock_figures.py $(SETTINGS_ARGS) --layout $(CLOCK_CASES)/narrow_func.txt --table $(CLOCK_CASES_DIR)/deep.txt \
+		$(CLOCK_CASES)/narrow_func.txt $(CLOCK_CASES)/narrow_shift.txt > $(CLOCK_CASES_DIR)/deep.log
+	grep -q 'func slow: clk register levels up to 11, over 10' $(CLOCK_CASES_DIR)/deep.log
 	! python3 scripts/clock_figures.py $(SETTINGS_ARGS) --settings $(CLOCK_CASES)/levels_11.tcl --layout $(CLOCK_CASES)/late_insertion.txt \
-		--table $(CLOCK_DIR)/cases/late.txt $(CLOCK_CASES)/late_insertion.txt $(CLOCK_CASES)/narrow_shift.txt > $(CLOCK_DIR)/cases/late.log
-	grep -q 'func slow: clk register mean insertion 1.888 ns, over 1.80 ns' $(CLOCK_DIR)/cases/late.log
+		--table $(CLOCK_CASES_DIR)/late.txt $(CLOCK_CASES)/late_insertion.txt $(CLOCK_CASES)/narrow_shift.txt > $(CLOCK_CASES_DIR)/late.log
+	grep -q 'func slow: clk register mean insertion 1.888 ns, over 1.80 ns' $(CLOCK_CASES_DIR)/late.log
 	python3 scripts/clock_figures.py $(SETTINGS_ARGS) --settings $(CLOCK_CASES)/levels_11.tcl --layout $(CLOCK_CASES)/narrow_func.txt \
-		--table $(CLOCK_DIR)/cases/narrow.txt $(CLOCK_CASES)/narrow_func.txt $(CLOCK_CASES)/narrow_shift.txt > $(CLOCK_DIR)/cases/narrow.log
+		--table $(CLOCK_CASES_DIR)/narrow.txt $(CLOCK_CASES)/narrow_func.txt $(CLOCK_CASES)/narrow_shift.txt > $(CLOCK_CASES_DIR)/narrow.log
 	@echo "clock figures fail on the bad inputs and pass within the targets, as they must"
 
 # CELL CLASSES
