@@ -223,8 +223,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Buffers and inverters outside every named family, other than the synthesized ones, cannot be given a cause. The
-# spares are counted apart
+# Buffers and inverters outside every named family, other than the synthesized ones and the ECO patch's copies of
+# them (revb_), cannot be given a cause. The spares are counted apart
 set unknown {}
 set spare_cells {}
 foreach inst [$block getInsts] {
@@ -239,7 +239,7 @@ foreach inst [$block getInsts] {
     if {![regexp {^sg13g2_(buf|inv|dlygate)_} $master] || [dict exists $roles $inst]} {
         continue
     }
-    if {![regexp {^(_\d+_|remap\d+|clkbuf_.*|clock_split_\d+|sram_clock_.*|clk_tree_.*|clk_balance_\d+|clk_offset_\d+|reset_tree_.*|scan_en_tree_.*)$} $leaf]} {
+    if {![regexp {^(_\d+_|revb__\d+_|revb_patch_\d+|remap\d+|clkbuf_.*|clock_split_\d+|sram_clock_.*|clk_tree_.*|clk_balance_\d+|clk_offset_\d+|reset_tree_.*|scan_en_tree_.*)$} $leaf]} {
         lappend unknown "[plain [$inst getName]] ($master)"
     }
 }
