@@ -25,6 +25,9 @@ compact_eco_make = $(MAKE) --no-print-directory ECO=$(COMPACT_FLOW) REVA_LAYOUT=
 COMPACT_ECO_FILES := $(COMPACT_FLOW)/final/saltation.odb $(COMPACT_FLOW)/final/saltation.gds \
 	$(COMPACT_FLOW)/reports/final.summary.txt $(COMPACT_FLOW)/scan_chains.txt
 compact_layout_make = $(call compact_make,$(COMPACT_ECO_FILES:%=-o %) $(1))
+# The layout's cells come from the base's netlist and from the patched one, as in revision B's checks
+COMPACT_NETLISTS = CELL_NETLIST="$(COMPACT_BASE)/synth/saltation.v $(COMPACT_FLOW)/synth/saltation.v" \
+	POWER_NETLIST="$(COMPACT_BASE)/synth/saltation.v $(COMPACT_FLOW)/synth/saltation.v"
 
 $(COMPACT_BASE)/rtl/patched: $(RTL) $(COMPACT_BASE_PATCH)
 	rm -rf $(@D)
@@ -144,9 +147,9 @@ compact-own-checks: compact-layout
 	$(MAKE) --no-print-directory compact-layout-targets COMPACT_TARGETS_DEF=$(COMPACT_FLOW)/final/saltation.def \
 		COMPACT_TARGETS_OPTIONS=--routed
 	cat $(COMPACT_FLOW)/reports/final.clocks.txt
-	$(call compact_layout_make,cell-classes clock-figures clock-figures-signoff power-classes)
+	$(call compact_layout_make,cell-classes clock-figures clock-figures-signoff power-classes $(COMPACT_NETLISTS))
 	$(call compact_layout_make,port-paths) || grep -q '^compact_port_paths ' signoff/pending
-	$(call compact_layout_make,buffer-causes power-modes spare-pool response-path)
+	$(call compact_layout_make,buffer-causes power-modes spare-pool response-path $(COMPACT_NETLISTS))
 	$(MAKE) --no-print-directory compact-pin-check compact-abstract-check test-compact-pin-check \
 		test-compact-abstract-reference test-placed-port-wires
 

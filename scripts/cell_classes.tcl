@@ -40,7 +40,7 @@ source scripts/cell_rules.tcl
 set order {
     "clock tree, clk" "clock tree, hclk" "clock gates, clk" "clock gates, hclk" "scan_en tree" "reset trees"
     "hold repair" "slew and load repair" "rebuffering and setup repair" "port buffers" "tie cells" "antenna diodes"
-    "tap and decap cells" "registers" "logic from synthesis, resized" "logic from synthesis" "spare cells" "spare ties"
+    "tap and decap cells" "registers" "logic from synthesis, resized" "logic from synthesis" "ECO patch" "spare cells" "spare ties"
     "unclassified"
 }
 set counts {}

@@ -19,7 +19,7 @@ set families {
     {^(fanout|load_slew|max_cap|wire)\d+$}  {slew and load repair}
     {^eco_(load|drive)}                     {slew and load repair}
     {^(rebuffer|split|remap)\d+$}           {rebuffering and setup repair}
-    {^revb_(patch_\d+|_\d+_)$}              {revision B patch}
+    {^revb_(patch_\d+|_\d+_)$}              {ECO patch}
 }
 
 proc plain {name} {
