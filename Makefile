@@ -183,7 +183,7 @@ CELL_DIR := $(CHECK_ROOT)/cell_classes
 CELL_TRANSITION_TABLE ?= $(CHECK_ROOT)/buffer_causes/buffer_causes.txt
 CELL_CAP ?= 38000
 # $(call cell_classes,LAYOUT,NETLIST,OUT[,TRANSITION_TABLE])
-cell_classes = CELL_DB=$(1) CELL_NETLIST=$(2) CELL_NAME="$(CELL_NAME)" CELL_TABLE=$(3).txt \
+cell_classes = CELL_DB=$(1) CELL_NETLIST="$(2)" CELL_NAME="$(CELL_NAME)" CELL_TABLE=$(3).txt \
 	CELL_TRANSITION_TABLE=$(or $(4),$(CELL_TRANSITION_TABLE)) CELL_CAP=$(CELL_CAP) \
 	$(call layout,scripts/cell_classes.tcl,$(3).log)
 
