@@ -149,7 +149,8 @@ compact-own-checks: compact-layout
 	cat $(COMPACT_FLOW)/reports/final.clocks.txt
 	$(call compact_layout_make,cell-classes clock-figures clock-figures-signoff power-classes $(COMPACT_NETLISTS))
 	$(call compact_layout_make,port-paths) || grep -q '^compact_port_paths ' signoff/pending
-	$(call compact_layout_make,buffer-causes power-modes spare-pool response-path $(COMPACT_NETLISTS))
+	$(call compact_layout_make,buffer-causes power-modes response-path $(COMPACT_NETLISTS))
+	$(call compact_layout_make,spare-pool SPARE_LAYOUT=$(COMPACT_BASE) SPARE_DB=$(COMPACT_FLOW)/final/saltation.odb)
 	$(MAKE) --no-print-directory compact-pin-check compact-abstract-check test-compact-pin-check \
 		test-compact-abstract-reference test-placed-port-wires
 
