@@ -127,6 +127,8 @@ compact-layout: $(COMPACT_BASE)/rtl/patched
 	$(call compact_base_make,final)
 	$(call compact_make,synth)
 	$(call compact_eco_make,$(COMPACT_FLOW)/reports/final.summary.txt $(COMPACT_FLOW)/final/saltation.gds)
+	# The surplus stage's verdicts on the base's cells, which the ECO keeps, for the buffer causes
+	cp $(COMPACT_BASE)/reports/surplus_buffers.groups.txt $(COMPACT_FLOW)/reports/
 	$(call compact_layout_make,views-a $(COMPACT_FLOW)/reports/route.png)
 	cat $(COMPACT_FLOW)/reports/patch.txt $(COMPACT_FLOW)/reports/*.summary.txt
 
