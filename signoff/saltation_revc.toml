@@ -129,7 +129,7 @@ reason = "command registers are launched only while request and synchronized ack
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_access.snapshot_data", "spare_flop_ahb_tied_0"]
+from = ["u_ahb_access.snapshot_data", "spare_flop_ahb_tied_1"]
 reason = "snapshot holding register, whose bit 49 is the spare flop that revision C gave it, loaded before the acknowledge rises and held until the synchronized request falls; the clk side takes it after its synchronized acknowledge rises"
 
 [[crossing]]
