@@ -1,7 +1,7 @@
 SALTATION-FRA design review
 ===========================
 
-The plan was reviewed from the requirements and the plan alone, by working concrete cases through it and recomputing its budgets. Findings R1 to R12 come from the first review. S1 to S4 come from the review of the changed plan, which moved the configuration snapshot and fixed the crossings and resets. Later jobs that changed the architecture had the same review: R13 to R17 the 150 MHz speed grade, R18 to R22 the spare cell pool and revision C, R23 to R26 the derivative with 1024-word reference macros, R27 to R31 the respin of revision A's base layers, and R32 to R36 the derivative in a compact outline, read against release 1.7's scripts and the kit's SRAM views. Every fix below is part of the *SALTATION-FRA plan* and the *SALTATION-FRA interface*. The tests are runs of the top-level testbench, and the cases come from the model's generator.
+The plan was reviewed from the requirements and the plan alone, by working concrete cases through it and recomputing its budgets. Findings R1 to R12 come from the first review. S1 to S4 come from the review of the changed plan, which moved the configuration snapshot and fixed the crossings and resets. Later jobs that changed the architecture had the same review: R13 to R17 the 150 MHz speed grade, R18 to R22 the spare cell pool and revision C, R23 to R26 the derivative with 1024-word reference macros, R27 to R31 the respin of revision A's base layers, and R32 to R36 the derivative in a compact outline, read against release 1.7's scripts and the kit's SRAM views. R37 to R40 are faults of the reset structure, found in the RTL of release 1.8 by working reset edges through it. Every fix below is part of the *SALTATION-FRA plan* and the *SALTATION-FRA interface*. The tests are runs of the top-level testbench, and the cases come from the model's generator.
 
 .. list-table::
    :header-rows: 1
@@ -212,3 +212,23 @@ The plan was reviewed from the requirements and the plan alone, by working concr
      - serious
      - The requirements' definition stands. The README says for each level whether every target of the requirements is met, and names each open row as a target of the requirements or a budget of the project.
      - the README's status table against signoff/pending
+   * - R37
+     - ``rst_n`` falls just before an ``hclk`` edge while a STATUS or REF access waits. The core-in-reset flag cleared at once, so the ``hclk`` side's pending, request, done and error flops could each see it set or not: the bus hung in wait states, the access ended OKAY with old data, or it ended ERROR with its request left high and the command carried out after the release.
+     - serious
+     - The flag takes ``rst_n`` as data in two stages without a clear, so it changes only on an ``hclk`` edge.
+     - sign-off's crossing check, whose entry names the flag a synchronizer of ``rst_n`` (fails on the old structure); no simulation can place the edge inside a capture window
+   * - R38
+     - ``hresetn`` falls just before a ``clk`` edge during a configuration snapshot. The fabric-reset flag cleared at once, so the snapshot's pending and done flops could split and leave the sequencer waiting for good, and the snapshot gate's enable could split from its select, giving a mix of reset and programmed values.
+     - serious
+     - The flag takes ``hresetn`` as data in two stages without a clear, so it changes only on a ``clk`` edge.
+     - sign-off's crossing check, as R37
+   * - R39
+     - ``rst_n`` falls just before the ``clk`` edge at which a REF write executes. The access unit's request synchronizer was cleared at once, so the bank enable and write could be taken while the port registers kept the previous access's address and data, and a stale word was written to another address.
+     - serious
+     - The unit's request and snapshot-acknowledge synchronizers have no reset, and its synchronous reset alone holds it idle.
+     - none: no test of the project shows this case (see the run record of release 1.9)
+   * - R40
+     - ``hresetn`` clears the ``hclk`` side's request, pending and acknowledge flops at slightly different moments. Between them the launch or the snapshot holding register's load could open at an ``hclk`` edge, and the core domain could then take a word that changed under it.
+     - minor
+     - Launch and the snapshot load read copies of the request and acknowledge without a clear.
+     - the handshake bench's assertions on the held words in normal operation; the clear skew itself is shown by no test

@@ -3,11 +3,12 @@ SALTATION-FRA integration notes
 
 SALTATION-FRA is handed to chip integration as a flat hard block with nine SRAMs inside. These notes give what the
 top-level owner needs beyond the *SALTATION-FRA interface*: the views, the pins and channels, the supplies, the clocks
-and resets, and the rules that the chip must keep. Figures name the run that they come from. Release 1.7 is made of
-R67, revision A's base layers laid out again with the technology's via resistances in the extraction, a clock tree
-trimmed to the 1.8 ns insertion and spares for revision C's CTRL write inside the AHB strip, E12, revision B's
-placement ECO on it, C9, revision C, the same function as a metal-only change of R67, G17, the 150 MHz speed grade of
-revision A with the same pool, and D5, the derivative with two 1024-word reference macros (see its section). R62, E11
+and resets, and the rules that the chip must keep. Figures name the run that they come from. Release 1.9 is made of
+R68, revision A with the reset flags and handshake loads of release 1.9 laid out again by release 1.7's flow, E13,
+revision B's placement ECO on it, C10, revision C, the same function as a metal-only change of R68, G18, the 150 MHz
+speed grade, D7, the derivative with two 1024-word reference macros, and K18, the compact derivative, its release 1.8
+layout K10 with the reset change as an ECO (see their sections). The ports, pins, abstracts and port budgets are those
+of release 1.8. Release 1.7 was made of R67, E12, C9, G17 and D5. R62, E11
 and C8 (releases 1.4 to 1.6), C7 (release 1.4's revision C) and R58, E8 and G11 (release 1.3), R43 and E5 (release
 1.2), R34 and R17 (releases 1.1 and 1.0) appear as named
 comparisons. R5 and R5S are earlier layouts of revision A, kept here only where they show why
@@ -88,7 +89,7 @@ supply under four strap pairs, and 137 setup, 133 hold and 294 clock-to-output a
 clock-to-output delay of R58's models is 4.680, 2.839 and 1.804 ns at the slow, typical and fast corners, counted from
 the ``clk`` pin, so it includes the block's clock latency (R43: 4.280, 2.621 and 1.692 ns). E8's and G11's views give
 the same pin and arc counts; G11's models read 4.605, 2.801 and 1.811 ns. The output registers now stand at their pins, so the models are faster than release 1.1's (R34:
-4.638, 2.823 and 1.801 ns) and release 1.0's (R17: 5.533, 3.328 and 2.118 ns). Release 1.7's R67 gives the same pin and arc counts, with a slowest mean clock-to-output of 5.479, 3.412 and 2.219 ns against R62's 5.456, 3.362 and 2.165 ns (D5: 4.918, 3.045 and 1.974 ns, D1 4.773, 2.932 and 1.890 ns).
+4.638, 2.823 and 1.801 ns) and release 1.0's (R17: 5.533, 3.328 and 2.118 ns). Release 1.7's R67 gives the same pin and arc counts, with a slowest mean clock-to-output of 5.479, 3.412 and 2.219 ns against R62's 5.456, 3.362 and 2.165 ns (D5: 4.918, 3.045 and 1.974 ns, D1 4.773, 2.932 and 1.890 ns). Release 1.9's views give the same pin and arc counts, with a slowest mean clock-to-output of 4.730, 2.886 and 1.859 ns on R68, 4.736, 2.890 and 1.861 ns on E13, 4.921, 3.052 and 2.009 ns on G18, 3.843, 2.399 and 1.579 ns on D7 and 4.538, 2.800 and 1.819 ns on K18.
 
 Release 1.4's views (R62, E11, C7 and G13) pass the same check with the same pin counts; their netlists carry the
 spare cells, whose outputs are open, so a chip's own checks of unloaded outputs should expect the ``spare_`` cells.
@@ -325,14 +326,14 @@ From release 1.5 the block also comes as a derivative, ``saltation_ref1k``, for 
 kit's 1024-word macro. It keeps revision A's function, ports, pin order, clocks, modes and port budgets, and holds the
 references in two RM_IHPSG13_1P_1024x64_c2_bm_bist macros, so it has seven SRAMs. Revision A stays the block of the
 requirements, and revisions B and C are changes of revision A only. ``make ref1k-layout`` builds the derivative's
-layout and views in ``build/ref1k``, and ``make ref1k-signoff`` signs it off. The figures come from D5 (release 1.7).
+layout and views in ``build/ref1k``, and ``make ref1k-signoff`` signs it off. The figures come from D7 (release 1.9).
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - revision A (R67)
-     - derivative (D5)
+     - revision A (R68)
+     - derivative (D7)
    * - die
      - 2,122.56 x 1,636.74 um
      - 2,114.88 x 1,576.26 um
@@ -349,14 +350,14 @@ layout and views in ``build/ref1k``, and ``make ref1k-signoff`` signs it off. Th
      - 9: seven 512x64, two 256x32
      - 7: two 1024x64, three 512x64, two 256x32
    * - timing models
-     - ``saltation_*.lib`` of R67
-     - ``build/ref1k/views/saltation_*.lib``; the same arcs, slowest mean clock to output 4.918 ns at the slow corner
+     - ``saltation_*.lib`` of R68
+     - ``build/ref1k/views/saltation_*.lib``; the same arcs, slowest mean clock to output 3.843 ns at the slow corner
    * - power, workload, typical
-     - 25.302 mW
-     - 25.57 mW
+     - 25.09 mW
+     - 25.58 mW
    * - static drop from the strap crossings
-     - 0.302% (VSS)
-     - 0.294% (VSS)
+     - 0.33%
+     - 0.13%
 
 The derivative's abstract is its own (``flow/reference/saltation_ref1k.lef``). A chip planned against release 1.2's
 footprint takes it only where the lower north edge and the lower west pins are allowed for: the north pins keep their
@@ -379,14 +380,15 @@ From release 1.8 the block also comes as a second derivative, ``saltation_compac
 clocks, modes and port budgets in 10% less die area, for a chip floorplan that gives the aligner less room. Its
 abstract is its own (``flow/reference/saltation_compact.lef``). ``make compact-layout`` builds its layout in
 ``build/compact``, ``make views-compact`` writes the hand-off views in ``build/compact/views/``, and ``make
-compact-signoff`` signs it off. The figures come from K10.
+compact-signoff`` signs it off. The layout is K10 of release 1.8 with release 1.9's reset change put in by an ECO
+(K18), so its pins, macros and channels are K10's. The figures come from K18.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - revision A (R67)
-     - compact derivative (K10)
+     - revision A (R68)
+     - compact derivative (K18)
    * - die
      - 2,122.56 x 1,636.74 um
      - 2,011.20 x 1,553.58 um (3,124,560 um2)
@@ -408,13 +410,16 @@ pitch, centered on its height, and each net keeps 20 TopMetal1 stripes on the na
 The macro rows and channels are revision A's, except that the reference channel is four rows shorter (103.50 um) and the
 measurement channel five rows taller (179.10 um). With revision A's heights global route overflowed by 718 tracks, and
 K10 by 131. The link registers take twelve rows under the 1.92 um north pitch. The port budgets in ns are revision
-A's, and two ports have more wire inside the block than the project's 100 um (``map_data[1]`` 106 um, ``rst_n``
-107 um), which the chip does not see at the boundary.
+A's, and two ports have more wire inside the block than the project's limits (``map_data[1]`` 106 um against 100 um,
+``ahb_hwdata[7]`` 180 um against 150 um, the latter to a gate of the ECO), which the chip does not see at the
+boundary.
 
 Open items
 ----------
 
-* The derivative's ``ahb_hwdata[8]`` has 154 um of wire from its pin to its first gates, against the project's
-  150 um for the AHB pins. Its input delay budget holds (sign-off's port timing passes), so the chip sees no change.
+* Some port paths miss the project's own limits inside the block: ``map_data[0]`` of revisions A, B and C has 108 um
+  of wire against 100 um, the ref1k derivative's ``ahb_hresp`` and ``sig_ready`` carry a second buffer, and the
+  compact derivative's ``map_data[1]`` and ``ahb_hwdata[7]`` are over (see its section). Every port's delay budget
+  holds (sign-off's port timing passes), so the chip sees no change.
 * None else for the chip. drc runs the kit's main and extra rules on every level; density is not run, since the block is
   handed without fill (see Metal fill).

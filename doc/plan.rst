@@ -469,6 +469,8 @@ The configuration lives only in the ``hclk`` register file. There is no second c
 
 The ``hclk`` side of the access handshake holds its address, write data and command in registers without reset, which change only when a new request is launched. A request is launched only while both the request and the synchronized acknowledge are low, so the core domain always copies a stable word. A write whose request was raised before ``hresetn`` may still complete, and it writes the requested word and data.
 
+``hresetn`` clears the request, the pending flag and the acknowledge at slightly different moments. The launch therefore reads a copy of the request that has no clear (``request_held``), and the snapshot holding register loads on the synchronized request with a copy of the acknowledge that has no clear (``snapshot_held``). Neither load can then open while the reset falls, and the word that the core domain may still take stays as it was.
+
 A STATUS or REF access takes at most 16 wait states:
 
 * A request left from the previous access must first return to low, at most 1 + 3 ``hclk`` and 1 + 3 ``clk`` cycles (114.8 ns).
@@ -485,7 +487,9 @@ Resets
 
 * ``hresetn`` goes straight to the AHB slave's flops. It is asserted asynchronously and already released in step with ``hclk``, so the slave answers from the first cycle after release. Only the copy that enters the core domain goes through a synchronizer, as the fabric-reset flag.
 * ``rst_n`` reaches the core domain through a reset synchronizer, asserted asynchronously and released synchronously.
-* The core-side access unit (handshake receiver, STATUS, the reference bank port registers and the select between AHB access and reference reader) uses a copy of ``rst_n`` synchronized on both edges and applied synchronously, so its address and enables change together at a timed edge.
+* The core-side access unit (handshake receiver, STATUS, the reference bank port registers and the select between AHB access and reference reader) uses a copy of ``rst_n`` synchronized on both edges and applied synchronously, so its address and enables change together at a timed edge. Its request and snapshot-acknowledge synchronizers have no reset, so a reset never changes what they pass, and the synchronous reset alone holds the unit idle: no access executes while it is held, so the response registers keep their word for an acknowledge already on its way.
+* The fabric-reset flag and the core-in-reset flag take the other domain's reset as data, in two stages without a clear, like the access unit's copy. Each flag therefore changes only on an edge of its own clock, and the flops that read it all take the same branch. Both clocks must run while a reset is held, because the flags need their edges.
+* The units on ``core_rst_n`` still change at the moment ``rst_n`` falls, and the access unit and the bank wrappers sample some of their outputs (``busy``, the raw, working and map bank enables and addresses) for two or three ``clk`` cycles before their own reset arrives. The access unit can then take either branch on ``busy``, which at most writes the requested word or answers with its correct result. A raw, working or map bank can take a stale word, which is never read before it is written again after the reset. Only the access unit writes the reference banks.
 * Under ``test_mode`` the reset synchronizers are bypassed and the reset port drives the reset.
 * The reset outcomes and the minimum lengths (``rst_n`` 200 ns, ``hresetn`` 160 ns) are derived in the *SALTATION-FRA interface*, section Resets.
 
@@ -1452,6 +1456,20 @@ the CTRL write group ``m21`` included; and the same site flops. ``make compact-s
 The farthest logic in K10 is the port buffer of ``ahb_hsel`` at the west edge, where the clusters keep clear of the AHB
 strip. Every spare tie keeps a free slot, and the site flops' reset nets keep one or two.
 
+Reset change by ECO
+~~~~~~~~~~~~~~~~~~~
+
+The level takes release 1.9's reset flags and handshake loads (see Clocks, crossings and resets) as an ECO on K10, by
+revision B's ECO stage. New runs of the changed netlist in this outline put about 283 tracks over capacity in the
+10 um between ``u_map0`` and ``u_map1``, where K10 has 32. On the first version of the change global route
+overflowed by 1,056 tracks in all (K11), and one or two rows more or less in the measurement channel gave 866 to
+1,732 (K12 to K15). On the final netlist it read 697 (K16), three under the route gate, with the same crowding in the
+gap, so it was not routed. The base is release 1.8's RTL, which make remakes from a patch and lays out as K10, byte
+for byte. The ECO (K18) adds 423 gates and the two ``hclk`` registers ``request_held`` and ``snapshot_held``, ties
+the clears of the ten registers that lose one, moves the flags' inputs onto their reset trees' leaves, and removes
+452 gates. Every other cell keeps its place, so the level keeps K10's clock tree and spare pool and most of its port
+wires.
+
 Hierarchy
 ---------
 
@@ -1465,7 +1483,7 @@ The model and its case generator (``model/gen_cases.py``) write the signatures w
 In the runs of release 1.0 the sign-off mutation check caught 27 of 30 drawn mutants, and 20 of 20 in control logic in R17 and 19 of 20 in E3. The lag sweep run was added for two earlier survivors (the peak finder's negation of the imaginary part, and the ingest's bank select while a bank is freed mid-fill). Four survivors remained there, and we found no test at the ports that can tell them apart under this specification:
 
 * a lane's result register losing a bit on its hold input (survivor 17), which holds only zeros or stale data that the next capture overwrites before any readout;
-* the access unit's reset synchronizer with its test-mode select inverted (survivor 23), which moves the unit's reset edges two ``clk`` cycles earlier, inside the window that the interface leaves order free;
+* the access unit's reset synchronizer with its test-mode select inverted (survivor 23), which in functional mode gives the unit the raw ``rst_n`` as its synchronous reset. In simulation the unit's reset edges only come two ``clk`` cycles earlier, and the bench accepts that. In silicon the raw edge is untimed at ``clk``, so the unit's address, enables and state can take different branches at one edge. It is a real fault that no simulation of the project can show, because a bench cannot place a reset inside a capture window;
 * the map output's clock-gate enable stuck open (survivor 24), which changes only power;
 * the ingest's beat-valid register without its reset (survivor 98, control logic, E3 only).
 
@@ -1473,7 +1491,7 @@ The ingest counts a beat only when ``beat_valid`` and ``ready_last`` are both se
 
 On the gated RTL of release 1.1 the check catches 28 of 30 drawn mutants and 19 of 20 in control logic. Three survivors remain (23, 24 and 99 in that draw), the same kinds as above:
 
-* the access unit's reset synchronizer with its test-mode select inverted, which moves the unit's reset edges two ``clk`` cycles earlier, inside the window that the interface leaves order free;
+* the access unit's reset synchronizer with its test-mode select inverted, the real fault above that no simulation shows;
 * the map output's clock-gate enable stuck open, which changes only power;
 * the ingest's beat-valid register without reset, whose stale value is masked until it is reloaded.
 
@@ -1493,10 +1511,33 @@ read register, which the select never takes while the core is held for the pass,
 correlator's enables off for the whole of an AHB access, so no port shows it. Only power shows it, and the testbench
 looks at ports alone, so it stays listed.
 
+Release 1.9 changed the reset flags, the access unit's synchronizers and execute, and the ``hclk`` side's loads (see
+Clocks, crossings and resets). That moved the draw, and the test-mode select mutant is no longer drawn. The second
+bench, ``tb/handshake_tb.sv``, is an extra bench of every level. Its four runs issue STATUS and REF accesses back to
+back, write the registers, send one signature and assert both resets while accesses wait, and check responses, data
+and wait states at the ports. In RTL runs it also asserts that the request never rises while the synchronized
+acknowledge is high, and that every held word of both handshakes stays stable while the other side may take it. These
+assertions are bound to ``ahb_access`` and ``core_access``, so the mutant runs, which simulate a flattened netlist,
+see only the port checks. On revision A's RTL the mutant check catches 28 of 30 and 18 of 20 in control logic (27
+and 18 by the locked bench alone). The survivors are:
+
+* 17 and 24, a lane's result register losing a bit and the map output's gate enable, as above;
+* 99, the ingest's beat-valid register without reset, as above;
+* 102, the snapshot holding register's load inverted, so that the register follows the configuration in every cycle
+  but the capture edge. The core still takes each register whole with its old or its new value, which the interface
+  leaves order free, so no port shows it. The bench's held-word assertion fails on it in an RTL run, but the mutant
+  runs carry no assertions.
+
+Revision B, the grade and the compact derivative draw the same and give the same counts. The ref1k derivative's draw
+catches 29 of 30 and 18 of 20, with the map output's gate enable, the beat-valid register and the snapshot load as its
+survivors. Mutant 10, the launch's acknowledge term stuck at 1, is caught only by the run with ``clk`` at 24 ns, in
+which the acknowledge returns after the next launch could come. No test of the project places a reset edge inside a capture
+window, so the reset cases that release 1.9 mends are shown only by sign-off's crossing check and by reading the RTL.
+
 Measured figures
 ----------------
 
-We froze the RTL once the first full sign-off runs had passed the bench, coverage, mutants, gate-level simulation, equivalence and the RTL check. The unit counts below come from the synthesis of the frozen RTL with each module kept (``make synth`` writes them to ``build/flow/synth/synth_units.txt``), and the outline from the flat netlist of the same RTL. The RTL has changed twice since then (see Changes after freeze), and the rows that the changes moved most give each figure.
+We froze the RTL once the first full sign-off runs had passed the bench, coverage, mutants, gate-level simulation, equivalence and the RTL check. The unit counts below come from the synthesis of the frozen RTL with each module kept (``make synth`` writes them to ``build/flow/synth/synth_units.txt``), and the outline from the flat netlist of the same RTL. The RTL has changed three times since then (see Changes after freeze), and the rows that the changes moved most give each figure.
 
 .. list-table::
    :header-rows: 1
@@ -1689,3 +1730,11 @@ Checks on the gated RTL:
 * Revision B's function checks and the revision B bench on its bad inputs pass on the regenerated patch (see *Revision B: edge clamp*, section Results).
 
 Sign-off's ``rtl`` check was not run, because it reads the routed layout. Gate-level simulation, timing, power and the revision B ECO wait for the next layout of revision A.
+
+**Reset flags and handshake loads.** Release 1.9 changes the reset structure as Resets and the paragraph on the
+``hclk`` side's held words describe. The fabric-reset flag and the core-in-reset flag become two-stage synchronizers
+that take the reset as data (``reset_sync_both``), the access unit's two synchronizers lose their reset and its
+execute waits for the end of its synchronous reset, and the ``hclk`` side's launch and snapshot load read copies of
+the request and the acknowledge without a clear. Synthesis goes from 33,134 to 33,064 cells and from 5,476 to 5,478
+registers. The crossing entries of every level name the two flags and the access unit's reset copy as synchronizers
+of the raw reset. The changed RTL passes the locked bench and the handshake bench (see Verification).

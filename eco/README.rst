@@ -199,10 +199,12 @@ stage, on its release 1.8 layout (K10), because a new run of the changed netlist
 route. ``compact_base.patch`` turns ``rtl/`` back into release 1.8's RTL. It is written by
 ``git diff -R 6a8d6ca -- rtl/`` with its two file headers swapped, and ``make compact-layout`` applies it to a copy in
 ``build/compact_base/``, lays that copy out with the level's settings (K10, byte for byte) and runs the stage with
-revision A's netlist as the new one. Two steps of the stage serve that change and act nowhere in revision B, whose
-patch comes out the same:
+revision A's netlist as the new one. Three steps of the stage serve that change and act nowhere in revision B:
 
 * A register that gains or loses a reset or an enable comes back from synthesis under another name, because the name
   carries the cell type. The patch keeps the database's instance when the rest of the name matches exactly one.
-* A register that leaves a held reset net lets go of that tree's leaf, and a new load on a full held net with no
-  sibling room goes to the net above the leaves.
+* A pin that the new netlist ties, such as the clear of a register that lost its reset, takes a tie cell's net
+  instead of a cover of its old net.
+* Every changed pin lets go of its old net before any is connected, so a register that leaves a held reset net frees
+  its slot on that tree's leaf, and a new load on a full held net with no sibling room goes to the nearest leaf with
+  room below it, never to the port.
