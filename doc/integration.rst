@@ -418,7 +418,7 @@ Open items
 ----------
 
 * Some port paths miss the project's own limits inside the block: ``map_data[0]`` of revisions A, B and C has 108 um
-  of wire against 100 um, the ref1k derivative's ``ahb_hresp`` and ``sig_ready`` carry a second buffer, and the
+  of wire against 100 um, revision C's ``ahb_hwrite`` and ``ahb_haddr[2]`` reach its spare gates (291 and 173 um), the ref1k derivative's ``ahb_hresp`` and ``sig_ready`` carry a second buffer, and the
   compact derivative's ``map_data[1]`` and ``ahb_hwdata[7]`` are over (see its section). Every port's delay budget
   holds (sign-off's port timing passes), so the chip sees no change.
 * None else for the chip. drc runs the kit's main and extra rules on every level; density is not run, since the block is

@@ -1034,3 +1034,93 @@ ideal clocks.
      - 0
      - 710,089 (41,128)
      - :doc:`g17_sram_lead` (the grade's SRAM lead, 1.164 to 1.203 ns, traced to the routed balance's step)
+   * - R68
+     - b160e55
+     - sign-off, SIGNOFF PASS
+     - +0.608 / 0.00 (sign-off +0.691)
+     - +0.059 (sign-off +0.053)
+     - 43 at global route
+     - 0
+     - 711,820 (41,111)
+     - :doc:`r68_release_1_9` (release 1.9, revision A on the changed reset structure; 735 hold cells, ``map_data[0]`` 108 um)
+   * - E13
+     - b160e55
+     - sign-off, SIGNOFF PASS
+     - +0.613 / 0.00 (sign-off +0.695)
+     - +0.073 (sign-off +0.069)
+     - not run
+     - 0
+     - 714,667 (41,399)
+     - :doc:`r68_release_1_9` (release 1.9, revision B on R68; 292 cells added, moved or resized)
+   * - C10
+     - b160e55
+     - sign-off, SIGNOFF PASS
+     - +0.591 / 0.00 (sign-off +0.672)
+     - +0.059 (sign-off +0.053)
+     - not run
+     - 0
+     - 711,820 (41,111)
+     - :doc:`r68_release_1_9` (release 1.9, revision C on R68; snapshot crossing on ``spare_flop_ahb_tied_1``)
+   * - G18
+     - b160e55
+     - sign-off, SIGNOFF PASS
+     - +0.020 / 0.00 (sign-off +0.089)
+     - +0.044 (sign-off +0.047)
+     - 95 at global route
+     - 0
+     - 709,723 (41,080)
+     - :doc:`r68_release_1_9` (release 1.9, grade)
+   * - D6
+     - e772e8f
+     - sign-off, clock check failed
+     - +0.409 / 0.00
+     - +0.069
+     - 27 at global route
+     - 0
+     - not kept (39,598)
+     - :doc:`r68_release_1_9` (a ``buf_2`` clock leaf at 150.31 ps against 150 ps at the typical corner)
+   * - D7
+     - b160e55
+     - sign-off, SIGNOFF PASS
+     - +0.409 / 0.00 (sign-off +0.497)
+     - +0.069 (sign-off +0.057)
+     - 27 at global route
+     - 0
+     - 678,090 (39,598)
+     - :doc:`r68_release_1_9` (release 1.9, ref1k derivative; the leaf at ``buf_4``, 2 port paths with a second buffer)
+   * - K11 to K15
+     - 4c86d46 (not kept)
+     - global route
+     - not routed
+     - not judged
+     - 866 to 1,732
+     - not run
+     - not kept
+     - :doc:`r68_release_1_9` (new runs of the compact outline, 283 tracks over in the map-bank gap)
+   * - K16
+     - 590d708 (not kept)
+     - global route
+     - not routed
+     - not judged
+     - 697
+     - not run
+     - not kept
+     - :doc:`r68_release_1_9` (the final netlist in the compact outline, not routed)
+   * - K17
+     - e772e8f
+     - sign-off, electrical check failed
+     - +0.621 / 0.00
+     - +0.075
+     - not run
+     - 0
+     - not kept
+     - :doc:`r68_release_1_9` (ECO on K10 with loads on the ``rst_n`` port net)
+   * - K18
+     - b160e55
+     - sign-off, SIGNOFF PASS
+     - +0.454 / 0.00 (sign-off +0.489)
+     - +0.076 (sign-off +0.072)
+     - not run (K10: 131)
+     - 0
+     - 708,278 (40,925)
+     - :doc:`r68_release_1_9` (release 1.9, compact derivative, K10 with the change by ECO; 38,124 counted cells)

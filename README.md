@@ -9,58 +9,66 @@ requirements. Revision B adds the edge clamp as a placement ECO, and revision C 
 The grade `saltation_150` is revision A at 150 MHz, the derivative `saltation_ref1k` holds the references in two
 1024x64 macros, and the derivative `saltation_compact` is revision A's netlist in 10% less die area.
 
-![Routed layout of revision A, run R67](doc/images/route_small.png)
-![Routed layout of the compact derivative, run K10](doc/images/route_compact.png)
+![Routed layout of revision A, run R68](doc/images/route_small.png)
+![Routed layout of the compact derivative, run K18](doc/images/route_compact.png)
 
 ## Status
 
 The design is signed off when one `make signoff` run gives SIGNOFF PASS at every level with every check of the
-project passing and `signoff/pending` empty. That is not yet the case. Release 1.8 (9a685c3) adds the compact
-derivative: all six levels give SIGNOFF PASS in one clean-clone `make signoff` with their own checks (the compact
-derivative also with `--release`), and four rows stand in `signoff/pending`, each a budget of the project, not a
-target of the requirements:
+project passing and `signoff/pending` empty. That is not yet the case. Release 1.9 changes the reset structure that
+every level shares: the fabric-reset and core-in-reset flags take the other domain's reset as data, the access unit's
+synchronizers run without a reset and its execute waits for its own, and the `hclk` side's loads read copies without
+a clear (`runs/r68_release_1_9.rst`). Every level was laid out again, the compact derivative as an ECO on its release
+1.8 layout, and every level gives SIGNOFF PASS in the runs below; seven rows stand in `signoff/pending`, each a budget
+of the project, not a target of the requirements:
 
 | level (run) | targets of the requirements | open rows (project budgets) |
 |---|---|---|
-| revision A (R67) | all met | `hold_cells` 675 against 600 |
-| revision B (E12) | all met | `hold_cells` 677 |
-| revision C (C9) | all met | `hold_cells` 675 |
-| grade (G17) | all met | none |
-| ref1k derivative (D5) | all met | `ref1k_port_paths`: `ahb_hwdata[8]` 154 um against 150 |
-| compact derivative (K10) | all met | `compact_port_paths`: `map_data[1]` 106, `rst_n` 107 um against 100; `compact_cell_cap` 38,065 against 38,000 |
+| revision A (R68) | all met | `hold_cells` 735 against 600; `port_paths`: `map_data[0]` 108 um against 100 |
+| revision B (E13) | all met | `hold_cells` 736; `revb_port_paths`: `map_data[0]` 108 um |
+| revision C (C10) | all met | `hold_cells` 735; `revc_port_paths`: `map_data[0]` 108, `ahb_hwrite` 291, `ahb_haddr[2]` 173 um |
+| grade (G18) | all met | none |
+| ref1k derivative (D7) | all met | `ref1k_port_paths`: `ahb_hresp` and `sig_ready` with a second buffer |
+| compact derivative (K18) | all met | `compact_port_paths`: `map_data[1]` 106, `ahb_hwdata[7]` 180 um; `compact_cell_cap` 38,124 against 38,000 |
 
-| target | limit | A (R67) | B (E12) | C (C9) | grade (G17) | ref1k (D5) | compact (K10) |
+| target | limit | A (R68) | B (E13) | C (C10) | grade (G18) | ref1k (D7) | compact (K18) |
 |---|---|---|---|---|---|---|---|
-| `clk` setup slack | 115 MHz; grade 150 MHz | +1.021 ns | +1.021 | +1.018 | +0.163 | +0.404 | +1.028 |
-| hold slack | >= 0 | +0.084 ns | +0.084 | +0.085 | +0.086 | +0.009 | +0.068 |
-| transition | at most 1.0 ns | 0.886 ns | 0.883 | 0.945 | 0.870 | 0.844 | 0.887 |
-| power, workload | at most 29.5 mW | 25.30 mW | 25.35 | 25.35 | 30.54 (no goal) | 25.57 | 25.16 |
-| static drop per rail | at most 3% | 0.30% | 0.26% | 0.30% | 0.40% | 0.29% | 0.17% |
-| `clk` spread, mean insertion | 0.30 ns, 1.8 ns | 0.246, 1.764 ns | 0.245, 1.767 | 0.246, 1.767 | 0.168, 2.167 (none) | 0.256, 1.714 | 0.236, 1.770 |
-| levels to a `clk` register | at most 10; grade 13 | 8 to 10 | 8 to 10 | 8 to 10 | 12 to 13 | 7 to 9 | 8 to 9 |
-| SRAM clock lead | 0.63 ns; grade 1.15 | 0.812 ns | 0.816 | 0.817 | 1.164 | 0.872 | 0.859 |
-| placed cells less classes | at most 38,000 | 37,874 | | | 38,005 (no cap) | 36,807 | **38,065** |
-| functional ties | fanout floor plus 1% | 827 (limit 836) | 828 | 827 | 827 | 757 (765) | 827 (836) |
-| hold repair cells | budget 600 | **675** | **677** | **675** | 276 | 321 | 468 |
-| port wires over | 100 um, AHB 150 um | 0 of 267 | 0 | 0 | 0 | **1** | **2** |
+| `clk` setup slack | 115 MHz; grade 150 MHz | +0.691 ns | +0.695 | +0.672 | +0.089 | +0.497 | +0.489 |
+| hold slack | >= 0 | +0.053 ns | +0.069 | +0.053 | +0.047 | +0.057 | +0.072 |
+| transition | at most 1.0 ns | 0.857 ns | 0.895 | 0.887 | 0.906 | 0.898 | 0.918 |
+| power, workload | at most 29.5 mW | 25.09 mW | 25.13 | 25.14 | 30.45 (no goal) | 25.58 | 25.19 |
+| static drop per rail | at most 3% | 0.33% | 0.33% | 0.33% | 0.31% | 0.13% | 0.17% |
+| `clk` spread, mean insertion | 0.30 ns, 1.8 ns | 0.157, 1.751 ns | 0.179, 1.755 | 0.173, 1.756 | 0.168, 2.313 (none) | 0.171, 1.640 | 0.239, 1.777 |
+| levels to a `clk` register | at most 10; grade 13 | 8 to 10 | 8 to 10 | 8 to 10 | 12 to 13 | 8 to 10 | 8 to 9 |
+| SRAM clock lead | 0.63 ns; grade 1.15 | 0.789 ns | 0.793 | 0.793 | 1.367 | 0.837 | 0.863 |
+| placed cells less classes | at most 38,000 | 37,941 | | | 37,978 (no cap) | 36,706 | **38,124** |
+| functional ties | fanout floor plus 1% | 828 (limit 837) | | | 828 | 758 (766) | 830 (837) |
+| hold repair cells | budget 600 | **735** | **736** | **735** | 224 | 326 | 474 |
+| port paths over | 100 um, AHB 150 um, one buffer | **1** of 267 | **1** | **3** | 0 | **2** | **2** |
 | die area | the level's goal | 3,474,079 um2 | same | same | same | 3,333,601 | 3,124,560 (goal 3,126,600) |
 | frame, four cores | at most 130,000 cycles | 114,050 | 114,050 | 114,050 | 114,058 | 114,050 | 114,050 |
 | DRC and LVS | clean, main and extra rules | clean | clean | clean | clean | clean | clean |
 
 Setup and clock figures are at the slow corner (1.08 V, 125 C) with 5% OCV and the specification's uncertainty, hold
 at the fast corner, clock figures on sign-off's extraction. Figures are the sign-off command's for the named run
-unless a check of the project is named. Revision B changes 302 cells and revision C none (0 moved or resized). The
-abstracts equal release 1.2's (the derivatives their own, `make ref1k-pin-check`, `make compact-pin-check`).
-Records: `runs/r67_release_1_7.rst`, `runs/k10_compact.rst`, `runs/g17_sram_lead.rst`.
+unless a check of the project is named; they come from the runs of b160e55 described under Releases. Revision B
+changes 292 cells and revision C none (0 moved or resized). The abstracts equal release 1.2's (the derivatives their
+own, `make ref1k-pin-check`, `make compact-pin-check`).
+
 
 ## Open items
 
-- `hold_cells`: meeting 1.8 ns of insertion cut the SRAM lead from 0.88 to 0.81 ns; four attempts are in the row.
-- `ref1k_port_paths` and `compact_port_paths`: detours of multi-load port nets; three attempts each broke other ports.
-- `compact_cell_cap`: the compact pool's fewer spare cells leave more in the count; no attempt aimed at it.
-- The derivative's hold slack is +0.009 ns, since the last hold repair leaves narrow ends unpadded.
-- The flow reads R67's worst path 0.08 ns worse than sign-off (more capacitance on short nets).
-- Mutants 23, 24 and 99 and the derivative's macro-enable mutant survive, for the reasons given in the plan.
+- `hold_cells`: meeting 1.8 ns of insertion cut the SRAM lead from 0.88 to 0.79 ns; four attempts are in the row.
+- `port_paths`, `revb_port_paths`, `revc_port_paths`: R68's `map_data[0]` is led round its register's other loads (C10 also leads `ahb_hwrite` and `ahb_haddr[2]` to its spare gates),
+  108 um on a 56 um distance; no attempt on R68.
+- `ref1k_port_paths`: repair left a second buffer on two port paths of D7; no attempt on D7.
+- `compact_port_paths`, `compact_cell_cap`: K10's `map_data[1]` detour, an ECO gate 180 um from `ahb_hwdata[7]`,
+  and the compact pool's fewer spare cells in the count; no attempt aimed at the count.
+- A new run of the compact outline on release 1.9's netlist read 697 tracks over at global route, 3 under the gate,
+  with 283 in the 10 um between the map banks; it was not routed, and the level is K10 with the change by ECO.
+- No test of the project shows the reset cases that release 1.9 mends; they rest on sign-off's crossing check and on
+  reading the RTL. Mutants 17, 24, 99 and 102 survive, and the ref1k derivative's macro-enable mutant, for the
+  reasons given in the plan.
 - Revision C's held clock nets' spacing is guarded by the flow's own count only.
 - The CTRL write's register stays on the AHB site flop outside the strip.
 - The block carries no metal fill, so the kit's density rules were not run.
@@ -70,7 +78,7 @@ Records: `runs/r67_release_1_7.rst`, `runs/k10_compact.rst`, `runs/g17_sram_lead
 | command | what it does |
 |---|---|
 | `make ci` | the test command: function checks and mutants, every level through placement with its target and early checks, equivalence, four-state, scan shift and ECO checks; ends with `N passed, N failed` |
-| `make signoff` | every level from a clean checkout to GDS and views, each with the sign-off command and the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS and views, each with the sign-off command and the project's own checks; with `SIGNOFF_RECORD=--record` the command writes each level's figures to `runs/signoff.csv` instead of comparing them |
 | `make flow-signoff`, `make signoff-a` | revision A in `build/flow/`; its sign-off |
 | `make revb-signoff`, `make revc-signoff` | revisions B and C in `build/eco/` and `build/revc/` |
 | `make grade-signoff`, `make ref1k-signoff`, `make compact-signoff` | the grade, the ref1k and the compact derivative in their own folders |
@@ -99,3 +107,4 @@ A release pairs one run of each level that gave SIGNOFF PASS, checked together b
 | 1.6 | R62, E11, C8, G16, D1 | 9f509da | five pass on the kit's Liberty; three misses listed | 83 |
 | 1.7 | R67, E12, C9, G17, D5 | eab4882, a2f24bc | five pass; two misses listed | 73 + 31 |
 | 1.8 | R67, E12, C9, G17, D5, K10 | 9a685c3 | six pass, K10 also with `--release`; four rows listed | 94 |
+| 1.9 | R68, E13, C10, G18, D7, K18 | b160e55 (with `--record`) | six pass; seven rows listed | 126 |
