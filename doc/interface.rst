@@ -278,7 +278,7 @@ A dropped signature releases its raw bank and leaves no trace in the outputs. A 
 * CTRL.ENABLE is 1, as seen through its synchronizer.
 * A raw bank is free or is being filled, or beats are being discarded.
 
-While they hold, ``sig_ready`` is high, except for one cycle before beat 511 of a signature while another signature is held.
+While they hold, ``sig_ready`` is high, except that, while another signature is held, it may be low at every other edge from the second edge after the one that takes beat 510 of a signature until the edge after the one that takes its beat 511.
 
 Clearing ENABLE in the middle of a signature pauses the link. The beats already taken are kept, and the signature continues when ENABLE is set again. The block holds at most two signatures in its raw banks, the one being processed and the next one.
 
@@ -306,7 +306,7 @@ After its third round a core leaves on both output links. Cores leave in the ord
      - ``map_last`` on beat 255
      - ``map_core`` equals the signature's ``sig_core`` on every beat
 
-The two outputs drain independently. Holding ``aln_ready`` low stalls only the aligned stream, and the map stream of the same core drains at its own pace, and the same holds the other way round. With its sink ready, a stream runs at one beat a cycle. After a stall, the stream is back at one beat a cycle at most three cycles after its sink is ready again.
+The two outputs drain independently. Holding ``aln_ready`` low stalls only the aligned stream, and the map stream of the same core drains at its own pace, and the same holds the other way round. With its sink ready, a stream runs at one beat a cycle. After a stall, the stream may pause up to three cycles with its sink ready before it runs at one beat a cycle again.
 
 While an output has not drained, the bank behind it stays reserved for it:
 
